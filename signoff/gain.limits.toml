@@ -1,0 +1,28 @@
+kind = "block"
+kit = "asap7"
+cells = 52000
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power.macro_mw]
+fakeram7_128x64 = 1.5
+
+# clocks
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 1.25
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0
+
+[[timing.clock]]
+name = ["*"]
+uncertainty_ns = [0.008, 0.030]
