@@ -1,0 +1,193 @@
+Ellijay-CE interface
+====================
+
+Ellijay-CE takes FFT samples and the detector's LLRs for one carrier and returns
+the predicted channel rows of each resource block.
+This manual gives what is seen at the ports and registers of the top level,
+ellijay. The arithmetic behind the rows is in the specification
+(Ellijay-CE specification, Fixed-point arithmetic).
+
+Ports
+-----
+
+==================  =====  ====  ========  ============================================================
+Port                Width  Dir   Clock     Use
+==================  =====  ====  ========  ============================================================
+clk                 1      in              core clock, 800 MHz
+rst_n               1      in    async     core reset, active low
+smp_valid           1      in    clk       sample valid
+smp_first           1      in    clk       first subcarrier of a symbol
+smp_data            256    in    clk       antenna a: I at [32a+15:32a], Q at [32a+31:32a+16]
+llr_valid           1      in    clk       LLR valid
+llr_first           1      in    clk       first subcarrier of a symbol
+llr_data            160    in    clk       layer l at [40l+39:40l], LLR b of it at [40l+5b+4:40l+5b]
+llr_ready           1      out   clk       LLR accepted when valid and ready are high
+row_valid           1      out   clk       row valid
+row_ready           1      in    clk       row taken when valid and ready are high
+row_block           7      out   clk       resource block, 0 to 105
+row_antenna         3      out   clk       antenna, 0 to 7
+row_data            128    out   clk       user u: I at [32u+15:32u], Q at [32u+31:32u+16]
+reg_clk             1      in              register port clock, 100 MHz, asynchronous to clk
+reg_rst_n           1      in    async     register port reset, active low
+reg_req             1      in    reg_clk   request
+reg_ack             1      out   reg_clk   acknowledge
+reg_write           1      in    reg_clk   1 for a write
+reg_addr            8      in    reg_clk   register address
+reg_wdata           32     in    reg_clk   write data
+reg_rdata           32     out   reg_clk   read data, valid while reg_ack is high after a read
+scan_en             1      in              scan shift enable, 0 in functional mode
+scan_in             22     in              scan chain inputs
+scan_out            22     out             scan chain outputs
+==================  =====  ====  ========  ============================================================
+
+Samples
+-------
+
+Samples are valid-only: one subcarrier a cycle at most, in subcarrier order, with
+``smp_first`` on subcarrier 0 of each symbol. There is no back-pressure.
+After a core reset samples are ignored until the first ``smp_first``.
+
+LLRs
+----
+
+LLRs arrive for the same subcarriers in the same order, each symbol's subcarrier 0
+with ``llr_first``. The detector must keep the samples at most 64 subcarriers ahead
+of the LLRs. An LLR is taken in a cycle where ``llr_valid`` and ``llr_ready`` are both
+high. ``llr_valid`` may rise and fall freely, and the data is not required to wait
+for ready.
+
+``llr_ready`` is low
+
+* while the core is in reset, and until the initialization after it has finished
+  (about 130 cycles after ``rst_n`` is released),
+* while 48 accepted subcarriers wait for the gain engine,
+* from the end of the open block after a clear command until the clear has
+  finished,
+* while the top closes an open block after a stream mismatch.
+
+Stream alignment
+~~~~~~~~~~~~~~~~
+
+The top numbers samples from the first ``smp_first`` after a core reset and pairs
+each LLR with the sample of the same number. The outcome in each case:
+
+============================================================  ============================================================
+Case                                                          Outcome
+============================================================  ============================================================
+LLRs before the first ``llr_first`` after reset               accepted and discarded
+``llr_first`` whose symbol's ``smp_first`` was counted        the stream aligns to that symbol
+``llr_first`` whose symbol's ``smp_first`` was not counted    the symbol's LLRs are accepted and discarded, no event
+(reset ended within the symbol)
+aligned ``llr_first`` whose number differs from its sample's  MISMATCH is set, and the stream realigns to the sample
+``llr_first`` in the middle of a block, or an LLR past        MISMATCH is set. The open block is closed with dropped
+subcarrier 1,271 without ``llr_first``                        subcarriers. A missing ``llr_first`` leaves the stream
+                                                              out of alignment until the next one
+============================================================  ============================================================
+
+Sample overwrite
+~~~~~~~~~~~~~~~~
+
+The sample delay holds 128 subcarriers. When the engine comes to a subcarrier
+whose sample is more than 112 subcarriers older than the newest, that subcarrier is
+dropped: it leaves its block's covariance and means unchanged, and if it is the
+block's last the block's rows are still predicted and returned. OVERRUN is set and
+DROP_COUNT counts it. A subcarrier whose sample has not yet arrived waits for it.
+
+Rows
+----
+
+Rows of a block leave in antenna order 0 to 7, after the block's last subcarrier
+in a symbol has been applied. ``row_valid`` stays high and ``row_block``,
+``row_antenna`` and ``row_data`` stay stable until the row is taken. A row FIFO of
+16 entries absorbs back-pressure, and the engine does not start a block's last
+subcarrier without room for its eight rows, so no row is lost however long
+``row_ready`` is low. While rows wait, LLRs wait too, and their samples may be
+overwritten (above).
+
+With the engine otherwise idle and ``row_ready`` high, the eighth row of a block
+leaves at most 64 cycles after the block's last LLR is accepted.
+
+Register port
+-------------
+
+An access is a four-phase handshake on ``reg_clk``:
+
+1. The master sets ``reg_write``, ``reg_addr`` and ``reg_wdata`` and raises ``reg_req``.
+   They must stay stable while ``reg_req`` is high.
+2. The port raises ``reg_ack`` once the access is done. For a read, ``reg_rdata``
+   holds the value from that edge until ``reg_ack`` falls.
+3. The master lowers ``reg_req``.
+4. The port lowers ``reg_ack``. The next request may follow in the next cycle.
+
+An access takes about eight ``reg_clk`` cycles. The register is read or written
+once per request, in the clk domain.
+
+Registers
+~~~~~~~~~
+
+``reg_addr`` is a word address. Unlisted addresses read 0 and ignore writes.
+Fields not listed read 0.
+
+=======  ================  ======  ==========  ===============================================================
+Address  Name              Access  Reset       Fields
+=======  ================  ======  ==========  ===============================================================
+0x00     ID                RO      0x454C4A59  identification
+0x01     CONTROL           WO      0           [0] CLEAR: writing 1 starts a clear
+0x02     STATUS            RO      0           [0] BUSY: initialization or clear in progress,
+                                               [1] ALIGNED: the LLR stream is aligned
+0x03     EVENTS            RW1C    0           [0] OVERRUN, [1] MISMATCH, [2] FLOOR (revision B; reads 0 in
+                                               revision A). Writing 1 to a bit clears it
+0x04     NOISE             RW      0x010000    [23:0] N0, Q2.22
+0x05     COV_INIT          RW      0x20000     [19:0] initial covariance diagonal, Q2.17
+0x06     COV_SCALE         RW      0x7E00      [15:0] alpha squared, Q1.15
+0x07     PROC_NOISE        RW      0x00400     [19:0] process noise q, Q2.17, below 2^19
+0x08     MEAN_SCALE        RW      0x7F00      [15:0] alpha, Q1.15
+0x09     MODULATION        RW      0           [2l+1:2l] layer l: 0 QPSK, 1 16QAM, 2 64QAM, 3 256QAM
+0x0A     DROP_COUNT        RO      0           [15:0] dropped subcarriers, saturating at 65,535
+0x0B     SUBCARRIERS       RO      0           [31:0] subcarriers completed, wrapping
+=======  ================  ======  ==========  ===============================================================
+
+A clear or a core reset sets DROP_COUNT and SUBCARRIERS to 0. A clear keeps the
+other registers.
+
+Configuration registers are read by the engine as it goes. A write to one while
+blocks are open takes effect for later subcarriers and may give a block a mix of
+old and new values, so change them only after a clear has begun or while no LLRs
+are sent.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+==============================================================  ===============================================================
+Case                                                            Outcome
+==============================================================  ===============================================================
+EVENTS read in the cycle an event sets the bit                  the read returns the old value, and the bit is set afterwards
+EVENTS write of 1 in the cycle the same event occurs            the event wins and the bit stays set
+register access during the initialization sweep or a clear      served normally. A write to CONTROL.CLEAR during a clear is
+                                                                ignored
+configuration write during traffic                              takes effect for subcarriers issued afterwards
+``rst_n`` asserted during an access                             ``reg_ack`` is not raised while the core is in reset. The
+                                                                access is performed after the reset ends if ``reg_req`` is
+                                                                still high, or not at all if it was acknowledged before
+``reg_rst_n`` asserted during an access                         ``reg_ack`` and ``reg_rdata`` fall to 0. A write already
+                                                                passed to the clk side completes there. After the reset the
+                                                                port takes a new request only once ``reg_req`` has been low
+``rst_n`` during traffic                                        open blocks are discarded, rows in the FIFO are lost,
+                                                                ``llr_ready`` and ``row_valid`` fall in the cycle the reset
+                                                                reaches the top and stay low until the initialization ends
+==============================================================  ===============================================================
+
+Resets
+------
+
+=============  ==================  =======================================================================
+Reset          Minimum length      While asserted
+=============  ==================  =======================================================================
+``rst_n``      8 clk cycles        ``llr_ready`` and ``row_valid`` low, registers at reset values
+``reg_rst_n``  4 reg_clk cycles    ``reg_ack`` low and ``reg_rdata`` 0
+=============  ==================  =======================================================================
+
+Both resets are asserted and released asynchronously. A reset of one domain
+leaves the other running. The first access after ``reg_rst_n`` may start in the
+cycle after its release. The first LLR after ``rst_n`` is taken once
+``llr_ready`` rises.

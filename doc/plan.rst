@@ -1,0 +1,567 @@
+Ellijay-CE specification
+========================
+
+Ellijay-CE is the uplink MU-MIMO channel tracker of a high-speed-rail 5G baseband.
+It tracks the channel of eight receive antennas and four layers over the 106
+resource blocks (1,272 subcarriers) of one 40 MHz carrier at 30 kHz spacing.
+Each antenna-user channel is an AR(1) state per resource block.
+A Kalman filter updates it on every subcarrier from the detector's soft decisions, and the
+predicted channel rows of a block are returned to the detector as soon as the
+block's last subcarrier has been applied.
+
+The covariance recursion depends only on the soft decisions, so one gain engine
+computes the Kalman gain for all antennas and four lanes apply it to two antennas
+each.
+The design is hardened in three levels on ASAP7 at 800 MHz (SS, 0.63 V, 100 C).
+Ports and registers as seen by software and by the detector are specified in the
+interface manual (Ellijay-CE interface).
+
+Levels
+------
+
+========  ==========================  ==========  ================================================  =====================================
+Level     Instances                   Cells       Contents                                          Macros
+========  ==========================  ==========  ================================================  =====================================
+ellijay   top                         9,000       LLR regrouping buffer, soft-symbol builder,       3 x fakeregfile_128x64
+                                                  issue controller, broadcast, row FIFO,
+                                                  register port
+gain      u_gain                      26,000      covariance prediction, Riccati update,            5 x fakeram7_128x64
+                                                  reciprocal, gain
+lane      u_lane0 to u_lane3          19,000      sample delay, innovation, mean update,            1 x fakeregfile_128x64,
+                                                  prediction (antennas 2k and 2k+1)                 4 x fakeram7_128x64
+========  ==========================  ==========  ================================================  =====================================
+
+The cell figures are the plan's estimates. The counts at the first synthesis are
+recorded in the run table.
+
+Signal model
+------------
+
+For one resource block, antenna r and subcarrier k the sample is
+
+.. math::
+
+   y_{r,k} = \sum_{l=0}^{3} s_{l,k} h_{r,l} + n_{r,k}
+
+where the transmitted symbol of layer l has soft mean a_l and variance v_l from
+the detector's LLRs, and n has variance N0.
+The channel power of every layer is normalized to one by the receiver's gain
+control, so the innovation variance does not depend on the antenna:
+
+.. math::
+
+   S = a^T P a^* + N_0 + \sum_l v_l
+
+P is the 4x4 Hermitian covariance of the channel row of the block, shared by all
+eight antennas. Per subcarrier the engine forms
+
+.. math::
+
+   g = P a^*, \quad r = 1/S, \quad K = r g, \quad P' = P - r\,g g^H
+
+and every antenna applies the same gain K to its own innovation
+e_r = y_r - a^T h_r, so h_r' = h_r + K e_r.
+After the last subcarrier of a block in a symbol the state is predicted to the
+next symbol with the AR(1) coefficient alpha and process noise q:
+h <- alpha h and P <- alpha^2 P + q I.
+The predicted means of the eight antennas are the rows returned to the detector.
+
+Fixed-point arithmetic
+----------------------
+
+Every result below is defined exactly, so the reference model and the RTL agree
+bit for bit.
+A quantity that is a sum of products is formed at full precision and rounded
+once.
+
+Notation:
+
+* ``rnd(x, s)`` is ``(x + 2^(s-1)) >>> s``: round half up, arithmetic shift. ``rnd(x, 0)`` is x.
+* ``satN(x)`` clamps x to the signed N-bit range, ``usatN(x)`` to 0 to 2^N - 1.
+* ``QI.F`` is a two's-complement number with F fraction bits (unsigned where stated).
+* Complex values are pairs (re, im). A complex product is
+  ``(ar*br - ai*bi, ar*bi + ai*br)`` formed exactly.
+
+Word formats
+~~~~~~~~~~~~
+
+================  ======  ===================  ==================================================
+Quantity          Bits    Format               Notes
+================  ======  ===================  ==================================================
+sample y          16+16   Q2.13 signed         I in the low half of each antenna's 32 bits
+LLR               5       signed integer       LSB 0.5 nat, positive means bit 0
+tanh table t      8       Q0.7 signed          -127 to 127
+soft mean a       16+16   Q2.13 signed
+soft variance v   16      Q2.14 unsigned
+covariance diag   20      Q2.17 signed         held at 0 or above
+covariance off    20+20   Q2.17 signed         upper triangle only, P_ji = conj(P_ij)
+g                 20+20   Q2.17 signed
+S                 24      Q2.22 unsigned       saturated at 0 and at 2^24 - 1
+r                 19      Q5.14 unsigned
+gg                20(+20) Q2.17 signed         outer product g g^H, upper triangle
+K                 20+20   Q4.15 signed
+mean h            16+16   Q2.13 signed
+innovation e      18+18   Q4.13 signed
+alpha, alpha^2    16      Q1.15 unsigned       MEAN_SCALE, COV_SCALE registers
+q                 20      Q2.17 unsigned       PROC_NOISE register, below 2^19
+N0                24      Q2.22 unsigned       NOISE register
+================  ======  ===================  ==================================================
+
+Soft-symbol builder
+~~~~~~~~~~~~~~~~~~~
+
+Layer l takes ``llr_data[40l+39:40l]`` as eight LLRs, LLR b at bits ``[40l+5b+4:40l+5b]``.
+The bit order is that of the 3GPP QAM mappings (TS 38.211, Modulation mapper):
+even bits b0, b2, b4, b6 belong to the in-phase axis and odd bits b1, b3, b5, b7 to the
+quadrature axis.
+The modulation of each layer is set by the MODULATION register: m = 1, 2, 3, 4 bits
+an axis for QPSK, 16QAM, 64QAM and 256QAM.
+Unused LLRs are ignored.
+
+Each LLR L gives ``t = T[L]``, with T the rounded value of 127 tanh(L/4):
+
+==========  ===================================================================================
+L           -16 to -1
+T[L]        -127 -127 -127 -127 -126 -126 -125 -124 -122 -120 -115 -108 -97 -81 -59 -31
+L           0 to 15
+T[L]        0 31 59 81 97 108 115 120 122 124 125 126 126 127 127 127
+==========  ===================================================================================
+
+For one axis with sign value t0 and magnitude values t1 to t(m-1) (bits b0, b2, b4, b6
+for I and b1, b3, b5, b7 for Q), the expected magnitude E and the second moment F are
+formed in Q.7 by the recursion of the Gray mapping::
+
+    E = 128; F = 128
+    for k = m-2 down to 0:
+        c = 2^(m-1-k)
+        p = (t[k+1] * E) >>> 7
+        F = c*c*128 - 2*c*p + F
+        E = c*128 - p
+    mu = (t0 * E) >>> 7
+
+The assignments are made in the order shown (F uses the old E through p).
+With both axes done, the layer's outputs are::
+
+    V  = max(F_I + F_Q - ((mu_I*mu_I + mu_Q*mu_Q) >>> 7), 0)
+    a  = (rnd(mu_I * G[m], 9), rnd(mu_Q * G[m], 9))     Q2.13
+    v  = usat16(rnd(V * H[m], 9))                        Q2.14
+
+====  ========  ======  ======
+m     Mapping   G[m]    H[m]
+====  ========  ======  ======
+1     QPSK      23170   32768
+2     16QAM     10362   6554
+3     64QAM     5056    1560
+4     256QAM    2513    386
+====  ========  ======  ======
+
+G is 2^15 over the root of the constellation's mean energy (2, 10, 42, 170) and H is
+2^16 over that energy, both rounded.
+
+Gain engine
+~~~~~~~~~~~
+
+The covariance is held as 16 reals in this order, real k at bits ``[20k+19:20k]`` of a
+320-bit word: d0, d1, d2, d3, then re and im of P01, P02, P03, P12, P13, P23.
+Word w of the five covariance memories holds bits ``[64w+63:64w]``.
+
+Given a (four complex) and v (four reals) of a subcarrier:
+
+1. ``g_i = sat20(rnd(sum_j P_ij conj(a_j), 13))`` for each of re and im, with
+   ``P_ii = (d_i, 0)`` and ``P_ji = conj(P_ij)``.
+2. ``X = sum_i (a_i.re*g_i.re - a_i.im*g_i.im)`` and
+   ``S = usat24(rnd(X, 8) + N0 + (sum_l v_l << 8))``, clamped at 0 from below.
+3. ``r = recip(S)`` below, or 0 when the subcarrier is dropped.
+4. ``q_ii = sat20(rnd(g_i.re^2 + g_i.im^2, 17))`` and for i < j
+   ``q_ij = sat20(rnd(g_i conj(g_j), 17))`` for re and im.
+5. ``d_i' = min(max(d_i - rnd(r*q_ii, 14), 0), 2^19 - 1)`` and
+   ``P_ij' = sat20(P_ij - rnd(r*q_ij, 14))`` for re and im.
+6. ``K_i = sat20(rnd(r*g_i, 16))`` for re and im.
+
+After the update of a block's last subcarrier in a symbol (dropped or not) the
+covariance is predicted and written back::
+
+    d_i'' = min(rnd(d_i' * COV_SCALE, 15) + PROC_NOISE, 2^19 - 1)
+    P_ij'' = sat20(rnd(P_ij' * COV_SCALE, 15))          re and im
+
+The initial covariance is ``d_i = COV_INIT`` and ``P_ij = 0``.
+
+Reciprocal
+~~~~~~~~~~
+
+``recip(S)`` approximates 2^36 / S in Q5.14 with a seed table and one Newton step:
+
+1. If S = 0 the result is 2^19 - 1.
+2. n is the number of leading zeros of the 24-bit S, ``z = S << n`` and
+   ``m = z[23:8]``, so m lies in 2^15 to 2^16 - 1.
+3. ``i = m[14:8]`` and ``y0 = floor(2^31 / (32768 + 256 i + 128))``, a 16-bit seed.
+4. ``p = m * y0``, ``d = 2^32 - p``, ``y1 = min((y0 * (d >> 16)) >> 15, 2^16 - 1)``.
+5. For n < 3 the result is ``y1 >> (3 - n)``. Otherwise it is ``min(y1 << (n - 3), 2^19 - 1)``.
+
+The reciprocal has its own two multipliers, which are not part of the gain
+engine's pool of N.
+
+Lanes
+~~~~~
+
+Lane k serves antennas 2k and 2k + 1. For antenna r of the lane, with its mean
+row h_r (four complex) and sample y_r:
+
+1. ``e_r = sat18(y_r - rnd(sum_l a_l h_rl, 13))`` for re and im.
+2. For a subcarrier that is not the block's last:
+   ``h_rl' = sat16(h_rl + rnd(K_l e_r, 15))``.
+3. For the block's last subcarrier:
+   ``ae_r = sat18(rnd(MEAN_SCALE * e_r, 15))`` and
+   ``h_rl'' = sat16(rnd(MEAN_SCALE * h_rl, 15) + rnd(K_l ae_r, 15))``.
+   The predicted row h'' is both written back and returned to the detector.
+
+A dropped subcarrier reaches the lanes with K = 0, so it changes no mean, and a
+dropped last subcarrier still predicts and returns its rows.
+The initial means are zero.
+
+Sequence numbers and stream alignment
+-------------------------------------
+
+Samples and LLRs carry no tag, so the top numbers them.
+
+* After a core reset, the top and every lane ignore samples until the first
+  ``smp_first``. That sample has sequence number 0, and each later valid sample
+  has the next number. W is the count of samples numbered so far, modulo 2^16.
+* Each lane writes its 64 bits into its sample delay at the sample's number
+  modulo 128.
+* Each numbered ``smp_first`` leaves its number as the pending symbol start,
+  replacing an older one.
+* After a core reset the LLR stream is out of alignment, and accepted LLRs are
+  discarded until an ``llr_first``. At an accepted ``llr_first`` with a pending
+  symbol start, the LLR takes that number, the pending start is consumed and the
+  stream is aligned. If the stream was aligned and its own count disagreed, the
+  MISMATCH event is set. At an ``llr_first`` with no pending symbol start, the
+  symbol's own ``smp_first`` was not counted, so the stream leaves alignment and
+  that symbol's LLRs are discarded.
+* In alignment, each accepted LLR takes the next number j and its position
+  p (0 to 1,271) in the symbol: block ``p / 12`` and subcarrier ``p mod 12``.
+  It is written to the regrouping buffer at ``j mod 128``.
+* An LLR after position 1,271 without ``llr_first``, or an ``llr_first`` in the
+  middle of a block, sets MISMATCH. If a block is open then, the top first closes
+  it with dropped subcarriers up to its twelfth, holding ``llr_ready`` low while
+  it does.
+
+An LLR is accepted in a cycle where ``llr_valid`` and ``llr_ready`` are both high.
+``llr_ready`` is low while 48 accepted subcarriers wait for the engine, during a
+clear, while a block is closed and until the memories are initialized.
+
+Issue rules
+~~~~~~~~~~~
+
+The issue controller at the top chooses the next subcarrier for the engine.
+Only the two oldest blocks that still have subcarriers to issue are eligible, and
+a block's subcarriers are issued in order. A subcarrier j may be issued when
+
+* its LLR has been accepted,
+* its sample has arrived: ``D = (W - j) mod 2^16`` lies between 1 and 32,767,
+* for a block's last subcarrier, the row FIFO has eight free places after those
+  reserved for rows still in flight, and no other block's last subcarrier is in
+  the same frame,
+* for a block's first subcarrier, its context slot is free (below).
+
+If D exceeds 112 the sample has been or may be overwritten, so the subcarrier is
+dropped: it is issued with the drop flag, its gain is zero and its covariance is
+unchanged, the OVERRUN event is set and DROP_COUNT counts it. The margin of 16
+samples covers the time from issue to the lanes' read.
+If D is 0 or above 32,767 the sample has not arrived and the controller waits.
+
+Gain engine schedule
+--------------------
+
+The engine has a pool of N = GAIN_MULTIPLIERS real multipliers (20 x 20 bits,
+signed), planned 8. The schedules below are for N = 8, the only value that the RTL
+implements. Any other value stops elaboration.
+A subcarrier needs 120 products: 56 for g, 8 for S, 32 for g g^H, 16 for the
+update and 8 for K.
+The loop through g, S, the reciprocal and the update is the critical recursion.
+Forming g g^H alongside S and the reciprocal leaves only 16 products between r and
+the next covariance, which is what lets a single block close its loop in 18 cycles.
+
+The engine runs in frames. A single frame takes one subcarrier and lasts 18
+cycles. A pair frame takes one subcarrier from each of two blocks, A at cycle 0 and
+B at cycle 7, and lasts 30 cycles, so two blocks together keep all eight
+multipliers busy and one subcarrier completes every 15 cycles.
+Each beat reaches the engine four cycles before its program's cycle 0, which
+gives a block's first subcarrier time to load its covariance.
+
+A product issued in cycle c is registered at c + 1 and its rounded sum is usable
+as an operand at c + 2. The reciprocal takes four cycles from the S register.
+
+Single frame (N = 8):
+
+=========  ===============================  ===========
+Cycle      Products                         Result
+=========  ===============================  ===========
+0 to 6     g (56)                           g at 8
+8          S (8)                            S at 10
+9 to 12    g g^H (32)
+10 to 13   reciprocal                       r at 14
+14         K (8)                            K at 16
+15, 16     update (16)                      P' at 18
+=========  ===============================  ===========
+
+Pair frame (N = 8):
+
+=========  =======================  =========  ==========================
+Cycle      Products                 Cycle      Products
+=========  =======================  =========  ==========================
+0 to 6     A: g (56)                20 to 23   B: g g^H (32)
+7          B: g, first 8            24, 25     A: update (16)
+8          A: S (8)                 26, 27     B: update (16)
+9 to 14    B: g, last 48            28         A: K (8)
+15         A: g g^H, first 8        29         B: K (8)
+16         B: S (8)
+17 to 19   A: g g^H, last 24
+=========  =======================  =========  ==========================
+
+A's r is ready at cycle 14 and B's at 22, A's covariance at 27 and B's at 29,
+before their next g at 30 and 37.
+The single-block loop is 18 cycles against the carrier's 22.4, and at N = 6 the same
+order needs 24, which is why N = 6 is excluded.
+
+Beat timing
+~~~~~~~~~~~
+
+A beat is on the partition pins (``iss_valid`` high) in one cycle t, and the same
+beat reaches the gain and all lanes in that cycle. Program cycle 0 of that
+subcarrier is t + 5: the partition registers the beat at t + 1, four cycles ahead
+of its program.
+
+* A single frame has one beat, phase 0, and the next beat is at t + 18 or later.
+* A pair frame has a beat of phase 1 at t and one of phase 2 at t + 7, and the next
+  beat is at t + 30 or later.
+* The gain vectors leave the gain in beat order, one ``gain_valid`` cycle each, and
+  the top passes them to the lanes in that order.
+* Every effect of a beat on the memories, and its rows, is complete within 64 cycles
+  of the beat. The top pulses ``clear`` only after 80 cycles without a beat.
+
+Context slots
+~~~~~~~~~~~~~
+
+The gain and each lane hold the working state of three blocks in context slots.
+Block number b (counted by the top from reset) uses slot b mod 3.
+A block's first beat reads its covariance (gain) or means (lanes) into the slot.
+After its last update the state leaves the slot through a write-back register,
+where the gain predicts the covariance and the lanes form the predicted rows.
+A slot may be named by a block's first beat no earlier than 34 cycles after the
+beat of the previous block's last subcarrier in that slot.
+
+Latency
+~~~~~~~
+
+From the cycle a block's last LLR is accepted to its eighth row at the pins, with
+the engine otherwise idle and ``row_ready`` high:
+
+========================================================  ======
+Step                                                      Cycles
+========================================================  ======
+LLR register and buffer write                             1
+issue decision                                            1
+buffer read                                               2
+soft-symbol builder                                       4
+beat register and broadcast to gain and lanes             3
+lead before the program                                   4
+gain program to K                                         16
+K out of the gain and broadcast to the lanes              4
+last update and prediction, ceil(32/M) + 2 at M = 6       8
+row staggering over four lanes                            7
+row merge, FIFO and output register                       3
+Total                                                     53
+========================================================  ======
+
+The bench measures it (block_latency_cycles), against the limit of 64.
+
+Lanes
+-----
+
+Each lane has M = 6 real multipliers (20 x 18 bits). A subcarrier needs 64
+products in a lane (16 for each antenna's innovation and 16 for its update), and the
+last subcarrier of a block 20 more for alpha h and alpha e before K arrives, then
+32 for the prediction.
+The update of subcarrier k and the innovation of k + 1 of the same block must
+both fit between two of its gains, 18 cycles apart in single frames.
+
+Rows leave a lane on consecutive cycles, antenna 2k first, starting 2k cycles
+after the lane's prediction completes, so the four lanes' eight rows reach the top
+in antenna order, one a cycle.
+
+Memories
+--------
+
+=====================  ===========================  =====  ======  ===================================================
+Use                    Macro                        Count  Level   Word
+=====================  ===========================  =====  ======  ===================================================
+regrouping buffer      fakeregfile_128x64 (1R1W)    3      top     160 LLR bits and a 32-bit tag, by sequence number
+covariance             fakeram7_128x64              5      gain    320 bits of one block, by block number
+sample delay           fakeregfile_128x64 (1R1W)    1      lane    2 antennas of I and Q, by sequence number
+means                  fakeram7_128x64              4      lane    256 bits: 2 antennas x 4 users of I and Q
+=====================  ===========================  =====  ======  ===================================================
+
+Every memory is used through a wrapper, ``sram_sp_128x64`` or ``sram_1r1w_128x64``,
+with a read latency of one cycle. The behavioural models are the project's own.
+The tag of a regrouping buffer word is the 16-bit sequence number, the 7-bit block
+number, the 4-bit subcarrier, and flags for last and drop.
+
+Initialization and clear
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+After every core reset the gain writes the initial covariance into all 128 words and
+each lane writes zero means, which takes 130 cycles. On a clear command the top
+accepts LLRs to the end of the open block, holds ``llr_ready`` low, waits until every
+accepted subcarrier has been issued and every block written back, and then starts
+the same sweep in the gain and the lanes together. ``llr_ready`` rises when both
+have finished.
+
+Resets
+------
+
+=============  =========  ===================================================================  ======================
+Reset          Domain     Effect when asserted alone                                           Minimum length
+=============  =========  ===================================================================  ======================
+``rst_n``      clk        every clk register of every level to its reset value, open blocks    8 clk cycles
+                          discarded, the LLR stream out of alignment, the sweep on release
+``reg_rst_n``  reg_clk    the register port's reg_clk side: ``reg_ack`` low, request and        4 reg_clk cycles
+                          read data cleared
+=============  =========  ===================================================================  ======================
+
+Each reset is asserted and released asynchronously at its pin and enters its
+domain through a two-stage synchronizer. The clk reset then reaches every level
+through three register stages, so every level leaves reset on the same edge.
+Every flip-flop is a scan flop with a synchronous reset. Clock gates are enabled
+while their domain is in reset, so the flops behind them see two edges in reset.
+
+The minimum length of ``rst_n`` is the synchronizer (2), the distribution (3), the
+clock gate's latch and two edges in reset (3), so 8 cycles. That of ``reg_rst_n`` is
+the synchronizer (2) and two edges (2).
+
+Partition interfaces
+--------------------
+
+Every partition port is registered on both sides. An output is driven by a
+flip-flop and an input goes to a flip-flop through no logic.
+
+Common ports of both partitions:
+
+==============  =====  ====  ==========================================================
+Port            Width  Dir   Use
+==============  =====  ====  ==========================================================
+clk             1      in    core clock
+reset           1      in    synchronous reset from the top, active high
+scan_en         1      in    scan shift enable
+scan_in         C      in    scan chain inputs (gain C = 4, lane C = 3)
+scan_out        C      out   scan chain outputs
+spare_in        2      in    spare boundary inputs, unused in revision A
+spare_out       2      out   spare boundary outputs, low in revision A
+clear           1      in    one-cycle pulse that starts the initialization sweep
+ready           1      out   high once the sweep after reset or clear has finished
+==============  =====  ====  ==========================================================
+
+The beat, sent by the top to the gain and all lanes in the same cycle:
+
+==============  =====  ==========================================================
+Port            Width  Use
+==============  =====  ==========================================================
+iss_valid       1      a subcarrier beat
+iss_phase       2      0 single, 1 pair A, 2 pair B
+iss_slot        2      context slot, block number modulo 3
+iss_block       7      resource block (memory address)
+iss_first       1      first subcarrier of the block in this symbol
+iss_last        1      last subcarrier of the block in this symbol
+iss_drop        1      dropped subcarrier (gain only)
+iss_seq         7      sequence number modulo 128 (lanes only)
+iss_mean        128    soft means, layer l re at [32l+15:32l], im at [32l+31:32l+16]
+iss_var         64     soft variances, layer l at [16l+15:16l] (gain only)
+==============  =====  ==========================================================
+
+The gain vector, from the gain to the top and from the top to all lanes:
+
+==============  =====  ==========================================================
+Port            Width  Use
+==============  =====  ==========================================================
+gain_valid      1      K of the next beat in issue order
+gain_k          160    K, layer l re at [40l+19:40l], im at [40l+39:40l+20]
+==============  =====  ==========================================================
+
+Gain only: ``cfg_noise[23:0]``, ``cfg_cov_init[19:0]``, ``cfg_cov_scale[15:0]``,
+``cfg_proc_noise[19:0]`` in, and ``gain_valid``, ``gain_k`` out.
+``spare_out[0]`` carries the variance floor's engage pulse in revision B.
+
+Lane only, besides the beat and the gain vector in:
+
+===============  =====  ====  =====================================================
+Port             Width  Dir   Use
+===============  =====  ====  =====================================================
+lane_index       2      in    the lane's position, tied at the top
+cfg_mean_scale   16     in    alpha
+smp_valid        1      in    sample valid, south edge
+smp_first        1      in    first sample of a symbol, south edge
+smp_data         64     in    the lane's two antennas, south edge
+row_valid        1      out   a predicted row
+row_antenna      1      out   0 for antenna 2k, 1 for 2k + 1
+row_block        7      out   resource block
+row_data         128    out   user u re at [32u+15:32u], im at [32u+31:32u+16]
+===============  =====  ====  =====================================================
+
+Register file and register port
+-------------------------------
+
+The registers are in the clk domain and are listed in the interface manual.
+The register port is a four-phase handshake synchronous to ``reg_clk``.
+The reg_clk side registers the request with its address, direction and data, and
+passes it to the clk side through a two-stage synchronizer.
+The address, direction and data are held while the request is high, so the clk side
+takes them as qualified data.
+The clk side performs the access once per request and raises its acknowledge,
+which returns through another synchronizer. Read data is held in a clk register
+while that acknowledge is high and captured by the reg_clk side when the
+synchronized acknowledge rises.
+
+Test
+----
+
+Full scan: every flip-flop except the two synchronizer stages of each crossing is a
+scan flop on a chain, stitched by placement at each level. The clk chains are
+balanced within 10% of each other and the reg_clk domain has its own chain.
+
+==========  ===============  ========================
+Level       clk chains       reg_clk chains
+==========  ===============  ========================
+ellijay     5                1
+gain        4                0
+lane        3 (each copy)    0
+==========  ===============  ========================
+
+The top's ports ``scan_in[21:0]`` and ``scan_out[21:0]`` carry them: bits 0 to 3
+the gain's, 4 to 15 the lanes' (three a lane in order), 16 to 20 the top's clk
+chains and 21 the reg_clk chain.
+Clock gates are ICGx1_ASAP7_75t_R or larger behind the wrapper ``clock_gate``, with
+their test enable on ``scan_en``.
+
+Revision B
+----------
+
+Revision B is a metal-only change on the frozen placement and clock tree of
+revision A.
+
+1. Variance floor. When ``S[23:18]`` is zero and the flag that marks S valid is set,
+   the low 18 bits of S are forced to one before the reciprocal, a floor of
+   2^18 - 1 (0.0625). In revision A each low bit of S reaches the reciprocal
+   through a kept inverter beside the S register, so each bit needs one spare
+   NOR2 in place of its inverter, with the engage signal as the second input.
+   The engage signal is the six-bit zero test and the valid flag in three levels
+   (three NOR2 on bit pairs, two NAND2 and one NOR2), buffered once to the 18 NOR2s.
+   The dedicated group of 25 spare gates within 10 um of the S register is therefore
+   22 NOR2, two NAND2 and one BUF. The engage signal also drives a spare flop in the
+   gain whose output is ``spare_out[0]``.
+2. Sticky status bit FLOOR in the EVENTS register, set by the engage pulse on the
+   gain's ``spare_out[0]``. The top uses one spare flop on an ungated clk leaf and at
+   most 10 spare gates. Revision A reads that bit as 0 through the same read path
+   registers.
+
+The stage from the S register to the reciprocal keeps at least 200 ps of setup slack
+at SS in revision A, for the four or five gate levels that the floor adds.
