@@ -1,0 +1,195 @@
+Design review
+=============
+
+The plan was reviewed before design work, from the requirements and the plan
+alone. Each case below was worked step by step through the plan, and each one that
+held was fixed in the Ellijay-CE specification, except row 14, which the
+constraints already handle. Rows 1 to 10 come from the first review. Rows 11 to 15
+are a second set of cases, settled as the specification now stands. Sections named
+in the fix column are those of the Ellijay-CE specification.
+
+The testbench and the flow scripts are not written yet, so every test and run in the
+last column is planned and none has been run. Bench runs carry the names they will
+have in the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 37 7 31 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 1
+     - At N = 6 the 120 products take 20 cycles to issue and the multipliers idle
+       while S is summed and inverted, so a lone block's loop takes at least 23
+       cycles. Every cycle above the carrier's 22 adds 12 cycles of latency, which
+       reached about 68 against the limit of 64.
+     - High
+     - A lone block's loop must close within 20 cycles, and N is chosen only among
+       the values that meet it. The schedule closes it in 18 cycles at N = 8 (24 at
+       N = 6), and the RTL implements N = 8 only (Gain engine schedule).
+     - Planned. ``carrier`` (block_latency_cycles at most 64) and ``workload``
+       (subcarrier_cycles).
+   * - 2
+     - With 128 accepted LLRs waiting in the regrouping buffer and samples still
+       arriving, sample j + 128 overwrote sample j before the lanes read it, and
+       every later subcarrier was paired with the wrong sample. Holding row_ready
+       low for 2,900 cycles did the same, with no tag to show it.
+     - High
+     - The detector keeps samples at most 64 subcarriers ahead of the LLRs, and
+       llr_ready falls while 48 accepted subcarriers wait. A subcarrier whose sample
+       is more than 112 older than the newest is dropped and counted (OVERRUN,
+       DROP_COUNT) (Issue rules).
+     - Planned. ``overrun`` (row_ready low for 3,000 cycles while samples arrive,
+       drops and OVERRUN against the model) and ``workload`` at one sample every
+       15 cycles.
+   * - 3
+     - After a 32-cycle core reset the first sample counted was s + 42 and the first
+       LLR s + 1, so every later pair was 41 subcarriers apart. A top that left
+       reset two edges before the partitions also counted one sample that the lanes
+       missed.
+     - High
+     - Samples are numbered from the first smp_first and LLRs are discarded until an
+       llr_first. Each llr_first is checked against its symbol's smp_first (MISMATCH,
+       then realignment). The reset reaches every level through three register
+       stages, and all levels leave reset on the same edge (Sequence numbers and
+       stream alignment, Resets).
+     - Planned. ``core_reset`` (rst_n alone in mid-traffic) and ``misalign`` (a
+       displaced llr_first), both against the model after realignment.
+   * - 4
+     - A clock gate whose enable cleared in the first reset cycle gave its flops no
+       edge. They kept their power-up state, and row_valid could read 1 (X in
+       four-state simulation) in the first cycle after release.
+     - High
+     - Clock gates are enabled while their domain is in reset, and the minimum
+       length of rst_n (8 cycles) counts the gate's latch and two edges (Resets).
+     - Planned. The four-state reset simulation (no control output unknown after
+       reset) and ``min_resets`` (each reset at its minimum length from a random
+       start state).
+   * - 5
+     - The first block after reset read covariance and mean words never written since
+       power-up. An X, or a covariance that is not positive definite, passed through
+       S, the reciprocal and K and was written back, and the block never recovered.
+     - High
+     - After every core reset and every clear the gain writes the initial covariance
+       and the lanes write zero means into all 128 words (130 cycles). llr_ready
+       stays low until both have finished (Initialization and clear).
+     - Planned. The four-state reset simulation, and ``core_reset``, which checks
+       that llr_ready stays low until the sweep ends and that the first block's rows
+       match the model.
+   * - 6
+     - With two-input spares the six-bit zero test, the buffered select of about 14
+       bits and the replacement took four or five levels, 160 to 190 ps against
+       60 ps kept. Spare clusters at one per 1,250 um2 could not supply 15 gates
+       near the S register. A signed S rounded below zero escaped the floor, and an
+       engage signal without a valid qualifier set the status bit while the engine
+       idled.
+     - High
+     - The stage from the S register to the reciprocal keeps 200 ps of setup slack
+       at SS in revision A. S is unsigned, saturated at zero and 24 bits wide. A
+       dedicated group of 25 spare gates stands within 10 um of the S register, and
+       engagement is qualified by the S-valid flop (Revision B).
+     - Planned. The revision A timing of the S-to-reciprocal stage at SS, the
+       spare-coverage script, and revision B bench runs with a small S (FLOOR sets)
+       and with idle periods (FLOOR stays clear).
+   * - 7
+     - M7 runs north to south and the partitions own M2 to M6, so the top's east-west
+       wires run in the north strip. A strip 12 um tall gave about 425 usable tracks
+       against about 530 wires at the cut beside the top region.
+     - High
+     - The strip is 25 um tall (40 um above the gain). Each side carries one
+       broadcast bus tapped by both of its lanes and one row bus merged inside the
+       strip, about 400 wires at the cut.
+     - Planned. Global route of the top at the first full pass, with no overflow in
+       the strip.
+   * - 8
+     - With row_ready low for 16 cycles, the rows of block n + 1 reached the row
+       register while the eight rows of block n were still held, and overwrote them.
+     - Medium
+     - Rows pass through a 16-entry row FIFO. A block's last subcarrier is issued
+       only when eight places are free after those reserved for rows in flight
+       (Issue rules).
+     - Planned. ``backpressure`` (random stretches of row_ready low, every row
+       against the model).
+   * - 9
+     - At five lane multipliers the last update of 32 products took 9 cycles and the
+       prediction another 6, not 4 and 3, which left 5 or 6 cycles of latency
+       margin.
+     - Medium
+     - Each lane forms alpha h and alpha e while the gain engine runs, so the
+       predicted means need one pass of 32 products, 8 cycles at M = 6. The budget
+       is 53 cycles against 64 (Latency).
+     - Planned. ``carrier`` (block_latency_cycles).
+   * - 10
+     - The reg_clk domain holds about 79 flops. Balancing every chain within 10% of
+       that one allowed about 87 flops a chain, which needed 69 chains and 138 scan
+       pins.
+     - Medium
+     - Only the clk chains are balanced within 10% of each other, and the reg_clk
+       domain has its own chain, 22 chains in all (Test).
+     - Planned. The floorplan and scan check (chain lengths) and the scan shift
+       simulation through every chain.
+   * - 11
+     - A core reset ended with samples at subcarrier 40 of symbol n + 1 and LLRs at
+       subcarrier 1,270 of symbol n, a legal lead of 42. The llr_first of n + 1 and
+       the smp_first of n + 2 both took number 0. The LLRs of n + 1 were issued
+       before any sample was counted, the lanes read stale words, and the means of
+       all 106 blocks were corrupted before MISMATCH showed at n + 2.
+     - High
+     - Fixed. An llr_first with no counted smp_first leaves the stream out of
+       alignment, and the LLRs of its symbol are discarded. A subcarrier is issued
+       only once its sample has arrived (Sequence numbers and stream alignment,
+       Issue rules).
+     - Planned. ``core_reset`` with a reset that ends inside a symbol, and
+       ``misalign``.
+   * - 12
+     - With row_ready low, two blocks filled the 16-entry row FIFO and a third
+       block's last subcarrier waited. Samples kept arriving, and within 128 of them
+       (about 2,900 cycles) its sample was overwritten. Dropped with no update, it
+       left the block unpredicted, its eight rows never sent, eleven updates lost
+       and eight FIFO places reserved for good.
+     - High
+     - Fixed. A dropped subcarrier passes through the gain and the lanes with zero
+       gain and its covariance unchanged. A dropped last subcarrier therefore still
+       predicts, writes back and returns its eight rows (Gain engine, Lanes).
+     - Planned. ``overrun`` and ``backpressure``.
+   * - 13
+     - A clear written after six of block 7's twelve LLRs had been accepted either
+       hung the tracker, because draining needed six more LLRs while llr_ready was
+       held low, or let block 7's working state be written back over the sweep. If
+       the gain and the lanes chose differently, a block kept a converged covariance
+       with zero means and reacquired the channel very slowly.
+     - High
+     - Fixed. On a clear the top accepts LLRs to the end of the open block and then
+       holds llr_ready low. Every accepted subcarrier is issued and every block
+       written back before the gain and the lanes sweep together (Initialization and
+       clear).
+     - Planned. ``regmap`` with a clear written in the middle of a block during
+       traffic.
+   * - 14
+     - The FFT and the detector are balanced to the same root with about 560 ps of
+       insertion. Port delays set against the ideal clk edge on a propagated tree
+       would give an LLR path 1,250 + 560 - 625 - 30 = 1,155 ps inside the block
+       where 595 ps is real. A 900 ps path from llr_valid or row_ready would pass
+       with 255 ps of slack and fail in silicon by about 305 ps.
+     - High
+     - None needed. The constraints count port delays from the mean clock arrival
+       at the registers (the sign-off's at_mean_arrival method), so an input is
+       judged against the real flop edge and has 1,250 - 625 - 30 = 595 ps inside
+       the block.
+     - Planned. Sign-off timing of the top, which checks port budgets and skew at
+       the port registers.
+   * - 15
+     - A fixed floor must force the 18 low bits of S. The zero test of six bits with
+       the valid flag needs six two-input gates and the select one buffer, which
+       leaves 18 gates, one a bit. A bit available only in the polarity its logic
+       uses needs two inverting spares to force, 43 gates against 25.
+     - High
+     - Fixed. In revision A each low bit of S reaches the reciprocal through a kept
+       inverter, which revision B replaces by one spare NOR2 with the engage signal
+       as its second input. The group is 22 NOR2, two NAND2 and one BUF (Revision B).
+     - Planned. The spare-coverage script (the group's mix and distance), the
+       revision A timing of the S-to-reciprocal stage, and the revision B
+       equivalence proof and bench runs.
