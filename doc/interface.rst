@@ -75,23 +75,24 @@ each LLR with the sample of the same number. The outcome in each case:
 Case                                                          Outcome
 ============================================================  ============================================================
 LLRs before the first ``llr_first`` after reset               accepted and discarded
-``llr_first`` whose symbol's ``smp_first`` was counted        the stream aligns to that symbol
-``llr_first`` whose symbol's ``smp_first`` was not counted    the symbol's LLRs are accepted and discarded, no event
-(reset ended within the symbol)
-aligned ``llr_first`` whose number differs from its sample's  MISMATCH is set, and the stream realigns to the sample
-``llr_first`` in the middle of a block, or an LLR past        MISMATCH is set. The open block is closed with dropped
-subcarrier 1,271 without ``llr_first``                        subcarriers. A missing ``llr_first`` leaves the stream
-                                                              out of alignment until the next one
+``llr_first`` after a counted ``smp_first``                   the stream aligns to that symbol
+``llr_first`` with no counted ``smp_first`` since the last    the symbol's LLRs are accepted and discarded. MISMATCH is
+one used (reset ended within the symbol)                      set if the stream was aligned
+a symbol sent with no LLRs                                    skipped, no event
+``llr_first`` before subcarrier 1,272 of the aligned symbol   MISMATCH is set. An open block is closed with dropped
+                                                              subcarriers, and the stream realigns to the new symbol
+an LLR past subcarrier 1,271 without ``llr_first``            MISMATCH is set, and the stream is out of alignment until
+                                                              the next ``llr_first``
 ============================================================  ============================================================
 
 Sample overwrite
 ~~~~~~~~~~~~~~~~
 
-The sample delay holds 128 subcarriers. When the engine comes to a subcarrier
-whose sample is more than 112 subcarriers older than the newest, that subcarrier is
-dropped: it leaves its block's covariance and means unchanged, and if it is the
-block's last the block's rows are still predicted and returned. OVERRUN is set and
-DROP_COUNT counts it. A subcarrier whose sample has not yet arrived waits for it.
+The sample delay holds 128 subcarriers. A subcarrier is dropped if the sample
+113 subcarriers after its own has arrived before the engine comes to it: it leaves
+its block's covariance and means unchanged, and if it is the block's last the
+block's rows are still predicted and returned. OVERRUN is set and DROP_COUNT counts
+it. A subcarrier whose sample has not yet arrived waits for it.
 
 Rows
 ----
@@ -140,7 +141,7 @@ Address  Name              Access  Reset       Fields
 0x04     NOISE             RW      0x010000    [23:0] N0, Q2.22
 0x05     COV_INIT          RW      0x20000     [19:0] initial covariance diagonal, Q2.17
 0x06     COV_SCALE         RW      0x7E00      [15:0] alpha squared, Q1.15
-0x07     PROC_NOISE        RW      0x00400     [19:0] process noise q, Q2.17, below 2^19
+0x07     PROC_NOISE        RW      0x00800     [19:0] process noise q, Q2.17, below 2^19
 0x08     MEAN_SCALE        RW      0x7F00      [15:0] alpha, Q1.15
 0x09     MODULATION        RW      0           [2l+1:2l] layer l: 0 QPSK, 1 16QAM, 2 64QAM, 3 256QAM
 0x0A     DROP_COUNT        RO      0           [15:0] dropped subcarriers, saturating at 65,535
@@ -166,12 +167,14 @@ EVENTS write of 1 in the cycle the same event occurs            the event wins a
 register access during the initialization sweep or a clear      served normally. A write to CONTROL.CLEAR during a clear is
                                                                 ignored
 configuration write during traffic                              takes effect for subcarriers issued afterwards
-``rst_n`` asserted during an access                             ``reg_ack`` is not raised while the core is in reset. The
-                                                                access is performed after the reset ends if ``reg_req`` is
-                                                                still high, or not at all if it was acknowledged before
+``rst_n`` asserted during an access                             ``reg_ack`` is not raised while the core is in reset, and once
+                                                                raised it stays high until ``reg_req`` falls. An access that
+                                                                reached the clk side before the reset is performed again after
+                                                                it if ``reg_req`` is still high then
 ``reg_rst_n`` asserted during an access                         ``reg_ack`` and ``reg_rdata`` fall to 0. A write already
-                                                                passed to the clk side completes there. After the reset the
-                                                                port takes a new request only once ``reg_req`` has been low
+                                                                passed to the clk side completes there. The port then takes a
+                                                                request only after it has seen ``reg_req`` low, during the
+                                                                reset or after it
 ``rst_n`` during traffic                                        open blocks are discarded, rows in the FIFO are lost,
                                                                 ``llr_ready`` and ``row_valid`` fall in the cycle the reset
                                                                 reaches the top and stay low until the initialization ends
@@ -183,8 +186,10 @@ Resets
 =============  ==================  =======================================================================
 Reset          Minimum length      While asserted
 =============  ==================  =======================================================================
-``rst_n``      8 clk cycles        ``llr_ready`` and ``row_valid`` low, registers at reset values
-``reg_rst_n``  4 reg_clk cycles    ``reg_ack`` low and ``reg_rdata`` 0
+``rst_n``      8 clk cycles        ``llr_ready`` and ``row_valid`` low from the sixth clk edge after
+                                   ``rst_n`` falls, registers at reset values
+``reg_rst_n``  4 reg_clk cycles    ``reg_ack`` low and ``reg_rdata`` 0 from the third reg_clk edge after
+                                   ``reg_rst_n`` falls
 =============  ==================  =======================================================================
 
 Both resets are asserted and released asynchronously. A reset of one domain

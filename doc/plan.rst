@@ -98,7 +98,7 @@ covariance off    20+20   Q2.17 signed         upper triangle only, P_ji = conj(
 g                 20+20   Q2.17 signed
 S                 24      Q2.22 unsigned       saturated at 0 and at 2^24 - 1
 r                 19      Q5.14 unsigned
-gg                20(+20) Q2.17 signed         outer product g g^H, upper triangle
+gg                20+20   Q2.17 signed         outer product g g^H, upper triangle
 K                 20+20   Q4.15 signed
 mean h            16+16   Q2.13 signed
 innovation e      18+18   Q4.13 signed
@@ -234,17 +234,20 @@ Samples and LLRs carry no tag, so the top numbers them.
 * After a core reset the LLR stream is out of alignment, and accepted LLRs are
   discarded until an ``llr_first``. At an accepted ``llr_first`` with a pending
   symbol start, the LLR takes that number, the pending start is consumed and the
-  stream is aligned. If the stream was aligned and its own count disagreed, the
-  MISMATCH event is set. At an ``llr_first`` with no pending symbol start, the
-  symbol's own ``smp_first`` was not counted, so the stream leaves alignment and
-  that symbol's LLRs are discarded.
+  stream is aligned. Because samples lead LLRs by less than a symbol, the pending
+  start always belongs to the LLR's own symbol. A symbol sent without LLRs (a
+  reference-signal symbol) is therefore skipped without any event.
+* At an ``llr_first`` with no pending symbol start, the symbol's own ``smp_first``
+  was not counted, so that symbol's LLRs are discarded. MISMATCH is set if the
+  stream was aligned.
 * In alignment, each accepted LLR takes the next number j and its position
   p (0 to 1,271) in the symbol: block ``p / 12`` and subcarrier ``p mod 12``.
   It is written to the regrouping buffer at ``j mod 128``.
-* An LLR after position 1,271 without ``llr_first``, or an ``llr_first`` in the
-  middle of a block, sets MISMATCH. If a block is open then, the top first closes
-  it with dropped subcarriers up to its twelfth, holding ``llr_ready`` low while
-  it does.
+* An ``llr_first`` before position 1,272 of the aligned symbol, or an LLR after
+  position 1,271 without ``llr_first``, sets MISMATCH. If a block is open then, the
+  top first closes it with dropped subcarriers up to its twelfth, holding
+  ``llr_ready`` low while it does. A missing ``llr_first`` leaves the stream out of
+  alignment until the next one.
 
 An LLR is accepted in a cycle where ``llr_valid`` and ``llr_ready`` are both high.
 ``llr_ready`` is low while 48 accepted subcarriers wait for the engine, during a
@@ -258,17 +261,19 @@ Only the two oldest blocks that still have subcarriers to issue are eligible, an
 a block's subcarriers are issued in order. A subcarrier j may be issued when
 
 * its LLR has been accepted,
-* its sample has arrived: ``D = (W - j) mod 2^16`` lies between 1 and 32,767,
+* its sample has arrived, that is W > j,
 * for a block's last subcarrier, the row FIFO has eight free places after those
   reserved for rows still in flight, and no other block's last subcarrier is in
   the same frame,
 * for a block's first subcarrier, its context slot is free (below).
 
-If D exceeds 112 the sample has been or may be overwritten, so the subcarrier is
-dropped: it is issued with the drop flag, its gain is zero and its covariance is
-unchanged, the OVERRUN event is set and DROP_COUNT counts it. The margin of 16
-samples covers the time from issue to the lanes' read.
-If D is 0 or above 32,767 the sample has not arrived and the controller waits.
+A subcarrier is dropped if sample j + 113 arrived before it is issued, since the lanes
+read sample j up to 15 cycles after the issue decision and sample j + 128 overwrites
+it. It is then issued with the drop flag, its gain is zero and its covariance is
+unchanged, the OVERRUN event is set and DROP_COUNT counts it.
+The rule is kept exactly however long a subcarrier waits: the top marks a buffered
+subcarrier as stale when sample j + 113 arrives (or when it is written after that),
+so no comparison of wrapping counters decides it.
 
 Gain engine schedule
 --------------------
@@ -551,13 +556,16 @@ revision A.
 1. Variance floor. When ``S[23:18]`` is zero and the flag that marks S valid is set,
    the low 18 bits of S are forced to one before the reciprocal, a floor of
    2^18 - 1 (0.0625). In revision A each low bit of S reaches the reciprocal
-   through a kept inverter beside the S register, so each bit needs one spare
-   NOR2 in place of its inverter, with the engage signal as the second input.
+   through a kept inverter beside the S register, and the reciprocal takes the
+   inverted bits. Each bit then needs one spare NOR2 in place of its inverter, with
+   the engage signal as the second input: the NOR2 gives 0, an inverted one, while
+   the floor is engaged.
    The engage signal is the six-bit zero test and the valid flag in three levels
    (three NOR2 on bit pairs, two NAND2 and one NOR2), buffered once to the 18 NOR2s.
    The dedicated group of 25 spare gates within 10 um of the S register is therefore
-   22 NOR2, two NAND2 and one BUF. The engage signal also drives a spare flop in the
-   gain whose output is ``spare_out[0]``.
+   22 NOR2, two NAND2 and one BUF. The engage signal also drives a spare flop of the
+   gain whose output is ``spare_out[0]``, so that the boundary stays registered.
+   That flop is in addition to the 25 gates.
 2. Sticky status bit FLOOR in the EVENTS register, set by the engage pulse on the
    gain's ``spare_out[0]``. The top uses one spare flop on an ungated clk leaf and at
    most 10 spare gates. Revision A reads that bit as 0 through the same read path
