@@ -1,0 +1,862 @@
+package ellijay_model_pkg;
+
+  localparam int BLOCKS = 106;
+  localparam int BLOCK_SUBCARRIERS = 12;
+  localparam int SYMBOL_SUBCARRIERS = 1272;
+  localparam int ANTENNAS = 8;
+  localparam int LAYERS = 4;
+  localparam int PAIRS = 6;
+  localparam int DROP_AGE = 112;
+  localparam int LLR_WAIT_LIMIT = 48;
+  localparam int ROW_FIFO_DEPTH = 16;
+  localparam int GAIN_MULTIPLIERS = 8;
+
+  // register map
+  localparam int ADDR_ID = 8'h00;
+  localparam int ADDR_CONTROL = 8'h01;
+  localparam int ADDR_STATUS = 8'h02;
+  localparam int ADDR_EVENTS = 8'h03;
+  localparam int ADDR_NOISE = 8'h04;
+  localparam int ADDR_COV_INIT = 8'h05;
+  localparam int ADDR_COV_SCALE = 8'h06;
+  localparam int ADDR_PROC_NOISE = 8'h07;
+  localparam int ADDR_MEAN_SCALE = 8'h08;
+  localparam int ADDR_MODULATION = 8'h09;
+  localparam int ADDR_DROP_COUNT = 8'h0A;
+  localparam int ADDR_SUBCARRIERS = 8'h0B;
+  localparam int REGISTER_COUNT = 12;
+
+  localparam logic [31:0] ID_VALUE = 32'h454C4A59;
+  localparam logic [31:0] NOISE_RESET = 32'h0001_0000;
+  localparam logic [31:0] COV_INIT_RESET = 32'h0002_0000;
+  localparam logic [31:0] COV_SCALE_RESET = 32'h0000_7E00;
+  localparam logic [31:0] PROC_NOISE_RESET = 32'h0000_0400;
+  localparam logic [31:0] MEAN_SCALE_RESET = 32'h0000_7F00;
+
+  localparam int EVENT_OVERRUN = 0;
+  localparam int EVENT_MISMATCH = 1;
+  localparam int EVENT_FLOOR = 2;
+
+  typedef struct packed {
+    logic [23:0] noise;
+    logic [19:0] cov_init;
+    logic [15:0] cov_scale;
+    logic [19:0] proc_noise;
+    logic [15:0] mean_scale;
+    logic [7:0] modulation;
+  } config_t;
+
+  function automatic config_t config_reset();
+    config_t c;
+    c.noise = NOISE_RESET[23:0];
+    c.cov_init = COV_INIT_RESET[19:0];
+    c.cov_scale = COV_SCALE_RESET[15:0];
+    c.proc_noise = PROC_NOISE_RESET[19:0];
+    c.mean_scale = MEAN_SCALE_RESET[15:0];
+    c.modulation = 8'h00;
+    return c;
+  endfunction
+
+  // writable bits of each register, 0 for read-only and unmapped
+  function automatic logic [31:0] register_write_mask(int address);
+    case (address)
+      ADDR_NOISE: return 32'h00FF_FFFF;
+      ADDR_COV_INIT: return 32'h000F_FFFF;
+      ADDR_COV_SCALE: return 32'h0000_FFFF;
+      ADDR_PROC_NOISE: return 32'h000F_FFFF;
+      ADDR_MEAN_SCALE: return 32'h0000_FFFF;
+      ADDR_MODULATION: return 32'h0000_00FF;
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  // rounding and saturation
+  function automatic longint rnd(longint x, int s);
+    if (s == 0)
+      return x;
+    return (x + (64'sd1 <<< (s - 1))) >>> s;
+  endfunction
+
+  function automatic longint sat(longint x, int n);
+    longint high;
+    longint low;
+    high = (64'sd1 <<< (n - 1)) - 1;
+    low = -(64'sd1 <<< (n - 1));
+    if (x > high)
+      return high;
+    if (x < low)
+      return low;
+    return x;
+  endfunction
+
+  function automatic longint usat(longint x, int n);
+    longint high;
+    high = (64'sd1 <<< n) - 1;
+    if (x > high)
+      return high;
+    if (x < 0)
+      return 0;
+    return x;
+  endfunction
+
+  function automatic longint min2(longint a, longint b);
+    return (a < b) ? a : b;
+  endfunction
+
+  function automatic longint max2(longint a, longint b);
+    return (a > b) ? a : b;
+  endfunction
+
+  // soft-symbol builder
+  function automatic int tanh_value(logic [4:0] llr);
+    int table_value [32] = '{
+      -127, -127, -127, -127, -126, -126, -125, -124,
+      -122, -120, -115, -108, -97, -81, -59, -31,
+      0, 31, 59, 81, 97, 108, 115, 120,
+      122, 124, 125, 126, 126, 127, 127, 127};
+    int index;
+    index = int'($signed(llr)) + 16;
+    return table_value[index];
+  endfunction
+
+  function automatic int mean_gain(int m);
+    case (m)
+      1: return 23170;
+      2: return 10362;
+      3: return 5056;
+      default: return 2513;
+    endcase
+  endfunction
+
+  function automatic int variance_gain(int m);
+    case (m)
+      1: return 32768;
+      2: return 6554;
+      3: return 1560;
+      default: return 386;
+    endcase
+  endfunction
+
+  function automatic void soft_axis(int t0, int t1, int t2, int t3, int m, output longint mu, output longint second);
+    longint t [4];
+    longint e;
+    longint f;
+    longint c;
+    longint p;
+    t[0] = t0;
+    t[1] = t1;
+    t[2] = t2;
+    t[3] = t3;
+    e = 128;
+    f = 128;
+    for (int k = m - 2; k >= 0; k--) begin
+      c = 64'sd1 <<< (m - 1 - k);
+      p = (t[k + 1] * e) >>> 7;
+      f = c * c * 128 - 2 * c * p + f;
+      e = c * 128 - p;
+    end
+    mu = (t[0] * e) >>> 7;
+    second = f;
+  endfunction
+
+  // one layer: 8 LLRs of 5 bits, m bits an axis
+  function automatic void soft_symbol(logic [39:0] llrs, int m, output int mean_re, output int mean_im, output int variance);
+    int t [8];
+    longint mu_i;
+    longint mu_q;
+    longint f_i;
+    longint f_q;
+    longint v;
+    for (int b = 0; b < 8; b++)
+      t[b] = tanh_value(llrs[5 * b +: 5]);
+    soft_axis(t[0], t[2], t[4], t[6], m, mu_i, f_i);
+    soft_axis(t[1], t[3], t[5], t[7], m, mu_q, f_q);
+    v = max2(f_i + f_q - ((mu_i * mu_i + mu_q * mu_q) >>> 7), 0);
+    mean_re = int'(rnd(mu_i * mean_gain(m), 9));
+    mean_im = int'(rnd(mu_q * mean_gain(m), 9));
+    variance = int'(usat(rnd(v * variance_gain(m), 9), 16));
+  endfunction
+
+  // reciprocal, 2^36 / S in Q5.14
+  function automatic int recip(int s);
+    int n;
+    longint z;
+    longint m;
+    longint i;
+    longint y0;
+    longint p;
+    longint d;
+    longint y1;
+    if (s == 0)
+      return (1 << 19) - 1;
+    n = 0;
+    while (((s << n) & 32'h0080_0000) == 0)
+      n++;
+    z = (longint'(s) << n) & 64'hFF_FFFF;
+    m = z >> 8;
+    i = (m >> 8) & 64'h7F;
+    y0 = (64'sd1 <<< 31) / (32768 + 256 * i + 128);
+    p = m * y0;
+    d = (64'sd1 <<< 32) - p;
+    y1 = min2((y0 * (d >> 16)) >> 15, 65535);
+    if (n < 3)
+      return int'(y1 >> (3 - n));
+    return int'(min2(y1 << (n - 3), (1 << 19) - 1));
+  endfunction
+
+  function automatic int pair_index(int i, int j);
+    case ({i[1:0], j[1:0]})
+      4'b0001: return 0;
+      4'b0010: return 1;
+      4'b0011: return 2;
+      4'b0110: return 3;
+      4'b0111: return 4;
+      default: return 5;
+    endcase
+  endfunction
+
+  // filter state of every resource block
+  class ellijay_state;
+    int diag [BLOCKS][LAYERS];
+    int off_re [BLOCKS][PAIRS];
+    int off_im [BLOCKS][PAIRS];
+    int mean_re [BLOCKS][ANTENNAS][LAYERS];
+    int mean_im [BLOCKS][ANTENNAS][LAYERS];
+
+    // results of the last subcarrier, for inspection
+    int last_s;
+    int last_r;
+    int last_k_re [LAYERS];
+    int last_k_im [LAYERS];
+
+    function new(int cov_init);
+      initialize(cov_init);
+    endfunction
+
+    function void initialize(int cov_init);
+      for (int b = 0; b < BLOCKS; b++) begin
+        for (int i = 0; i < LAYERS; i++)
+          diag[b][i] = cov_init;
+        for (int p = 0; p < PAIRS; p++) begin
+          off_re[b][p] = 0;
+          off_im[b][p] = 0;
+        end
+        for (int r = 0; r < ANTENNAS; r++)
+          for (int l = 0; l < LAYERS; l++) begin
+            mean_re[b][r][l] = 0;
+            mean_im[b][r][l] = 0;
+          end
+      end
+    endfunction
+
+    function void covariance(int block, int i, int j, output longint re, output longint im);
+      if (i == j) begin
+        re = diag[block][i];
+        im = 0;
+      end else if (i < j) begin
+        re = off_re[block][pair_index(i, j)];
+        im = off_im[block][pair_index(i, j)];
+      end else begin
+        re = off_re[block][pair_index(j, i)];
+        im = -longint'(off_im[block][pair_index(j, i)]);
+      end
+    endfunction
+
+    // gain engine: returns K and updates (and at the last subcarrier predicts) the covariance
+    function void gain(int block, int a_re [LAYERS], int a_im [LAYERS], int v [LAYERS], bit drop, bit last,
+                       config_t cfg, output int k_re [LAYERS], output int k_im [LAYERS]);
+      longint g_re [LAYERS];
+      longint g_im [LAYERS];
+      longint sum_re;
+      longint sum_im;
+      longint p_re;
+      longint p_im;
+      longint x;
+      longint v_sum;
+      longint s;
+      longint r;
+      longint q;
+      longint q_re;
+      longint q_im;
+      longint d;
+      longint scale;
+      longint noise;
+      int p;
+
+      // g = P a*
+      for (int i = 0; i < LAYERS; i++) begin
+        sum_re = 0;
+        sum_im = 0;
+        for (int j = 0; j < LAYERS; j++) begin
+          covariance(block, i, j, p_re, p_im);
+          sum_re += p_re * a_re[j] + p_im * a_im[j];
+          sum_im += p_im * a_re[j] - p_re * a_im[j];
+        end
+        g_re[i] = sat(rnd(sum_re, 13), 20);
+        g_im[i] = sat(rnd(sum_im, 13), 20);
+      end
+
+      // innovation variance and reciprocal
+      x = 0;
+      v_sum = 0;
+      for (int i = 0; i < LAYERS; i++) begin
+        x += a_re[i] * g_re[i] - a_im[i] * g_im[i];
+        v_sum += v[i];
+      end
+      noise = longint'(cfg.noise);
+      s = usat(rnd(x, 8) + noise + (v_sum << 8), 24);
+      r = drop ? 0 : recip(int'(s));
+      last_s = int'(s);
+      last_r = int'(r);
+
+      // Riccati update from the old g
+      for (int i = 0; i < LAYERS; i++) begin
+        q = sat(rnd(g_re[i] * g_re[i] + g_im[i] * g_im[i], 17), 20);
+        d = diag[block][i] - rnd(r * q, 14);
+        diag[block][i] = int'(min2(max2(d, 0), (1 << 19) - 1));
+      end
+      for (int i = 0; i < LAYERS; i++)
+        for (int j = i + 1; j < LAYERS; j++) begin
+          p = pair_index(i, j);
+          q_re = sat(rnd(g_re[i] * g_re[j] + g_im[i] * g_im[j], 17), 20);
+          q_im = sat(rnd(g_im[i] * g_re[j] - g_re[i] * g_im[j], 17), 20);
+          off_re[block][p] = int'(sat(off_re[block][p] - rnd(r * q_re, 14), 20));
+          off_im[block][p] = int'(sat(off_im[block][p] - rnd(r * q_im, 14), 20));
+        end
+      for (int i = 0; i < LAYERS; i++) begin
+        k_re[i] = int'(sat(rnd(r * g_re[i], 16), 20));
+        k_im[i] = int'(sat(rnd(r * g_im[i], 16), 20));
+        last_k_re[i] = k_re[i];
+        last_k_im[i] = k_im[i];
+      end
+
+      // prediction to the next symbol
+      if (last) begin
+        scale = longint'(cfg.cov_scale);
+        noise = longint'(cfg.proc_noise);
+        for (int i = 0; i < LAYERS; i++)
+          diag[block][i] = int'(min2(rnd(diag[block][i] * scale, 15) + noise, (1 << 19) - 1));
+        for (int pair = 0; pair < PAIRS; pair++) begin
+          off_re[block][pair] = int'(sat(rnd(off_re[block][pair] * scale, 15), 20));
+          off_im[block][pair] = int'(sat(rnd(off_im[block][pair] * scale, 15), 20));
+        end
+      end
+    endfunction
+
+    // one lane antenna: innovation, then the mean update or the prediction
+    function void lane(int block, int antenna, int a_re [LAYERS], int a_im [LAYERS], int y_re, int y_im,
+                       int k_re [LAYERS], int k_im [LAYERS], bit last, config_t cfg);
+      longint sum_re;
+      longint sum_im;
+      longint e_re;
+      longint e_im;
+      longint h_re;
+      longint h_im;
+      longint scale;
+      sum_re = 0;
+      sum_im = 0;
+      for (int l = 0; l < LAYERS; l++) begin
+        h_re = mean_re[block][antenna][l];
+        h_im = mean_im[block][antenna][l];
+        sum_re += a_re[l] * h_re - a_im[l] * h_im;
+        sum_im += a_re[l] * h_im + a_im[l] * h_re;
+      end
+      e_re = sat(y_re - rnd(sum_re, 13), 18);
+      e_im = sat(y_im - rnd(sum_im, 13), 18);
+      scale = cfg.mean_scale;
+      if (last) begin
+        e_re = sat(rnd(scale * e_re, 15), 18);
+        e_im = sat(rnd(scale * e_im, 15), 18);
+      end
+      for (int l = 0; l < LAYERS; l++) begin
+        h_re = mean_re[block][antenna][l];
+        h_im = mean_im[block][antenna][l];
+        if (last) begin
+          h_re = rnd(scale * h_re, 15);
+          h_im = rnd(scale * h_im, 15);
+        end
+        mean_re[block][antenna][l] = int'(sat(h_re + rnd(k_re[l] * e_re - k_im[l] * e_im, 15), 16));
+        mean_im[block][antenna][l] = int'(sat(h_im + rnd(k_re[l] * e_im + k_im[l] * e_re, 15), 16));
+      end
+    endfunction
+
+    // a whole subcarrier: llr and sample words as at the top's ports
+    function void subcarrier(int block, logic [159:0] llr, logic [255:0] sample, bit drop, bit last, config_t cfg);
+      int a_re [LAYERS];
+      int a_im [LAYERS];
+      int v [LAYERS];
+      int k_re [LAYERS];
+      int k_im [LAYERS];
+      for (int l = 0; l < LAYERS; l++)
+        soft_symbol(llr[40 * l +: 40], int'(cfg.modulation[2 * l +: 2]) + 1, a_re[l], a_im[l], v[l]);
+      gain(block, a_re, a_im, v, drop, last, cfg, k_re, k_im);
+      for (int r = 0; r < ANTENNAS; r++)
+        lane(block, r, a_re, a_im, int'($signed(sample[32 * r +: 16])), int'($signed(sample[32 * r + 16 +: 16])),
+             k_re, k_im, last, cfg);
+    endfunction
+
+    function logic [127:0] row(int block, int antenna);
+      logic [127:0] word;
+      for (int u = 0; u < LAYERS; u++) begin
+        word[32 * u +: 16] = 16'(mean_re[block][antenna][u]);
+        word[32 * u + 16 +: 16] = 16'(mean_im[block][antenna][u]);
+      end
+      return word;
+    endfunction
+  endclass
+
+  // one accepted subcarrier as numbered by the top
+  class ellijay_subcarrier;
+    longint number;
+    int position;
+    int block;
+    int index;
+    bit last;
+    bit forced_drop;
+    logic [159:0] llr;
+    config_t cfg;
+    longint accepted_at;
+    longint earliest;
+    longint latest;
+    bit drop;
+  endclass
+
+  // one resource block of one symbol, from its first subcarrier to its rows
+  class ellijay_block;
+    int block;
+    int ordinal;
+    ellijay_subcarrier subcarriers [$];
+    bit closed;
+    bit resolved;
+    bit clear_after;
+    longint first_row_at;
+    longint last_earliest;
+    longint last_latest;
+    logic [127:0] rows [ANTENNAS];
+    int dropped;
+    int overruns;
+  endclass
+
+  // stream alignment, the drop rule and the rows, at the transaction level with cycle stamps
+  class ellijay_model;
+    ellijay_state state;
+    config_t cfg;
+
+    // sample numbering
+    bit counting;
+    longint sample_count;
+    longint pending_start;
+    logic [255:0] samples [longint];
+    longint sample_at [$];
+
+    // llr numbering
+    bit aligned;
+    longint next_sequence;
+    int position;
+    ellijay_block open_block;
+    int block_ordinal;
+
+    // blocks waiting for their rows, oldest first
+    ellijay_block closed_blocks [$];
+    ellijay_block history [$];
+    longint row_taken_at [$];
+
+    // sticky events, counters and their change times
+    bit overrun;
+    bit mismatch;
+    int drop_count;
+    longint subcarrier_count;
+    longint mismatch_at;
+    longint alignment_changed_at;
+
+    // issue timing bounds
+    int sample_lag;
+    int liveness;
+    int step;
+    string error_text;
+
+    function new();
+      cfg = config_reset();
+      state = new(int'(cfg.cov_init));
+      sample_lag = 8;
+      liveness = 250;
+      step = 100;
+      core_reset(0);
+    endfunction
+
+    function void core_reset(longint now);
+      cfg = config_reset();
+      state = new(int'(cfg.cov_init));
+      counting = 0;
+      sample_count = 0;
+      pending_start = -1;
+      samples.delete();
+      sample_at.delete();
+      aligned = 0;
+      next_sequence = 0;
+      position = 0;
+      open_block = null;
+      block_ordinal = 0;
+      closed_blocks.delete();
+      history.delete();
+      row_taken_at.delete();
+      overrun = 0;
+      mismatch = 0;
+      drop_count = 0;
+      subcarrier_count = 0;
+      mismatch_at = -1;
+      alignment_changed_at = now;
+      error_text = "";
+    endfunction
+
+    function void write_register(int address, logic [31:0] data);
+      case (address)
+        ADDR_NOISE: cfg.noise = data[23:0];
+        ADDR_COV_INIT: cfg.cov_init = data[19:0];
+        ADDR_COV_SCALE: cfg.cov_scale = data[15:0];
+        ADDR_PROC_NOISE: cfg.proc_noise = data[19:0];
+        ADDR_MEAN_SCALE: cfg.mean_scale = data[15:0];
+        ADDR_MODULATION: cfg.modulation = data[7:0];
+        ADDR_EVENTS: begin
+          if (data[EVENT_OVERRUN])
+            overrun = 0;
+          if (data[EVENT_MISMATCH])
+            mismatch = 0;
+        end
+        default: ;
+      endcase
+    endfunction
+
+    function logic [31:0] config_register(int address);
+      case (address)
+        ADDR_NOISE: return 32'(cfg.noise);
+        ADDR_COV_INIT: return 32'(cfg.cov_init);
+        ADDR_COV_SCALE: return 32'(cfg.cov_scale);
+        ADDR_PROC_NOISE: return 32'(cfg.proc_noise);
+        ADDR_MEAN_SCALE: return 32'(cfg.mean_scale);
+        ADDR_MODULATION: return 32'(cfg.modulation);
+        default: return 32'h0;
+      endcase
+    endfunction
+
+    // samples: counted from the first smp_first after a core reset
+    function void sample(bit first, logic [255:0] data, longint now);
+      if (!counting && !first)
+        return;
+      counting = 1;
+      if (first)
+        pending_start = sample_count;
+      samples[sample_count] = data;
+      sample_at.push_back(now);
+      sample_count++;
+    endfunction
+
+    // W as seen at the pins: samples that arrived in or before cycle now
+    function longint samples_by(longint now);
+      int low;
+      int high;
+      int middle;
+      low = 0;
+      high = sample_at.size();
+      while (low < high) begin
+        middle = (low + high) / 2;
+        if (sample_at[middle] <= now)
+          low = middle + 1;
+        else
+          high = middle;
+      end
+      return longint'(low);
+    endfunction
+
+    function ellijay_block start_block(int block);
+      ellijay_block b;
+      b = new();
+      b.block = block;
+      b.ordinal = block_ordinal;
+      block_ordinal++;
+      b.first_row_at = -1;
+      return b;
+    endfunction
+
+    function void add_subcarrier(logic [159:0] llr, bit forced_drop, longint now);
+      ellijay_subcarrier s;
+      s = new();
+      s.number = next_sequence;
+      s.position = position;
+      s.block = position / BLOCK_SUBCARRIERS;
+      s.index = position % BLOCK_SUBCARRIERS;
+      s.last = (s.index == BLOCK_SUBCARRIERS - 1);
+      s.forced_drop = forced_drop;
+      s.llr = llr;
+      s.cfg = cfg;
+      s.accepted_at = now;
+      if (s.index == 0)
+        open_block = start_block(s.block);
+      open_block.subcarriers.push_back(s);
+      subcarrier_count++;
+      if (s.last) begin
+        open_block.closed = 1;
+        closed_blocks.push_back(open_block);
+        history.push_back(open_block);
+        open_block = null;
+      end
+      next_sequence++;
+      position++;
+    endfunction
+
+    function bit block_open();
+      return aligned && (position % BLOCK_SUBCARRIERS != 0) && open_block != null;
+    endfunction
+
+    // the top pads an open block with dropped subcarriers up to its twelfth
+    function void close_open_block(longint now);
+      while (position % BLOCK_SUBCARRIERS != 0)
+        add_subcarrier('0, 1, now);
+    endfunction
+
+    function void set_mismatch(longint now);
+      mismatch = 1;
+      mismatch_at = now;
+    endfunction
+
+    function void set_aligned(bit value, longint now);
+      if (aligned != value)
+        alignment_changed_at = now;
+      aligned = value;
+    endfunction
+
+    // one accepted llr word
+    function void llr(bit first, logic [159:0] data, longint now);
+      if (first) begin
+        if (block_open()) begin
+          set_mismatch(now);
+          close_open_block(now);
+        end
+        if (pending_start >= 0) begin
+          if (aligned && next_sequence != pending_start)
+            set_mismatch(now);
+          next_sequence = pending_start;
+          pending_start = -1;
+          position = 0;
+          set_aligned(1, now);
+        end else begin
+          set_aligned(0, now);
+          return;
+        end
+      end else begin
+        if (!aligned)
+          return;
+        if (position >= SYMBOL_SUBCARRIERS) begin
+          set_mismatch(now);
+          set_aligned(0, now);
+          return;
+        end
+      end
+      add_subcarrier(data, 0, now);
+    endfunction
+
+    // a clear applies after every block accepted so far
+    function void clear_after_last_block();
+      if (history.size() > 0)
+        history[history.size() - 1].clear_after = 1;
+    endfunction
+
+    function void row_taken(longint now);
+      row_taken_at.push_back(now);
+    endfunction
+
+    // the earliest cycle at which the row FIFO has room for this block's rows
+    function longint room_at(int ordinal);
+      int needed;
+      needed = 8 * (ordinal + 1) - ROW_FIFO_DEPTH;
+      if (needed <= 0)
+        return 0;
+      if (row_taken_at.size() < needed)
+        return -1;
+      return row_taken_at[needed - 1];
+    endfunction
+
+    // blocks close in the order they open, so history is indexed by ordinal
+    function ellijay_block block_by_ordinal(int ordinal);
+      if (ordinal < 0 || ordinal >= history.size())
+        return null;
+      return history[ordinal];
+    endfunction
+
+    // drop decisions from the earliest and latest possible issue cycles
+    function bit decide_drops(ellijay_block b, longint first_row_at);
+      ellijay_block older;
+      longint own;
+      longint earliest;
+      longint latest;
+      longint previous_earliest;
+      longint previous_latest;
+      longint older_earliest;
+      longint older_latest;
+      longint room;
+      longint low;
+      longint high;
+      longint age_low;
+      longint age_high;
+
+      older = block_by_ordinal(b.ordinal - 2);
+      older_earliest = (older != null) ? older.last_earliest + 1 : 0;
+      older_latest = (older != null) ? older.last_latest + liveness : 0;
+      previous_earliest = 0;
+      previous_latest = 0;
+      b.dropped = 0;
+      b.overruns = 0;
+      foreach (b.subcarriers[n]) begin
+        ellijay_subcarrier s;
+        s = b.subcarriers[n];
+        own = s.accepted_at + 1;
+        if (!s.forced_drop) begin
+          if (s.number >= sample_at.size()) begin
+            $sformat(error_text, "rows of block %0d before the sample of subcarrier %0d arrived", b.block, s.number);
+            return 0;
+          end
+          own = max2(own, sample_at[s.number] + 1);
+        end
+        earliest = max2(max2(own, previous_earliest + 1), older_earliest);
+        latest = max2(max2(own + liveness, previous_latest + step), older_latest);
+        if (s.last) begin
+          room = room_at(b.ordinal);
+          if (room < 0) begin
+            $sformat(error_text, "rows of block %0d with the row FIFO full", b.block);
+            return 0;
+          end
+          earliest = max2(earliest, room + 1);
+          latest = max2(latest, room + liveness);
+        end
+        latest = min2(latest, first_row_at);
+        s.earliest = earliest;
+        s.latest = latest;
+        previous_earliest = earliest;
+        previous_latest = latest;
+        if (s.forced_drop) begin
+          s.drop = 1;
+        end else begin
+          low = max2(samples_by(earliest - sample_lag), s.number + 1);
+          high = samples_by(latest);
+          age_low = (low - s.number) % 65536;
+          age_high = (high - s.number) % 65536;
+          if (age_low > DROP_AGE) begin
+            s.drop = 1;
+            b.overruns++;
+          end else if (age_high <= DROP_AGE) begin
+            s.drop = 0;
+          end else begin
+            $sformat(error_text, "drop of subcarrier %0d (block %0d) is undecided, age %0d to %0d", s.number, b.block,
+                     age_low, age_high);
+            return 0;
+          end
+        end
+        if (s.drop)
+          b.dropped++;
+      end
+      b.last_earliest = previous_earliest;
+      b.last_latest = previous_latest;
+      return 1;
+    endfunction
+
+    // the oldest closed block, applied to the state when its first row is seen
+    function ellijay_block resolve(longint first_row_at);
+      ellijay_block b;
+      if (closed_blocks.size() == 0) begin
+        error_text = "a row with no closed block";
+        return null;
+      end
+      b = closed_blocks.pop_front();
+      b.first_row_at = first_row_at;
+      if (!decide_drops(b, first_row_at))
+        return null;
+      foreach (b.subcarriers[n]) begin
+        ellijay_subcarrier s;
+        logic [255:0] y;
+        s = b.subcarriers[n];
+        y = (!s.forced_drop && samples.exists(s.number)) ? samples[s.number] : '0;
+        state.subcarrier(b.block, s.llr, y, s.drop, s.last, s.cfg);
+      end
+      for (int r = 0; r < ANTENNAS; r++)
+        b.rows[r] = state.row(b.block, r);
+      b.resolved = 1;
+      if (b.overruns > 0)
+        overrun = 1;
+      drop_count = int'(min2(drop_count + b.dropped, 65535));
+      if (b.clear_after)
+        clear_state();
+      return b;
+    endfunction
+
+    function void clear_state();
+      state.initialize(int'(cfg.cov_init));
+      drop_count = 0;
+      subcarrier_count = 0;
+      foreach (closed_blocks[i])
+        subcarrier_count += closed_blocks[i].subcarriers.size();
+      if (open_block != null)
+        subcarrier_count += open_block.subcarriers.size();
+    endfunction
+
+    // accepted subcarriers that cannot have been issued by cycle now
+    function int surely_waiting(longint now);
+      ellijay_block pending [$];
+      longint last_earliest [int];
+      ellijay_block older;
+      longint older_earliest;
+      longint previous;
+      longint earliest;
+      longint room;
+      int count;
+      pending = closed_blocks;
+      if (open_block != null)
+        pending.push_back(open_block);
+      count = 0;
+      foreach (pending[i]) begin
+        ellijay_block b;
+        b = pending[i];
+        older_earliest = 0;
+        if (last_earliest.exists(b.ordinal - 2))
+          older_earliest = last_earliest[b.ordinal - 2] + 1;
+        else begin
+          older = block_by_ordinal(b.ordinal - 2);
+          if (older != null)
+            older_earliest = older.last_earliest + 1;
+        end
+        previous = 0;
+        foreach (b.subcarriers[n]) begin
+          ellijay_subcarrier s;
+          s = b.subcarriers[n];
+          earliest = max2(max2(s.accepted_at + 1, previous + 1), older_earliest);
+          if (!s.forced_drop)
+            earliest = (s.number < sample_at.size()) ? max2(earliest, sample_at[s.number] + 1) : max2(earliest, now + 1);
+          if (s.last) begin
+            room = room_at(b.ordinal);
+            earliest = (room < 0) ? max2(earliest, now + 1) : max2(earliest, room + 1);
+          end
+          previous = earliest;
+          if (earliest > now && !s.forced_drop)
+            count++;
+        end
+        last_earliest[b.ordinal] = previous;
+      end
+      return count;
+    endfunction
+
+    // accepted subcarriers whose rows have not been seen, an upper bound of those waiting
+    function int possibly_waiting();
+      int count;
+      count = 0;
+      foreach (closed_blocks[i])
+        count += closed_blocks[i].subcarriers.size();
+      if (open_block != null)
+        count += open_block.subcarriers.size();
+      return count;
+    endfunction
+
+    function int rows_pending();
+      return closed_blocks.size();
+    endfunction
+  endclass
+
+endpackage
