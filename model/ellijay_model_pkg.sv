@@ -6,7 +6,7 @@ package ellijay_model_pkg;
   localparam int ANTENNAS = 8;
   localparam int LAYERS = 4;
   localparam int PAIRS = 6;
-  localparam int DROP_AGE = 112;
+  localparam int STALE_DISTANCE = 113;
   localparam int LLR_WAIT_LIMIT = 48;
   localparam int ROW_FIFO_DEPTH = 16;
   localparam int GAIN_MULTIPLIERS = 8;
@@ -30,7 +30,7 @@ package ellijay_model_pkg;
   localparam logic [31:0] NOISE_RESET = 32'h0001_0000;
   localparam logic [31:0] COV_INIT_RESET = 32'h0002_0000;
   localparam logic [31:0] COV_SCALE_RESET = 32'h0000_7E00;
-  localparam logic [31:0] PROC_NOISE_RESET = 32'h0000_0400;
+  localparam logic [31:0] PROC_NOISE_RESET = 32'h0000_0800;
   localparam logic [31:0] MEAN_SCALE_RESET = 32'h0000_7F00;
 
   localparam int EVENT_OVERRUN = 0;
@@ -223,6 +223,10 @@ package ellijay_model_pkg;
     int mean_re [BLOCKS][ANTENNAS][LAYERS];
     int mean_im [BLOCKS][ANTENNAS][LAYERS];
 
+    // revision B variance floor
+    bit floor_enabled;
+    int floor_count;
+
     // results of the last subcarrier, for inspection
     int last_s;
     int last_r;
@@ -230,6 +234,8 @@ package ellijay_model_pkg;
     int last_k_im [LAYERS];
 
     function new(int cov_init);
+      floor_enabled = 0;
+      floor_count = 0;
       initialize(cov_init);
     endfunction
 
@@ -305,6 +311,10 @@ package ellijay_model_pkg;
       end
       noise = longint'(cfg.noise);
       s = usat(rnd(x, 8) + noise + (v_sum << 8), 24);
+      if (floor_enabled && s < (1 << 18)) begin
+        s = (1 << 18) - 1;
+        floor_count++;
+      end
       r = drop ? 0 : recip(int'(s));
       last_s = int'(s);
       last_r = int'(r);
@@ -628,21 +638,21 @@ package ellijay_model_pkg;
     // one accepted llr word
     function void llr(bit first, logic [159:0] data, longint now);
       if (first) begin
-        if (block_open()) begin
+        if (aligned && position < SYMBOL_SUBCARRIERS) begin
           set_mismatch(now);
-          close_open_block(now);
+          if (block_open())
+            close_open_block(now);
         end
-        if (pending_start >= 0) begin
-          if (aligned && next_sequence != pending_start)
+        if (pending_start < 0) begin
+          if (aligned)
             set_mismatch(now);
-          next_sequence = pending_start;
-          pending_start = -1;
-          position = 0;
-          set_aligned(1, now);
-        end else begin
           set_aligned(0, now);
           return;
         end
+        next_sequence = pending_start;
+        pending_start = -1;
+        position = 0;
+        set_aligned(1, now);
       end else begin
         if (!aligned)
           return;
@@ -696,8 +706,6 @@ package ellijay_model_pkg;
       longint room;
       longint low;
       longint high;
-      longint age_low;
-      longint age_high;
 
       older = block_by_ordinal(b.ordinal - 2);
       older_earliest = (older != null) ? older.last_earliest + 1 : 0;
@@ -733,21 +741,20 @@ package ellijay_model_pkg;
         s.latest = latest;
         previous_earliest = earliest;
         previous_latest = latest;
+        // stale once sample j + 113 has arrived before the issue
         if (s.forced_drop) begin
           s.drop = 1;
         end else begin
           low = max2(samples_by(earliest - sample_lag), s.number + 1);
           high = samples_by(latest);
-          age_low = (low - s.number) % 65536;
-          age_high = (high - s.number) % 65536;
-          if (age_low > DROP_AGE) begin
+          if (low > s.number + STALE_DISTANCE) begin
             s.drop = 1;
             b.overruns++;
-          end else if (age_high <= DROP_AGE) begin
+          end else if (high <= s.number + STALE_DISTANCE) begin
             s.drop = 0;
           end else begin
-            $sformat(error_text, "drop of subcarrier %0d (block %0d) is undecided, age %0d to %0d", s.number, b.block,
-                     age_low, age_high);
+            $sformat(error_text, "drop of subcarrier %0d (block %0d) is undecided, %0d to %0d samples after it", s.number,
+                     b.block, low - s.number - 1, high - s.number - 1);
             return 0;
           end
         end

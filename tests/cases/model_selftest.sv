@@ -125,7 +125,7 @@ module model_selftest;
     expect_value("second r", st.last_r, 6774);
     expect_value("second K1 re", st.last_k_re[1], -613);
     expect_value("second K1 im", st.last_k_im[1], -1180);
-    expect_value("second d0", st.diag[5][0], 15548);
+    expect_value("second d0", st.diag[5][0], 16572);
     expect_value("second P01 im", st.off_im[5][0], -747);
     expect_row(st, 5, 0, '{234, 281, 1, -114, -14, -276, -132, 350});
     expect_row(st, 5, 4, '{75, 59, -30, -77, 54, -50, -41, 35});
@@ -134,10 +134,10 @@ module model_selftest;
     // dropped: K = 0, so only the prediction acts
     cfg.modulation = 8'h00;
     st.subcarrier(5, first_llr, first_sample, 1, 1, cfg);
-    expect_value("dropped S", st.last_s, 5653368);
+    expect_value("dropped S", st.last_s, 5750509);
     expect_value("dropped r", st.last_r, 0);
     expect_value("dropped K2 im", st.last_k_im[2], 0);
-    expect_value("dropped d0", st.diag[5][0], 16329);
+    expect_value("dropped d0", st.diag[5][0], 18361);
     expect_value("dropped P23 im", st.off_im[5][5], -682);
     expect_row(st, 5, 0, '{232, 279, 1, -113, -14, -274, -131, 347});
     expect_row(st, 5, 7, '{-45, -108, -55, -49, 103, 120, 29, -200});
@@ -214,11 +214,10 @@ module model_selftest;
     expect_value("drop count", model.drop_count, 19);
     expect_value("subcarrier count", model.subcarrier_count, 60);
 
-    // 112 samples ahead is still in time
-    for (int n = 0; n < 100; n++)
+    // sample j + 113 arrived for the first subcarrier of the block only
+    for (int n = 0; n < 114; n++)
       model.sample(n == 0, '0, now++);
-    for (int n = 0; n < 12; n++)
-      model.sample(0, '0, now++);
+    now += 20;
     model.llr(1, '0, now++);
     for (int n = 0; n < 11; n++)
       model.llr(0, '0, now++);
@@ -230,8 +229,9 @@ module model_selftest;
       failures++;
       return;
     end
-    expect_value("edge drops", b.dropped, 0);
-    expect_value("undecided", model.error_text.len(), 0);
+    expect_value("edge first drop", b.subcarriers[0].drop, 1);
+    expect_value("edge second drop", b.subcarriers[1].drop, 0);
+    expect_value("edge drops", b.dropped, 1);
   endtask
 
   initial begin
