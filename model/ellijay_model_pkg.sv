@@ -667,8 +667,10 @@ package ellijay_model_pkg;
 
     // a clear applies after every block accepted so far
     function void clear_after_last_block();
-      if (history.size() > 0)
+      if (history.size() > 0 && !history[history.size() - 1].resolved)
         history[history.size() - 1].clear_after = 1;
+      else
+        clear_state();
     endfunction
 
     function void row_taken(longint now);

@@ -1,0 +1,1598 @@
+`timescale 1ns / 1ps
+
+module ellijay_tb;
+  import ellijay_model_pkg::*;
+  import ellijay_stimulus_pkg::*;
+
+  localparam int INIT_MINIMUM = 128;
+  localparam int INIT_LIMIT = 400;
+  localparam int LATENCY_LIMIT = 64;
+  localparam int RESET_EDGE = 6;
+  localparam int REG_RESET_EDGE = 3;
+  localparam int ACCESS_LIMIT = 200;
+  localparam int CLOSE_WINDOW = 40;
+
+  // clocks and resets
+  real clk_period;
+  real reg_half_period;
+  logic clk;
+  logic reg_clk;
+  logic rst_n;
+  logic reg_rst_n;
+
+  // ports
+  logic smp_valid;
+  logic smp_first;
+  logic [255:0] smp_data;
+  logic llr_valid;
+  logic llr_first;
+  logic [159:0] llr_data;
+  wire llr_ready;
+  wire row_valid;
+  logic row_ready;
+  wire [6:0] row_block;
+  wire [2:0] row_antenna;
+  wire [127:0] row_data;
+  logic reg_req;
+  wire reg_ack;
+  logic reg_write;
+  logic [7:0] reg_addr;
+  logic [31:0] reg_wdata;
+  wire [31:0] reg_rdata;
+  logic scan_en;
+  logic [21:0] scan_in;
+  wire [21:0] scan_out;
+
+  ellijay dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .smp_valid(smp_valid),
+    .smp_first(smp_first),
+    .smp_data(smp_data),
+    .llr_valid(llr_valid),
+    .llr_first(llr_first),
+    .llr_data(llr_data),
+    .llr_ready(llr_ready),
+    .row_valid(row_valid),
+    .row_ready(row_ready),
+    .row_block(row_block),
+    .row_antenna(row_antenna),
+    .row_data(row_data),
+    .reg_clk(reg_clk),
+    .reg_rst_n(reg_rst_n),
+    .reg_req(reg_req),
+    .reg_ack(reg_ack),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_rdata(reg_rdata),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run state
+  string test_name;
+  int seed;
+  int errors;
+  longint cycle;
+  longint reg_cycle;
+  longint watchdog_cycles;
+  ellijay_model model;
+  detector_source source;
+
+  // error reporting
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 20)
+      $display("ERROR at cycle %0d: %s", cycle, text);
+  endfunction
+
+  task automatic finish_run();
+    if (errors == 0 && model.error_text.len() != 0)
+      fail(model.error_text);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  endtask
+
+  // clocks, reg_clk slightly off 10 ns so that its phase against clk drifts
+  initial begin
+    clk = 1'b0;
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    reg_clk = 1'b0;
+    #(0.001 * real'(seed % 9973));
+    forever #(reg_half_period) reg_clk = ~reg_clk;
+  end
+
+  // traffic queues
+  typedef struct packed {
+    logic [255:0] data;
+    logic first;
+  } sample_item_t;
+
+  typedef struct packed {
+    logic [159:0] data;
+    logic first;
+    logic tied;
+    longint after_sample;
+    longint not_before;
+  } llr_item_t;
+
+  sample_item_t sample_queue [$];
+  llr_item_t llr_queue [$];
+  longint sample_sent_at [$];
+  longint samples_generated;
+  longint last_sample_cycle;
+  longint last_llr_serial;
+  int generated_position;
+  int next_gap;
+
+  // traffic controls
+  bit live;
+  bit junk_inputs;
+  bit sample_hold;
+  int sample_gap;
+  int sample_gap_max;
+  int lead_limit;
+  int llr_delay;
+  int llr_gap_percent;
+  bit llr_scramble;
+  int row_ready_mode;
+  int row_ready_percent;
+  int row_stretch;
+  bit row_ready_level;
+
+  // reset tracking
+  bit service;
+  longint core_reset_edge;
+  longint core_release_cycle;
+  bit core_in_reset;
+  bit init_pending;
+  longint ready_rose_cycle;
+  bit clear_pending;
+  longint clear_started;
+  longint clear_low_since;
+  bit clear_seen_low;
+  longint busy_start;
+  longint busy_end;
+  longint close_until;
+  longint reg_reset_edge;
+  bit reg_in_reset;
+
+  // llr acceptance history
+  longint llr_accepted;
+  longint llr_accepted_at;
+  bit last_llr_block_end;
+  bit ready_checks;
+
+  // row monitor
+  ellijay_block row_group;
+  bit row_group_failed;
+  int row_index;
+  bit row_pending;
+  logic [6:0] held_block;
+  logic [2:0] held_antenna;
+  logic [127:0] held_data;
+  longint rows_taken;
+  longint block_done_at [$];
+  int block_latency [$];
+  bit latency_valid;
+
+  // register port
+  bit reg_busy;
+  bit reg_ack_before;
+  bit reg_req_before;
+
+  initial begin
+    errors = 0;
+    cycle = 0;
+    reg_cycle = 0;
+    seed = 1;
+    test_name = "workload";
+    clk_period = 1.25;
+    watchdog_cycles = 2_000_000;
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("period_ns=%f", clk_period));
+    reg_half_period = 5.001;
+    void'($urandom(seed));
+  end
+
+  // idle inputs until a test drives them
+  initial begin
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    smp_valid = 1'b0;
+    smp_first = 1'b0;
+    smp_data = '0;
+    llr_valid = 1'b0;
+    llr_first = 1'b0;
+    llr_data = '0;
+    row_ready = 1'b0;
+    reg_req = 1'b0;
+    reg_write = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    live = 0;
+    junk_inputs = 0;
+    sample_hold = 0;
+    sample_gap = 15;
+    sample_gap_max = 0;
+    next_gap = 15;
+    lead_limit = 64;
+    llr_delay = 8;
+    llr_gap_percent = 0;
+    llr_scramble = 0;
+    row_ready_mode = 0;
+    row_ready_percent = 50;
+    row_stretch = 0;
+    row_ready_level = 1;
+    samples_generated = 0;
+    last_sample_cycle = 0;
+    last_llr_serial = -1;
+    generated_position = 0;
+    service = 0;
+    core_reset_edge = -1;
+    core_release_cycle = -1;
+    core_in_reset = 0;
+    init_pending = 0;
+    ready_rose_cycle = -1;
+    clear_pending = 0;
+    clear_started = -1;
+    clear_low_since = -1;
+    clear_seen_low = 0;
+    busy_start = -1;
+    busy_end = -1;
+    close_until = -1;
+    reg_reset_edge = -1;
+    reg_in_reset = 0;
+    llr_accepted = 0;
+    llr_accepted_at = -1;
+    last_llr_block_end = 1;
+    ready_checks = 1;
+    row_group = null;
+    row_group_failed = 0;
+    row_index = 0;
+    row_pending = 0;
+    held_block = '0;
+    held_antenna = '0;
+    held_data = '0;
+    rows_taken = 0;
+    latency_valid = 1;
+    reg_busy = 0;
+    reg_ack_before = 0;
+    reg_req_before = 0;
+    model = new();
+    source = new(0);
+  end
+
+  // stimulus
+  function automatic void push_subcarrier(bit with_sample, bit with_llr, bit marked = 1, bit tied = 1);
+    sample_item_t s;
+    llr_item_t l;
+    logic [255:0] sample;
+    logic [159:0] llrs;
+    source.next(generated_position / BLOCK_SUBCARRIERS, sample, llrs);
+    if (with_sample) begin
+      s.data = sample;
+      s.first = (generated_position == 0) && marked;
+      sample_queue.push_back(s);
+    end
+    if (with_llr) begin
+      l.data = llrs;
+      l.first = (generated_position == 0);
+      l.after_sample = with_sample ? samples_generated : -1;
+      l.tied = with_sample && tied;
+      l.not_before = 0;
+      llr_queue.push_back(l);
+    end
+    if (with_sample)
+      samples_generated++;
+    generated_position = (generated_position + 1) % SYMBOL_SUBCARRIERS;
+  endfunction
+
+  function automatic void push_subcarriers(int count);
+    for (int n = 0; n < count; n++)
+      push_subcarrier(1, 1);
+  endfunction
+
+  // samples and llrs up to the end of the current symbol
+  function automatic void push_to_symbol_end(bit with_llr);
+    do
+      push_subcarrier(1, with_llr);
+    while (generated_position != 0);
+  endfunction
+
+  // the next subcarrier opens a symbol
+  function automatic void start_symbol();
+    generated_position = 0;
+  endfunction
+
+  // llrs that no sample belongs to
+  function automatic void push_loose_llr(bit first);
+    llr_item_t l;
+    for (int w = 0; w < 5; w++)
+      l.data[32 * w +: 32] = $urandom();
+    l.first = first;
+    l.tied = 0;
+    l.after_sample = -1;
+    l.not_before = 0;
+    llr_queue.push_back(l);
+  endfunction
+
+  // drive and monitor every clk edge
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+    if (cycle > watchdog_cycles) begin
+      fail("watchdog: the run did not finish");
+      finish_run();
+    end
+    if (errors >= 50)
+      finish_run();
+    if (live)
+      monitor_edge();
+    drive_edge();
+  end
+
+  task automatic monitor_edge();
+    bit reset_now;
+    reset_now = (cycle == core_reset_edge);
+
+    // rows
+    if (service)
+      check_row_port();
+
+    if (reset_now)
+      apply_core_reset();
+
+    // samples
+    if (smp_valid === 1'b1)
+      model.sample(smp_first, smp_data, cycle);
+
+    // llrs
+    if (llr_valid === 1'b1 && llr_ready === 1'b1 && service)
+      accept_llr();
+
+    if (service)
+      check_llr_ready();
+  endtask
+
+  task automatic apply_core_reset();
+    model.core_reset(cycle);
+    row_group = null;
+    row_group_failed = 0;
+    row_index = 0;
+    row_pending = 0;
+    rows_taken = 0;
+    clear_pending = 0;
+    close_until = -1;
+    last_llr_block_end = 1;
+    source.set_modulation(8'h00);
+  endtask
+
+  // rows against the model, resolved when a block's first row shows
+  task automatic check_row_port();
+    bit in_reset;
+    in_reset = core_in_reset && core_reset_edge >= 0 && cycle > core_reset_edge;
+    if (in_reset || init_pending) begin
+      if (row_valid !== 1'b0)
+        fail("row_valid high while the core is in reset or initializing");
+      row_pending = 0;
+      return;
+    end
+    if ($isunknown(row_valid)) begin
+      fail("row_valid unknown");
+      return;
+    end
+    if (row_pending && row_valid !== 1'b1)
+      fail("row_valid fell before the row was taken");
+    if (row_pending && row_valid === 1'b1 && (row_block !== held_block || row_antenna !== held_antenna || row_data !== held_data))
+      fail("row changed before it was taken");
+    row_pending = 0;
+    if (row_valid !== 1'b1)
+      return;
+    if ($isunknown(row_block) || $isunknown(row_antenna) || $isunknown(row_data))
+      fail("row with unknown bits");
+    if (row_index == 0 && row_group == null && !row_group_failed) begin
+      row_group = model.resolve(cycle);
+      if (row_group == null) begin
+        fail($sformatf("row of block %0d: %s", row_block, model.error_text));
+        model.error_text = "";
+        row_group_failed = 1;
+      end
+    end
+    if (row_ready !== 1'b1) begin
+      row_pending = 1;
+      held_block = row_block;
+      held_antenna = row_antenna;
+      held_data = row_data;
+      return;
+    end
+    take_row();
+  endtask
+
+  task automatic take_row();
+    model.row_taken(cycle);
+    rows_taken++;
+    if (row_group != null) begin
+      if (row_block !== 7'(row_group.block) || row_antenna !== 3'(row_index))
+        fail($sformatf("row of block %0d antenna %0d where block %0d antenna %0d was due", row_block, row_antenna,
+                       row_group.block, row_index));
+      else if (row_data !== row_group.rows[row_index])
+        fail($sformatf("row data of block %0d antenna %0d: got %h, want %h", row_block, row_antenna, row_data,
+                       row_group.rows[row_index]));
+    end
+    row_index++;
+    if (row_index == ANTENNAS) begin
+      row_index = 0;
+      block_done_at.push_back(cycle);
+      if (row_group != null && !row_group.subcarriers[BLOCK_SUBCARRIERS - 1].forced_drop)
+        block_latency.push_back(int'(cycle - row_group.subcarriers[BLOCK_SUBCARRIERS - 1].accepted_at));
+      else
+        block_latency.push_back(-1);
+      row_group = null;
+      row_group_failed = 0;
+    end
+  endtask
+
+  task automatic accept_llr();
+    llr_item_t item;
+    bit was_aligned;
+    bit was_open;
+    int waiting;
+    if (llr_queue.size() == 0) begin
+      fail("llr taken with no llr offered");
+      return;
+    end
+    item = llr_queue.pop_front();
+    if (llr_first !== item.first || llr_data !== item.data)
+      fail("llr port does not show the offered llr");
+    waiting = model.surely_waiting(cycle);
+    if (waiting >= LLR_WAIT_LIMIT)
+      fail($sformatf("llr accepted while %0d accepted subcarriers wait", waiting));
+    if (clear_pending && clear_seen_low)
+      fail("llr accepted during a clear");
+    was_aligned = model.aligned;
+    was_open = model.block_open();
+    model.llr(item.first, item.data, cycle);
+    if (item.first && was_open)
+      close_until = cycle + CLOSE_WINDOW;
+    last_llr_block_end = !model.block_open();
+    llr_accepted++;
+    llr_accepted_at = cycle;
+    if (item.after_sample >= 0)
+      last_llr_serial = item.after_sample;
+  endtask
+
+  // llr_ready low only for a reason the interface gives
+  task automatic check_llr_ready();
+    bit in_reset;
+    in_reset = core_in_reset && core_reset_edge >= 0 && cycle > core_reset_edge;
+    if (in_reset) begin
+      if (llr_ready !== 1'b0)
+        fail("llr_ready high while the core is in reset");
+      return;
+    end
+    if ($isunknown(llr_ready)) begin
+      fail("llr_ready unknown");
+      return;
+    end
+    if (init_pending) begin
+      if (llr_ready === 1'b1) begin
+        init_pending = 0;
+        ready_rose_cycle = cycle;
+        busy_end = cycle;
+        if (cycle - core_release_cycle < INIT_MINIMUM)
+          fail($sformatf("llr_ready rose %0d cycles after rst_n, before the memories were initialized",
+                         cycle - core_release_cycle));
+      end else if (cycle - core_release_cycle > INIT_LIMIT) begin
+        fail("llr_ready did not rise after reset");
+        init_pending = 0;
+      end
+      return;
+    end
+    if (clear_pending) begin
+      track_clear();
+      return;
+    end
+    if (llr_ready === 1'b1 || !ready_checks)
+      return;
+    if (cycle <= close_until)
+      return;
+    if (model.possibly_waiting() >= LLR_WAIT_LIMIT)
+      return;
+    fail($sformatf("llr_ready low with %0d subcarriers at most waiting", model.possibly_waiting()));
+  endtask
+
+  // a clear: llrs to the end of the open block, then llr_ready low through the sweep
+  task automatic track_clear();
+    if (!clear_seen_low) begin
+      if (llr_ready === 1'b0 && cycle > clear_started) begin
+        clear_seen_low = 1;
+        clear_low_since = cycle;
+        if (!last_llr_block_end)
+          fail("llr_ready fell for a clear inside a block");
+        model.clear_after_last_block();
+      end
+      return;
+    end
+    if (llr_ready === 1'b1) begin
+      if (cycle - clear_low_since < INIT_MINIMUM)
+        fail($sformatf("clear ended %0d cycles after llr_ready fell", cycle - clear_low_since));
+      clear_pending = 0;
+      busy_end = cycle;
+      ready_rose_cycle = cycle;
+    end else if (cycle - clear_low_since > 20_000) begin
+      fail("clear did not end");
+      clear_pending = 0;
+    end
+  endtask
+
+  task automatic drive_edge();
+    if (junk_inputs) begin
+      drive_junk();
+      return;
+    end
+    drive_samples();
+    drive_llrs();
+    drive_row_ready();
+  endtask
+
+  task automatic drive_junk();
+    logic [255:0] word;
+    for (int w = 0; w < 8; w++)
+      word[32 * w +: 32] = $urandom();
+    smp_valid <= 1'($urandom());
+    smp_first <= 1'($urandom());
+    smp_data <= word;
+    llr_valid <= 1'($urandom());
+    llr_first <= 1'($urandom());
+    llr_data <= word[159:0];
+    row_ready <= 1'($urandom());
+  endtask
+
+  task automatic drive_samples();
+    sample_item_t s;
+    logic [255:0] junk_word;
+    bit send;
+    send = 0;
+    if (sample_queue.size() != 0 && !sample_hold) begin
+      s = sample_queue[0];
+      send = (cycle - last_sample_cycle >= next_gap);
+      if (lead_limit > 0 && samples_sent() - last_llr_serial > longint'(lead_limit))
+        send = 0;
+    end
+    if (send) begin
+      void'(sample_queue.pop_front());
+      next_gap = (sample_gap_max > sample_gap) ? int'($urandom_range(sample_gap_max, sample_gap)) : sample_gap;
+      smp_valid <= 1'b1;
+      smp_first <= s.first;
+      smp_data <= s.data;
+      sample_sent_at.push_back(cycle + 1);
+      last_sample_cycle = cycle;
+    end else begin
+      for (int w = 0; w < 8; w++)
+        junk_word[32 * w +: 32] = $urandom();
+      smp_valid <= 1'b0;
+      smp_first <= 1'($urandom());
+      smp_data <= junk_word;
+    end
+  endtask
+
+  function automatic longint samples_sent();
+    return longint'(sample_sent_at.size());
+  endfunction
+
+  task automatic drive_llrs();
+    llr_item_t l;
+    bit offer;
+    offer = 0;
+    if (llr_queue.size() != 0) begin
+      l = llr_queue[0];
+      offer = (cycle + 1 >= l.not_before);
+      if (l.tied)
+        offer = offer && (l.after_sample < samples_sent()) && (cycle + 1 >= sample_sent_at[l.after_sample] + llr_delay);
+      if (offer && llr_gap_percent > 0 && $urandom_range(99, 0) < llr_gap_percent)
+        offer = 0;
+    end
+    if (offer) begin
+      llr_valid <= 1'b1;
+      llr_first <= l.first;
+      llr_data <= l.data;
+    end else begin
+      llr_valid <= 1'b0;
+      llr_first <= 1'($urandom());
+      llr_data <= {$urandom(), $urandom(), $urandom(), $urandom(), $urandom()};
+    end
+  endtask
+
+  task automatic drive_row_ready();
+    case (row_ready_mode)
+      0: row_ready <= 1'b1;
+      1: begin
+        if (row_stretch <= 0) begin
+          row_ready_level = ($urandom_range(99, 0) < row_ready_percent);
+          row_stretch = int'($urandom_range(row_ready_level ? 24 : 40, 1));
+        end
+        row_stretch--;
+        row_ready <= row_ready_level;
+      end
+      default: row_ready <= 1'b0;
+    endcase
+  endtask
+
+  // register port on reg_clk
+  always @(posedge reg_clk) begin
+    reg_cycle = reg_cycle + 1;
+    if (live && reg_in_reset && reg_reset_edge >= 0 && reg_cycle > reg_reset_edge) begin
+      if (reg_ack !== 1'b0 || reg_rdata !== 32'h0)
+        fail("reg_ack or reg_rdata not 0 during reg_rst_n");
+    end else if (live && service && !reg_in_reset) begin
+      if ($isunknown(reg_ack))
+        fail("reg_ack unknown");
+      if (reg_ack === 1'b1 && !reg_ack_before && !reg_req_before)
+        fail("reg_ack rose with no request");
+      if (reg_ack === 1'b0 && reg_ack_before && reg_req_before)
+        fail("reg_ack fell while reg_req was high");
+    end
+    reg_ack_before = (reg_ack === 1'b1);
+    reg_req_before = (reg_req === 1'b1);
+  end
+
+  task automatic reg_access(bit write, int address, logic [31:0] data, output logic [31:0] value,
+                            output longint started, output longint ended);
+    int waited;
+    logic [31:0] held;
+    reg_busy = 1;
+    @(posedge reg_clk);
+    reg_write <= write;
+    reg_addr <= 8'(address);
+    reg_wdata <= data;
+    reg_req <= 1'b1;
+    started = cycle;
+    waited = 0;
+    do begin
+      @(posedge reg_clk);
+      waited++;
+    end while (reg_ack !== 1'b1 && waited < ACCESS_LIMIT);
+    ended = cycle;
+    value = reg_rdata;
+    if (reg_ack !== 1'b1)
+      fail($sformatf("no reg_ack for the access to 0x%02h", address));
+    else if (!write && $isunknown(reg_rdata))
+      fail($sformatf("read of 0x%02h returned unknown bits", address));
+    reg_req <= 1'b0;
+    reg_write <= 1'($urandom());
+    reg_addr <= 8'($urandom());
+    reg_wdata <= $urandom();
+    held = reg_rdata;
+    waited = 0;
+    do begin
+      @(posedge reg_clk);
+      waited++;
+      if (reg_ack === 1'b1 && !write && reg_rdata !== held)
+        fail("reg_rdata changed while reg_ack was high");
+    end while (reg_ack !== 1'b0 && waited < ACCESS_LIMIT);
+    if (reg_ack !== 1'b0)
+      fail($sformatf("reg_ack stuck after the access to 0x%02h", address));
+    reg_busy = 0;
+  endtask
+
+  task automatic reg_write_word(int address, logic [31:0] data);
+    logic [31:0] value;
+    longint started;
+    longint ended;
+    if (address == ADDR_CONTROL && data[0] && !clear_pending) begin
+      clear_pending = 1;
+      clear_started = cycle;
+      clear_seen_low = 0;
+      busy_start = cycle;
+      busy_end = -1;
+    end
+    reg_access(1, address, data, value, started, ended);
+    model.write_register(address, data);
+    if (address == ADDR_MODULATION)
+      source.set_modulation(data[7:0]);
+  endtask
+
+  task automatic reg_read_word(int address, output logic [31:0] value, output longint started, output longint ended);
+    reg_access(0, address, '0, value, started, ended);
+  endtask
+
+  task automatic expect_register(int address, logic [31:0] want, logic [31:0] care = 32'hFFFF_FFFF);
+    logic [31:0] value;
+    longint started;
+    longint ended;
+    reg_read_word(address, value, started, ended);
+    if ((value & care) !== (want & care))
+      fail($sformatf("register 0x%02h read %h, want %h (mask %h)", address, value, want, care));
+  endtask
+
+  function automatic logic [31:0] register_reset_value(int address);
+    case (address)
+      ADDR_ID: return ID_VALUE;
+      ADDR_NOISE: return NOISE_RESET;
+      ADDR_COV_INIT: return COV_INIT_RESET;
+      ADDR_COV_SCALE: return COV_SCALE_RESET;
+      ADDR_PROC_NOISE: return PROC_NOISE_RESET;
+      ADDR_MEAN_SCALE: return MEAN_SCALE_RESET;
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  // resets
+  task automatic core_reset(real length_ns);
+    @(posedge clk);
+    #(clk_period * (0.2 + 0.6 * real'($urandom_range(100, 0)) / 100.0));
+    rst_n = 1'b0;
+    core_reset_edge = cycle + RESET_EDGE;
+    core_in_reset = 1;
+    busy_start = cycle;
+    busy_end = -1;
+    #(length_ns);
+    rst_n = 1'b1;
+    core_release_cycle = cycle;
+    init_pending = 1;
+    @(posedge clk);
+    core_in_reset = 0;
+  endtask
+
+  task automatic register_reset(real length_ns);
+    @(posedge reg_clk);
+    #(reg_half_period * (0.3 + 1.2 * real'($urandom_range(100, 0)) / 100.0));
+    reg_rst_n = 1'b0;
+    reg_reset_edge = reg_cycle + REG_RESET_EDGE;
+    reg_in_reset = 1;
+    #(length_ns);
+    reg_rst_n = 1'b1;
+    @(posedge reg_clk);
+    reg_in_reset = 0;
+  endtask
+
+  // the first reset of a run: both domains, then wait for the sweep
+  task automatic start_service();
+    live = 1;
+    fork
+      core_reset(20 * clk_period);
+      register_reset(50.0);
+    join
+    service = 1;
+    wait_ready();
+  endtask
+
+  task automatic wait_ready();
+    int waited;
+    waited = 0;
+    while ((init_pending || clear_pending || llr_ready !== 1'b1) && waited < 30_000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 30_000)
+      fail("llr_ready never rose");
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // every queued sample and llr sent, every block's rows seen
+  task automatic drain(int limit = 200_000);
+    int waited;
+    waited = 0;
+    while ((sample_queue.size() != 0 || llr_queue.size() != 0 || model.rows_pending() != 0 || row_index != 0)
+           && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= limit)
+      fail($sformatf("traffic did not drain: %0d samples, %0d llrs, %0d blocks of rows left", sample_queue.size(),
+                     llr_queue.size(), model.rows_pending()));
+    wait_cycles(100);
+  endtask
+
+  // quiet state: counters and events exactly as the model has them
+  task automatic check_counters();
+    logic [31:0] events;
+    events = {29'b0, 1'b0, model.mismatch, model.overrun};
+    expect_register(ADDR_DROP_COUNT, 32'(model.drop_count));
+    expect_register(ADDR_SUBCARRIERS, 32'(model.subcarrier_count));
+    expect_register(ADDR_EVENTS, events);
+    expect_register(ADDR_STATUS, {30'b0, model.aligned, 1'b0});
+  endtask
+
+  task automatic set_modulation(logic [7:0] modulation);
+    reg_write_word(ADDR_MODULATION, 32'(modulation));
+  endtask
+
+  // tests
+
+  task automatic wait_blocks(int count);
+    while (block_done_at.size() < count)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_samples_sent();
+    while (sample_queue.size() != 0)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_llrs_taken();
+    while (llr_queue.size() != 0)
+      @(posedge clk);
+  endtask
+
+  task automatic discarded_llrs(int count);
+    for (int n = 0; n < count; n++)
+      push_loose_llr(0);
+  endtask
+
+  function automatic logic [7:0] random_modulation();
+    return 8'($urandom());
+  endfunction
+
+  // sustained load: one sample every 15 cycles, llrs offered whenever they exist
+  task automatic test_workload();
+    logic [31:0] count_start;
+    logic [31:0] count_end;
+    longint read_start [2];
+    longint read_end [2];
+    int first_block;
+    int last_block;
+    real row_interval;
+    real register_interval;
+    real start_ns;
+    real end_ns;
+
+    start_service();
+    set_modulation(random_modulation());
+    sample_gap = 15;
+    lead_limit = 64;
+    llr_delay = 8;
+    discarded_llrs(3);
+    start_symbol();
+    push_to_symbol_end(1);
+
+    // The interval is taken from the completion times of whole blocks in steady state (eighth row
+    // taken with row_ready high), from block 12 to block 100 of the symbol. The subcarrier counter
+    // read at both ends of the window must agree within 3%.
+    first_block = 12;
+    last_block = 100;
+    wait_blocks(first_block);
+    start_ns = $realtime;
+    reg_read_word(ADDR_SUBCARRIERS, count_start, read_start[0], read_end[0]);
+    wait_blocks(last_block);
+    reg_read_word(ADDR_SUBCARRIERS, count_end, read_start[1], read_end[1]);
+    end_ns = $realtime;
+    row_interval = real'(block_done_at[last_block - 1] - block_done_at[first_block - 1]) /
+                   real'(BLOCK_SUBCARRIERS * (last_block - first_block));
+    if (count_end <= count_start)
+      fail("SUBCARRIERS did not advance");
+    else begin
+      register_interval = (real'(read_start[1] + read_end[1]) - real'(read_start[0] + read_end[0])) / 2.0 /
+                          real'(count_end - count_start);
+      if (register_interval > 1.03 * row_interval || register_interval < 0.97 * row_interval)
+        fail($sformatf("SUBCARRIERS gives %0.2f cycles a subcarrier, the rows %0.2f", register_interval, row_interval));
+    end
+    $display("FIGURE subcarrier_cycles %0.2f", row_interval);
+    $display("FIGURE gain_multipliers %0d", GAIN_MULTIPLIERS);
+    $display("FIGURE workload_window_start_ns %0.1f", start_ns);
+    $display("FIGURE workload_window_end_ns %0.1f", end_ns);
+    drain();
+
+    // a symbol with no llrs is skipped without an event
+    lead_limit = 0;
+    sample_gap = 1;
+    push_to_symbol_end(0);
+    wait_samples_sent();
+    lead_limit = 64;
+    sample_gap = 15;
+    push_subcarriers(2 * BLOCK_SUBCARRIERS);
+    drain();
+    check_counters();
+  endtask
+
+  // the carrier's rate: one subcarrier every 22 cycles, then an llr past the symbol's end
+  task automatic test_carrier();
+    int longest;
+    start_service();
+    set_modulation(8'hFF);
+    sample_gap = 22;
+    lead_limit = 64;
+    llr_delay = 8;
+    discarded_llrs(2);
+    start_symbol();
+    push_to_symbol_end(1);
+    drain();
+    longest = 0;
+    foreach (block_latency[i]) begin
+      if (block_latency[i] > longest)
+        longest = block_latency[i];
+      if (block_latency[i] > LATENCY_LIMIT)
+        fail($sformatf("block %0d took %0d cycles from its last llr to its eighth row", i, block_latency[i]));
+    end
+    if (block_latency.size() != BLOCKS)
+      fail($sformatf("%0d blocks completed, not %0d", block_latency.size(), BLOCKS));
+    $display("FIGURE block_latency_cycles %0d", longest);
+    check_counters();
+
+    // llr past subcarrier 1,271: mismatch, out of alignment until the next llr_first
+    push_loose_llr(0);
+    wait_llrs_taken();
+    wait_cycles(50);
+    check_counters();
+    reg_write_word(ADDR_EVENTS, 32'h0000_0002);
+    push_subcarriers(2 * BLOCK_SUBCARRIERS);
+    drain();
+    check_counters();
+  endtask
+
+  task automatic random_configuration();
+    reg_write_word(ADDR_NOISE, 32'($urandom_range(24'h20_0000, 24'h00_0800)));
+    reg_write_word(ADDR_COV_INIT, 32'($urandom_range(20'h4_0000, 20'h0_4000)));
+    reg_write_word(ADDR_COV_SCALE, 32'($urandom_range(16'h7FFF, 16'h6000)));
+    reg_write_word(ADDR_PROC_NOISE, 32'($urandom_range(20'h0_4000, 0)));
+    reg_write_word(ADDR_MEAN_SCALE, 32'($urandom_range(16'h7FFF, 16'h6000)));
+    set_modulation(random_modulation());
+  endtask
+
+  // random row_ready stretches, llr_valid gaps and sample spacing; every row compared
+  task automatic test_backpressure();
+    source = new(seed % 2 == 0);
+    start_service();
+    random_configuration();
+    reg_write_word(ADDR_CONTROL, 32'h1);
+    wait_ready();
+    row_ready_mode = 1;
+    row_ready_percent = 55;
+    llr_gap_percent = 25;
+    sample_gap = 1;
+    sample_gap_max = 30;
+    lead_limit = 64;
+    llr_delay = int'($urandom_range(20, 2));
+    discarded_llrs(4);
+    start_symbol();
+    push_to_symbol_end(1);
+    push_subcarriers(BLOCK_SUBCARRIERS);
+    drain();
+    row_ready_mode = 0;
+    check_counters();
+  endtask
+
+  // row_ready low for 3,000 cycles while samples arrive.
+  // The drops must not depend on cycle timing. Until the engine has stopped (llr_ready low for
+  // 64 cycles with the row FIFO full) samples keep the 64-subcarrier lead, so every subcarrier
+  // issued so far is young. Samples then run ahead and stop 200 cycles before row_ready rises,
+  // so every subcarrier issued after the stall sees the same final sample count. Samples resume
+  // only once every subcarrier whose sample was sent has been issued and its rows seen.
+  task automatic test_overrun();
+    longint stall_start;
+    int low_cycles;
+    start_service();
+    set_modulation(random_modulation());
+    sample_gap = 15;
+    lead_limit = 64;
+    llr_delay = 8;
+    start_symbol();
+    push_subcarriers(50 * BLOCK_SUBCARRIERS);
+
+    wait_blocks(12);
+    row_ready_mode = 2;
+    stall_start = cycle;
+    low_cycles = 0;
+    while (low_cycles < 64 && cycle < stall_start + 2500) begin
+      @(posedge clk);
+      low_cycles = (llr_ready === 1'b0) ? low_cycles + 1 : 0;
+    end
+    if (low_cycles < 64)
+      fail("llr_ready did not stay low with the row FIFO full");
+    lead_limit = 0;
+    sample_gap = 12;
+    while (cycle < stall_start + 2800)
+      @(posedge clk);
+    sample_hold = 1;
+    while (cycle < stall_start + 3000)
+      @(posedge clk);
+    row_ready_mode = 0;
+
+    while (!(llr_queue.size() == 0 || llr_queue[0].after_sample >= samples_sent()) || model.rows_pending() != 0 ||
+           row_index != 0)
+      @(posedge clk);
+    wait_cycles(300);
+    sample_hold = 0;
+    lead_limit = 64;
+    sample_gap = 15;
+    drain();
+    if (model.drop_count == 0)
+      fail("the stall dropped no subcarrier");
+    check_counters();
+
+    // events are cleared bit by bit
+    reg_write_word(ADDR_EVENTS, 32'h0000_0000);
+    expect_register(ADDR_EVENTS, 32'h0000_0001);
+    reg_write_word(ADDR_EVENTS, 32'h0000_0006);
+    expect_register(ADDR_EVENTS, 32'h0000_0001);
+    reg_write_word(ADDR_EVENTS, 32'h0000_0001);
+    expect_register(ADDR_EVENTS, 32'h0000_0000);
+  endtask
+
+  // misplaced symbol marks, realignment, and llrs running ahead of their samples
+  task automatic test_misalign();
+    longint accepted_before;
+    start_service();
+    set_modulation(random_modulation());
+    sample_gap = 4;
+    lead_limit = 64;
+    llr_delay = 8;
+    discarded_llrs(3);
+
+    // symbol A cut short in block 3, B starts at A's subcarrier 41: block 3 padded with dropped subcarriers
+    start_symbol();
+    push_subcarriers(41);
+    start_symbol();
+    push_subcarriers(2 * BLOCK_SUBCARRIERS);
+
+    // C starts at B's block boundary: no padding
+    start_symbol();
+    push_subcarriers(2 * BLOCK_SUBCARRIERS);
+
+    // D without its smp_first: its llrs are discarded
+    start_symbol();
+    for (int n = 0; n < 2 * BLOCK_SUBCARRIERS; n++)
+      push_subcarrier(1, 1, 0);
+    drain();
+    check_counters();
+    if (!model.mismatch)
+      fail("the model saw no mismatch");
+    reg_write_word(ADDR_EVENTS, 32'h0000_0002);
+
+    // E aligns from out of alignment: no event. Its llrs run ahead of the samples and stop at 48 waiting.
+    start_symbol();
+    push_subcarriers(2);
+    wait_samples_sent();
+    sample_hold = 1;
+    accepted_before = llr_accepted;
+    for (int n = 0; n < 70; n++)
+      push_subcarrier(1, 1, 1, 0);
+    wait_cycles(400);
+    if (llr_accepted - accepted_before != LLR_WAIT_LIMIT + 2)
+      fail($sformatf("%0d llrs accepted ahead of their samples, not %0d", llr_accepted - accepted_before, LLR_WAIT_LIMIT + 2));
+    sample_hold = 0;
+    push_subcarrier(1, 1);
+    while (generated_position % BLOCK_SUBCARRIERS != 0)
+      push_subcarrier(1, 1);
+    push_subcarriers(2 * BLOCK_SUBCARRIERS);
+    drain();
+    check_counters();
+  endtask
+
+  // rst_n alone: across the smp_first of a symbol, then in mid-traffic
+  task automatic test_core_reset();
+    logic [31:0] value;
+    longint started;
+    longint ended;
+    longint release_at;
+
+    start_service();
+    set_modulation(random_modulation());
+    reg_write_word(ADDR_NOISE, 32'h0002_3456);
+
+    // the tail of a symbol, then S0, whose smp_first arrives while the core is in reset
+    sample_gap = 2;
+    lead_limit = 64;
+    llr_delay = 2;
+    generated_position = SYMBOL_SUBCARRIERS - 40;
+    push_to_symbol_end(1);
+    wait_samples_sent();
+    sample_hold = 1;
+    push_to_symbol_end(1);
+    fork
+      core_reset(400.0);
+      begin
+        wait_cycles(60);
+        sample_hold = 0;
+      end
+      begin
+        wait_cycles(100);
+        reg_read_word(ADDR_NOISE, value, started, ended);
+        release_at = core_release_cycle;
+        if (core_release_cycle < 0 || ended < core_release_cycle)
+          fail("reg_ack rose while the core was in reset");
+        if (value !== NOISE_RESET)
+          fail($sformatf("NOISE read %h after rst_n", value));
+      end
+    join
+    wait_ready();
+    set_modulation(random_modulation());
+    wait_samples_sent();
+    wait_llrs_taken();
+
+    // S1 aligns, then rst_n in mid-traffic with rows waiting
+    sample_gap = 15;
+    llr_delay = 8;
+    row_ready_mode = 1;
+    row_ready_percent = 70;
+    push_to_symbol_end(1);
+    wait_blocks(block_done_at.size() + 8);
+    wait_cycles(int'($urandom_range(150, 0)));
+    core_reset(clk_period * real'($urandom_range(60, 8)));
+    wait_ready();
+    if (llr_accepted_at != ready_rose_cycle)
+      fail("no llr was taken in the first cycle llr_ready was high");
+    expect_register(ADDR_MODULATION, 32'h0);
+    set_modulation(random_modulation());
+
+    // the rest of S1 is discarded, S2 aligns from its counted smp_first
+    sample_gap = 1;
+    llr_delay = 2;
+    wait_samples_sent();
+    wait_llrs_taken();
+    sample_gap = 15;
+    llr_delay = 8;
+    push_subcarriers(3 * BLOCK_SUBCARRIERS);
+    drain();
+    row_ready_mode = 0;
+    check_counters();
+  endtask
+
+  // a write with reg_rst_n asserted `offset` reg_clk edges after the request.
+  // It is performed when the port samples the request before the reset acts, at the third edge.
+  task automatic write_under_register_reset(int address, logic [31:0] data, int offset, bit hold, int length,
+                                            output bit performed);
+    int request_edge;
+    int fall_edge;
+    int edge_count;
+    bit request_seen;
+    performed = 0;
+    request_seen = 0;
+    edge_count = 0;
+    request_edge = (offset >= 0) ? 0 : -offset;
+    fall_edge = (offset >= 0) ? offset : 0;
+    reg_busy = 1;
+    fork
+      begin
+        repeat (fall_edge + 1) @(posedge reg_clk);
+        register_reset(2.0 * reg_half_period * real'(length) - 1.0);
+      end
+      begin
+        repeat (request_edge + 1) @(posedge reg_clk);
+        reg_write <= 1'b1;
+        reg_addr <= 8'(address);
+        reg_wdata <= data;
+        reg_req <= 1'b1;
+        // edges after the request is driven, counted from the edge that drove it
+        while (reg_rst_n === 1'b1 && reg_ack !== 1'b1 && edge_count < ACCESS_LIMIT) begin
+          @(posedge reg_clk);
+          edge_count++;
+          request_seen = 1;
+        end
+        if (reg_ack === 1'b1 && reg_rst_n === 1'b1) begin
+          @(posedge reg_clk);
+          reg_req <= 1'b0;
+        end
+        while (reg_rst_n !== 1'b1)
+          @(posedge reg_clk);
+        if (hold) begin
+          repeat (6) begin
+            @(posedge reg_clk);
+            if (reg_ack !== 1'b0)
+              fail("the port took a request held through reg_rst_n");
+          end
+        end
+        reg_req <= 1'b0;
+      end
+    join
+    reg_busy = 0;
+  endtask
+
+  // reg_rst_n alone in mid-access, the core carrying traffic meanwhile
+  task automatic test_reg_reset();
+    logic [31:0] value;
+    logic [31:0] previous;
+    logic [31:0] candidate;
+    bit performed;
+    longint started;
+    longint ended;
+
+    start_service();
+    set_modulation(random_modulation());
+    sample_gap = 22;
+    lead_limit = 64;
+    llr_delay = 8;
+    start_symbol();
+    push_subcarriers(36 * BLOCK_SUBCARRIERS);
+
+    previous = COV_INIT_RESET;
+    for (int offset = -4; offset <= 10; offset++)
+      for (int hold = 0; hold < 2; hold++) begin
+        candidate = 32'h0001_0000 | 32'((offset + 8) << 4) | 32'(hold);
+        write_under_register_reset(ADDR_COV_INIT, candidate, offset, hold, 4 + (offset & 1), performed);
+        // an access in the first cycle after the reset, or after the held request is dropped
+        reg_read_word(ADDR_COV_INIT, value, started, ended);
+        if (offset >= 0) begin
+          if (value !== candidate)
+            fail($sformatf("a write reached the port before reg_rst_n (offset %0d) but COV_INIT reads %h", offset, value));
+        end else if (offset <= -3) begin
+          if (value !== previous)
+            fail($sformatf("a write raised inside reg_rst_n (offset %0d) was performed", offset));
+        end else if (value !== candidate && value !== previous)
+          fail($sformatf("COV_INIT reads %h after reg_rst_n", value));
+        model.write_register(ADDR_COV_INIT, value);
+        previous = value;
+      end
+
+    // a read cut by reg_rst_n, then a read in the first cycle after it
+    for (int offset = 1; offset <= 8; offset += 3) begin
+      fork
+        begin
+          @(posedge reg_clk);
+          reg_write <= 1'b0;
+          reg_addr <= 8'(ADDR_ID);
+          reg_req <= 1'b1;
+          repeat (offset) @(posedge reg_clk);
+          reg_req <= 1'b0;
+        end
+        begin
+          repeat (offset) @(posedge reg_clk);
+          register_reset(40.0);
+        end
+      join
+      expect_register(ADDR_ID, ID_VALUE);
+    end
+    drain();
+    check_counters();
+  endtask
+
+  // junk on every input so that the state is arbitrary before a reset
+  bit register_junk;
+  always @(posedge reg_clk) begin
+    if (register_junk) begin
+      reg_req <= 1'($urandom());
+      reg_write <= 1'($urandom());
+      reg_addr <= 8'($urandom_range(15, 0));
+      reg_wdata <= $urandom();
+    end
+  end
+
+  task automatic junk_phase(bit core_inputs, bit register_inputs, int cycles);
+    service = 0;
+    junk_inputs = core_inputs;
+    register_junk = register_inputs;
+    wait_cycles(cycles);
+    junk_inputs = 0;
+    register_junk = 0;
+    @(posedge reg_clk);
+    reg_req <= 1'b0;
+    @(posedge clk);
+    smp_valid <= 1'b0;
+    llr_valid <= 1'b0;
+  endtask
+
+  task automatic check_reset_values();
+    for (int address = 0; address < REGISTER_COUNT; address++)
+      expect_register(address, register_reset_value(address));
+  endtask
+
+  task automatic short_traffic();
+    set_modulation(random_modulation());
+    sample_gap = 6;
+    lead_limit = 64;
+    llr_delay = 8;
+    discarded_llrs(2);
+    start_symbol();
+    push_subcarriers(3 * BLOCK_SUBCARRIERS);
+    drain();
+  endtask
+
+  // both resets at their minimum lengths from an arbitrary state, and swept over a transfer
+  task automatic test_min_resets();
+    logic [31:0] value;
+    longint started;
+    longint ended;
+    longint request_fall;
+    longint reset_rise;
+    real core_minimum;
+    real register_minimum;
+
+    core_minimum = 8.0 * clk_period;
+    register_minimum = 8.0 * reg_half_period;
+    register_junk = 0;
+    live = 1;
+
+    // both together
+    junk_phase(1, 1, 300);
+    fork
+      core_reset(core_minimum);
+      register_reset(register_minimum);
+    join
+    service = 1;
+    wait_ready();
+    check_reset_values();
+    short_traffic();
+
+    // reg_rst_n alone after junk on the register port; the first access right after it
+    ready_checks = 0;
+    junk_phase(0, 1, 200);
+    service = 1;
+    register_reset(register_minimum);
+    expect_register(ADDR_ID, ID_VALUE);
+    wait_cycles(400);
+    wait_ready();
+    for (int address = ADDR_NOISE; address <= ADDR_MODULATION; address++)
+      reg_write_word(address, register_reset_value(address));
+    reg_write_word(ADDR_EVENTS, 32'h7);
+    reg_write_word(ADDR_CONTROL, 32'h1);
+    wait_ready();
+    ready_checks = 1;
+    check_counters();
+    short_traffic();
+
+    // rst_n alone after junk on the core's inputs
+    junk_phase(1, 0, 300);
+    core_reset(core_minimum);
+    service = 1;
+    wait_ready();
+    check_reset_values();
+    short_traffic();
+
+    // rst_n in each clk cycle of a write to COV_INIT
+    for (int offset = -6; offset <= 90; offset++) begin
+      logic [31:0] candidate;
+      candidate = 32'h0003_0000 | 32'(offset + 6);
+      reset_rise = -1;
+      request_fall = -1;
+      fork
+        begin
+          if (offset >= 0)
+            @(posedge reg_clk);
+          wait_cycles(offset + 6);
+          core_reset(core_minimum);
+          reset_rise = core_release_cycle;
+        end
+        begin
+          if (offset < 0)
+            wait_cycles(-offset);
+          reg_access(1, ADDR_COV_INIT, candidate, value, started, ended);
+          request_fall = ended;
+        end
+      join
+      wait_ready();
+      reg_read_word(ADDR_COV_INIT, value, started, ended);
+      // the request falls a reg_clk cycle after the ack is seen
+      request_fall += 8;
+      if (request_fall - reset_rise >= 16) begin
+        if (value !== candidate)
+          fail($sformatf("rst_n at offset %0d: request still high after the reset, COV_INIT reads %h", offset, value));
+      end else if (request_fall - reset_rise <= -2) begin
+        if (value !== COV_INIT_RESET)
+          fail($sformatf("rst_n at offset %0d: access done before the reset, COV_INIT reads %h", offset, value));
+      end else if (value !== candidate && value !== COV_INIT_RESET)
+        fail($sformatf("rst_n at offset %0d: COV_INIT reads %h", offset, value));
+    end
+
+    // reg_rst_n in each reg_clk cycle of a write
+    for (int offset = -4; offset <= 10; offset++) begin
+      bit performed;
+      logic [31:0] previous;
+      logic [31:0] candidate;
+      reg_read_word(ADDR_COV_INIT, previous, started, ended);
+      candidate = 32'h0004_0000 | 32'(offset + 4);
+      write_under_register_reset(ADDR_COV_INIT, candidate, offset, 0, 4, performed);
+      reg_read_word(ADDR_COV_INIT, value, started, ended);
+      if (offset >= 0 && value !== candidate)
+        fail($sformatf("reg_rst_n at offset %0d: COV_INIT reads %h", offset, value));
+      if (offset <= -3 && value !== previous)
+        fail($sformatf("reg_rst_n at offset %0d: a request raised in reset was performed", offset));
+    end
+
+    // both together inside a write
+    for (int offset = 1; offset <= 7; offset += 3) begin
+      fork
+        begin
+          @(posedge reg_clk);
+          reg_write <= 1'b1;
+          reg_addr <= 8'(ADDR_COV_INIT);
+          reg_wdata <= 32'h0005_5555;
+          reg_req <= 1'b1;
+          repeat (offset + 1) @(posedge reg_clk);
+          reg_req <= 1'b0;
+        end
+        begin
+          repeat (offset) @(posedge reg_clk);
+          fork
+            core_reset(core_minimum);
+            register_reset(register_minimum);
+          join
+        end
+      join
+      wait_ready();
+      reg_read_word(ADDR_COV_INIT, value, started, ended);
+      if (value !== COV_INIT_RESET && value !== 32'h0005_5555)
+        fail($sformatf("COV_INIT reads %h after both resets", value));
+    end
+
+    // the sweep leaves the covariance set from a register that moved: start over with a clear
+    reg_write_word(ADDR_COV_INIT, COV_INIT_RESET);
+    reg_write_word(ADDR_CONTROL, 32'h1);
+    wait_ready();
+    short_traffic();
+    check_counters();
+  endtask
+
+  // an event read or cleared at a sweep of cycles around the llr that sets it
+  task automatic event_sweep(bit clear_it);
+    int outcome [$];
+    logic [31:0] value;
+    longint started;
+    longint ended;
+    longint event_cycle;
+    longint base;
+    int changes;
+    for (int offset = 0; offset <= 36; offset++) begin
+      reg_write_word(ADDR_EVENTS, 32'h2);
+      wait_cycles(60);
+      start_symbol();
+      push_subcarrier(1, 1);
+      wait_samples_sent();
+      wait_cycles(20);
+      @(posedge reg_clk);
+      base = cycle;
+      event_cycle = base + offset;
+      llr_queue[llr_queue.size() - 1].not_before = event_cycle;
+      if (clear_it)
+        reg_access(1, ADDR_EVENTS, 32'h2, value, started, ended);
+      else
+        reg_read_word(ADDR_EVENTS, value, started, ended);
+      wait_llrs_taken();
+      if (llr_accepted_at != event_cycle)
+        fail($sformatf("llr_first taken at cycle %0d, not %0d", llr_accepted_at, event_cycle));
+      if (clear_it) begin
+        reg_read_word(ADDR_EVENTS, value, started, ended);
+        model.mismatch = value[1];
+      end else begin
+        if (ended < event_cycle && value[1] !== 1'b0)
+          fail("EVENTS read before the mismatch returned it set");
+        expect_register(ADDR_EVENTS, 32'h2);
+      end
+      outcome.push_back(int'(value[1]));
+    end
+    changes = 0;
+    for (int n = 1; n < outcome.size(); n++)
+      if (outcome[n] != outcome[n - 1])
+        changes++;
+    if (changes != 1)
+      fail($sformatf("event %s sweep changed outcome %0d times", clear_it ? "clear" : "read", changes));
+    if (outcome[0] != (clear_it ? 0 : 1) && outcome[0] != 0)
+      fail("event sweep starts with the wrong outcome");
+  endtask
+
+  task automatic test_regmap();
+    int unmapped [$];
+    logic [31:0] value;
+    longint started;
+    longint ended;
+    logic [31:0] mask;
+
+    start_service();
+    check_reset_values();
+
+    // read-write fields
+    for (int address = ADDR_NOISE; address <= ADDR_MODULATION; address++) begin
+      mask = register_write_mask(address);
+      reg_write_word(address, 32'hFFFF_FFFF);
+      expect_register(address, mask);
+      reg_write_word(address, 32'h0);
+      expect_register(address, 32'h0);
+      reg_write_word(address, 32'h5A5A_A5A5);
+      expect_register(address, 32'h5A5A_A5A5 & mask);
+      reg_write_word(address, register_reset_value(address));
+    end
+
+    // read-only registers and a clear bit of 0
+    reg_write_word(ADDR_ID, 32'h0);
+    reg_write_word(ADDR_STATUS, 32'hFFFF_FFFF);
+    reg_write_word(ADDR_DROP_COUNT, 32'hFFFF_FFFF);
+    reg_write_word(ADDR_SUBCARRIERS, 32'hFFFF_FFFF);
+    reg_write_word(ADDR_CONTROL, 32'hFFFF_FFFE);
+    wait_cycles(300);
+    check_reset_values();
+
+    // traffic at the carrier's rate, a mismatch to read and clear around the cycle it sets
+    set_modulation(random_modulation());
+    sample_gap = 22;
+    lead_limit = 64;
+    llr_delay = 8;
+    discarded_llrs(2);
+    start_symbol();
+    push_subcarriers(BLOCK_SUBCARRIERS + 3);
+    drain();
+    event_sweep(0);
+    event_sweep(1);
+    drain();
+
+    // unmapped addresses read 0 and ignore writes, with MISMATCH set to catch an alias of EVENTS
+    start_symbol();
+    push_subcarriers(5);
+    drain();
+    expect_register(ADDR_EVENTS, 32'h2);
+    for (int address = 8'h0C; address <= 8'h0F; address++)
+      unmapped.push_back(address);
+    for (int address = 0; address < REGISTER_COUNT; address++) begin
+      unmapped.push_back(address | 8'h10);
+      unmapped.push_back(address | 8'h20);
+      unmapped.push_back(address | 8'h40);
+      unmapped.push_back(address | 8'h80);
+    end
+    unmapped.push_back(8'hFF);
+    foreach (unmapped[i]) begin
+      expect_register(unmapped[i], 32'h0);
+      reg_write_word(unmapped[i], 32'hFFFF_FFFF);
+    end
+    wait_cycles(300);
+    for (int address = 0; address < REGISTER_COUNT; address++)
+      if (address != ADDR_EVENTS && address != ADDR_STATUS && address != ADDR_SUBCARRIERS && address != ADDR_DROP_COUNT)
+        expect_register(address, model.config_register(address) | ((address == ADDR_ID) ? ID_VALUE : 32'h0));
+    check_counters();
+
+    // configuration written with a block open and the engine idle
+    sample_gap = 22;
+    start_symbol();
+    push_subcarriers(BLOCK_SUBCARRIERS + 6);
+    wait_samples_sent();
+    wait_llrs_taken();
+    wait_cycles(300);
+    reg_write_word(ADDR_NOISE, 32'h0004_0000);
+    reg_write_word(ADDR_COV_SCALE, 32'h0000_7000);
+    reg_write_word(ADDR_PROC_NOISE, 32'h0000_2000);
+    reg_write_word(ADDR_MEAN_SCALE, 32'h0000_7800);
+    set_modulation(random_modulation());
+    push_subcarriers(6 + 2 * BLOCK_SUBCARRIERS);
+    drain();
+
+    // clear in mid-block during traffic, a second clear ignored, BUSY while it runs
+    reg_write_word(ADDR_COV_INIT, 32'h0001_0000);
+    push_subcarriers(10 * BLOCK_SUBCARRIERS);
+    wait_blocks(block_done_at.size() + 3);
+    wait_cycles(int'($urandom_range(250, 0)));
+    reg_write_word(ADDR_CONTROL, 32'h1);
+    while (clear_pending && !clear_seen_low)
+      @(posedge clk);
+    reg_read_word(ADDR_STATUS, value, started, ended);
+    if (clear_pending && value[0] !== 1'b1)
+      fail("STATUS.BUSY low during a clear");
+    reg_write_word(ADDR_CONTROL, 32'h1);
+    wait_ready();
+    wait_cycles(20);
+    reg_read_word(ADDR_STATUS, value, started, ended);
+    if (value[0] !== 1'b0)
+      fail("STATUS.BUSY high after the clear");
+    drain();
+    check_counters();
+  endtask
+
+
+  initial begin
+    #1;
+    case (test_name)
+      "workload": test_workload();
+      "carrier": test_carrier();
+      "backpressure": test_backpressure();
+      "overrun": test_overrun();
+      "misalign": test_misalign();
+      "core_reset": test_core_reset();
+      "reg_reset": test_reg_reset();
+      "min_resets": test_min_resets();
+      "regmap": test_regmap();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
