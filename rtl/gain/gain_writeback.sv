@@ -1,0 +1,168 @@
+module gain_writeback (
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         test_enable,
+  input  logic         initialize,
+  input  logic [19:0]  cov_init,
+  input  logic [15:0]  cov_scale,
+  input  logic [19:0]  proc_noise,
+  input  logic         capture,
+  input  logic         capture_half,
+  input  logic [159:0] capture_data,
+  input  logic [6:0]   capture_block,
+  input  logic         write_grant,
+  output logic         write_request,
+  output logic [6:0]   write_block,
+  output logic [319:0] write_data
+);
+
+  localparam logic [19:0] DIAGONAL_MAX = 20'h7FFFF;
+
+  function automatic logic [19:0] saturate20(input logic signed [22:0] x);
+    if (x > 23'sd524287) begin
+      return 20'h7FFFF;
+    end
+    if (x < -23'sd524288) begin
+      return 20'h80000;
+    end
+    return x[19:0];
+  endfunction
+
+  logic         select_active;
+  logic [1:0]   select_step;
+  logic         multiply_active;
+  logic [1:0]   multiply_step;
+  logic         sum_active;
+  logic [1:0]   sum_step;
+  logic         busy;
+  logic         clk_operand;
+  logic         clk_product;
+  logic [19:0]  operand [4];
+  logic [36:0]  product [4];
+  logic [79:0]  predicted;
+
+  // step through the four groups of four elements
+  // group 0 holds the diagonal, so it is the only group that adds the process noise
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      select_active <= 1'b0;
+      select_step <= '0;
+      multiply_active <= 1'b0;
+      multiply_step <= '0;
+      sum_active <= 1'b0;
+      sum_step <= '0;
+      busy <= 1'b0;
+      write_request <= 1'b0;
+    end else begin
+      if (capture && !capture_half) begin
+        select_active <= 1'b1;
+        select_step <= '0;
+        busy <= 1'b1;
+      end else if (select_active) begin
+        select_step <= select_step + 2'd1;
+        if (select_step == 2'd3) begin
+          select_active <= 1'b0;
+        end
+      end
+      multiply_active <= select_active;
+      multiply_step <= select_step;
+      sum_active <= multiply_active;
+      sum_step <= multiply_step;
+      if (sum_active && sum_step == 2'd3) begin
+        write_request <= 1'b1;
+      end else if (write_grant) begin
+        write_request <= 1'b0;
+        busy <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (capture && !capture_half) begin
+      write_block <= capture_block;
+    end
+  end
+
+  // operands
+  clock_gate u_gate_operand (
+    .clk         (clk),
+    .enable      (select_active),
+    .reset       (reset),
+    .test_enable (test_enable),
+    .gated_clk   (clk_operand)
+  );
+
+  always_ff @(posedge clk_operand) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      operand[lane] <= write_data[80 * select_step + 20 * lane +: 20];
+    end
+  end
+
+  // products
+  clock_gate u_gate_product (
+    .clk         (clk),
+    .enable      (multiply_active),
+    .reset       (reset),
+    .test_enable (test_enable),
+    .gated_clk   (clk_product)
+  );
+
+  always_ff @(posedge clk_product) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      product[lane] <= 37'($signed(operand[lane]) * $signed({1'b0, cov_scale}));
+    end
+  end
+
+  // rounding, process noise and saturation
+  for (genvar lane = 0; lane < 4; lane++) begin : gen_round
+    logic signed [22:0] rounded;
+    logic [21:0]        diagonal;
+
+    assign rounded = 23'(($signed(product[lane]) + 37'sd16384) >>> 15);
+    assign diagonal = 22'(rounded[20:0]) + 22'(proc_noise);
+    assign predicted[20 * lane +: 20] = sum_step != 2'd0 ? saturate20(rounded)
+                                      : diagonal > 22'(DIAGONAL_MAX) ? DIAGONAL_MAX
+                                      : diagonal[19:0];
+  end
+
+  // the register itself, in four gated groups
+  for (genvar group = 0; group < 4; group++) begin : gen_group
+    logic        clk_group;
+    logic        load_capture;
+    logic        load_predicted;
+    logic [79:0] stored;
+
+    assign load_capture = capture && capture_half == 1'(group / 2);
+    assign load_predicted = sum_active && sum_step == 2'(group);
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (initialize || load_capture || load_predicted),
+      .reset       (reset),
+      .test_enable (test_enable),
+      .gated_clk   (clk_group)
+    );
+
+    always_ff @(posedge clk_group) begin
+      if (initialize) begin
+        stored <= group == 0 ? {4{cov_init}} : 80'd0;
+      end else if (load_capture) begin
+        stored <= capture_data[80 * (group % 2) +: 80];
+      end else begin
+        stored <= predicted;
+      end
+    end
+
+    assign write_data[80 * group +: 80] = stored;
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!reset && capture && !capture_half) begin
+      assert (!busy)
+        else $error("write-back register still busy when the next block's last update arrives");
+    end
+  end
+`endif
+
+endmodule
