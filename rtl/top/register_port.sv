@@ -1,0 +1,101 @@
+module register_port (
+  input  logic        reg_clk,
+  input  logic        reg_reset,
+  input  logic        reg_req,
+  input  logic        reg_write,
+  input  logic [7:0]  reg_addr,
+  input  logic [31:0] reg_wdata,
+  output logic        reg_ack,
+  output logic [31:0] reg_rdata,
+
+  input  logic        clk,
+  input  logic        reset,
+  output logic        access,
+  output logic        access_write,
+  output logic [7:0]  access_address,
+  output logic [31:0] access_data,
+  input  logic [31:0] read_data
+);
+
+  // reg_clk side
+  logic        request;
+  logic        armed;
+  logic        ack_seen;
+  logic        command_write;
+  logic [7:0]  command_address;
+  logic [31:0] command_data;
+  logic [31:0] held_data;
+
+  wire take = !request && !reg_ack && reg_req && armed && !ack_seen;
+
+  // after a reset that met an access, a request counts only once reg_req has been low
+  always_ff @(posedge reg_clk) begin
+    if (reg_reset) begin
+      request   <= 1'b0;
+      reg_ack   <= 1'b0;
+      reg_rdata <= 32'd0;
+      armed     <= !reg_req || (armed && !request && !reg_ack);
+    end else begin
+      if (!reg_req)
+        armed <= 1'b1;
+      else if (take)
+        armed <= 1'b0;
+      if (take)
+        request <= 1'b1;
+      else if (ack_seen)
+        request <= 1'b0;
+      if (request && ack_seen) begin
+        reg_ack   <= 1'b1;
+        reg_rdata <= held_data;
+      end else if (reg_ack && !reg_req) begin
+        reg_ack   <= 1'b0;
+        reg_rdata <= 32'd0;
+      end
+    end
+  end
+
+  always_ff @(posedge reg_clk)
+    if (take) begin
+      command_write   <= reg_write;
+      command_address <= reg_addr;
+      command_data    <= reg_wdata;
+    end
+
+  // clk side
+  logic request_seen;
+  logic ack;
+
+  // neither synchronizer is reset, so each follows the other side through a reset
+  synchronizer u_request_sync (
+    .clk   (clk),
+    .reset (1'b0),
+    .d     (request),
+    .q     (request_seen)
+  );
+
+  synchronizer u_ack_sync (
+    .clk   (reg_clk),
+    .reset (1'b0),
+    .d     (ack),
+    .q     (ack_seen)
+  );
+
+  assign access         = request_seen && !ack && !reset;
+  assign access_write   = command_write;
+  assign access_address = command_address;
+  assign access_data    = command_data;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      ack <= 1'b0;
+    else if (access)
+      ack <= 1'b1;
+    else if (!request_seen)
+      ack <= 1'b0;
+  end
+
+  always_ff @(posedge clk)
+    if (access)
+      held_data <= command_write ? 32'd0 : read_data;
+
+endmodule
