@@ -47,8 +47,8 @@ module beat_path (
     logic [6:0] seq;
   } beat_t;
 
-  // stages: read, llr register, four builder stages, beat register
-  localparam int STAGES = 7;
+  // stages: read, llr register, four layers through four builder stages, beat register
+  localparam int STAGES = 10;
 
   logic [STAGES-1:0] valid;
   beat_t             beat [STAGES];
@@ -82,41 +82,68 @@ module beat_path (
   buffer_word_current : assert property (@(posedge clk) disable iff (reset)
     read_checked |-> read_word[175:160] == read_sequence);
 
-  // llr register
+  // llr register, held while its layers go through the builder one a cycle
   logic [159:0] llr;
   logic [7:0]   mode;
+  logic         feeding;
+  logic [1:0]   layer;
+  logic         zero;
+
+  always_ff @(posedge clk)
+    if (valid[0]) begin
+      llr  <= read_word[159:0];
+      mode <= modulation;
+      zero <= beat[0].drop;
+    end
 
   always_ff @(posedge clk) begin
-    llr  <= read_word[159:0];
-    mode <= modulation;
+    if (reset) begin
+      feeding <= 1'b0;
+      layer   <= 2'd0;
+    end else if (valid[0]) begin
+      feeding <= 1'b1;
+      layer   <= 2'd0;
+    end else if (feeding) begin
+      feeding <= layer != 2'd3;
+      layer   <= layer + 2'd1;
+    end
   end
+
+  builder_spacing : assert property (@(posedge clk) disable iff (reset) !(valid[0] && feeding && layer != 2'd3));
 
   // soft symbols
-  logic signed [15:0] mean_re  [4];
-  logic signed [15:0] mean_im  [4];
-  logic [15:0]        variance [4];
+  logic               built;
+  logic [1:0]         built_layer;
+  logic               built_zero;
+  logic signed [15:0] mean_re;
+  logic signed [15:0] mean_im;
+  logic [15:0]        variance;
 
-  for (genvar l = 0; l < 4; l++) begin : g_layer
-    soft_symbol_layer u_layer (
-      .clk      (clk),
-      .llr      (llr[40*l +: 40]),
-      .mode     (mode[2*l +: 2]),
-      .mean_re  (mean_re[l]),
-      .mean_im  (mean_im[l]),
-      .variance (variance[l])
-    );
-  end
+  soft_symbol_layer u_builder (
+    .clk       (clk),
+    .reset     (reset),
+    .in_valid  (feeding),
+    .in_layer  (layer),
+    .in_zero   (zero),
+    .llr       (llr[40*layer +: 40]),
+    .mode      (mode[2*layer +: 2]),
+    .out_valid (built),
+    .out_layer (built_layer),
+    .out_zero  (built_zero),
+    .mean_re   (mean_re),
+    .mean_im   (mean_im),
+    .variance  (variance)
+  );
 
-  // beat register, dropped subcarriers carry zeros
+  // beat register, filled a layer a cycle, dropped subcarriers carry zeros
   logic [127:0] beat_mean;
   logic [63:0]  beat_var;
 
-  always_ff @(posedge clk) begin
-    for (int l = 0; l < 4; l++) begin
-      beat_mean[32*l +: 32] <= beat[STAGES-2].drop ? 32'd0 : {mean_im[l], mean_re[l]};
-      beat_var[16*l +: 16]  <= beat[STAGES-2].drop ? 16'd0 : variance[l];
+  always_ff @(posedge clk)
+    if (built) begin
+      beat_mean[32*built_layer +: 32] <= built_zero ? 32'd0 : {mean_im, mean_re};
+      beat_var[16*built_layer +: 16]  <= built_zero ? 16'd0 : variance;
     end
-  end
 
   // broadcast registers, one for the gain and one for each side's lanes
   wire   beat_valid = valid[STAGES-1];

@@ -1,7 +1,14 @@
 module soft_symbol_layer (
   input  logic               clk,
+  input  logic               reset,
+  input  logic               in_valid,
+  input  logic [1:0]         in_layer,
+  input  logic               in_zero,
   input  logic [39:0]        llr,
   input  logic [1:0]         mode,
+  output logic               out_valid,
+  output logic [1:0]         out_layer,
+  output logic               out_zero,
   output logic signed [15:0] mean_re,
   output logic signed [15:0] mean_im,
   output logic [15:0]        variance
@@ -43,6 +50,31 @@ module soft_symbol_layer (
       default: tanh_table = -8'sd31;
     endcase
   endfunction
+
+  // layer tags
+  logic [3:0] valid;
+  logic [1:0] layer [4];
+  logic [3:0] zero;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      valid <= 4'b0000;
+    else
+      valid <= {valid[2:0], in_valid};
+  end
+
+  always_ff @(posedge clk) begin
+    layer[0] <= in_layer;
+    zero[0]  <= in_zero;
+    for (int s = 1; s < 4; s++) begin
+      layer[s] <= layer[s-1];
+      zero[s]  <= zero[s-1];
+    end
+  end
+
+  assign out_valid = valid[3];
+  assign out_layer = layer[3];
+  assign out_zero  = zero[3];
 
   // stage 1: table, first two steps of the Gray recursion
   logic signed [7:0]  sign_s1   [2];
