@@ -147,6 +147,7 @@ module gain #(
     return x[19:0];
   endfunction
 
+  logic         reset_q;
   logic         beat_valid;
   logic [1:0]   beat_phase;
   logic [1:0]   beat_slot;
@@ -194,6 +195,7 @@ module gain #(
   logic [2:0]   sum_op;
   logic [2:0]   sum_step;
   logic         sum_role;
+  logic         sum_start;
 
   logic [959:0] covariance;
   logic [319:0] select_covariance;
@@ -255,8 +257,14 @@ module gain #(
   assign spare_out = '0;
   assign unused_inputs = ^{scan_in, spare_in};
 
+  // the reset is registered like every other input, so the gain leaves reset
+  // one edge after the top, which only delays the sweep
   always_ff @(posedge clk) begin
-    if (reset) begin
+    reset_q <= reset;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
       beat_valid <= 1'b0;
       clear_request <= 1'b0;
     end else begin
@@ -298,7 +306,7 @@ module gain #(
     clock_gate u_gate (
       .clk         (clk),
       .enable      (beat_valid && (beat_phase == 2'd2) == (role == 1)),
-      .reset       (reset),
+      .reset       (reset_q),
       .test_enable (scan_en),
       .gated_clk   (clk_context)
     );
@@ -332,7 +340,7 @@ module gain #(
 
   // frame program
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_q) begin
       start_pending <= 1'b0;
       start_pair <= 1'b0;
       program_active <= 1'b0;
@@ -443,7 +451,7 @@ module gain #(
 
   // control through operand select, multiply and sum
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_q) begin
       select_op <= OP_NONE;
       select_step <= '0;
       select_role <= 1'b0;
@@ -468,6 +476,10 @@ module gain #(
     end
   end
 
+  always_ff @(posedge clk) begin
+    sum_start <= multiply_step == 3'd0;
+  end
+
   // operand sources
   always_comb begin
     unique case (context_slot[select_role])
@@ -485,7 +497,7 @@ module gain #(
   clock_gate u_gate_operand (
     .clk         (clk),
     .enable      (select_op != OP_NONE),
-    .reset       (reset),
+    .reset       (reset_q),
     .test_enable (scan_en),
     .gated_clk   (clk_operand)
   );
@@ -493,7 +505,7 @@ module gain #(
   clock_gate u_gate_product (
     .clk         (clk),
     .enable      (multiply_op != OP_NONE),
-    .reset       (reset),
+    .reset       (reset_q),
     .test_enable (scan_en),
     .gated_clk   (clk_product)
   );
@@ -501,7 +513,7 @@ module gain #(
   clock_gate u_gate_accumulate (
     .clk         (clk),
     .enable      (sum_op == OP_G),
-    .reset       (reset),
+    .reset       (reset_q),
     .test_enable (scan_en),
     .gated_clk   (clk_accumulate)
   );
@@ -516,7 +528,8 @@ module gain #(
     logic [19:0]        gg_operand_y [4];
     logic [19:0]        next_x;
     logic [19:0]        next_y;
-    logic signed [39:0] addend;
+    logic               negate;
+    logic [39:0]        addend;
     logic signed [39:0] accumulated;
     logic signed [39:0] k_rounded;
     logic signed [25:0] decrement;
@@ -576,8 +589,14 @@ module gain #(
     end
 
     // g accumulation, rounding constant first
-    assign addend = G_NEGATE[sum_step] ? -$signed(product[k]) : $signed(product[k]);
-    assign accumulated = (sum_step == 3'd0 ? 40'sd4096 : $signed(accumulator[k])) + addend;
+    // a negative term adds the complement and a carry of one
+    always_ff @(posedge clk) begin
+      negate <= G_NEGATE[multiply_step];
+    end
+
+    assign addend = product[k] ^ {40{negate}};
+    assign accumulated = (sum_start ? 40'sd4096 : $signed(accumulator[k])) + $signed(addend)
+                       + 40'(negate);
     assign g_final[20 * k +: 20] = saturate20(41'(accumulated >>> 13));
 
     always_ff @(posedge clk_accumulate) begin
@@ -599,21 +618,27 @@ module gain #(
   for (genvar pair = 0; pair < 4; pair++) begin : gen_outer
     localparam logic [3:0] GG_NEGATE = gg_negate_mask(pair);
 
-    logic signed [40:0] second;
+    logic               negate;
+    logic [40:0]        second;
     logic signed [40:0] total;
 
-    assign second = GG_NEGATE[sum_step[1:0]] ? -41'($signed(product[2 * pair + 1]))
-                                             : 41'($signed(product[2 * pair + 1]));
-    assign total = (41'($signed(product[2 * pair])) + second + 41'sd65536) >>> 17;
+    always_ff @(posedge clk) begin
+      negate <= GG_NEGATE[multiply_step[1:0]];
+    end
+
+    assign second = 41'($signed(product[2 * pair + 1])) ^ {41{negate}};
+    assign total = (41'($signed(product[2 * pair])) + $signed(second) + (negate ? 41'sd65537 : 41'sd65536)) >>> 17;
     assign q_new[20 * pair +: 20] = saturate20(total);
   end
 
   // S
+  // the four imaginary terms are subtracted as complements, with their four
+  // carries merged into the rounding constant
   always_comb begin
-    s_total = 42'({context_noise[sum_role], 8'h80});
+    s_total = 42'({context_noise[sum_role], 8'h84});
     for (int k = 0; k < 8; k++) begin
       if (k % 2 == 1) begin
-        s_total = s_total - 42'($signed(product[k]));
+        s_total = s_total + $signed(~42'($signed(product[k])));
       end else begin
         s_total = s_total + 42'($signed(product[k]));
       end
@@ -633,7 +658,7 @@ module gain #(
     clock_gate u_gate_g (
       .clk         (clk),
       .enable      (sum_op == OP_G && sum_step == 3'd6 && sum_role == 1'(role)),
-      .reset       (reset),
+      .reset       (reset_q),
       .test_enable (scan_en),
       .gated_clk   (clk_g)
     );
@@ -651,7 +676,7 @@ module gain #(
       clock_gate u_gate_q (
         .clk         (clk),
         .enable      (sum_op == OP_GG && sum_step == 3'(step) && sum_role == 1'(role)),
-        .reset       (reset),
+        .reset       (reset_q),
         .test_enable (scan_en),
         .gated_clk   (clk_q)
       );
@@ -675,7 +700,7 @@ module gain #(
   // S register and reciprocal
   // s_valid marks S of a subcarrier that is not dropped, for one cycle
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_q) begin
       s_valid <= 1'b0;
       s_dropped <= 1'b0;
     end else begin
@@ -702,7 +727,7 @@ module gain #(
 
   gain_reciprocal u_reciprocal (
     .clk          (clk),
-    .reset        (reset),
+    .reset        (reset_q),
     .start        (s_valid || s_dropped),
     .drop         (s_dropped),
     .role         (s_role),
@@ -717,7 +742,7 @@ module gain #(
   clock_gate u_gate_gain (
     .clk         (clk),
     .enable      (sum_op == OP_K),
-    .reset       (reset),
+    .reset       (reset_q),
     .test_enable (scan_en),
     .gated_clk   (clk_gain)
   );
@@ -727,7 +752,7 @@ module gain #(
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_q) begin
       gain_valid <= 1'b0;
     end else begin
       gain_valid <= sum_op == OP_K;
@@ -765,7 +790,7 @@ module gain #(
       clock_gate u_gate (
         .clk         (clk),
         .enable      (load || update),
-        .reset       (reset),
+        .reset       (reset_q),
         .test_enable (scan_en),
         .gated_clk   (clk_half)
       );
@@ -781,7 +806,7 @@ module gain #(
   // write-back register with prediction
   gain_writeback u_writeback (
     .clk           (clk),
-    .reset         (reset),
+    .reset         (reset_q),
     .test_enable   (scan_en),
     .initialize    (sweep_pending || clear_request),
     .cov_init      (cov_init),
@@ -799,7 +824,7 @@ module gain #(
 
   // initialization sweep
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_q) begin
       sweep_pending <= 1'b1;
       sweep_active <= 1'b0;
       sweep_address <= '0;
@@ -827,7 +852,7 @@ module gain #(
   assign writeback_grant = memory_write && !sweep_active;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_q) begin
       load_valid <= 1'b0;
     end else begin
       load_valid <= memory_read;
@@ -861,7 +886,7 @@ module gain #(
 
   // beat timing and slot rules, on the pins
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_q) begin
       since_frame <= 6'd63;
       previous_pair <= 1'b0;
       pair_slot_valid <= 1'b0;
@@ -926,7 +951,7 @@ module gain #(
 
   // internal hazards
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!reset_q) begin
       assert (!(load_valid && update_now && load_slot == update_slot))
         else $error("slot load and update in the same cycle");
       assert (!(memory_read && sweep_active))

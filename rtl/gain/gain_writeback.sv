@@ -17,6 +17,8 @@ module gain_writeback (
 );
 
   localparam logic [19:0] DIAGONAL_MAX = 20'h7FFFF;
+  localparam int          LANES = 2;
+  localparam int          STEPS = 16 / LANES;
 
   function automatic logic [19:0] saturate20(input logic signed [22:0] x);
     if (x > 23'sd524287) begin
@@ -29,20 +31,20 @@ module gain_writeback (
   endfunction
 
   logic         select_active;
-  logic [1:0]   select_step;
+  logic [2:0]   select_step;
   logic         multiply_active;
-  logic [1:0]   multiply_step;
+  logic [2:0]   multiply_step;
   logic         sum_active;
-  logic [1:0]   sum_step;
+  logic [2:0]   sum_step;
   logic         busy;
   logic         clk_operand;
   logic         clk_product;
-  logic [19:0]  operand [4];
-  logic [36:0]  product [4];
-  logic [79:0]  predicted;
+  logic [19:0]  operand [LANES];
+  logic [36:0]  product [LANES];
+  logic [39:0]  predicted;
 
-  // step through the four groups of four elements
-  // group 0 holds the diagonal, so it is the only group that adds the process noise
+  // step through the eight groups of two elements
+  // groups 0 and 1 hold the diagonal, so only they add the process noise
   always_ff @(posedge clk) begin
     if (reset) begin
       select_active <= 1'b0;
@@ -59,8 +61,8 @@ module gain_writeback (
         select_step <= '0;
         busy <= 1'b1;
       end else if (select_active) begin
-        select_step <= select_step + 2'd1;
-        if (select_step == 2'd3) begin
+        select_step <= select_step + 3'd1;
+        if (select_step == 3'(STEPS - 1)) begin
           select_active <= 1'b0;
         end
       end
@@ -68,7 +70,7 @@ module gain_writeback (
       multiply_step <= select_step;
       sum_active <= multiply_active;
       sum_step <= multiply_step;
-      if (sum_active && sum_step == 2'd3) begin
+      if (sum_active && sum_step == 3'(STEPS - 1)) begin
         write_request <= 1'b1;
       end else if (write_grant) begin
         write_request <= 1'b0;
@@ -93,8 +95,8 @@ module gain_writeback (
   );
 
   always_ff @(posedge clk_operand) begin
-    for (int lane = 0; lane < 4; lane++) begin
-      operand[lane] <= write_data[80 * select_step + 20 * lane +: 20];
+    for (int lane = 0; lane < LANES; lane++) begin
+      operand[lane] <= write_data[40 * select_step + 20 * lane +: 20];
     end
   end
 
@@ -108,32 +110,32 @@ module gain_writeback (
   );
 
   always_ff @(posedge clk_product) begin
-    for (int lane = 0; lane < 4; lane++) begin
+    for (int lane = 0; lane < LANES; lane++) begin
       product[lane] <= 37'($signed(operand[lane]) * $signed({1'b0, cov_scale}));
     end
   end
 
   // rounding, process noise and saturation
-  for (genvar lane = 0; lane < 4; lane++) begin : gen_round
+  for (genvar lane = 0; lane < LANES; lane++) begin : gen_round
     logic signed [22:0] rounded;
     logic [21:0]        diagonal;
 
     assign rounded = 23'(($signed(product[lane]) + 37'sd16384) >>> 15);
     assign diagonal = 22'(rounded[20:0]) + 22'(proc_noise);
-    assign predicted[20 * lane +: 20] = sum_step != 2'd0 ? saturate20(rounded)
+    assign predicted[20 * lane +: 20] = sum_step > 3'd1 ? saturate20(rounded)
                                       : diagonal > 22'(DIAGONAL_MAX) ? DIAGONAL_MAX
                                       : diagonal[19:0];
   end
 
-  // the register itself, in four gated groups
-  for (genvar group = 0; group < 4; group++) begin : gen_group
+  // the register itself, in eight gated groups
+  for (genvar group = 0; group < STEPS; group++) begin : gen_group
     logic        clk_group;
     logic        load_capture;
     logic        load_predicted;
-    logic [79:0] stored;
+    logic [39:0] stored;
 
-    assign load_capture = capture && capture_half == 1'(group / 2);
-    assign load_predicted = sum_active && sum_step == 2'(group);
+    assign load_capture = capture && capture_half == 1'(group / 4);
+    assign load_predicted = sum_active && sum_step == 3'(group);
 
     clock_gate u_gate (
       .clk         (clk),
@@ -145,15 +147,15 @@ module gain_writeback (
 
     always_ff @(posedge clk_group) begin
       if (initialize) begin
-        stored <= group == 0 ? {4{cov_init}} : 80'd0;
+        stored <= group < 2 ? {2{cov_init}} : 40'd0;
       end else if (load_capture) begin
-        stored <= capture_data[80 * (group % 2) +: 80];
+        stored <= capture_data[40 * (group % 4) +: 40];
       end else begin
         stored <= predicted;
       end
     end
 
-    assign write_data[80 * group +: 80] = stored;
+    assign write_data[40 * group +: 40] = stored;
   end
 
 `ifndef SYNTHESIS
