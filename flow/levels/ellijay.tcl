@@ -1,0 +1,60 @@
+source [file dirname [info script]]/outline.tcl
+
+# floorplan
+set die_width  $top_width
+set die_height $top_height
+set routing_layers {M2 M7}
+
+# partitions
+# instances take the columns of their master in the order of their names;
+# the two east lanes are mirrored so that their memory columns face outward
+set partitions {gain lane}
+set partition_halo 1.08
+set partition_slots {}
+foreach column $columns orient {R0 R0 R0 MY MY} {
+  lappend partition_slots [concat $column $orient]
+}
+set gain_x [lindex [lsearch -index 0 -inline $columns gain] 1]
+
+# regrouping buffer
+# the three regfiles (8.36 um wide) stand in the deep part of the strip over
+# the gain, each at the east end of a third of it with its pins facing west
+set macro_halo 2.16
+set hold_band  4.32
+set deep_bottom [expr {$south_margin + $gain_height + $partition_halo + $macro_halo}]
+set third [expr {$gain_width / 3.0}]
+set macro_slots {}
+foreach slot {1 2 3} {
+  set x [expr {$gain_x + $slot * $third - 8.36 - $macro_halo}]
+  lappend macro_slots [list fakeregfile_128x64 $x $deep_bottom R0]
+}
+
+# pins
+# samples stand under their lane's pins and are placed from them; the detector
+# interface spans the deep strip and its channels, the west pins the strip
+set strip_bottom [expr {$south_margin + $lane_height + $partition_halo}]
+set pin_fields [list \
+  [list llr_*   north [expr {$gain_x - $channel}] [expr {$gain_x + $gain_width + $channel}]] \
+  [list row_*   north [expr {$gain_x - $channel}] [expr {$gain_x + $gain_width + $channel}]] \
+  [list clk     west  $strip_bottom [expr {$die_height - 0.5}]] \
+  [list rst_n   west  $strip_bottom [expr {$die_height - 0.5}]] \
+  [list reg_*   west  $strip_bottom [expr {$die_height - 0.5}]] \
+  [list scan_*  west  $strip_bottom [expr {$die_height - 0.5}]]]
+set aligned_pins {smp_* south}
+set pin_layers {M4 M5 M6 M7}
+
+# scan
+# bits 0 to 15 of scan_in and scan_out carry the partitions' chains, in the
+# order of the instance names; the stages of every synchronizer stay out
+set scan_chains {clk {16 17 18 19 20} reg_clk {21}}
+set scan_through {
+  gain {0 1 2 3}
+  lane {4 5 6}
+  lane {7 8 9}
+  lane {10 11 12}
+  lane {13 14 15}
+}
+set scan_exclude {*_sync.* u_reg_reset.*}
+
+# spares
+set spare_register {}

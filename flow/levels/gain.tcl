@@ -1,0 +1,35 @@
+source [file dirname [info script]]/outline.tcl
+
+# floorplan
+set die_width  $gain_width
+set die_height $gain_height
+set partitions {}
+set partition_slots {}
+set routing_layers {M2 M6}
+
+# covariance memories
+# three on the west edge facing east and two on the east edge facing west,
+# stacked from the south so that the north edge stays clear for the pins
+set macro_halo 2.16
+set hold_band  4.32
+set macro_slots {
+  {fakeram7_128x64 west  0.0}
+  {fakeram7_128x64 west 23.76}
+  {fakeram7_128x64 west 47.52}
+  {fakeram7_128x64 east  0.0}
+  {fakeram7_128x64 east 23.76}
+}
+
+# pins
+set pin_fields [list [list * north 1.0 [expr {$die_width - 1.0}]]]
+set pin_layers {M5}
+
+# scan
+set scan_chains {clk {0 1 2 3}}
+set scan_exclude {}
+
+# spares
+# the floor of revision B replaces the kept inverters behind the S register
+set spare_register    *s_value*
+set spare_group       {NOR2x1 22 NAND2x1 2 BUFx2 1}
+set spare_group_reach 10.0
