@@ -1,0 +1,104 @@
+source [file dirname [info script]]/libraries.tcl
+source [file dirname [info script]]/scan.tcl
+
+# technology and cells
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach memory {fakeram7_128x64 fakeregfile_128x64} {
+  read_lef $platform/lef/$memory.lef
+}
+foreach partition $partitions {
+  read_lef $::env(BUILD)/$partition/$partition.lef
+}
+
+# netlist and constraints
+read_verilog $::env(NETLIST)
+link_design $level
+read_sdc $::env(SDC)
+
+# outline
+# rows fill the die, so the core is the die
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0 0 $die_width $die_height]
+source $platform/openRoad/make_tracks.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# each slot names a master, a lower left corner and an orientation; a slot on
+# the west or east edge instead turns the memory's pins, which are on its left
+# edge, towards the core
+proc place_slots {slots halo_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set halo [expr {round($halo_um * $dbu)}]
+  set placed {}
+  foreach master [lsort -unique [lmap slot $slots {lindex $slot 0}]] {
+    set instances [instances_of $master]
+    set own [lsearch -all -inline -index 0 $slots $master]
+    if {[llength $instances] != [llength $own]} {
+      error "[llength $instances] instances of $master for [llength $own] slots"
+    }
+    foreach inst $instances slot $own {
+      lassign $slot - x y orient
+      set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+      switch $x {
+        west {set x 0.0; set orient MY}
+        east {set x [expr {$::die_width - $width}]; set orient R0}
+      }
+      place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+      odb::dbBox_create $inst $halo $halo $halo $halo
+      lappend placed $inst
+    }
+  }
+  return $placed
+}
+
+# partitions
+if {$partitions ne {}} {
+  place_slots $partition_slots $partition_halo
+}
+
+# memories
+# memory pins lie on the M4 grid from the memory's origin, so y snaps to
+# 0.048 um
+set slots {}
+foreach slot $macro_slots {
+  lassign $slot master x y orient
+  lappend slots [list $master $x [expr {0.048 * round($y / 0.048)}] $orient]
+}
+set end_cap [[[ord::get_db] findMaster TAPCELL_ASAP7_75t_R] getWidth]
+foreach inst [place_slots $slots $macro_halo] {
+  set box [$inst getBBox]
+  set halo [expr {round($macro_halo * $dbu)}]
+
+  # hold buffers
+  # the band in front of the pins, clear of the end caps of its rows, is kept
+  # half empty for the hold repair at the memory inputs
+  set orient [$inst getOrient]
+  set pin_x [expr {$orient eq "R0" ? [$box xMin] - $halo - 2 * $end_cap : [$box xMax] + $halo + 2 * $end_cap}]
+  set band [expr {round($hold_band * $dbu)}]
+  set band_x [expr {$orient eq "R0" ? $pin_x - $band : $pin_x + $band}]
+  create_blockage -max_density 50 -region [list \
+    [expr {min($pin_x, $band_x) / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+    [expr {max($pin_x, $band_x) / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+
+# taps
+# a tap every 25 um leaves each cell within 12.5 um of one in its own row,
+# well inside the kit's 30 um; rows stop at the halos
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_R \
+  -endcap_master TAPCELL_ASAP7_75t_R
+
+# pins
+source [file dirname [info script]]/pins.tcl
+
+# scan flops
+replace_scan_flops $scan_exclude
+report_design_area
+
+write_db $results/1_floorplan.odb
+write_def $results/1_floorplan.def
