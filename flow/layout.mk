@@ -1,0 +1,81 @@
+# layout of each level, partitions first; the top places their abstracts
+LAYOUT_PARTITIONS = gain lane
+LAYOUT_LEVELS     = $(LAYOUT_PARTITIONS) ellijay
+LAYOUT_PICTURE    = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
+
+layout_scripts = flow/libraries.tcl flow/levels/outline.tcl flow/levels/$(1).tcl
+layout_env     = LEVEL=$(1) BUILD=$(BUILD) RESULTS=$(BUILD)/$(1) \
+                 NETLIST=$(BUILD)/synth/$(1)/synth.v SDC=flow/sdc/$(1).sdc
+partition_views = $(foreach partition,$(LAYOUT_PARTITIONS),$(addprefix $(BUILD)/$(partition)/$(partition), \
+                    .lef _slow.lib _fast.lib))
+
+# run a stage script of a level, with its log beside its results
+define layout_stage
+	@mkdir -p $(BUILD)/$(1)
+	@echo "$(2) of $(1)"
+	@$(call layout_env,$(1)) $(3) $(PNR) flow/$(2).tcl > $(BUILD)/$(1)/$(2)$(4).log 2>&1 \
+	  || { tail -30 $(BUILD)/$(1)/$(2)$(4).log; exit 1; }
+endef
+
+.PHONY: layout $(LAYOUT_LEVELS:%=layout-%) $(LAYOUT_LEVELS:%=place-global-%)
+.PHONY: $(LAYOUT_LEVELS:%=check-layout-%) $(LAYOUT_LEVELS:%=early-%) test-layout-check clean-layout
+
+layout: $(LAYOUT_LEVELS:%=layout-%)
+$(LAYOUT_LEVELS:%=layout-%): layout-%: $(BUILD)/%/3_place.png
+$(LAYOUT_LEVELS:%=place-global-%): place-global-%: $(BUILD)/%/3_place_global.odb
+layout-ellijay: $(partition_views)
+
+# stages
+# every stage's database is kept, and so is the netlist that they start from
+.PRECIOUS: $(BUILD)/synth/%/synth.v $(BUILD)/%/1_floorplan.odb $(BUILD)/%/2_pdn.odb $(BUILD)/%/3_place_global.odb \
+           $(BUILD)/%/3_place.odb
+.SECONDEXPANSION:
+$(BUILD)/%/1_floorplan.odb: $(BUILD)/synth/%/synth.v flow/sdc/%.sdc flow/floorplan.tcl flow/pins.tcl \
+                            flow/scan.tcl $$(call layout_scripts,$$*)
+	$(call layout_stage,$*,floorplan)
+
+$(BUILD)/%/2_pdn.odb: $(BUILD)/%/1_floorplan.odb flow/pdn.tcl $$(call layout_scripts,$$*)
+	$(call layout_stage,$*,pdn)
+
+$(BUILD)/%/3_place_global.odb: $(BUILD)/%/2_pdn.odb flow/place_global.tcl flow/pins.tcl flow/scan.tcl \
+                               flow/spares.tcl $$(call layout_scripts,$$*)
+	$(call layout_stage,$*,place_global)
+
+$(BUILD)/%/3_place.odb: $(BUILD)/%/3_place_global.odb flow/place_detail.tcl $$(call layout_scripts,$$*)
+	$(call layout_stage,$*,place_detail)
+
+$(BUILD)/ellijay/1_floorplan.odb: $(partition_views)
+
+# picture of the placed level
+$(BUILD)/%/3_place.png: $(BUILD)/%/3_place.odb flow/picture.tcl
+	@echo "picture of $*"
+	@$(call layout_env,$*) STAGE=3_place $(LAYOUT_PICTURE) flow/picture.tcl > $(BUILD)/$*/picture.log 2>&1 \
+	  || { tail -20 $(BUILD)/$*/picture.log; exit 1; }
+
+# partition views, each corner in a session of its own
+define partition_view_rules
+$(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_slow.lib &: $(BUILD)/$(1)/3_place.odb flow/abstract.tcl
+	$$(call layout_stage,$(1),abstract,CORNER=slow,_slow)
+
+$(BUILD)/$(1)/$(1)_fast.lib: $(BUILD)/$(1)/3_place.odb flow/abstract.tcl
+	$$(call layout_stage,$(1),abstract,CORNER=fast,_fast)
+endef
+$(foreach partition,$(LAYOUT_PARTITIONS),$(eval $(call partition_view_rules,$(partition))))
+
+# floorplan and scan targets of the placed level
+$(LAYOUT_LEVELS:%=check-layout-%): check-layout-%:
+	@tclsh flow/check_floorplan.tcl $* $(BUILD)/$*/1_floorplan.def \
+	  $(firstword $(wildcard $(BUILD)/$*/3_place.def $(BUILD)/$*/3_place_global.def) $(BUILD)/$*/3_place.def)
+
+# the check must fail on a pin moved off its edge
+test-layout-check:
+	@sh tests/cases/layout_pin_moved/run.sh $(BUILD)
+
+# constraints and taps before routing
+$(LAYOUT_LEVELS:%=early-%): early-%:
+	signoff run signoff/$*.toml --early \
+	  $(firstword $(wildcard $(BUILD)/$*/3_place.def $(BUILD)/$*/3_place_global.def) $(BUILD)/$*/3_place.def)
+
+clean-layout:
+	rm -f $(foreach level,$(LAYOUT_LEVELS),$(addprefix $(BUILD)/$(level)/,*.odb *.def *.png *.log *.lib *.lef \
+	  power_sources.toml))
