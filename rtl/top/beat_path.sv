@@ -17,24 +17,16 @@ module beat_path (
   output logic [6:0]   read_address,
   input  logic [191:0] read_word,
 
-  output logic         gain_valid,
-  output logic [1:0]   gain_phase,
-  output logic [1:0]   gain_slot,
-  output logic [6:0]   gain_block,
-  output logic         gain_first,
-  output logic         gain_last,
-  output logic         gain_drop,
-  output logic [127:0] gain_mean,
-  output logic [63:0]  gain_var,
-
-  output logic [1:0]   lane_valid,
-  output logic [1:0]   lane_phase [2],
-  output logic [1:0]   lane_slot  [2],
-  output logic [6:0]   lane_block [2],
-  output logic [1:0]   lane_first,
-  output logic [1:0]   lane_last,
-  output logic [6:0]   lane_seq   [2],
-  output logic [127:0] lane_mean  [2]
+  output logic         iss_valid,
+  output logic [1:0]   iss_phase,
+  output logic [1:0]   iss_slot,
+  output logic [6:0]   iss_block,
+  output logic         iss_first,
+  output logic         iss_last,
+  output logic         iss_drop,
+  output logic [6:0]   iss_seq,
+  output logic [127:0] iss_mean,
+  output logic [63:0]  iss_var
 );
 
   typedef struct packed {
@@ -145,39 +137,27 @@ module beat_path (
       beat_var[16*built_layer +: 16]  <= built_zero ? 16'd0 : variance;
     end
 
-  // broadcast registers, one for the gain and one for each side's lanes
-  wire   beat_valid = valid[STAGES-1];
+  // broadcast register, the same beat to the gain and every lane
   beat_t last_beat;
-  assign last_beat  = beat[STAGES-1];
+  assign last_beat = beat[STAGES-1];
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      gain_valid <= 1'b0;
-      lane_valid <= 2'b00;
-    end else begin
-      gain_valid <= beat_valid;
-      lane_valid <= {2{beat_valid}};
-    end
+    if (reset)
+      iss_valid <= 1'b0;
+    else
+      iss_valid <= valid[STAGES-1];
   end
 
   always_ff @(posedge clk) begin
-    gain_phase <= last_beat.phase;
-    gain_slot  <= last_beat.slot;
-    gain_block <= last_beat.block;
-    gain_first <= last_beat.first;
-    gain_last  <= last_beat.last;
-    gain_drop  <= last_beat.drop;
-    gain_mean  <= beat_mean;
-    gain_var   <= beat_var;
-    for (int side = 0; side < 2; side++) begin
-      lane_phase[side] <= last_beat.phase;
-      lane_slot[side]  <= last_beat.slot;
-      lane_block[side] <= last_beat.block;
-      lane_first[side] <= last_beat.first;
-      lane_last[side]  <= last_beat.last;
-      lane_seq[side]   <= last_beat.seq;
-      lane_mean[side]  <= beat_mean;
-    end
+    iss_phase <= last_beat.phase;
+    iss_slot  <= last_beat.slot;
+    iss_block <= last_beat.block;
+    iss_first <= last_beat.first;
+    iss_last  <= last_beat.last;
+    iss_drop  <= last_beat.drop;
+    iss_seq   <= last_beat.seq;
+    iss_mean  <= beat_mean;
+    iss_var   <= beat_var;
   end
 
 endmodule

@@ -248,14 +248,7 @@ module ellijay (
   logic         iss_drop;
   logic [127:0] iss_mean;
   logic [63:0]  iss_var;
-  logic [1:0]   side_valid;
-  logic [1:0]   side_phase [2];
-  logic [1:0]   side_slot  [2];
-  logic [6:0]   side_block [2];
-  logic [1:0]   side_first;
-  logic [1:0]   side_last;
-  logic [6:0]   side_seq   [2];
-  logic [127:0] side_mean  [2];
+  logic [6:0]   iss_seq;
 
   beat_path u_beat (
     .clk             (clk),
@@ -273,23 +266,16 @@ module ellijay (
     .read            (buffer_read),
     .read_address    (buffer_read_address),
     .read_word       (buffer_read_word),
-    .gain_valid      (iss_valid),
-    .gain_phase      (iss_phase),
-    .gain_slot       (iss_slot),
-    .gain_block      (iss_block),
-    .gain_first      (iss_first),
-    .gain_last       (iss_last),
-    .gain_drop       (iss_drop),
-    .gain_mean       (iss_mean),
-    .gain_var        (iss_var),
-    .lane_valid      (side_valid),
-    .lane_phase      (side_phase),
-    .lane_slot       (side_slot),
-    .lane_block      (side_block),
-    .lane_first      (side_first),
-    .lane_last       (side_last),
-    .lane_seq        (side_seq),
-    .lane_mean       (side_mean)
+    .iss_valid       (iss_valid),
+    .iss_phase       (iss_phase),
+    .iss_slot        (iss_slot),
+    .iss_block       (iss_block),
+    .iss_first       (iss_first),
+    .iss_last        (iss_last),
+    .iss_drop        (iss_drop),
+    .iss_seq         (iss_seq),
+    .iss_mean        (iss_mean),
+    .iss_var         (iss_var)
   );
 
   // gain engine
@@ -324,22 +310,21 @@ module ellijay (
     .cfg_proc_noise (cfg_proc_noise)
   );
 
-  // gain vector to each side's lanes
-  logic [1:0]   k_valid;
-  logic [159:0] k_value [2];
+  // gain vector to the lanes
+  logic         k_valid;
+  logic [159:0] k_value;
 
   always_ff @(posedge clk) begin
     if (reset)
-      k_valid <= 2'b00;
+      k_valid <= 1'b0;
     else
-      k_valid <= {2{gain_out_valid}};
+      k_valid <= gain_out_valid;
   end
 
   always_ff @(posedge clk)
-    for (int side = 0; side < 2; side++)
-      k_value[side] <= gain_out_k;
+    k_value <= gain_out_k;
 
-  assign subcarrier_done = k_valid[0];
+  assign subcarrier_done = k_valid;
 
   // lanes
   logic [3:0]   lane_row_valid;
@@ -349,8 +334,6 @@ module ellijay (
   logic [1:0]   lane_spare [4];
 
   for (genvar k = 0; k < 4; k++) begin : g_lane
-    localparam int SIDE = k / 2;
-
     lane u_lane (
       .clk            (clk),
       .reset          (partition_reset),
@@ -366,16 +349,16 @@ module ellijay (
       .smp_valid      (smp_valid),
       .smp_first      (smp_first),
       .smp_data       (smp_data[64*k +: 64]),
-      .iss_valid      (side_valid[SIDE]),
-      .iss_phase      (side_phase[SIDE]),
-      .iss_slot       (side_slot[SIDE]),
-      .iss_block      (side_block[SIDE]),
-      .iss_first      (side_first[SIDE]),
-      .iss_last       (side_last[SIDE]),
-      .iss_seq        (side_seq[SIDE]),
-      .iss_mean       (side_mean[SIDE]),
-      .gain_valid     (k_valid[SIDE]),
-      .gain_k         (k_value[SIDE]),
+      .iss_valid      (iss_valid),
+      .iss_phase      (iss_phase),
+      .iss_slot       (iss_slot),
+      .iss_block      (iss_block),
+      .iss_first      (iss_first),
+      .iss_last       (iss_last),
+      .iss_seq        (iss_seq),
+      .iss_mean       (iss_mean),
+      .gain_valid     (k_valid),
+      .gain_k         (k_value),
       .row_valid      (lane_row_valid[k]),
       .row_antenna    (lane_row_antenna[k]),
       .row_block      (lane_row_block[k]),

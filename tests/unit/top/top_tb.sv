@@ -222,7 +222,7 @@ module top_tb;
     if (rst_n && dut.iss_valid) begin
       logic [6:0] seq;
       int block;
-      seq   = dut.side_seq[0];
+      seq   = dut.iss_seq;
       block = dut.iss_block;
       beats++;
       if (first_beat_cycle < 0) first_beat_cycle = cycle;
@@ -230,8 +230,6 @@ module top_tb;
       last_beat_cycle[block] = cycle;
       if (dut.iss_phase != 2'd0) pair_beats++;
       if (dut.iss_drop) beat_drops++;
-      if (dut.side_seq[1] !== seq || dut.side_block[1] !== dut.iss_block || dut.side_last[1] !== dut.iss_last)
-        fail("the two sides got different beats");
       if (!next_sub.exists(block)) next_sub[block] = 0;
       if (dut.iss_first !== (next_sub[block] == 0) || dut.iss_last !== (next_sub[block] == 11))
         fail($sformatf("block %0d subcarrier %0d flags first %0b last %0b", block, next_sub[block],
