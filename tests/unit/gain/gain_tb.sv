@@ -78,6 +78,9 @@ module gain_tb;
   longint zero_s_count;
   longint saturated_k;
   longint worst_write_delay;
+  longint dropped_last;
+  longint previous_last = -1000;
+  longint closest_last = 1000;
 
   int mean_mode;
   int variance_mode;
@@ -346,6 +349,13 @@ module gain_tb;
     due = phase == 0 ? cycle + 21 : phase == 1 ? cycle + 35 : cycle + 29;
     expected_k.push_back('{k: k, due: due});
     if (last) begin
+      if (drop) begin
+        dropped_last++;
+      end
+      if (cycle - previous_last < closest_last) begin
+        closest_last = cycle - previous_last;
+      end
+      previous_last = cycle;
       reference_memory[blk.block] = predict(reference_slot[blk.slot]);
       expected_write.push_back('{block: blk.block, word: reference_memory[blk.block], beat: cycle});
       slot_free[blk.slot] = cycle + 34;
@@ -583,6 +593,11 @@ module gain_tb;
     run_traffic(30);
     drain();
 
+    // blocks paired throughout, so that last subcarriers follow 18 cycles apart
+    set_mode(0, 0, 10, 100, 0, 106);
+    run_traffic(20);
+    drain();
+
     // clear with a new initial covariance and extreme settings
     cfg_noise = 24'd0;
     cfg_cov_scale = 16'hFFFF;
@@ -629,6 +644,7 @@ module gain_tb;
              beat_count, drop_count, single_frames, pair_frames, k_checked, writes_checked);
     $display("zero S %0d, saturated K %0d, longest write-back %0d cycles after its beat",
              zero_s_count, saturated_k, worst_write_delay);
+    $display("dropped last subcarriers %0d, closest last subcarriers %0d cycles apart", dropped_last, closest_last);
     if (errors != 0 || k_checked == 0 || writes_checked == 0) begin
       $fatal(1, "FAIL: %0d errors", errors);
     end
