@@ -101,6 +101,7 @@ module lane_tb;
   int hazard_percent;
   int drop_percent;
   int hold_percent;
+  int special_percent;
   bit wide;
   int gap_percent;
   int idle_percent;
@@ -170,13 +171,33 @@ module lane_tb;
   endtask
 
   // block data
+  // halves and extremes make the rounding ties and the saturation limits likely
   function automatic logic [15:0] value16(int low, int high, bit full);
+    if (chance(special_percent))
+      case (range(0, 6))
+        0: return 16'd0;
+        1: return 16'd4096;
+        2: return -16'sd4096;
+        3: return 16'h7fff;
+        4: return 16'h8000;
+        5: return 16'd1;
+        default: return 16'd8191;
+      endcase
     if (full)
       return 16'(random32());
     return 16'(range(low, high));
   endfunction
 
   function automatic logic [19:0] value20(int low, int high, bit full);
+    if (chance(special_percent))
+      case (range(0, 5))
+        0: return 20'd0;
+        1: return 20'd16384;
+        2: return -20'sd16384;
+        3: return 20'h7ffff;
+        4: return 20'h80000;
+        default: return 20'd49152;
+      endcase
     if (full)
       return 20'(random32());
     return 20'(range(low, high));
@@ -688,6 +709,32 @@ module lane_tb;
     $display("single frames at full rate");
     settings(0, 0, 0, 10, 0, 0, 100);
     run_blocks(20, 0);
+
+    $display("rounding ties and limits");
+    cfg_mean_scale = 16'h4000;
+    apply_clear();
+    special_percent = 60;
+    settings(50, 2, 0, 5, 10, 10, 90);
+    run_blocks(30, 0);
+    cfg_mean_scale = 16'hffff;
+    apply_clear();
+    run_blocks(20, 0);
+    special_percent = 0;
+
+    $display("late gain vectors, early slot reuse");
+    cfg_mean_scale = 16'h7f00;
+    apply_clear();
+    pair_low = 36;
+    pair_high = 40;
+    single_low = 28;
+    single_high = 40;
+    hold_percent = 95;
+    wide = 1'b1;
+    settings(90, 0, 0, 10, 0, 0, 100);
+    run_blocks(40, 0);
+    single_low = 38;
+    settings(20, 0, 0, 10, 0, 0, 100);
+    run_blocks(40, 0);
 
     $display("rows %0d, writes %0d, pair frames %0d, single frames %0d, dropped %0d, repeated blocks %0d",
              rows_seen, writes_seen, pairs, singles, drops, rb_repeats);
