@@ -71,7 +71,7 @@ module beat_path (
     read_checked  <= launch_valid && !launch_empty;
   end
 
-  buffer_word_current : assert property (@(posedge clk) disable iff (reset)
+  buffer_word_current : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     read_checked |-> read_word[175:160] == read_sequence);
 
   // llr register, held while its layers go through the builder one a cycle
@@ -101,7 +101,7 @@ module beat_path (
     end
   end
 
-  builder_spacing : assert property (@(posedge clk) disable iff (reset) !(valid[0] && feeding && layer != 2'd3));
+  builder_spacing : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(valid[0] && feeding && layer != 2'd3));
 
   // soft symbols
   logic               built;

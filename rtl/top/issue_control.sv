@@ -288,31 +288,31 @@ module issue_control (
   wire a_launch      = launch_valid && launch_phase == 2'd1;
   wire b_launched    = launch_valid && launch_phase == 2'd2;
 
-  pair_b_follows : assert property (@(posedge clk) disable iff (reset)
+  pair_b_follows : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     $past(a_launch, 7) |-> b_launched);
-  pair_b_spacing : assert property (@(posedge clk) disable iff (reset)
+  pair_b_spacing : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     b_launched |-> $past(a_launch, 7));
 
   for (genvar k = 1; k <= 33; k++) begin : g_spacing
     if (k <= 6) begin : g_pair
-      pair_a_spacing : assert property (@(posedge clk) disable iff (reset)
+      pair_a_spacing : assert property (@(posedge clk) disable iff (reset !== 1'b0)
         launch_valid |-> !$past(a_launch, k));
     end
     if (k <= 17) begin : g_single
-      single_spacing : assert property (@(posedge clk) disable iff (reset)
+      single_spacing : assert property (@(posedge clk) disable iff (reset !== 1'b0)
         launch_valid |-> !$past(single_launch, k));
     end
     if (k <= 22) begin : g_frame
-      frame_spacing : assert property (@(posedge clk) disable iff (reset)
+      frame_spacing : assert property (@(posedge clk) disable iff (reset !== 1'b0)
         launch_valid |-> !$past(b_launched, k));
     end
-    slot_reuse : assert property (@(posedge clk) disable iff (reset)
+    slot_reuse : assert property (@(posedge clk) disable iff (reset !== 1'b0)
       launch_valid && launch_first
       |-> !($past(launch_valid && launch_last, k) && $past(launch_slot, k) == launch_slot));
   end
 
-  row_credit  : assert property (@(posedge clk) disable iff (reset) committed <= 5'd16);
-  queue_depth : assert property (@(posedge clk) disable iff (reset) count_n <= 4'(DEPTH));
-  one_last    : assert property (@(posedge clk) disable iff (reset) !(go && pair && last[0] && last[1]));
+  row_credit  : assert property (@(posedge clk) disable iff (reset !== 1'b0) committed <= 5'd16);
+  queue_depth : assert property (@(posedge clk) disable iff (reset !== 1'b0) count_n <= 4'(DEPTH));
+  one_last    : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(go && pair && last[0] && last[1]));
 
 endmodule

@@ -41,32 +41,83 @@ module register_file (
   wire write = access && access_write;
 
   // configuration, one clock gate a register
-  logic [5:0] config_write;
-  logic [5:0] config_clk;
+  logic noise_clk;
 
-  assign config_write = {write && access_address == MODULATION,
-                         write && access_address == MEAN_SCALE,
-                         write && access_address == PROC_NOISE,
-                         write && access_address == COV_SCALE,
-                         write && access_address == COV_INIT,
-                         write && access_address == NOISE};
+  clock_gate u_noise_gate (
+    .clk         (clk),
+    .enable      (write && access_address == NOISE),
+    .reset       (reset),
+    .test_enable (scan_en),
+    .gated_clk   (noise_clk)
+  );
 
-  for (genvar r = 0; r < 6; r++) begin : g_config_gate
-    clock_gate u_gate (
-      .clk         (clk),
-      .enable      (config_write[r]),
-      .reset       (reset),
-      .test_enable (scan_en),
-      .gated_clk   (config_clk[r])
-    );
-  end
+  always_ff @(posedge noise_clk)
+    noise <= reset ? 24'h010000 : access_data[23:0];
 
-  always_ff @(posedge config_clk[0]) noise      <= reset ? 24'h010000 : access_data[23:0];
-  always_ff @(posedge config_clk[1]) cov_init   <= reset ? 20'h20000  : access_data[19:0];
-  always_ff @(posedge config_clk[2]) cov_scale  <= reset ? 16'h7E00   : access_data[15:0];
-  always_ff @(posedge config_clk[3]) proc_noise <= reset ? 20'h00800  : access_data[19:0];
-  always_ff @(posedge config_clk[4]) mean_scale <= reset ? 16'h7F00   : access_data[15:0];
-  always_ff @(posedge config_clk[5]) modulation <= reset ? 8'h00      : access_data[7:0];
+  logic cov_init_clk;
+
+  clock_gate u_cov_init_gate (
+    .clk         (clk),
+    .enable      (write && access_address == COV_INIT),
+    .reset       (reset),
+    .test_enable (scan_en),
+    .gated_clk   (cov_init_clk)
+  );
+
+  always_ff @(posedge cov_init_clk)
+    cov_init <= reset ? 20'h20000 : access_data[19:0];
+
+  logic cov_scale_clk;
+
+  clock_gate u_cov_scale_gate (
+    .clk         (clk),
+    .enable      (write && access_address == COV_SCALE),
+    .reset       (reset),
+    .test_enable (scan_en),
+    .gated_clk   (cov_scale_clk)
+  );
+
+  always_ff @(posedge cov_scale_clk)
+    cov_scale <= reset ? 16'h7E00 : access_data[15:0];
+
+  logic proc_noise_clk;
+
+  clock_gate u_proc_noise_gate (
+    .clk         (clk),
+    .enable      (write && access_address == PROC_NOISE),
+    .reset       (reset),
+    .test_enable (scan_en),
+    .gated_clk   (proc_noise_clk)
+  );
+
+  always_ff @(posedge proc_noise_clk)
+    proc_noise <= reset ? 20'h00800 : access_data[19:0];
+
+  logic mean_scale_clk;
+
+  clock_gate u_mean_scale_gate (
+    .clk         (clk),
+    .enable      (write && access_address == MEAN_SCALE),
+    .reset       (reset),
+    .test_enable (scan_en),
+    .gated_clk   (mean_scale_clk)
+  );
+
+  always_ff @(posedge mean_scale_clk)
+    mean_scale <= reset ? 16'h7F00 : access_data[15:0];
+
+  logic modulation_clk;
+
+  clock_gate u_modulation_gate (
+    .clk         (clk),
+    .enable      (write && access_address == MODULATION),
+    .reset       (reset),
+    .test_enable (scan_en),
+    .gated_clk   (modulation_clk)
+  );
+
+  always_ff @(posedge modulation_clk)
+    modulation <= reset ? 8'h00 : access_data[7:0];
 
   // control, events and counters
   logic [1:0]  events;

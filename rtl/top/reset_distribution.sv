@@ -15,11 +15,12 @@ module reset_distribution (
     .reset (synchronized)
   );
 
-  // the top's own copy of the last stage keeps every level on the same edge
+  // each partition registers its reset at the pin as the third stage, so the
+  // top's own logic takes a third stage of its own
   always_ff @(posedge clk) begin
     stage1          <= synchronized;
     stage2          <= stage1;
-    partition_reset <= stage2;
+    partition_reset <= stage1;
     top_reset       <= stage2;
   end
 

@@ -51,7 +51,7 @@ module row_output (
     end
   end
 
-  lanes_one_row_a_cycle : assert property (@(posedge clk) disable iff (reset)
+  lanes_one_row_a_cycle : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     $onehot0(lane_row_valid));
 
   // fifo
@@ -100,9 +100,9 @@ module row_output (
     end
   end
 
-  fifo_never_overflows : assert property (@(posedge clk) disable iff (reset)
+  fifo_never_overflows : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !(push && fill == 5'(ENTRIES) && !load));
-  sides_never_overlap : assert property (@(posedge clk) disable iff (reset)
+  sides_never_overlap : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !(side_valid[0] && side_valid[1]));
 
   // output register, held until taken

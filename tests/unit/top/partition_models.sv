@@ -27,6 +27,7 @@ module gain (
 
   int unsigned sweep;
   longint      cycle;
+  logic        reset_q;
   longint      due [$];
   logic [159:0] value [$];
 
@@ -34,15 +35,16 @@ module gain (
   assign spare_out = '0;
 
   always_ff @(posedge clk) begin
-    cycle <= cycle + 1;
-    if (reset || clear) begin
+    cycle   <= cycle + 1;
+    reset_q <= reset;
+    if (reset_q || clear) begin
       sweep <= 130;
       ready <= 1'b0;
     end else if (sweep != 0) begin
       sweep <= sweep - 1;
       ready <= sweep == 1;
     end
-    if (reset) begin
+    if (reset_q) begin
       due.delete();
       value.delete();
       gain_valid <= 1'b0;
@@ -97,6 +99,7 @@ module lane (
 
   int unsigned  sweep;
   longint       cycle;
+  logic         reset_q;
   logic [6:0]   beat_block [$];
   logic         beat_last  [$];
   logic [6:0]   beat_seq   [$];
@@ -111,15 +114,16 @@ module lane (
   assign spare_out = '0;
 
   always_ff @(posedge clk) begin
-    cycle <= cycle + 1;
-    if (reset || clear) begin
+    cycle   <= cycle + 1;
+    reset_q <= reset;
+    if (reset_q || clear) begin
       sweep <= 130;
       ready <= 1'b0;
     end else if (sweep != 0) begin
       sweep <= sweep - 1;
       ready <= sweep == 1;
     end
-    if (reset) begin
+    if (reset_q) begin
       started <= 1'b0;
       count   <= '0;
     end else if (smp_valid && (started || smp_first)) begin
@@ -127,7 +131,7 @@ module lane (
       delay[started ? count : 7'd0] <= smp_data;
       count <= (started ? count : 7'd0) + 7'd1;
     end
-    if (reset) begin
+    if (reset_q) begin
       beat_block.delete();
       beat_last.delete();
       beat_seq.delete();

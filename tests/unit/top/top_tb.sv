@@ -290,10 +290,12 @@ module top_tb;
     held_row    <= {row_block, row_antenna, row_data};
   end
 
+  // the register side is reset before the core leaves reset, as at power-up
   task automatic start_up();
     reg_rst_n = 1'b0;
+    rst_n     = 1'b0;
+    repeat (4) @(posedge reg_clk);
     core_reset(10);
-    repeat (3) @(posedge reg_clk);
     reg_rst_n = 1'b1;
     wait_ready();
   endtask
@@ -505,6 +507,19 @@ module top_tb;
   task automatic test_registers();
     logic [31:0] value;
     start_up();
+
+    // llr_ready falls on the sixth clk edge after rst_n falls
+    @(negedge clk);
+    rst_n = 1'b0;
+    for (int edge_count = 1; edge_count <= 7; edge_count++) begin
+      @(posedge clk);
+      #1;
+      if (llr_ready !== (edge_count < 6))
+        fail($sformatf("llr_ready %b after edge %0d of the reset", llr_ready, edge_count));
+    end
+    repeat (4) @(negedge clk);
+    rst_n = 1'b1;
+    wait_ready();
     reg_expect(8'h00, 32'hFFFFFFFF, 32'h454C4A59);
     reg_expect(8'h04, 32'hFFFFFFFF, 32'h010000);
     reg_expect(8'h05, 32'hFFFFFFFF, 32'h20000);
