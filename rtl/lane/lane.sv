@@ -1092,7 +1092,7 @@ module lane (
   assign awaiting = queue_count - 3'(k_count) + 3'(task_active && task_kind != KIND_INNOV);
 
   always_ff @(posedge clk) begin
-    if (!reset_q) begin
+    if (!reset && !reset_q) begin
       if (gain)
         assert (awaiting != 3'd0)
           else $error("gain vector with no beat waiting for it");
