@@ -7,7 +7,7 @@ layout_scripts = flow/libraries.tcl flow/levels/outline.tcl flow/levels/$(1).tcl
 layout_env     = LEVEL=$(1) BUILD=$(BUILD) RESULTS=$(BUILD)/$(1) \
                  NETLIST=$(BUILD)/synth/$(1)/synth.v SDC=flow/sdc/$(1).sdc
 partition_views = $(foreach partition,$(LAYOUT_PARTITIONS),$(addprefix $(BUILD)/$(partition)/$(partition), \
-                    .lef _slow.lib _fast.lib))
+                    .lef _slow.lib _typical.lib _fast.lib))
 
 # run a stage script of a level, with its log beside its results
 define layout_stage
@@ -56,6 +56,9 @@ $(BUILD)/%/3_place.png: $(BUILD)/%/3_place.odb flow/picture.tcl
 define partition_view_rules
 $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_slow.lib &: $(BUILD)/$(1)/3_place.odb flow/abstract.tcl
 	$$(call layout_stage,$(1),abstract,CORNER=slow,_slow)
+
+$(BUILD)/$(1)/$(1)_typical.lib: $(BUILD)/$(1)/3_place.odb flow/abstract.tcl
+	$$(call layout_stage,$(1),abstract,CORNER=typical,_typical)
 
 $(BUILD)/$(1)/$(1)_fast.lib: $(BUILD)/$(1)/3_place.odb flow/abstract.tcl
 	$$(call layout_stage,$(1),abstract,CORNER=fast,_fast)
