@@ -43,8 +43,9 @@ module issue_control (
   // frames, slots and row credit
   logic [4:0]  since;
   logic [4:0]  frame_length;
-  logic [5:0]  timer [3];
-  logic [2:0]  busy;
+  // slot codes are 0 to 2, code 3 never becomes busy
+  logic [5:0]  timer [4];
+  logic [3:0]  busy;
   logic [4:0]  committed;
 
   // held pair beat
@@ -171,12 +172,12 @@ module issue_control (
   // slots and row credit
   always_ff @(posedge clk) begin
     if (reset) begin
-      busy      <= 3'b000;
+      busy      <= 4'b0000;
       committed <= 5'd0;
-      for (int s = 0; s < 3; s++)
+      for (int s = 0; s < 4; s++)
         timer[s] <= 6'd63;
     end else begin
-      for (int s = 0; s < 3; s++) begin
+      for (int s = 0; s < 4; s++) begin
         if (launch_valid && launch_last && launch_slot == 2'(s))
           timer[s] <= 6'd1;
         else if (timer[s] != 6'd63)
@@ -223,7 +224,7 @@ module issue_control (
       slot_n[i]     = slot[source];
       accepted_n[i] = accepted[source];
       complete_n[i] = complete[source];
-      issued_n[i]   = source < 2 ? stepped[source] : issued[source];
+      issued_n[i]   = source == 0 ? stepped[0] : source == 1 ? stepped[1] : issued[source];
     end
 
     for (int i = 0; i < DEPTH; i++) begin
