@@ -13,12 +13,22 @@ improve_placement
 check_placement -verbose
 
 # timing at the slow corner
+# the flow's constraints leave scan_en free, so that shift paths get hold
+# repair; the functional mode holds it low, as sign-off does, and is reported
+# beside them
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1
 report_checks -path_delay min -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+puts "flow mode"
 report_worst_slack -max -digits 1
 report_tns -digits 1
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+set ::env(SIGNOFF_MODE) func
+read_sdc $::env(SDC)
+puts "func mode"
+report_checks -path_delay max -group_path_count 3 -digits 1
+report_worst_slack -max -digits 1
+report_tns -digits 1
 
 # area as sign-off counts it
 # cells, taps and macros over the core
