@@ -208,8 +208,8 @@ module lane (
   logic [15:0] slot_h_im [3][8];
   logic [17:0] slot_e_re [3][2];
   logic [17:0] slot_e_im [3][2];
-  logic [2:0]  slot_owned;
-  logic [2:0]  slot_wait;
+  logic [3:0]  slot_owned;
+  logic [3:0]  slot_wait;
 
   logic [16:0] wb_h_re [2][8];
   logic [16:0] wb_h_im [2][8];
@@ -265,8 +265,12 @@ module lane (
   end
 
   // innovation candidate
+  logic       innov_next_found;
+  logic [1:0] innov_next_entry;
   logic       innov_found;
   logic [1:0] innov_entry;
+  logic [1:0] innov_slot;
+  logic       innov_last;
   logic       wb_free;
   logic       wb_pick;
 
@@ -274,8 +278,8 @@ module lane (
   assign wb_pick = wb_busy[0];
 
   always_comb begin
-    innov_found = 1'b0;
-    innov_entry = '0;
+    innov_next_found = 1'b0;
+    innov_next_entry = '0;
     for (int i = DEPTH - 1; i >= 0; i--) begin
       logic [1:0] e;
       logic blocked;
@@ -290,19 +294,32 @@ module lane (
       if (3'(i) < queue_count && entry_sampled[e] && !entry_started[e] && !blocked
           && (!entry_first[e] || entry_loaded[e]) && !slot_wait[entry_slot[e]]
           && (!entry_last[e] || wb_free)) begin
-        innov_found = 1'b1;
-        innov_entry = e;
+        innov_next_found = 1'b1;
+        innov_next_entry = e;
       end
     end
   end
 
+  // the choice is taken a cycle later and checked again then, so a start reads only registers
+  always_ff @(posedge clk) begin
+    if (reset_q)
+      innov_found <= 1'b0;
+    else
+      innov_found <= innov_next_found;
+    innov_entry <= innov_next_entry;
+    innov_slot <= entry_slot[innov_next_entry];
+    innov_last <= entry_last[innov_next_entry];
+  end
+
   // load candidate
+  logic       load_next_found;
+  logic [1:0] load_next_entry;
   logic       load_found;
   logic [1:0] load_entry;
 
   always_comb begin
-    load_found = 1'b0;
-    load_entry = '0;
+    load_next_found = 1'b0;
+    load_next_entry = '0;
     for (int i = DEPTH - 1; i >= 0; i--) begin
       logic [1:0] e;
       logic blocked;
@@ -320,10 +337,19 @@ module lane (
       if (3'(i) < queue_count && entry_first[e] && !entry_requested[e] && !blocked
           && !slot_owned[entry_slot[e]])
       begin
-        load_found = 1'b1;
-        load_entry = e;
+        load_next_found = 1'b1;
+        load_next_entry = e;
       end
     end
+  end
+
+  // the choice is registered to keep the age logic off the memory address path
+  always_ff @(posedge clk) begin
+    if (reset_q)
+      load_found <= 1'b0;
+    else
+      load_found <= load_next_found & ~load_grant;
+    load_entry <= load_next_entry;
   end
 
   // task sequencing
@@ -342,6 +368,11 @@ module lane (
 
   logic       head_valid;
   logic       head_ready;
+  logic [1:0] head_slot;
+  logic       head_wb;
+  logic       head_last;
+  logic [1:0] head_next;
+  logic       head_fresh;
   logic [1:0] head_kind;
   logic       start_commit;
   logic       start_update;
@@ -356,14 +387,28 @@ module lane (
   logic [1:0] issue_entry;
   logic       issue_last;
 
+  // head entry fields, registered for the start of an update
+  assign head_next = queue_head + {1'b0, queue_retire};
+  assign head_fresh = queue_count == {2'b0, queue_retire};
+
+  always_ff @(posedge clk) begin
+    head_slot <= head_fresh ? beat_slot_q : entry_slot[head_next];
+    head_last <= head_fresh ? beat_last_q : entry_last[head_next];
+    if (start_innov && innov_entry == head_next)
+      head_wb <= wb_pick;
+    else
+      head_wb <= entry_wb[head_next];
+  end
+
   assign head_valid = queue_count != 3'd0;
   assign head_ready = head_valid & entry_ready[queue_head];
-  assign head_kind = entry_last[queue_head] ? KIND_PREDICT : KIND_UPDATE;
+  assign head_kind = head_last ? KIND_PREDICT : KIND_UPDATE;
   assign commit = m_valid & m_spec & gain;
 
   assign start_commit = ~task_active & commit;
   assign start_update = ~task_active & ~commit & head_ready & ((k_count != 2'd0) | gain);
-  assign start_innov = ~task_active & ~commit & ~start_update & innov_found;
+  assign start_innov = ~task_active & ~commit & ~start_update & innov_found & ~entry_started[innov_entry]
+                       & ~slot_wait[innov_slot] & (~innov_last | wb_free);
   assign park = ~task_active & ~commit & ~start_update & ~start_innov & head_ready & ~reset_q;
   assign queue_retire = start_commit | start_update;
   assign issue_valid = task_active | start_commit | start_update | start_innov;
@@ -379,17 +424,17 @@ module lane (
       if (start_innov) begin
         issue_kind = KIND_INNOV;
         issue_cycle = 4'd0;
-        issue_slot = entry_slot[innov_entry];
+        issue_slot = innov_slot;
         issue_wb = wb_pick;
         issue_entry = innov_entry;
-        issue_last = entry_last[innov_entry];
+        issue_last = innov_last;
       end else begin
         issue_kind = head_kind;
         issue_cycle = start_commit ? 4'd1 : 4'd0;
-        issue_slot = entry_slot[queue_head];
-        issue_wb = entry_wb[queue_head];
+        issue_slot = head_slot;
+        issue_wb = head_wb;
         issue_entry = queue_head;
-        issue_last = entry_last[queue_head];
+        issue_last = head_last;
       end
     end
   end
@@ -413,7 +458,7 @@ module lane (
       task_last <= issue_last;
     end
     if (start_innov)
-      task_final <= entry_last[innov_entry] ? 4'd9 : 4'd5;
+      task_final <= innov_last ? 4'd9 : 4'd5;
     else if (start_commit | start_update)
       task_final <= 4'd5;
   end
@@ -651,18 +696,21 @@ module lane (
 
   for (genvar p = 0; p < 3; p++) begin : g_result
     logic signed [38:0] sum;
-    logic signed [23:0] rounded;
+    logic signed [39:0] total;
     logic signed [22:0] scaled_re;
     logic signed [22:0] scaled_im;
 
     assign sum = a_half ? 39'(signed'(product_re[p])) + 39'(signed'(product_im[p]))
                         : 39'(signed'(product_re[p])) - 39'(signed'(product_im[p]));
-    assign rounded = 24'((sum + 39'sd16384) >>> 15);
+
+    // base and rounding half enter one three-input sum, so a single carry chain is left
+    assign total = 40'(signed'(product_re[p])) + (a_half ? 40'(signed'(product_im[p])) : -40'(signed'(product_im[p])))
+                   + 40'(signed'({a_base[p], 15'h4000}));
     assign scaled_re = 23'((38'(signed'(product_re[p])) + 38'sd16384) >>> 15);
     assign scaled_im = 23'((38'(signed'(product_im[p])) + 38'sd16384) >>> 15);
 
     assign pair_sum[p] = sum;
-    assign pair_mean[p] = sat16(25'(signed'(a_base[p])) + 25'(rounded));
+    assign pair_mean[p] = sat16(25'(total >>> 15));
     assign pair_scaled_re[p] = scaled_re[16:0];
     assign pair_scaled_im[p] = scaled_im[16:0];
     assign pair_error_re[p] = sat18(scaled_re);
@@ -893,12 +941,10 @@ module lane (
         entry_loaded[load_entry2] <= 1'b1;
       if (start_innov) begin
         entry_started[innov_entry] <= 1'b1;
-        slot_wait[entry_slot[innov_entry]] <= 1'b1;
+        slot_wait[innov_slot] <= 1'b1;
       end
-      if (start_update && !entry_last[queue_head])
-        slot_wait[entry_slot[queue_head]] <= 1'b0;
-      if (start_commit && !entry_last[queue_head])
-        slot_wait[entry_slot[queue_head]] <= 1'b0;
+      if (queue_retire && !head_last)
+        slot_wait[head_slot] <= 1'b0;
       if (issue_valid && issue_kind == KIND_INNOV && issue_cycle == 4'd9) begin
         slot_wait[issue_slot] <= 1'b0;
         slot_owned[issue_slot] <= 1'b0;
@@ -934,7 +980,7 @@ module lane (
   assign emit_wb = row_emit[1];
   assign emit_second = wb_row_second[emit_wb];
 
-  assign load_grant = load_found & ~sweep_active & ~reset_q;
+  assign load_grant = load_found & ~entry_requested[load_entry] & ~sweep_active & ~reset_q;
   assign write_grant = (wb_write_pending != 2'b00) & ~load_grant & ~sweep_active & ~reset_q;
   assign write_wb = ~wb_write_pending[0];
 
@@ -958,7 +1004,7 @@ module lane (
           wb_delay[w] <= wb_delay[w] - 3'd1;
         end
       end
-      if (start_innov && entry_last[innov_entry])
+      if (start_innov && innov_last)
         wb_busy[wb_pick] <= 1'b1;
       if (predict_done) begin
         wb_done[a_wb] <= 1'b1;
@@ -970,7 +1016,7 @@ module lane (
       if (write_grant)
         wb_write_pending[write_wb] <= 1'b0;
     end
-    if (start_innov && entry_last[innov_entry])
+    if (start_innov && innov_last)
       wb_block[wb_pick] <= entry_block[innov_entry];
   end
 
@@ -1108,6 +1154,9 @@ module lane (
       if (beat && beat_first_q)
         assert (slot_age[beat_slot_q] >= 6'd33)
           else $error("slot %0d named %0d cycles after its last beat", beat_slot_q, slot_age[beat_slot_q] + 6'd1);
+      if (beat)
+        assert (beat_slot_q != 2'd3)
+          else $error("beat names slot 3");
       if (beat)
         assert (beat_gap >= 5'd6)
           else $error("beats %0d cycles apart", beat_gap + 5'd1);
