@@ -736,7 +736,7 @@ module lane (
     logic signed [35:0] part;
     logic signed [35:0] next;
 
-    // the sample is preloaded as y * 2^13 + 4095 so that the rounded sum subtracts away
+    // preloading y * 2^13 + 4095 makes the final shift give y - rnd(sum, 13)
     assign start = 36'(signed'(a_sample[32 * r + 16 * a_half +: 16])) * 36'sd8192 + 36'sd4095;
     assign previous = a_step == 2'd0 ? start : (a_half ? acc_im[r] : acc_re[r]);
 
