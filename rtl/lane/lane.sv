@@ -394,10 +394,7 @@ module lane (
   always_ff @(posedge clk) begin
     head_slot <= head_fresh ? beat_slot_q : entry_slot[head_next];
     head_last <= head_fresh ? beat_last_q : entry_last[head_next];
-    if (start_innov && innov_entry == head_next)
-      head_wb <= wb_pick;
-    else
-      head_wb <= entry_wb[head_next];
+    head_wb <= entry_wb[head_next];
   end
 
   assign head_valid = queue_count != 3'd0;
