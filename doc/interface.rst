@@ -63,7 +63,6 @@ for ready.
 * while 48 accepted subcarriers wait for the gain engine,
 * from the end of the open block after a clear command until the clear has
   finished,
-* while the top closes an open block after a stream mismatch.
 
 Stream alignment
 ~~~~~~~~~~~~~~~~

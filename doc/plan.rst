@@ -265,7 +265,9 @@ a block's subcarriers are issued in order. A subcarrier j may be issued when
 * for a block's last subcarrier, the row FIFO has eight free places after those
   reserved for rows still in flight, and no other block's last subcarrier is in
   the same frame,
-* for a block's first subcarrier, its context slot is free (below).
+* for a block's first subcarrier, its context slot is free (below), no older block
+  with the same block number is still open, and the last beat of any earlier block
+  with that number was at least 63 cycles ago, so its write-back has landed.
 
 A subcarrier is dropped if sample j + 113 arrived before it is issued, since the lanes
 read sample j up to 15 cycles after the issue decision and sample j + 128 overwrites
@@ -436,7 +438,9 @@ Reset          Domain     Effect when asserted alone                            
 
 Each reset is asserted and released asynchronously at its pin and enters its
 domain through a two-stage synchronizer. The clk reset then reaches every level
-through three register stages, so every level leaves reset on the same edge.
+through three register stages: two at the top and the partition's own input
+register, or three at the top for the top's own logic. Every level therefore
+leaves reset on the same edge.
 Every flip-flop is a scan flop with a synchronous reset. Clock gates are enabled
 while their domain is in reset, so the flops behind them see two edges in reset.
 

@@ -46,6 +46,7 @@ module issue_control (
   // slot codes are 0 to 2, code 3 never becomes busy
   logic [5:0]  timer [4];
   logic [3:0]  busy;
+  logic [6:0]  slot_block [4];
   logic [4:0]  committed;
 
   // held pair beat
@@ -67,6 +68,7 @@ module issue_control (
   logic        last     [2];
   logic        ready_a  [2];
   logic        ready_b  [2];
+  logic        reopen   [2];
 
   wire credit_ok = committed <= 5'd8;
 
@@ -84,10 +86,15 @@ module issue_control (
       is_stale[e]        = stale[sequence_number[e][6:0]];
       first[e]           = issued[e] == 4'd0;
       last[e]            = issued[e] == 4'd11;
+      // a block number still in flight must be written back before it is read again
+      reopen[e]          = e == 1 && valid[0] && rblock[0] == rblock[1];
+      for (int s = 0; s < 3; s++)
+        if ((busy[s] || timer[s] != 6'd63) && slot_block[s] == rblock[e])
+          reopen[e] = 1'b1;
       usable             = valid[e] && (has_word[e] ? (arrived || is_stale[e]) : empty[e])
                            && (!last[e] || credit_ok);
-      ready_a[e]         = usable && (!first[e] || (!busy[slot[e]] && timer[slot[e]] >= 6'd33));
-      ready_b[e]         = usable && (!first[e] || (!busy[slot[e]] && timer[slot[e]] >= 6'd26));
+      ready_a[e]         = usable && (!first[e] || (!busy[slot[e]] && timer[slot[e]] >= 6'd33 && !reopen[e]));
+      ready_b[e]         = usable && (!first[e] || (!busy[slot[e]] && timer[slot[e]] >= 6'd26 && !reopen[e]));
     end
   end
 
@@ -174,14 +181,18 @@ module issue_control (
     if (reset) begin
       busy      <= 4'b0000;
       committed <= 5'd0;
-      for (int s = 0; s < 4; s++)
-        timer[s] <= 6'd63;
+      for (int s = 0; s < 4; s++) begin
+        timer[s]      <= 6'd63;
+        slot_block[s] <= 7'd0;
+      end
     end else begin
       for (int s = 0; s < 4; s++) begin
         if (launch_valid && launch_last && launch_slot == 2'(s))
           timer[s] <= 6'd1;
         else if (timer[s] != 6'd63)
           timer[s] <= timer[s] + 6'd1;
+        if (launch_valid && launch_first && launch_slot == 2'(s))
+          slot_block[s] <= launch_block;
         if (launch_valid && launch_first && launch_slot == 2'(s))
           busy[s] <= 1'b1;
         else if (launch_valid && launch_last && launch_slot == 2'(s))
