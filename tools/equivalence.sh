@@ -45,6 +45,13 @@ if ports:
 open(target, 'w').write(text)
 EOF
 
+# where the reference leaves values open (x, undriven, unique or parallel cases),
+# the netlist may take any of them
+golden_x=free
+if grep -E '^(x|undriven|full_case|parallel_case) ' "$out/in/findings.txt"; then
+  golden_x=dont_care
+fi
+
 # hints of the synthesis run
 hints=""
 if [ -n "${STAGES:-}" ]; then
@@ -61,7 +68,7 @@ fi
   echo "verilog_design2_top: '$TOP'"
   echo "liberty_files: [$(printf "'%s', " $LIBERTY $MACRO_LIBERTY | sed 's/, $//')]"
   echo "mode: replace"
-  echo "golden_x: free"
+  echo "golden_x: $golden_x"
   echo "coarse_cells: true"
   echo "clock: [$(printf "'%s', " $CLOCKS | sed 's/, $//')]"
   echo "constants: {scan_en: 0}"
