@@ -1,0 +1,127 @@
+BUILD   = build
+LEVELS  = gain lane ellijay
+THREADS ?= 4
+
+include tools/tools.mk
+
+# kit views, slow corner
+KIT_DIR       = $(FLOW_HOME)/platforms/asap7
+FLAVOURS      = RVT LVT SLVT
+LIBERTY_SS    = $(foreach flavour,$(FLAVOURS),$(addprefix $(KIT_DIR)/lib/NLDM/asap7sc7p5t_, \
+                  AO_$(flavour)_SS_nldm_211120.lib.gz INVBUF_$(flavour)_SS_nldm_220122.lib.gz \
+                  OA_$(flavour)_SS_nldm_211120.lib.gz SIMPLE_$(flavour)_SS_nldm_211120.lib.gz \
+                  SEQ_$(flavour)_SS_nldm_220123.lib))
+MACRO_LIBERTY = $(addprefix $(KIT_DIR)/lib/NLDM/,fakeram7_128x64.lib fakeregfile_128x64.lib)
+KIT_LEF       = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+                $(foreach tag,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+                $(addprefix $(KIT_DIR)/lef/,fakeram7_128x64.lef fakeregfile_128x64.lef)
+
+# levels
+CLOCKS_gain        = clk
+CLOCKS_lane        = clk
+CLOCKS_ellijay     = clk reg_clk
+BLACKBOXES_ellijay = gain lane
+design_files = $(wildcard $(shell jq -r ".files[]" designs/$(1).json))
+
+-include flow/layout.mk
+
+.PHONY: all synth check bench model signoff clean
+.PHONY: $(LEVELS:%=synth-%) $(LEVELS:%=eqcheck-%) $(LEVELS:%=timing-%)
+
+all: synth
+
+# synthesis
+synth: $(LEVELS:%=synth-%)
+$(LEVELS:%=synth-%): synth-%: $(BUILD)/synth/%/synth.v
+
+.SECONDEXPANSION:
+$(BUILD)/synth/%/synth.v: designs/%.json flow/sdc/%.sdc tools/synth.tcl $$(call design_files,$$*)
+	@mkdir -p $(@D)
+	@echo "synthesis of $*"
+	@TOP=$* OUT=$(@D) SDC=flow/sdc/$*.sdc THREADS=$(THREADS) \
+	SOURCES="$(call design_files,$*)" BLACKBOXES="$(BLACKBOXES_$*)" \
+	LIBERTY="$(LIBERTY_SS)" MACRO_LIBERTY="$(MACRO_LIBERTY)" LEF="$(KIT_LEF)" \
+	$(SYNTH_SCRIPT) > $(@D)/synth.log 2>&1 || { tail -40 $(@D)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(@D)/synth.log
+	@cat $(@D)/flavours.txt
+
+# equivalence of the synthesized netlist with the RTL
+$(LEVELS:%=eqcheck-%): eqcheck-%: $(BUILD)/synth/%/synth.v
+	@echo "equivalence of $*"
+	@TOP=$* OUT=$(BUILD)/eqcheck/$* NETLIST=$< STAGES=$(BUILD)/synth/$*/stages \
+	SOURCES="$(call design_files,$*)" BLACKBOXES="$(BLACKBOXES_$*)" CLOCKS="$(CLOCKS_$*)" \
+	LIBERTY="$(LIBERTY_SS)" MACRO_LIBERTY="$(MACRO_LIBERTY)" THREADS=$(THREADS) \
+	$(EQCHECK_SCRIPT) > $(BUILD)/eqcheck-$*.log 2>&1 || { tail -20 $(BUILD)/eqcheck-$*.log; exit 1; }
+	@grep -h "Verdict" $(BUILD)/eqcheck-$*.log
+
+# timing of the synthesized netlist at SS, ideal clocks and no wires
+$(LEVELS:%=timing-%): timing-%: $(BUILD)/synth/%/synth.v
+	@mkdir -p $(BUILD)/timing/$*
+	@echo "timing of $*"
+	@TOP=$* NETLIST=$< SDC=flow/sdc/$*.sdc OUT=$(BUILD)/timing/$* SIGNOFF_MODE=func \
+	LIBERTY="$(LIBERTY_SS) $(MACRO_LIBERTY)" \
+	$(STA) flow/synth_timing.tcl > $(BUILD)/timing/$*/timing.log 2>&1 || { tail -20 $(BUILD)/timing/$*/timing.log; exit 1; }
+	@cat $(BUILD)/timing/$*/summary.txt
+
+# reference model against hand-worked values
+model:
+	$(SIM) model/ellijay_model_pkg.sv tests/cases/model_selftest.sv --top model_selftest
+
+# bench through the sign-off command
+bench:
+	signoff run signoff/ellijay.toml -j $(THREADS) --only design,bench --out $(BUILD)/signoff/bench
+
+# continuous integration
+# every check runs, and any failure fails the whole
+CHECKS = model $(LEVELS:%=check-bench-%) check-placed-gain test-placed-check check-equivalence-gain \
+         $(LEVELS:%=check-early-%) check-layout-gain test-layout-check
+.PHONY: $(CHECKS)
+
+check:
+	@$(MAKE) --no-print-directory -k $(CHECKS)
+
+$(LEVELS:%=check-bench-%): check-bench-%:
+	signoff run signoff/$*.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/check/$*-bench
+
+# gain through global placement: legal macros and no open supply pin
+check-placed-gain: $(BUILD)/gain/3_place_global.odb flow/check_placed.tcl
+	@mkdir -p $(BUILD)/check
+	DATABASE=$< $(PNR) flow/check_placed.tcl > $(BUILD)/check/gain-placed.log 2>&1 \
+	  || { tail -20 $(BUILD)/check/gain-placed.log; exit 1; }
+	@grep -h "placed check" $(BUILD)/check/gain-placed.log
+
+# the placed check must fail on two overlapping memories
+test-placed-check: $(BUILD)/gain/3_place_global.odb flow/check_placed.tcl
+	@mkdir -p $(BUILD)/check
+	@DATABASE=$< OUT=$(BUILD)/check/macro_overlap.odb $(PNR) tests/cases/placed_macro_overlap.tcl \
+	  > $(BUILD)/check/macro_overlap.log 2>&1 || { tail -20 $(BUILD)/check/macro_overlap.log; exit 1; }
+	@if DATABASE=$(BUILD)/check/macro_overlap.odb $(PNR) flow/check_placed.tcl > $(BUILD)/check/macro_overlap.log 2>&1; then \
+	  echo "the placed check passed two overlapping memories"; exit 1; fi
+	@grep -h "^FAULT macros .* overlap" $(BUILD)/check/macro_overlap.log
+
+# placed gain against the RTL, with the stitched scan outputs taken off both
+check-equivalence-gain: $(BUILD)/gain/3_place_global.odb
+	@mkdir -p $(BUILD)/check
+	@echo "equivalence of the placed gain"
+	@TOP=gain OUT=$(BUILD)/eqcheck/gain-placed NETLIST=$(BUILD)/gain/3_place_global.v STAGES=$(BUILD)/synth/gain/stages REMOVE_PORTS=scan_out \
+	SOURCES="$(call design_files,gain)" CLOCKS="$(CLOCKS_gain)" \
+	LIBERTY="$(LIBERTY_SS)" MACRO_LIBERTY="$(MACRO_LIBERTY)" THREADS=$(THREADS) \
+	$(EQCHECK_SCRIPT) > $(BUILD)/check/gain-equivalence.log 2>&1 || { tail -20 $(BUILD)/check/gain-equivalence.log; exit 1; }
+	@grep -h "Verdict" $(BUILD)/check/gain-equivalence.log
+
+# constraints before routing: the gain on its placement, the others on their netlists
+check-early-gain: $(BUILD)/gain/3_place_global.odb
+	signoff run signoff/gain.toml -j $(THREADS) --early $(BUILD)/gain/3_place_global.def --out $(BUILD)/check/gain-early
+
+check-early-lane check-early-ellijay: check-early-%: $(BUILD)/synth/%/synth.v
+	signoff run signoff/$*.toml -j $(THREADS) --early $< --out $(BUILD)/check/$*-early
+
+# floorplan and scan targets of the placed gain
+check-layout-gain: $(BUILD)/gain/3_place_global.odb
+
+# sign-off of every level, partitions first; it fails until the layout reaches GDS
+signoff: synth layout
+	for level in $(LEVELS); do signoff run signoff/$$level.toml -j $(THREADS) || exit 1; done
+
+clean: clean-layout
+	rm -rf $(BUILD)/synth $(BUILD)/eqcheck $(BUILD)/eqcheck-*.log $(BUILD)/timing $(BUILD)/signoff $(BUILD)/check

@@ -1,0 +1,44 @@
+include = "signoff/gain.limits.toml"
+design = "designs/gain.json"
+
+[files]
+synth = "build/synth/gain/synth.v"
+def = "build/gain/final.def"
+gds = "build/gain/final.gds"
+
+# power over the sustained workload
+[power]
+workload = "test=workload"
+from_ns = "workload_window_start_ns"
+to_ns = "workload_window_end_ns"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/gain.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/gain.sdc"]
+
+# pin budget, 60% of the period outside the partition (flow/sdc/gain.sdc)
+[[timing.port]]
+name = ["*"]
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.v"]
+
+# the top's and the lanes' regfiles, which the bench runs around the partition
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps flops for scan flops and stitches the chains by placement"
