@@ -429,6 +429,11 @@ package ellijay_model_pkg;
     longint earliest;
     longint latest;
     bit drop;
+    int s_value;
+    int r_value;
+    longint samples_low;
+    longint samples_high;
+    longint issued_by;
   endclass
 
   // one resource block of one symbol, from its first subcarrier to its rows
@@ -445,6 +450,13 @@ package ellijay_model_pkg;
     logic [127:0] rows [ANTENNAS];
     int dropped;
     int overruns;
+
+    // state of the resource block before this block, for diagnosis
+    int entry_diag [LAYERS];
+    int entry_off_re [PAIRS];
+    int entry_off_im [PAIRS];
+    int entry_mean_re [ANTENNAS][LAYERS];
+    int entry_mean_im [ANTENNAS][LAYERS];
   endclass
 
   // stream alignment, the drop rule and the rows, at the transaction level with cycle stamps
@@ -478,6 +490,8 @@ package ellijay_model_pkg;
     longint subcarrier_count;
     longint mismatch_at;
     longint alignment_changed_at;
+
+    ellijay_block undecided_block;
 
     // issue timing bounds
     int sample_lag;
@@ -600,6 +614,7 @@ package ellijay_model_pkg;
       s.llr = llr;
       s.cfg = cfg;
       s.accepted_at = now;
+      s.issued_by = 64'h7FFF_FFFF_FFFF_FFFF;
       if (s.index == 0)
         open_block = start_block(s.block);
       open_block.subcarriers.push_back(s);
@@ -667,10 +682,16 @@ package ellijay_model_pkg;
 
     // a clear applies after every block accepted so far
     function void clear_after_last_block();
-      if (history.size() > 0 && !history[history.size() - 1].resolved)
-        history[history.size() - 1].clear_after = 1;
-      else
+      ellijay_block last;
+      last = null;
+      if (history.size() > 0)
+        last = history[history.size() - 1];
+      if (last == null)
         clear_state();
+      else if (last.resolved)
+        clear_state();
+      else
+        last.clear_after = 1;
     endfunction
 
     function void row_taken(longint now);
@@ -710,8 +731,12 @@ package ellijay_model_pkg;
       longint high;
 
       older = block_by_ordinal(b.ordinal - 2);
-      older_earliest = (older != null) ? older.last_earliest + 1 : 0;
-      older_latest = (older != null) ? older.last_latest + liveness : 0;
+      older_earliest = 0;
+      older_latest = 0;
+      if (older != null) begin
+        older_earliest = older.last_earliest + 1;
+        older_latest = older.last_latest + liveness;
+      end
       previous_earliest = 0;
       previous_latest = 0;
       b.dropped = 0;
@@ -738,7 +763,7 @@ package ellijay_model_pkg;
           earliest = max2(earliest, room + 1);
           latest = max2(latest, room + liveness);
         end
-        latest = min2(latest, first_row_at);
+        latest = min2(min2(latest, first_row_at), s.issued_by);
         s.earliest = earliest;
         s.latest = latest;
         previous_earliest = earliest;
@@ -749,6 +774,8 @@ package ellijay_model_pkg;
         end else begin
           low = max2(samples_by(earliest - sample_lag), s.number + 1);
           high = samples_by(latest);
+          s.samples_low = low;
+          s.samples_high = high;
           if (low > s.number + STALE_DISTANCE) begin
             s.drop = 1;
             b.overruns++;
@@ -777,24 +804,72 @@ package ellijay_model_pkg;
       end
       b = closed_blocks.pop_front();
       b.first_row_at = first_row_at;
+      undecided_block = b;
       if (!decide_drops(b, first_row_at))
         return null;
+      save_entry(b);
       foreach (b.subcarriers[n]) begin
         ellijay_subcarrier s;
         logic [255:0] y;
         s = b.subcarriers[n];
-        y = (!s.forced_drop && samples.exists(s.number)) ? samples[s.number] : '0;
+        y = '0;
+        if (!s.forced_drop)
+          if (samples.exists(s.number))
+            y = samples[s.number];
         state.subcarrier(b.block, s.llr, y, s.drop, s.last, s.cfg);
+        s.s_value = state.last_s;
+        s.r_value = state.last_r;
       end
       for (int r = 0; r < ANTENNAS; r++)
         b.rows[r] = state.row(b.block, r);
       b.resolved = 1;
       if (b.overruns > 0)
         overrun = 1;
-      drop_count = int'(min2(drop_count + b.dropped, 65535));
+      drop_count = int'(min2(drop_count + b.overruns, 65535));
       if (b.clear_after)
         clear_state();
       return b;
+    endfunction
+
+    function void save_entry(ellijay_block b);
+      b.entry_diag = state.diag[b.block];
+      b.entry_off_re = state.off_re[b.block];
+      b.entry_off_im = state.off_im[b.block];
+      b.entry_mean_re = state.mean_re[b.block];
+      b.entry_mean_im = state.mean_im[b.block];
+    endfunction
+
+    // rows of a resolved block from another entry state or with other drops, for diagnosis
+    function void replay(ellijay_block b, ellijay_block entry, bit use_cov, bit use_means, longint drop_flips,
+                         output logic [127:0] rows [ANTENNAS], input longint old_samples = 0,
+                         input int sample_shift = 0);
+      ellijay_state scratch;
+      scratch = new(0);
+      scratch.diag[b.block] = use_cov ? entry.entry_diag : b.entry_diag;
+      scratch.off_re[b.block] = use_cov ? entry.entry_off_re : b.entry_off_re;
+      scratch.off_im[b.block] = use_cov ? entry.entry_off_im : b.entry_off_im;
+      scratch.mean_re[b.block] = use_means ? entry.entry_mean_re : b.entry_mean_re;
+      scratch.mean_im[b.block] = use_means ? entry.entry_mean_im : b.entry_mean_im;
+      foreach (b.subcarriers[n]) begin
+        ellijay_subcarrier s;
+        logic [255:0] y;
+        s = b.subcarriers[n];
+        y = '0;
+        if (!s.forced_drop)
+          if (samples.exists(s.number - 128 * longint'(old_samples[n]) + sample_shift))
+            y = samples[s.number - 128 * longint'(old_samples[n]) + sample_shift];
+        scratch.subcarrier(b.block, s.llr, y, s.drop ^ drop_flips[n], s.last, s.cfg);
+      end
+      for (int r = 0; r < ANTENNAS; r++)
+        rows[r] = scratch.row(b.block, r);
+    endfunction
+
+    // the previous block of the same resource block since reset
+    function ellijay_block previous_visit(ellijay_block b);
+      for (int k = b.ordinal - 1; k >= 0; k--)
+        if (history[k].block == b.block)
+          return history[k];
+      return null;
     endfunction
 
     function void clear_state();
@@ -809,6 +884,17 @@ package ellijay_model_pkg;
 
     // accepted subcarriers that cannot have been issued by cycle now
     function int surely_waiting(longint now);
+      return waiting_scan(now, 0);
+    endfunction
+
+    // With llr_ready held low the top has 48 subcarriers waiting and accepts no more, so when 48
+    // cannot have been issued yet, every other accepted subcarrier has been.
+    function void stalled(longint now);
+      if (waiting_scan(now, 0) >= LLR_WAIT_LIMIT)
+        void'(waiting_scan(now, 1));
+    endfunction
+
+    function int waiting_scan(longint now, bit mark_issued);
       ellijay_block pending [$];
       longint last_earliest [int];
       ellijay_block older;
@@ -838,7 +924,12 @@ package ellijay_model_pkg;
           s = b.subcarriers[n];
           earliest = max2(max2(s.accepted_at + 1, previous + 1), older_earliest);
           if (!s.forced_drop)
-            earliest = (s.number < sample_at.size()) ? max2(earliest, sample_at[s.number] + 1) : max2(earliest, now + 1);
+          begin
+            if (s.number < sample_at.size())
+              earliest = max2(earliest, sample_at[s.number] + 1);
+            else
+              earliest = max2(earliest, now + 1);
+          end
           if (s.last) begin
             room = room_at(b.ordinal);
             earliest = (room < 0) ? max2(earliest, now + 1) : max2(earliest, room + 1);
@@ -846,6 +937,8 @@ package ellijay_model_pkg;
           previous = earliest;
           if (earliest > now && !s.forced_drop)
             count++;
+          else if (mark_issued)
+            s.issued_by = min2(s.issued_by, now);
         end
         last_earliest[b.ordinal] = previous;
       end

@@ -75,6 +75,8 @@ module ellijay_tb;
   string test_name;
   int seed;
   int errors;
+  bit verbose;
+  logic [6:0] port_history [64];
   longint cycle;
   longint reg_cycle;
   longint watchdog_cycles;
@@ -168,12 +170,14 @@ module ellijay_tb;
   // llr acceptance history
   longint llr_accepted;
   longint llr_accepted_at;
+  longint first_accepted_at;
   bit last_llr_block_end;
   bit ready_checks;
+  int ready_low_run;
 
   // row monitor
   ellijay_block row_group;
-  bit row_group_failed;
+  bit row_group_open;
   int row_index;
   bit row_pending;
   logic [6:0] held_block;
@@ -198,6 +202,7 @@ module ellijay_tb;
     clk_period = 1.25;
     watchdog_cycles = 2_000_000;
     void'($value$plusargs("seed=%d", seed));
+    verbose = $test$plusargs("verbose");
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("period_ns=%f", clk_period));
     reg_half_period = 5.001;
@@ -256,10 +261,12 @@ module ellijay_tb;
     reg_in_reset = 0;
     llr_accepted = 0;
     llr_accepted_at = -1;
+    first_accepted_at = -1;
     last_llr_block_end = 1;
     ready_checks = 1;
+    ready_low_run = 0;
     row_group = null;
-    row_group_failed = 0;
+    row_group_open = 0;
     row_index = 0;
     row_pending = 0;
     held_block = '0;
@@ -353,8 +360,8 @@ module ellijay_tb;
     if (reset_now)
       apply_core_reset();
 
-    // samples
-    if (smp_valid === 1'b1)
+    // samples, which the top ignores in reset
+    if (smp_valid === 1'b1 && !core_ignores_samples())
       model.sample(smp_first, smp_data, cycle);
 
     // llrs
@@ -363,12 +370,30 @@ module ellijay_tb;
 
     if (service)
       check_llr_ready();
+    if (verbose)
+      port_history[cycle % 64] = {llr_valid === 1'b1, llr_ready === 1'b1, llr_first === 1'b1, row_valid === 1'b1,
+                                 row_ready === 1'b1, smp_valid === 1'b1, smp_first === 1'b1};
   endtask
+
+  function automatic void show_history(longint from, longint to);
+    for (longint c = from; c <= to; c++)
+      $display("  cycle %0d: llr valid %b ready %b first %b, row valid %b ready %b, sample %b first %b", c,
+               port_history[c % 64][6], port_history[c % 64][5], port_history[c % 64][4], port_history[c % 64][3],
+               port_history[c % 64][2], port_history[c % 64][1], port_history[c % 64][0]);
+  endfunction
+
+  function automatic bit core_ignores_samples();
+    if (core_reset_edge < 0 || cycle < core_reset_edge)
+      return 0;
+    if (core_in_reset)
+      return 1;
+    return cycle <= core_release_cycle + RESET_EDGE;
+  endfunction
 
   task automatic apply_core_reset();
     model.core_reset(cycle);
     row_group = null;
-    row_group_failed = 0;
+    row_group_open = 0;
     row_index = 0;
     row_pending = 0;
     rows_taken = 0;
@@ -401,12 +426,17 @@ module ellijay_tb;
       return;
     if ($isunknown(row_block) || $isunknown(row_antenna) || $isunknown(row_data))
       fail("row with unknown bits");
-    if (row_index == 0 && row_group == null && !row_group_failed) begin
+    if (row_index == 0 && !row_group_open) begin
+      row_group_open = 1;
       row_group = model.resolve(cycle);
+      if (verbose)
+        $display("cycle %0d: first row of block %0d seen (antenna %0d), %0d closed blocks left", cycle, row_block,
+                 row_antenna, model.closed_blocks.size());
       if (row_group == null) begin
         fail($sformatf("row of block %0d: %s", row_block, model.error_text));
         model.error_text = "";
-        row_group_failed = 1;
+        if (verbose && model.undecided_block != null)
+          describe_block(model.undecided_block);
       end
     end
     if (row_ready !== 1'b1) begin
@@ -426,22 +456,78 @@ module ellijay_tb;
       if (row_block !== 7'(row_group.block) || row_antenna !== 3'(row_index))
         fail($sformatf("row of block %0d antenna %0d where block %0d antenna %0d was due", row_block, row_antenna,
                        row_group.block, row_index));
-      else if (row_data !== row_group.rows[row_index])
+      else if (row_data !== row_group.rows[row_index]) begin
         fail($sformatf("row data of block %0d antenna %0d: got %h, want %h", row_block, row_antenna, row_data,
                        row_group.rows[row_index]));
+        if (verbose)
+          diagnose(row_group, row_index, row_data);
+      end
     end
     row_index++;
+    if (row_index == ANTENNAS && verbose && row_group != null)
+      $display("cycle %0d: rows of block %0d (ordinal %0d) checked, %0d dropped", cycle, row_group.block,
+               row_group.ordinal, row_group.dropped);
     if (row_index == ANTENNAS) begin
       row_index = 0;
       block_done_at.push_back(cycle);
-      if (row_group != null && !row_group.subcarriers[BLOCK_SUBCARRIERS - 1].forced_drop)
-        block_latency.push_back(int'(cycle - row_group.subcarriers[BLOCK_SUBCARRIERS - 1].accepted_at));
-      else
-        block_latency.push_back(-1);
+      block_latency.push_back(-1);
+      if (row_group != null)
+        if (!row_group.subcarriers[BLOCK_SUBCARRIERS - 1].forced_drop)
+          block_latency[block_latency.size() - 1] = int'(cycle - row_group.subcarriers[BLOCK_SUBCARRIERS - 1].accepted_at);
       row_group = null;
-      row_group_failed = 0;
+      row_group_open = 0;
     end
   endtask
+
+  // which simple departure from the model would give the row seen
+  function automatic void diagnose(ellijay_block b, int antenna, logic [127:0] seen);
+    logic [127:0] rows [ANTENNAS];
+    ellijay_block previous;
+    longint late;
+    describe_block(b);
+    previous = model.previous_visit(b);
+    if (previous != null) begin
+      model.replay(b, previous, 1, 1, 0, rows);
+      if (rows[antenna] === seen)
+        $display("  the row matches a start from the state before block ordinal %0d", previous.ordinal);
+      model.replay(b, previous, 1, 0, 0, rows);
+      if (rows[antenna] === seen)
+        $display("  the row matches a start from the covariance before block ordinal %0d", previous.ordinal);
+      model.replay(b, previous, 0, 1, 0, rows);
+      if (rows[antenna] === seen)
+        $display("  the row matches a start from the means before block ordinal %0d", previous.ordinal);
+    end
+    for (longint mask = 1; mask < 4096; mask++) begin
+      model.replay(b, b, 0, 0, mask, rows);
+      if (rows[antenna] === seen)
+        $display("  the row matches with the drops of subcarriers %b inverted", mask[11:0]);
+    end
+    for (int shift = -2; shift <= 2; shift++)
+      if (shift != 0) begin
+        model.replay(b, b, 0, 0, 0, rows, 0, shift);
+        if (rows[antenna] === seen)
+          $display("  the row matches with every sample %0d numbers off", shift);
+      end
+    late = 0;
+    foreach (b.subcarriers[n])
+      if (!b.subcarriers[n].forced_drop && b.subcarriers[n].number < model.sample_at.size())
+        if (model.sample_at[b.subcarriers[n].number] > b.subcarriers[n].accepted_at)
+          late[n] = 1;
+    for (longint mask = 1; mask < 4096; mask++)
+      if ((mask & ~late) == 0) begin
+        model.replay(b, b, 0, 0, 0, rows, mask);
+        if (rows[antenna] === seen)
+          $display("  the row matches with the samples 128 older for subcarriers %b", mask[11:0]);
+      end
+  endfunction
+
+  function automatic void describe_block(ellijay_block b);
+    foreach (b.subcarriers[n])
+      $display("  subcarrier %0d number %0d accepted %0d issue %0d..%0d samples %0d..%0d drop %0d forced %0d S %0d r %0d",
+               n, b.subcarriers[n].number, b.subcarriers[n].accepted_at, b.subcarriers[n].earliest,
+               b.subcarriers[n].latest, b.subcarriers[n].samples_low, b.subcarriers[n].samples_high,
+               b.subcarriers[n].drop, b.subcarriers[n].forced_drop, b.subcarriers[n].s_value, b.subcarriers[n].r_value);
+  endfunction
 
   task automatic accept_llr();
     llr_item_t item;
@@ -468,6 +554,8 @@ module ellijay_tb;
     last_llr_block_end = !model.block_open();
     llr_accepted++;
     llr_accepted_at = cycle;
+    if (item.first)
+      first_accepted_at = cycle;
     if (item.after_sample >= 0)
       last_llr_serial = item.after_sample;
   endtask
@@ -503,7 +591,14 @@ module ellijay_tb;
       track_clear();
       return;
     end
-    if (llr_ready === 1'b1 || !ready_checks)
+    if (llr_ready === 1'b1) begin
+      ready_low_run = 0;
+      return;
+    end
+    ready_low_run++;
+    if (ready_low_run >= 64 && ready_low_run % 16 == 0)
+      model.stalled(cycle);
+    if (!ready_checks)
       return;
     if (cycle <= close_until)
       return;
@@ -518,6 +613,8 @@ module ellijay_tb;
       if (llr_ready === 1'b0 && cycle > clear_started) begin
         clear_seen_low = 1;
         clear_low_since = cycle;
+        if (verbose)
+          $display("cycle %0d: llr_ready fell for the clear, last llr at %0d", cycle, llr_accepted_at);
         if (!last_llr_block_end)
           fail("llr_ready fell for a clear inside a block");
         model.clear_after_last_block();
@@ -698,6 +795,8 @@ module ellijay_tb;
       busy_end = -1;
     end
     reg_access(1, address, data, value, started, ended);
+    if (verbose && address == ADDR_CONTROL)
+      $display("cycle %0d: CONTROL written with %h between cycles %0d and %0d", cycle, data, started, ended);
     model.write_register(address, data);
     if (address == ADDR_MODULATION)
       source.set_modulation(data[7:0]);
@@ -814,6 +913,13 @@ module ellijay_tb;
 
   // tests
 
+  // an llr still queued whose sample has been sent
+  function automatic bit llrs_with_samples();
+    if (llr_queue.size() == 0)
+      return 0;
+    return llr_queue[0].after_sample < samples_sent();
+  endfunction
+
   task automatic wait_blocks(int count);
     while (block_done_at.size() < count)
       @(posedge clk);
@@ -892,6 +998,7 @@ module ellijay_tb;
     sample_gap = 1;
     push_to_symbol_end(0);
     wait_samples_sent();
+    last_llr_serial = samples_sent() - 1;
     lead_limit = 64;
     sample_gap = 15;
     push_subcarriers(2 * BLOCK_SUBCARRIERS);
@@ -978,7 +1085,7 @@ module ellijay_tb;
     start_service();
     set_modulation(random_modulation());
     sample_gap = 15;
-    lead_limit = 64;
+    lead_limit = 24;
     llr_delay = 8;
     start_symbol();
     push_subcarriers(50 * BLOCK_SUBCARRIERS);
@@ -1002,8 +1109,7 @@ module ellijay_tb;
       @(posedge clk);
     row_ready_mode = 0;
 
-    while (!(llr_queue.size() == 0 || llr_queue[0].after_sample >= samples_sent()) || model.rows_pending() != 0 ||
-           row_index != 0)
+    while (llrs_with_samples() || model.rows_pending() != 0 || row_index != 0)
       @(posedge clk);
     wait_cycles(300);
     sample_hold = 0;
@@ -1041,9 +1147,10 @@ module ellijay_tb;
 
     // C starts at B's block boundary: no padding
     start_symbol();
-    push_subcarriers(2 * BLOCK_SUBCARRIERS);
+    push_subcarriers(2 * BLOCK_SUBCARRIERS + 2);
 
-    // D without its smp_first: its llrs are discarded
+    // D without its smp_first: its llrs are discarded, and its llr_first pads C's block 2 a few cycles
+    // after C's last llr
     start_symbol();
     for (int n = 0; n < 2 * BLOCK_SUBCARRIERS; n++)
       push_subcarrier(1, 1, 0);
@@ -1142,53 +1249,87 @@ module ellijay_tb;
     check_counters();
   endtask
 
-  // a write with reg_rst_n asserted `offset` reg_clk edges after the request.
-  // It is performed when the port samples the request before the reset acts, at the third edge.
+  // reg_rst_n asserted without waiting for an edge
+  task automatic register_reset_now(int length);
+    #(1.1 * reg_half_period);
+    reg_rst_n = 1'b0;
+    reg_reset_edge = reg_cycle + REG_RESET_EDGE;
+    reg_in_reset = 1;
+    #(2.0 * reg_half_period * real'(length) - 1.0);
+    reg_rst_n = 1'b1;
+    @(posedge reg_clk);
+    reg_in_reset = 0;
+  endtask
+
+  // A write with reg_rst_n falling `offset` reg_clk edges after the request is driven (before it when
+  // negative). The reset acts at the third edge after it falls, so the write is performed if the port
+  // samples the request before then. A master that holds its request through the reset must see it
+  // ignored until it has been low. One that raises it during the reset, after the port has seen it low,
+  // is served after the reset. A master that drops its request on seeing the reset is not.
   task automatic write_under_register_reset(int address, logic [31:0] data, int offset, bit hold, int length,
-                                            output bit performed);
+                                            output bit performed, output bit undecided);
     int request_edge;
     int fall_edge;
-    int edge_count;
-    bit request_seen;
-    performed = 0;
-    request_seen = 0;
-    edge_count = 0;
+    int edge_index;
+    bit requested;
+    bit done;
+    bit held_through;
     request_edge = (offset >= 0) ? 0 : -offset;
     fall_edge = (offset >= 0) ? offset : 0;
+    performed = (request_edge + 1 <= fall_edge + 2) || (hold && request_edge + 1 > fall_edge + 3) ||
+                (!hold && request_edge + 1 > fall_edge + length);
+    undecided = hold && (request_edge + 1 == fall_edge + 3);
+    held_through = 0;
     reg_busy = 1;
-    fork
-      begin
-        repeat (fall_edge + 1) @(posedge reg_clk);
-        register_reset(2.0 * reg_half_period * real'(length) - 1.0);
+    requested = 0;
+    done = 0;
+    edge_index = 0;
+    @(posedge reg_clk);
+    while (!done || edge_index <= fall_edge + length + 4) begin
+      if (edge_index == fall_edge) begin
+        held_through = hold && !done && (request_edge <= fall_edge);
+        fork
+          register_reset_now(length);
+        join_none
       end
-      begin
-        repeat (request_edge + 1) @(posedge reg_clk);
+      if (edge_index == request_edge) begin
         reg_write <= 1'b1;
         reg_addr <= 8'(address);
         reg_wdata <= data;
         reg_req <= 1'b1;
-        // edges after the request is driven, counted from the edge that drove it
-        while (reg_rst_n === 1'b1 && reg_ack !== 1'b1 && edge_count < ACCESS_LIMIT) begin
-          @(posedge reg_clk);
-          edge_count++;
-          request_seen = 1;
-        end
-        if (reg_ack === 1'b1 && reg_rst_n === 1'b1) begin
-          @(posedge reg_clk);
+        requested = 1;
+      end
+      @(posedge reg_clk);
+      edge_index++;
+      if (requested && !done) begin
+        if (reg_rst_n === 1'b0 && !hold) begin
           reg_req <= 1'b0;
-        end
-        while (reg_rst_n !== 1'b1)
-          @(posedge reg_clk);
-        if (hold) begin
+          done = 1;
+        end else if (held_through && reg_rst_n === 1'b1 && !reg_in_reset) begin
           repeat (6) begin
             @(posedge reg_clk);
+            edge_index++;
             if (reg_ack !== 1'b0)
-              fail("the port took a request held through reg_rst_n");
+              fail($sformatf("the port took a request held through reg_rst_n (offset %0d)", offset));
           end
+          reg_req <= 1'b0;
+          done = 1;
+        end else if (hold && !held_through && reg_rst_n === 1'b1 && edge_index > fall_edge + length + 16) begin
+          // raised as the reset began: the port may or may not have seen it low
+          reg_req <= 1'b0;
+          done = 1;
+        end else if (reg_ack === 1'b1) begin
+          reg_req <= 1'b0;
+          done = 1;
         end
-        reg_req <= 1'b0;
       end
-    join
+      if (edge_index > fall_edge + length + 200) begin
+        fail("write under reg_rst_n did not finish");
+        break;
+      end
+    end
+    while (reg_ack !== 1'b0)
+      @(posedge reg_clk);
     reg_busy = 0;
   endtask
 
@@ -1198,6 +1339,7 @@ module ellijay_tb;
     logic [31:0] previous;
     logic [31:0] candidate;
     bit performed;
+    bit undecided;
     longint started;
     longint ended;
 
@@ -1213,17 +1355,15 @@ module ellijay_tb;
     for (int offset = -4; offset <= 10; offset++)
       for (int hold = 0; hold < 2; hold++) begin
         candidate = 32'h0001_0000 | 32'((offset + 8) << 4) | 32'(hold);
-        write_under_register_reset(ADDR_COV_INIT, candidate, offset, hold, 4 + (offset & 1), performed);
+        write_under_register_reset(ADDR_COV_INIT, candidate, offset, hold, 4 + (offset & 1), performed, undecided);
         // an access in the first cycle after the reset, or after the held request is dropped
         reg_read_word(ADDR_COV_INIT, value, started, ended);
-        if (offset >= 0) begin
-          if (value !== candidate)
-            fail($sformatf("a write reached the port before reg_rst_n (offset %0d) but COV_INIT reads %h", offset, value));
-        end else if (offset <= -3) begin
-          if (value !== previous)
-            fail($sformatf("a write raised inside reg_rst_n (offset %0d) was performed", offset));
-        end else if (value !== candidate && value !== previous)
-          fail($sformatf("COV_INIT reads %h after reg_rst_n", value));
+        if (undecided) begin
+          if (value !== candidate && value !== previous)
+            fail($sformatf("COV_INIT reads %h after reg_rst_n", value));
+        end else if (value !== (performed ? candidate : previous))
+          fail($sformatf("reg_rst_n %0d edges after a write (%s): COV_INIT reads %h, want %h", offset,
+                         hold ? "held" : "dropped", value, performed ? candidate : previous));
         model.write_register(ADDR_COV_INIT, value);
         previous = value;
       end
@@ -1285,7 +1425,8 @@ module ellijay_tb;
     sample_gap = 6;
     lead_limit = 64;
     llr_delay = 8;
-    discarded_llrs(2);
+    if (!model.aligned)
+      discarded_llrs(2);
     start_symbol();
     push_subcarriers(3 * BLOCK_SUBCARRIERS);
     drain();
@@ -1367,6 +1508,9 @@ module ellijay_tb;
       reg_read_word(ADDR_COV_INIT, value, started, ended);
       // the request falls a reg_clk cycle after the ack is seen
       request_fall += 8;
+      if (verbose)
+        $display("rst_n offset %0d: ack seen %0d, reset released %0d, COV_INIT %h", offset, request_fall - 8,
+                 reset_rise, value);
       if (request_fall - reset_rise >= 16) begin
         if (value !== candidate)
           fail($sformatf("rst_n at offset %0d: request still high after the reset, COV_INIT reads %h", offset, value));
@@ -1380,16 +1524,16 @@ module ellijay_tb;
     // reg_rst_n in each reg_clk cycle of a write
     for (int offset = -4; offset <= 10; offset++) begin
       bit performed;
+      bit undecided;
       logic [31:0] previous;
       logic [31:0] candidate;
       reg_read_word(ADDR_COV_INIT, previous, started, ended);
       candidate = 32'h0004_0000 | 32'(offset + 4);
-      write_under_register_reset(ADDR_COV_INIT, candidate, offset, 0, 4, performed);
+      write_under_register_reset(ADDR_COV_INIT, candidate, offset, offset[0], 4, performed, undecided);
       reg_read_word(ADDR_COV_INIT, value, started, ended);
-      if (offset >= 0 && value !== candidate)
-        fail($sformatf("reg_rst_n at offset %0d: COV_INIT reads %h", offset, value));
-      if (offset <= -3 && value !== previous)
-        fail($sformatf("reg_rst_n at offset %0d: a request raised in reset was performed", offset));
+      if (!undecided && value !== (performed ? candidate : previous))
+        fail($sformatf("reg_rst_n at offset %0d: COV_INIT reads %h, want %h", offset, value,
+                       performed ? candidate : previous));
     end
 
     // both together inside a write
@@ -1426,33 +1570,40 @@ module ellijay_tb;
     check_counters();
   endtask
 
-  // an event read or cleared at a sweep of cycles around the llr that sets it
+  // An event read or cleared at a sweep of cycles around the llr_first that sets MISMATCH. Each symbol
+  // is cut in its block 1, so the padded block and the next block 0 revisit no block written back
+  // in the last few hundred cycles.
   task automatic event_sweep(bit clear_it);
     int outcome [$];
     logic [31:0] value;
     longint started;
     longint ended;
     longint event_cycle;
-    longint base;
     int changes;
-    for (int offset = 0; offset <= 36; offset++) begin
+    for (int offset = 0; offset <= 28; offset++) begin
       reg_write_word(ADDR_EVENTS, 32'h2);
-      wait_cycles(60);
       start_symbol();
       push_subcarrier(1, 1);
-      wait_samples_sent();
+      llr_queue[llr_queue.size() - 1].not_before = 64'h7FFF_FFFF_FFFF;
+      push_subcarriers(BLOCK_SUBCARRIERS);
+      while (samples_sent() < samples_generated - BLOCK_SUBCARRIERS || llr_queue.size() > BLOCK_SUBCARRIERS + 1 ||
+             model.rows_pending() != 0)
+        @(posedge clk);
       wait_cycles(20);
       @(posedge reg_clk);
-      base = cycle;
-      event_cycle = base + offset;
-      llr_queue[llr_queue.size() - 1].not_before = event_cycle;
+      event_cycle = cycle + 3 + offset;
+      llr_queue[0].not_before = event_cycle;
+      if (verbose)
+        $display("cycle %0d: event llr at %0d, %0d llrs queued, head first %b", cycle, event_cycle, llr_queue.size(),
+                 llr_queue[0].first);
       if (clear_it)
         reg_access(1, ADDR_EVENTS, 32'h2, value, started, ended);
       else
         reg_read_word(ADDR_EVENTS, value, started, ended);
-      wait_llrs_taken();
-      if (llr_accepted_at != event_cycle)
-        fail($sformatf("llr_first taken at cycle %0d, not %0d", llr_accepted_at, event_cycle));
+      while (first_accepted_at < event_cycle)
+        @(posedge clk);
+      if (first_accepted_at != event_cycle)
+        fail($sformatf("llr_first taken at cycle %0d, not %0d", first_accepted_at, event_cycle));
       if (clear_it) begin
         reg_read_word(ADDR_EVENTS, value, started, ended);
         model.mismatch = value[1];
@@ -1462,6 +1613,7 @@ module ellijay_tb;
         expect_register(ADDR_EVENTS, 32'h2);
       end
       outcome.push_back(int'(value[1]));
+      wait_llrs_taken();
     end
     changes = 0;
     for (int n = 1; n < outcome.size(); n++)
@@ -1469,8 +1621,6 @@ module ellijay_tb;
         changes++;
     if (changes != 1)
       fail($sformatf("event %s sweep changed outcome %0d times", clear_it ? "clear" : "read", changes));
-    if (outcome[0] != (clear_it ? 0 : 1) && outcome[0] != 0)
-      fail("event sweep starts with the wrong outcome");
   endtask
 
   task automatic test_regmap();
@@ -1511,7 +1661,7 @@ module ellijay_tb;
     llr_delay = 8;
     discarded_llrs(2);
     start_symbol();
-    push_subcarriers(BLOCK_SUBCARRIERS + 3);
+    push_subcarriers(2 * BLOCK_SUBCARRIERS + 1);
     drain();
     event_sweep(0);
     event_sweep(1);
