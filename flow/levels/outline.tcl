@@ -3,27 +3,29 @@
 # areas are those of the first synthesis, with every flop on its scan twin
 # (0.073 um2 more) and about 40 um2 of taps
 #   lane: 18,807 cells, 3,133 um2 with scan, and 4 x 361.2 + 1 x 280.9 um2
-#         of memories: 4,898 um2 / 0.53 = 9,242 um2 = 59.8 x 154.4 um
+#         of memories: 4,898 um2 / 0.53 = 9,242 um2 = 61.6 x 150.1 um
 #   gain: 27,115 cells, 4,214 um2 with scan, and 5 x 361.2 um2 of memories:
-#         6,061 um2 / 0.53 = 11,436 um2 = 81.9 x 139.3 um
+#         6,061 um2 / 0.53 = 11,436 um2 = 84.9 x 135.0 um
 # the lane height is the one that brings the die to 2:1; partition pins sit
 # on M5 tracks (0.048 um from 0.012), and a lane mirrored at the top keeps
 # them on track only if its width is an odd multiple of 0.024 um; every
 # width is also a whole number of sites (0.054 um), every height of row pairs
 set utilization 0.53
-set lane_width  59.832
-set lane_height 154.44
-set gain_width  81.864
-set gain_height 139.32
+set lane_width  61.56
+set lane_height 150.12
+set gain_width  84.888
+set gain_height 135.0
 
 # top outline
 # columns from west: lane, lane, gain, lane, lane, with a channel between
-# each; the north strip runs over the lanes and deepens over the shorter gain,
-# so that the three regfiles (33.6 um) stand upright there with their halos;
-# channels of 10.392 um keep every column's origin on the M5 grid, and the
-# die rounds up to whole sites
+# each; the north strip runs over the lanes and deepens by 15.12 um over the
+# shorter gain, where the three regfiles (33.6 um) stand upright with their
+# halos; the top's own logic (26,300 cells, 4,300 um2 with scan) fills about
+# half of a strip 32.4 um tall, which leaves an east-west corridor of 8.5 um
+# over the regfiles; channels of 10.392 um keep every column's origin on the
+# M5 grid, and the die rounds up to whole sites
 set channel      10.392
-set strip        24.84
+set strip        32.4
 set south_margin 3.24
 set top_width  [expr {0.054 * ceil((4 * $lane_width + $gain_width + 4 * $channel) / 0.054 - 1e-6)}]
 set top_height [expr {$south_margin + $lane_height + $strip}]
