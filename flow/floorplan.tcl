@@ -98,6 +98,82 @@ source [file dirname [info script]]/pins.tcl
 
 # scan flops
 replace_scan_flops $scan_exclude
+# registers beside their pins
+# the first register behind each of these ports, and the gates before it,
+# are held to one region around their pins, which other cells may share
+if {[info exists pin_registers]} {
+  set members {}
+  set xs {}
+  foreach port $pin_registers {
+    set bterm [$block findBTerm $port]
+    set box [$bterm getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    set nets [list [$bterm getNet]]
+    set found 0
+    for {set depth 0} {$depth < 3 && $nets ne {}} {incr depth} {
+      set next {}
+      foreach net $nets {
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          if {![$iterm isInputSignal] || [$inst isBlock]} {
+            continue
+          }
+          lappend members $inst
+          if {[string match SDF* [[$inst getMaster] getName]]} {
+            set found 1
+          } else {
+            lappend next [[$inst getFirstOutput] getNet]
+          }
+        }
+      }
+      set nets $next
+    }
+    if {!$found} {
+      error "no register behind $port"
+    }
+  }
+  set reach [expr {round($pin_register_reach * $dbu)}]
+  set region [odb::dbRegion_create $block pin_registers]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {[tcl::mathfunc::min {*}$xs] - $reach}] 0 \
+    [expr {[tcl::mathfunc::max {*}$xs] + $reach}] [expr {round($south_margin * $dbu)}]
+  foreach inst [lsort -unique $members] {
+    $region addInst $inst
+  }
+  puts "pins: [llength [lsort -unique $members]] cells held near $pin_registers"
+}
+
+# soft blockages
+# each leaves out the region of the pin registers, which the placer must reach
+if {[info exists soft_blockages]} {
+  set window {}
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      lappend window [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]
+    }
+  }
+  foreach box $soft_blockages {
+    lassign $box x0 y0 x1 y1
+    set pieces [list [list $x0 $x1]]
+    foreach {cut_start cut_end} $window {
+      set pieces [concat {*}[lmap piece $pieces {
+        lassign $piece start end
+        if {$cut_end <= $start || $cut_start >= $end} {
+          list $piece
+        } else {
+          list [list $start $cut_start] [list $cut_end $end]
+        }
+      }]]
+    }
+    foreach piece $pieces {
+      lassign $piece start end
+      if {$end > $start} {
+        create_blockage -soft -region [list $start $y0 $end $y1]
+      }
+    }
+  }
+}
+
 report_design_area
 
 write_db $results/1_floorplan.odb

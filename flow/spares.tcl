@@ -66,8 +66,11 @@ proc map_rows {} {
     lappend ::taken([$box yMin]) [list [$box xMin] [$box xMax]]
   }
 
-  # fixed cells may not stand under a blockage, the hold bands included
+  # fixed cells may not stand under a hard or partial blockage
   foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+      continue
+    }
     set box [$blockage getBBox]
     foreach y [array names ::row_spans] {
       if {$y + 270 > [$box yMin] && $y < [$box yMax]} {

@@ -16,6 +16,18 @@ foreach column $columns orient {R0 R0 R0 MY MY} {
 }
 set gain_x [lindex [lsearch -index 0 -inline $columns gain] 1]
 
+# logic of the top
+# every partition pin but the samples is on a north edge, so the top's logic
+# belongs in the strip; soft blockages keep the placer out of the channels,
+# up to the lower of their two columns, and out of the south margin, where
+# repair may still put buffers and the spares stand
+set soft_blockages [list [list 0 0 $top_width $south_margin]]
+foreach west [lrange $columns 0 end-1] east [lrange $columns 1 end] {
+  set left [expr {[lindex $west 1] + [set [lindex $west 0]_width]}]
+  set top [expr {$south_margin + min([set [lindex $west 0]_height], [set [lindex $east 0]_height])}]
+  lappend soft_blockages [list $left $south_margin [lindex $east 1] $top]
+}
+
 # regrouping buffer
 # the three regfiles (8.36 um wide) stand in the deep part of the strip over
 # the gain, each at the east end of a third of it with its pins facing west
@@ -41,6 +53,12 @@ set pin_fields [list \
   [list reg_*   west  $strip_bottom [expr {$die_height - 0.5}]] \
   [list scan_*  west  $strip_bottom [expr {$die_height - 0.5}]]]
 set aligned_pins {smp_* south}
+
+# the top registers smp_valid and smp_first 180 um from their pins, after the
+# 500 ps that the input delay takes, so those registers and the gates before
+# them stand within 8 um of the pin
+set pin_registers {smp_valid smp_first}
+set pin_register_reach 8.0
 set pin_layers {M4 M5 M6 M7}
 
 # scan
