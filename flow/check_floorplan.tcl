@@ -233,7 +233,7 @@ foreach block $blocks {
     lappend wrong "$name is $orient"
     continue
   }
-  set reach [expr {round(($macro_halo + [expr {$partitions eq {} ? 0 : $partition_halo}]) * $um) + 1}]
+  set reach [expr {round(($macro_halo + [expr {$partitions eq {} ? 0 : $partition_halo}] + 0.1) * $um)}]
   set on_edge [expr {$x0 - $die_x0 < $reach || $die_x1 - $x1 < $reach || $y0 - $die_y0 < $reach || $die_y1 - $y1 < $reach}]
   foreach other $blocks {
     lassign [lindex $other 3] ox0 oy0 ox1 oy1
