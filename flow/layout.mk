@@ -65,13 +65,12 @@ $(BUILD)/$(1)/$(1)_fast.lib: $(BUILD)/$(1)/3_place.odb flow/abstract.tcl
 endef
 $(foreach partition,$(LAYOUT_PARTITIONS),$(eval $(call partition_view_rules,$(partition))))
 
-# floorplan and scan targets of the placed level
-$(LAYOUT_LEVELS:%=check-layout-%): check-layout-%:
-	@tclsh flow/check_floorplan.tcl $* $(BUILD)/$*/1_floorplan.def \
-	  $(firstword $(wildcard $(BUILD)/$*/3_place.def $(BUILD)/$*/3_place_global.def) $(BUILD)/$*/3_place.def)
+# floorplan and scan targets of the legalized level
+$(LAYOUT_LEVELS:%=check-layout-%): check-layout-%: $(BUILD)/%/3_place.odb
+	@tclsh flow/check_floorplan.tcl $* $(BUILD)/$*/1_floorplan.def $(BUILD)/$*/3_place.def
 
 # the check must fail on a pin moved off its edge
-test-layout-check:
+test-layout-check: $(BUILD)/gain/3_place.odb
 	@sh tests/cases/layout_pin_moved/run.sh $(BUILD)
 
 # constraints and taps before routing

@@ -64,3 +64,4 @@ report_design_area
 
 write_db $results/3_place.odb
 write_def $results/3_place.def
+write_verilog $results/3_place.v

@@ -4,7 +4,6 @@
 set -u
 build=${1:-build}
 placed=$build/gain/3_place.def
-[ -f "$placed" ] || placed=$build/gain/3_place_global.def
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 
