@@ -37,6 +37,17 @@ model = ["models/fakeram7_128x64.v"]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
 
+# spare boundary pins, unused until a metal-only change needs them
+[[allow]]
+what = "unread_input"
+names = ["spare_in"]
+reason = "spare boundary inputs, which only a metal-only change connects"
+
+[[allow]]
+what = "constant_output"
+names = ["spare_out"]
+reason = "spare boundary outputs, tied low until a metal-only change drives them"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
