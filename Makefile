@@ -83,12 +83,14 @@ check:
 $(LEVELS:%=check-bench-%): check-bench-%:
 	signoff run signoff/$*.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/check/$*-bench
 
-# gain through global placement: legal macros and no open supply pin
-check-placed-gain: $(BUILD)/gain/3_place_global.odb flow/check_placed.tcl
+# gain through global placement and legalization: legal macros and no open supply pin
+check-placed-gain: $(BUILD)/gain/3_place_global.odb $(BUILD)/gain/3_place.odb flow/check_placed.tcl
 	@mkdir -p $(BUILD)/check
-	DATABASE=$< $(PNR) flow/check_placed.tcl > $(BUILD)/check/gain-placed.log 2>&1 \
-	  || { tail -20 $(BUILD)/check/gain-placed.log; exit 1; }
-	@grep -h "placed check" $(BUILD)/check/gain-placed.log
+	@for stage in 3_place_global 3_place; do \
+	  DATABASE=$(BUILD)/gain/$$stage.odb $(PNR) flow/check_placed.tcl > $(BUILD)/check/gain-$$stage.log 2>&1 \
+	    || { tail -20 $(BUILD)/check/gain-$$stage.log; exit 1; }; \
+	  grep -h "placed check" $(BUILD)/check/gain-$$stage.log; \
+	done
 
 # the placed check must fail on two overlapping memories
 test-placed-check: $(BUILD)/gain/3_place_global.odb flow/check_placed.tcl
@@ -99,19 +101,20 @@ test-placed-check: $(BUILD)/gain/3_place_global.odb flow/check_placed.tcl
 	  echo "the placed check passed two overlapping memories"; exit 1; fi
 	@grep -h "^FAULT macros .* overlap" $(BUILD)/check/macro_overlap.log
 
-# placed gain against the RTL, with the stitched scan outputs taken off both
-check-equivalence-gain: $(BUILD)/gain/3_place_global.odb
+# the last netlist of the gain's flow against the RTL, with the stitched scan
+# outputs taken off both
+check-equivalence-gain: $(BUILD)/gain/3_place.odb
 	@mkdir -p $(BUILD)/check
 	@echo "equivalence of the placed gain"
-	@TOP=gain OUT=$(BUILD)/eqcheck/gain-placed NETLIST=$(BUILD)/gain/3_place_global.v STAGES=$(BUILD)/synth/gain/stages REMOVE_PORTS=scan_out \
+	@TOP=gain OUT=$(BUILD)/eqcheck/gain-placed NETLIST=$(BUILD)/gain/3_place.v STAGES=$(BUILD)/synth/gain/stages REMOVE_PORTS=scan_out \
 	SOURCES="$(call design_files,gain)" CLOCKS="$(CLOCKS_gain)" \
 	LIBERTY="$(LIBERTY_SS)" MACRO_LIBERTY="$(MACRO_LIBERTY)" THREADS=$(THREADS) \
 	$(EQCHECK_SCRIPT) > $(BUILD)/check/gain-equivalence.log 2>&1 || { tail -20 $(BUILD)/check/gain-equivalence.log; exit 1; }
 	@grep -h "Verdict" $(BUILD)/check/gain-equivalence.log
 
 # constraints before routing: the gain on its placement, the others on their netlists
-check-early-gain: $(BUILD)/gain/3_place_global.odb
-	signoff run signoff/gain.toml -j $(THREADS) --early $(BUILD)/gain/3_place_global.def --out $(BUILD)/check/gain-early
+check-early-gain: $(BUILD)/gain/3_place.odb
+	signoff run signoff/gain.toml -j $(THREADS) --early $(BUILD)/gain/3_place.def --out $(BUILD)/check/gain-early
 
 check-early-lane check-early-ellijay: check-early-%: $(BUILD)/synth/%/synth.v
 	signoff run signoff/$*.toml -j $(THREADS) --early $< --out $(BUILD)/check/$*-early
