@@ -5,7 +5,7 @@ read_db $results/3_place.odb
 # the model would count the clock port's driver into every arc
 set ::env(SDC_FOR_VIEWS) 1
 read_sdc $::env(SDC)
-source $platform/setRC.tcl
+source [file dirname [info script]]/parasitics.tcl
 estimate_parasitics -placement
 
 # views

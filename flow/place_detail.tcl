@@ -1,7 +1,7 @@
 source [file dirname [info script]]/libraries.tcl
 read_db $results/3_place_global.odb
 read_sdc $::env(SDC)
-source $platform/setRC.tcl
+source [file dirname [info script]]/parasitics.tcl
 set_routing_layers -signal [join $routing_layers -] -clock M4-[lindex $routing_layers 1]
 set_dont_use {*xp*_ASAP7_75t_* DFFHQx4* DFFLQx4*}
 
