@@ -3,7 +3,7 @@ LAYOUT_PARTITIONS = gain lane
 LAYOUT_LEVELS     = $(LAYOUT_PARTITIONS) ellijay
 LAYOUT_PICTURE    = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
-layout_scripts = flow/libraries.tcl flow/levels/outline.tcl flow/levels/$(1).tcl
+layout_scripts = flow/libraries.tcl flow/parasitics.tcl flow/levels/outline.tcl flow/levels/$(1).tcl
 layout_env     = LEVEL=$(1) BUILD=$(BUILD) RESULTS=$(BUILD)/$(1) \
                  NETLIST=$(BUILD)/synth/$(1)/synth.v SDC=flow/sdc/$(1).sdc
 partition_views = $(foreach partition,$(LAYOUT_PARTITIONS),$(addprefix $(BUILD)/$(partition)/$(partition), \
@@ -18,7 +18,7 @@ define layout_stage
 endef
 
 .PHONY: layout $(LAYOUT_LEVELS:%=layout-%) $(LAYOUT_LEVELS:%=place-global-%)
-.PHONY: $(LAYOUT_LEVELS:%=check-layout-%) $(LAYOUT_LEVELS:%=early-%) test-layout-check clean-layout
+.PHONY: $(LAYOUT_LEVELS:%=check-layout-%) $(LAYOUT_LEVELS:%=early-%) test-layout-check outline clean-layout
 
 layout: $(LAYOUT_LEVELS:%=layout-%)
 $(LAYOUT_LEVELS:%=layout-%): layout-%: $(BUILD)/%/3_place.png
@@ -72,6 +72,10 @@ $(LAYOUT_LEVELS:%=check-layout-%): check-layout-%: $(BUILD)/%/3_place.odb
 # the check must fail on a pin moved off its edge
 test-layout-check: $(BUILD)/gain/3_place.odb
 	@sh tests/cases/layout_pin_moved/run.sh $(BUILD)
+
+# outlines that the synthesized partitions call for
+outline: $(LAYOUT_PARTITIONS:%=$(BUILD)/synth/%/synth.v)
+	@tclsh flow/derive_outline.tcl $(BUILD)
 
 # constraints and taps before routing
 $(LAYOUT_LEVELS:%=early-%): early-%:

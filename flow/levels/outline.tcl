@@ -1,29 +1,29 @@
 # partition outlines
 # a partition holds its scan netlist, taps and macros at 53 % of its core;
-# areas are those of the first synthesis, with every flop on its scan twin
-# (0.073 um2 more) and about 40 um2 of taps
-#   lane: 18,807 cells, 3,133 um2 with scan, and 4 x 361.2 + 1 x 280.9 um2
-#         of memories: 4,898 um2 / 0.53 = 9,242 um2 = 61.6 x 150.1 um
-#   gain: 27,115 cells, 4,214 um2 with scan, and 5 x 361.2 um2 of memories:
-#         6,061 um2 / 0.53 = 11,436 um2 = 84.9 x 135.0 um
+# areas are those of the synthesized netlists, with every flop on its scan
+# twin and 0.3 % for taps, as flow/derive_outline.tcl counts them
+#   lane: 17,443 cells, 3,043 um2 with scan, and 4 x 361.2 + 1 x 280.9 um2
+#         of memories: 4,783 um2 / 0.53 = 9,025 um2 = 60.7 x 148.5 um
+#   gain: 25,630 cells, 4,019 um2 with scan, and 5 x 361.2 um2 of memories:
+#         5,842 um2 / 0.53 = 11,023 um2 = 82.7 x 133.4 um
 # the lane height is the one that brings the die to 2:1; partition pins sit
 # on M5 tracks (0.048 um from 0.012), and a lane mirrored at the top keeps
 # them on track only if its width is an odd multiple of 0.024 um; every
 # width is also a whole number of sites (0.054 um), every height of row pairs
 set utilization 0.53
-set lane_width  61.56
-set lane_height 150.12
-set gain_width  84.888
-set gain_height 135.0
+set lane_width  60.696
+set lane_height 148.5
+set gain_width  82.728
+set gain_height 133.38
 
 # top outline
 # columns from west: lane, lane, gain, lane, lane, with a channel between
 # each; the north strip runs over the lanes and deepens by 15.12 um over the
 # shorter gain, where the three regfiles (33.6 um) stand upright with their
-# halos; the top's own logic (26,300 cells, 4,300 um2 with scan) fills about
-# half of a strip 32.4 um tall, which leaves an east-west corridor of 8.5 um
-# over the regfiles; channels of 10.392 um keep every column's origin on the
-# M5 grid, and the die rounds up to whole sites
+# halos; a strip 32.4 um tall leaves an east-west corridor of 8.5 um over the
+# regfiles, and room for the top's own logic (15,700 cells, 2,900 um2 with
+# scan) at a quarter of its rows; channels of 10.392 um keep every column's
+# origin on the M5 grid, and the die rounds up to whole sites
 set channel      10.392
 set strip        32.4
 set south_margin 3.24
