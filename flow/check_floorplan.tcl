@@ -1,5 +1,4 @@
 #!/usr/bin/env tclsh
-# usage: check_floorplan.tcl LEVEL FLOORPLAN.def PLACED.def
 
 if {[llength $argv] != 3} {
   puts stderr "usage: check_floorplan.tcl LEVEL FLOORPLAN.def PLACED.def"
