@@ -30,6 +30,12 @@ report_checks -path_delay max -group_path_count 3 -digits 1
 report_worst_slack -max -digits 1
 report_tns -digits 1
 
+# revision B puts four or five gate levels after the S register, which must
+# keep 200 ps of slack for them
+if {$spare_register ne {}} {
+  report_checks -path_delay max -from [get_cells $spare_register] -digits 1 -format end
+}
+
 # area as sign-off counts it
 # cells, taps and macros over the core
 set block [ord::get_db_block]
