@@ -102,14 +102,20 @@ module ellijay_tb;
 
   // clocks, reg_clk slightly off 10 ns so that its phase against clk drifts
   initial begin
+    real period;
+    period = 1.25;
+    void'($value$plusargs("period_ns=%f", period));
     clk = 1'b0;
-    forever #(clk_period / 2.0) clk = ~clk;
+    forever #(period / 2.0) clk = ~clk;
   end
 
   initial begin
+    int phase;
+    phase = 1;
+    void'($value$plusargs("seed=%d", phase));
     reg_clk = 1'b0;
-    #(0.001 * real'(seed % 9973));
-    forever #(reg_half_period) reg_clk = ~reg_clk;
+    #(0.001 * real'(phase % 9973));
+    forever #(5.001) reg_clk = ~reg_clk;
   end
 
   // traffic queues
@@ -207,10 +213,8 @@ module ellijay_tb;
     void'($value$plusargs("period_ns=%f", clk_period));
     reg_half_period = 5.001;
     void'($urandom(seed));
-  end
 
-  // idle inputs until a test drives them
-  initial begin
+    // idle inputs until a test drives them
     rst_n = 1'b1;
     reg_rst_n = 1'b1;
     smp_valid = 1'b0;
@@ -364,12 +368,11 @@ module ellijay_tb;
     if (smp_valid === 1'b1 && !core_ignores_samples())
       model.sample(smp_first, smp_data, cycle);
 
-    // llrs
-    if (llr_valid === 1'b1 && llr_ready === 1'b1 && service)
-      accept_llr();
-
+    // llrs, after llr_ready has ended any clear or sweep
     if (service)
       check_llr_ready();
+    if (llr_valid === 1'b1 && llr_ready === 1'b1 && service)
+      accept_llr();
     if (verbose)
       port_history[cycle % 64] = {llr_valid === 1'b1, llr_ready === 1'b1, llr_first === 1'b1, row_valid === 1'b1,
                                  row_ready === 1'b1, smp_valid === 1'b1, smp_first === 1'b1};
@@ -1052,7 +1055,6 @@ module ellijay_tb;
 
   // random row_ready stretches, llr_valid gaps and sample spacing; every row compared
   task automatic test_backpressure();
-    source = new(seed % 2 == 0);
     start_service();
     random_configuration();
     reg_write_word(ADDR_CONTROL, 32'h1);
@@ -1065,7 +1067,11 @@ module ellijay_tb;
     lead_limit = 64;
     llr_delay = int'($urandom_range(20, 2));
     discarded_llrs(4);
+
+    // half a symbol from the channel, then full-scale random words that saturate the arithmetic
     start_symbol();
+    push_subcarriers(SYMBOL_SUBCARRIERS / 2);
+    source.junk = 1;
     push_to_symbol_end(1);
     push_subcarriers(BLOCK_SUBCARRIERS);
     drain();
