@@ -167,8 +167,6 @@ module ellijay_tb;
   longint clear_started;
   longint clear_low_since;
   bit clear_seen_low;
-  longint busy_start;
-  longint busy_end;
   longint close_until;
   longint reg_reset_edge;
   bit reg_in_reset;
@@ -189,13 +187,10 @@ module ellijay_tb;
   logic [6:0] held_block;
   logic [2:0] held_antenna;
   logic [127:0] held_data;
-  longint rows_taken;
   longint block_done_at [$];
   int block_latency [$];
-  bit latency_valid;
 
   // register port
-  bit reg_busy;
   bit reg_ack_before;
   bit reg_req_before;
 
@@ -258,8 +253,6 @@ module ellijay_tb;
     clear_started = -1;
     clear_low_since = -1;
     clear_seen_low = 0;
-    busy_start = -1;
-    busy_end = -1;
     close_until = -1;
     reg_reset_edge = -1;
     reg_in_reset = 0;
@@ -276,9 +269,6 @@ module ellijay_tb;
     held_block = '0;
     held_antenna = '0;
     held_data = '0;
-    rows_taken = 0;
-    latency_valid = 1;
-    reg_busy = 0;
     reg_ack_before = 0;
     reg_req_before = 0;
     model = new();
@@ -399,7 +389,6 @@ module ellijay_tb;
     row_group_open = 0;
     row_index = 0;
     row_pending = 0;
-    rows_taken = 0;
     clear_pending = 0;
     close_until = -1;
     last_llr_block_end = 1;
@@ -454,7 +443,6 @@ module ellijay_tb;
 
   task automatic take_row();
     model.row_taken(cycle);
-    rows_taken++;
     if (row_group != null) begin
       if (row_block !== 7'(row_group.block) || row_antenna !== 3'(row_index))
         fail($sformatf("row of block %0d antenna %0d where block %0d antenna %0d was due", row_block, row_antenna,
@@ -580,7 +568,6 @@ module ellijay_tb;
       if (llr_ready === 1'b1) begin
         init_pending = 0;
         ready_rose_cycle = cycle;
-        busy_end = cycle;
         if (cycle - core_release_cycle < INIT_MINIMUM)
           fail($sformatf("llr_ready rose %0d cycles after rst_n, before the memories were initialized",
                          cycle - core_release_cycle));
@@ -628,7 +615,6 @@ module ellijay_tb;
       if (cycle - clear_low_since < INIT_MINIMUM)
         fail($sformatf("clear ended %0d cycles after llr_ready fell", cycle - clear_low_since));
       clear_pending = 0;
-      busy_end = cycle;
       ready_rose_cycle = cycle;
     end else if (cycle - clear_low_since > 20_000) begin
       fail("clear did not end");
@@ -751,7 +737,6 @@ module ellijay_tb;
                             output longint started, output longint ended);
     int waited;
     logic [31:0] held;
-    reg_busy = 1;
     @(posedge reg_clk);
     reg_write <= write;
     reg_addr <= 8'(address);
@@ -783,7 +768,6 @@ module ellijay_tb;
     end while (reg_ack !== 1'b0 && waited < ACCESS_LIMIT);
     if (reg_ack !== 1'b0)
       fail($sformatf("reg_ack stuck after the access to 0x%02h", address));
-    reg_busy = 0;
   endtask
 
   task automatic reg_write_word(int address, logic [31:0] data);
@@ -794,8 +778,6 @@ module ellijay_tb;
       clear_pending = 1;
       clear_started = cycle;
       clear_seen_low = 0;
-      busy_start = cycle;
-      busy_end = -1;
     end
     reg_access(1, address, data, value, started, ended);
     if (verbose && address == ADDR_CONTROL)
@@ -837,8 +819,6 @@ module ellijay_tb;
     rst_n = 1'b0;
     core_reset_edge = cycle + RESET_EDGE;
     core_in_reset = 1;
-    busy_start = cycle;
-    busy_end = -1;
     #(length_ns);
     rst_n = 1'b1;
     core_release_cycle = cycle;
@@ -969,9 +949,9 @@ module ellijay_tb;
     start_symbol();
     push_to_symbol_end(1);
 
-    // The interval is taken from the completion times of whole blocks in steady state (eighth row
-    // taken with row_ready high), from block 12 to block 100 of the symbol. The subcarrier counter
-    // read at both ends of the window must agree within 3%.
+    // the interval is taken from the completion of whole blocks in steady state (eighth row taken
+    // with row_ready high), from block 12 to block 100 of the symbol. SUBCARRIERS read at both ends
+    // of the window must agree within 3%.
     first_block = 12;
     last_block = 100;
     wait_blocks(first_block);
@@ -1044,6 +1024,26 @@ module ellijay_tb;
     check_counters();
   endtask
 
+  // sequence numbers past 2^16: 51 symbols without llrs, then blocks on both sides of the wrap
+  task automatic test_wrap();
+    start_service();
+    set_modulation(random_modulation());
+    lead_limit = 0;
+    sample_gap = 1;
+    for (int n = 0; n < 51; n++)
+      push_to_symbol_end(0);
+    wait_samples_sent();
+    last_llr_serial = samples_sent() - 1;
+    lead_limit = 64;
+    sample_gap = 15;
+    llr_delay = 8;
+    push_subcarriers(58 * BLOCK_SUBCARRIERS);
+    drain();
+    if (model.sample_count < 65536 + 32)
+      fail("the sample numbers did not pass 2^16");
+    check_counters();
+  endtask
+
   task automatic random_configuration();
     reg_write_word(ADDR_NOISE, 32'($urandom_range(24'h20_0000, 24'h00_0800)));
     reg_write_word(ADDR_COV_INIT, 32'($urandom_range(20'h4_0000, 20'h0_4000)));
@@ -1053,7 +1053,7 @@ module ellijay_tb;
     set_modulation(random_modulation());
   endtask
 
-  // random row_ready stretches, llr_valid gaps and sample spacing; every row compared
+  // random row_ready stretches, llr_valid gaps and sample spacing, every row compared
   task automatic test_backpressure();
     start_service();
     random_configuration();
@@ -1080,11 +1080,11 @@ module ellijay_tb;
   endtask
 
   // row_ready low for 3,000 cycles while samples arrive.
-  // The drops must not depend on cycle timing. Until the engine has stopped (llr_ready low for
-  // 64 cycles with the row FIFO full) samples keep the 64-subcarrier lead, so every subcarrier
-  // issued so far is young. Samples then run ahead and stop 200 cycles before row_ready rises,
-  // so every subcarrier issued after the stall sees the same final sample count. Samples resume
-  // only once every subcarrier whose sample was sent has been issued and its rows seen.
+  // the drops must not depend on cycle timing. Until the engine has stopped (llr_ready low for 64
+  // cycles with the row FIFO full) samples keep a short lead, so every subcarrier issued so far is
+  // young. Samples then run ahead and stop 200 cycles before row_ready rises, so every subcarrier
+  // issued after the stall sees the same final sample count. Samples resume only once every
+  // subcarrier whose sample was sent has been issued and its rows seen.
   task automatic test_overrun();
     longint stall_start;
     int low_cycles;
@@ -1145,7 +1145,7 @@ module ellijay_tb;
     llr_delay = 8;
     discarded_llrs(3);
 
-    // symbol A cut short in block 3, B starts at A's subcarrier 41: block 3 padded with dropped subcarriers
+    // symbol A cut short in block 3 by B at A's subcarrier 41, so block 3 is padded with dropped subcarriers
     start_symbol();
     push_subcarriers(41);
     start_symbol();
@@ -1166,7 +1166,7 @@ module ellijay_tb;
       fail("the model saw no mismatch");
     reg_write_word(ADDR_EVENTS, 32'h0000_0002);
 
-    // E aligns from out of alignment: no event. Its llrs run ahead of the samples and stop at 48 waiting.
+    // E aligns from out of alignment with no event. Its llrs run ahead of the samples and stop at 48 waiting.
     start_symbol();
     push_subcarriers(2);
     wait_samples_sent();
@@ -1236,6 +1236,9 @@ module ellijay_tb;
     wait_blocks(block_done_at.size() + 8);
     wait_cycles(int'($urandom_range(150, 0)));
     core_reset(clk_period * real'($urandom_range(60, 8)));
+    reg_read_word(ADDR_STATUS, value, started, ended);
+    if (init_pending && value !== 32'h1)
+      fail($sformatf("STATUS read %h during the sweep after rst_n", value));
     wait_ready();
     if (llr_accepted_at != ready_rose_cycle)
       fail("no llr was taken in the first cycle llr_ready was high");
@@ -1267,7 +1270,7 @@ module ellijay_tb;
     reg_in_reset = 0;
   endtask
 
-  // A write with reg_rst_n falling `offset` reg_clk edges after the request is driven (before it when
+  // a write with reg_rst_n falling `offset` reg_clk edges after the request is driven (before it when
   // negative). The reset acts at the third edge after it falls, so the write is performed if the port
   // samples the request before then. A master that holds its request through the reset must see it
   // ignored until it has been low. One that raises it during the reset, after the port has seen it low,
@@ -1286,7 +1289,6 @@ module ellijay_tb;
                 (!hold && request_edge + 1 > fall_edge + length);
     undecided = hold && (request_edge + 1 == fall_edge + 3);
     held_through = 0;
-    reg_busy = 1;
     requested = 0;
     done = 0;
     edge_index = 0;
@@ -1336,7 +1338,6 @@ module ellijay_tb;
     end
     while (reg_ack !== 1'b0)
       @(posedge reg_clk);
-    reg_busy = 0;
   endtask
 
   // reg_rst_n alone in mid-access, the core carrying traffic meanwhile
@@ -1464,7 +1465,7 @@ module ellijay_tb;
     check_reset_values();
     short_traffic();
 
-    // reg_rst_n alone after junk on the register port; the first access right after it
+    // reg_rst_n alone after junk on the register port, and the first access right after it
     ready_checks = 0;
     junk_phase(0, 1, 200);
     service = 1;
@@ -1576,7 +1577,7 @@ module ellijay_tb;
     check_counters();
   endtask
 
-  // An event read or cleared at a sweep of cycles around the llr_first that sets MISMATCH. Each symbol
+  // an event read or cleared at a sweep of cycles around the llr_first that sets MISMATCH. Each symbol
   // is cut in its block 1, so the padded block and the next block 0 revisit no block written back
   // in the last few hundred cycles.
   task automatic event_sweep(bit clear_it);
@@ -1746,6 +1747,7 @@ module ellijay_tb;
       "reg_reset": test_reg_reset();
       "min_resets": test_min_resets();
       "regmap": test_regmap();
+      "wrap": test_wrap();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
