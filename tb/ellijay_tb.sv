@@ -144,13 +144,13 @@ module ellijay_tb;
   // traffic controls
   bit live;
   bit junk_inputs;
+  bit register_junk;
   bit sample_hold;
   int sample_gap;
   int sample_gap_max;
   int lead_limit;
   int llr_delay;
   int llr_gap_percent;
-  bit llr_scramble;
   int row_ready_mode;
   int row_ready_percent;
   int row_stretch;
@@ -201,7 +201,7 @@ module ellijay_tb;
     seed = 1;
     test_name = "workload";
     clk_period = 1.25;
-    watchdog_cycles = 2_000_000;
+    watchdog_cycles = 300_000;
     void'($value$plusargs("seed=%d", seed));
     verbose = $test$plusargs("verbose");
     void'($value$plusargs("test=%s", test_name));
@@ -227,6 +227,7 @@ module ellijay_tb;
     scan_in = '0;
     live = 0;
     junk_inputs = 0;
+    register_junk = 0;
     sample_hold = 0;
     sample_gap = 15;
     sample_gap_max = 0;
@@ -234,7 +235,6 @@ module ellijay_tb;
     lead_limit = 64;
     llr_delay = 8;
     llr_gap_percent = 0;
-    llr_scramble = 0;
     row_ready_mode = 0;
     row_ready_percent = 50;
     row_stretch = 0;
@@ -1398,7 +1398,6 @@ module ellijay_tb;
   endtask
 
   // junk on every input so that the state is arbitrary before a reset
-  bit register_junk;
   always @(posedge reg_clk) begin
     if (register_junk) begin
       reg_req <= 1'($urandom());
