@@ -323,6 +323,14 @@ dict for {name box} [dict get $placed pins] {
   if {$edge ne $side || $along < round($low * $um) || $along > round($high * $um)} {
     lappend misplaced "$name on the $edge edge at [expr {$along / $um}]"
   }
+  if {[info exists pin_keepouts]} {
+    foreach keepout $pin_keepouts {
+      lassign $keepout keep_edge keep_low keep_high
+      if {$edge eq $keep_edge && $along >= round($keep_low * $um) && $along <= round($keep_high * $um)} {
+        lappend misplaced "$name in a keep-out of the $edge edge at [expr {$along / $um}]"
+      }
+    }
+  }
 }
 report [expr {$misplaced eq {}}] pin_sides \
   "[dict size [dict get $placed pins]] pins[expr {$misplaced eq {} ? {} : ", [llength $misplaced] misplaced, first [lindex $misplaced 0]"}]"

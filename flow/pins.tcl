@@ -100,6 +100,15 @@ foreach inst [$block getInsts] {
   if {[$die xMax] - [$box xMax] < $reach} {lappend excludes -exclude right:$y_span}
 }
 
+# keep-outs of the settings
+if {[info exists pin_keepouts]} {
+  foreach keepout $pin_keepouts {
+    lassign $keepout edge low high
+    set length [expr {($edge in {north south} ? [$die dx] : [$die dy]) / double($dbu)}]
+    lappend excludes -exclude [dict get $side_of $edge]:[format %.3f-%.3f [expr {max($low, 0)}] [expr {min($high, $length)}]]
+  }
+}
+
 set layer_options {}
 if {$horizontal ne {}} {lappend layer_options -hor_layers $horizontal}
 if {$vertical ne {}} {lappend layer_options -ver_layers $vertical}

@@ -29,17 +29,13 @@ foreach west [lrange $columns 0 end-1] east [lrange $columns 1 end] {
 }
 
 # regrouping buffer
-# the three regfiles (8.36 um wide) stand in the deep part of the strip over
-# the gain, each at the east end of a third of it with its pins facing west
-set macro_halo 2.16
+# the three regfiles stand in the deep part of the strip over the gain
+set macro_halo $regfile_halo
 set hold_band  4.32
 set deep_bottom [expr {$south_margin + $gain_height + $partition_halo + $macro_halo}]
-set third [expr {$gain_width / 3.0}]
-set macro_slots {}
-foreach slot {1 2 3} {
-  set x [expr {$gain_x + $slot * $third - 8.36 - $macro_halo}]
-  lappend macro_slots [list fakeregfile_128x64 $x $deep_bottom R0]
-}
+set macro_slots [lmap offset $regfile_offsets {
+  list fakeregfile_128x64 [expr {$gain_x + $offset}] $deep_bottom R0
+}]
 
 # pins
 # samples stand under their lane's pins and are placed from them; the detector

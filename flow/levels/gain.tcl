@@ -21,7 +21,12 @@ set macro_slots {
 }
 
 # pins
+# the north edge but for the stretches under the top's regfiles, whose
+# halos and 0.5 um more the pins keep clear of
 set pin_fields [list [list * north 1.0 [expr {$die_width - 1.0}]]]
+set pin_keepouts [lmap offset $regfile_offsets {
+  list north [expr {$offset - $regfile_halo - 0.5}] [expr {$offset + $regfile_width + $regfile_halo + 0.5}]
+}]
 set pin_layers {M5}
 
 # scan

@@ -37,3 +37,14 @@ foreach master {lane lane gain lane lane} {
   lappend columns [list $master $x $south_margin]
   set x [expr {$x + [set ${master}_width] + $channel}]
 }
+
+# regfiles over the gain
+# each stands at the east end of a third of the gain's width with its pins
+# facing west; offsets count from the gain's west edge, and the gain keeps
+# its pins out from under them
+set regfile_width 8.36
+set regfile_halo  2.16
+set regfile_offsets {}
+foreach third {1 2 3} {
+  lappend regfile_offsets [expr {$third * $gain_width / 3.0 - $regfile_width - $regfile_halo}]
+}
