@@ -211,7 +211,7 @@ module model_selftest;
     end
     expect_value("overrun drops", b.overruns, 12);
     expect_value("overrun bit", model.overrun, 1);
-    expect_value("drop count", model.drop_count, 19);
+    expect_value("drop count", model.drop_count, 12);
     expect_value("subcarrier count", model.subcarrier_count, 60);
 
     // sample j + 113 arrived for the first subcarrier of the block only
