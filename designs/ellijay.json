@@ -48,7 +48,9 @@
       "+test=core_reset",
       "+test=reg_reset",
       "+test=min_resets",
-      "+test=regmap"
+      "+test=regmap",
+      "+test=wrap",
+      "+test=backpressure +seed=2"
     ]
   },
   "spec": "doc/plan.rst",
