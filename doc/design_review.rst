@@ -128,7 +128,7 @@ have in the top-level testbench.
        pins.
      - Medium
      - Only the clk chains are balanced within 10% of each other, and the reg_clk
-       domain has its own chain, 22 chains in all (Test).
+       domain has its own chain, 32 chains in all (Test).
      - Planned. The floorplan and scan check (chain lengths) and the scan shift
        simulation through every chain.
    * - 11

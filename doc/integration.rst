@@ -135,13 +135,13 @@ mode.
 Bits of ``scan_in``    Chains
 and ``scan_out``
 =====================  ========================================
-0 to 3                 gain, four chains
-4 to 15                lanes 0 to 3, three chains each in order
-16 to 20               top, ``clk`` domain
-21                     top, ``reg_clk`` domain
+0 to 4                 gain, five chains
+5 to 24                lanes 0 to 3, five chains each in order
+25 to 30               top, ``clk`` domain
+31                     top, ``reg_clk`` domain
 =====================  ========================================
 
-The 22 chains are stitched by placement. The ``clk`` chains are balanced within
+The 32 chains are stitched by placement. The ``clk`` chains are balanced within
 10% of each other, and the ``reg_clk`` chain is shorter.
 
 Footprint

@@ -36,8 +36,8 @@ reg_addr            8      in    reg_clk   register address
 reg_wdata           32     in    reg_clk   write data
 reg_rdata           32     out   reg_clk   read data, valid while reg_ack is high after a read
 scan_en             1      in              scan shift enable, 0 in functional mode
-scan_in             22     in              scan chain inputs
-scan_out            22     out             scan chain outputs
+scan_in             32     in              scan chain inputs
+scan_out            32     out             scan chain outputs
 ==================  =====  ====  ========  ============================================================
 
 Samples

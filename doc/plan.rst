@@ -462,7 +462,7 @@ Port            Width  Dir   Use
 clk             1      in    core clock
 reset           1      in    synchronous reset from the top, active high
 scan_en         1      in    scan shift enable
-scan_in         C      in    scan chain inputs (gain C = 4, lane C = 3)
+scan_in         C      in    scan chain inputs (C = 5)
 scan_out        C      out   scan chain outputs
 spare_in        2      in    spare boundary inputs, unused in revision A
 spare_out       2      out   spare boundary outputs, low in revision A
@@ -536,18 +536,21 @@ Test
 Full scan: every flip-flop except the two synchronizer stages of each crossing is a
 scan flop on a chain, stitched by placement at each level. The clk chains are
 balanced within 10% of each other and the reg_clk domain has its own chain.
+The chain counts follow from the scan flops of each level at the first placement
+(gain 4,334, lane 4,212, top 4,822 on clk), so that the 26 clk chains come out
+between 804 and 867 flops long, 8% apart.
 
 ==========  ===============  ========================
 Level       clk chains       reg_clk chains
 ==========  ===============  ========================
-ellijay     5                1
-gain        4                0
-lane        3 (each copy)    0
+ellijay     6                1
+gain        5                0
+lane        5 (each copy)    0
 ==========  ===============  ========================
 
-The top's ports ``scan_in[21:0]`` and ``scan_out[21:0]`` carry them: bits 0 to 3
-the gain's, 4 to 15 the lanes' (three a lane in order), 16 to 20 the top's clk
-chains and 21 the reg_clk chain.
+The top's ports ``scan_in[31:0]`` and ``scan_out[31:0]`` carry them: bits 0 to 4
+the gain's, 5 to 24 the lanes' (five a lane in order), 25 to 30 the top's clk
+chains and 31 the reg_clk chain.
 Clock gates are ICGx1_ASAP7_75t_R or larger behind the wrapper ``clock_gate``, with
 their test enable on ``scan_en``.
 

@@ -40,8 +40,8 @@ module ellijay_tb;
   logic [31:0] reg_wdata;
   wire [31:0] reg_rdata;
   logic scan_en;
-  logic [21:0] scan_in;
-  wire [21:0] scan_out;
+  logic [31:0] scan_in;
+  wire [31:0] scan_out;
 
   ellijay dut (
     .clk(clk),

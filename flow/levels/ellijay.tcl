@@ -58,15 +58,15 @@ set pin_register_reach 8.0
 set pin_layers {M4 M5 M6 M7}
 
 # scan
-# bits 0 to 15 of scan_in and scan_out carry the partitions' chains, in the
+# bits 0 to 24 of scan_in and scan_out carry the partitions' chains, in the
 # order of the instance names; the stages of every synchronizer stay out
-set scan_chains {clk {16 17 18 19 20} reg_clk {21}}
+set scan_chains {clk {25 26 27 28 29 30} reg_clk {31}}
 set scan_through {
-  gain {0 1 2 3}
-  lane {4 5 6}
-  lane {7 8 9}
-  lane {10 11 12}
-  lane {13 14 15}
+  gain {0 1 2 3 4}
+  lane {5 6 7 8 9}
+  lane {10 11 12 13 14}
+  lane {15 16 17 18 19}
+  lane {20 21 22 23 24}
 }
 set scan_exclude {*_sync.* u_reg_reset.*}
 

@@ -30,7 +30,7 @@ set pin_fields [list \
 set pin_layers {M5}
 
 # scan
-set scan_chains {clk {0 1 2}}
+set scan_chains {clk {0 1 2 3 4}}
 set scan_exclude {}
 
 # spares

@@ -49,14 +49,14 @@ set register_outputs [get_ports {reg_ack reg_rdata[*]}]
 # scan chains 0 to 20 shift on clk, chain 21 on reg_clk
 set core_scan_names {scan_en}
 set core_scan_out_names {}
-for {set chain 0} {$chain < 21} {incr chain} {
+for {set chain 0} {$chain < 31} {incr chain} {
   lappend core_scan_names "scan_in\[$chain\]"
   lappend core_scan_out_names "scan_out\[$chain\]"
 }
 set core_scan_inputs     [get_ports $core_scan_names]
 set core_scan_outputs    [get_ports $core_scan_out_names]
-set register_scan_input  [get_ports {scan_in[21]}]
-set register_scan_output [get_ports {scan_out[21]}]
+set register_scan_input  [get_ports {scan_in[31]}]
+set register_scan_output [get_ports {scan_out[31]}]
 
 # budgets in ps, measured from the mean clock arrival at the port registers
 if {$timing_mode eq "shift"} {

@@ -27,8 +27,8 @@ module ellijay (
   output logic [31:0]  reg_rdata,
 
   input  logic         scan_en,
-  input  logic [21:0]  scan_in,
-  output logic [21:0]  scan_out
+  input  logic [31:0]  scan_in,
+  output logic [31:0]  scan_out
 );
 
   // resets
@@ -287,8 +287,8 @@ module ellijay (
     .clk            (clk),
     .reset          (partition_reset),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[3:0]),
-    .scan_out       (scan_out[3:0]),
+    .scan_in        (scan_in[4:0]),
+    .scan_out       (scan_out[4:0]),
     .spare_in       (2'b00),
     .spare_out      (gain_spare),
     .clear          (partition_clear),
@@ -337,8 +337,8 @@ module ellijay (
     .clk            (clk),
     .reset          (partition_reset),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[6:4]),
-    .scan_out       (scan_out[6:4]),
+    .scan_in        (scan_in[9:5]),
+    .scan_out       (scan_out[9:5]),
     .spare_in       (2'b00),
     .spare_out      (lane_spare[0]),
     .clear          (partition_clear),
@@ -368,8 +368,8 @@ module ellijay (
     .clk            (clk),
     .reset          (partition_reset),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[9:7]),
-    .scan_out       (scan_out[9:7]),
+    .scan_in        (scan_in[14:10]),
+    .scan_out       (scan_out[14:10]),
     .spare_in       (2'b00),
     .spare_out      (lane_spare[1]),
     .clear          (partition_clear),
@@ -399,8 +399,8 @@ module ellijay (
     .clk            (clk),
     .reset          (partition_reset),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[12:10]),
-    .scan_out       (scan_out[12:10]),
+    .scan_in        (scan_in[19:15]),
+    .scan_out       (scan_out[19:15]),
     .spare_in       (2'b00),
     .spare_out      (lane_spare[2]),
     .clear          (partition_clear),
@@ -430,8 +430,8 @@ module ellijay (
     .clk            (clk),
     .reset          (partition_reset),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[15:13]),
-    .scan_out       (scan_out[15:13]),
+    .scan_in        (scan_in[24:20]),
+    .scan_out       (scan_out[24:20]),
     .spare_in       (2'b00),
     .spare_out      (lane_spare[3]),
     .clear          (partition_clear),
@@ -475,6 +475,6 @@ module ellijay (
   );
 
   // the top's own chains are stitched after synthesis
-  assign scan_out[21:16] = 6'd0;
+  assign scan_out[31:25] = 7'd0;
 
 endmodule

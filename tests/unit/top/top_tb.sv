@@ -27,7 +27,7 @@ module top_tb;
   logic [7:0]   reg_addr = '0;
   logic [31:0]  reg_wdata = '0;
   logic [31:0]  reg_rdata;
-  logic [21:0]  scan_out;
+  logic [31:0]  scan_out;
 
   always #(CLK_PS / 2) clk = ~clk;
   initial begin
