@@ -580,3 +580,98 @@ revision A.
 
 The stage from the S register to the reciprocal keeps at least 200 ps of setup slack
 at SS in revision A, for the four or five gate levels that the floor adds.
+
+Floorplan
+---------
+
+The die is a rectangle of about 2:1 with the five partitions as columns, west to
+east lane0, lane1, gain, lane2, lane3, and the top's own logic in a strip along the
+north edge. Samples enter at the south edge under the lane that uses them, the
+detector interface (``llr_*`` and ``row_*``) at the north edge above the top's
+strip, and the clocks, resets, register port and scan at the west edge.
+
+Each partition's outline holds its scan netlist, its taps and its memories at 53%
+of the core, counted as the placement check counts it. The areas are those of the
+first synthesis, with every flop on its scan twin and 0.3% for taps.
+
+========  ======  ====================  ==============  ==========  ====================
+Level     Cells   Cell area with scan   Memories        Core        Outline
+========  ======  ====================  ==============  ==========  ====================
+lane      17,443  3,043 um2             1,726 um2       9,025 um2   60.696 x 148.5 um
+gain      25,630  4,019 um2             1,806 um2       11,023 um2  82.728 x 133.38 um
+========  ======  ====================  ==============  ==========  ====================
+
+The lane's height is the one that brings the die to 2:1. Widths are whole sites
+and odd multiples of 0.024 um, so that a mirrored lane keeps its pins on the M5
+tracks.
+
+The channels between columns are 10.392 um, which keeps every column's origin on
+the M5 grid. The north strip is 32.4 um tall over the lanes and 47.5 um over the
+shorter gain, where the three regfiles of the regrouping buffer stand upright
+(33.6 um) with their halos. At 24.8 um the regfiles blocked M2 to M4 across
+nearly all of the deep part of the strip and global routing showed hot spots of
+185%. At 32.4 um an east-west corridor of 8.5 um remains above them. Every
+east-west wire of the top runs in the strip, because M7 runs north to south and
+the partitions own M2 to M6. The die is 367.092 x 184.14 um (1.99:1), with a
+south margin of 3.24 um for the sample pins.
+
+Each lane has its sample pins on its south edge, directly above the top's sample
+pins, and every other pin on its north edge. The gain has all its pins on its north
+edge, kept out from under the regfiles. The top's registers for ``smp_valid`` and
+``smp_first`` stand beside their south pins, and soft blockages over the channels
+keep the rest of the top's logic in the strip.
+
+Memories stand on partition edges, upright (R0 or MY), with their pin side facing
+the logic that uses them and room for hold buffers in front of their pins. No memory
+lies across a pin field.
+
+Routing
+~~~~~~~
+
+The partitions route signals on M2 to M6 and the top on M2 to M7. M1 carries no
+signal wire, so a metal-only change touches V1 and above. M8 and M9 carry power
+only.
+
+Clocking
+--------
+
+``clk`` enters at the west edge next to the north strip. The top's tree runs a trunk
+along the strip to one clock pin at the middle of each partition's north edge and
+to the top's own flops and regfiles. The insertion delay from the ``clk`` pin to
+every flop and memory clock pin of every level is at most 595 ps at SS, with at most
+100 ps of skew among all of them, because the FFT and detector blocks balance to
+the same root. The budget is 230 ps for the top's trunk and 330 ps within a
+partition, with 35 ps kept. Every lane has the same internal latency, and the top
+balances the gain's pin against the lanes' pins. Memory clock pins are balanced
+with the flops, not placed on an early tree of their own. Insertion and skew are
+measured on the flat design with all levels, because the sign-off of one level
+counts only that level's registers.
+
+``reg_clk`` drives about 70 flops at the west end of the strip and has a small tree
+of its own.
+
+The port budgets of the specification count from the mean clock arrival at the
+registers, so an input that the detector launches from a flop on the same balanced
+root is judged against the real capture edge.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every partition port is registered on both sides, so a path between levels is a
+flop in one level, the top's wire and repeaters, and a flop in the other. Each
+partition gives 60% of the period (750 ps) to the world outside its pins, which
+leaves its own side, a clock-to-output or a pin-to-flop wire, at least 500 ps.
+
+Power
+-----
+
+The grid has VDD and VSS only. Each partition has M1 and M2 rails under the rows,
+M5 straps every 5.4 um, which reach every rail within 2.7 um of a cell, and M6
+straps at the same pitch as its block pins. The top has the same in its own areas,
+M7 straps every 10.8 um that join the partitions' M6 pins, and an M8 and M9 mesh
+every 12.5 um over the whole die. The die is fed from a flip-chip bump array, 50 um
+apart for each rail, given to the sign-off as feed points on M9.
+
+The static drop of 3% is shared as 2.0% for the top's grid, from the bumps to the
+cells and the partitions' pins, and 1.0% within each partition, because the drops
+of the levels add. Every memory draws 1.5 mW.
