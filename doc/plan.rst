@@ -31,8 +31,12 @@ lane      u_lane0 to u_lane3          19,000      sample delay, innovation, mean
                                                   prediction (antennas 2k and 2k+1)                 4 x fakeram7_128x64
 ========  ==========================  ==========  ================================================  =====================================
 
-The cell figures are the plan's estimates. The counts at the first synthesis are
-recorded in the run table.
+The cell figures were the plan's first estimates. The first synthesis gave 25,635
+cells for the gain, 17,448 for each lane and 15,746 for the top, 111,173 in all
+against the planned 111,000. The top's own share is larger than estimated, chiefly
+because of the 16-row FIFO (2,346 flops with its output register) and the beat
+registers, and the lanes' share smaller. These counts are the planned sizes from now
+on. GAIN_MULTIPLIERS stays at 8, at which the total lies 0.2% from the plan.
 
 Signal model
 ------------
