@@ -11,6 +11,7 @@ repair_design
 detailed_placement
 improve_placement
 check_placement -verbose
+global_connect
 
 # timing at the slow corner
 # the flow's constraints leave scan_en free, so that shift paths get hold

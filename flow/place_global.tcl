@@ -40,6 +40,7 @@ if {[info exists scan_through]} {
 }
 stitch_scan_chains $scan_chains $through $scan_exclude 10000
 set_dont_touch [lmap buffer [buffer_tree [port_net scan_en] BUFx4f_ASAP7_75t_R 24] {$buffer getName}]
+global_connect
 
 # timing-driven placement
 global_placement -timing_driven -incremental -density $density
@@ -63,6 +64,7 @@ puts [format "spares: %.1f um2, %.2f %% of the cell area" $spare_area [expr {100
 if {$share > 0.03} {
   error "spares take over 3 % of the cell area"
 }
+global_connect
 
 write_db $results/3_place_global.odb
 write_def $results/3_place_global.def

@@ -292,9 +292,8 @@ proc buffer_tree {net master fanout} {
     set next {}
     set index 0
     foreach group $groups {
-      set name "scan_en_tree_${level}_$index"
-      set buffer [odb::dbInst_create $block [$db findMaster $master] $name]
-      set output [odb::dbNet_create $block $name]
+      set buffer [odb::dbInst_create $block [$db findMaster $master] "scan_en_buffer_${level}_$index"]
+      set output [odb::dbNet_create $block "scan_en_${level}_$index"]
       [$buffer findITerm Y] connect $output
       set sum_x 0
       set sum_y 0
