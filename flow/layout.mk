@@ -18,7 +18,7 @@ define layout_stage
 endef
 
 .PHONY: layout $(LAYOUT_LEVELS:%=layout-%) $(LAYOUT_LEVELS:%=place-global-%)
-.PHONY: $(LAYOUT_LEVELS:%=check-layout-%) $(LAYOUT_LEVELS:%=early-%) test-layout-check outline clean-layout
+.PHONY: $(LAYOUT_LEVELS:%=check-layout-%) $(LAYOUT_LEVELS:%=early-%) test-layout-check outline power-sources clean-layout
 
 layout: $(LAYOUT_LEVELS:%=layout-%)
 $(LAYOUT_LEVELS:%=layout-%): layout-%: $(BUILD)/%/3_place.png
@@ -77,11 +77,15 @@ test-layout-check: $(BUILD)/gain/3_place.odb
 outline: $(LAYOUT_PARTITIONS:%=$(BUILD)/synth/%/synth.v)
 	@tclsh flow/derive_outline.tcl $(BUILD)
 
+# feed points of the top's supplies under its bumps, committed for sign-off
+power-sources: signoff/ellijay.power.toml
+signoff/ellijay.power.toml: flow/bumps.tcl flow/levels/ellijay.tcl flow/levels/outline.tcl
+	tclsh flow/bumps.tcl > $@.new && mv $@.new $@
+
 # constraints and taps before routing
 $(LAYOUT_LEVELS:%=early-%): early-%:
 	signoff run signoff/$*.toml --early \
 	  $(firstword $(wildcard $(BUILD)/$*/3_place.def $(BUILD)/$*/3_place_global.def) $(BUILD)/$*/3_place.def)
 
 clean-layout:
-	rm -f $(foreach level,$(LAYOUT_LEVELS),$(addprefix $(BUILD)/$(level)/,*.odb *.def *.png *.log *.lib *.lef \
-	  power_sources.toml))
+	rm -f $(foreach level,$(LAYOUT_LEVELS),$(addprefix $(BUILD)/$(level)/,*.odb *.def *.png *.log *.lib *.lef))

@@ -27,12 +27,13 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # die mesh
 # M7 joins the partitions' M6 pins and the top's own straps to an M8 and M9
-# mesh over the whole die; the bumps sit on M9, 50 um apart for each rail,
-# with a strap of their own net under each
+# mesh over the whole die; the bumps sit on M9, and flow/bumps.tcl gives
+# sign-off their feed points from the same settings
 if {$top_grid} {
+  set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
   add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 4.65 -pitch 12.5 -offset 3.0
-  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 4.65 -pitch 12.5 -offset 3.0
+  add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_offset
+  add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_offset
   add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
   add_pdn_connect -grid core -layers {M7 M8}
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
@@ -49,59 +50,6 @@ add_pdn_connect -grid memories -layers {M4 M5}
 pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
-
-# bumps
-# rows 50 um apart with VDD and VSS alternating every 25 um along them, so
-# each rail's bumps are 50 um apart; each 16 um pad feeds the M9 straps of its
-# net under it at five points, which sign-off takes as power.sources
-if {$top_grid} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set die [$block getDieArea]
-  foreach net {VDD VSS} {
-    set straps($net) {}
-    foreach swire [[$block findNet $net] getSWires] {
-      foreach wire [$swire getWires] {
-        if {[$wire getTechLayer] ne "NULL" && [[$wire getTechLayer] getName] eq "M9"} {
-          lappend straps($net) [expr {([$wire xMin] + [$wire xMax]) / 2}]
-        }
-      }
-    }
-    set straps($net) [lsort -integer -unique $straps($net)]
-  }
-  set pitch [expr {50 * $dbu}]
-  set pad [expr {16 * $dbu}]
-  set columns [expr {([$die dx] - $pad) / ($pitch / 2)}]
-  set rows [expr {([$die dy] - $pad) / $pitch}]
-  set x0 [expr {([$die dx] - $columns * $pitch / 2) / 2}]
-  set y0 [expr {([$die dy] - $rows * $pitch) / 2}]
-  set sources {VDD {} VSS {}}
-  for {set row 0} {$row <= $rows} {incr row} {
-    set y [expr {$y0 + $row * $pitch}]
-    for {set column 0} {$column <= $columns} {incr column} {
-      set net [expr {$column % 2 ? "VSS" : "VDD"}]
-      set target [expr {$x0 + $column * $pitch / 2}]
-      set x [lindex [lsort -integer -command [list apply {{target a b} {
-        expr {abs($a - $target) - abs($b - $target)}}} $target] $straps($net)] 0]
-      foreach strap $straps($net) {
-        if {abs($strap - $x) > $pad / 2} {
-          continue
-        }
-        foreach step {-6 -3 0 3 6} {
-          dict lappend sources $net [format {["M9", %.3f, %.3f]} \
-            [expr {$strap / double($dbu)}] [expr {($y + $step * $dbu) / double($dbu)}]]
-        }
-      }
-    }
-  }
-  set fragment [open $results/power_sources.toml w]
-  puts $fragment "\[power.sources\]"
-  dict for {net points} $sources {
-    puts $fragment "$net = \[\n  [join $points ",\n  "],\n\]"
-  }
-  close $fragment
-  puts "bumps: [expr {[llength [dict get $sources VDD]] / 5}] feed groups on VDD, [expr {[llength [dict get $sources VSS]] / 5}] on VSS"
-}
 
 write_db $results/2_pdn.odb
 write_def $results/2_pdn.def

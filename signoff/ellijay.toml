@@ -1,4 +1,4 @@
-include = "signoff/ellijay.limits.toml"
+include = ["signoff/ellijay.limits.toml", "signoff/ellijay.power.toml"]
 design = "designs/ellijay.json"
 
 [files]

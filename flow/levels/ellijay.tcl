@@ -72,3 +72,12 @@ set scan_exclude {*_sync.* u_reg_reset.*}
 
 # spares
 set spare_register {}
+
+# die mesh and bumps
+# M8 and M9 straps of both rails alternate, VDD first; flip-chip bumps of
+# 16 um stand in rows 50 um apart, VDD and VSS alternating every 25 um
+set mesh_width  1.6
+set mesh_pitch  12.5
+set mesh_offset 3.0
+set bump_pitch  50.0
+set bump_pad    16.0
