@@ -181,16 +181,22 @@ module llr_input (
   assign busy           = held;
 
   // stale marks: sample n makes word n - 113 stale
-  wire [6:0]  mark_address = number[6:0] + 7'd15;
-  wire [15:0] lag          = samples_next - write_sequence;
-  wire        stale_write  = lag >= 16'd114 && !lag[15];
+  // a word may instead hold the llr 128 numbers later, which ran ahead of its
+  // sample, so each word keeps bit 7 of its number and only a match is marked
+  logic [127:0] lap;
+
+  wire [15:0] marked      = number - 16'd113;
+  wire [15:0] lag         = samples_next - write_sequence;
+  wire        stale_write = lag >= 16'd114 && !lag[15];
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < 128; e++) begin
-      if (buffer_write && buffer_address == 7'(e))
+      if (buffer_write && buffer_address == 7'(e)) begin
         stale[e] <= stale_write;
-      else if (numbered && mark_address == 7'(e))
+        lap[e]   <= write_sequence[7];
+      end else if (numbered && marked[6:0] == 7'(e) && lap[e] == marked[7]) begin
         stale[e] <= 1'b1;
+      end
     end
   end
 
