@@ -26,7 +26,8 @@ module beat_path (
   output logic         iss_drop,
   output logic [6:0]   iss_seq,
   output logic [127:0] iss_mean,
-  output logic [63:0]  iss_var
+  output logic [63:0]  iss_var,
+  output logic         active
 );
 
   typedef struct packed {
@@ -147,6 +148,9 @@ module beat_path (
     else
       iss_valid <= valid[STAGES-1];
   end
+
+  // a beat launched, on its way or on the pins
+  assign active = launch_valid || |valid || iss_valid;
 
   always_ff @(posedge clk) begin
     iss_phase <= last_beat.phase;

@@ -6,7 +6,7 @@ module clear_control (
   input  logic       block_open,
   input  logic       llr_busy,
   input  logic [3:0] blocks,
-  input  logic       launch,
+  input  logic       beat_active,
 
   output logic       accept_enable,
   output logic       clearing,
@@ -26,9 +26,9 @@ module clear_control (
   logic [6:0] quiet;
   logic [4:0] ready_q;
 
-  // a beat leaves the pins eight cycles after its launch, and every effect of it
-  // ends within 64 cycles, so the sweep starts 88 cycles after the last launch
-  wire drained = !block_open && !llr_busy && blocks == 4'd0 && quiet >= 7'd88;
+  // quiet counts from the last beat on the partition pins, and the pulse leaves
+  // a cycle after the decision, so it comes 80 cycles after that beat
+  wire drained = !block_open && !llr_busy && blocks == 4'd0 && quiet >= 7'd79;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -43,8 +43,8 @@ module clear_control (
       partition_clear <= 1'b0;
       counters_clear  <= 1'b0;
 
-      if (launch)
-        quiet <= 7'd0;
+      if (beat_active)
+        quiet <= 7'd1;
       else if (quiet != 7'd127)
         quiet <= quiet + 7'd1;
 

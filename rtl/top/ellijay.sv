@@ -221,6 +221,7 @@ module ellijay (
   // clear and initialization
   logic       partition_clear;
   logic [4:0] partition_ready;
+  logic       beat_active;
 
   clear_control u_clear (
     .clk             (clk),
@@ -230,7 +231,7 @@ module ellijay (
     .block_open      (block_open),
     .llr_busy        (llr_busy),
     .blocks          (blocks),
-    .launch          (launch_valid),
+    .beat_active     (beat_active),
     .accept_enable   (accept_enable),
     .clearing        (clearing),
     .partition_clear (partition_clear),
@@ -275,7 +276,8 @@ module ellijay (
     .iss_drop        (iss_drop),
     .iss_seq         (iss_seq),
     .iss_mean        (iss_mean),
-    .iss_var         (iss_var)
+    .iss_var         (iss_var),
+    .active          (beat_active)
   );
 
   // gain engine
