@@ -462,7 +462,7 @@ proc reached {net} {
         lappend found [list PIN $pin]
       } elseif {$pin eq "SI"} {
         lappend found [list FLOP $instance]
-      } elseif {$pin eq "A" && [regexp {^(BUF|HB|INV)} [lindex [dict get $::placed components $instance] 0]]
+      } elseif {$pin eq "A" && [regexp {^(BUF|HB|INV|CKINV)} [lindex [dict get $::placed components $instance] 0]]
                 && [dict exists $::pin_net "$instance Y"]} {
         lappend queue [dict get $::pin_net "$instance Y"]
       }
@@ -540,7 +540,7 @@ report [expr {$broken eq {} && $unchained == 0 && $excluded == 0 && $balanced}] 
 # scan enable reaches the flops through a tree
 set widest 0
 dict for {net connections} [dict get $placed nets] {
-  if {$net eq [dict get $port_net scan_en] || [string match scan_en_tree_* $net]} {
+  if {$net eq [dict get $port_net scan_en] || [regexp {^scan_en_[0-9]+_[0-9]+$} $net]} {
     set loads [expr {[llength $connections] / 2 - 1}]
     set widest [expr {max($widest, $loads)}]
   }
