@@ -54,11 +54,32 @@ if {[info exists aligned_pins]} {
   }
 }
 
+# pins at set places
+# each stands at a share of its edge's length from the west or south end
+set spotted {}
+if {[info exists pin_spots]} {
+  set die [$block getDieArea]
+  foreach spot $pin_spots {
+    lassign $spot name edge share
+    if {$edge in {north south}} {
+      set x [expr {$share * [$die dx] / double($dbu)}]
+      set y [expr {$edge eq "north" ? [$die yMax] / double($dbu) : 0.0}]
+      set layer [lindex $vertical 0]
+    } else {
+      set x [expr {$edge eq "east" ? [$die xMax] / double($dbu) : 0.0}]
+      set y [expr {$share * [$die dy] / double($dbu)}]
+      set layer [lindex $horizontal 0]
+    }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
+    lappend spotted $name
+  }
+}
+
 # fields
 set fields {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
-  if {[$bterm getSigType] in {POWER GROUND} || $name in $aligned} {
+  if {[$bterm getSigType] in {POWER GROUND} || $name in $aligned || $name in $spotted} {
     continue
   }
   set index 0

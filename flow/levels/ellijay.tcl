@@ -81,3 +81,8 @@ set mesh_pitch  12.5
 set mesh_offset 3.0
 set bump_pitch  50.0
 set bump_pad    16.0
+
+# clock tree
+# estimated on the lowest-resistance layers that clocks route on
+set clock_wire_layers {M6 M7}
+set clock_max_skew    60

@@ -29,6 +29,9 @@ set pin_keepouts [lmap offset $regfile_offsets {
 }]
 set pin_layers {M5}
 
+# the clock tree is rooted at one pin in the middle of the north edge
+set pin_spots {{clk north 0.5}}
+
 # scan
 set scan_chains {clk {0 1 2 3 4}}
 set scan_exclude {}
@@ -38,3 +41,8 @@ set scan_exclude {}
 set spare_register    *s_value*
 set spare_group       {NOR2x1 22 NAND2x1 2 BUFx2 1}
 set spare_group_reach 10.0
+
+# clock tree
+# estimated on the lowest-resistance layers that clocks route on
+set clock_wire_layers {M6 M5}
+set clock_max_skew    40

@@ -29,9 +29,17 @@ set pin_fields [list \
   [list *     north 19.38 [expr {$die_width - 0.5}]]]
 set pin_layers {M5}
 
+# the clock tree is rooted at one pin in the middle of the north edge
+set pin_spots {{clk north 0.5}}
+
 # scan
 set scan_chains {clk {0 1 2 3 4}}
 set scan_exclude {}
 
 # spares
 set spare_register    {}
+
+# clock tree
+# estimated on the lowest-resistance layers that clocks route on
+set clock_wire_layers {M6 M5}
+set clock_max_skew    40
