@@ -21,14 +21,15 @@ endef
 .PHONY: $(LAYOUT_LEVELS:%=check-layout-%) $(LAYOUT_LEVELS:%=early-%) test-layout-check outline power-sources clean-layout
 
 layout: $(LAYOUT_LEVELS:%=layout-%)
-$(LAYOUT_LEVELS:%=layout-%): layout-%: $(BUILD)/%/3_place.png
+$(LAYOUT_LEVELS:%=layout-%): layout-%: $(BUILD)/%/final.gds $(BUILD)/%/final.png
 $(LAYOUT_LEVELS:%=place-global-%): place-global-%: $(BUILD)/%/3_place_global.odb
 layout-ellijay: $(partition_views)
 
 # stages
 # every stage's database is kept, and so is the netlist that they start from
 .PRECIOUS: $(BUILD)/synth/%/synth.v $(BUILD)/%/1_floorplan.odb $(BUILD)/%/2_pdn.odb $(BUILD)/%/3_place_global.odb \
-           $(BUILD)/%/3_place.odb
+           $(BUILD)/%/3_place.odb $(BUILD)/%/4_cts.odb $(BUILD)/%/5_route_global.odb $(BUILD)/%/5_route.odb \
+           $(BUILD)/%/final.odb $(BUILD)/%/final.def
 .SECONDEXPANSION:
 $(BUILD)/%/1_floorplan.odb: $(BUILD)/synth/%/synth.v flow/sdc/%.sdc flow/floorplan.tcl flow/pins.tcl \
                             flow/scan.tcl $$(call layout_scripts,$$*)
@@ -41,27 +42,61 @@ $(BUILD)/%/3_place_global.odb: $(BUILD)/%/2_pdn.odb flow/place_global.tcl flow/p
                                flow/spares.tcl $$(call layout_scripts,$$*)
 	$(call layout_stage,$*,place_global)
 
-$(BUILD)/%/3_place.odb: $(BUILD)/%/3_place_global.odb flow/place_detail.tcl $$(call layout_scripts,$$*)
+$(BUILD)/%/3_place.odb: $(BUILD)/%/3_place_global.odb flow/place_detail.tcl flow/reports.tcl $$(call layout_scripts,$$*)
 	$(call layout_stage,$*,place_detail)
+
+$(BUILD)/%/4_cts.odb: $(BUILD)/%/3_place.odb flow/cts.tcl flow/scan.tcl flow/reports.tcl $$(call layout_scripts,$$*)
+	$(call layout_stage,$*,cts)
+
+$(BUILD)/%/5_route_global.odb: $(BUILD)/%/4_cts.odb flow/route_global.tcl flow/reports.tcl $$(call layout_scripts,$$*)
+	$(call layout_stage,$*,route_global)
+
+$(BUILD)/%/5_route.odb: $(BUILD)/%/5_route_global.odb flow/route_detail.tcl $$(call layout_scripts,$$*)
+	$(call layout_stage,$*,route_detail)
+
+$(BUILD)/%/final.odb $(BUILD)/%/final.def: $(BUILD)/%/5_route.odb flow/finish.tcl flow/reports.tcl \
+                                          $$(call layout_scripts,$$*)
+	$(call layout_stage,$*,finish)
 
 $(BUILD)/ellijay/1_floorplan.odb: $(partition_views)
 
-# picture of the placed level
+# GDS
+# the kit's cell layouts, and at the top the partitions' own, merged into the
+# routed DEF; the memories have no layout
+KIT_GDS   = $(foreach tag,R L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+GDS_LEF   = $(KIT_LEF) $(if $(filter ellijay,$(1)),$(LAYOUT_PARTITIONS:%=$(BUILD)/%/%.lef))
+GDS_FILES = $(KIT_GDS) $(if $(filter ellijay,$(1)),$(LAYOUT_PARTITIONS:%=$(BUILD)/%/final.gds))
+
+$(BUILD)/%/final.gds: $(BUILD)/%/final.def flow/gds.py $$(call GDS_FILES,$$*)
+	@echo "gds of $*"
+	@klayout -zz -rd design=$* -rd def_file=$< -rd out=$@ -rd lyt=$(KIT_DIR)/KLayout/asap7.lyt \
+	  -rd lefs="$(call GDS_LEF,$*)" -rd gds_files="$(call GDS_FILES,$*)" -rd allow_empty='fake.*' \
+	  -r flow/gds.py > $(BUILD)/$*/gds.log 2>&1 || { tail -20 $(BUILD)/$*/gds.log; exit 1; }
+
+# pictures of the placed and the finished level
 $(BUILD)/%/3_place.png: $(BUILD)/%/3_place.odb flow/picture.tcl
 	@echo "picture of $*"
 	@$(call layout_env,$*) STAGE=3_place $(LAYOUT_PICTURE) flow/picture.tcl > $(BUILD)/$*/picture.log 2>&1 \
 	  || { tail -20 $(BUILD)/$*/picture.log; exit 1; }
 
-# partition views, each corner in a session of its own
+$(BUILD)/%/final.png: $(BUILD)/%/final.def flow/picture.tcl
+	@echo "picture of $*"
+	@$(call layout_env,$*) STAGE=final $(LAYOUT_PICTURE) flow/picture.tcl > $(BUILD)/$*/picture_final.log 2>&1 \
+	  || { tail -20 $(BUILD)/$*/picture_final.log; exit 1; }
+
+# partition views, each corner in a session of its own, from the routed
+# partition; VIEW_SOURCE=4_cts gives views of the clock tree stage, for a
+# trial of the top before the partitions are routed
+VIEW_SOURCE ?= final
 define partition_view_rules
-$(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_slow.lib &: $(BUILD)/$(1)/3_place.odb flow/abstract.tcl
-	$$(call layout_stage,$(1),abstract,CORNER=slow,_slow)
+$(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_slow.lib &: $(BUILD)/$(1)/$(VIEW_SOURCE).odb flow/abstract.tcl
+	$$(call layout_stage,$(1),abstract,CORNER=slow VIEW_SOURCE=$(VIEW_SOURCE),_slow)
 
-$(BUILD)/$(1)/$(1)_typical.lib: $(BUILD)/$(1)/3_place.odb flow/abstract.tcl
-	$$(call layout_stage,$(1),abstract,CORNER=typical,_typical)
+$(BUILD)/$(1)/$(1)_typical.lib: $(BUILD)/$(1)/$(VIEW_SOURCE).odb flow/abstract.tcl
+	$$(call layout_stage,$(1),abstract,CORNER=typical VIEW_SOURCE=$(VIEW_SOURCE),_typical)
 
-$(BUILD)/$(1)/$(1)_fast.lib: $(BUILD)/$(1)/3_place.odb flow/abstract.tcl
-	$$(call layout_stage,$(1),abstract,CORNER=fast,_fast)
+$(BUILD)/$(1)/$(1)_fast.lib: $(BUILD)/$(1)/$(VIEW_SOURCE).odb flow/abstract.tcl
+	$$(call layout_stage,$(1),abstract,CORNER=fast VIEW_SOURCE=$(VIEW_SOURCE),_fast)
 endef
 $(foreach partition,$(LAYOUT_PARTITIONS),$(eval $(call partition_view_rules,$(partition))))
 
@@ -88,4 +123,5 @@ $(LAYOUT_LEVELS:%=early-%): early-%:
 	  $(firstword $(wildcard $(BUILD)/$*/3_place.def $(BUILD)/$*/3_place_global.def) $(BUILD)/$*/3_place.def)
 
 clean-layout:
-	rm -f $(foreach level,$(LAYOUT_LEVELS),$(addprefix $(BUILD)/$(level)/,*.odb *.def *.png *.log *.lib *.lef))
+	rm -f $(foreach level,$(LAYOUT_LEVELS),$(addprefix $(BUILD)/$(level)/,*.odb *.def *.v *.png *.log *.lib *.lef \
+	  *.gds *.spef *.rpt))
