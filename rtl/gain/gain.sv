@@ -875,6 +875,16 @@ module gain #(
   end
 
 `ifndef SYNTHESIS
+  // a random start can hold the reset chain's five stages high, so the checks
+  // arm only after six edges of reset in a row
+  logic [2:0] reset_edges = 3'd0;
+
+  always_ff @(posedge clk)
+    if (reset_edges != 3'd6)
+      reset_edges <= reset_q === 1'b1 ? reset_edges + 3'd1 : 3'd0;
+
+  wire armed = reset_edges == 3'd6;
+
   logic [5:0] since_frame;
   logic       previous_pair;
   logic       pair_slot_valid;
@@ -886,7 +896,7 @@ module gain #(
 
   // beat timing and slot rules, on the pins
   always_ff @(posedge clk) begin
-    if (reset_q) begin
+    if (reset_q || !armed) begin
       since_frame <= 6'd63;
       previous_pair <= 1'b0;
       pair_slot_valid <= 1'b0;
@@ -951,7 +961,7 @@ module gain #(
 
   // internal hazards
   always_ff @(posedge clk) begin
-    if (!reset_q) begin
+    if (armed && !reset_q) begin
       assert (!(load_valid && update_now && load_slot == update_slot))
         else $error("slot load and update in the same cycle");
       assert (!(memory_read && sweep_active))

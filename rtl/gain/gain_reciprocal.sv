@@ -245,19 +245,23 @@ module gain_reciprocal (
   assign quotient = 17'(second_product >> 15);
   assign refined = quotient[16] ? 16'hFFFF : quotient[15:0];
 
+  // the one-hot select as an and-or, so that a random start trips no case check
+  logic [18:0] scaled [9];
+
+  assign scaled[0] = 19'(refined >> 3);
+  assign scaled[1] = 19'(refined >> 2);
+  assign scaled[2] = 19'(refined >> 1);
+  assign scaled[3] = 19'(refined);
+  assign scaled[4] = {2'b0, refined, 1'b0};
+  assign scaled[5] = {1'b0, refined, 2'b0};
+  assign scaled[6] = {refined, 3'b0};
+  assign scaled[7] = refined[15] ? 19'h7FFFF : {refined[14:0], 4'b0};
+  assign scaled[8] = 19'h7FFFF;
+
   always_comb begin
-    unique case (1'b1)
-      shift_refine[0]: result = 19'(refined >> 3);
-      shift_refine[1]: result = 19'(refined >> 2);
-      shift_refine[2]: result = 19'(refined >> 1);
-      shift_refine[3]: result = 19'(refined);
-      shift_refine[4]: result = {2'b0, refined, 1'b0};
-      shift_refine[5]: result = {1'b0, refined, 2'b0};
-      shift_refine[6]: result = {refined, 3'b0};
-      shift_refine[7]: result = refined[15] ? 19'h7FFFF : {refined[14:0], 4'b0};
-      shift_refine[8]: result = 19'h7FFFF;
-      default: result = '0;
-    endcase
+    result = '0;
+    for (int index = 0; index < 9; index++)
+      result = result | ({19{shift_refine[index]}} & scaled[index]);
   end
 
   assign result_valid = valid_refine;

@@ -159,8 +159,18 @@ module gain_writeback (
   end
 
 `ifndef SYNTHESIS
+  // a random start can hold the reset chain's five stages high, so the checks
+  // arm only after six edges of reset in a row
+  logic [2:0] reset_edges = 3'd0;
+
+  always_ff @(posedge clk)
+    if (reset_edges != 3'd6)
+      reset_edges <= reset === 1'b1 ? reset_edges + 3'd1 : 3'd0;
+
+  wire armed = reset_edges == 3'd6;
+
   always_ff @(posedge clk) begin
-    if (!reset && capture && !capture_half) begin
+    if (armed && !reset && capture && !capture_half) begin
       assert (!busy)
         else $error("write-back register still busy when the next block's last update arrives");
     end

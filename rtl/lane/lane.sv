@@ -1101,13 +1101,23 @@ module lane (
   end
 
 `ifndef SYNTHESIS
+  // a random start can hold the reset chain's five stages high, so the checks
+  // arm only after six edges of reset in a row
+  logic [2:0] reset_edges = 3'd0;
+
+  always_ff @(posedge clk)
+    if (reset_edges != 3'd6)
+      reset_edges <= reset_q === 1'b1 ? reset_edges + 3'd1 : 3'd0;
+
+  wire armed = reset_edges == 3'd6;
+
   // protocol checks
   logic [2:0] slot_open;
   logic [5:0] slot_age [3];
   logic [4:0] beat_gap;
 
   always_ff @(posedge clk) begin
-    if (reset_q) begin
+    if (reset_q || !armed) begin
       slot_open <= '0;
       beat_gap <= '1;
       for (int s = 0; s < 3; s++)
@@ -1135,7 +1145,7 @@ module lane (
   assign awaiting = queue_count - 3'(k_count) + 3'(task_active && task_kind != KIND_INNOV);
 
   always_ff @(posedge clk) begin
-    if (!reset && !reset_q) begin
+    if (armed && !reset && !reset_q) begin
       if (gain)
         assert (awaiting != 3'd0)
           else $error("gain vector with no beat waiting for it");

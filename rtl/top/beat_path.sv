@@ -72,8 +72,20 @@ module beat_path (
     read_checked  <= launch_valid && !launch_empty;
   end
 
-  buffer_word_current : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+`ifndef SYNTHESIS
+  // a random start can hold the reset chain's five stages high, so the checks
+  // arm only after six edges of reset in a row
+  logic [2:0] reset_edges = 3'd0;
+
+  always_ff @(posedge clk)
+    if (reset_edges != 3'd6)
+      reset_edges <= reset === 1'b1 ? reset_edges + 3'd1 : 3'd0;
+
+  wire armed = reset_edges == 3'd6;
+
+  buffer_word_current : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !armed)
     read_checked |-> read_word[175:160] == read_sequence);
+`endif
 
   // llr register, held while its layers go through the builder one a cycle
   logic [159:0] llr;
@@ -102,7 +114,10 @@ module beat_path (
     end
   end
 
-  builder_spacing : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(valid[0] && feeding && layer != 2'd3));
+`ifndef SYNTHESIS
+  builder_spacing : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !armed)
+    !(valid[0] && feeding && layer != 2'd3));
+`endif
 
   // soft symbols
   logic               built;

@@ -295,36 +295,48 @@ module issue_control (
 
   assign blocks = count;
 
+`ifndef SYNTHESIS
+  // a random start can hold the reset chain's five stages high, so the checks
+  // arm only after six edges of reset in a row
+  logic [2:0] reset_edges = 3'd0;
+
+  always_ff @(posedge clk)
+    if (reset_edges != 3'd6)
+      reset_edges <= reset === 1'b1 ? reset_edges + 3'd1 : 3'd0;
+
+  wire armed = reset_edges == 3'd6;
+
   // invariants
   wire single_launch = launch_valid && launch_phase == 2'd0;
   wire a_launch      = launch_valid && launch_phase == 2'd1;
   wire b_launched    = launch_valid && launch_phase == 2'd2;
 
-  pair_b_follows : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  pair_b_follows : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !armed)
     $past(a_launch, 7) |-> b_launched);
-  pair_b_spacing : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  pair_b_spacing : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !armed)
     b_launched |-> $past(a_launch, 7));
 
   for (genvar k = 1; k <= 33; k++) begin : g_spacing
     if (k <= 6) begin : g_pair
-      pair_a_spacing : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+      pair_a_spacing : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !armed)
         launch_valid |-> !$past(a_launch, k));
     end
     if (k <= 17) begin : g_single
-      single_spacing : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+      single_spacing : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !armed)
         launch_valid |-> !$past(single_launch, k));
     end
     if (k <= 22) begin : g_frame
-      frame_spacing : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+      frame_spacing : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !armed)
         launch_valid |-> !$past(b_launched, k));
     end
-    slot_reuse : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    slot_reuse : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !armed)
       launch_valid && launch_first
       |-> !($past(launch_valid && launch_last, k) && $past(launch_slot, k) == launch_slot));
   end
 
-  row_credit  : assert property (@(posedge clk) disable iff (reset !== 1'b0) committed <= 5'd16);
-  queue_depth : assert property (@(posedge clk) disable iff (reset !== 1'b0) count_n <= 4'(DEPTH));
-  one_last    : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(go && pair && last[0] && last[1]));
+  row_credit  : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !armed) committed <= 5'd16);
+  queue_depth : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !armed) count_n <= 4'(DEPTH));
+  one_last    : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !armed) !(go && pair && last[0] && last[1]));
+`endif
 
 endmodule

@@ -51,8 +51,20 @@ module row_output (
     end
   end
 
-  lanes_one_row_a_cycle : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+`ifndef SYNTHESIS
+  // a random start can hold the reset chain's five stages high, so the checks
+  // arm only after six edges of reset in a row
+  logic [2:0] reset_edges = 3'd0;
+
+  always_ff @(posedge clk)
+    if (reset_edges != 3'd6)
+      reset_edges <= reset === 1'b1 ? reset_edges + 3'd1 : 3'd0;
+
+  wire armed = reset_edges == 3'd6;
+
+  lanes_one_row_a_cycle : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !armed)
     $onehot0(lane_row_valid));
+`endif
 
   // fifo
   row_t       stored [ENTRIES];
@@ -100,10 +112,12 @@ module row_output (
     end
   end
 
-  fifo_never_overflows : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+`ifndef SYNTHESIS
+  fifo_never_overflows : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !armed)
     !(push && fill == 5'(ENTRIES) && !load));
-  sides_never_overlap : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  sides_never_overlap : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !armed)
     !(side_valid[0] && side_valid[1]));
+`endif
 
   // output register, held until taken
   row_t head;
