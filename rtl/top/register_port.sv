@@ -28,7 +28,10 @@ module register_port (
 
   wire take = !request && !reg_ack && reg_req && armed && !ack_seen;
 
-  // after a reset that met an access, a request counts only once reg_req has been low
+  // the request stays high while reg_req does, so that the clk side performs the
+  // access again after a core reset, and reg_ack falls only after the clk side's
+  // acknowledge, so that the next request is taken at once. After a reset that
+  // met an access, a request counts only once reg_req has been low.
   always_ff @(posedge reg_clk) begin
     if (reg_reset) begin
       request   <= 1'b0;
@@ -42,12 +45,12 @@ module register_port (
         armed <= 1'b0;
       if (take)
         request <= 1'b1;
-      else if (ack_seen)
+      else if (!reg_req)
         request <= 1'b0;
-      if (request && ack_seen) begin
+      if (reg_req && request && ack_seen && !reg_ack) begin
         reg_ack   <= 1'b1;
         reg_rdata <= held_data;
-      end else if (reg_ack && !reg_req) begin
+      end else if (!reg_req && !ack_seen) begin
         reg_ack   <= 1'b0;
         reg_rdata <= 32'd0;
       end
