@@ -19,10 +19,14 @@ link_design $level
 read_sdc $::env(SDC)
 
 # outline
-# rows fill the die, so the core is the die
+# rows fill the die, but for the row_inset that a level keeps at its north
+# and south edges
+if {![info exists row_inset]} {
+  set row_inset 0.0
+}
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list 0 0 $die_width $die_height]
+  -core_area [list 0 $row_inset $die_width [expr {$die_height - $row_inset}]]
 source $platform/openRoad/make_tracks.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -67,7 +71,7 @@ if {$partitions ne {}} {
 set slots {}
 foreach slot $macro_slots {
   lassign $slot master x y orient
-  lappend slots [list $master $x [expr {0.048 * round($y / 0.048)}] $orient]
+  lappend slots [list $master $x [expr {0.048 * ceil(($y + $row_inset) / 0.048 - 1e-6)}] $orient]
 }
 set end_cap [[[ord::get_db] findMaster TAPCELL_ASAP7_75t_R] getWidth]
 foreach inst [place_slots $slots $macro_halo] {

@@ -7,6 +7,11 @@ set partitions {}
 set partition_slots {}
 set routing_layers {M2 M6}
 
+# the outer rows stop one row short of the north and south edges; rails on
+# the edge would take strap vias that stand 23 nm past the outline, where
+# the top's wires reach the pins
+set row_inset 0.27
+
 # covariance memories
 # three on the west edge facing east and two on the east edge facing west,
 # stacked from the south so that the north edge stays clear for the pins
