@@ -119,7 +119,7 @@ An access is a four-phase handshake on ``reg_clk``:
 3. The master lowers ``reg_req``.
 4. The port lowers ``reg_ack``. The next request may follow in the next cycle.
 
-An access takes about eight ``reg_clk`` cycles. The register is read or written
+An access takes about ten ``reg_clk`` cycles from ``reg_req`` rising to ``reg_ack`` falling. The register is read or written
 once per request, in the clk domain.
 
 Registers
@@ -166,8 +166,9 @@ EVENTS write of 1 in the cycle the same event occurs            the event wins a
 register access during the initialization sweep or a clear      served normally. A write to CONTROL.CLEAR during a clear is
                                                                 ignored
 configuration write during traffic                              takes effect for subcarriers issued afterwards
-``rst_n`` asserted during an access                             ``reg_ack`` is not raised while the core is in reset, and once
-                                                                raised it stays high until ``reg_req`` falls. An access that
+``rst_n`` asserted during an access                             ``reg_ack`` is raised during the reset only for an access that
+                                                                the clk side completed before it, and once raised it stays
+                                                                high until ``reg_req`` falls. An access that
                                                                 reached the clk side before the reset is performed again after
                                                                 it if ``reg_req`` is still high then
 ``reg_rst_n`` asserted during an access                         ``reg_ack`` and ``reg_rdata`` fall to 0. A write already

@@ -480,7 +480,7 @@ The beat, sent by the top to the gain and all lanes in the same cycle:
 Port            Width  Use
 ==============  =====  ==========================================================
 iss_valid       1      a subcarrier beat
-iss_phase       2      0 single, 1 pair A, 2 pair B
+iss_phase       2      0 single, 1 pair A, 2 pair B (gain only)
 iss_slot        2      context slot, block number modulo 3
 iss_block       7      resource block (memory address)
 iss_first       1      first subcarrier of the block in this symbol

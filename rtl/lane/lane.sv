@@ -14,7 +14,6 @@ module lane (
   input  logic         smp_first,
   input  logic [63:0]  smp_data,
   input  logic         iss_valid,
-  input  logic [1:0]   iss_phase,
   input  logic [1:0]   iss_slot,
   input  logic [6:0]   iss_block,
   input  logic         iss_first,
@@ -47,7 +46,6 @@ module lane (
   logic         smp_first_q;
   logic [63:0]  smp_data_q;
   logic         beat_valid_q;
-  logic [1:0]   beat_phase_q;
   logic [1:0]   beat_slot_q;
   logic [6:0]   beat_block_q;
   logic         beat_first_q;
@@ -66,7 +64,6 @@ module lane (
     smp_first_q <= smp_first;
     smp_data_q <= smp_data;
     beat_valid_q <= iss_valid;
-    beat_phase_q <= iss_phase;
     beat_slot_q <= iss_slot;
     beat_block_q <= iss_block;
     beat_first_q <= iss_first;
@@ -1167,9 +1164,6 @@ module lane (
       if (beat)
         assert (beat_gap >= 5'd6)
           else $error("beats %0d cycles apart", beat_gap + 5'd1);
-      if (beat && beat_phase_q == 2'd2)
-        assert (beat_gap == 5'd6)
-          else $error("pair beat B not 7 cycles after A");
       if (beat && !beat_first_q)
         assert (slot_open[beat_slot_q])
           else $error("beat for slot %0d with no open block", beat_slot_q);

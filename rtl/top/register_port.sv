@@ -65,8 +65,12 @@ module register_port (
     end
 
   // clk side
-  logic request_seen;
-  logic ack;
+  logic        request_seen;
+  logic        captured;
+  logic        ack;
+  logic        captured_write;
+  logic [7:0]  captured_address;
+  logic [31:0] captured_data;
 
   // neither synchronizer is reset, so each follows the other side through a reset
   synchronizer u_request_sync (
@@ -83,10 +87,31 @@ module register_port (
     .q     (ack_seen)
   );
 
-  assign access         = request_seen && !ack && !reset;
-  assign access_write   = command_write;
-  assign access_address = command_address;
-  assign access_data    = command_data;
+  // the command is taken into the clk domain one cycle before the access, so
+  // that the crossing ends at a register and the read multiplexer is timed
+  // within clk alone
+  wire capture = request_seen && !captured && !ack && !reset;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      captured <= 1'b0;
+    else if (capture)
+      captured <= 1'b1;
+    else if (!request_seen)
+      captured <= 1'b0;
+  end
+
+  always_ff @(posedge clk)
+    if (capture) begin
+      captured_write   <= command_write;
+      captured_address <= command_address;
+      captured_data    <= command_data;
+    end
+
+  assign access         = captured && !ack && !reset;
+  assign access_write   = captured_write;
+  assign access_address = captured_address;
+  assign access_data    = captured_data;
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -99,6 +124,6 @@ module register_port (
 
   always_ff @(posedge clk)
     if (access)
-      held_data <= command_write ? 32'd0 : read_data;
+      held_data <= captured_write ? 32'd0 : read_data;
 
 endmodule

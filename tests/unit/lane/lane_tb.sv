@@ -55,7 +55,6 @@ module lane_tb;
     .smp_first      (smp_first),
     .smp_data       (smp_data),
     .iss_valid      (iss_valid),
-    .iss_phase      (iss_phase),
     .iss_slot       (iss_slot),
     .iss_block      (iss_block),
     .iss_first      (iss_first),

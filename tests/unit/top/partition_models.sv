@@ -82,7 +82,6 @@ module lane (
   input  logic         smp_first,
   input  logic [63:0]  smp_data,
   input  logic         iss_valid,
-  input  logic [1:0]   iss_phase,
   input  logic [1:0]   iss_slot,
   input  logic [6:0]   iss_block,
   input  logic         iss_first,
