@@ -6,6 +6,9 @@ set_routing_layers -signal [join $routing_layers -] -clock M4-[lindex $routing_l
 set_dont_use {*xp*_ASAP7_75t_* DFFHQx4* DFFLQx4*}
 
 # repair and legalize
+# every port gets a buffer of its own, which sign-off asks of a port that
+# switches
+buffer_ports
 estimate_parasitics -placement
 repair_design
 detailed_placement
