@@ -19,7 +19,7 @@ write_def $results/final.def
 write_verilog $results/final.v
 
 # timing on extracted wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
 write_spef $results/final.spef
 foreach view_corner $corners {
   read_spef -corner $view_corner $results/final.spef

@@ -10,7 +10,20 @@ set_dont_use {*xp*_ASAP7_75t_* DFFHQx4* DFFLQx4*}
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # routes
-# no overflow is accepted, so a crowded design stops here
+# a level may take capacity off layers or regions, so that the global routes
+# leave room for what the detailed router needs at crowded pins; no overflow
+# is accepted, so a crowded design stops here
+if {[info exists routing_adjustments]} {
+  foreach {layer share} $routing_adjustments {
+    set_global_routing_layer_adjustment $layer $share
+  }
+}
+if {[info exists routing_region_adjustments]} {
+  foreach region $routing_region_adjustments {
+    lassign $region box layer share
+    set_global_routing_region_adjustment $box -layer $layer -adjustment $share
+  }
+}
 global_route -congestion_report_file $results/5_route_global_congestion.rpt -verbose
 
 # repair on the routes

@@ -86,3 +86,8 @@ set bump_pad    16.0
 # estimated on the lowest-resistance layers that clocks route on
 set clock_wire_layers {M6 M7}
 set clock_max_skew    60
+
+# global routing
+# the detailed router fills M2, M4 and M6 less than the global router counts,
+# most of all at the regfiles' pin faces and over them
+set routing_adjustments {M2 0.2 M4 0.1 M6 0.1}
