@@ -122,9 +122,15 @@ check-early-lane check-early-ellijay: check-early-%: $(BUILD)/synth/%/synth.v
 # floorplan and scan targets of the placed gain
 check-layout-gain: $(BUILD)/gain/3_place_global.odb
 
-# sign-off of every level, partitions first; it fails until the layout reaches GDS
+# sign-off of every level, partitions first, one at a time; every level runs
+# even after one fails, and the target fails if any did
 signoff: synth layout
-	for level in $(LEVELS); do signoff run signoff/$$level.toml -j $(THREADS) || exit 1; done
+	@mkdir -p $(BUILD)/signoff; failed=; for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(THREADS) --out $(BUILD)/signoff/$$level \
+	    > $(BUILD)/signoff/$$level.log 2>&1 || failed="$$failed $$level"; \
+	  tail -1 $(BUILD)/signoff/$$level.log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi
 
 clean: clean-layout
 	rm -rf $(BUILD)/synth $(BUILD)/eqcheck $(BUILD)/eqcheck-*.log $(BUILD)/timing $(BUILD)/signoff $(BUILD)/check
