@@ -127,14 +127,35 @@ module beat_path (
   logic signed [15:0] mean_im;
   logic [15:0]        variance;
 
+  // layer select, written out as cases: the variable part-selects that stood here
+  // were read wrongly by the reader of the mutant check, which then sent layer 0
+  // alone in every beat
+  logic [39:0] layer_llr;
+  logic [1:0]  layer_mode;
+
+  always_comb begin
+    case (layer)
+      2'd0: layer_llr = llr[39:0];
+      2'd1: layer_llr = llr[79:40];
+      2'd2: layer_llr = llr[119:80];
+      default: layer_llr = llr[159:120];
+    endcase
+    case (layer)
+      2'd0: layer_mode = mode[1:0];
+      2'd1: layer_mode = mode[3:2];
+      2'd2: layer_mode = mode[5:4];
+      default: layer_mode = mode[7:6];
+    endcase
+  end
+
   soft_symbol_layer u_builder (
     .clk       (clk),
     .reset     (reset),
     .in_valid  (feeding),
     .in_layer  (layer),
     .in_zero   (zero),
-    .llr       (llr[40*layer +: 40]),
-    .mode      (mode[2*layer +: 2]),
+    .llr       (layer_llr),
+    .mode      (layer_mode),
     .out_valid (built),
     .out_layer (built_layer),
     .out_zero  (built_zero),
@@ -147,11 +168,32 @@ module beat_path (
   logic [127:0] beat_mean;
   logic [63:0]  beat_var;
 
+  logic [31:0] built_mean;
+  logic [15:0] built_variance;
+
+  assign built_mean     = built_zero ? 32'd0 : {mean_im, mean_re};
+  assign built_variance = built_zero ? 16'd0 : variance;
+
   always_ff @(posedge clk)
-    if (built) begin
-      beat_mean[32*built_layer +: 32] <= built_zero ? 32'd0 : {mean_im, mean_re};
-      beat_var[16*built_layer +: 16]  <= built_zero ? 16'd0 : variance;
-    end
+    if (built)
+      case (built_layer)
+        2'd0: begin
+          beat_mean[31:0] <= built_mean;
+          beat_var[15:0]  <= built_variance;
+        end
+        2'd1: begin
+          beat_mean[63:32] <= built_mean;
+          beat_var[31:16]  <= built_variance;
+        end
+        2'd2: begin
+          beat_mean[95:64] <= built_mean;
+          beat_var[47:32]  <= built_variance;
+        end
+        default: begin
+          beat_mean[127:96] <= built_mean;
+          beat_var[63:48]   <= built_variance;
+        end
+      endcase
 
   // broadcast register, the same beat to the gain and every lane
   beat_t last_beat;
