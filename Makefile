@@ -81,7 +81,7 @@ check:
 	@$(MAKE) --no-print-directory -k $(CHECKS)
 
 $(LEVELS:%=check-bench-%): check-bench-%:
-	signoff run signoff/$*.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/check/$*-bench
+	signoff run signoff/$*.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/check/$*-bench
 
 # gain through global placement and legalization: legal macros and no open supply pin
 check-placed-gain: $(BUILD)/gain/3_place_global.odb $(BUILD)/gain/3_place.odb flow/check_placed.tcl
