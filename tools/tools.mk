@@ -10,6 +10,12 @@ STA          = $(PNR)
 # simulation
 SIM          = poppy sim
 
+# the project's own simulations: one thread, the cell models' timing off,
+# and the top module named last
+SIM_CHECK    = $(SIM) --threads 1 --build-threads 1
+SIM_NETLIST  = -nospecify
+SIM_TOP      = --top
+
 # equivalence
 EQCHECK        = eqcheck
 EQCHECK_SCRIPT = tools/equivalence.sh
