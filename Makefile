@@ -134,3 +134,5 @@ signoff: synth layout
 
 clean: clean-layout
 	rm -rf $(BUILD)/synth $(BUILD)/eqcheck $(BUILD)/eqcheck-*.log $(BUILD)/timing $(BUILD)/signoff $(BUILD)/check
+
+include checks/checks.mk

@@ -1,0 +1,59 @@
+CHECKS_OUT    = $(BUILD)/checks
+CHECK_TIMEOUT = timeout 1800
+CHECK_SDC     = flow/sdc/ellijay.sdc
+ESTIMATE     ?= 0
+FLAT_ENV      = BUILD=$(BUILD) SDC=$(CHECK_SDC) ESTIMATE=$(ESTIMATE) ESTIMATE_DIR=$(CHECKS_OUT)/estimate
+
+OWN_CHECKS = flat-timing
+OWN_TESTS  = test-flat-timing
+.PHONY: own-checks own-tests estimate-parasitics $(OWN_CHECKS) $(OWN_TESTS)
+
+own-checks:
+	@$(MAKE) --no-print-directory -k $(OWN_CHECKS)
+
+own-tests:
+	@$(MAKE) --no-print-directory -k $(OWN_TESTS)
+
+# run a check into its log and print its verdict; a run that ends without
+# one, or passes with an error status, fails
+define own_check
+	@mkdir -p $(CHECKS_OUT)
+	@$(CHECK_TIMEOUT) sh -c '$(2)' > $(CHECKS_OUT)/$(1).log 2>&1; status=$$?; \
+	verdict=$$(grep -E '^(PASS|FAIL) ' $(CHECKS_OUT)/$(1).log | tail -1); \
+	if [ -z "$$verdict" ]; then \
+	  echo "FAIL $(1): no verdict, exit status $$status, see $(CHECKS_OUT)/$(1).log"; exit 1; fi; \
+	echo "$$verdict"; \
+	case "$$verdict" in PASS*) [ $$status -eq 0 ] || { echo "FAIL $(1): exit status $$status"; exit 1; } ;; \
+	  *) exit 1 ;; esac
+endef
+
+# run a check on a bad input, which must end in its failure verdict and
+# give the expected reason in its log
+define own_test
+	@mkdir -p $(CHECKS_OUT)
+	@if $(CHECK_TIMEOUT) sh -c '$(2)' > $(CHECKS_OUT)/$(1).log 2>&1; then \
+	  echo "$(1): the check passed a bad input"; exit 1; fi
+	@verdict=$$(grep -E '^(PASS|FAIL) ' $(CHECKS_OUT)/$(1).log | tail -1); \
+	case "$$verdict" in FAIL*) ;; *) echo "$(1): no failure verdict, see $(CHECKS_OUT)/$(1).log"; exit 1 ;; esac; \
+	grep -q -- '$(3)' $(CHECKS_OUT)/$(1).log \
+	  || { echo "$(1): the failure does not name '$(3)', see $(CHECKS_OUT)/$(1).log"; exit 1; }; \
+	echo "$(1): failed as it must, $$verdict"
+endef
+
+# estimated wires for every level without a SPEF, only when asked for
+estimate-parasitics:
+	@mkdir -p $(CHECKS_OUT)
+	@for level in $(LAYOUT_LEVELS); do \
+	  LEVEL=$$level $(FLAT_ENV) $(PNR) checks/estimate_parasitics.tcl > $(CHECKS_OUT)/estimate-$$level.log 2>&1 \
+	    || { tail -5 $(CHECKS_OUT)/estimate-$$level.log; exit 1; }; \
+	  grep -h "^$$level:\|^FAIL" $(CHECKS_OUT)/estimate-$$level.log; \
+	done
+ESTIMATES = $(if $(filter 1,$(ESTIMATE)),estimate-parasitics)
+
+# flat timing of all levels, setup at SS and hold at FF
+flat-timing: $(ESTIMATES)
+	$(call own_check,flat-timing,$(FLAT_ENV) $(STA) checks/flat_timing.tcl)
+
+test-flat-timing:
+	$(call own_test,test-flat-timing,$(FLAT_ENV) EXTRA=tests/cases/flat_timing_hold_uncertainty.tcl \
+	  $(STA) checks/flat_timing.tcl,negative hold slack)
