@@ -4,8 +4,8 @@ CHECK_SDC     = flow/sdc/ellijay.sdc
 ESTIMATE     ?= 0
 FLAT_ENV      = BUILD=$(BUILD) SDC=$(CHECK_SDC) ESTIMATE=$(ESTIMATE) ESTIMATE_DIR=$(CHECKS_OUT)/estimate
 
-OWN_CHECKS = flat-timing
-OWN_TESTS  = test-flat-timing
+OWN_CHECKS = flat-timing clock-tree
+OWN_TESTS  = test-flat-timing test-clock-tree
 .PHONY: own-checks own-tests estimate-parasitics $(OWN_CHECKS) $(OWN_TESTS)
 
 own-checks:
@@ -57,3 +57,11 @@ flat-timing: $(ESTIMATES)
 test-flat-timing:
 	$(call own_test,test-flat-timing,$(FLAT_ENV) EXTRA=tests/cases/flat_timing_hold_uncertainty.tcl \
 	  $(STA) checks/flat_timing.tcl,negative hold slack)
+
+# clock insertion and skew over every flop and memory of every level
+clock-tree: $(ESTIMATES)
+	$(call own_check,clock-tree,$(FLAT_ENV) $(STA) checks/clock_tree.tcl)
+
+test-clock-tree:
+	$(call own_test,test-clock-tree,$(FLAT_ENV) EXTRA=tests/cases/clock_tree_late_lane.tcl \
+	  $(STA) checks/clock_tree.tcl,skew over 100 ps)
