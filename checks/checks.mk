@@ -4,8 +4,8 @@ CHECK_SDC     = flow/sdc/ellijay.sdc
 ESTIMATE     ?= 0
 FLAT_ENV      = BUILD=$(BUILD) SDC=$(CHECK_SDC) ESTIMATE=$(ESTIMATE) ESTIMATE_DIR=$(CHECKS_OUT)/estimate
 
-OWN_CHECKS = flat-timing clock-tree
-OWN_TESTS  = test-flat-timing test-clock-tree
+OWN_CHECKS = flat-timing clock-tree slvt-share
+OWN_TESTS  = test-flat-timing test-clock-tree test-slvt-share
 .PHONY: own-checks own-tests estimate-parasitics $(OWN_CHECKS) $(OWN_TESTS)
 
 own-checks:
@@ -65,3 +65,10 @@ clock-tree: $(ESTIMATES)
 test-clock-tree:
 	$(call own_test,test-clock-tree,$(FLAT_ENV) EXTRA=tests/cases/clock_tree_late_lane.tcl \
 	  $(STA) checks/clock_tree.tcl,skew over 100 ps)
+
+# SLVT share of cells at each level and over all
+slvt-share:
+	$(call own_check,slvt-share,tclsh checks/slvt_share.tcl $(BUILD))
+
+test-slvt-share:
+	$(call own_test,test-slvt-share,tclsh checks/slvt_share.tcl $(BUILD) ellijay=tests/cases/slvt_heavy.v,over the limit)
