@@ -2,10 +2,15 @@ CHECKS_OUT    = $(BUILD)/checks
 CHECK_TIMEOUT = timeout 1800
 CHECK_SDC     = flow/sdc/ellijay.sdc
 ESTIMATE     ?= 0
+KIT_MODELS    = $(addprefix $(KIT_DIR)/verilog/stdcell/,asap7sc7p5t_AO_RVT_TT_201020.v \
+                  asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v \
+                  asap7sc7p5t_SIMPLE_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v empty.v)
+MEMORY_MODELS = models/fakeram7_128x64.v models/fakeregfile_128x64.v
+CELL_MODELS   = $(CHECKS_OUT)/cells.v
 FLAT_ENV      = BUILD=$(BUILD) SDC=$(CHECK_SDC) ESTIMATE=$(ESTIMATE) ESTIMATE_DIR=$(CHECKS_OUT)/estimate
 
-OWN_CHECKS = flat-timing clock-tree slvt-share
-OWN_TESTS  = test-flat-timing test-clock-tree test-slvt-share
+OWN_CHECKS = flat-timing clock-tree slvt-share scan-shift
+OWN_TESTS  = test-flat-timing test-clock-tree test-slvt-share test-scan-shift
 .PHONY: own-checks own-tests estimate-parasitics $(OWN_CHECKS) $(OWN_TESTS)
 
 own-checks:
@@ -72,3 +77,20 @@ slvt-share:
 
 test-slvt-share:
 	$(call own_test,test-slvt-share,tclsh checks/slvt_share.tcl $(BUILD) ellijay=tests/cases/slvt_heavy.v,over the limit)
+
+# kit cell models of all flavours for the simulations
+$(CELL_MODELS): checks/cell_models.tcl
+	@mkdir -p $(@D)
+	@tclsh checks/cell_models.tcl $@ $(KIT_MODELS)
+
+# scan shift through every chain of the flat design
+scan_shift = tclsh checks/scan_chains.tcl $(BUILD) $(1) $(2) && \
+  $(SIM_CHECK) $(SIM_NETLIST) $(CELL_MODELS) $(MEMORY_MODELS) $(addprefix $(1)/,lane.v gain.v ellijay.v) \
+  $(1)/scan_chains.sv checks/scan_shift_tb.sv $(SIM_TOP) scan_shift_tb
+
+scan-shift: $(CELL_MODELS)
+	$(call own_check,scan-shift,$(call scan_shift,$(CHECKS_OUT)/scan))
+
+test-scan-shift: $(CELL_MODELS)
+	$(call own_test,test-scan-shift,tclsh tests/cases/scan_enable_cut.tcl $(BUILD) $(CHECKS_OUT)/scan_cut.v && \
+	  $(call scan_shift,$(CHECKS_OUT)/scan_cut,lane=$(CHECKS_OUT)/scan_cut.v),chains lose the pattern)
