@@ -9,9 +9,9 @@ MEMORY_MODELS = models/fakeram7_128x64.v models/fakeregfile_128x64.v
 CELL_MODELS   = $(CHECKS_OUT)/cells.v
 FLAT_ENV      = BUILD=$(BUILD) SDC=$(CHECK_SDC) ESTIMATE=$(ESTIMATE) ESTIMATE_DIR=$(CHECKS_OUT)/estimate
 
-OWN_CHECKS = flat-timing clock-tree slvt-share scan-shift
-OWN_TESTS  = test-flat-timing test-clock-tree test-slvt-share test-scan-shift
-.PHONY: own-checks own-tests estimate-parasitics $(OWN_CHECKS) $(OWN_TESTS)
+OWN_CHECKS = flat-timing clock-tree slvt-share scan-shift reset-unknowns-rtl reset-unknowns-netlist
+OWN_TESTS  = test-flat-timing test-clock-tree test-slvt-share test-scan-shift test-reset-unknowns-rtl
+.PHONY: own-checks own-tests reset-unknowns estimate-parasitics $(OWN_CHECKS) $(OWN_TESTS)
 
 own-checks:
 	@$(MAKE) --no-print-directory -k $(OWN_CHECKS)
@@ -94,3 +94,22 @@ scan-shift: $(CELL_MODELS)
 test-scan-shift: $(CELL_MODELS)
 	$(call own_test,test-scan-shift,tclsh tests/cases/scan_enable_cut.tcl $(BUILD) $(CHECKS_OUT)/scan_cut.v && \
 	  $(call scan_shift,$(CHECKS_OUT)/scan_cut,lane=$(CHECKS_OUT)/scan_cut.v),chains lose the pattern)
+
+# control outputs known after the resets, on the RTL and on the netlists
+reset_unknowns = $(SIM_CHECK) $(1) $(CELL_MODELS) $(MEMORY_MODELS) $(2) checks/reset_x_tb.sv \
+  $(SIM_TOP) reset_x_tb +view=$(3)
+SYNTH_NETLISTS = $(addprefix $(BUILD)/synth/,lane/synth.v gain/synth.v ellijay/synth.v)
+
+reset-unknowns: reset-unknowns-rtl reset-unknowns-netlist
+
+reset-unknowns-rtl: $(CELL_MODELS)
+	$(call own_check,reset-unknowns-rtl,$(call reset_unknowns,,$(call design_files,ellijay),rtl))
+
+reset-unknowns-netlist: $(CELL_MODELS)
+	$(call own_check,reset-unknowns-netlist,for netlist in $(SYNTH_NETLISTS); do [ -f $$netlist ] \
+	  || { echo "FAIL reset unknowns (netlist): no synthesized netlist $$netlist"; exit 1; }; done && \
+	  $(call reset_unknowns,$(SIM_NETLIST),$(SYNTH_NETLISTS),netlist))
+
+test-reset-unknowns-rtl: $(CELL_MODELS)
+	$(call own_test,test-reset-unknowns-rtl,$(call reset_unknowns,,$(filter-out rtl/common/reset_synchronizer.sv, \
+	  $(call design_files,ellijay)) tests/cases/reset_synchronizer_stuck.sv,rtl),llr_ready unknown)
