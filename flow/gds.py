@@ -1,5 +1,6 @@
 # stream a level's DEF to GDS with the platform's layer map, every cell kept
 # as an instance of its own layout; run by klayout -zz -r with -rd settings
+import os
 import re
 import sys
 
@@ -10,10 +11,23 @@ def setting(name):
     return globals()[name]
 
 
+# the reader takes a relative LEF path from the DEF's folder and passes over
+# one that it does not find, so every path is made absolute
+def paths(name):
+    return [os.path.abspath(path) for path in setting(name).split()]
+
+
+# a LEF that is missing would leave its cells without a size, and DEF
+# places a mirrored cell by its size
+missing = [path for path in paths("lefs") + paths("gds_files") if not os.path.isfile(path)]
+if missing:
+    print("missing: " + " ".join(missing))
+    sys.exit(1)
+
 technology = pya.Technology()
 technology.load(setting("lyt"))
 options = technology.load_layout_options
-options.lefdef_config.lef_files = setting("lefs").split()
+options.lefdef_config.lef_files = paths("lefs")
 options.lefdef_config.read_lef_with_def = False
 
 layout = pya.Layout()
@@ -26,7 +40,7 @@ top = layout.cell(setting("design"))
 for cell in layout.each_cell():
     if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA"):
         cell.clear()
-for path in setting("gds_files").split():
+for path in paths("gds_files"):
     layout.read(path)
 
 # a copy with the design's tree alone

@@ -64,7 +64,7 @@ $(BUILD)/ellijay/1_floorplan.odb: $(partition_views)
 # the kit's cell layouts, and at the top the partitions' own, merged into the
 # routed DEF; the memories have no layout
 KIT_GDS   = $(foreach tag,R L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
-GDS_LEF   = $(KIT_LEF) $(if $(filter ellijay,$(1)),$(LAYOUT_PARTITIONS:%=$(BUILD)/%/%.lef))
+GDS_LEF   = $(KIT_LEF) $(if $(filter ellijay,$(1)),$(foreach partition,$(LAYOUT_PARTITIONS),$(BUILD)/$(partition)/$(partition).lef))
 GDS_FILES = $(KIT_GDS) $(if $(filter ellijay,$(1)),$(LAYOUT_PARTITIONS:%=$(BUILD)/%/final.gds))
 
 $(BUILD)/%/final.gds: $(BUILD)/%/final.def flow/gds.py $$(call GDS_FILES,$$*)
