@@ -12,6 +12,15 @@ module ellijay_tb;
   localparam int ACCESS_LIMIT = 200;
   localparam int CLOSE_WINDOW = 40;
 
+  // llr_ready after the sweep: the synchronizer and distribution stages, the 130-cycle sweep, the
+  // partitions' ready registered on both sides of their boundary and two registers at the top
+  localparam int RELEASE_STAGES = 5;
+  localparam int SWEEP_CYCLES = 130;
+  localparam int READY_STAGES = 4;
+  localparam int INIT_LATEST = RELEASE_STAGES + SWEEP_CYCLES + READY_STAGES;
+  localparam int CLEAR_LATEST = SWEEP_CYCLES + READY_STAGES;
+  localparam int CLEAR_QUIET = 80;
+
   // clocks and resets
   real clk_period;
   real reg_half_period;
@@ -167,6 +176,7 @@ module ellijay_tb;
   longint clear_started;
   longint clear_low_since;
   bit clear_seen_low;
+  bit clear_idle;
   longint close_until;
   longint reg_reset_edge;
   bit reg_in_reset;
@@ -253,6 +263,7 @@ module ellijay_tb;
     clear_started = -1;
     clear_low_since = -1;
     clear_seen_low = 0;
+    clear_idle = 0;
     close_until = -1;
     reg_reset_edge = -1;
     reg_in_reset = 0;
@@ -571,6 +582,9 @@ module ellijay_tb;
         if (cycle - core_release_cycle < INIT_MINIMUM)
           fail($sformatf("llr_ready rose %0d cycles after rst_n, before the memories were initialized",
                          cycle - core_release_cycle));
+        if (cycle - core_release_cycle > INIT_LATEST)
+          fail($sformatf("llr_ready rose %0d cycles after rst_n, %0d after the sweep could have ended",
+                         cycle - core_release_cycle, cycle - core_release_cycle - INIT_LATEST));
       end else if (cycle - core_release_cycle > INIT_LIMIT) begin
         fail("llr_ready did not rise after reset");
         init_pending = 0;
@@ -607,6 +621,7 @@ module ellijay_tb;
           $display("cycle %0d: llr_ready fell for the clear, last llr at %0d", cycle, llr_accepted_at);
         if (!last_llr_block_end)
           fail("llr_ready fell for a clear inside a block");
+        clear_idle = engine_quiet(CLEAR_QUIET);
         model.clear_after_last_block();
       end
       return;
@@ -614,6 +629,9 @@ module ellijay_tb;
     if (llr_ready === 1'b1) begin
       if (cycle - clear_low_since < INIT_MINIMUM)
         fail($sformatf("clear ended %0d cycles after llr_ready fell", cycle - clear_low_since));
+      // with no beat in the last 80 cycles the sweep starts at once
+      if (clear_idle && cycle - clear_low_since > CLEAR_LATEST)
+        fail($sformatf("clear of an idle engine ended %0d cycles after llr_ready fell", cycle - clear_low_since));
       clear_pending = 0;
       ready_rose_cycle = cycle;
     end else if (cycle - clear_low_since > 20_000) begin
@@ -621,6 +639,15 @@ module ellijay_tb;
       clear_pending = 0;
     end
   endtask
+
+  // every block's rows seen, the last of them at least `cycles` ago, so no beat is more recent
+  function automatic bit engine_quiet(int cycles);
+    if (model.rows_pending() != 0 || row_index != 0 || model.block_open())
+      return 0;
+    if (block_done_at.size() == 0)
+      return 1;
+    return block_done_at[block_done_at.size() - 1] <= cycle - cycles;
+  endfunction
 
   task automatic drive_edge();
     if (junk_inputs) begin
