@@ -132,8 +132,19 @@ module row_output (
       row_valid <= 1'b0;
   end
 
+  // block and antenna are reset so that no control output is unknown after reset
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      row_block   <= 7'd0;
+      row_antenna <= 3'd0;
+    end else if (load) begin
+      row_block   <= head.block;
+      row_antenna <= head.antenna;
+    end
+  end
+
   always_ff @(posedge clk)
     if (load)
-      {row_block, row_antenna, row_data} <= head;
+      row_data <= head.data;
 
 endmodule
