@@ -230,6 +230,7 @@ package ellijay_model_pkg;
     // results of the last subcarrier, for inspection
     int last_s;
     int last_r;
+    int last_g_peak;
     int last_k_re [LAYERS];
     int last_k_im [LAYERS];
 
@@ -240,19 +241,22 @@ package ellijay_model_pkg;
     endfunction
 
     function void initialize(int cov_init);
-      for (int b = 0; b < BLOCKS; b++) begin
-        for (int i = 0; i < LAYERS; i++)
-          diag[b][i] = cov_init;
-        for (int p = 0; p < PAIRS; p++) begin
-          off_re[b][p] = 0;
-          off_im[b][p] = 0;
-        end
-        for (int r = 0; r < ANTENNAS; r++)
-          for (int l = 0; l < LAYERS; l++) begin
-            mean_re[b][r][l] = 0;
-            mean_im[b][r][l] = 0;
-          end
+      for (int b = 0; b < BLOCKS; b++)
+        initialize_block(b, cov_init);
+    endfunction
+
+    function void initialize_block(int b, int cov_init);
+      for (int i = 0; i < LAYERS; i++)
+        diag[b][i] = cov_init;
+      for (int p = 0; p < PAIRS; p++) begin
+        off_re[b][p] = 0;
+        off_im[b][p] = 0;
       end
+      for (int r = 0; r < ANTENNAS; r++)
+        for (int l = 0; l < LAYERS; l++) begin
+          mean_re[b][r][l] = 0;
+          mean_im[b][r][l] = 0;
+        end
     endfunction
 
     function void covariance(int block, int i, int j, output longint re, output longint im);
@@ -301,6 +305,9 @@ package ellijay_model_pkg;
         g_re[i] = sat(rnd(sum_re, 13), 20);
         g_im[i] = sat(rnd(sum_im, 13), 20);
       end
+      last_g_peak = 0;
+      for (int i = 0; i < LAYERS; i++)
+        last_g_peak = int'(max2(last_g_peak, max2(max2(g_re[i], -g_re[i]), max2(g_im[i], -g_im[i]))));
 
       // innovation variance and reciprocal
       x = 0;
@@ -462,6 +469,7 @@ package ellijay_model_pkg;
   // stream alignment, the drop rule and the rows, at the transaction level with cycle stamps
   class ellijay_model;
     ellijay_state state;
+    ellijay_state fresh;
     config_t cfg;
 
     // sample numbering
@@ -502,6 +510,7 @@ package ellijay_model_pkg;
     function new();
       cfg = config_reset();
       state = new(int'(cfg.cov_init));
+      fresh = new(0);
       sample_lag = 8;
       liveness = 250;
       step = 100;
@@ -880,6 +889,24 @@ package ellijay_model_pkg;
         subcarrier_count += closed_blocks[i].subcarriers.size();
       if (open_block != null)
         subcarrier_count += open_block.subcarriers.size();
+    endfunction
+
+    // S with N0 at 0 and the largest g component of a block's first subcarrier after a clear
+    function void fresh_subcarrier(logic [159:0] llr, output int s, output int g_peak);
+      int a_re [LAYERS];
+      int a_im [LAYERS];
+      int v [LAYERS];
+      int k_re [LAYERS];
+      int k_im [LAYERS];
+      config_t quiet;
+      quiet = cfg;
+      quiet.noise = '0;
+      fresh.initialize_block(0, int'(cfg.cov_init));
+      for (int l = 0; l < LAYERS; l++)
+        soft_symbol(llr[40 * l +: 40], int'(cfg.modulation[2 * l +: 2]) + 1, a_re[l], a_im[l], v[l]);
+      fresh.gain(0, a_re, a_im, v, 0, 0, quiet, k_re, k_im);
+      s = fresh.last_s;
+      g_peak = fresh.last_g_peak;
     endfunction
 
     // accepted subcarriers that cannot have been issued by cycle now

@@ -1049,6 +1049,86 @@ module ellijay_tb;
     push_subcarriers(2 * BLOCK_SUBCARRIERS);
     drain();
     check_counters();
+    reciprocal_sweep();
+    check_counters();
+  endtask
+
+  // 256QAM llrs of full strength, each axis at its innermost level with the given odds
+  function automatic logic [159:0] strong_llrs(int inner_percent);
+    logic [159:0] word;
+    for (int l = 0; l < LAYERS; l++)
+      for (int b = 0; b < 8; b++) begin
+        bit one;
+        one = 1'($urandom());
+        if (b >= 2 && $urandom_range(99, 0) < inner_percent)
+          one = b >= 4;
+        word[40 * l + 5 * b +: 5] = one ? 5'(-int'($urandom_range(16, 13))) : 5'($urandom_range(15, 12));
+      end
+    return word;
+  endfunction
+
+  function automatic logic [255:0] full_scale_sample();
+    logic [255:0] word;
+    for (int w = 0; w < 16; w++)
+      word[16 * w +: 16] = 16'($urandom_range(1, 0) ? $urandom_range(32767, 28000) : -$urandom_range(32768, 28000));
+    return word;
+  endfunction
+
+  // S of each block's first subcarrier after a clear, placed by NOISE at the powers of two and one
+  // either side, and at both ends of every eighth seed interval. The llrs give the largest g found
+  // below the target, and the sample is full scale, so an error of r shows in K and in the means.
+  task automatic reciprocal_sweep();
+    int targets [$];
+    int s;
+    int g_peak;
+    int best_s;
+    int best_g;
+    logic [159:0] llr;
+    logic [159:0] best_llr;
+    reg_write_word(ADDR_COV_INIT, 32'h0003_0000);
+    set_modulation(8'hFF);
+    reg_write_word(ADDR_CONTROL, 32'h1);
+    wait_ready();
+    for (int n = 0; n <= 4; n++)
+      for (int offset = -1; offset <= 1; offset++)
+        targets.push_back((1 << (23 - n)) + offset);
+    for (int i = 0; i < 128; i += 8) begin
+      targets.push_back((32'h8000 + 256 * i) << 5);
+      targets.push_back(((32'h8000 + 256 * i + 255) << 5) + 31);
+    end
+    sample_gap = 1;
+    lead_limit = 64;
+    llr_delay = 2;
+    start_symbol();
+    foreach (targets[t]) begin
+      best_g = -1;
+      for (int attempt = 0; attempt < 500; attempt++) begin
+        llr = strong_llrs(25 * (attempt % 5));
+        model.fresh_subcarrier(llr, s, g_peak);
+        if (s <= targets[t] && 2 * s >= targets[t] && g_peak > best_g) begin
+          best_g = g_peak;
+          best_s = s;
+          best_llr = llr;
+        end
+      end
+      if (best_g < 0) begin
+        fail($sformatf("no llrs found for S of %h", targets[t]));
+        continue;
+      end
+      if (verbose)
+        $display("S target %h: N0 %h, largest g %0d", targets[t], targets[t] - best_s, best_g);
+      reg_write_word(ADDR_NOISE, 32'(targets[t] - best_s));
+      push_subcarrier(1, 1);
+      llr_queue[llr_queue.size() - 1].data = best_llr;
+      sample_queue[sample_queue.size() - 1].data = full_scale_sample();
+      push_subcarriers(BLOCK_SUBCARRIERS - 1);
+      // NOISE moves only once every subcarrier sent has been issued
+      wait_llrs_taken();
+      wait_cycles(BLOCK_SUBCARRIERS * 18 + 40);
+    end
+    drain();
+    reg_write_word(ADDR_NOISE, NOISE_RESET);
+    reg_write_word(ADDR_COV_INIT, COV_INIT_RESET);
   endtask
 
   // sequence numbers past 2^16: 51 symbols without llrs, then blocks on both sides of the wrap
