@@ -451,6 +451,7 @@ package ellijay_model_pkg;
     bit closed;
     bit resolved;
     bit clear_after;
+    int overtaken;
     longint first_row_at;
     longint last_earliest;
     longint last_latest;
@@ -691,16 +692,10 @@ package ellijay_model_pkg;
 
     // a clear applies after every block accepted so far
     function void clear_after_last_block();
-      ellijay_block last;
-      last = null;
-      if (history.size() > 0)
-        last = history[history.size() - 1];
-      if (last == null)
-        clear_state();
-      else if (last.resolved)
+      if (closed_blocks.size() == 0)
         clear_state();
       else
-        last.clear_after = 1;
+        closed_blocks[closed_blocks.size() - 1].clear_after = 1;
     endfunction
 
     function void row_taken(longint now);
@@ -764,7 +759,7 @@ package ellijay_model_pkg;
         earliest = max2(max2(own, previous_earliest + 1), older_earliest);
         latest = max2(max2(own + liveness, previous_latest + step), older_latest);
         if (s.last) begin
-          room = room_at(b.ordinal);
+          room = room_at(b.ordinal - b.overtaken);
           if (room < 0) begin
             $sformat(error_text, "rows of block %0d with the row FIFO full", b.block);
             return 0;
@@ -804,14 +799,24 @@ package ellijay_model_pkg;
       return 1;
     endfunction
 
-    // the oldest closed block, applied to the state when its first row is seen
-    function ellijay_block resolve(longint first_row_at);
+    // the closed block of the row, applied to the state when its first row is seen. Either of the two
+    // oldest can finish first, because the older may wait for its block number or slot while the
+    // younger issues. One that overtakes reserves its rows before the older, so its room comes a
+    // block earlier.
+    function ellijay_block resolve(longint first_row_at, int row_block);
       ellijay_block b;
-      if (closed_blocks.size() == 0) begin
-        error_text = "a row with no closed block";
+      int index;
+      index = -1;
+      for (int i = 0; i < closed_blocks.size() && i < 2 && index < 0; i++)
+        if (closed_blocks[i].block == row_block)
+          index = i;
+      if (index < 0) begin
+        $sformat(error_text, "a row of block %0d, which is not one of the two oldest closed blocks", row_block);
         return null;
       end
-      b = closed_blocks.pop_front();
+      b = closed_blocks[index];
+      closed_blocks.delete(index);
+      b.overtaken = index;
       b.first_row_at = first_row_at;
       undecided_block = b;
       if (!decide_drops(b, first_row_at))
@@ -835,7 +840,9 @@ package ellijay_model_pkg;
       if (b.overruns > 0)
         overrun = 1;
       drop_count = int'(min2(drop_count + b.overruns, 65535));
-      if (b.clear_after)
+      if (b.clear_after && closed_blocks.size() != 0)
+        closed_blocks[closed_blocks.size() - 1].clear_after = 1;
+      else if (b.clear_after)
         clear_state();
       return b;
     endfunction
@@ -958,7 +965,7 @@ package ellijay_model_pkg;
               earliest = max2(earliest, now + 1);
           end
           if (s.last) begin
-            room = room_at(b.ordinal);
+            room = room_at(b.ordinal - ((i > 0 && may_wait_for_number(pending[i - 1])) ? 1 : 0));
             earliest = (room < 0) ? max2(earliest, now + 1) : max2(earliest, room + 1);
           end
           previous = earliest;
@@ -970,6 +977,18 @@ package ellijay_model_pkg;
         last_earliest[b.ordinal] = previous;
       end
       return count;
+    endfunction
+
+    // a block whose number one of the two blocks before it also has can wait for that one's
+    // write-back while the next block issues
+    function bit may_wait_for_number(ellijay_block b);
+      for (int k = 1; k <= 2; k++) begin
+        ellijay_block earlier;
+        earlier = block_by_ordinal(b.ordinal - k);
+        if (earlier != null && earlier.block == b.block)
+          return 1;
+      end
+      return 0;
     endfunction
 
     // accepted subcarriers whose rows have not been seen, an upper bound of those waiting

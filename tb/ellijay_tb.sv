@@ -11,6 +11,7 @@ module ellijay_tb;
   localparam int REG_RESET_EDGE = 3;
   localparam int ACCESS_LIMIT = 200;
   localparam int CLOSE_WINDOW = 40;
+  localparam int REOPEN_CUTS [10] = '{1, 2, 3, 5, 8, 11, 13, 15, 18, 23};
 
   // llr_ready after the sweep: the synchronizer and distribution stages, the 130-cycle sweep, the
   // partitions' ready registered on both sides of their boundary and two registers at the top
@@ -431,7 +432,7 @@ module ellijay_tb;
       fail("row with unknown bits");
     if (row_index == 0 && !row_group_open) begin
       row_group_open = 1;
-      row_group = model.resolve(cycle);
+      row_group = model.resolve(cycle, int'(row_block));
       if (verbose)
         $display("cycle %0d: first row of block %0d seen (antenna %0d), %0d closed blocks left", cycle, row_block,
                  row_antenna, model.closed_blocks.size());
@@ -1291,6 +1292,58 @@ module ellijay_tb;
     push_subcarriers(2 * BLOCK_SUBCARRIERS);
     drain();
     check_counters();
+
+    // symbols cut inside block 0 or 1, so that the next one reopens a block number still in flight
+    foreach (REOPEN_CUTS[i])
+      cut_and_reopen(REOPEN_CUTS[i]);
+
+    // a block's llrs held back 1 to 3 frames behind the one before, so that first subcarriers reach
+    // every position of the lanes' beat queues
+    start_symbol();
+    for (int offset = 1; offset <= 3; offset++)
+      staggered(offset, 4);
+    drain();
+    check_counters();
+  endtask
+
+  // the cut symbol's llr_first is taken before the next symbol's smp_first, and the llrs then queue
+  // behind the samples
+  task automatic cut_and_reopen(int cut);
+    longint first_serial;
+    sample_gap = 1;
+    llr_delay = 12;
+    start_symbol();
+    first_serial = samples_generated;
+    push_subcarriers(cut);
+    while (last_llr_serial < first_serial)
+      @(posedge clk);
+    start_symbol();
+    push_subcarriers(3 * BLOCK_SUBCARRIERS);
+    drain();
+  endtask
+
+  function automatic int llr_index_of(longint serial);
+    foreach (llr_queue[i])
+      if (llr_queue[i].after_sample == serial)
+        return i;
+    return -1;
+  endfunction
+
+  // `count` blocks from a block boundary, the second one's llrs `offset` single frames late
+  task automatic staggered(int offset, int count);
+    longint first_serial;
+    longint second_serial;
+    sample_gap = 1;
+    llr_delay = 12;
+    first_serial = samples_generated;
+    push_subcarriers(BLOCK_SUBCARRIERS);
+    second_serial = samples_generated;
+    push_subcarriers((count - 1) * BLOCK_SUBCARRIERS);
+    llr_queue[llr_index_of(second_serial)].not_before = 64'h7FFF_FFFF_FFFF;
+    while (last_llr_serial < first_serial)
+      @(posedge clk);
+    llr_queue[llr_index_of(second_serial)].not_before = cycle + 18 * offset;
+    drain();
   endtask
 
   // rst_n alone: across the smp_first of a symbol, then in mid-traffic
