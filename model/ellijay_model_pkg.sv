@@ -233,6 +233,8 @@ package ellijay_model_pkg;
     int last_g_peak;
     int last_k_re [LAYERS];
     int last_k_im [LAYERS];
+    int last_fit_re [ANTENNAS];
+    int last_scaled_re [ANTENNAS];
 
     function new(int cov_init);
       floor_enabled = 0;
@@ -257,6 +259,14 @@ package ellijay_model_pkg;
           mean_re[b][r][l] = 0;
           mean_im[b][r][l] = 0;
         end
+    endfunction
+
+    function void copy_block(ellijay_state from, int block);
+      diag[block] = from.diag[block];
+      off_re[block] = from.off_re[block];
+      off_im[block] = from.off_im[block];
+      mean_re[block] = from.mean_re[block];
+      mean_im[block] = from.mean_im[block];
     endfunction
 
     function void covariance(int block, int i, int j, output longint re, output longint im);
@@ -380,10 +390,12 @@ package ellijay_model_pkg;
       end
       e_re = sat(y_re - rnd(sum_re, 13), 18);
       e_im = sat(y_im - rnd(sum_im, 13), 18);
+      last_fit_re[antenna] = int'(rnd(sum_re, 13));
       scale = cfg.mean_scale;
       if (last) begin
         e_re = sat(rnd(scale * e_re, 15), 18);
         e_im = sat(rnd(scale * e_im, 15), 18);
+        last_scaled_re[antenna] = int'(e_re);
       end
       for (int l = 0; l < LAYERS; l++) begin
         h_re = mean_re[block][antenna][l];

@@ -1051,7 +1051,77 @@ module ellijay_tb;
     drain();
     check_counters();
     reciprocal_sweep();
+    scaled_innovation_limit();
     check_counters();
+  endtask
+
+  // One odd antenna a block has its scaled innovation (alpha e at the last subcarrier) just under the
+  // 18-bit limit, with alpha at its largest. The first subcarrier drives the means up from a fresh
+  // block, ten with llrs of 0 leave it alone, and the last takes the points against the means, with
+  // the sample that puts e just under the limit. K and the row are checked to carry it.
+  task automatic scaled_innovation_limit();
+    ellijay_state scratch;
+    ellijay_state saved;
+    logic [159:0] llrs [BLOCK_SUBCARRIERS];
+    logic [255:0] samples [BLOCK_SUBCARRIERS];
+    logic [159:0] llr;
+    logic [255:0] sample;
+    int antenna;
+    int fit;
+    int scaled;
+    bit found;
+    reg_write_word(ADDR_MEAN_SCALE, 32'h7FFF);
+    scratch = new(0);
+    saved = new(0);
+    sample_gap = 1;
+    llr_delay = 2;
+    for (int block = 0; block < 8; block++) begin
+      antenna = 2 * (block % 4) + 1;
+      llrs[0] = strong_llrs(100);
+      for (int n = 0; n < BLOCK_SUBCARRIERS; n++) begin
+        samples[n] = full_scale_sample();
+        if (n > 0)
+          llrs[n] = '0;
+      end
+      saved.initialize_block(0, int'(model.cfg.cov_init));
+      for (int n = 0; n < BLOCK_SUBCARRIERS - 1; n++)
+        saved.subcarrier(0, llrs[n], samples[n], 0, 0, model.cfg);
+      found = 0;
+      for (int attempt = 0; attempt < 2000 && !found; attempt++) begin
+        llr = strong_llrs(0);
+        sample = samples[BLOCK_SUBCARRIERS - 1];
+        scratch.copy_block(saved, 0);
+        scratch.subcarrier(0, llr, sample, 0, 1, model.cfg);
+        fit = scratch.last_fit_re[antenna];
+        if (fit > -98000 || fit < -163000)
+          continue;
+        sample[32 * antenna +: 16] = 16'(fit + 130760);
+        scratch.copy_block(saved, 0);
+        scratch.subcarrier(0, llr, sample, 0, 1, model.cfg);
+        scaled = scratch.last_scaled_re[antenna];
+        if (scaled < 131071 - 512 || scaled >= 131071)
+          continue;
+        for (int l = 0; l < LAYERS; l++)
+          if ((scratch.last_k_re[l] >= 1024 || scratch.last_k_re[l] <= -1024)
+              && scratch.mean_re[0][antenna][l] < 32767 && scratch.mean_re[0][antenna][l] > -32768)
+            found = 1;
+      end
+      if (!found) begin
+        fail($sformatf("no last subcarrier found for antenna %0d", antenna));
+        continue;
+      end
+      if (verbose)
+        $display("antenna %0d: fit %0d, scaled innovation %0d", antenna, fit, scaled);
+      llrs[BLOCK_SUBCARRIERS - 1] = llr;
+      samples[BLOCK_SUBCARRIERS - 1] = sample;
+      for (int n = 0; n < BLOCK_SUBCARRIERS; n++) begin
+        push_subcarrier(1, 1);
+        llr_queue[llr_queue.size() - 1].data = llrs[n];
+        sample_queue[sample_queue.size() - 1].data = samples[n];
+      end
+    end
+    drain();
+    reg_write_word(ADDR_MEAN_SCALE, MEAN_SCALE_RESET);
   endtask
 
   // 256QAM llrs of full strength, each axis at its innermost level with the given odds
