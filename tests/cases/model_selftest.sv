@@ -186,7 +186,7 @@ module model_selftest;
 
     // young samples, no overrun
     for (int n = 0; n < 4; n++) begin
-      b = model.resolve(now);
+      b = model.resolve(now, model.closed_blocks[0].block);
       if (b == null) begin
         $display("MISMATCH block %0d: %s", n, model.error_text);
         failures++;
@@ -203,7 +203,7 @@ module model_selftest;
       model.sample(n == 0, '0, now++);
     for (int n = 0; n < 12; n++)
       model.llr(n == 0, '0, now++);
-    b = model.resolve(now);
+    b = model.resolve(now, model.closed_blocks[0].block);
     if (b == null) begin
       $display("MISMATCH overrun block: %s", model.error_text);
       failures++;
@@ -223,7 +223,7 @@ module model_selftest;
       model.llr(0, '0, now++);
     for (int r = 0; r < 8; r++)
       model.row_taken(now++);
-    b = model.resolve(now);
+    b = model.resolve(now, model.closed_blocks[0].block);
     if (b == null) begin
       $display("MISMATCH edge block: %s", model.error_text);
       failures++;
