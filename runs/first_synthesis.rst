@@ -4,14 +4,14 @@ First synthesis and the choice of GAIN_MULTIPLIERS
 Run: ``make synth`` at commit 5dd9c39, every level synthesized on its own at SS
 with RVT, LVT and SLVT cells, registers kept with their names.
 
-========  =======  ======  ==========  ==========  ==============================
-Level     Cells    Plan    Difference  SLVT share  Worst path, no wires (SS)
-========  =======  ======  ==========  ==========  ==============================
-gain      25,635   26,000  -1%         12.2%       +96 ps, pool products
-lane      17,448   19,000  -8%         8.3%        +98 ps, lane products
-ellijay   15,746   9,000   +75%        5.2%        +79 ps, row_ready fan-out
-all       111,173  111,000 +0.2%
-========  =======  ======  ==========  ==========  ==============================
+========  =======  =======  ==========  ==========  ==============================
+Level     Cells    Plan     Difference  SLVT share  Worst path, no wires (SS)
+========  =======  =======  ==========  ==========  ==============================
+gain      25,635   26,000   -1%         12.2%       +96 ps, pool products
+lane      17,448   19,000   -8%         8.3%         +98 ps, lane products
+ellijay   15,746   9,000    +75%        5.2%        +79 ps, row_ready fan-out
+all       111,173  111,000  +0.2%
+========  =======  =======  ==========  ==========  ==============================
 
 The lane count is for one copy and the total counts four.
 

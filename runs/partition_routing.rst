@@ -13,13 +13,13 @@ counts fell to 944 and 773 for the same slack.
 Each memory's clock pin hangs on a BUFx16f beside the leaf buffer of the nearest
 ungated flop, so memories and flops share the tree.
 
-===================  ==========  ======  ===========  ==========  ===========
-Stage (lane / gain)  Setup WNS   TNS     Hold WNS     Hold cells  Utilization
-===================  ==========  ======  ===========  ==========  ===========
-clock tree           +38.3/+30.4 0       +10.0/+10.0  944/773     57.0/56.4%
-global route         +20.2/+22.0 0       +10.1/+10.5  +508/+748   57.1/56.9%
-routed, extracted    +27.1/+35.8 0       +9.8/+7.3                57.1/56.9%
-===================  ==========  ======  ===========  ==========  ===========
+===================  =============  ======  =============  ===========  ===========
+Stage (lane / gain)  Setup WNS      TNS     Hold WNS       Hold cells   Utilization
+===================  =============  ======  =============  ===========  ===========
+clock tree           +38.3 / +30.4  0       +10.0 / +10.0  944 / 773    57.0 / 56.4%
+global route         +20.2 / +22.0  0       +10.1 / +10.5  +508 / +748  57.1 / 56.9%
+routed, extracted    +27.1 / +35.8  0       +9.8 / +7.3                 57.1 / 56.9%
+===================  =============  ======  =============  ===========  ===========
 
 Global routing ended with no overflow and detailed routing with no violation at
 either partition. Clock arrival at SS: lane flops 206 to 220 ps and memories 218
