@@ -8,9 +8,9 @@ constraints already handle. Rows 1 to 10 come from the first review. Rows 11 to 
 are a second set of cases, settled as the specification now stands. Sections named
 in the fix column are those of the Ellijay-CE specification.
 
-The testbench and the flow scripts are not written yet, so every test and run in the
-last column is planned and none has been run. Bench runs carry the names they will
-have in the top-level testbench.
+The last column says what was run and at which commit. Bench runs carry their
+names in the top-level testbench. Revision B is not built yet, so its runs are
+planned.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +30,7 @@ have in the top-level testbench.
      - A lone block's loop must close within 20 cycles, and N is chosen only among
        the values that meet it. The schedule closes it in 18 cycles at N = 8 (24 at
        N = 6), and the RTL implements N = 8 only (Gain engine schedule).
-     - Planned. ``carrier`` (block_latency_cycles at most 64) and ``workload``
+     - Passes at commit 9c11d6e: ``carrier`` (block_latency_cycles 55, at most 64) and ``workload``
        (subcarrier_cycles).
    * - 2
      - With 128 accepted LLRs waiting in the regrouping buffer and samples still
@@ -42,7 +42,7 @@ have in the top-level testbench.
        llr_ready falls while 48 accepted subcarriers wait. A subcarrier whose sample
        is more than 112 older than the newest is dropped and counted (OVERRUN,
        DROP_COUNT) (Issue rules).
-     - Planned. ``overrun`` (row_ready low for 3,000 cycles while samples arrive,
+     - Passes at commit 9c11d6e: ``overrun`` (row_ready low for 3,000 cycles while samples arrive,
        drops and OVERRUN against the model) and ``workload`` at one sample every
        15 cycles.
    * - 3
@@ -56,7 +56,7 @@ have in the top-level testbench.
        then realignment). The reset reaches every level through three register
        stages, and all levels leave reset on the same edge (Sequence numbers and
        stream alignment, Resets).
-     - Planned. ``core_reset`` (rst_n alone in mid-traffic) and ``misalign`` (a
+     - Passes at commit 9c11d6e: ``core_reset`` (rst_n alone in mid-traffic) and ``misalign`` (a
        displaced llr_first), both against the model after realignment.
    * - 4
      - A clock gate whose enable cleared in the first reset cycle gave its flops no
@@ -65,7 +65,8 @@ have in the top-level testbench.
      - High
      - Clock gates are enabled while their domain is in reset, and the minimum
        length of rst_n (8 cycles) counts the gate's latch and two edges (Resets).
-     - Planned. The four-state reset simulation (no control output unknown after
+     - Passes: the four-state reset simulation on the RTL and the synthesized
+       netlists (no control output unknown after
        reset) and ``min_resets`` (each reset at its minimum length from a random
        start state).
    * - 5
@@ -76,7 +77,7 @@ have in the top-level testbench.
      - After every core reset and every clear the gain writes the initial covariance
        and the lanes write zero means into all 128 words (130 cycles). llr_ready
        stays low until both have finished (Initialization and clear).
-     - Planned. The four-state reset simulation, and ``core_reset``, which checks
+     - Passes: the four-state reset simulation, and ``core_reset``, which checks
        that llr_ready stays low until the sweep ends and that the first block's rows
        match the model.
    * - 6
@@ -91,8 +92,9 @@ have in the top-level testbench.
        at SS in revision A. S is unsigned, saturated at zero and 24 bits wide. A
        dedicated group of 25 spare gates stands within 10 um of the S register, and
        engagement is qualified by the S-valid flop (Revision B).
-     - Planned. The revision A timing of the S-to-reciprocal stage at SS, the
-       spare-coverage script, and revision B bench runs with a small S (FLOOR sets)
+     - Partly run: the S-to-reciprocal stage kept 647 ps of slack at placement
+       and the floorplan check places the group within 10 um of the S register.
+       Planned, since revision B is not built: revision B bench runs with a small S (FLOOR sets)
        and with idle periods (FLOOR stays clear).
    * - 7
      - M7 runs north to south and the partitions own M2 to M6, so the top's east-west
@@ -102,8 +104,9 @@ have in the top-level testbench.
      - The strip is 25 um tall (40 um above the gain). Each side carries one
        broadcast bus tapped by both of its lanes and one row bus merged inside the
        strip, about 400 wires at the cut.
-     - Planned. Global route of the top at the first full pass, with no overflow in
-       the strip.
+     - Run: no overflow at the end of the top's global route with the 32.4 um
+       strip (The top's north strip and its congestion, in runs). Detailed routing
+       still leaves 160 violations at one regfile, which is open.
    * - 8
      - With row_ready low for 16 cycles, the rows of block n + 1 reached the row
        register while the eight rows of block n were still held, and overwrote them.
@@ -111,7 +114,7 @@ have in the top-level testbench.
      - Rows pass through a 16-entry row FIFO. A block's last subcarrier is issued
        only when eight places are free after those reserved for rows in flight
        (Issue rules).
-     - Planned. ``backpressure`` (random stretches of row_ready low, every row
+     - Passes at commit 9c11d6e: ``backpressure`` (random stretches of row_ready low, every row
        against the model).
    * - 9
      - At five lane multipliers the last update of 32 products took 9 cycles and the
@@ -121,7 +124,7 @@ have in the top-level testbench.
      - Each lane forms alpha h and alpha e while the gain engine runs, so the
        predicted means need one pass of 32 products, 8 cycles at M = 6. The budget
        is 53 cycles against 64 (Latency).
-     - Planned. ``carrier`` (block_latency_cycles).
+     - Passes at commit 9c11d6e: ``carrier`` (block_latency_cycles 55).
    * - 10
      - The reg_clk domain holds about 79 flops. Balancing every chain within 10% of
        that one allowed about 87 flops a chain, which needed 69 chains and 138 scan
@@ -129,8 +132,8 @@ have in the top-level testbench.
      - Medium
      - Only the clk chains are balanced within 10% of each other, and the reg_clk
        domain has its own chain, 32 chains in all (Test).
-     - Planned. The floorplan and scan check (chain lengths) and the scan shift
-       simulation through every chain.
+     - Passes: the floorplan and scan check (clk chains of 803 to 867 flops) and
+       the scan shift simulation through all 32 chains.
    * - 11
      - A core reset ended with samples at subcarrier 40 of symbol n + 1 and LLRs at
        subcarrier 1,270 of symbol n, a legal lead of 42. The llr_first of n + 1 and
@@ -142,7 +145,7 @@ have in the top-level testbench.
        alignment, and the LLRs of its symbol are discarded. A subcarrier is issued
        only once its sample has arrived (Sequence numbers and stream alignment,
        Issue rules).
-     - Planned. ``core_reset`` with a reset that ends inside a symbol, and
+     - Passes at commit 9c11d6e: ``core_reset`` with a reset that ends inside a symbol, and
        ``misalign``.
    * - 12
      - With row_ready low, two blocks filled the 16-entry row FIFO and a third
@@ -154,7 +157,7 @@ have in the top-level testbench.
      - Fixed. A dropped subcarrier passes through the gain and the lanes with zero
        gain and its covariance unchanged. A dropped last subcarrier therefore still
        predicts, writes back and returns its eight rows (Gain engine, Lanes).
-     - Planned. ``overrun`` and ``backpressure``.
+     - Passes at commit 9c11d6e: ``overrun`` and ``backpressure``.
    * - 13
      - A clear written after six of block 7's twelve LLRs had been accepted either
        hung the tracker, because draining needed six more LLRs while llr_ready was
@@ -166,7 +169,7 @@ have in the top-level testbench.
        holds llr_ready low. Every accepted subcarrier is issued and every block
        written back before the gain and the lanes sweep together (Initialization and
        clear).
-     - Planned. ``regmap`` with a clear written in the middle of a block during
+     - Passes at commit 9c11d6e: ``regmap`` with a clear written in the middle of a block during
        traffic.
    * - 14
      - The FFT and the detector are balanced to the same root with about 560 ps of
@@ -179,7 +182,8 @@ have in the top-level testbench.
        at the registers (the sign-off's at_mean_arrival method), so an input is
        judged against the real flop edge and has 1,250 - 625 - 30 = 595 ps inside
        the block.
-     - Planned. Sign-off timing of the top, which checks port budgets and skew at
+     - Run at commit 680a4b3, where the top passed its sdc, constrained and
+       clocks checks: sign-off timing of the top, which checks port budgets and skew at
        the port registers.
    * - 15
      - A fixed floor must force the 18 low bits of S. The zero test of six bits with
@@ -190,6 +194,6 @@ have in the top-level testbench.
      - Fixed. In revision A each low bit of S reaches the reciprocal through a kept
        inverter, which revision B replaces by one spare NOR2 with the engage signal
        as its second input. The group is 22 NOR2, two NAND2 and one BUF (Revision B).
-     - Planned. The spare-coverage script (the group's mix and distance), the
-       revision A timing of the S-to-reciprocal stage, and the revision B
-       equivalence proof and bench runs.
+     - Partly run: the floorplan check holds the group's mix and distance, and the
+       S-to-reciprocal stage kept 647 ps of slack. Planned, since revision B is not
+       built: its equivalence proof and bench runs.
