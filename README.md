@@ -73,7 +73,21 @@ Open, each in `signoff/pending`:
   and hold buffers (Routing the top, in runs/),
 - revision B and its ECO scripts, and the hand-off views of both revisions.
 
-The RTL is not frozen yet.
+## RTL freeze
+
+The RTL is frozen at commit daf1b74 (row output with its block and antenna reset).
+Later RTL changes need a reason from a report, a review finding or a failing test.
+At the freeze the outlines are:
+
+| Level | Die | Core | Starting utilization |
+|---|---|---|---|
+| ellijay | 367.092 x 184.14 um | 367.092 x 184.14 um | top's own logic 19% of its area outside the partitions |
+| gain | 82.728 x 133.38 um | 82.728 x 132.84 um (one row kept clear north and south) | 53.2% |
+| lane | 60.696 x 148.5 um | 60.696 x 147.96 um | 53.4% |
+
+Utilization is counted as the placement check counts it (cells, taps and macros over
+the core) on the scan netlist at the floorplan, in the layout of the scan change,
+before the partitions kept one row clear of their north and south edges.
 
 ## Building
 
