@@ -605,7 +605,10 @@ lane      17,443  3,043 um2             1,726 um2       9,025 um2   60.696 x 148
 gain      25,630  4,019 um2             1,806 um2       11,023 um2  82.728 x 133.38 um
 ========  ======  ====================  ==============  ==========  ====================
 
-The lane's height is the one that brings the die to 2:1. Widths are whole sites
+The lane's height is the one that brings the die to 2:1. Each partition keeps one
+row (0.27 um) clear of its north and south edges, so that the power grid's vias on
+its outer rails stay inside the outline and the abstract leaves the pins' access
+free for the top's wires. Widths are whole sites
 and odd multiples of 0.024 um, so that a mirrored lane keeps its pins on the M5
 tracks.
 

@@ -46,7 +46,7 @@ set detector_outputs [get_ports {llr_ready row_valid row_block[*] row_antenna[*]
 set register_inputs  [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
 set register_outputs [get_ports {reg_ack reg_rdata[*]}]
 
-# scan chains 0 to 20 shift on clk, chain 21 on reg_clk
+# scan chains 0 to 30 shift on clk, chain 31 on reg_clk
 set core_scan_names {scan_en}
 set core_scan_out_names {}
 for {set chain 0} {$chain < 31} {incr chain} {
