@@ -1055,7 +1055,7 @@ module ellijay_tb;
     check_counters();
   endtask
 
-  // One odd antenna a block has its scaled innovation (alpha e at the last subcarrier) just under the
+  // one odd antenna a block has its scaled innovation (alpha e at the last subcarrier) just under the
   // 18-bit limit, with alpha at its largest. The first subcarrier drives the means up from a fresh
   // block, ten with llrs of 0 leave it alone, and the last takes the points against the means, with
   // the sample that puts e just under the limit. K and the row are checked to carry it.
