@@ -23,7 +23,8 @@ Order              Samples and LLRs carry one subcarrier a word, in subcarrier o
 Symbol marks       ``smp_first`` and ``llr_first`` are high on subcarrier 0 of every
                    symbol and on no other. A symbol has 1,272 subcarriers
                    (positions 0 to 1,271).
-Lead               Samples are at most 64 subcarriers ahead of the LLRs.
+Lead               Samples are at most 64 subcarriers ahead of the LLRs, and each
+                   LLR comes at least one cycle after its own sample.
 Rate               Samples arrive at the carrier's rate, one subcarrier every 22.4
                    cycles on average (1,272 subcarriers x 14 symbols in 0.5 ms at
                    800 MHz), and never more than one a cycle.

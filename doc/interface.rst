@@ -52,7 +52,9 @@ LLRs
 
 LLRs arrive for the same subcarriers in the same order, each symbol's subcarrier 0
 with ``llr_first``. The detector must keep the samples at most 64 subcarriers ahead
-of the LLRs. An LLR is taken in a cycle where ``llr_valid`` and ``llr_ready`` are both
+of the LLRs, and each LLR must arrive at least one cycle after its own sample. An
+``llr_first`` in the same cycle as its symbol's ``smp_first`` finds no counted
+symbol start, so that symbol's LLRs are discarded. An LLR is taken in a cycle where ``llr_valid`` and ``llr_ready`` are both
 high. ``llr_valid`` may rise and fall freely, and the data is not required to wait
 for ready.
 
