@@ -18,4 +18,4 @@ SIM_TOP      = --top
 
 # equivalence
 EQCHECK        = eqcheck
-EQCHECK_SCRIPT = tools/equivalence.sh
+EQUIVALENCE    = tools/equivalence.sh
