@@ -26,7 +26,7 @@ design_files = $(wildcard $(shell jq -r ".files[]" designs/$(1).json))
 -include flow/layout.mk
 
 .PHONY: all synth check bench model signoff clean
-.PHONY: $(LEVELS:%=synth-%) $(LEVELS:%=eqcheck-%) $(LEVELS:%=timing-%)
+.PHONY: $(LEVELS:%=synth-%) $(LEVELS:%=equivalence-%) $(LEVELS:%=timing-%)
 
 all: synth
 
@@ -46,13 +46,12 @@ $(BUILD)/synth/%/synth.v: designs/%.json flow/sdc/%.sdc tools/synth.tcl $$(call 
 	@cat $(@D)/flavours.txt
 
 # equivalence of the synthesized netlist with the RTL
-$(LEVELS:%=eqcheck-%): eqcheck-%: $(BUILD)/synth/%/synth.v
+$(LEVELS:%=equivalence-%): equivalence-%: $(BUILD)/synth/%/synth.v
 	@echo "equivalence of $*"
-	@TOP=$* OUT=$(BUILD)/eqcheck/$* NETLIST=$< STAGES=$(BUILD)/synth/$*/stages \
+	@TOP=$* OUT=$(BUILD)/equivalence/$* NETLIST=$< STAGES=$(BUILD)/synth/$*/stages \
 	SOURCES="$(call design_files,$*)" BLACKBOXES="$(BLACKBOXES_$*)" CLOCKS="$(CLOCKS_$*)" \
 	LIBERTY="$(LIBERTY_SS)" MACRO_LIBERTY="$(MACRO_LIBERTY)" THREADS=$(THREADS) \
-	$(EQCHECK_SCRIPT) > $(BUILD)/eqcheck-$*.log 2>&1 || { tail -20 $(BUILD)/eqcheck-$*.log; exit 1; }
-	@grep -h "Verdict" $(BUILD)/eqcheck-$*.log
+	$(EQUIVALENCE) > $(BUILD)/equivalence-$*.log 2>&1 || { tail -20 $(BUILD)/equivalence-$*.log; exit 1; }
 
 # timing of the synthesized netlist at SS, ideal clocks and no wires
 $(LEVELS:%=timing-%): timing-%: $(BUILD)/synth/%/synth.v
@@ -106,11 +105,10 @@ test-placed-check: $(BUILD)/gain/3_place_global.odb flow/check_placed.tcl
 check-equivalence-gain: $(BUILD)/gain/3_place.odb
 	@mkdir -p $(BUILD)/check
 	@echo "equivalence of the placed gain"
-	@TOP=gain OUT=$(BUILD)/eqcheck/gain-placed NETLIST=$(BUILD)/gain/3_place.v STAGES=$(BUILD)/synth/gain/stages REMOVE_PORTS=scan_out \
+	@TOP=gain OUT=$(BUILD)/equivalence/gain-placed NETLIST=$(BUILD)/gain/3_place.v STAGES=$(BUILD)/synth/gain/stages REMOVE_PORTS=scan_out \
 	SOURCES="$(call design_files,gain)" CLOCKS="$(CLOCKS_gain)" \
 	LIBERTY="$(LIBERTY_SS)" MACRO_LIBERTY="$(MACRO_LIBERTY)" THREADS=$(THREADS) \
-	$(EQCHECK_SCRIPT) > $(BUILD)/check/gain-equivalence.log 2>&1 || { tail -20 $(BUILD)/check/gain-equivalence.log; exit 1; }
-	@grep -h "Verdict" $(BUILD)/check/gain-equivalence.log
+	$(EQUIVALENCE) > $(BUILD)/check/gain-equivalence.log 2>&1 || { tail -20 $(BUILD)/check/gain-equivalence.log; exit 1; }
 
 # constraints before routing: the gain on its placement, the others on their netlists
 check-early-gain: $(BUILD)/gain/3_place.odb
@@ -133,6 +131,6 @@ signoff: synth layout
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi
 
 clean: clean-layout
-	rm -rf $(BUILD)/synth $(BUILD)/eqcheck $(BUILD)/eqcheck-*.log $(BUILD)/timing $(BUILD)/signoff $(BUILD)/check
+	rm -rf $(BUILD)/synth $(BUILD)/equivalence $(BUILD)/equivalence-*.log $(BUILD)/timing $(BUILD)/signoff $(BUILD)/check
 
 include checks/checks.mk
