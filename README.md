@@ -22,11 +22,11 @@ The specification is [doc/plan.rst](doc/plan.rst). Ports and registers are in
 ## Status
 
 **Not signed off.** The gain is signed off: its whole run gives SIGNOFF PASS with
-its figures recorded (Sign-off of the gain, in runs/). The lane passes every check
-of the sign-off in the whole run of commit 680a4b3 except its mutant score, which
-the bench's added cases have since raised above the bar, and the recording of its
-figures. The top fails on routing, IR drop, DRC and LVS, and revision B has not been
-started. The open items stand in `signoff/pending` with their figures.
+its figures recorded. The lane's whole run, with the bench's added cases, passed
+every check and recorded its figures, and failed only on its then stale open-item
+row for those figures, now removed (Sign-off of the gain and the lane, in runs/).
+The top fails on routing, IR drop, DRC and LVS, and revision B has not been started.
+The open items stand in `signoff/pending` with their figures.
 
 Figures come from the whole sign-off of commit 680a4b3 (First whole sign-off of every
 level, in runs/), the gain's recorded run, the bench and mutant runs from commit
@@ -59,7 +59,7 @@ Closed: the specification, the interface manual, the review table and the integr
 notes; the reference model and the full-size RTL of every level; the top-level bench
 with eleven runs, coverage and mutants in CI; synthesis, scan, floorplan, power grid,
 placement, clock trees, routing and GDS of every level; the gain signed off; the lane
-clean in every physical check of the sign-off; the project's own checks (flat timing,
+clean in every check of the sign-off; the project's own checks (flat timing,
 insertion and skew, SLVT share, scan shift, four-state reset), each with a failing
 case in `tests/cases/`.
 
@@ -70,7 +70,7 @@ Open, each in `signoff/pending`:
 - the top's static IR drop, 0.09% over its share, at the regfiles in the deep part of
   the strip,
 - the flat setup miss of 10.7 ps in the first stage of the soft-symbol builder,
-- recorded figures for the lane and the top (`runs/signoff.csv` holds the gain's),
+- recorded figures for the top (`runs/signoff.csv` holds the gain's and the lane's),
 - the cell count as routed, 34% over the plan's 111,000, chiefly the top's repair
   and hold buffers (Routing the top, in runs/),
 - revision B and its ECO scripts, and the hand-off views of both revisions.
