@@ -2174,3 +2174,5 @@ module ellijay_tb;
   end
 
 endmodule
+
+`include "partition_port_checks.svh"
