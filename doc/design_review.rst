@@ -97,8 +97,12 @@ configurations and checks.
        Revision B on RTL passes at commit 80b57eb at both levels: ``floor``
        (S under 2^18 sets FLOOR and changes K and the rows against the model, S of
        2^18 leaves it clear, and a small S held in the idle S register leaves it
-       clear) and the other eleven runs with ``+revision=B``. Its layout and
-       equivalence proof are not run yet.
+       clear) and the other eleven runs with ``+revision=B``. The routed revision
+       A gain keeps +612.9 ps on that stage at SS (S stage margin, in runs). At
+       release 1.0 (commit 3da87e7) the spare-count check found the floor's 25 gates
+       in revision B's layout, and the sign-off's equiv check proved every register
+       of the routed revision B gain against the patched reference (Revision B, in
+       runs).
    * - 7
      - M7 runs north to south and the partitions own M2 to M6, so the top's east-west
        wires run in the north strip. A strip 12 um tall gave about 425 usable tracks
@@ -108,8 +112,10 @@ configurations and checks.
        broadcast bus tapped by both of its lanes and one row bus merged inside the
        strip, about 400 wires at the cut.
      - Run: no overflow at the end of the top's global route with the 32.4 um
-       strip (The top's north strip and its congestion, in runs). Detailed routing
-       still leaves 160 violations at one regfile, which is open.
+       strip (The top's north strip and its congestion, in runs). The 189 detailed
+       routing violations at the regfiles fell to none once the regfiles were
+       rearranged (Top regfiles, in runs), and the top's routing, DRC and LVS are
+       clean at release 1.0 (commit 3da87e7).
    * - 8
      - With row_ready low for 16 cycles, the rows of block n + 1 reached the row
        register while the eight rows of block n were still held, and overwrote them.
@@ -200,5 +206,6 @@ configurations and checks.
      - Partly run: the floorplan check holds the group's mix and distance, and the
        S-to-reciprocal stage kept 647 ps of slack. The RTL patch passes the revision
        B bench and coverage at commit 80b57eb at both levels, and the gain's mutants,
-       where a mutant that sticks one forced bit of S is caught. Its equivalence
-       proof waits for the layout's change.
+       where a mutant that sticks one forced bit of S is caught. The routed revision
+       B gain is proved register by register against the patched reference at
+       release 1.0 (commit 3da87e7), with no cell added.
