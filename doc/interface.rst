@@ -177,7 +177,11 @@ configuration write during traffic                              takes effect for
                                                                 the clk side completed before it, and once raised it stays
                                                                 high until ``reg_req`` falls. An access that
                                                                 reached the clk side before the reset is performed again after
-                                                                it if ``reg_req`` is still high then
+                                                                it if ``reg_req`` is still high then. The clk side takes a
+                                                                request in one cycle outside reset and performs it in the
+                                                                next, so a ``reg_ack`` that rises less than 16 clk cycles
+                                                                after ``rst_n`` rises returns the value read before the reset,
+                                                                even when the reset was released for a single cycle
 ``reg_rst_n`` asserted during an access                         ``reg_ack`` and ``reg_rdata`` fall to 0. A write already
                                                                 passed to the clk side completes there. The port then takes a
                                                                 request only after it has seen ``reg_req`` low, during the

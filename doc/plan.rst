@@ -530,7 +530,8 @@ passes it to the clk side through a two-stage synchronizer.
 The address, direction and data are held while the request is high, so the clk side
 takes them as qualified data.
 The clk side performs the access once per request and raises its acknowledge,
-which returns through another synchronizer. Read data is held in a clk register
+which returns through another synchronizer. It takes the request in one cycle and
+performs the access in the next, and does neither in a cycle of reset. Read data is held in a clk register
 while that acknowledge is high and captured by the reg_clk side when the
 synchronized acknowledge rises.
 

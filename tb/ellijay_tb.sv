@@ -22,6 +22,10 @@ module ellijay_tb;
   localparam int CLEAR_LATEST = SWEEP_CYCLES + READY_STAGES;
   localparam int CLEAR_QUIET = 80;
 
+  // a request performed again after rst_n: five edges of reset distribution, two cycles
+  // for the access and the acknowledge's crossing, so no sooner than this after the release
+  localparam int REACCESS_CYCLES = 16;
+
   // the floor sweeps: llr release offsets, and reg_clk edges from the release to the access
   localparam int FLOOR_SWEEP = 24;
   localparam int FLOOR_ACCESS_DELAY = 3;
@@ -1425,6 +1429,78 @@ module ellijay_tb;
   endtask
 
   // rst_n alone: across the smp_first of a symbol, then in mid-traffic
+  // rst_n low, high for a gap of whole cycles, then low again, at mid-cycle
+  task automatic core_reset_twice(int first_cycles, int gap_cycles, int second_cycles);
+    @(posedge clk);
+    #(clk_period * 0.5);
+    rst_n = 1'b0;
+    core_reset_edge = cycle + RESET_EDGE;
+    core_in_reset = 1;
+    #(clk_period * real'(first_cycles));
+    rst_n = 1'b1;
+    #(clk_period * real'(gap_cycles));
+    rst_n = 1'b0;
+    #(clk_period * real'(second_cycles));
+    rst_n = 1'b1;
+    core_release_cycle = cycle;
+    init_pending = 1;
+    @(posedge clk);
+    core_in_reset = 0;
+  endtask
+
+  // a read whose acknowledge is still crossing when two core resets one cycle apart
+  // arrive; an access takes two cycles outside reset, so none fits between them, and
+  // an acknowledge raised sooner than a repeated access could be carries the value read
+  // before the resets
+  task automatic read_across_core_resets();
+    logic [31:0] written;
+    logic [31:0] value;
+    longint acked_at;
+    longint release_at;
+    int waited;
+
+    for (int delay = 4; delay <= 30; delay++) begin
+      written = 32'h0000_4000 | 32'(delay << 4);
+      reg_write_word(ADDR_NOISE, written);
+      acked_at = -1;
+      fork
+        begin
+          @(posedge reg_clk);
+          reg_write <= 1'b0;
+          reg_addr <= 8'(ADDR_NOISE);
+          reg_req <= 1'b1;
+          waited = 0;
+          do begin
+            @(posedge reg_clk);
+            waited++;
+          end while (reg_ack !== 1'b1 && waited < ACCESS_LIMIT);
+          acked_at = cycle;
+          value = reg_rdata;
+          reg_req <= 1'b0;
+          waited = 0;
+          do begin
+            @(posedge reg_clk);
+            waited++;
+          end while (reg_ack !== 1'b0 && waited < ACCESS_LIMIT);
+        end
+        begin
+          @(posedge reg_clk);
+          wait_cycles(delay);
+          core_reset_twice(8, 1, 8);
+          release_at = core_release_cycle;
+        end
+      join
+      if (reg_ack !== 1'b0 || acked_at < 0)
+        fail($sformatf("the read across two core resets %0d cycles after the request did not end", delay));
+      else if (acked_at < release_at + REACCESS_CYCLES && value !== written)
+        fail($sformatf("NOISE read %h with reg_ack raised %0d cycles after rst_n rose, want %h read before the resets",
+                       value, acked_at - release_at, written));
+      else if (value !== written && value !== NOISE_RESET)
+        fail($sformatf("NOISE read %h across two core resets, want %h or %h", value, written, NOISE_RESET));
+      wait_ready();
+    end
+  endtask
+
   task automatic test_core_reset();
     logic [31:0] value;
     longint started;
@@ -1494,6 +1570,8 @@ module ellijay_tb;
     drain();
     row_ready_mode = 0;
     check_counters();
+
+    read_across_core_resets();
   endtask
 
   // reg_rst_n asserted without waiting for an edge
