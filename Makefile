@@ -73,7 +73,7 @@ bench:
 
 # continuous integration
 # every check runs, and any failure fails the whole
-CHECKS = model $(LEVELS:%=check-bench-%) check-placed-gain test-placed-check check-equivalence-gain \
+CHECKS = model proofs $(LEVELS:%=check-bench-%) check-placed-gain test-placed-check check-equivalence-gain \
          $(LEVELS:%=check-early-%) check-layout-gain test-layout-check
 .PHONY: $(CHECKS)
 
@@ -147,6 +147,7 @@ clean: clean-layout
 	rm -rf $(BUILD)/synth $(BUILD)/equivalence $(BUILD)/equivalence-*.log $(BUILD)/timing $(BUILD)/signoff $(BUILD)/check
 
 include checks/checks.mk
+include formal/formal.mk
 
 # revision B and the hand-off views
 -include eco/*.mk

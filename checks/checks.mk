@@ -10,7 +10,7 @@ CELL_MODELS   = $(CHECKS_OUT)/cells.v
 FLAT_ENV      = BUILD=$(BUILD) SDC=$(CHECK_SDC) ESTIMATE=$(ESTIMATE) ESTIMATE_DIR=$(CHECKS_OUT)/estimate
 
 OWN_CHECKS = flat-timing clock-tree slvt-share scan-shift reset-unknowns-rtl reset-unknowns-netlist s-stage-margin \
-             $(LAYOUT_LEVELS:%=check-layout-%)
+             proofs $(LAYOUT_LEVELS:%=check-layout-%)
 OWN_TESTS  = test-flat-timing test-clock-tree test-slvt-share test-scan-shift test-reset-unknowns-rtl \
              test-s-stage-margin test-cells test-layout-check
 # own checks that the sign-off target runs, one set a revision; revision B's

@@ -47,6 +47,7 @@ own-checks-revb: revb-check-build
 	@failed=0; \
 	$(MAKE) --no-print-directory -k $(REVB_FLAT_CHECKS) $(REVB_CHECK_FLAGS) || failed=1; \
 	$(MAKE) --no-print-directory -k $(REVB_ECO_CHECKS) $(REVB_ECO_FLAGS) || failed=1; \
+	$(MAKE) --no-print-directory proofs-revb || failed=1; \
 	exit $$failed
 
 own-tests-revb: revb-check-build

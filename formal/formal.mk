@@ -1,0 +1,33 @@
+# property proofs of the RTL, each with a twin that must fail
+FORMAL_OUT  = $(BUILD)/formal
+FORMAL_TREE = $(CURDIR)
+FORMAL_JOBS = gain_operand gain_sweep writeback_capture_half lane_slot_wait
+
+.PHONY: proofs proofs-revb $(FORMAL_JOBS:%=proof-%)
+
+CHECKS += proofs-revb
+
+proofs:
+	@$(MAKE) --no-print-directory -k $(FORMAL_JOBS:%=proof-%)
+
+# the same jobs on revision B's patched RTL, read from a tree that links it
+proofs-revb: revb-source
+	@mkdir -p $(BUILD)/formal-revb/tree
+	@ln -sfn $(abspath $(REVB_SOURCE))/rtl $(BUILD)/formal-revb/tree/rtl
+	@ln -sfn $(CURDIR)/formal $(BUILD)/formal-revb/tree/formal
+	@$(MAKE) --no-print-directory -k $(FORMAL_JOBS:%=proof-%) \
+	  FORMAL_OUT=$(abspath $(BUILD))/formal-revb FORMAL_TREE=$(abspath $(BUILD))/formal-revb/tree
+
+# the proof must end PASS and its twin FAIL; an unknown or lost result fails both
+$(FORMAL_JOBS:%=proof-%): proof-%: formal/%.sby
+	@rm -rf $(FORMAL_OUT)/$* && mkdir -p $(FORMAL_OUT)/$*
+	@out=$(abspath $(FORMAL_OUT))/$*; cd $(FORMAL_TREE) && \
+	  { sby -f -d $$out/proof formal/$*.sby proof > $$out/proof.log 2>&1; \
+	  proof=$$(cut -d' ' -f1 $$out/proof/status 2>/dev/null); \
+	  sby -f -d $$out/twin formal/$*.sby twin > $$out/twin.log 2>&1; \
+	  twin=$$(cut -d' ' -f1 $$out/twin/status 2>/dev/null); \
+	  if [ "$$proof" = PASS ] && [ "$$twin" = FAIL ]; then \
+	    echo "PASS proof $*: proved, and its twin fails"; \
+	  else \
+	    echo "FAIL proof $*: proof $${proof:-no result}, twin $${twin:-no result} (logs in $$out)"; exit 1; \
+	  fi; }
