@@ -24,7 +24,7 @@ are in [runs/](runs/runs.rst).
 
 ## Status
 
-**Release 1.0 is commit 3da87e7 (tag `release-1.0`). Revision A is signed off;
+**Release 1.0 is commit 3da87e7. Revision A is signed off;
 revision B is not.** One `make signoff` from a clean checkout, with the release bars,
 built both revisions to GDS and signed off every level (Release 1.0, in runs/). The
 gain and the lane of revision A gave SIGNOFF PASS. The top of revision A passed every
