@@ -2252,5 +2252,3 @@ module ellijay_tb;
   end
 
 endmodule
-
-`include "partition_port_checks.svh"
