@@ -5,7 +5,8 @@ The plan was reviewed before design work, from the requirements and the plan
 alone. Each case below was worked step by step through the plan, and each one that
 held was fixed in the Ellijay-CE specification, except row 14, which the
 constraints already handle. Rows 1 to 10 come from the first review. Rows 11 to 15
-are a second set of cases, settled as the specification now stands. Sections named
+are a second set of cases, settled as the specification now stands. Row 16 comes
+from the mutants that the release 1.0 bench left alive. Sections named
 in the fix column are those of the Ellijay-CE specification.
 
 The last column says what was run and at which commit. Bench runs carry their
@@ -209,3 +210,16 @@ configurations and checks.
        where a mutant that sticks one forced bit of S is caught. The routed revision
        B gain is proved register by register against the patched reference at
        release 1.0 (commit 3da87e7), with no cell added.
+   * - 16
+     - A register read cut by two core resets one cycle apart could return a value
+       read inside the second reset, and the interface manual gave no clk-side
+       timing that rules it out, so a bench could not tell a design that performs an
+       access in reset from one that performs it in the single cycle between.
+     - Medium
+     - The clk side takes a request in one cycle outside reset and performs it in
+       the next, and the interface manual gives the outcome of a read across two
+       close resets (Register file and register port).
+     - Passes at commit bf451e3: ``core_reset`` with 27 reads across two resets one
+       cycle apart. It catches the top's mutant that performs an access in reset;
+       the other mutants that the release 1.0 bench left alive, with their proofs
+       and the ones still open, are in Surviving mutants and their answers, in runs.

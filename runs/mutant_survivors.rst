@@ -1,0 +1,204 @@
+Surviving mutants and their answers
+===================================
+
+The release 1.0 bench left 30 mutants alive over the five sign-off configurations
+(gain, lane and ellijay of revision A, gain and ellijay of revision B). Each was
+traced in the sign-off's mutated netlist and answered in one of three ways: a bench
+case that catches it, a property proof with its failing twin (``make proofs`` and
+``make proofs-revb``, jobs in formal/), or a reason in plain words. Where none of
+these was reached, the mutant is listed as open below.
+
+Runs: ``signoff run signoff/LEVEL.toml --only mutants -j 3`` or ``-j 4`` at each
+configuration, once at commit e1caa55 (the draw, the same as release 1.0's) and
+once with the new bench, and the release 1.0.1 run. Mutant numbers are those of the
+sign-off's mutants.csv; revision B's numbers follow in parentheses where they
+differ. The partition configurations run the top's bench with every copy of the
+partition mutated, so a partition's mutant shows only at the top's ports.
+
+Bench change
+------------
+
+The interface manual's row for ``rst_n`` during an access now gives the clk side's
+timing (a request is taken in one cycle outside reset and performed in the next).
+The ``core_reset`` run reads NOISE across two core resets one cycle apart, at 27
+offsets, and checks that a ``reg_ack`` rising less than 16 cycles after ``rst_n``
+returns the value read before the resets.
+
+A checker bound into every gain and lane copy, holding their ready and valid ports
+to the specification's Partition interfaces, caught gain 6 and 101 and lane 0, but
+the sign-off's design check rejects a bench that reaches inside the design
+(``bench/inside``), so it was taken out again (commit bf451e3). Those three are
+answered by proofs of the top's logic instead.
+
+Answers
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 40 16
+
+   * - Mutant
+     - What it changes
+     - Answer
+     - Outcome
+   * - gain 6 (5)
+     - ``ready`` high in reset and one cycle after it
+     - ready_window: the top reads ready only 8 cycles or more after a reset or clear
+     - proved
+   * - gain 101
+     - ``gain_valid`` not cleared by reset, one cycle of stale K after a reset
+     - gain_valid_reset: that cycle meets the top's k_valid register in reset
+     - proved
+   * - gain 19
+     - multiplier 4's y operand is r, not 0, for an operand load with no operation
+     - gain_operand: an operand load for no operation sets x to 0, so the product is 0
+     - proved
+   * - gain 26
+     - the sweep visits its 128 addresses in another order (64, 1, 66, 3, ...), ending at 127 on its 128th write
+     - gain_sweep: no load, update or write-back meets the sweep; the order is worked by hand
+     - proved, with assumptions
+   * - gain 100
+     - write-back group 5 also loads on the first half, for one cycle
+     - writeback_capture_half: no request and no read of group 5 in that cycle
+     - proved
+   * - gain 90
+     - memory write enabled whenever there is no read
+     - none yet: needs the 63-cycle same-block rule as an assumption
+     - open
+   * - gain 108
+     - ``late_last`` never loads and keeps its power-up value
+     - reason: acts only from a power-up state of 0, which the bench cannot set
+     - open, with its reason
+   * - lane 0
+     - ``ready`` high in reset and one cycle after a clear
+     - ready_window, as for gain 6
+     - proved
+   * - lane 3
+     - the sample delay's write clock inverted
+     - reason: timing only, see below
+     - reason
+   * - lane 102
+     - ``slot_wait`` dropped from ``start_innov``
+     - lane_slot_wait: the term is implied by the others
+     - proved, no assumption
+   * - lane 4, 6, 90, 95, 108
+     - load and innovation arbitration, see below
+     - none yet
+     - open
+   * - top 98
+     - register port performs an access in the first cycle of a reset
+     - ``core_reset``: read across two resets one cycle apart
+     - caught
+   * - top (32)
+     - the queue head's entry number taken for an update, prediction or commit start
+     - lane_entry_source: such a number is never read
+     - proved, no assumption
+   * - top 21 (20), 25 (24), 27 (26), 30 (29)
+     - the lanes' load arbitration, inside one lane copy
+     - none yet, see below
+     - open
+
+Proofs
+------
+
+Each job runs in under 10 seconds (all ten in about 15 seconds with four jobs at a
+time) and proves an invariant of the unmutated RTL by
+k-induction (sby, engine smtbmc yices). Its twin is the same job with one
+assumption dropped, or, where the job has none, with the asserted term weakened,
+and must end FAIL; an unknown result fails the target. Memories are cut to free read
+data, so a proof holds for any contents, and the clock gates are modelled as
+latches.
+
+======================  =========================================================  ===================================
+Job                     Proves                                                     Assumes
+======================  =========================================================  ===================================
+gain_operand            an operand load for no operation leaves x of multiplier    start in reset, scan_en low
+                        4 at 0
+gain_sweep              no block load meets the sweep, and the beat path,          start in reset; beats only while
+                        program, pipeline, updates and write-back are idle while   ready and out of reset; none in or
+                        it runs                                                    just after a clear; clear after
+                                                                                   80 quiet cycles; the frame timing
+writeback_capture_half  in the second half of a last update there is no write-     consecutive halves, grants only
+                        back request and the prediction reads only group 0         for requests, no update in the
+                                                                                   sweep (all proved in gain_sweep)
+lane_slot_wait          ``innov_found`` out of a task implies the slot is not      none
+                        waiting
+beat_path_delay         the lanes and the gain see the launch fields exactly 11    none
+                        cycles after issue control sends them
+issue_rules             no phase 3, pair B exactly 7 cycles after A, the frame     at most eight blocks held by the
+                        spacing of 18 and 30 cycles and the 34-cycle slot reuse    input side (not proved)
+gain_latency            K leaves the gain 21, 35 or 29 cycles after a single, A    clear low, B 7 cycles after A
+                        or B beat                                                  (proved in issue_rules)
+ready_window            the sweep state's exit, the only reader of the             start in reset
+                        partitions' ready, comes 8 cycles or more after a reset
+                        or a clear pulse
+gain_valid_reset        the gain's reset register equals the top's reset, and a    start with rst_n low, each low
+                        K in the sum stage in the first reset cycle meets the      pulse 8 cycles or more (Resets)
+                        top's reset in the next
+lane_entry_source       an entry number from the queue head never reaches a read   none
+                        of the entry fields or of entry_ready
+======================  =========================================================  ===================================
+
+Gain 6 and lane 0 differ from the unmutated design only in the cycle after a reset
+or clear reaches the partition's own input register, and gain 101 only in the
+cycle after the first reset cycle; these windows are read from the mutated
+netlist, and the proofs show that the top never reads those values. The twins of
+ready_window and lane_entry_source widen the asserted window or mark the other mux
+input, since neither job assumes anything about its inputs; that of
+gain_valid_reset checks from the fourth edge, before the reset pipelines have left
+their power-up values.
+
+The frame timing that gain_sweep assumes is what issue_rules and beat_path_delay
+prove at the gain's pins. Its other assumptions (start in reset, beats only while
+ready, no beat around a clear) are not proved at the top. The order of the mutated
+sweep and the equal data it writes are worked by hand, not by the job.
+
+Reasons
+-------
+
+Lane 3 inverts the write clock of the sample delay. Under zero-delay simulation its
+write moves half a cycle earlier with the same address and data, so it differs only
+where a read of the same word falls in that cycle. By the issue rules a read can
+meet the write that overwrites its word only for a subcarrier that is dropped (its
+sample more than 112 older than the newest), and a dropped subcarrier passes with
+zero gain. This is read from the RTL and the specification, not proved. Only timing
+shows the mutant, as a write path of half a cycle.
+
+Gain 108 keeps ``late_last`` at its power-up value. The sign-off's mutant runs start
+every flop at 1, and with ``late_last`` at 1 every run's ports are unchanged. From an
+all-zero start, which the bench cannot choose, six runs fail on it. No input changes
+the register, so there is neither a test at the ports nor a proof of harmlessness.
+
+Open
+----
+
+The lane and top survivors in the load and innovation arbitration act only under
+queue states that the issue rules never produce. Monitors bound into the unmutated
+bench (probes, not committed) counted each mutant's decision over the 11 runs and
+50 further seeds: no first
+entry waited more than 2 cycles for its load, two first entries never waited at
+once, and the beat queue never held more than 3 entries. Top 21 and lane 90 do act,
+moving a load by up to 2 cycles, but rows and row timing are unchanged. Lane 4, 6,
+95 and 108 and top 25, 27 and 30 are harmless only because the lane's schedule
+finishes each step in time, which a k-induction proof can show only with an
+invariant over the whole schedule. A queue-depth invariant for lane 95 ended
+UNKNOWN at 20 steps and is not committed. These remain survivors; the bars allow for
+them at every level except revision B's top (25 of 30).
+
+Two of those 50 seeds fail on the unmutated RTL: ``+test=carrier +seed=5`` and
+``+seed=9`` end with "no llrs found for S of 001c0000" (and 001f0000). The
+``carrier`` run's search for LLRs that give a target S finds none under those seeds.
+This is a weakness of the bench's stimulus, outside its listed runs, and is open.
+
+Counts
+------
+
+==============  ============================  ============================
+Configuration   Release 1.0 (all, control)    Commit 3ee22f5 (all, control)
+==============  ============================  ============================
+gain            27 of 30, 16 of 20            28 of 30, 17 of 20
+lane            26 of 30, 16 of 20            27 of 30, 16 of 20
+ellijay         26 of 30, 19 of 20            26 of 30, 20 of 20
+gain_revb       27 of 30, 16 of 20            28 of 30, 17 of 20
+ellijay_revb    25 of 30, 19 of 20            25 of 30, 20 of 20
+==============  ============================  ============================
