@@ -1,8 +1,9 @@
 Surviving mutants and their answers
 ===================================
 
-The release 1.0 bench left 30 mutants alive over the five sign-off configurations
-(gain, lane and ellijay of revision A, gain and ellijay of revision B). Each was
+The release 1.0 bench left 33 mutants alive over the five sign-off configurations
+(gain, lane and ellijay of revision A, gain and ellijay of revision B), 21 of them
+distinct once revision B's copies of the same mutants are counted once. Each was
 traced in the sign-off's mutated netlist and answered in one of three ways: a bench
 case that catches it, a property proof with its failing twin (``make proofs`` and
 ``make proofs-revb``, jobs in formal/), or a reason in plain words. Where none of
@@ -194,11 +195,14 @@ Counts
 ------
 
 ==============  ============================  ============================
-Configuration   Release 1.0 (all, control)    Commit 3ee22f5 (all, control)
+Configuration   Release 1.0 (all, control)    Release 1.0.1 (all, control)
 ==============  ============================  ============================
-gain            27 of 30, 16 of 20            28 of 30, 17 of 20
-lane            26 of 30, 16 of 20            27 of 30, 16 of 20
+gain            27 of 30, 16 of 20            27 of 30, 16 of 20
+lane            26 of 30, 16 of 20            26 of 30, 16 of 20
 ellijay         26 of 30, 19 of 20            26 of 30, 20 of 20
-gain_revb       27 of 30, 16 of 20            28 of 30, 17 of 20
+gain_revb       27 of 30, 16 of 20            27 of 30, 16 of 20
 ellijay_revb    25 of 30, 19 of 20            25 of 30, 20 of 20
 ==============  ============================  ============================
+
+The sign-off counts only what its runs catch, so the proofs do not change these
+figures.
