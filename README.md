@@ -24,23 +24,29 @@ are in [runs/](runs/runs.rst).
 
 ## Status
 
-**Release 1.0 is commit 3da87e7. Revision A is signed off;
-revision B is not.** One `make signoff` from a clean checkout, with the release bars,
-built both revisions to GDS and signed off every level (Release 1.0, in runs/). The
-gain and the lane of revision A gave SIGNOFF PASS. The top of revision A passed every
-check but its record of power, which the previous run had taken without the lanes'
-own runs; with the figure recorded again (commit 258d573), its release run repeated on
-the same build gave SIGNOFF PASS. Revision B fails at a release on two rows of
-`signoff/pending`: the sign-off's frozen check counts the V1 vias onto reconnected
-spare pins as changes of M1 (a fault of the command, for which the project's GDS XOR
-below V1 stands in), and the top's mutants catch 25 of 30, with the five survivors
-out of reach of every port. Its top also failed `levels`, since the gain's revision B
-run failed on its frozen row, and `record`, since its figures were not recorded
-before the run. Every other check of revision B passed, and the project's own checks
-pass on both revisions.
+**Release 1.0.1 is commit bf451e3. Revision A is signed off; revision B is not.**
+One `make signoff` from a clean checkout, with the release bars and the locked
+limits beside it, built both revisions to GDS and gave SIGNOFF PASS for the gain,
+the lane and the top of revision A in that one run (Release 1.0.1, in runs/).
+Revision B failed only on rows of `signoff/pending`: the sign-off's frozen check
+counts the V1 vias onto reconnected spare pins as changes of M1 (a fault of the
+command, for which the project's GDS XOR below V1 stands in), the top's mutants
+catch 25 of 30, and the top's levels check follows the gain's frozen row. The
+project's own checks, the seven property proofs of that commit among them, pass on
+both revisions; three more proofs, added after it, pass in CI. Release 1.0 was
+commit 3da87e7.
 
-Figures are from the release run of commit 3da87e7. CI (`make -j3 check THREADS=4`)
-passed from a clean clone with an empty HOME in 14 minutes at commit 12d3525.
+Release 1.0.1 answers the mutants that release 1.0's bench left alive (Surviving
+mutants and their answers, in runs/). Of the 21 distinct survivors over both
+revisions, one is now caught by a new bench case, eight are proved harmless by
+property proofs with failing twins (`make proofs`), two have a written reason (a
+memory's inverted write clock, which only timing shows, and a register that keeps
+its power-up value), and ten stay open, all in the lanes' load and innovation
+arbitration or the gain's memory write enable.
+
+Figures are from the release 1.0.1 run of commit bf451e3. CI (`.ci/run`, which runs
+`make -j3 check THREADS=4`) passed from a clean clone with an empty HOME in 17
+minutes at commit 36a9492, which holds all ten proofs.
 
 | Target | Specification | Revision A | Revision B | Status |
 |---|---|---|---|---|
@@ -60,7 +66,7 @@ passed from a clean clone with an empty HOME in 14 minutes at commit 12d3525.
 | Routing, DRC, LVS | clean | clean at every level | clean at the gain and the top | met |
 | Spare cells | every point within 25 um, at most 3% of cell area | gain 0.80%, lane 0.93%, top 2.01%, coverage met at every level | floor 25 of 25 gates; FLOOR 1 flop and 9 of 10 gates | met |
 | Metal-only change | no change below V1; placement and clock tree frozen | - | XOR of every layer below V1 clean at gain and top; placement, clock tree, pins and outline unchanged | met by own check; frozen M1 open (tool) |
-| Mutants | 26 of 30 overall, 14 of 20 in control | top 26 and 19, gain 27 and 16, lane 26 and 16 | gain 27 and 16; top 25 and 19 | open (B top) |
+| Mutants | 26 of 30 overall, 14 of 20 in control | top 26 and 20, gain 27 and 16, lane 26 and 16; ten proofs answer eight other survivors (runs/mutant_survivors.rst) | gain 27 and 16; top 25 and 20 | open (B top) |
 | Coverage | 90% of lines and branches | 99.3% or more at every level | 99.3% or more | met |
 | Equivalence | routed netlist proved against synthesis and RTL | every level | every register of both levels, the gain against its patched reference | met |
 
@@ -72,25 +78,28 @@ the lanes (3,511) and hold cells on the scan paths of the row output (3,509).
 
 ## Closed and open
 
-Closed: revision A, signed off at every level by release 1.0; the specification, the interface manual, the review table and the
+Closed: revision A, signed off at every level by release 1.0.1 in one run; the specification, the interface manual, the review table and the
 integration notes; the reference model with its revision switch and the full-size RTL
 of every level; the top-level bench with eleven runs in revision A and twelve in revision B, whose
 floor run covers the floor and FLOOR, coverage and mutants in CI; synthesis, scan, floorplan, power grid, placement, clock trees,
 routing and GDS of every level; the top's regfile floorplan, supply mesh and hold
 repair (runs/); revision B's patches, ECO scripts, views and checks (spare count,
 GDS XOR below V1); the hand-off views of both revisions (`make handoff`); the
-project's own checks, each with a failing case in `tests/cases/`.
+project's own checks, each with a failing case in `tests/cases/`; property proofs
+of the RTL in `formal/`, each with a twin that must fail, on both revisions.
 
 Open, each in `signoff/pending`:
 
 - revision B's frozen check, which counts the V1 vias onto reconnected spare pins as
   changes of M1 (a fault of the command; the GDS XOR below V1 stands in),
-- the top's mutants in revision B (25 of 30; the survivors lie in the lanes' load
-  arbitration, which no port can see).
+- the top's mutants in revision B (25 of 30 against 26; one survivor is proved
+  harmless, and the other four lie in the lanes' load arbitration, which no port
+  showed in any run).
 
-Revision B's top figures were recorded after the release run (`--record` with the
-checks that give them, on the release build), so its next release run can compare
-them. Also open, outside the sign-off: the equivalence checker run directly on the routed
+Also open: ten distinct survivors that no test or proof answers yet (listed in
+runs/mutant_survivors.rst; four of them are revision B's top row above, and the
+others lie within the bars of their levels); the `carrier` run with seeds 5 and 9, outside the bench's listed
+runs, fails because its search finds no LLRs for a target S; the equivalence checker run directly on the routed
 revision B gain against its RTL (`make equivalence-revb-gain`) is inconclusive, where
 the sign-off's proof against the patched reference passes.
 
@@ -118,9 +127,10 @@ project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `make -j3 check THREADS=4` | the test command, run by CI: the model's self-test; the bench, coverage and mutants of every level and of revision B; the gain through placement with its legality, supply and equivalence checks; early constraint checks at every level; the floorplan and scan check and its failing case |
+| `make -j3 check THREADS=4` | the test command, run by CI: the model's self-test; the property proofs of both revisions; the bench, coverage and mutants of every level and of revision B; the gain through placement with its legality, supply and equivalence checks; early constraint checks at every level; the floorplan and scan check and its failing case |
 | `make synth`, `make layout` | synthesis, and every level from synthesis to routed database and GDS |
 | `make revb-layout` | revision B: the patched RTL's synthesis and the metal-only change of the gain and the top |
+| `make proofs`, `make proofs-revb` | the property proofs of `formal/` on each revision's RTL, each with its failing twin |
 | `make own-checks`, `make own-checks-revb` | the project's own checks on each revision's build; `make own-tests` and `make own-tests-revb` show each failing on a bad input |
 | `make signoff` | every level of both revisions from a clean checkout to GDS, the sign-off of each level, and the own checks; `SIGNOFF_FLAGS=--release` for a release |
 | `make handoff`, `make handoff REVISION=B` | the hand-off views of every level |
