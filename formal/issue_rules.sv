@@ -101,7 +101,7 @@ module issue_rules_check (
       if (launch_valid && launch_first && launch_phase != 2'd2)
         assert (last_age[launch_slot] >= 6'd34);
 
-      // helpers
+      // supporting invariants
       assert (phase_q != 2'd3 && frame_phase <= 2'd1 && next_slot != 2'd3 && (!b_valid || b_slot != 2'd3));
       assert (since != 5'd0);
       assert (frame_length == (fp == 2'd1 ? 5'd30 : 5'd18));
