@@ -45,8 +45,8 @@ its power-up value), and ten stay open, all in the lanes' load and innovation
 arbitration or the gain's memory write enable.
 
 Figures are from the release 1.0.1 run of commit bf451e3. CI (`.ci/run`, which runs
-`make -j3 check THREADS=4`) passed from a clean clone with an empty HOME in 17
-minutes at commit 36a9492, which holds all ten proofs.
+`make -j3 check THREADS=4`) passed from a clean clone with an empty HOME in 16
+minutes at commit dbd062e, which holds all ten proofs.
 
 | Target | Specification | Revision A | Revision B | Status |
 |---|---|---|---|---|
