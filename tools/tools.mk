@@ -19,6 +19,10 @@ SIM_CHECK    = $(SIM) --threads 1 --build-threads 1
 SIM_NETLIST  = -nospecify
 SIM_TOP      = --top
 
+# the bench built once as a program, through the simulator's Verilator
+# interface, for runs at many seeds
+SIM_BUILD    = poppy verilate
+
 # equivalence
 EQCHECK        = eqcheck
 EQUIVALENCE    = tools/equivalence.sh
