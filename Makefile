@@ -67,13 +67,35 @@ $(LEVELS:%=timing-%): timing-%: $(BUILD)/synth/%/synth.v
 model:
 	$(SIM) model/ellijay_model_pkg.sv tests/cases/model_selftest.sv --top model_selftest
 
+# the reciprocal sweep's pattern family reaches every target S under every sign word; with only
+# its first 64 patterns it must fail
+SWEEP_PATTERNS_SIM = $(SIM) model/ellijay_model_pkg.sv tb/ellijay_stimulus_pkg.sv tb/sweep_patterns_check.sv \
+                     --top sweep_patterns_check
+sweep-patterns:
+	$(call own_check,sweep-patterns,$(SWEEP_PATTERNS_SIM))
+
+test-sweep-patterns:
+	$(call own_test,test-sweep-patterns,$(SWEEP_PATTERNS_SIM) +patterns=64,without a pattern)
+
+# every listed bench run at further seeds, on the RTL of each revision, outside CI
+SEEDS_FIRST ?= 3
+SEEDS_LAST  ?= 102
+SEED_JOBS   ?= 8
+seed-sweep: seed-sweep-a seed-sweep-b
+seed-sweep-a: $(BUILD)/checks/cells.v
+	BENCH_BUILD="$(SIM_BUILD)" tb/seed_sweep.sh designs/ellijay.json $(SEEDS_FIRST) $(SEEDS_LAST) $(SEED_JOBS) \
+	  $(BUILD)/seeds/a $(BUILD)/checks/cells.v
+seed-sweep-b: $(BUILD)/checks/cells.v revb-source
+	BENCH_BUILD="$(SIM_BUILD)" tb/seed_sweep.sh designs/ellijay_revb.json $(SEEDS_FIRST) $(SEEDS_LAST) $(SEED_JOBS) \
+	  $(BUILD)/seeds/b $(BUILD)/checks/cells.v
+
 # bench through the sign-off command
 bench:
 	signoff run signoff/ellijay.toml -j $(THREADS) --only design,bench --out $(BUILD)/signoff/bench
 
 # continuous integration
 # every check runs, and any failure fails the whole
-CHECKS = model proofs $(LEVELS:%=check-bench-%) check-placed-gain test-placed-check check-equivalence-gain \
+CHECKS = model sweep-patterns test-sweep-patterns proofs $(LEVELS:%=check-bench-%) check-placed-gain test-placed-check check-equivalence-gain \
          $(LEVELS:%=check-early-%) check-layout-gain test-layout-check
 .PHONY: $(CHECKS)
 

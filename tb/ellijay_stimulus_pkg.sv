@@ -106,4 +106,44 @@ package ellijay_stimulus_pkg;
     endfunction
   endclass
 
+  // The reciprocal sweep's family of LLR patterns: 256QAM at full strength (every LLR at -16 or
+  // +15, so every axis sits on one of its eight levels), axis 0 (layer 0's I) at level choice
+  // index[8:6], axis 1 (layer 0's Q) at index[5:3] and the other six axes at index[2:0], with the
+  // sign bit of axis k from signs[k]. Which S each pattern gives is the model's answer; the
+  // sweep_patterns check shows that, for every one of the 256 sign words, some pattern of the
+  // family puts S in [target/2, target] for every sweep target.
+  localparam int SWEEP_PATTERNS = 512;
+
+  function automatic logic [159:0] sweep_pattern(int index, logic [7:0] signs);
+    logic [159:0] word;
+    int choice;
+    word = '0;
+    for (int l = 0; l < LAYERS; l++)
+      for (int axis = 0; axis < 2; axis++) begin
+        case (2 * l + axis)
+          0: choice = (index >> 6) & 7;
+          1: choice = (index >> 3) & 7;
+          default: choice = index & 7;
+        endcase
+        // the sign bit of the axis, then its three level bits
+        word[40 * l + 5 * axis +: 5] = signs[2 * l + axis] ? 5'b10000 : 5'd15;
+        for (int j = 0; j < 3; j++)
+          word[40 * l + 5 * (2 + 2 * j + axis) +: 5] = choice[j] ? 5'b10000 : 5'd15;
+      end
+    return word;
+  endfunction
+
+  // the sweep's targets of S: the powers of two 2^19 to 2^23 and one either side, and both ends
+  // of every eighth seed interval of the reciprocal
+  function automatic void sweep_targets(ref int targets [$]);
+    targets.delete();
+    for (int n = 0; n <= 4; n++)
+      for (int offset = -1; offset <= 1; offset++)
+        targets.push_back((1 << (23 - n)) + offset);
+    for (int i = 0; i < 128; i += 8) begin
+      targets.push_back((32'h8000 + 256 * i) << 5);
+      targets.push_back(((32'h8000 + 256 * i + 255) << 5) + 31);
+    end
+  endfunction
+
 endpackage

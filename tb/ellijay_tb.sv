@@ -1158,35 +1158,35 @@ module ellijay_tb;
   endfunction
 
   // S of each block's first subcarrier after a clear, placed by NOISE at the powers of two and one
-  // either side, and at both ends of every eighth seed interval. The llrs give the largest g found
-  // below the target, and the sample is full scale, so an error of r shows in K and in the means.
+  // either side, and at both ends of every eighth seed interval. The llrs come from the sweep's
+  // fixed family of patterns (stimulus package), with sign bits drawn for each target: of the
+  // patterns whose S from the model lies in [target/2, target], the one with the largest g is
+  // sent, and the sample is full scale, so an error of r shows in K and in the means. The family
+  // holds such a pattern for every target under every sign word (sweep_patterns check), so every
+  // seed reaches every target.
   task automatic reciprocal_sweep();
     int targets [$];
     int s;
     int g_peak;
     int best_s;
     int best_g;
+    logic [7:0] signs;
     logic [159:0] llr;
     logic [159:0] best_llr;
     reg_write_word(ADDR_COV_INIT, 32'h0003_0000);
     set_modulation(8'hFF);
     reg_write_word(ADDR_CONTROL, 32'h1);
     wait_ready();
-    for (int n = 0; n <= 4; n++)
-      for (int offset = -1; offset <= 1; offset++)
-        targets.push_back((1 << (23 - n)) + offset);
-    for (int i = 0; i < 128; i += 8) begin
-      targets.push_back((32'h8000 + 256 * i) << 5);
-      targets.push_back(((32'h8000 + 256 * i + 255) << 5) + 31);
-    end
+    sweep_targets(targets);
     sample_gap = 1;
     lead_limit = 64;
     llr_delay = 2;
     start_symbol();
     foreach (targets[t]) begin
       best_g = -1;
-      for (int attempt = 0; attempt < 500; attempt++) begin
-        llr = strong_llrs(25 * (attempt % 5));
+      signs = 8'($urandom());
+      for (int p = 0; p < SWEEP_PATTERNS; p++) begin
+        llr = sweep_pattern(p, signs);
         model.fresh_subcarrier(llr, s, g_peak);
         if (s <= targets[t] && 2 * s >= targets[t] && g_peak > best_g) begin
           best_g = g_peak;
