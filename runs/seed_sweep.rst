@@ -1,0 +1,43 @@
+Bench runs at further seeds
+===========================
+
+Every listed bench run was repeated at 100 further seeds on the RTL of each revision,
+outside CI. The listed runs use seeds 1 and 2, so the sweep takes seeds 3 to 102 of
+every run, with the run's own seed taken out.
+
+Stimulus change
+---------------
+
+Before this sweep, ``+test=carrier`` failed at seeds 5 and 9 with "no llrs found for S
+of 001c0000" (and 001f0000). The reciprocal sweep drew 500 random LLR words for each
+target S and kept the best whose S from the model lay in [target/2, target], so some
+seeds found none. The sweep now takes its LLRs from a fixed family of 512 patterns at
+full strength (three level choices over the eight axes) with the sign bits drawn for
+each target, and still sends the pattern with the largest g whose S lies in range, with
+NOISE making up the target, checked against the model as before. The
+``sweep-patterns`` check (in ``make check``) runs the model over all 256 sign words and
+all 47 targets and finds at least one pattern in range for each pair; with only the
+first 64 patterns it fails (``test-sweep-patterns``, 4,352 pairs without a pattern).
+So every seed reaches every target.
+
+Run
+---
+
+::
+
+    make seed-sweep SEED_JOBS=6        # seeds 3 to 102 (SEEDS_FIRST, SEEDS_LAST)
+
+The bench is built once for each revision through the simulator's Verilator interface,
+with the sign-off's options, and each run passes when it exits 0 within 120 s with
+BENCH PASS as its last line.
+
+=========================  ==================  ======  ======  ======
+Commit                     Revision            Runs    Passed  Failed
+=========================  ==================  ======  ======  ======
+49c02f3                    A (10 runs)         1,000   1,000   0
+49c02f3                    B (11 runs)         1,100   1,100   0
+=========================  ==================  ======  ======  ======
+
+Revision A took 15 minutes of wall time at six runs side by side, revision B about 20,
+with other work on the machine. No run failed, so no bench or design fault was found.
+The seeds of the listed runs were not changed.
