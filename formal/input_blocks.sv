@@ -112,6 +112,13 @@ module input_blocks (
     assume (reset == (boot < 2'd2));
 `endif
 
+  // a pair's A launch that was a last subcarrier
+  logic a_was_last = 1'b0;
+
+  always_ff @(posedge clk)
+    if (launch_valid && launch_phase != 2'd2)
+      a_was_last <= launch_last;
+
   // a push is taken from the llr accepted a cycle before, and ready counts the
   // held and accepted llrs as blocks still to come
   always_comb
@@ -119,6 +126,14 @@ module input_blocks (
       assert (u_issue.count_n <= 4'd8);
       assert (u_issue.count + 4'(u_llr_input.held) + 4'(llr_ready) <= 4'd8);
       assert (!push || u_llr_input.held);
+
+      // a pair frame carries at most one last subcarrier
+      if (launch_valid && launch_phase == 2'd2)
+        assert (!(launch_last && a_was_last));
+      if (u_issue.b_valid && !(launch_valid && launch_phase == 2'd1))
+        assert (!(u_issue.b_last && a_was_last));
+      if (u_issue.b_valid && launch_valid && launch_phase == 2'd1)
+        assert (!(u_issue.b_last && launch_last));
     end
 
 endmodule
