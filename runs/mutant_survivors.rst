@@ -64,8 +64,10 @@ Answers
      - proved
    * - gain 90
      - memory write enabled whenever there is no read
-     - none yet: needs the 63-cycle same-block rule as an assumption
-     - open
+     - gain_write_enable: the added write changes a word only inside that block's own
+       write-back, which ends before the block's next load if that load comes 44 cycles
+       or more after its last beat
+     - proved, with assumptions (the same-block rule is not proved at the top)
    * - gain 108
      - ``late_last`` never loads and keeps its power-up value
      - reason: acts only from a power-up state of 0, which the bench cannot set
@@ -102,7 +104,7 @@ Answers
 Proofs
 ------
 
-Each job runs in under 10 seconds (all ten in about 15 seconds with four jobs at a
+Each job runs in under 15 seconds (all thirteen in about a minute with three jobs at a
 time) and proves an invariant of the unmutated RTL by
 k-induction (sby, engine smtbmc yices). Its twin is the same job with one
 assumption dropped, or, where the job has none, with the asserted term weakened,
@@ -127,7 +129,7 @@ lane_slot_wait          ``innov_found`` out of a task implies the slot is not   
 beat_path_delay         the lanes and the gain see the launch fields exactly 11    none
                         cycles after issue control sends them
 issue_rules             no phase 3, pair B exactly 7 cycles after A, the frame     at most eight blocks held by the
-                        spacing of 18 and 30 cycles and the 34-cycle slot reuse    input side (not proved)
+                        spacing of 18 and 30 cycles and the 34-cycle slot reuse    input side (proved in input_blocks)
 gain_latency            K leaves the gain 21, 35 or 29 cycles after a single, A    clear low, B 7 cycles after A
                         or B beat                                                  (proved in issue_rules)
 ready_window            the sweep state's exit, the only reader of the             start in reset
@@ -138,6 +140,18 @@ gain_valid_reset        the gain's reset register equals the top's reset, and a 
                         top's reset in the next
 lane_entry_source       an entry number from the queue head never reaches a read   none
                         of the entry fields or of entry_ready
+input_blocks            the LLR input side and issue control together hold at      reset at the start
+                        most eight blocks, and a pair frame carries at most one
+                        last subcarrier
+reset_clear_pins        the partitions' reset follows rst_n by four edges; no      start with rst_n low, each low
+                        beat or clear reaches the partition pins in a cycle after  pulse 8 cycles or more (Resets)
+                        a top reset cycle; no beat in a clear pulse or the next
+                        cycle, and 80 cycles without a beat before each pulse
+gain_write_enable       a load never reads a word that the mutated write of gain   gain_sweep's assumptions; one last
+                        90 left different: that write differs only inside the      subcarrier a pair frame (proved in
+                        block's own write-back, which runs 11 to 13 cycles from    input_blocks); a block's first beat
+                        a capture at most 31 cycles after the block's last beat    44 cycles or more after its last
+                                                                                   beat (not proved, see below)
 ======================  =========================================================  ===================================
 
 Gain 6 and lane 0 differ from the unmutated design only in the cycle after a reset
@@ -150,9 +164,46 @@ gain_valid_reset checks from the fourth edge, before the reset pipelines have le
 their power-up values.
 
 The frame timing that gain_sweep assumes is what issue_rules and beat_path_delay
-prove at the gain's pins. Its other assumptions (start in reset, beats only while
-ready, no beat around a clear) are not proved at the top. The order of the mutated
-sweep and the equal data it writes are worked by hand, not by the job.
+prove at the gain's pins. Its other assumptions are proved at the top as follows,
+each by reset_clear_pins unless stated:
+
+* Start in reset. The power-up state is free, so the top cannot set the gain's reset
+  in its first cycle. It guarantees that the gain's reset pin follows ``rst_n`` four
+  edges later, so that from power-up it is high from the fourth edge for as many
+  cycles as ``rst_n`` was low (at least 8), and that from the sixth edge until the
+  gain's reset ends no beat and no clear reaches its pins. The gain's proofs start
+  from a free state, so they apply from that sixth edge.
+* No beat in reset. This holds after the first two cycles of the partition's reset,
+  not in them. A reset in mid-traffic can deliver a beat that is already in the beat
+  path in either of those two cycles, and the twin of reset_clear_pins shows such a
+  beat. The gain's reset register keeps it from starting a program, which is read
+  from the RTL and not proved.
+* No beat in a clear pulse or in the cycle after it, and a clear only after 80 cycles
+  without a beat: proved.
+* Beats only while the gain is ready: not proved. The top produces it through the
+  clear control's exit from its sweep state (ready_window), the LLR input's ready, the
+  block queue and the 11-cycle beat path, and it rests on the gain's own ready, which
+  falls only after a reset or clear. A proof needs those four units together with that
+  behaviour of the partition's ready as an assumption, and none was written.
+
+The order of the mutated sweep of gain 26 and the equal data it writes are worked by
+hand, not by the job.
+
+Gain 90 needs one more rule at the gain's pins: a block's first beat comes at least
+63 cycles after the last beat of an earlier block with that number (Issue rules).
+gain_write_enable assumes only 44 cycles, which is what its invariants need: the
+capture comes at most 31 cycles after the last beat and the write-back is granted
+at most 13 cycles later. Without the rule the job's induction fails on the load
+check itself. The rule is not proved at the top. Issue control keeps it through each
+slot's record of its block number and the slot's timer, and a later block's first
+beat in the same slot replaces that record. A simulation of issue control alone
+with free inputs (blocks 10, 11, 0, 1, 0 and 2, rows held back so that blocks 0 and
+1 reach their last subcarriers together) launched block 0 again 54 cycles after its
+last beat, so the 63 cycles are not a property of issue control alone. With the LLR
+input side's numbering a block number repeats this soon only after a realignment, and
+the block that follows the repeated block 0 is then block 1, whose own record holds
+it back. A proof would join llr_input and issue_control with invariants over the
+order of the queued blocks, and was not reached.
 
 Reasons
 -------
