@@ -87,6 +87,17 @@ module gain_write_enable (
       b_clean <= 1'b1;
   end
 
+  // ready and the pins two cycles back; the state before the start counts as reset
+  logic       ready_before = 1'b0;
+  logic [1:0] reset_history = 2'b11;
+  logic [1:0] clear_history = 2'b00;
+
+  always_ff @(posedge clk) begin
+    ready_before <= u_rules.ready;
+    reset_history <= {reset_history[0], reset};
+    clear_history <= {clear_history[0], clear};
+  end
+
   // the late copy of A and the write-back register's source, with their ages
   wire late_load = u_rules.u_gain.sum_op == OP_S && u_rules.u_gain.sum_role == 1'b0;
   wire capture = u_rules.u_gain.update_now && u_rules.u_gain.update_last && !u_rules.u_gain.sum_step[0];
@@ -225,6 +236,10 @@ module gain_write_enable (
         assert (late_age <= 7'd30);
       if (capture && !reset_q && u_rules.u_gain.sum_role && b_clean)
         assert (b_age <= 7'd25);
+
+      // ready falls only two cycles after a reset or clear at the pins (beat_ready)
+      if (ready_before && !u_rules.ready)
+        assert (reset_history[1] || clear_history[1]);
 
       // a load of the watched block reads the same word in both designs
       if (!reset_q && u_rules.u_gain.memory_read && u_rules.u_gain.beat_block == watched)
