@@ -1,7 +1,7 @@
 # property proofs of the RTL, each with a twin that must fail
 FORMAL_OUT  = $(BUILD)/formal
 FORMAL_TREE = $(CURDIR)
-FORMAL_JOBS = gain_operand gain_sweep writeback_capture_half lane_slot_wait beat_path_delay issue_rules gain_latency ready_window lane_entry_source gain_valid_reset input_blocks reset_clear_pins gain_write_enable
+FORMAL_JOBS = gain_operand gain_sweep writeback_capture_half lane_slot_wait beat_path_delay issue_rules gain_latency ready_window lane_entry_source gain_valid_reset input_blocks reset_clear_pins gain_write_enable beat_ready
 
 .PHONY: proofs proofs-revb $(FORMAL_JOBS:%=proof-%)
 
