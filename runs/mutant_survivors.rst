@@ -67,7 +67,8 @@ Answers
      - gain_write_enable: the added write changes a word only inside that block's own
        write-back, which ends before the block's next load if that load comes 44 cycles
        or more after its last beat
-     - proved, with assumptions (the same-block rule is not proved at the top)
+     - proved, with assumptions (the same-block rule and the drain faults below stay
+       open)
    * - gain 108
      - ``late_last`` never loads and keeps its power-up value
      - reason: acts only from a power-up state of 0, which the bench cannot set
@@ -104,8 +105,7 @@ Answers
 Proofs
 ------
 
-Each job runs in under 15 seconds (all thirteen in about a minute with three jobs at a
-time) and proves an invariant of the unmutated RTL by
+Each job runs in under 15 seconds (all fourteen in about two minutes one at a time) and proves an invariant of the unmutated RTL by
 k-induction (sby, engine smtbmc yices). Its twin is the same job with one
 assumption dropped, or, where the job has none, with the asserted term weakened,
 and must end FAIL; an unknown result fails the target. Memories are cut to free read
@@ -150,8 +150,13 @@ reset_clear_pins        the partitions' reset follows rst_n by four edges; no   
 gain_write_enable       a load never reads a word that the mutated write of gain   gain_sweep's assumptions; one last
                         90 left different: that write differs only inside the      subcarrier a pair frame (proved in
                         block's own write-back, which runs 11 to 13 cycles from    input_blocks); a block's first beat
-                        a capture at most 31 cycles after the block's last beat    44 cycles or more after its last
-                                                                                   beat (not proved, see below)
+                        a capture at most 31 cycles after the block's last beat;   44 cycles or more after its last
+                        and ready falls only two cycles after a reset or clear     beat (not proved, see below)
+beat_ready              a beat reaches the gain only while it is ready, and the    start with rst_n low, pulses of 8
+                        clear control's sweep state holds no queued or launched    cycles or more; the gain's ready as
+                        subcarrier                                                 in gain_write_enable; no LLR accept
+                                                                                   and no launch in the cycle of the
+                                                                                   drain decision (not met, see below)
 ======================  =========================================================  ===================================
 
 Gain 6 and lane 0 differ from the unmutated design only in the cycle after a reset
@@ -180,11 +185,21 @@ each by reset_clear_pins unless stated:
   from the RTL and not proved.
 * No beat in a clear pulse or in the cycle after it, and a clear only after 80 cycles
   without a beat: proved.
-* Beats only while the gain is ready: not proved. The top produces it through the
-  clear control's exit from its sweep state (ready_window), the LLR input's ready, the
-  block queue and the 11-cycle beat path, and it rests on the gain's own ready, which
-  falls only after a reset or clear. A proof needs those four units together with that
-  behaviour of the partition's ready as an assumption, and none was written.
+* Beats only while the gain is ready: proved by beat_ready under two assumptions that
+  the RTL does not meet. The job joins the reset distribution, the LLR input, issue
+  control, the beat path and the clear control, and takes the gain's ready as an input
+  that falls only two cycles after a reset or clear at its pins (proved in
+  gain_write_enable). The clear control decides that the input side is drained from
+  the block count, the LLR register and the quiet count, and none of these shows an
+  LLR accepted in that same cycle or a launch standing in the launch register. Either
+  one then reaches the gain 10 to 13 cycles after the clear pulse, while its sweep
+  runs. A simulation of the same five units, with the partitions' ready falling two
+  cycles after each reset or clear and rising 130 cycles later, shows both: an LLR
+  with ``llr_first`` accepted in the cycle after the clear request gave a beat at the
+  gain 13 cycles after the clear pulse, and a block whose last subcarrier waited for
+  row credit until the drain gave one 10 cycles after it. A bounded search without the
+  assumptions fails at its 93rd step with the first case. Both stay open as faults of
+  the clear control, and the bench has no run that meets them.
 
 The order of the mutated sweep of gain 26 and the equal data it writes are worked by
 hand, not by the job.
@@ -236,6 +251,12 @@ finishes each step in time, which a k-induction proof can show only with an
 invariant over the whole schedule. A queue-depth invariant for lane 95 ended
 UNKNOWN at 20 steps and is not committed. These remain survivors; the bars allow for
 them at every level except revision B's top (25 of 30).
+
+The clear control's drain decision misses an LLR accepted in its own cycle and a
+subcarrier standing in the launch register (Proofs, beat_ready). Either one reaches the
+gain during its sweep, so that block's covariance load or write-back overlaps the
+initialization. This is a fault of
+the RTL, which is frozen, and no bench run covers it.
 
 Two of those 50 seeds fail on the unmutated RTL: ``+test=carrier +seed=5`` and
 ``+seed=9`` end with "no llrs found for S of 001c0000" (and 001f0000). The
