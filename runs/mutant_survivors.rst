@@ -189,7 +189,8 @@ each by reset_clear_pins unless stated:
   the RTL does not meet. The job joins the reset distribution, the LLR input, issue
   control, the beat path and the clear control, and takes the gain's ready as an input
   that falls only two cycles after a reset or clear at its pins (proved in
-  gain_write_enable). The clear control decides that the input side is drained from
+  gain_write_enable, and given by the RTL alone, where only the reset and clear
+  branches of the sweep clear ready). The clear control decides that the input side is drained from
   the block count, the LLR register and the quiet count, and none of these shows an
   LLR accepted in that same cycle or a launch standing in the launch register. Either
   one then reaches the gain 10 to 13 cycles after the clear pulse, while its sweep
