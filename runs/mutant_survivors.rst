@@ -188,10 +188,11 @@ each by reset_clear_pins unless stated:
 * Beats only while the gain is ready: proved by beat_ready under two assumptions that
   the RTL does not meet. The job joins the reset distribution, the LLR input, issue
   control, the beat path and the clear control, and takes the gain's ready as an input
-  that falls only two cycles after a reset or clear at its pins (proved in
-  gain_write_enable, and given by the RTL alone, where only the reset and clear
-  branches of the sweep clear ready). The clear control decides that the input side is drained from
-  the block count, the LLR register and the quiet count, and none of these shows an
+  that falls only two cycles after a reset or clear at its pins. This is proved in
+  gain_write_enable, and the RTL shows that it needs no assumption, since only the
+  reset and clear branches of the sweep clear ready. The clear control decides that
+  the input side is drained from the block count, the LLR register and the quiet
+  count, and none of these shows an
   LLR accepted in that same cycle or a launch standing in the launch register. Either
   one then reaches the gain 10 to 13 cycles after the clear pulse, while its sweep
   runs. A simulation of the same five units, with the partitions' ready falling two
@@ -200,7 +201,7 @@ each by reset_clear_pins unless stated:
   gain 13 cycles after the clear pulse, and a block whose last subcarrier waited for
   row credit until the drain gave one 10 cycles after it. A bounded search without the
   assumptions fails at its 93rd step with the first case. Both stay open as faults of
-  the clear control, and the bench has no run that meets them.
+  the clear control. Whether a bench run meets them was not checked.
 
 The order of the mutated sweep of gain 26 and the equal data it writes are worked by
 hand, not by the job.
@@ -257,7 +258,7 @@ The clear control's drain decision misses an LLR accepted in its own cycle and a
 subcarrier standing in the launch register (Proofs, beat_ready). Either one reaches the
 gain during its sweep, so that block's covariance load or write-back overlaps the
 initialization. This is a fault of
-the RTL, which is frozen, and no bench run covers it.
+the RTL, which is frozen, and no bench case was written for it.
 
 Two of those 50 seeds fail on the unmutated RTL: ``+test=carrier +seed=5`` and
 ``+seed=9`` end with "no llrs found for S of 001c0000" (and 001f0000). The
