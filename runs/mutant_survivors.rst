@@ -64,8 +64,11 @@ Answers
      - proved
    * - gain 90
      - memory write enabled whenever there is no read
-     - none yet: needs the 63-cycle same-block rule as an assumption
-     - open
+     - gain_write_enable: the added write changes a word only inside that block's own
+       write-back, which ends before the block's next load if that load comes 44 cycles
+       or more after its last beat
+     - proved, with assumptions (the same-block rule and the drain faults below stay
+       open)
    * - gain 108
      - ``late_last`` never loads and keeps its power-up value
      - reason: acts only from a power-up state of 0, which the bench cannot set
@@ -102,8 +105,7 @@ Answers
 Proofs
 ------
 
-Each job runs in under 10 seconds (all ten in about 15 seconds with four jobs at a
-time) and proves an invariant of the unmutated RTL by
+Each job runs in under 15 seconds (all fourteen in about two minutes one at a time) and proves an invariant of the unmutated RTL by
 k-induction (sby, engine smtbmc yices). Its twin is the same job with one
 assumption dropped, or, where the job has none, with the asserted term weakened,
 and must end FAIL; an unknown result fails the target. Memories are cut to free read
@@ -127,7 +129,7 @@ lane_slot_wait          ``innov_found`` out of a task implies the slot is not   
 beat_path_delay         the lanes and the gain see the launch fields exactly 11    none
                         cycles after issue control sends them
 issue_rules             no phase 3, pair B exactly 7 cycles after A, the frame     at most eight blocks held by the
-                        spacing of 18 and 30 cycles and the 34-cycle slot reuse    input side (not proved)
+                        spacing of 18 and 30 cycles and the 34-cycle slot reuse    input side (proved in input_blocks)
 gain_latency            K leaves the gain 21, 35 or 29 cycles after a single, A    clear low, B 7 cycles after A
                         or B beat                                                  (proved in issue_rules)
 ready_window            the sweep state's exit, the only reader of the             start in reset
@@ -138,6 +140,23 @@ gain_valid_reset        the gain's reset register equals the top's reset, and a 
                         top's reset in the next
 lane_entry_source       an entry number from the queue head never reaches a read   none
                         of the entry fields or of entry_ready
+input_blocks            the LLR input side and issue control together hold at      reset at the start
+                        most eight blocks, and a pair frame carries at most one
+                        last subcarrier
+reset_clear_pins        the partitions' reset follows rst_n by four edges; no      start with rst_n low, each low
+                        beat or clear reaches the partition pins in a cycle after  pulse 8 cycles or more (Resets)
+                        a top reset cycle; no beat in a clear pulse or the next
+                        cycle, and 80 cycles without a beat before each pulse
+gain_write_enable       a load never reads a word that the mutated write of gain   gain_sweep's assumptions; one last
+                        90 left different: that write differs only inside the      subcarrier a pair frame (proved in
+                        block's own write-back, which runs 11 to 13 cycles from    input_blocks); a block's first beat
+                        a capture at most 31 cycles after the block's last beat;   44 cycles or more after its last
+                        and ready falls only two cycles after a reset or clear     beat (not proved, see below)
+beat_ready              a beat reaches the gain only while it is ready, and the    start with rst_n low, pulses of 8
+                        clear control's sweep state holds no queued or launched    cycles or more; the gain's ready as
+                        subcarrier                                                 in gain_write_enable; no LLR accept
+                                                                                   and no launch in the cycle of the
+                                                                                   drain decision (not met, see below)
 ======================  =========================================================  ===================================
 
 Gain 6 and lane 0 differ from the unmutated design only in the cycle after a reset
@@ -150,9 +169,58 @@ gain_valid_reset checks from the fourth edge, before the reset pipelines have le
 their power-up values.
 
 The frame timing that gain_sweep assumes is what issue_rules and beat_path_delay
-prove at the gain's pins. Its other assumptions (start in reset, beats only while
-ready, no beat around a clear) are not proved at the top. The order of the mutated
-sweep and the equal data it writes are worked by hand, not by the job.
+prove at the gain's pins. Its other assumptions are proved at the top as follows,
+each by reset_clear_pins unless stated:
+
+* Start in reset. The power-up state is free, so the top cannot set the gain's reset
+  in its first cycle. It guarantees that the gain's reset pin follows ``rst_n`` four
+  edges later, so that from power-up it is high from the fourth edge for as many
+  cycles as ``rst_n`` was low (at least 8), and that from the sixth edge until the
+  gain's reset ends no beat and no clear reaches its pins. The gain's proofs start
+  from a free state, so they apply from that sixth edge.
+* No beat in reset. This holds after the first two cycles of the partition's reset,
+  not in them. A reset in mid-traffic can deliver a beat that is already in the beat
+  path in either of those two cycles, and the twin of reset_clear_pins shows such a
+  beat. The gain's reset register keeps it from starting a program, which is read
+  from the RTL and not proved.
+* No beat in a clear pulse or in the cycle after it, and a clear only after 80 cycles
+  without a beat: proved.
+* Beats only while the gain is ready: proved by beat_ready under two assumptions that
+  the RTL does not meet. The job joins the reset distribution, the LLR input, issue
+  control, the beat path and the clear control, and takes the gain's ready as an input
+  that falls only two cycles after a reset or clear at its pins. This is proved in
+  gain_write_enable, and the RTL shows that it needs no assumption, since only the
+  reset and clear branches of the sweep clear ready. The clear control decides that
+  the input side is drained from the block count, the LLR register and the quiet
+  count, and none of these shows an
+  LLR accepted in that same cycle or a launch standing in the launch register. Either
+  one then reaches the gain 10 to 13 cycles after the clear pulse, while its sweep
+  runs. A simulation of the same five units, with the partitions' ready falling two
+  cycles after each reset or clear and rising 130 cycles later, shows both: an LLR
+  with ``llr_first`` accepted in the cycle after the clear request gave a beat at the
+  gain 13 cycles after the clear pulse, and a block whose last subcarrier waited for
+  row credit until the drain gave one 10 cycles after it. A bounded search without the
+  assumptions fails at its 93rd step with the first case. Both stay open as faults of
+  the clear control. Whether a bench run meets them was not checked.
+
+The order of the mutated sweep of gain 26 and the equal data it writes are worked by
+hand, not by the job.
+
+Gain 90 needs one more rule at the gain's pins: a block's first beat comes at least
+63 cycles after the last beat of an earlier block with that number (Issue rules).
+gain_write_enable assumes only 44 cycles, which is what its invariants need: the
+capture comes at most 31 cycles after the last beat and the write-back is granted
+at most 13 cycles later. Without the rule the job's induction fails on the load
+check itself. The rule is not proved at the top. Issue control keeps it through each
+slot's record of its block number and the slot's timer, and a later block's first
+beat in the same slot replaces that record. A simulation of issue control alone
+with free inputs (blocks 10, 11, 0, 1, 0 and 2, rows held back so that blocks 0 and
+1 reach their last subcarriers together) launched block 0 again 54 cycles after its
+last beat, so the 63 cycles are not a property of issue control alone. With the LLR
+input side's numbering a block number repeats this soon only after a realignment, and
+the block that follows the repeated block 0 is then block 1, whose own record holds
+it back. A proof would join llr_input and issue_control with invariants over the
+order of the queued blocks, and was not reached.
 
 Reasons
 -------
@@ -185,6 +253,12 @@ finishes each step in time, which a k-induction proof can show only with an
 invariant over the whole schedule. A queue-depth invariant for lane 95 ended
 UNKNOWN at 20 steps and is not committed. These remain survivors; the bars allow for
 them at every level except revision B's top (25 of 30).
+
+The clear control's drain decision misses an LLR accepted in its own cycle and a
+subcarrier standing in the launch register (Proofs, beat_ready). Either one reaches the
+gain during its sweep, so that block's covariance load or write-back overlaps the
+initialization. This is a fault of
+the RTL, which is frozen, and no bench case was written for it.
 
 Two of those 50 seeds fail on the unmutated RTL: ``+test=carrier +seed=5`` and
 ``+seed=9`` end with "no llrs found for S of 001c0000" (and 001f0000). The
