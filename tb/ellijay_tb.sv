@@ -12,6 +12,8 @@ module ellijay_tb;
   localparam int ACCESS_LIMIT = 200;
   localparam int CLOSE_WINDOW = 40;
   localparam int REOPEN_CUTS [10] = '{1, 2, 3, 5, 8, 11, 13, 15, 18, 23};
+  localparam int DEEP_BLOCKS = 20;
+  localparam int DEEP_RESET_DELAY = 64;
 
   // llr_ready after the sweep: the synchronizer and distribution stages, the 130-cycle sweep, the
   // partitions' ready registered on both sides of their boundary and two registers at the top
@@ -582,6 +584,10 @@ module ellijay_tb;
         fail("llr_ready high while the core is in reset");
       return;
     end
+
+    // at the reset's own edge the port still shows the state before it, which the model has dropped
+    if (cycle == core_reset_edge)
+      return;
     if ($isunknown(llr_ready)) begin
       fail("llr_ready unknown");
       return;
@@ -1323,6 +1329,67 @@ module ellijay_tb;
     expect_register(ADDR_EVENTS, 32'h0000_0001);
     reg_write_word(ADDR_EVENTS, 32'h0000_0001);
     expect_register(ADDR_EVENTS, 32'h0000_0000);
+
+    // the stall at the highest rates, drained under a clear, then cut by a core reset that reaches
+    // the lanes with three beats queued in each
+    deep_stall();
+    while (llrs_with_samples())
+      @(posedge clk);
+    reg_write_word(ADDR_CONTROL, 32'h1);
+    wait_ready();
+    resume_after_stall(0);
+    check_counters();
+
+    deep_stall();
+    wait_cycles(DEEP_RESET_DELAY);
+    core_reset(clk_period * 8.0);
+    wait_ready();
+    resume_after_stall(1);
+    check_counters();
+  endtask
+
+  // samples every cycle and each llr one cycle after its sample, with row_ready low from the third
+  // block until the row FIFO is full, 48 subcarriers wait and every waiting sample is overwritten.
+  // Until the engine stops the samples keep a short lead, so every subcarrier issued before the
+  // stall is young, and they stop 200 cycles before row_ready rises, so the drops do not depend on
+  // cycle timing. The backlog is then issued at the engine's full rate.
+  task automatic deep_stall();
+    int low_cycles;
+    longint stall_start;
+    sample_gap = 1;
+    llr_delay = 1;
+    lead_limit = 24;
+    while (generated_position % BLOCK_SUBCARRIERS != 0)
+      push_subcarrier(1, 1);
+    push_subcarriers(DEEP_BLOCKS * BLOCK_SUBCARRIERS);
+    wait_blocks(block_done_at.size() + 2);
+    row_ready_mode = 2;
+    stall_start = cycle;
+    low_cycles = 0;
+    while (low_cycles < 64 && cycle < stall_start + 2500) begin
+      @(posedge clk);
+      low_cycles = (llr_ready === 1'b0) ? low_cycles + 1 : 0;
+    end
+    if (low_cycles < 64)
+      fail("llr_ready did not stay low with the row FIFO full");
+    lead_limit = 0;
+    wait_samples_sent();
+    sample_hold = 1;
+    wait_cycles(200);
+    row_ready_mode = 0;
+  endtask
+
+  task automatic resume_after_stall(bit new_symbol);
+    sample_hold = 0;
+    lead_limit = 64;
+    sample_gap = 15;
+    llr_delay = 8;
+    wait_samples_sent();
+    wait_llrs_taken();
+    if (new_symbol)
+      start_symbol();
+    push_subcarriers(3 * BLOCK_SUBCARRIERS);
+    drain();
   endtask
 
   // misplaced symbol marks, realignment, and llrs running ahead of their samples
