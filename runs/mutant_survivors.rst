@@ -191,6 +191,48 @@ Two of those 50 seeds fail on the unmutated RTL: ``+test=carrier +seed=5`` and
 ``carrier`` run's search for LLRs that give a target S finds none under those seeds.
 This is a weakness of the bench's stimulus, outside its listed runs, and is open.
 
+The ``overrun`` run now repeats its stall at the highest rates the interface allows:
+a sample every cycle within a short lead, each LLR one cycle after its sample, and
+row_ready held low until the row FIFO is full, 48 subcarriers wait and every waiting
+sample has been overwritten. The backlog is then issued at the engine's full rate, once drained
+under a clear and once cut by a core reset. Probes (not committed) showed three
+beats queued in every lane when that reset arrived, and nothing deeper. No survivor
+was caught, and no count changed: lane 26 of 30 and 16 of 20, ellijay 26 of 30 and
+20 of 20, ellijay_revb 25 of 30 and 20 of 20.
+
+The same probes measured how close the runs come to each state, and each limit
+rests on a rule of the specification:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - State
+     - Closest seen
+     - Rule that keeps it away
+   * - four beats in a lane's queue
+     - a pair's A beat starts its update one cycle before the beat that would be
+       the fourth enters
+     - a pair frame lasts 30 cycles with B 7 cycles after A, K follows A by 35
+       cycles, and at most one last subcarrier a frame keeps the lane's work within
+       28 cycles of the 30
+   * - a first beat waiting over 2 cycles for its load, its slot still owned
+     - the slot released 40 cycles before the next first beat in it
+     - only the two oldest blocks issue, so a slot's next block follows the last
+       beat of the block between them
+   * - a first beat waiting over 2 cycles for its load, its block number still
+       being written back
+     - the write-back landed 20 cycles before the first beat
+     - the 63-cycle rule for a block number, and no older block with that number
+       still open
+   * - two first beats waiting at once
+     - never
+     - first beats are at least 7 cycles apart, so one of them would first have
+       waited over 2 cycles
+
+Neither the 48-subcarrier LLR limit nor the row FIFO depth bounds these states. A
+full backlog is issued in the same pair frames as a sustained workload.
+
 Counts
 ------
 
