@@ -30,6 +30,17 @@ module ellijay_tb;
   localparam int FLOOR_SWEEP = 24;
   localparam int FLOOR_ACCESS_DELAY = 3;
 
+  // the clear races: llr offsets from the fall of llr_ready, row credit offsets fine near the fall
+  // and coarse out to past the sweep
+  localparam int RACE_LLR_EARLIEST = -12;
+  localparam int RACE_LLR_LATEST = 6;
+  localparam int RACE_CREDIT_FINE = 16;
+  localparam int RACE_CREDIT_STEP = 8;
+  localparam int RACE_CREDIT_LATEST = 200;
+  localparam int RACE_CREDIT_LATE = 300;
+  localparam int RACE_DRAIN_LIMIT = 20_000;
+  localparam int RACE_ATTEMPTS = 3;
+
   // clocks and resets
   real clk_period;
   real reg_half_period;
@@ -2051,6 +2062,195 @@ module ellijay_tb;
   endtask
 
 
+  // clear races
+
+  // row_ready as the next clk edge samples it
+  bit credit_watch;
+  longint credit_at;
+  always @(negedge clk)
+    if (credit_watch && credit_at < 0 && row_ready === 1'b1)
+      credit_at = cycle + 1;
+
+  // cycles from a reg_clk edge to the fall of llr_ready for a clear written at that edge, with no
+  // block open. reg_clk drifts against clk, so each trial measures it before and after itself and
+  // is repeated when the two differ.
+  task automatic clear_fall_delay(output int delay);
+    longint access;
+    @(posedge reg_clk);
+    access = cycle;
+    reg_write_word(ADDR_CONTROL, 32'h1);
+    wait_ready();
+    delay = int'(clear_low_since - access);
+  endtask
+
+  // the blocks of a symbol's start, with row_ready high, every row compared
+  task automatic visit_blocks(int count);
+    start_symbol();
+    push_subcarriers(count * BLOCK_SUBCARRIERS);
+    drain(RACE_DRAIN_LIMIT);
+  endtask
+
+  // a block's first llr released `offset` cycles from the fall of llr_ready, with the engine quiet
+  // for more than 80 cycles. With `first` it opens a symbol (llr_first), otherwise it is block 1 of
+  // a symbol whose block 0 has finished. Its samples are in, and its other eleven llrs follow it.
+  // Blocks 0 and 1 are visited once before, so that the sweep changes their state, and once after.
+  task automatic clear_llr_race(bit first, int offset, output longint taken, output longint fall,
+                                output bit settled);
+    int delay;
+    int delay_after;
+    longint access;
+    ellijay_block b;
+    clear_fall_delay(delay);
+    visit_blocks(2);
+    start_symbol();
+    if (!first)
+      push_subcarriers(BLOCK_SUBCARRIERS);
+    push_subcarriers(BLOCK_SUBCARRIERS);
+    llr_queue[llr_queue.size() - BLOCK_SUBCARRIERS].not_before = 64'h7FFF_FFFF_FFFF;
+    while (sample_queue.size() != 0 || llr_queue.size() > BLOCK_SUBCARRIERS || model.rows_pending() != 0 ||
+           row_index != 0)
+      @(posedge clk);
+    wait_cycles(CLEAR_QUIET + 40);
+
+    @(posedge reg_clk);
+    access = cycle;
+    llr_queue[0].not_before = access + delay + offset;
+    reg_write_word(ADDR_CONTROL, 32'h1);
+    wait_ready();
+    fall = clear_low_since;
+    drain(RACE_DRAIN_LIMIT);
+    b = model.history[model.history.size() - 1];
+    taken = b.subcarriers[0].accepted_at;
+    visit_blocks(2);
+    check_counters();
+    clear_fall_delay(delay_after);
+    settled = (delay_after == delay);
+  endtask
+
+  // blocks 0 and 1 of a symbol fill the row FIFO with row_ready low, so block 2's last subcarrier
+  // waits for row credit. Its other subcarriers are issued more than 80 cycles before the clear,
+  // since the engine takes at most 18 cycles a subcarrier. row_ready then rises `offset` cycles
+  // from the fall of llr_ready, and the three blocks are visited again after the clear, so that a
+  // write-back over the sweep shows in their rows.
+  task automatic clear_credit_race(int offset, output longint credit, output longint fall, output longint low,
+                                   output bit settled);
+    int delay;
+    int delay_after;
+    longint access;
+    longint credit_cycle;
+    clear_fall_delay(delay);
+    row_ready_mode = 2;
+    start_symbol();
+    push_subcarriers(3 * BLOCK_SUBCARRIERS);
+    while (sample_queue.size() != 0 || llr_queue.size() != 0)
+      @(posedge clk);
+    wait_cycles(18 * 3 * BLOCK_SUBCARRIERS + CLEAR_QUIET + 40);
+
+    @(posedge reg_clk);
+    access = cycle;
+    credit_cycle = access + delay + offset;
+    credit_at = -1;
+    credit_watch = 1;
+    fork
+      reg_write_word(ADDR_CONTROL, 32'h1);
+      begin
+        while (cycle < credit_cycle - 1)
+          @(posedge clk);
+        row_ready_mode = 0;
+      end
+    join
+    wait_ready();
+    fall = clear_low_since;
+    low = ready_rose_cycle - fall;
+    drain(RACE_DRAIN_LIMIT);
+    credit_watch = 0;
+    credit = credit_at;
+    visit_blocks(3);
+    check_counters();
+    clear_fall_delay(delay_after);
+    settled = (delay_after == delay);
+  endtask
+
+  // every offset of the sweep, or only the one given with +offset
+  function automatic bit offset_chosen(int offset);
+    int chosen;
+    if (!$value$plusargs("offset=%d", chosen))
+      return 1;
+    return offset == chosen;
+  endfunction
+
+  task automatic llr_race_sweep(bit first);
+    longint taken;
+    longint fall;
+    int errors_before;
+    bit settled;
+    for (int offset = RACE_LLR_EARLIEST; offset <= RACE_LLR_LATEST; offset++)
+      if (offset_chosen(offset)) begin
+        settled = 0;
+        for (int attempt = 0; attempt < RACE_ATTEMPTS && !settled; attempt++) begin
+          errors_before = errors;
+          clear_llr_race(first, offset, taken, fall, settled);
+          $display("- clear race %s: offset %0d%s, llr taken at %0d from the fall (%s), %0d errors",
+                   first ? "llr_first" : "plain llr", offset,
+                   settled ? string'("") : string'(" (the delay moved)"), taken - fall,
+                   taken < fall ? string'("before the clear") : string'("after the clear"), errors - errors_before);
+        end
+        if (!settled)
+          fail($sformatf("the clear's delay moved in every attempt at llr offset %0d", offset));
+      end
+  endtask
+
+  task automatic credit_race_sweep();
+    int offsets [$];
+    longint credit;
+    longint fall;
+    longint low;
+    int errors_before;
+    bit settled;
+    for (int offset = -RACE_CREDIT_FINE; offset <= RACE_CREDIT_FINE; offset++)
+      offsets.push_back(offset);
+    for (int offset = RACE_CREDIT_FINE + RACE_CREDIT_STEP; offset <= RACE_CREDIT_LATEST; offset += RACE_CREDIT_STEP)
+      offsets.push_back(offset);
+    offsets.push_back(RACE_CREDIT_LATE);
+    foreach (offsets[n])
+      if (offset_chosen(offsets[n])) begin
+        settled = 0;
+        for (int attempt = 0; attempt < RACE_ATTEMPTS && !settled; attempt++) begin
+          errors_before = errors;
+          clear_credit_race(offsets[n], credit, fall, low, settled);
+          $display("- clear race row credit: offset %0d%s, row_ready rose %0d from the fall, llr_ready low for %0d, %0d errors",
+                   offsets[n], settled ? string'("") : string'(" (the delay moved)"), credit - fall, low,
+                   errors - errors_before);
+        end
+        if (!settled)
+          fail($sformatf("the clear's delay moved in every attempt at row credit offset %0d", offsets[n]));
+      end
+  endtask
+
+  // llrs and row credit around a clear, each at a sweep of cycles from where llr_ready falls for it
+  task automatic test_clear_race();
+    string sweep;
+    sweep = "all";
+    void'($value$plusargs("sweep=%s", sweep));
+    watchdog_cycles = 600_000;
+    start_service();
+    set_modulation(random_modulation());
+    sample_gap = 2;
+    sample_gap_max = 0;
+    lead_limit = 64;
+    llr_delay = 4;
+    discarded_llrs(2);
+    if (sweep == "all" || sweep == "first")
+      llr_race_sweep(1);
+    if (sweep == "all" || sweep == "plain")
+      llr_race_sweep(0);
+    if (sweep == "all" || sweep == "credit")
+      credit_race_sweep();
+    if (sweep != "all" && sweep != "first" && sweep != "plain" && sweep != "credit")
+      fail($sformatf("unknown sweep %s", sweep));
+  endtask
+
+
   // revision B variance floor and FLOOR
 
   // a block of llrs of 0, which leave the covariance alone and give S far above the floor, then
@@ -2246,6 +2446,7 @@ module ellijay_tb;
       "regmap": test_regmap();
       "wrap": test_wrap();
       "floor": test_floor();
+      "clear_race": test_clear_race();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
