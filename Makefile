@@ -89,6 +89,18 @@ seed-sweep-b: $(BUILD)/checks/cells.v revb-source
 	BENCH_BUILD="$(SIM_BUILD)" tb/seed_sweep.sh designs/ellijay_revb.json $(SEEDS_FIRST) $(SEEDS_LAST) $(SEED_JOBS) \
 	  $(BUILD)/seeds/b $(BUILD)/checks/cells.v
 
+# runs that fail on a known fault of the design, on the RTL of each revision, outside the listed
+# runs; the target passes only while every case still fails with its expected error
+KNOWN_MISSES = $(wildcard tests/cases/*.miss)
+.PHONY: known-misses known-misses-a known-misses-b
+known-misses: known-misses-a known-misses-b
+known-misses-a: $(BUILD)/checks/cells.v
+	BENCH_BUILD="$(SIM_BUILD)" tb/known_misses.sh designs/ellijay.json $(BUILD)/misses/a $(BUILD)/checks/cells.v "" \
+	  $(KNOWN_MISSES)
+known-misses-b: $(BUILD)/checks/cells.v revb-source
+	BENCH_BUILD="$(SIM_BUILD)" tb/known_misses.sh designs/ellijay_revb.json $(BUILD)/misses/b $(BUILD)/checks/cells.v \
+	  +revision=B $(KNOWN_MISSES)
+
 # bench through the sign-off command
 bench:
 	signoff run signoff/ellijay.toml -j $(THREADS) --only design,bench --out $(BUILD)/signoff/bench
