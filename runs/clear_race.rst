@@ -1,0 +1,159 @@
+Clear races at the ports
+========================
+
+The clear control decides that the input side has drained from the block count, the
+LLR register and the quiet count. The proof of the top's control (Surviving mutants and
+their answers, Proofs) found that this decision misses an LLR accepted in its own cycle
+and a subcarrier standing in the launch register. This record gives what the
+specification requires in both cases and what the bench sees at the ports of the whole
+design, on the RTL of both revisions.
+
+Required outcome
+----------------
+
+On a clear command the top accepts LLRs to the end of the open block, holds
+``llr_ready`` low, waits until every accepted subcarrier has been issued and every
+block written back, and only then sweeps the gain and the lanes together (Ellijay-CE
+specification, Initialization and clear). ``llr_ready`` is low from the end of the
+open block after a clear command until the clear has finished, and otherwise only in
+reset and initialization or while 48 accepted subcarriers wait (Ellijay-CE interface,
+LLRs). A block's last subcarrier needs eight free places in the row FIFO (Ellijay-CE
+specification, Issue rules), and no row is lost however long ``row_ready`` is low
+(Ellijay-CE interface, Rows).
+
+===================================================  ====================================================
+Case                                                 Outcome
+===================================================  ====================================================
+LLR accepted while ``llr_ready`` is high that opens  the block is open, so ``llr_ready`` stays high to its
+a block (``llr_first`` at a symbol start, or a       twelfth LLR unless 48 subcarriers wait. The block is
+plain LLR at a block boundary)                       applied from its state before the clear, its rows are
+                                                     returned, and the sweep follows its write-back
+LLR inside the open block                            accepted, and the block ends as above
+LLR offered after ``llr_ready`` has fallen           taken once ``llr_ready`` rises after the sweep, so its
+                                                     block starts from COV_INIT and zero means
+block whose last subcarrier waits for row credit     the clear waits until ``row_ready`` gives the credit,
+when the clear is written                            the subcarrier is issued and the block written back.
+                                                     Its rows come from its state before the clear, and
+                                                     every later visit of any block starts from COV_INIT
+                                                     and zero means
+===================================================  ====================================================
+
+Two points are left open. The register port performs the write once per request in
+the clk domain (Ellijay-CE interface, Register port), at no stated cycle relative to
+the LLR stream, so an LLR offered near the write may fall on either side of the clear,
+and only the fall of ``llr_ready`` shows the side at the ports. A clear sets
+DROP_COUNT and SUBCARRIERS to 0 (Ellijay-CE interface, Registers), but the cycle is not
+given, so whether subcarriers that complete during the drain are counted afterwards is
+free. The bench's model zeroes the counters after the drained blocks. An ``llr_first``
+that cuts the open block short (Ellijay-CE specification, Sequence numbers and stream
+alignment) opens block 0 with an accepted subcarrier, and by the same rule that block
+must also be finished before the sweep. The specification does not say so in as many
+words, and this case is not swept.
+
+The test
+--------
+
+``+test=clear_race`` in the testbench has three sweeps, chosen with ``+sweep=first``,
+``plain`` or ``credit`` (all three by default), and ``+offset=N`` runs one offset only.
+Offsets count from the cycle where ``llr_ready`` falls for the clear. Because reg_clk
+drifts against clk, each trial writes a clear with nothing open before and after itself
+and takes the delay from the reg_clk edge to that fall, and a trial is repeated when the
+two differ. The bench uses ports only.
+
+===========  ==============================================================  ===================================
+Sweep        Stimulus                                                        Offsets
+===========  ==============================================================  ===================================
+first        a block's first LLR with ``llr_first`` held back and released,  -12 to 6
+             its samples sent and its other eleven LLRs queued behind it,
+             engine quiet for more than 80 cycles
+plain        the same for block 1 of a symbol, a plain LLR                   -12 to 6
+credit       blocks 0 and 1 fill the row FIFO with ``row_ready`` low, block  -16 to 16, 24 to 200 in steps of
+             2's last subcarrier waits, ``row_ready`` rises at the offset    8, and 300
+===========  ==============================================================  ===================================
+
+Every trial visits the blocks once more after the clear, so a write-back that lands
+over the sweep shows in their rows, then checks DROP_COUNT, SUBCARRIERS, EVENTS and
+STATUS against the model. The run is not in the listed runs.
+
+Results
+-------
+
+Runs at seed 1 with the testbench of commit 516ee82, built once per revision through
+the simulator's Verilator interface as ``tb/seed_sweep.sh`` builds it, with the stop on
+the design's own assertions lifted so that the bench's checks decide. The LLR sweeps ran
+whole. The credit offsets ran one at a time with ``+offset``, because the bench ends a
+run at 50 errors. Seeds 2 to 6 of the whole sweeps fail first at the same offsets. A
+seed moves reg_clk by only 1 ps, so the per-trial measurement carries the phase
+coverage.
+
+===========  ============================================  ============================================
+Sweep        Revision A                                    Revision B
+===========  ============================================  ============================================
+first        passes at 18 offsets, fails at -1             passes at 18 offsets, fails at -1
+plain        passes at 18 offsets, fails at -1             passes at 18 offsets, fails at -1
+credit       passes at -16 to -11, fails at -10 to 300     passes at -16 to -11, fails at -10 to 300
+             (51 of 57)                                    (51 of 57)
+===========  ============================================  ============================================
+
+An LLR released at -1 is taken in the last cycle that ``llr_ready`` is high, and
+``llr_ready`` falls in the next one with one of the block's twelve LLRs in. The bench
+stops on ``llr_ready fell for a clear inside a block``. The gain reports ``beat before
+the initialization sweep has finished`` and ``block load during the sweep``, and the
+other eleven LLRs are taken 133 cycles after the fall. The block's rows then match the
+model's start from the cleared state, where the specification wants its state before
+the clear, and the later visits and the registers are right. At -12 to -2 the LLR is
+taken before the clear and ``llr_ready`` falls 12 cycles later at the block's end. From
+0 on it is taken after the clear.
+
+With the credit at -10 or later the clear no longer waits for the subcarrier.
+``llr_ready`` is low for 143 cycles plus the offset, so the sweep starts as the credit
+arrives. Where the subcarrier is issued before the drain (-16 to -11) the clear waits
+80 quiet cycles after its beat and ``llr_ready`` is low for 217 to 222. Block 2's own
+rows are right, but its
+write-back lands after the sweep has passed its word, so the next visit of block 2
+starts from the covariance and means that it wrote back before the clear:
+
+::
+
+    ERROR at cycle 2128: row data of block 2 antenna 0: got 02a4003302a1f8b1fc3d07cbf6a6f4cc, want 0383ff8102b2f909fc320890f7a6f42e
+    ERROR at cycle 2404: register 0x0b read 00000025, want 00000024 (mask ffffffff)
+
+All eight rows of block 2 differ, and blocks 0 and 1 are right. A model that keeps
+block 2's covariance and means across the clear matches every row, and one that keeps
+only one of them does not. SUBCARRIERS reads 37 where the model has 36, because the
+drained subcarrier completes after the counters are zeroed. That value alone is
+allowed by the open point above, but the rows are not.
+
+Run as the listed runs are run (the sign-off's bench with the cases added as plusargs
+entries that were not committed, or the seed sweep's build), the gain's assertion stops
+every run. The LLR sweeps first give the bench's error, and the credit sweep stops at
+the assertion before the visit that would show the rows.
+
+Known misses
+------------
+
+The three failing runs are kept as cases in ``tests/cases/*.miss``, each with its
+plusargs on the first line and its expected first error on the second. ``make
+known-misses`` builds the bench for each revision, runs every case past the design's
+assertions and passes only while each still fails with that error.
+
+==============================  ===========================================  =============================================
+Case                            Plusargs                                     Expected first error
+==============================  ===========================================  =============================================
+clear_race_llr_first            ``+test=clear_race +sweep=first +seed=1``    llr_ready fell for a clear inside a block
+clear_race_plain_llr            ``+test=clear_race +sweep=plain +seed=1``    llr_ready fell for a clear inside a block
+clear_race_row_credit           ``+test=clear_race +sweep=credit +seed=1``   row data of block 2 antenna 0
+==============================  ===========================================  =============================================
+
+``make known-misses`` passed on both revisions in 52 s with the bench builds (``PASS
+known misses: 3 still fail as expected``). A case that passes, or fails with another
+error, fails the target. The sign-off's lock, design and bench on both revisions
+passed with the new testbench, in 66 and 74 s.
+
+Not checked
+-----------
+
+The case was not run on the netlists (gatesim), under the mutants or for coverage. An
+``llr_first`` that cuts a block short at the clear, a clear while 48 subcarriers wait, a
+drained block with dropped subcarriers (DROP_COUNT) and a COV_INIT written between two
+clears were not swept. Seeds beyond 6 were not run.
