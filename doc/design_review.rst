@@ -6,7 +6,9 @@ alone. Each case below was worked step by step through the plan, and each one th
 held was fixed in the Ellijay-CE specification, except row 14, which the
 constraints already handle. Rows 1 to 10 come from the first review. Rows 11 to 15
 are a second set of cases, settled as the specification now stands. Row 16 comes
-from the mutants that the release 1.0 bench left alive. Sections named
+from the mutants that the release 1.0 bench left alive. Row 17 comes from a property
+proof of the top's control made while answering the remaining mutants, and is the
+only row whose fault stands in the frozen RTL. Sections named
 in the fix column are those of the Ellijay-CE specification.
 
 The last column says what was run and at which commit. Bench runs carry their
@@ -223,3 +225,24 @@ configurations and checks.
        cycle apart. It catches the top's mutant that performs an access in reset;
        the other mutants that the release 1.0 bench left alive, with their proofs
        and the ones still open, are in Surviving mutants and their answers, in runs.
+   * - 17
+     - The clear control decides that the input side is drained from the block count,
+       the LLR register and the quiet count. None of these shows an LLR accepted in
+       the cycle of the decision or a subcarrier standing in the launch register, so
+       either one reaches the gain 10 to 13 cycles after the clear pulse, while its
+       sweep runs. At the ports, an LLR that opens a block in the last cycle before
+       ``llr_ready`` falls leaves that block's other eleven LLRs until after the
+       sweep, so its rows come from the cleared state, and a block whose last
+       subcarrier waits for row credit is written back over the sweep, so its next
+       visit starts from its state before the clear.
+     - High
+     - Open. The specification already requires both outcomes (Initialization and
+       clear, Issue rules). The RTL is frozen, so the fault stands in revision A and
+       revision B, and the fix belongs to the next stepping.
+     - Fails on both revisions at seed 1 and seeds 2 to 6: ``clear_race`` with
+       ``+sweep=first`` and ``+sweep=plain`` at offset -1, and ``+sweep=credit`` at
+       offsets -10 to 300 (51 of 57). The three failing runs are kept as cases in
+       tests/cases and run by ``make known-misses``, which passes only while each
+       still fails with its expected message. The listed runs do not meet the race.
+       The proof is beat_ready (Surviving mutants and their answers, in runs), the
+       runs are in Clear races at the ports, in runs.
