@@ -256,14 +256,16 @@ them at every level except revision B's top (25 of 30).
 
 The clear control's drain decision misses an LLR accepted in its own cycle and a
 subcarrier standing in the launch register (Proofs, beat_ready). Either one reaches the
-gain during its sweep, so that block's covariance load or write-back overlaps the
-initialization. This is a fault of
-the RTL, which is frozen, and no bench case was written for it.
+gain during its sweep. The ``clear_race`` bench case shows both at the ports of the
+whole design on both revisions (Clear races at the ports, in runs). This is a fault of
+the frozen RTL, row 17 of the design review, and its three failing runs are kept as
+known misses.
 
-Two of those 50 seeds fail on the unmutated RTL: ``+test=carrier +seed=5`` and
-``+seed=9`` end with "no llrs found for S of 001c0000" (and 001f0000). The
-``carrier`` run's search for LLRs that give a target S finds none under those seeds.
-This is a weakness of the bench's stimulus, outside its listed runs, and is open.
+Two of those 50 seeds failed on the unmutated RTL: ``+test=carrier +seed=5`` and
+``+seed=9`` ended with "no llrs found for S of 001c0000" (and 001f0000), because the
+reciprocal sweep searched for its LLRs at random. The sweep now takes them from a fixed
+family of patterns that reaches every target under every sign word, and every listed
+run passes at seeds 3 to 102 on both revisions (Bench runs at further seeds, in runs).
 
 The ``overrun`` run now repeats its stall at the highest rates the interface allows:
 a sample every cycle within a short lead, each LLR one cycle after its sample, and
@@ -306,6 +308,31 @@ rests on a rule of the specification:
 
 Neither the 48-subcarrier LLR limit nor the row FIFO depth bounds these states. A
 full backlog is issued in the same pair frames as a sustained workload.
+
+The sign-off's own analysis
+---------------------------
+
+The mutant check replaces a survivor that its own equivalence analysis proves to
+change no output, and leaves one undecided after about a minute a survivor. Revision
+B's top mutant (32) is proved by lane_entry_source with no assumption, yet stays a
+survivor. The configuration's top-level ``patience`` key multiplies the command's
+time-outs, so revision B's top was run with it (``signoff run signoff/ellijay_revb.toml
+-j 4 --only lock,design,mutants`` with ``patience`` added to an uncommitted copy of the
+configuration, at commit 826cb55).
+
+=========  ==========================  ====================================  ===========
+patience   Mutants (all)               Survivors                             Check time
+=========  ==========================  ====================================  ===========
+none       25 of 30 (release 1.0.1)    20, 24, 26, 29, 32                    -
+4          25 of 30                    20, 24, 26, 29, 32                    610 s
+30         25 of 30                    20, 24, 26, 29, 32                    564 s
+=========  ==========================  ====================================  ===========
+
+In all three the analysis of each mutant runs under the same limit of 20 s of
+processor time, which its command line shows (``prlimit --cpu=20``), so the key does
+not reach it and (32) stays undecided. The key is not kept. Whether the analysis would
+decide (32) with more time was not tried, since that would mean running the command's
+own steps outside it.
 
 Counts
 ------
