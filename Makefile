@@ -95,7 +95,7 @@ bench:
 
 # continuous integration
 # every check runs, and any failure fails the whole
-CHECKS = model sweep-patterns test-sweep-patterns proofs $(LEVELS:%=check-bench-%) check-placed-gain test-placed-check check-equivalence-gain \
+CHECKS = model sweep-patterns test-sweep-patterns proofs-ci $(LEVELS:%=check-bench-%) check-placed-gain test-placed-check check-equivalence-gain \
          $(LEVELS:%=check-early-%) check-layout-gain test-layout-check
 .PHONY: $(CHECKS)
 

@@ -3,23 +3,35 @@ FORMAL_OUT  = $(BUILD)/formal
 FORMAL_TREE = $(CURDIR)
 FORMAL_JOBS = gain_operand gain_sweep writeback_capture_half lane_slot_wait beat_path_delay issue_rules gain_latency ready_window lane_entry_source gain_valid_reset
 
-.PHONY: proofs proofs-revb $(FORMAL_JOBS:%=proof-%)
+# jobs of more than about two minutes, left out of continuous integration
+FORMAL_LONG_JOBS =
 
-CHECKS += proofs-revb
+.PHONY: proofs proofs-revb proofs-ci proofs-revb-ci proofs-revb-tree $(FORMAL_JOBS:%=proof-%) $(FORMAL_LONG_JOBS:%=proof-%)
+
+CHECKS += proofs-revb-ci
 
 proofs:
+	@$(MAKE) --no-print-directory -k $(FORMAL_JOBS:%=proof-%) $(FORMAL_LONG_JOBS:%=proof-%)
+
+proofs-ci:
 	@$(MAKE) --no-print-directory -k $(FORMAL_JOBS:%=proof-%)
 
 # the same jobs on revision B's patched RTL, read from a tree that links it
-proofs-revb: revb-source
+proofs-revb:
+	@$(MAKE) --no-print-directory proofs-revb-tree FORMAL_SET="$(FORMAL_JOBS) $(FORMAL_LONG_JOBS)"
+
+proofs-revb-ci:
+	@$(MAKE) --no-print-directory proofs-revb-tree FORMAL_SET="$(FORMAL_JOBS)"
+
+proofs-revb-tree: revb-source
 	@mkdir -p $(BUILD)/formal-revb/tree
 	@ln -sfn $(abspath $(REVB_SOURCE))/rtl $(BUILD)/formal-revb/tree/rtl
 	@ln -sfn $(CURDIR)/formal $(BUILD)/formal-revb/tree/formal
-	@$(MAKE) --no-print-directory -k $(FORMAL_JOBS:%=proof-%) \
+	@$(MAKE) --no-print-directory -k $(FORMAL_SET:%=proof-%) \
 	  FORMAL_OUT=$(abspath $(BUILD))/formal-revb FORMAL_TREE=$(abspath $(BUILD))/formal-revb/tree
 
 # the proof must end PASS and its twin FAIL; an unknown or lost result fails both
-$(FORMAL_JOBS:%=proof-%): proof-%: formal/%.sby
+$(FORMAL_JOBS:%=proof-%) $(FORMAL_LONG_JOBS:%=proof-%): proof-%: formal/%.sby
 	@rm -rf $(FORMAL_OUT)/$* && mkdir -p $(FORMAL_OUT)/$*
 	@out=$(abspath $(FORMAL_OUT))/$*; cd $(FORMAL_TREE) && \
 	  { sby -f -d $$out/proof formal/$*.sby proof > $$out/proof.log 2>&1; \
