@@ -4,7 +4,7 @@ FORMAL_TREE = $(CURDIR)
 FORMAL_JOBS = gain_operand gain_sweep writeback_capture_half lane_slot_wait beat_path_delay issue_rules gain_latency ready_window lane_entry_source gain_valid_reset
 
 # jobs of more than about two minutes, left out of continuous integration
-FORMAL_LONG_JOBS =
+FORMAL_LONG_JOBS = lane_queue_depth lane_choice lane_load_request lane_error_write
 
 .PHONY: proofs proofs-revb proofs-ci proofs-revb-ci proofs-revb-tree $(FORMAL_JOBS:%=proof-%) $(FORMAL_LONG_JOBS:%=proof-%)
 

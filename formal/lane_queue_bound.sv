@@ -3,7 +3,7 @@ module lane_queue_bound (
   input logic [2:0] queue_count
 );
 
-  // proved by lane_queue_depth
+  // the bound that lane_queue_depth states, assumed here
   always_comb
     assume (queue_count <= 3'd3);
 
