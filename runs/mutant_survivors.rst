@@ -154,6 +154,58 @@ prove at the gain's pins. Its other assumptions (start in reset, beats only whil
 ready, no beat around a clear) are not proved at the top. The order of the mutated
 sweep and the equal data it writes are worked by hand, not by the job.
 
+Lane arbitration by property-directed reachability
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Four jobs in ``FORMAL_LONG_JOBS`` take the lane alone, with its inputs held to the
+beat and gain timing of the Beat timing and Context slots sections (formal/lane_beats.sv),
+and run ``abc scorr; pdr`` under a limit of 1,800 seconds (the runs below were started
+by hand with longer limits). None has ended PASS, so each
+fails ``make proofs`` and the survivors below stay open. Run times are wall-clock time
+with up to four jobs at a time.
+
+=================  ==========================================  ====================  ========================
+Job                Proves                                      Answers               Run time, result
+=================  ==========================================  ====================  ========================
+lane_queue_depth   the beat queue never holds a fourth entry   lane 95, top 30 (29)  proof TIMEOUT at 1,800 s
+                                                                                     (frame 63), twin FAIL 7 s
+lane_choice        the innovation and load choices equal        lane 6, 95, top 30    proof stopped at 540 s
+                   those of lanes 6, 95 and top 30, given the   (29)                  (frame 22, load terms
+                   queue bound                                                       proved), twin TIMEOUT
+lane_load_request  the requested flags of queued first          top 25 (24), 27 (26)  proof stopped at 3,000 s
+                   entries equal those with entry 2 marked at                        (3 of 5 terms proved),
+                   every load grant, given the queue bound                           twin not run to the end
+lane_error_write   an error write at the end of an update or    lane 108              proof stopped at 3,000 s
+                   prediction is overwritten before it is read                       (1 of 4 terms proved),
+                   and never marks a queued entry ready, given                       twin not run
+                   the queue bound
+=================  ==========================================  ====================  ========================
+
+The assumptions and where they are proved:
+
+* frame spacing (B exactly 7 cycles after A, 18 after a single beat, 23 after B, no
+  phase 3) and a slot code below 3, proved by issue_rules at the launch register and
+  carried unchanged to the lanes by beat_path_delay;
+* K at the lane 22, 36 or 30 cycles after a single, A or B beat, proved at the gain's
+  pins by gain_latency (21, 35 or 29), plus the top's ``k_valid`` register, which is
+  read from the RTL and not proved;
+* a first beat names a slot at least 34 cycles after that slot's last beat, proved by
+  issue_rules for single and A beats only, not for B;
+* a first beat names a closed slot and a later beat an open one, no beat is both first
+  and last, B names another slot than A, and a first beat's block number differs from
+  each slot's open block and from one whose last beat was less than 63 cycles ago; none
+  of these is proved at the top;
+* start in reset, then no reset, no clear and no scan shift, as in the other jobs;
+* the queue bound, taken by the last three jobs from lane_queue_depth, which has not
+  passed.
+
+The twins drop the 18 and 23 cycle frame spacing. Under the queue bound, the load terms
+of lane_choice are proved in frame 0, so lane 95 and top 30 act only with a fourth queue
+entry. Lane 90 and top 21 change the load choice in reachable states (the bench moved a
+load by up to 2 cycles), so no invariant of the unmutated RTL answers them, and lane 4
+keeps slot 0 owned until another slot's block ends, which needs the order in which the
+top opens its blocks. These three have no job.
+
 Reasons
 -------
 
