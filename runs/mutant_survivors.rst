@@ -172,12 +172,13 @@ lane_queue_depth   the beat queue never holds a fourth entry   lane 95, top 30 (
 lane_choice        the innovation and load choices equal        lane 6, 95, top 30    proof stopped at 540 s
                    those of lanes 6, 95 and top 30, given the   (29)                  (frame 22, load terms
                    queue bound                                                       proved), twin TIMEOUT
+                                                                                     at 1,800 s
 lane_load_request  the requested flags of queued first          top 25 (24), 27 (26)  proof stopped at 3,000 s
                    entries equal those with entry 2 marked at                        (3 of 5 terms proved),
-                   every load grant, given the queue bound                           twin not run to the end
+                   every load grant, given the queue bound                           twin no result in 420 s
 lane_error_write   an error write at the end of an update or    lane 108              proof stopped at 3,000 s
                    prediction is overwritten before it is read                       (1 of 4 terms proved),
-                   and never marks a queued entry ready, given                       twin not run
+                   and never marks a queued entry ready, given                       twin no result in 420 s
                    the queue bound
 =================  ==========================================  ====================  ========================
 
@@ -199,7 +200,10 @@ The assumptions and where they are proved:
 * the queue bound, taken by the last three jobs from lane_queue_depth, which has not
   passed.
 
-The twins drop the 18 and 23 cycle frame spacing. Under the queue bound, the load terms
+The twins drop the 18 and 23 cycle frame spacing. Only that of lane_queue_depth fails
+(7 s on revision A, 12 s on revision B), so the other three twins need a shorter failing
+case before they check anything. Revision B's lane and common RTL are the same files as
+revision A's, and only lane_queue_depth's twin was run on revision B's tree. Under the queue bound, the load terms
 of lane_choice are proved in frame 0, so lane 95 and top 30 act only with a fourth queue
 entry. Lane 90 and top 21 change the load choice in reachable states (the bench moved a
 load by up to 2 cycles), so no invariant of the unmutated RTL answers them, and lane 4
