@@ -312,6 +312,45 @@ invariant over the whole schedule. A queue-depth invariant for lane 95 ended
 UNKNOWN at 20 steps and is not committed. These remain survivors; the bars allow for
 them at every level except revision B's top (25 of 30).
 
+Three attempts were made at the ten open survivors after release 1.0.1: proofs by
+property-directed reachability (Lane arbitration by property-directed reachability,
+and gain_write_enable), the deeper stall of the ``overrun`` run (below), and the
+sign-off's own analysis with a longer ``patience`` (The sign-off's own analysis). None
+answers any of them in full.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 26 24
+
+   * - Survivor
+     - Proof
+     - Bench case
+     - Sign-off analysis
+   * - gain 90
+     - gain_write_enable proves it harmless, given 44 cycles from a block's last
+       beat to its next first beat, which is not proved at the top
+     - not attempted, the rule keeps it away
+     - not tried (partition level)
+   * - lane 95, top 30 (29)
+     - act only with a fourth queue entry (lane_choice's load terms), and
+       lane_queue_depth timed out at 1,800 s
+     - the queue never held a fourth entry
+     - top: undecided under its 20 s limit
+   * - lane 6, 108, top 25 (24), 27 (26)
+     - lane_choice, lane_load_request and lane_error_write stopped undecided after
+       540 to 3,000 s
+     - the states they need were not reached
+     - top: undecided under its 20 s limit
+   * - lane 90, top 21 (20)
+     - no job, since they act in reachable states and need a comparison of two lane
+       copies at their ports
+     - act, moving a load by up to 2 cycles, with rows and row timing unchanged
+     - top: undecided under its 20 s limit
+   * - lane 4
+     - no job, since it needs the order in which the top opens its blocks
+     - not reached
+     - not tried (partition level)
+
 The clear control's drain decision misses an LLR accepted in its own cycle and a
 subcarrier standing in the launch register (Proofs, beat_ready). Either one reaches the
 gain during its sweep. The ``clear_race`` bench case shows both at the ports of the
