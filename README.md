@@ -67,6 +67,7 @@ minutes at commit dbd062e, which holds all ten proofs.
 | Spare cells | every point within 25 um, at most 3% of cell area | gain 0.80%, lane 0.93%, top 2.01%, coverage met at every level | floor 25 of 25 gates; FLOOR 1 flop and 9 of 10 gates | met |
 | Metal-only change | no change below V1; placement and clock tree frozen | - | XOR of every layer below V1 clean at gain and top; placement, clock tree, pins and outline unchanged | met by own check; frozen M1 open (tool) |
 | Mutants | 26 of 30 overall, 14 of 20 in control | top 26 and 20, gain 27 and 16, lane 26 and 16; ten proofs answer eight other survivors (runs/mutant_survivors.rst) | gain 27 and 16; top 25 and 20 | open (B top) |
+| Function against the reference model | every behaviour of the specification | the listed runs pass at seeds 1 to 102 (runs/seed_sweep.rst); a clear next to an LLR that opens a block, or to a block waiting for row credit, loses or keeps that block's state (review row 17) | the same | open (row 17) |
 | Coverage | 90% of lines and branches | 99.3% or more at every level | 99.3% or more | met |
 | Equivalence | routed netlist proved against synthesis and RTL | every level | every register of both levels, the gain against its patched reference | met |
 
@@ -96,12 +97,24 @@ Open, each in `signoff/pending`:
   harmless, and the other four lie in the lanes' load arbitration, which no port
   showed in any run).
 
-Also open: ten distinct survivors that no test or proof answers yet (listed in
-runs/mutant_survivors.rst; four of them are revision B's top row above, and the
-others lie within the bars of their levels); the `carrier` run with seeds 5 and 9, outside the bench's listed
-runs, fails because its search finds no LLRs for a target S; the equivalence checker run directly on the routed
-revision B gain against its RTL (`make equivalence-revb-gain`) is inconclusive, where
-the sign-off's proof against the patched reference passes.
+Also open:
+
+- A fault of the frozen RTL of both revisions (review row 17): the clear control's
+  drain decision misses an LLR accepted in its own cycle and a subcarrier that waits
+  for row credit, so a block can lose its state before the clear or keep it after.
+  The listed bench runs do not meet it. The `clear_race` run shows it at the ports,
+  and its three failing runs are kept as known misses (`make known-misses`, which
+  passes only while each still fails as expected; Clear races at the ports, in runs/).
+  The fix belongs to the next stepping.
+- Ten distinct survivors that no test or proof answers (runs/mutant_survivors.rst;
+  four of them are revision B's top row above, and the others lie within the bars of
+  their levels). Gain 90 is proved harmless only under a same-block rule that is not
+  proved at the top. Four proofs of the lanes' arbitration by property-directed
+  reachability did not decide within 30 minutes and are kept as `make proofs-open`,
+  outside the own checks and CI.
+- The equivalence checker run directly on the routed revision B gain against its RTL
+  (`make equivalence-revb-gain`) is inconclusive, where the sign-off's proof against
+  the patched reference passes.
 
 ## RTL freeze
 
@@ -127,10 +140,13 @@ project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `make -j3 check THREADS=4` | the test command, run by CI: the model's self-test; the property proofs of both revisions; the bench, coverage and mutants of every level and of revision B; the gain through placement with its legality, supply and equivalence checks; early constraint checks at every level; the floorplan and scan check and its failing case |
+| `make -j3 check THREADS=4` | the test command, run by CI: the model's self-test; the reciprocal sweep's pattern check and its failing case; the known misses; the property proofs of both revisions; the bench, coverage and mutants of every level and of revision B; the gain through placement with its legality, supply and equivalence checks; early constraint checks at every level; the floorplan and scan check and its failing case |
 | `make synth`, `make layout` | synthesis, and every level from synthesis to routed database and GDS |
 | `make revb-layout` | revision B: the patched RTL's synthesis and the metal-only change of the gain and the top |
 | `make proofs`, `make proofs-revb` | the property proofs of `formal/` on each revision's RTL, each with its failing twin |
+| `make proofs-open` | the proof jobs that have not decided yet, outside the own checks and CI |
+| `make known-misses` | the bench runs that fail on the known fault of review row 17, passing only while each still fails as expected |
+| `make seed-sweep` | every listed bench run at seeds 3 to 102 on both revisions, outside CI (runs/seed_sweep.rst) |
 | `make own-checks`, `make own-checks-revb` | the project's own checks on each revision's build; `make own-tests` and `make own-tests-revb` show each failing on a bad input |
 | `make signoff` | every level of both revisions from a clean checkout to GDS, the sign-off of each level, and the own checks; `SIGNOFF_FLAGS=--release` for a release |
 | `make handoff`, `make handoff REVISION=B` | the hand-off views of every level |
