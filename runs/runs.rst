@@ -46,6 +46,7 @@ north strip and its congestion; Partitions through clock tree, routing and GDS;
 Routing the top; First whole sign-off of every level; The top's regfiles and their
 pin faces; The top's supply mesh and bumps; Flat timing against the top's own
 sign-off; Cell count by class; Whole sign-off of commit b260266; Pictures; Revision B on the routed revision A;
-Release 1.0; Surviving mutants and their answers; Release 1.0.1. The routed
+Release 1.0; Surviving mutants and their answers; Release 1.0.1; Bench runs at
+further seeds; Clear races at the ports. The routed
 rows come from the flow's own extraction (the project's flat timing check where the
 run says flat), and the sign-off rows from the sign-off at the commit that they name.
