@@ -94,8 +94,9 @@ Open, each in `signoff/pending`:
 - revision B's frozen check, which counts the V1 vias onto reconnected spare pins as
   changes of M1 (a fault of the command; the GDS XOR below V1 stands in),
 - the top's mutants in revision B (25 of 30 against 26; one survivor is proved
-  harmless, and the other four lie in the lanes' load arbitration, which no port
-  showed in any run).
+  harmless by a property proof, but the sign-off's own analysis leaves it undecided
+  under a processor limit that its `patience` key does not raise, and the other four
+  lie in the lanes' load arbitration, which no port showed in any run).
 
 Also open:
 
