@@ -36,8 +36,14 @@ Commit                     Revision            Runs    Passed  Failed
 =========================  ==================  ======  ======  ======
 49c02f3                    A (10 runs)         1,000   1,000   0
 49c02f3                    B (11 runs)         1,100   1,100   0
+8da03f6                    A (10 runs)         1,000   1,000   0
+8da03f6                    B (11 runs)         1,100   1,100   0
 =========================  ==================  ======  ======  ======
 
-Revision A took 15 minutes of wall time at six runs side by side, revision B about 20,
-with other work on the machine. No run failed, so no bench or design fault was found.
-The seeds of the listed runs were not changed.
+Commit 8da03f6 is the bench of release 1.0.2, whose ``overrun`` run adds a stall at the
+highest rates cut once by a clear and once by a core reset. At commit 49c02f3 revision
+A took 15 minutes of wall time at six runs side by side and revision B about 20; at
+8da03f6 both took 37 minutes together, with the release run beside them. No listed run
+failed at any seed, so the sweep found no bench or design fault. The seeds of the
+listed runs were not changed. The ``clear_race`` run, which is not listed and fails on
+a fault of the design (Clear races at the ports), is not part of the sweep.
