@@ -228,7 +228,9 @@ Lane arbitration by property-directed reachability
 Four jobs in ``FORMAL_OPEN_JOBS`` take the lane alone, with its inputs held to the
 beat and gain timing of the Beat timing and Context slots sections (formal/lane_beats.sv),
 and run ``abc scorr; pdr`` under a limit of 1,800 seconds (the runs below were started
-by hand with longer limits). None has ended PASS, so the survivors below stay open.
+by hand with longer limits; lane_queue_depth ran once more with a limit of 10,800 s,
+beside the release 1.0.2 run, and ended TIMEOUT with PDR stuck at frame 52). None has
+ended PASS, so the survivors below stay open.
 ``make proofs-open`` runs them and fails until each proves and its twin fails. They are
 kept out of ``make proofs``, the own checks and CI, which would otherwise spend two hours
 on an undecided result. Run times are wall-clock time
