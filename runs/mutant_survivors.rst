@@ -436,15 +436,15 @@ own steps outside it.
 Counts
 ------
 
-==============  ============================  ============================
-Configuration   Release 1.0 (all, control)    Release 1.0.1 (all, control)
-==============  ============================  ============================
-gain            27 of 30, 16 of 20            27 of 30, 16 of 20
-lane            26 of 30, 16 of 20            26 of 30, 16 of 20
-ellijay         26 of 30, 19 of 20            26 of 30, 20 of 20
-gain_revb       27 of 30, 16 of 20            27 of 30, 16 of 20
-ellijay_revb    25 of 30, 19 of 20            25 of 30, 20 of 20
-==============  ============================  ============================
+==============  ============================  ============================  ============================
+Configuration   Release 1.0 (all, control)    Release 1.0.1 (all, control)    Release 1.0.2 (all, control)
+==============  ============================  ============================  ============================
+gain            27 of 30, 16 of 20            27 of 30, 16 of 20            27 of 30, 16 of 20
+lane            26 of 30, 16 of 20            26 of 30, 16 of 20            26 of 30, 16 of 20
+ellijay         26 of 30, 19 of 20            26 of 30, 20 of 20            26 of 30, 20 of 20
+gain_revb       27 of 30, 16 of 20            27 of 30, 16 of 20            27 of 30, 16 of 20
+ellijay_revb    25 of 30, 19 of 20            25 of 30, 20 of 20            25 of 30, 20 of 20
+==============  ============================  ============================  ============================
 
 The sign-off counts only what its runs catch, so the proofs do not change these
 figures.

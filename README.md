@@ -24,29 +24,38 @@ are in [runs/](runs/runs.rst).
 
 ## Status
 
-**Release 1.0.1 is commit bf451e3. Revision A is signed off; revision B is not.**
+**Release 1.0.2 is commit 8da03f6. Revision A is signed off; revision B is not.**
 One `make signoff` from a clean checkout, with the release bars and the locked
 limits beside it, built both revisions to GDS and gave SIGNOFF PASS for the gain,
-the lane and the top of revision A in that one run (Release 1.0.1, in runs/).
+the lane and the top of revision A in that one run (Release 1.0.2, in runs/).
 Revision B failed only on rows of `signoff/pending`: the sign-off's frozen check
 counts the V1 vias onto reconnected spare pins as changes of M1 (a fault of the
 command, for which the project's GDS XOR below V1 stands in), the top's mutants
 catch 25 of 30, and the top's levels check follows the gain's frozen row. The
-project's own checks, the seven property proofs of that commit among them, pass on
-both revisions; three more proofs, added after it, pass in CI. Release 1.0 was
-commit 3da87e7.
+project's own checks of both revisions, the fourteen property proofs among them,
+pass on both revisions. Release 1.0.1 was commit bf451e3 and release 1.0 commit 3da87e7.
 
-Release 1.0.1 answers the mutants that release 1.0's bench left alive (Surviving
-mutants and their answers, in runs/). Of the 21 distinct survivors over both
-revisions, one is now caught by a new bench case, eight are proved harmless by
-property proofs with failing twins (`make proofs`), two have a written reason (a
-memory's inverted write clock, which only timing shows, and a register that keeps
-its power-up value), and ten stay open, all in the lanes' load and innovation
-arbitration or the gain's memory write enable.
+Both revisions carry a functional fault that the sign-off does not see, because no
+listed bench run meets it: a clear written next to an LLR that opens a block, or
+next to a block whose last subcarrier waits for row credit, loses or keeps that
+block's state (review row 17, Clear races at the ports, in runs/). It was found by a
+property proof of the top's control and shown at the ports by the `clear_race` run.
+The RTL is frozen, so it stays open for the next stepping.
 
-Figures are from the release 1.0.1 run of commit bf451e3. CI (`.ci/run`, which runs
-`make -j3 check THREADS=4`) passed from a clean clone with an empty HOME in 16
-minutes at commit dbd062e, which holds all ten proofs.
+Release 1.0.2 changes the bench, the proofs and the records only. The `carrier`
+run's reciprocal sweep now reaches every target S at every seed, and every listed run
+passes at seeds 3 to 102 on both revisions (Bench runs at further seeds, in runs/).
+Of the ten mutant survivors left open by release 1.0.1, none is answered in full:
+proofs by property-directed reachability did not decide, a stall at the highest rates
+that the interface allows did not reach the queue states they need, the sign-off's
+own analysis does not take a longer `patience`, and gain 90 is proved harmless only
+under a rule not proved at the top (Surviving mutants and their answers, in runs/).
+New proofs show at the top where they are produced the input side's bound of eight
+blocks, the partitions' reset and the absence of beats around a reset or clear.
+
+Figures are from the release 1.0.2 run of commit 8da03f6. CI (`.ci/run`, which runs
+`make -j3 check THREADS=4`) passed from a clean clone with an empty HOME in 21
+minutes at the same commit.
 
 | Target | Specification | Revision A | Revision B | Status |
 |---|---|---|---|---|
@@ -66,7 +75,7 @@ minutes at commit dbd062e, which holds all ten proofs.
 | Routing, DRC, LVS | clean | clean at every level | clean at the gain and the top | met |
 | Spare cells | every point within 25 um, at most 3% of cell area | gain 0.80%, lane 0.93%, top 2.01%, coverage met at every level | floor 25 of 25 gates; FLOOR 1 flop and 9 of 10 gates | met |
 | Metal-only change | no change below V1; placement and clock tree frozen | - | XOR of every layer below V1 clean at gain and top; placement, clock tree, pins and outline unchanged | met by own check; frozen M1 open (tool) |
-| Mutants | 26 of 30 overall, 14 of 20 in control | top 26 and 20, gain 27 and 16, lane 26 and 16; ten proofs answer eight other survivors (runs/mutant_survivors.rst) | gain 27 and 16; top 25 and 20 | open (B top) |
+| Mutants | 26 of 30 overall, 14 of 20 in control | top 26 and 20, gain 27 and 16, lane 26 and 16; proofs answer eight other survivors, ten stay open (runs/mutant_survivors.rst) | gain 27 and 16; top 25 and 20 | open (B top) |
 | Function against the reference model | every behaviour of the specification | the listed runs pass at seeds 1 to 102 (runs/seed_sweep.rst); a clear next to an LLR that opens a block, or to a block waiting for row credit, loses or keeps that block's state (review row 17) | the same | open (row 17) |
 | Coverage | 90% of lines and branches | 99.3% or more at every level | 99.3% or more | met |
 | Equivalence | routed netlist proved against synthesis and RTL | every level | every register of both levels, the gain against its patched reference | met |
@@ -79,7 +88,8 @@ the lanes (3,511) and hold cells on the scan paths of the row output (3,509).
 
 ## Closed and open
 
-Closed: revision A, signed off at every level by release 1.0.1 in one run; the specification, the interface manual, the review table and the
+Closed: revision A, signed off at every level by release 1.0.2 in one run (with the
+fault of review row 17 open); the specification, the interface manual, the review table and the
 integration notes; the reference model with its revision switch and the full-size RTL
 of every level; the top-level bench with eleven runs in revision A and twelve in revision B, whose
 floor run covers the floor and FLOOR, coverage and mutants in CI; synthesis, scan, floorplan, power grid, placement, clock trees,
