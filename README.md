@@ -55,7 +55,8 @@ blocks, the partitions' reset and the absence of beats around a reset or clear.
 
 Figures are from the release 1.0.2 run of commit 8da03f6. CI (`.ci/run`, which runs
 `make -j3 check THREADS=4`) passed from a clean clone with an empty HOME in 21
-minutes at the same commit.
+minutes at the same commit, and in 23 minutes at commit d19ecbe, which adds only the
+records of this release.
 
 | Target | Specification | Revision A | Revision B | Status |
 |---|---|---|---|---|
