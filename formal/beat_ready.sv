@@ -157,21 +157,11 @@ module beat_ready (
     .active          (beat_active)
   );
 
-  clear_control u_clear (
-    .clk             (clk),
-    .reset           (reset),
-    .clear_request   (clear_request),
-    .partition_ready (partition_ready),
-    .block_open      (block_open),
-    .llr_busy        (llr_busy),
-    .blocks          (blocks),
-    .beat_active     (beat_active),
-    .accept_enable   (accept_enable),
-    .clearing        (clearing),
-    .partition_clear (partition_clear),
-    .counters_clear  (counters_clear),
-    .busy            (busy)
-  );
+  // revision C's clear control also reads the llr accept and the launch register,
+  // so its ports are matched by name to serve every revision
+  wire llr_taken = llr_valid && llr_ready;
+
+  clear_control u_clear (.*);
 
   localparam logic [1:0] DRAIN = 2'd1;
   localparam logic [1:0] SWEEP = 2'd2;
@@ -211,14 +201,58 @@ module beat_ready (
 `endif
   end
 
-  // the drain decision sees neither an llr accepted in that cycle nor a launch in the
-  // launch register, and either one reaches the gain during its sweep. The RTL does
-  // not exclude them, so they are assumed here and listed as open.
+  // the drain decision of revisions A and B sees neither an llr accepted in that cycle
+  // nor a launch in the launch register, and either one reaches the gain during its
+  // sweep. They are assumed here for those revisions. Revision C's decision waits for
+  // both, and beat_ready_drain and clear_drain prove it without them.
 `ifndef DROP_DRAIN_RULE
   always_comb
     if (u_clear.state == DRAIN && u_clear.drained) begin
       assume (!(llr_valid && llr_ready));
       assume (!launch_valid);
+    end
+`endif
+
+`ifdef CLEAR_DRAIN
+  // the clear at the ports: every partition's ready, the llr accepts around the
+  // pulse, and llr_ready kept to the end of the open block
+  logic [4:1] lane_ready_before = '0;
+  logic       taken_before = 1'b0;
+  logic       drain_room = 1'b0;
+  logic       drain_fall = 1'b0;
+
+  always_ff @(posedge clk) begin
+    lane_ready_before <= partition_ready[4:1];
+    taken_before      <= llr_valid && llr_ready;
+    drain_room        <= !reset && clearing && u_llr_input.room;
+    drain_fall        <= drain_room && !llr_ready;
+  end
+
+  // the lanes' ready falls only two cycles after a reset or clear at their pins
+  // (lane_ready)
+  always_comb
+    for (int i = 1; i < 5; i++)
+      if (edges >= 3'd6 && lane_ready_before[i] && !partition_ready[i])
+        assume (reset_history[1] || clear_history[1]);
+
+  always_comb
+    if (edges == 3'd7) begin
+      // a beat reaches every partition only while it is ready, and every partition
+      // is ready outside the sweep state
+      assert (!iss_valid || &partition_ready);
+      assert (u_clear.state == SWEEP || &partition_ready);
+
+      // no llr is taken in the cycle before the pulse or from the pulse to the end
+      // of the sweep, and the sweep starts with no block open
+      if (partition_clear)
+        assert (!taken_before);
+      if (u_clear.state == SWEEP)
+        assert (!(llr_valid && llr_ready) && !block_open);
+
+      // llr_ready falls for a clear only once no block is open after the llr
+      // taken before the fall, unless 48 subcarriers or seven blocks would wait
+      if (drain_fall)
+        assert (!block_open);
     end
 `endif
 

@@ -16,7 +16,8 @@ module reset_clear_pins (
   input  logic [4:0]   partition_ready,
   input  logic         block_open,
   input  logic         llr_busy,
-  input  logic [3:0]   blocks
+  input  logic [3:0]   blocks,
+  input  logic         llr_taken
 );
 
   logic         top_reset;
@@ -76,20 +77,11 @@ module reset_clear_pins (
     .active          (beat_active)
   );
 
+  // revision C's clear control also reads the llr accept and the launch register,
+  // so its ports are matched by name to serve every revision
   clear_control u_clear (
-    .clk             (clk),
-    .reset           (top_reset),
-    .clear_request   (clear_request),
-    .partition_ready (partition_ready),
-    .block_open      (block_open),
-    .llr_busy        (llr_busy),
-    .blocks          (blocks),
-    .beat_active     (beat_active),
-    .accept_enable   (accept_enable),
-    .clearing        (clearing),
-    .partition_clear (partition_clear),
-    .counters_clear  (counters_clear),
-    .busy            (busy)
+    .reset (top_reset),
+    .*
   );
 
   // pin history
