@@ -8,7 +8,12 @@ FORMAL_JOBS = gain_operand gain_sweep writeback_capture_half lane_slot_wait beat
 # twin fails, and neither the own checks nor CI run them
 FORMAL_OPEN_JOBS = lane_queue_depth lane_choice lane_load_request lane_error_write
 
-.PHONY: proofs proofs-revb proofs-open proofs-revb-tree $(FORMAL_JOBS:%=proof-%) $(FORMAL_OPEN_JOBS:%=proof-%)
+# jobs of revision C's clear control, proved on its RTL; the drain jobs' twins read
+# revision B's RTL, whose drain decision they must fail on
+FORMAL_REVC_JOBS = lane_ready beat_ready_drain clear_drain
+
+.PHONY: proofs proofs-revb proofs-revc proofs-open proofs-revb-tree $(FORMAL_JOBS:%=proof-%) $(FORMAL_OPEN_JOBS:%=proof-%) \
+  $(FORMAL_REVC_JOBS:%=proof-%)
 
 CHECKS += proofs-revb
 
@@ -29,8 +34,17 @@ proofs-revb-tree: revb-source
 	@$(MAKE) --no-print-directory -k $(FORMAL_SET:%=proof-%) \
 	  FORMAL_OUT=$(abspath $(BUILD))/formal-revb FORMAL_TREE=$(abspath $(BUILD))/formal-revb/tree
 
+# every job on revision C's patched RTL, with revision B's beside it for the twins
+proofs-revc: revc-source revb-source
+	@mkdir -p $(BUILD)/formal-revc/tree
+	@ln -sfn $(abspath $(REVC_SOURCE))/rtl $(BUILD)/formal-revc/tree/rtl
+	@ln -sfn $(abspath $(REVB_SOURCE))/rtl $(BUILD)/formal-revc/tree/rtl-revb
+	@ln -sfn $(CURDIR)/formal $(BUILD)/formal-revc/tree/formal
+	@$(MAKE) --no-print-directory -k $(FORMAL_JOBS:%=proof-%) $(FORMAL_REVC_JOBS:%=proof-%) \
+	  FORMAL_OUT=$(abspath $(BUILD))/formal-revc FORMAL_TREE=$(abspath $(BUILD))/formal-revc/tree
+
 # the proof must end PASS and its twin FAIL; an unknown or lost result fails both
-$(FORMAL_JOBS:%=proof-%) $(FORMAL_OPEN_JOBS:%=proof-%): proof-%: formal/%.sby
+$(FORMAL_JOBS:%=proof-%) $(FORMAL_OPEN_JOBS:%=proof-%) $(FORMAL_REVC_JOBS:%=proof-%): proof-%: formal/%.sby
 	@rm -rf $(FORMAL_OUT)/$* && mkdir -p $(FORMAL_OUT)/$*
 	@out=$(abspath $(FORMAL_OUT))/$*; cd $(FORMAL_TREE) && \
 	  { sby -f -d $$out/proof formal/$*.sby proof > $$out/proof.log 2>&1; \
