@@ -159,7 +159,7 @@ module beat_ready (
 
   // revision C's clear control also reads the llr accept and the launch register,
   // so its ports are matched by name to serve every revision
-  wire llr_taken = llr_valid && llr_ready;
+  wire llr_accept = llr_valid && llr_ready;
 
   clear_control u_clear (.*);
 

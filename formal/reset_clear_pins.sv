@@ -17,7 +17,7 @@ module reset_clear_pins (
   input  logic         block_open,
   input  logic         llr_busy,
   input  logic [3:0]   blocks,
-  input  logic         llr_taken
+  input  logic         llr_accept
 );
 
   logic         top_reset;
