@@ -177,12 +177,26 @@ package ellijay_model_pkg;
     variance = int'(usat(rnd(v * variance_gain(m), 9), 16));
   endfunction
 
-  // revision B (+revision=B) adds the variance floor and the FLOOR event
+  // stepping under test, from +revision=A, B or C
+  function automatic string revision();
+    string name;
+    name = "A";
+    void'($value$plusargs("revision=%s", name));
+    if (name != "A" && name != "B" && name != "C")
+      $fatal(1, "unknown revision %s, expected A, B or C", name);
+    return name;
+  endfunction
+
+  // the variance floor and FLOOR, which revision C keeps
   function automatic bit revision_b();
-    string revision;
-    revision = "A";
-    void'($value$plusargs("revision=%s", revision));
-    return revision == "B";
+    string name;
+    name = revision();
+    return name == "B" || name == "C";
+  endfunction
+
+  // the clear control that waits for an llr taken in its own cycle and for the launch register
+  function automatic bit revision_c();
+    return revision() == "C";
   endfunction
 
   localparam int FLOOR_VALUE = (1 << 18) - 1;
@@ -476,6 +490,7 @@ package ellijay_model_pkg;
     bit closed;
     bit resolved;
     bit clear_after;
+    int clear_cov_init;
     int overtaken;
     longint first_row_at;
     longint last_earliest;
@@ -722,12 +737,17 @@ package ellijay_model_pkg;
       add_subcarrier(data, 0, now);
     endfunction
 
-    // a clear applies after every block accepted so far
+    // A clear applies after every block accepted so far, with COV_INIT as written before it. Call it
+    // where llr_ready falls for the clear.
     function void clear_after_last_block();
-      if (closed_blocks.size() == 0)
-        clear_state();
-      else
-        closed_blocks[closed_blocks.size() - 1].clear_after = 1;
+      ellijay_block last;
+      if (closed_blocks.size() == 0) begin
+        clear_state(int'(cfg.cov_init));
+        return;
+      end
+      last = closed_blocks[closed_blocks.size() - 1];
+      last.clear_after = 1;
+      last.clear_cov_init = int'(cfg.cov_init);
     endfunction
 
     function void row_taken(longint now);
@@ -874,10 +894,8 @@ package ellijay_model_pkg;
       if (b.overruns > 0)
         overrun = 1;
       drop_count = int'(min2(drop_count + b.overruns, 65535));
-      if (b.clear_after && closed_blocks.size() != 0)
-        closed_blocks[closed_blocks.size() - 1].clear_after = 1;
-      else if (b.clear_after)
-        clear_state();
+      if (b.clear_after)
+        pass_clear(b);
       return b;
     endfunction
 
@@ -923,8 +941,26 @@ package ellijay_model_pkg;
       return null;
     endfunction
 
-    function void clear_state();
-      state.initialize(int'(cfg.cov_init));
+    // A block that overtook an older one hands its clear to that one, because the sweep follows the
+    // write-back of both. Blocks accepted after the clear are younger and never take it.
+    function void pass_clear(ellijay_block b);
+      ellijay_block older;
+      older = null;
+      foreach (closed_blocks[i])
+        if (closed_blocks[i].ordinal < b.ordinal)
+          if (older == null || closed_blocks[i].ordinal > older.ordinal)
+            older = closed_blocks[i];
+      if (older == null) begin
+        clear_state(b.clear_cov_init);
+        return;
+      end
+      older.clear_after = 1;
+      older.clear_cov_init = b.clear_cov_init;
+    endfunction
+
+    // the sweep, and the counters zeroed after the drained blocks have completed
+    function void clear_state(int cov_init);
+      state.initialize(cov_init);
       drop_count = 0;
       subcarrier_count = 0;
       foreach (closed_blocks[i])

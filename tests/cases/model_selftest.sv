@@ -234,12 +234,250 @@ module model_selftest;
     expect_value("edge drops", b.dropped, 1);
   endtask
 
+  // llr and sample words that vary with the subcarrier, so that a block's rows depend on its state
+  function automatic logic [159:0] varied_llr(int n);
+    logic [159:0] word;
+    for (int b = 0; b < 32; b++)
+      word[5 * b +: 5] = 5'((n * 7 + b * 11) % 31 - 15);
+    return word;
+  endfunction
+
+  function automatic logic [255:0] varied_sample(int n);
+    return samples_of(1500 - 37 * (n % 50), 211, -900 + 53 * (n % 40), -170);
+  endfunction
+
+  // a symbol's first subcarriers: their samples, then their llrs
+  task automatic send_symbol(ellijay_model model, int count, int seed, ref longint now);
+    for (int n = 0; n < count; n++)
+      model.sample(n == 0, varied_sample(seed + n), now++);
+    for (int n = 0; n < count; n++)
+      model.llr(n == 0, varied_llr(seed + n), now++);
+  endtask
+
+  // the oldest closed block's rows, which the row port then takes
+  task automatic take_rows(ellijay_model model, string what, ref longint now, output ellijay_block b);
+    b = model.resolve(now, model.closed_blocks[0].block);
+    if (b == null) begin
+      $display("MISMATCH %s: %s", what, model.error_text);
+      failures++;
+      return;
+    end
+    for (int r = 0; r < 8; r++)
+      model.row_taken(now++);
+  endtask
+
+  // the same subcarriers applied to a separate state from the same configuration
+  task automatic apply_symbol(ellijay_state st, int count, int seed, config_t cfg);
+    for (int n = 0; n < count; n++)
+      st.subcarrier(n / BLOCK_SUBCARRIERS, varied_llr(seed + n), varied_sample(seed + n), 0,
+                    n % BLOCK_SUBCARRIERS == BLOCK_SUBCARRIERS - 1, cfg);
+  endtask
+
+  task automatic expect_rows(string what, ellijay_block b, ellijay_state st);
+    for (int r = 0; r < ANTENNAS; r++)
+      if (b.rows[r] !== st.row(b.block, r)) begin
+        $display("MISMATCH %s: block %0d antenna %0d got %h, want %h", what, b.block, r, b.rows[r], st.row(b.block, r));
+        failures++;
+        return;
+      end
+  endtask
+
+  // A clear written while block 1 is open: the block is taken to its twelfth llr and applied from
+  // its state before the clear, and the next visit starts from COV_INIT and zero means.
+  task automatic check_clear_open_block();
+    ellijay_model model;
+    ellijay_state earlier;
+    ellijay_state later;
+    ellijay_block b;
+    longint now;
+
+    model = new();
+    now = 100;
+    model.write_register(ADDR_COV_INIT, 32'h04000);
+    earlier = new(int'(model.cfg.cov_init));
+    earlier.initialize(int'(COV_INIT_RESET[19:0]));
+
+    send_symbol(model, 24, 0, now);
+    apply_symbol(earlier, 24, 0, model.cfg);
+    take_rows(model, "first visit of block 0", now, b);
+    take_rows(model, "first visit of block 1", now, b);
+
+    // llr_ready falls after block 1's twelfth llr
+    send_symbol(model, 24, 300, now);
+    apply_symbol(earlier, 24, 300, model.cfg);
+    model.clear_after_last_block();
+    take_rows(model, "block 0 before the clear", now, b);
+    if (b != null)
+      expect_rows("block 0 before the clear", b, earlier);
+    take_rows(model, "block 1 open at the clear", now, b);
+    if (b != null)
+      expect_rows("block 1 open at the clear", b, earlier);
+    expect_value("subcarriers after the clear", model.subcarrier_count, 0);
+
+    later = new(32'h04000);
+    send_symbol(model, 24, 600, now);
+    apply_symbol(later, 24, 600, model.cfg);
+    take_rows(model, "block 0 after the clear", now, b);
+    take_rows(model, "block 1 after the clear", now, b);
+    if (b != null)
+      expect_rows("block 1 after the clear", b, later);
+    expect_value("subcarriers after the next visit", model.subcarrier_count, 24);
+  endtask
+
+  // Block 1 overtakes block 0 under a clear, and the next symbol's blocks close before block 0's rows
+  // are seen: the clear still falls between the two symbols.
+  task automatic check_clear_overtaken();
+    ellijay_model model;
+    ellijay_state earlier;
+    ellijay_state later;
+    ellijay_block b;
+    longint now;
+
+    model = new();
+    now = 100;
+    earlier = new(int'(model.cfg.cov_init));
+    later = new(int'(model.cfg.cov_init));
+    send_symbol(model, 24, 0, now);
+    apply_symbol(earlier, 24, 0, model.cfg);
+    model.clear_after_last_block();
+    now += 2000;
+    send_symbol(model, 24, 900, now);
+    apply_symbol(later, 24, 900, model.cfg);
+
+    b = model.resolve(now, 1);
+    if (b == null) begin
+      $display("MISMATCH overtaking block: %s", model.error_text);
+      failures++;
+      return;
+    end
+    expect_rows("overtaking block", b, earlier);
+    for (int r = 0; r < 8; r++)
+      model.row_taken(now++);
+    take_rows(model, "overtaken block", now, b);
+    if (b != null)
+      expect_rows("overtaken block", b, earlier);
+    take_rows(model, "next symbol's block 0", now, b);
+    if (b != null)
+      expect_rows("next symbol's block 0", b, later);
+    take_rows(model, "next symbol's block 1", now, b);
+    if (b != null)
+      expect_rows("next symbol's block 1", b, later);
+  endtask
+
+  // Counters across a clear: a block drained under the clear with one subcarrier dropped is counted
+  // and then zeroed, OVERRUN stays, and only subcarriers accepted after the clear count.
+  task automatic check_clear_counters();
+    ellijay_model model;
+    ellijay_block b;
+    longint now;
+
+    model = new();
+    now = 100;
+
+    // drained block whose rows are seen after the fall
+    send_symbol(model, 12, 0, now);
+    model.clear_after_last_block();
+    expect_value("drained block waits for the clear", model.closed_blocks.size(), 1);
+    take_rows(model, "drained block", now, b);
+    expect_value("subcarriers after a drained block", model.subcarrier_count, 0);
+    expect_value("drops after a drained block", model.drop_count, 0);
+
+    // sample j + 113 arrived before the block's first llr, so that subcarrier is dropped
+    for (int n = 0; n < 114; n++)
+      model.sample(n == 0, varied_sample(n), now++);
+    now += 20;
+    for (int n = 0; n < 12; n++)
+      model.llr(n == 0, varied_llr(n), now++);
+    model.clear_after_last_block();
+
+    // the next block is accepted well after the sweep, while the drained block's rows still wait
+    now += 2000;
+    for (int n = 0; n < 12; n++)
+      model.sample(n == 0, varied_sample(n), now++);
+    for (int n = 0; n < 12; n++)
+      model.llr(n == 0, varied_llr(n), now++);
+    take_rows(model, "drained block with a drop", now, b);
+    if (b != null)
+      expect_value("drained block's drops", b.overruns, 1);
+    expect_value("drops after a dropped subcarrier", model.drop_count, 0);
+    expect_value("overrun kept by the clear", model.overrun, 1);
+    expect_value("subcarriers accepted after the clear", model.subcarrier_count, 12);
+    take_rows(model, "block after the clear", now, b);
+    expect_value("subcarriers after the next block", model.subcarrier_count, 12);
+    expect_value("drops after the next block", model.drop_count, 0);
+  endtask
+
+  // COV_INIT written between two clears: each sweep writes the value held before its clear, even
+  // when the rows of the block drained by the first are seen after the write
+  task automatic check_clear_cov_init();
+    ellijay_model model;
+    ellijay_state first;
+    ellijay_block b;
+    longint now;
+
+    model = new();
+    now = 100;
+    model.write_register(ADDR_COV_INIT, 32'h03000);
+    send_symbol(model, 12, 0, now);
+    model.clear_after_last_block();
+    model.write_register(ADDR_COV_INIT, 32'h09000);
+    take_rows(model, "block drained by the first clear", now, b);
+    expect_value("untouched block after the first clear", model.state.diag[50][0], 32'h03000);
+
+    first = new(32'h03000);
+    send_symbol(model, 24, 200, now);
+    apply_symbol(first, 24, 200, model.cfg);
+    take_rows(model, "block 0 between the clears", now, b);
+    take_rows(model, "block 1 between the clears", now, b);
+    if (b != null)
+      expect_rows("block 1 between the clears", b, first);
+
+    model.clear_after_last_block();
+    expect_value("untouched block after the second clear", model.state.diag[50][0], 32'h09000);
+    expect_value("visited block after the second clear", model.state.diag[1][2], 32'h09000);
+  endtask
+
+  // the revision switch, and the floor at S below 2^18 in revisions B and C only
+  task automatic check_revision();
+    ellijay_model model;
+    config_t cfg;
+    logic [159:0] confident;
+    string name;
+    bit floored;
+
+    name = "A";
+    void'($value$plusargs("revision=%s", name));
+    expect_value($sformatf("revision %s", name), revision() == name, 1);
+    floored = name == "B" || name == "C";
+    expect_value("revision_b", revision_b(), floored);
+    expect_value("revision_c", revision_c(), name == "C");
+
+    // 16QAM at full confidence on every layer, N0 and the covariance at 0: S = 616 << 8
+    model = new();
+    expect_value("model floor", model.floor_revision, floored);
+    cfg = model.cfg;
+    cfg.noise = '0;
+    cfg.cov_init = '0;
+    cfg.modulation = 8'h55;
+    model.state.initialize(0);
+    confident = {32{5'd15}};
+    model.state.subcarrier(9, confident, samples_of(100, 0, 100, 0), 0, 0, cfg);
+    expect_value("floor engaged", model.state.last_floor, floored);
+    expect_value("S before the reciprocal", model.state.last_s, floored ? 262143 : 157696);
+    expect_value("r", model.state.last_r, recip(floored ? 262143 : 157696));
+  endtask
+
   initial begin
     check_reciprocal();
     check_table();
     check_soft_symbols();
     check_subcarriers();
     check_stream();
+    check_clear_open_block();
+    check_clear_overtaken();
+    check_clear_counters();
+    check_clear_cov_init();
+    check_revision();
     if (failures != 0)
       $fatal(1, "MODEL SELFTEST FAIL (%0d)", failures);
     $display("MODEL SELFTEST PASS");
