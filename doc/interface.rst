@@ -63,8 +63,8 @@ for ready.
 * while the core is in reset, and until the initialization after it has finished
   (about 130 cycles after ``rst_n`` is released),
 * while 48 accepted subcarriers wait for the gain engine,
-* from the end of the open block after a clear command until the clear has
-  finished,
+* during a clear, from the end of the open block until the clear has finished
+  (Clear, below).
 
 Stream alignment
 ~~~~~~~~~~~~~~~~
@@ -150,7 +150,8 @@ Address  Name              Access  Reset       Fields
 =======  ================  ======  ==========  ===============================================================
 
 A clear or a core reset sets DROP_COUNT and SUBCARRIERS to 0. A clear keeps the
-other registers.
+other registers. The cycle at which a clear sets the counters is given under Clear,
+below.
 
 In revision B, FLOOR is set when the variance floor replaces S of a subcarrier that
 is not dropped, that is when S is below 2^18 (Ellijay-CE specification, Revision B).
@@ -170,8 +171,8 @@ Case                                                            Outcome
 ==============================================================  ===============================================================
 EVENTS read in the cycle an event sets the bit                  the read returns the old value, and the bit is set afterwards
 EVENTS write of 1 in the cycle the same event occurs            the event wins and the bit stays set
-register access during the initialization sweep or a clear      served normally. A write to CONTROL.CLEAR during a clear is
-                                                                ignored
+register access during the initialization sweep or a clear      served normally. A write to CONTROL.CLEAR while STATUS.BUSY
+                                                                is 1 is ignored (Clear, below)
 configuration write during traffic                              takes effect for subcarriers issued afterwards
 ``rst_n`` asserted during an access                             ``reg_ack`` is raised during the reset only for an access that
                                                                 the clk side completed before it, and once raised it stays
@@ -190,6 +191,128 @@ configuration write during traffic                              takes effect for
                                                                 ``llr_ready`` and ``row_valid`` fall in the cycle the reset
                                                                 reaches the top and stay low until the initialization ends
 ==============================================================  ===============================================================
+
+Clear
+~~~~~
+
+A write of 1 to CONTROL.CLEAR returns the filter state of every resource block to
+its initial state (covariance diagonal COV_INIT, off-diagonal and means zero)
+without a core reset. The clk side performs the write in one cycle between
+``reg_req`` rising and ``reg_ack`` rising, at no stated cycle relative to the LLR
+stream. A read of STATUS after the write returns BUSY 1 until the clear has
+finished. The clear runs in two steps:
+
+1. Drain. The top takes LLRs to the end of the open block and then holds
+   ``llr_ready`` low. It waits until every accepted subcarrier has been issued, its
+   block written back and 80 cycles have passed without a subcarrier sent to the
+   gain and the lanes. Rows keep leaving as in normal operation.
+2. Sweep. The gain writes COV_INIT into every covariance word and the lanes write
+   zero means, as after a core reset (about 130 cycles). DROP_COUNT and SUBCARRIERS
+   are set to 0 as the sweep starts. STATUS.BUSY returns to 0 when the sweep has
+   finished, and ``llr_ready`` rises in the next cycle.
+
+Rows in the row FIFO are kept, so a drained block's rows may leave during or after
+the sweep while ``row_ready`` is low. A block is open while the stream is aligned
+and the next subcarrier position in the symbol is not a multiple of 12.
+
+During the drain, ``llr_ready`` in cycle n + 1 follows from cycle n as below. Room
+means that fewer than 48 accepted subcarriers would wait, counting an LLR taken in
+cycle n. A block is open in cycle n if one is open once every LLR taken before
+cycle n has been placed.
+
+==========  ==============================================================================
+Revision    ``llr_ready`` in cycle n + 1 during the drain
+==========  ==============================================================================
+C           high if there is room and either a block is open and the LLR taken in cycle
+            n, if any, is not that block's twelfth or carries ``llr_first``, or no block
+            is open and an LLR is taken in cycle n
+A and B     high if there is room, a block is open and no LLR that is that block's twelfth
+            is taken in cycle n
+==========  ==============================================================================
+
+In revision C, therefore, an LLR taken while ``llr_ready`` is high that opens a
+block keeps ``llr_ready`` high to that block's twelfth LLR, and ``llr_ready`` falls in
+the cycle after the twelfth is taken. While 48 subcarriers wait it is low, and it
+rises again when they have room, to take the rest of the block. LLRs that open no
+block (those discarded while the stream is out of alignment, for example after an
+``llr_first`` whose symbol start was not counted) keep ``llr_ready`` high only while
+one is taken in every cycle. The drain does not end in a cycle in which an LLR is
+taken or a subcarrier is being launched, so discarded LLRs offered in every cycle
+hold the clear off until they pause.
+
+``llr_ready`` falls for the clear once and then stays low until the clear has
+finished. Only this fall shows at the ports on which side of the clear an LLR lies:
+an LLR taken before it belongs before the clear, and an LLR taken after
+``llr_ready`` rises again belongs after it. A fall inside a block while 48
+subcarriers wait is followed by a rise, so it is not the fall for the clear.
+
+The outcomes in revision C:
+
+================================================  ============================================================
+Case                                              Outcome
+================================================  ============================================================
+LLR taken while ``llr_ready`` is high that        the block is taken to its twelfth LLR unless 48 subcarriers
+opens a block (``llr_first`` at a symbol start,   wait, applied from its state before the clear, and its rows
+or a plain LLR at a block boundary)               are returned. The sweep follows its write-back
+LLR inside the open block                         taken, and the block ends as above
+LLR offered after ``llr_ready`` has fallen for    taken once ``llr_ready`` rises after the sweep, so its block
+the clear                                         starts from COV_INIT and zero means
+``llr_first`` that ends the open block early      MISMATCH is set and the open block is closed with dropped
+                                                  subcarriers. The ``llr_first`` opens block 0 of its symbol,
+                                                  which is taken to its twelfth LLR and applied before the
+                                                  sweep, like any block opened before the clear
+block whose last subcarrier waits for row         the drain waits until ``row_ready`` gives the credit, the
+credit when the clear is written                  subcarrier is issued and the block written back, and then
+                                                  for 80 cycles after its beat. Its rows come from its state
+                                                  before the clear, and every later visit of any block starts
+                                                  from COV_INIT and zero means
+clear while 48 subcarriers wait                   ``llr_ready`` is already low. With a block open it rises once
+                                                  fewer than 48 wait, takes the rest of the block and falls
+                                                  after its twelfth LLR. With none open it stays low until the
+                                                  clear has finished. The drain waits for every waiting
+                                                  subcarrier
+drained block with dropped subcarriers            each dropped subcarrier sets OVERRUN and is counted in
+                                                  DROP_COUNT when it is issued, and DROP_COUNT is then set to 0
+                                                  with SUBCARRIERS as the sweep starts. OVERRUN keeps its
+                                                  value, as do MISMATCH and FLOOR
+DROP_COUNT and SUBCARRIERS after the clear        every subcarrier accepted before the clear completes before
+                                                  the counters are set to 0, so both read 0 after the clear
+                                                  until subcarriers accepted after it complete. A read during
+                                                  the drain returns the counts so far
+COV_INIT written between two clears               the next sweep writes the new value. The sweep takes COV_INIT
+                                                  as the register holds it while the sweep runs, so a write
+                                                  while STATUS.BUSY is 1 may leave some blocks with the old
+                                                  value and others with the new one. Write COV_INIT before the
+                                                  CONTROL.CLEAR write
+CONTROL.CLEAR written during the drain or the     ignored, as is one written during the initialization sweep
+sweep                                             after a core reset. A clear that must take effect is written
+                                                  after STATUS.BUSY reads 0
+``rst_n`` during the drain or the sweep           the reset wins. Open blocks and the rows in the row FIFO are
+                                                  discarded, the clear is forgotten, every register returns to
+                                                  its reset value and the initialization sweep follows the
+                                                  release
+``reg_rst_n`` during a clear                      the clear goes on. A CONTROL write already passed to the clk
+                                                  side is performed
+================================================  ============================================================
+
+Revisions A and B give these outcomes except in two races (Ellijay-CE integration
+notes, Erratum of revisions A and B):
+
+* An LLR taken during the drain that opens a block makes ``llr_ready`` fall in the
+  next cycle. If the drain ends in the cycle the LLR is taken, because no block is
+  queued and nothing has been sent to the gain and the lanes for 79 cycles, that is
+  the fall for the clear. The LLR is then placed during the sweep and the block's
+  other eleven LLRs are taken after it, so the block starts from COV_INIT and zero
+  means. Otherwise ``llr_ready`` rises again after one cycle and the block is
+  completed before the sweep.
+* A block whose last subcarrier waits for row credit when the clear is written does
+  not hold the sweep once the credit comes. Its rows come from its state before the
+  clear, but its write-back lands over the sweep, so its next visit starts from that
+  state.
+
+In both races the block's subcarriers can complete after the counters are set to 0,
+so SUBCARRIERS can count them after the clear, and in the first DROP_COUNT can also
+count a dropped one among them.
 
 Resets
 ------
