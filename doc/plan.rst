@@ -677,6 +677,104 @@ INV         0 to 2    top     a polarity of the reset, data bit 2 or the read de
 Total       at most   10      10 allowed, and one spare flop
 ==========  ========  ======  ==================================================================================
 
+Revision C
+----------
+
+Revision C is the next stepping. It keeps the function of revision B and fixes the
+clear races of review row 17 (Design review), in which a clear loses or keeps the
+state of a block next to it. Like revision B it is a metal-only change from V1 up on
+revision A's placement and clock tree, made on top of revision B's layouts with the
+top's spare cells, proved against its own RTL patch in ``eco/`` and signed off under
+the same limits. The gain keeps its revision B change and the lanes stay as in
+revision A. The testbench and the reference model take it with ``+revision=C``, and
+the model treats it as revision B for the floor and FLOOR.
+
+The fault
+~~~~~~~~~
+
+The clear control in DRAIN decides that the input side has drained when no block
+is open, the LLR register is empty, no block is queued at the issue controller and
+``quiet`` is at least 79, where ``quiet`` counts cycles since the last beat. The
+next cycle is SWEEP, with the clear pulse to the partitions and the counters set to
+0. Two cases escape every input of this decision:
+
+1. An LLR taken in the decision cycle itself. It reaches the LLR register in the
+   next cycle, when SWEEP has already begun, and its block is placed during the
+   sweep. ``llr_ready`` falls with one LLR of the block taken.
+2. A block's last subcarrier that waits for row credit. When the credit comes the
+   issue controller removes the block from its queue at ``go``, and in the next
+   cycle the subcarrier stands in the launch register (``launch_valid``) with its
+   beat not yet sent. The decision then sees no block, an empty LLR register and a
+   long quiet count, so the sweep starts with the beat behind it and the block's
+   write-back lands over the sweep.
+
+The change
+~~~~~~~~~~
+
+Two terms change, both at the top. Let ``taken`` be ``llr_valid && llr_ready`` in
+cycle n, ``open`` be the block-open state once the LLR register's LLR has been
+placed (aligned, and subcarrier position 1 to 11 after it), and ``twelfth`` be that
+position equal to 11.
+
+1. The drain decision also requires that no LLR is taken in its own cycle and that
+   the launch register is empty::
+
+       drained = !block_open && !llr_busy && !taken && !launch_valid
+                 && blocks == 0 && quiet >= 79
+
+2. During DRAIN, ``llr_ready`` also stays high after an LLR is taken if that LLR
+   carries ``llr_first`` or if no block is open ahead of it, because it may open a
+   block. In revisions A and B ``open_after = open && !(taken && twelfth)``; in
+   revision C::
+
+       open_after = open ? !(taken && twelfth && !llr_first) : taken
+
+   and ``llr_ready`` in cycle n + 1 stays
+   ``accept_enable && room && (!clearing || open_after)``.
+
+An LLR taken while ``llr_ready`` is high that opens a block therefore keeps
+``llr_ready`` high to that block's twelfth LLR unless ``room`` fails, and the sweep
+waits until the block has been issued and written back. An ``llr_first`` that cuts
+the open block short opens block 0, which is completed in the same way. A last
+subcarrier that waits for credit holds the decision until 80 quiet cycles after its
+beat. LLRs that open no block keep ``llr_ready`` high only while one is taken in every
+cycle. The outcome of each case at the ports is given in the interface manual
+(Ellijay-CE interface, Clear).
+
+Spare budget
+~~~~~~~~~~~~
+
+The change uses at most 12 gates and 2 flops from the spare clusters ``spare_N_*``
+of the top's lattice nearest the clear control and the ``llr_ready`` register. It
+needs no flop, because every term is already held in a register of revision A. The
+gates as planned, from revision A's nets for ``taken``, ``taken && twelfth``,
+``open``, ``llr_first``, ``launch_valid`` and ``drained``:
+
+==========  ========  ==================================================================================
+Gates       Count     Use
+==========  ========  ==================================================================================
+NOR2        1         ``taken`` and ``launch_valid``, which gives the two new terms of the decision
+NAND2       1         that output with revision A's ``drained``
+INV         1         the NAND2 output, which replaces ``drained`` at the state register's input
+INV         1         ``llr_first``
+NAND2       1         ``taken && twelfth`` with the inverted ``llr_first``
+INV         1         ``open``
+AOI22       1         ``open`` with the NAND2 output, and the inverted ``open`` with ``taken``
+INV         1         that output, which replaces ``open_after`` in front of the ``llr_ready`` register
+BUF         0 to 2    repeaters on ``launch_valid`` or ``taken`` between the issue controller, the LLR
+                      input and the clear control
+INV         0 to 2    a polarity, or one of the terms above, that revision A holds in no net near the gates
+Total       8 to 12   12 allowed, and no flop of the 2 allowed
+==========  ========  ==================================================================================
+
+Both changes lie on paths from the LLR input pins (``llr_valid``, ``llr_first``) to
+registers, with 625 ps of input delay, and the new terms add two or three gate
+levels to each. The timing of the revised layout at SS measures them against the
+same port budget as revision A.
+
+Placement and the clock tree are frozen for revision C, and an XOR of its GDS with
+revision A's shows no change below V1.
+
 Floorplan
 ---------
 
