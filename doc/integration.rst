@@ -242,3 +242,47 @@ FLOOR status     EVENTS bit 2 is set when the floor engages and is cleared by
 ===============  ================================================================
 
 The ports, constraints and limits of both revisions are the same.
+
+Erratum of revisions A and B
+----------------------------
+
+In revisions A and B a CONTROL.CLEAR write next to an LLR that opens a block, or
+next to a block whose last subcarrier waits for row credit, loses or keeps that
+block's state (Design review, row 17). The clear control decides that the input
+side has drained without seeing an LLR taken in the cycle of the decision or a
+subcarrier that stands ready to be sent to the partitions, so the sweep can start
+with that block still to come. The fault appears under either condition:
+
+==================================================  ============================================================
+Condition                                           What is seen
+==================================================  ============================================================
+An LLR that opens a block (``llr_first``, or a      ``llr_ready`` falls with one LLR of the block taken. Its other
+plain LLR at a block boundary) is taken in the      eleven are taken after the sweep, and the block's rows come
+last cycle before ``llr_ready`` falls for the       from COV_INIT and zero means instead of its state before the
+clear, with the engine quiet for 79 cycles          clear
+A block's last subcarrier waits for row credit      once ``row_ready`` gives the credit the sweep starts, and the
+(``row_ready`` low, row FIFO full) when the clear   block's write-back lands over it. The block's next visit
+is written                                          starts from its state before the clear, and SUBCARRIERS
+                                                    counts the subcarrier after the clear
+==================================================  ============================================================
+
+Software avoids both by this sequence:
+
+1. Stop the LLRs at a block boundary: ``llr_valid`` low after a block's twelfth LLR,
+   before the CONTROL.CLEAR write.
+2. Keep ``row_ready`` high until the eighth row of the last block sent has been taken.
+3. Write CONTROL.CLEAR.
+4. Send LLRs again only after a read of STATUS returns BUSY 0.
+
+With no LLR offered, none can be taken in the cycle of the decision, and once the
+last block's eighth row has been taken no subcarrier waits for credit. Samples have
+no back-pressure, so the lead of at most 64 subcarriers (Samples and LLRs) must
+still hold while the LLRs stop. A clear is therefore best written while the FFT
+also sends nothing, and otherwise subcarriers may be dropped and counted.
+
+The run ``+test=clear_rule`` of the testbench follows this sequence. It passes on
+revision A and on revision B.
+
+Revision C is the stepping that carries the fix (Ellijay-CE specification,
+Revision C). Its outcomes are those of the Ellijay-CE interface (Clear), with no
+rule needed, and software that follows the sequence above runs unchanged on it.
