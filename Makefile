@@ -63,9 +63,13 @@ $(LEVELS:%=timing-%): timing-%: $(BUILD)/synth/%/synth.v
 	$(STA) flow/synth_timing.tcl > $(BUILD)/timing/$*/timing.log 2>&1 || { tail -20 $(BUILD)/timing/$*/timing.log; exit 1; }
 	@cat $(BUILD)/timing/$*/summary.txt
 
-# reference model against hand-worked values
+# reference model against hand-worked values, under each revision's switch
+MODEL_REVISIONS = A B C
 model:
-	$(SIM) model/ellijay_model_pkg.sv tests/cases/model_selftest.sv --top model_selftest
+	@for revision in $(MODEL_REVISIONS); do \
+	  echo "model self-test, revision $$revision"; \
+	  $(SIM) +revision=$$revision model/ellijay_model_pkg.sv tests/cases/model_selftest.sv --top model_selftest || exit 1; \
+	done
 
 # the reciprocal sweep's pattern family reaches every target S under every sign word; with only
 # its first 64 patterns it must fail
@@ -157,25 +161,39 @@ check-early-lane check-early-ellijay: check-early-%: $(BUILD)/synth/%/synth.v
 # floorplan and scan targets of the placed gain
 check-layout-gain: $(BUILD)/gain/3_place_global.odb
 
-# sign-off of every level of both revisions, partitions first, one at a
-# time; revision B is the metal-only change on revision A's routed levels,
-# and the lanes are the same in both; every level runs even after one fails,
-# and the target fails if any did; SIGNOFF_FLAGS=--record renews the recorded
-# figures and --release applies the release bars; the project's own checks
-# run on the same builds
-SIGNOFF_LEVELS = $(LEVELS) $(REVB_LEVELS:%=%_revb)
+# sign-off of every level of the three revisions; revision B is the
+# metal-only change on revision A's routed levels, revision C the one on
+# revision B's top, and the lanes are the same in all; two levels run at a
+# time, each top after the partitions whose reports its levels check reads;
+# every level runs even after one fails, and the target fails if any did;
+# SIGNOFF_FLAGS=--record renews the recorded figures and --release applies
+# the release bars; the project's own checks then run on the same builds
+SIGNOFF_LEVELS = $(LEVELS) gain_revb ellijay_revb ellijay_revc
+SIGNOFF_JOBS  ?= 2
 
-signoff: synth layout revb-synth revb-reference revb-layout
-	@mkdir -p $(BUILD)/signoff; failed=; for level in $(SIGNOFF_LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$level \
-	    > $(BUILD)/signoff/$$level.log 2>&1 || failed="$$failed $$level"; \
-	  tail -1 $(BUILD)/signoff/$$level.log; \
+.PHONY: $(SIGNOFF_LEVELS:%=signoff-level-%)
+
+signoff: synth layout revb-synth revb-reference revb-layout revc-synth revc-layout
+	@mkdir -p $(BUILD)/signoff
+	@rm -f $(SIGNOFF_LEVELS:%=$(BUILD)/signoff/%.status)
+	@$(MAKE) --no-print-directory -j$(SIGNOFF_JOBS) $(SIGNOFF_LEVELS:%=signoff-level-%)
+	@failed=; for level in $(SIGNOFF_LEVELS); do \
+	  [ "$$(cat $(BUILD)/signoff/$$level.status 2>/dev/null)" = 0 ] || failed="$$failed $$level"; \
 	done; \
 	for checks in $(OWN_CHECK_SETS); do \
 	  $(MAKE) --no-print-directory $$checks > $(BUILD)/signoff/$$checks.log 2>&1 || failed="$$failed $$checks"; \
 	  grep -E '^(PASS|FAIL)' $(BUILD)/signoff/$$checks.log; \
 	done; \
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi
+
+# one level, its exit status kept for the target above
+$(SIGNOFF_LEVELS:%=signoff-level-%): signoff-level-%:
+	@signoff run signoff/$*.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$* \
+	  > $(BUILD)/signoff/$*.log 2>&1; echo $$? > $(BUILD)/signoff/$*.status
+	@tail -1 $(BUILD)/signoff/$*.log
+
+signoff-level-ellijay: signoff-level-gain signoff-level-lane
+signoff-level-ellijay_revb signoff-level-ellijay_revc: signoff-level-gain_revb signoff-level-lane
 
 clean: clean-layout
 	rm -rf $(BUILD)/synth $(BUILD)/equivalence $(BUILD)/equivalence-*.log $(BUILD)/timing $(BUILD)/signoff $(BUILD)/check

@@ -10,7 +10,7 @@ KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "reg", "endm
 # spare cells of flow/spares.tcl: clusters spare_N_K and the floor group
 # spare_floor_N_K, each with its own tie spare_..._tie
 SPARE = re.compile(r"^spare_(floor_)?\d+_\d+$")
-LIMITS = {"floor": {"gates": 25, "flops": 0}, "status": {"gates": 10, "flops": 1}}
+LIMITS = {"floor": {"gates": 25, "flops": 0}, "status": {"gates": 10, "flops": 1}, "clear": {"gates": 12, "flops": 2}}
 
 
 def fail(message):
@@ -101,9 +101,11 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--gain", nargs=2, metavar=("A", "B"), required=True)
     parser.add_argument("--top", nargs=2, metavar=("A", "B"), required=True)
+    parser.add_argument("--clear", metavar="C", help="the top of revision C, counted against the top of revision B")
     args = parser.parse_args()
 
-    counts = {item: {"gates": 0, "flops": 0} for item in LIMITS}
+    items = [item for item in LIMITS if item != "clear" or args.clear]
+    counts = {item: {"gates": 0, "flops": 0} for item in items}
     rows = []
     for level, (before, after) in (("gain", args.gain), ("top", args.top)):
         cells_a, ports_a = read_netlist(before)
@@ -134,10 +136,34 @@ def main():
             counts[item][kind(master)] += 1
             rows.append((item, level, name, master))
 
+    # revision C keeps every spare that revision B took, on the same master,
+    # and counts the ones it takes besides
+    if args.clear:
+        cells_b, ports_b = read_netlist(args.top[1])
+        cells_c, ports_c = read_netlist(args.clear)
+        spares_b = {name for name in cells_b if SPARE.match(name)}
+        spares_c = {name for name in cells_c if SPARE.match(name)}
+        if spares_b != spares_c:
+            fail("the spare cells of %s and %s differ: %s" % (args.top[1], args.clear, sorted(spares_b ^ spares_c)[:5]))
+        used_b = used_spares(cells_b, ports_b)
+        used_c = used_spares(cells_c, ports_c)
+        dropped = sorted(set(used_b) - set(used_c))
+        if dropped:
+            fail("%s no longer uses the spares of revision B: %s" % (args.clear, ", ".join(dropped)))
+        for name in sorted(set(used_c) - set(used_b)):
+            master = used_c[name]
+            if cells_b[name][0] != master:
+                fail("%s is a %s in %s and a %s in %s" % (name, cells_b[name][0], args.top[1], master, args.clear))
+            counts["clear"][kind(master)] += 1
+            rows.append(("clear", "top", name, master))
+        if not counts["clear"]["gates"] and not counts["clear"]["flops"]:
+            fail("no spare cell is used in revision C")
+
     for item, level, name, master in rows:
         print("%-7s %-5s %-20s %s" % (item, level, name, master))
     failed = []
-    for item, limit in LIMITS.items():
+    for item in items:
+        limit = LIMITS[item]
         figures = counts[item]
         print("%s: %d gates of %d, %d flops of %d" % (
             item, figures["gates"], limit["gates"], figures["flops"], limit["flops"]))
@@ -148,8 +174,9 @@ def main():
         fail("no spare cell is used in revision B")
     if failed:
         fail("; ".join(failed))
-    print("PASS spare-count: floor %d gates, status bit %d flop and %d gates" % (
-        counts["floor"]["gates"], counts["status"]["flops"], counts["status"]["gates"]))
+    clear = ", clear %d gates and %d flops" % (counts["clear"]["gates"], counts["clear"]["flops"]) if args.clear else ""
+    print("PASS spare-count: floor %d gates, status bit %d flop and %d gates%s" % (
+        counts["floor"]["gates"], counts["status"]["flops"], counts["status"]["gates"], clear))
 
 
 if __name__ == "__main__":

@@ -6,11 +6,19 @@ HANDOFF_CORNERS   = slow typical fast
 HANDOFF_MODES     = func shift
 
 # layouts of each revision; revision B changes the gain and the top in metal
-# only, and the lane keeps the views of revision A
+# only, revision C the top again, and the lane keeps the views of revision A
 layouts_A         = $(BUILD)
 layouts_B         = $(BUILD)/revb
+layouts_C         = $(BUILD)/revc
 changed_levels_A  = $(HANDOFF_LEVELS)
 changed_levels_B  = gain ellijay
+changed_levels_C  = ellijay
+
+# a level that a revision keeps comes from the revision it was last changed in
+kept_from_B_gain  = A
+kept_from_B_lane  = A
+kept_from_C_gain  = B
+kept_from_C_lane  = A
 
 # the kit gives one set of extraction rules, so every corner's SPEF comes
 # from the same extraction
@@ -61,12 +69,13 @@ $(HANDOFF_ROOT)/rev$(1)/$(2)/$(2).gds: $(layouts_$(1))/$(2)/final.gds
 	cp $$< $$@
 endef
 
-# a level that the revision keeps, with revision A's views
+# a level that the revision keeps, with the views of the revision that last
+# changed it
 define handoff_kept_rules
-$(call handoff_views,$(1),$(2)): $(HANDOFF_ROOT)/rev$(1)/$(2)/%: $(HANDOFF_ROOT)/revA/$(2)/%
+$(call handoff_views,$(1),$(2)): $(HANDOFF_ROOT)/rev$(1)/$(2)/%: $(HANDOFF_ROOT)/rev$(kept_from_$(1)_$(2))/$(2)/%
 	@mkdir -p $$(@D)
 	cp $$< $$@
 endef
 
-$(foreach revision,A B,$(foreach level,$(HANDOFF_LEVELS),$(eval $(call \
+$(foreach revision,A B C,$(foreach level,$(HANDOFF_LEVELS),$(eval $(call \
   $(if $(filter $(level),$(changed_levels_$(revision))),handoff_level_rules,handoff_kept_rules),$(revision),$(level)))))
