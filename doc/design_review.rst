@@ -8,12 +8,19 @@ constraints already handle. Rows 1 to 10 come from the first review. Rows 11 to 
 are a second set of cases, settled as the specification now stands. Row 16 comes
 from the mutants that the release 1.0 bench left alive. Row 17 comes from a property
 proof of the top's control made while answering the remaining mutants, and is the
-only row whose fault stands in the frozen RTL. Sections named
-in the fix column are those of the Ellijay-CE specification.
+only row whose fault stands in the frozen RTL.
 
-The last column says what was run and at which commit. Bench runs carry their
-names in the top-level testbench. Revision B's runs are those of its own sign-off
-configurations and checks.
+Rows 18 to 21 come from a review of the planned change for revision C, made before
+its RTL patch was written. The reviewer wrote none of the patch and had only the
+specification's clear and issue sections, the interface manual's clear rows and the
+planned change. Row 18 was fixed in the change itself, row 19 is not a fault, and
+rows 20 and 21 are stated in the interface manual (Ellijay-CE interface, Clear).
+Sections named in the fix column are those of the Ellijay-CE specification unless
+another document is named.
+
+The last column says what was run and at which commit, and for rows 18 to 21 the
+test that covers the row. Bench runs carry their names in the top-level testbench.
+Revision B's runs are those of its own sign-off configurations and checks.
 
 .. list-table::
    :header-rows: 1
@@ -238,7 +245,8 @@ configurations and checks.
      - High
      - Open. The specification already requires both outcomes (Initialization and
        clear, Issue rules). The RTL is frozen, so the fault stands in revision A and
-       revision B, and the fix belongs to the next stepping.
+       revision B, and the fix belongs to the next stepping. Revision C carries the
+       fix (Revision C), and the fault stays open in revisions A and B.
      - Fails on both revisions at seed 1 and seeds 2 to 6: ``clear_race`` with
        ``+sweep=first`` and ``+sweep=plain`` at offset -1, and ``+sweep=credit`` at
        offsets -10 to 300 (51 of 57). The three failing runs are kept as cases in
@@ -246,3 +254,45 @@ configurations and checks.
        still fails with its expected message. The listed runs do not meet the race.
        The proof is beat_ready (Surviving mutants and their answers, in runs), the
        runs are in Clear races at the ports, in runs.
+   * - 18
+     - In the planned change an LLR taken during the drain with no block open kept
+       ``llr_ready`` high in the next cycle, whatever the LLR. LLRs discarded back to
+       back, from a stream out of alignment or a symbol whose start was not counted,
+       would therefore keep ``llr_ready`` high and hold the clear off for as long as
+       they came.
+     - High
+     - Fixed in the change before the patch was written. Such an LLR keeps
+       ``llr_ready`` high only if it carries ``llr_first`` or comes at a block
+       boundary of the stream aligned once the LLR register's LLR is placed. No gate
+       was added (Revision C).
+     - ``clear_race`` on revision C, its case with a stream out of alignment sent
+       back to back across a clear.
+   * - 19
+     - The review took the drain's quiet count to start at the partition pins. The
+       cycles between the launch register and the pins would then go unseen, so row
+       credit arriving two or three cycles before the decision would let the sweep
+       start ahead of the beat.
+     - Not a fault
+     - No change. The quiet count restarts on the launch register itself and on
+       every beat stage, so with the launch register in the decision no cycle is
+       unseen.
+     - ``clear_race`` on revision C, whose credit sweep releases ``row_ready`` at
+       every offset from -16 to 16 cycles around the clear, and the proof
+       beat_ready on revision C (no beat reaches a partition that is not ready).
+   * - 20
+     - An ``llr_first`` in place of a block's twelfth LLR, whose symbol start was not
+       counted, keeps ``llr_ready`` high for one cycle after the block has ended.
+       One more LLR is taken and discarded, as after a cut at positions 1 to 10.
+     - Low
+     - The interface manual gives it as the outcome (Ellijay-CE interface, Clear). An
+       exact fix costs more gates than the budget allows.
+     - ``clear_race`` on revision C, its case of an ``llr_first`` in the twelfth
+       place.
+   * - 21
+     - Symbols shorter than twelve LLRs, each with its own pending start, open block
+       0 again and again and hold the drain off while they come. This predates
+       revision C, and such a stream lies outside the interface manual, where every
+       symbol has 1,272 LLRs.
+     - Low
+     - Noted in the interface manual (Ellijay-CE interface, Clear).
+     - None.
