@@ -172,7 +172,8 @@ Case                                                            Outcome
 EVENTS read in the cycle an event sets the bit                  the read returns the old value, and the bit is set afterwards
 EVENTS write of 1 in the cycle the same event occurs            the event wins and the bit stays set
 register access during the initialization sweep or a clear      served normally. A write to CONTROL.CLEAR while STATUS.BUSY
-                                                                is 1 is ignored (Clear, below)
+                                                                is 1 is ignored, except in the last cycle of a sweep (Clear,
+                                                                below)
 configuration write during traffic                              takes effect for subcarriers issued afterwards
 ``rst_n`` asserted during an access                             ``reg_ack`` is raised during the reset only for an access that
                                                                 the clk side completed before it, and once raised it stays
@@ -218,14 +219,15 @@ and the next subcarrier position in the symbol is not a multiple of 12.
 During the drain, ``llr_ready`` in cycle n + 1 follows from cycle n as below. Room
 means that fewer than 48 accepted subcarriers would wait, counting an LLR taken in
 cycle n. A block is open in cycle n if one is open once every LLR taken before
-cycle n has been placed.
+cycle n has been placed, and an LLR taken in cycle n comes at a block boundary if
+the stream is then aligned and the next position is a multiple of 12.
 
 ==========  ==============================================================================
 Revision    ``llr_ready`` in cycle n + 1 during the drain
 ==========  ==============================================================================
-C           high if there is room and either a block is open and the LLR taken in cycle
-            n, if any, is not that block's twelfth or carries ``llr_first``, or no block
-            is open and an LLR is taken in cycle n
+C           high if there is room and either a block is open and no LLR taken in cycle n
+            is its twelfth without ``llr_first``, or the LLR taken in cycle n carries
+            ``llr_first`` or comes at a block boundary
 A and B     high if there is room, a block is open and no LLR that is that block's twelfth
             is taken in cycle n
 ==========  ==============================================================================
@@ -233,12 +235,10 @@ A and B     high if there is room, a block is open and no LLR that is that block
 In revision C, therefore, an LLR taken while ``llr_ready`` is high that opens a
 block keeps ``llr_ready`` high to that block's twelfth LLR, and ``llr_ready`` falls in
 the cycle after the twelfth is taken. While 48 subcarriers wait it is low, and it
-rises again when they have room, to take the rest of the block. LLRs that open no
-block (those discarded while the stream is out of alignment, for example after an
-``llr_first`` whose symbol start was not counted) keep ``llr_ready`` high only while
-one is taken in every cycle. The drain does not end in a cycle in which an LLR is
-taken or a subcarrier is being launched, so discarded LLRs offered in every cycle
-hold the clear off until they pause.
+rises again when they have room, to take the rest of the block. An LLR taken that
+opens no block lets ``llr_ready`` fall in the next cycle, or in the cycle after if
+it carries ``llr_first``. The drain does not end in a cycle in which an LLR is
+taken, so every LLR taken before the fall is placed before the sweep.
 
 ``llr_ready`` falls for the clear once and then stays low until the clear has
 finished. Only this fall shows at the ports on which side of the clear an LLR lies:
@@ -261,24 +261,37 @@ the clear                                         starts from COV_INIT and zero 
                                                   subcarriers. The ``llr_first`` opens block 0 of its symbol,
                                                   which is taken to its twelfth LLR and applied before the
                                                   sweep, like any block opened before the clear
+``llr_first`` whose symbol start was not counted  MISMATCH is set if the stream was aligned, and an open block
+                                                  is closed with dropped subcarriers. ``llr_ready`` stays high
+                                                  for one more cycle, so one more LLR can be taken and is
+                                                  discarded, and then falls for the clear. This holds for an
+                                                  ``llr_first`` in place of the twelfth LLR too
+LLRs offered back to back while the stream is     discarded. ``llr_ready`` falls as the first of them is
+out of alignment                                  placed, so they do not hold the clear off
 block whose last subcarrier waits for row         the drain waits until ``row_ready`` gives the credit, the
 credit when the clear is written                  subcarrier is issued and the block written back, and then
                                                   for 80 cycles after its beat. Its rows come from its state
                                                   before the clear, and every later visit of any block starts
-                                                  from COV_INIT and zero means
+                                                  from COV_INIT and zero means. A ``row_ready`` held low
+                                                  therefore holds the clear off for as long as it is low
 clear while 48 subcarriers wait                   ``llr_ready`` is already low. With a block open it rises once
                                                   fewer than 48 wait, takes the rest of the block and falls
                                                   after its twelfth LLR. With none open it stays low until the
                                                   clear has finished. The drain waits for every waiting
                                                   subcarrier
-drained block with dropped subcarriers            each dropped subcarrier sets OVERRUN and is counted in
-                                                  DROP_COUNT when it is issued, and DROP_COUNT is then set to 0
+drained block with dropped subcarriers            each dropped subcarrier, those that close a block cut short
+                                                  included, sets OVERRUN and is counted in DROP_COUNT when it
+                                                  is issued, and DROP_COUNT is then set to 0
                                                   with SUBCARRIERS as the sweep starts. OVERRUN keeps its
                                                   value, as do MISMATCH and FLOOR
 DROP_COUNT and SUBCARRIERS after the clear        every subcarrier accepted before the clear completes before
                                                   the counters are set to 0, so both read 0 after the clear
                                                   until subcarriers accepted after it complete. A read during
-                                                  the drain returns the counts so far
+                                                  the drain returns the counts so far, and one performed in the
+                                                  cycle they are set to 0 returns either the old value or 0
+stream alignment across the clear                 kept. A clear leaves the alignment, the sample numbering and
+                                                  a pending symbol start as they are, so STATUS.ALIGNED keeps
+                                                  its value and the stream goes on after the sweep
 COV_INIT written between two clears               the next sweep writes the new value. The sweep takes COV_INIT
                                                   as the register holds it while the sweep runs, so a write
                                                   while STATUS.BUSY is 1 may leave some blocks with the old
@@ -286,7 +299,10 @@ COV_INIT written between two clears               the next sweep writes the new 
                                                   CONTROL.CLEAR write
 CONTROL.CLEAR written during the drain or the     ignored, as is one written during the initialization sweep
 sweep                                             after a core reset. A clear that must take effect is written
-                                                  after STATUS.BUSY reads 0
+                                                  after STATUS.BUSY reads 0. A write performed in the last
+                                                  cycle of the sweep starts a new clear, so STATUS.BUSY may read
+                                                  0 for one cycle between the two, and ``llr_ready`` is high
+                                                  for one cycle, as at the start of any clear
 ``rst_n`` during the drain or the sweep           the reset wins. Open blocks and the rows in the row FIFO are
                                                   discarded, the clear is forgotten, every register returns to
                                                   its reset value and the initialization sweep follows the
@@ -312,7 +328,15 @@ notes, Erratum of revisions A and B):
 
 In both races the block's subcarriers can complete after the counters are set to 0,
 so SUBCARRIERS can count them after the clear, and in the first DROP_COUNT can also
-count a dropped one among them.
+count a dropped one among them. Revisions A and B also differ around an
+``llr_first`` in the drain. After one whose symbol start was not counted,
+``llr_ready`` stays high for one more cycle only if it cuts the open block before
+its twelfth place. One in the twelfth place whose start was counted makes
+``llr_ready`` fall for one cycle inside block 0.
+
+Symbols shorter than twelve LLRs lie outside this interface. Note that each one
+whose start was counted opens block 0 again, so in every revision a stream of them
+can hold the drain off for as long as it lasts.
 
 Resets
 ------
