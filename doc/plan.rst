@@ -694,9 +694,11 @@ The fault
 
 The clear control in DRAIN decides that the input side has drained when no block
 is open, the LLR register is empty, no block is queued at the issue controller and
-``quiet`` is at least 79, where ``quiet`` counts cycles since the last beat. The
-next cycle is SWEEP, with the clear pulse to the partitions and the counters set to
-0. Two cases escape every input of this decision:
+``quiet`` is at least 79. ``quiet`` is a counter that restarts in every cycle in
+which the launch register, a beat stage or the issue register holds a subcarrier,
+so it shows a launch only from the next cycle. The next cycle is SWEEP, with the
+clear pulse to the partitions and the counters set to 0. Two cases escape every
+input of this decision:
 
 1. An LLR taken in the decision cycle itself. It reaches the LLR register in the
    next cycle, when SWEEP has already begun, and its block is placed during the
@@ -711,23 +713,27 @@ next cycle is SWEEP, with the clear pulse to the partitions and the counters set
 The change
 ~~~~~~~~~~
 
-Two terms change, both at the top. Let ``taken`` be ``llr_valid && llr_ready`` in
-cycle n, ``open`` be the block-open state once the LLR register's LLR has been
-placed (aligned, and subcarrier position 1 to 11 after it), and ``twelfth`` be that
-position equal to 11.
+Two terms change, both at the top. In cycle n let ``accept`` be
+``llr_valid && llr_ready``, the LLR taken (``llr_accept`` at the clear control), and
+let ``aligned_next`` and ``sub_next`` be the alignment and the subcarrier position
+once the LLR register's LLR has been placed.
+A block is then open when ``aligned_next`` is set and ``sub_next`` is not 0, and the
+stream is at a block boundary when ``aligned_next`` is set and ``sub_next`` is 0.
 
 1. The drain decision also requires that no LLR is taken in its own cycle and that
-   the launch register is empty::
+   the launch register is empty. Neither shows in another input of the decision in
+   that cycle. From the next cycle the LLR register holds the LLR, and ``quiet``
+   restarts in every cycle from the launch to the partition pins::
 
-       drained = !block_open && !llr_busy && !taken && !launch_valid
+       drained = !block_open && !llr_busy && !llr_accept && !launch_valid
                  && blocks == 0 && quiet >= 79
 
-2. During DRAIN, ``llr_ready`` also stays high after an LLR is taken if that LLR
-   carries ``llr_first`` or if no block is open ahead of it, because it may open a
-   block. In revisions A and B ``open_after = open && !(taken && twelfth)``; in
-   revision C::
+2. During DRAIN, ``llr_ready`` also stays high after an LLR is taken that may open
+   a block, that is one that carries ``llr_first`` or comes at a block boundary. The
+   term of revisions A and B stays as the first half::
 
-       open_after = open ? !(taken && twelfth && !llr_first) : taken
+       open_after = (aligned_next && sub_next != 0 && !(accept && sub_next == 11))
+                    || (accept && (llr_first || (aligned_next && sub_next == 0)))
 
    and ``llr_ready`` in cycle n + 1 stays
    ``accept_enable && room && (!clearing || open_after)``.
@@ -737,40 +743,45 @@ An LLR taken while ``llr_ready`` is high that opens a block therefore keeps
 waits until the block has been issued and written back. An ``llr_first`` that cuts
 the open block short opens block 0, which is completed in the same way. A last
 subcarrier that waits for credit holds the decision until 80 quiet cycles after its
-beat. LLRs that open no block keep ``llr_ready`` high only while one is taken in every
-cycle. The outcome of each case at the ports is given in the interface manual
-(Ellijay-CE interface, Clear).
+beat. An LLR that opens no block lets ``llr_ready`` fall in the next cycle, or one
+cycle later if it carries ``llr_first``, so LLRs discarded back to back cannot hold
+the clear off (review row 18, Design review). The outcome of each case at the ports
+is given in the interface manual (Ellijay-CE interface, Clear).
 
 Spare budget
 ~~~~~~~~~~~~
 
-The change uses at most 12 gates and 2 flops from the spare clusters ``spare_N_*``
-of the top's lattice nearest the clear control and the ``llr_ready`` register. It
-needs no flop, because every term is already held in a register of revision A. The
-gates as planned, from revision A's nets for ``taken``, ``taken && twelfth``,
-``open``, ``llr_first``, ``launch_valid`` and ``drained``:
+The change may use 12 gates and 2 flops from the spare clusters ``spare_N_*`` of the
+top's lattice nearest the clear control and the ``llr_ready`` register. As built it
+uses 11 gates and no flop, because every term is already held in a register of
+revision A. The gates take revision A's nets for the inverted ``accept`` (the NAND2
+of ``llr_ready`` and ``llr_valid``), the inverted ``launch_valid``, the inverted
+drain decision, the inverted next alignment, the four bits of the next subcarrier
+position, ``llr_first`` and ``open_after``:
 
 ==========  ========  ==================================================================================
 Gates       Count     Use
 ==========  ========  ==================================================================================
-NOR2        1         ``taken`` and ``launch_valid``, which gives the two new terms of the decision
-NAND2       1         that output with revision A's ``drained``
-INV         1         the NAND2 output, which replaces ``drained`` at the state register's input
-INV         1         ``llr_first``
-NAND2       1         ``taken && twelfth`` with the inverted ``llr_first``
-INV         1         ``open``
-AOI22       1         ``open`` with the NAND2 output, and the inverted ``open`` with ``taken``
-INV         1         that output, which replaces ``open_after`` in front of the ``llr_ready`` register
-BUF         0 to 2    repeaters on ``launch_valid`` or ``taken`` between the issue controller, the LLR
-                      input and the clear control
-INV         0 to 2    a polarity, or one of the terms above, that revision A holds in no net near the gates
-Total       8 to 12   12 allowed, and no flop of the 2 allowed
+NAND2       1         the inverted ``accept`` and the inverted ``launch_valid``, which gives busy
+NOR2        1         revision A's inverted drain decision and busy, which gives the new decision
+INV         1         that output, which replaces the inverted decision at its two loads, the NOR2 in front
+                      of the clear pulse flops and the state logic
+NOR2        2         bits 0 and 1, and bits 2 and 3, of the next subcarrier position
+NAND2       1         those two outputs, which gives a position other than 0
+NOR2        1         that output and the inverted next alignment, which gives the block boundary
+INV         1         the inverted ``accept``, which gives ``accept``
+AOI22       1         ``accept`` with ``llr_first``, and ``accept`` with the block boundary
+INV         1         revision A's ``open_after``
+NAND2       1         that output with the AOI22 output, which replaces ``open_after`` at the OA331 in
+                      front of the ``llr_ready`` register
+Total       11        3 NAND2, 4 NOR2, 3 INV and 1 AOI22, of 12 allowed, and no flop of the 2 allowed
 ==========  ========  ==================================================================================
 
 Both changes lie on paths from the LLR input pins (``llr_valid``, ``llr_first``) to
-registers, with 625 ps of input delay, and the new terms add two or three gate
-levels to each. The timing of the revised layout at SS measures them against the
-same port budget as revision A.
+registers, with 625 ps of input delay, and the new gates add two or three levels to
+each. The timing of the revised layout at SS measures them against the same port
+budget as revision A. The figures of the routed change are in the revision C record
+(Revision C, in runs).
 
 Placement and the clock tree are frozen for revision C, and an XOR of its GDS with
 revision A's shows no change below V1.
