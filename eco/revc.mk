@@ -2,7 +2,7 @@ REVC         = $(BUILD)/revc
 REVC_SOURCE  = $(REVC)/src
 REVC_PATCHES = $(REVB_PATCHES) eco/clear.patch
 
-.PHONY: revc-source revc-synth revc-layout equivalence-revc check-bench-ellijay_revc
+.PHONY: revc-source revc-synth revc-layout equivalence-revc equivalence-revc-synth check-bench-ellijay_revc
 
 # patched copy of the RTL, revision B's patches first
 revc-source: $(REVC_SOURCE)/.patched
@@ -50,6 +50,15 @@ $(REVC)/ellijay/final.gds: $(REVC)/ellijay/final.def flow/gds.py $(call eco_gds_
 	@klayout -zz -rd design=ellijay -rd def_file=$(REVC)/ellijay/final.def -rd out=$@ \
 	  -rd lyt=$(ECO_LYT) -rd lefs="$(call eco_gds_lefs,ellijay)" -rd gds_files="$(call eco_gds_files,ellijay)" \
 	  -rd allow_empty='fake.*' -r flow/gds.py > $(REVC)/ellijay/gds.log 2>&1 || { tail -20 $(REVC)/ellijay/gds.log; exit 1; }
+
+# the patched top's synthesis against its RTL; the sign-off's equiv check
+# then proves the routed top against this netlist
+equivalence-revc-synth: $(REVC)/synth/ellijay/synth.v $(REVC_SOURCE)/.patched
+	@echo "equivalence of ellijay's synthesis, revision C"
+	@TOP=ellijay OUT=$(REVC)/synth/ellijay/equivalence NETLIST=$< STAGES=$(REVC)/synth/ellijay/stages \
+	SOURCES="$(call design_files,ellijay_revc)" BLACKBOXES="$(BLACKBOXES_ellijay)" CLOCKS="$(CLOCKS_ellijay)" \
+	LIBERTY="$(LIBERTY_SS)" MACRO_LIBERTY="$(MACRO_LIBERTY)" THREADS=$(THREADS) \
+	$(EQUIVALENCE) > $(REVC)/synth/ellijay/equivalence.log 2>&1 || { tail -20 $(REVC)/synth/ellijay/equivalence.log; exit 1; }
 
 # the routed top against the patched RTL, with the scan outputs taken off both
 equivalence-revc: $(REVC)/ellijay/final.v $(REVC)/synth/ellijay/synth.v
