@@ -23,6 +23,7 @@ module ellijay_tb;
   localparam int INIT_LATEST = RELEASE_STAGES + SWEEP_CYCLES + READY_STAGES;
   localparam int CLEAR_LATEST = SWEEP_CYCLES + READY_STAGES;
   localparam int CLEAR_QUIET = 80;
+  localparam int CLEAR_LLR_WINDOW = 4;
 
   // a request performed again after rst_n: five edges of reset distribution, two cycles
   // for the access and the acknowledge's crossing, so no sooner than this after the release
@@ -42,6 +43,10 @@ module ellijay_tb;
   localparam int RACE_CREDIT_LATE = 300;
   localparam int RACE_DRAIN_LIMIT = 20_000;
   localparam int RACE_ATTEMPTS = 3;
+  localparam int RACE_CREDIT_LISTED [16] = '{-16, -13, -12, -11, -10, -9, -8, -7, -4, 0, 8, 16, 48, 104, 200, 300};
+  localparam int RACE_LISTED_EARLIEST = -4;
+  localparam int RACE_LISTED_LATEST = 3;
+  localparam int RULE_OFFSETS [10] = '{0, 1, 2, 3, 5, 8, 13, 21, 40, 80};
 
   // clocks and resets
   real clk_period;
@@ -104,7 +109,9 @@ module ellijay_tb;
 
   // run state
   string test_name;
+  string revision;
   bit revision_b;
+  bit revision_c;
   int seed;
   int errors;
   bit verbose;
@@ -200,7 +207,15 @@ module ellijay_tb;
   longint clear_low_since;
   bit clear_seen_low;
   bit clear_idle;
+  bit clear_llr_late;
   longint close_until;
+  bit init_clear_allowed;
+  longint init_clear_until;
+  longint clear_write_waiting;
+  longint clear_write_count;
+  int clear_last_ordinal;
+  longint counter_slack_subcarriers;
+  int counter_slack_drops;
   longint reg_reset_edge;
   bit reg_in_reset;
 
@@ -239,7 +254,10 @@ module ellijay_tb;
     verbose = $test$plusargs("verbose");
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("period_ns=%f", clk_period));
-    revision_b = ellijay_model_pkg::revision_b();
+    revision = "A";
+    void'($value$plusargs("revision=%s", revision));
+    revision_c = (revision == "C");
+    revision_b = ellijay_model_pkg::revision_b() || revision_c;
     reg_half_period = 5.001;
     void'($urandom(seed));
 
@@ -260,19 +278,7 @@ module ellijay_tb;
     scan_en = 1'b0;
     scan_in = '0;
     live = 0;
-    junk_inputs = 0;
-    register_junk = 0;
-    sample_hold = 0;
-    sample_gap = 15;
-    sample_gap_max = 0;
-    next_gap = 15;
-    lead_limit = 64;
-    llr_delay = 8;
-    llr_gap_percent = 0;
-    row_ready_mode = 0;
-    row_ready_percent = 50;
-    row_stretch = 0;
-    row_ready_level = 1;
+    traffic_defaults();
     samples_generated = 0;
     last_sample_cycle = 0;
     last_llr_serial = -1;
@@ -288,14 +294,21 @@ module ellijay_tb;
     clear_low_since = -1;
     clear_seen_low = 0;
     clear_idle = 0;
+    clear_llr_late = 0;
     close_until = -1;
+    init_clear_allowed = 0;
+    init_clear_until = -1;
+    clear_write_waiting = 0;
+    clear_write_count = 0;
+    clear_last_ordinal = -1;
+    counter_slack_subcarriers = 0;
+    counter_slack_drops = 0;
     reg_reset_edge = -1;
     reg_in_reset = 0;
     llr_accepted = 0;
     llr_accepted_at = -1;
     first_accepted_at = -1;
     last_llr_block_end = 1;
-    ready_checks = 1;
     ready_low_run = 0;
     row_group = null;
     row_group_open = 0;
@@ -309,6 +322,24 @@ module ellijay_tb;
     model = new();
     source = new(0);
   end
+
+  // traffic controls as a test finds them
+  function automatic void traffic_defaults();
+    junk_inputs = 0;
+    register_junk = 0;
+    sample_hold = 0;
+    sample_gap = 15;
+    sample_gap_max = 0;
+    next_gap = 15;
+    lead_limit = 64;
+    llr_delay = 8;
+    llr_gap_percent = 0;
+    row_ready_mode = 0;
+    row_ready_percent = 50;
+    row_stretch = 0;
+    row_ready_level = 1;
+    ready_checks = 1;
+  endfunction
 
   // stimulus
   function automatic void push_subcarrier(bit with_sample, bit with_llr, bit marked = 1, bit tied = 1);
@@ -426,6 +457,9 @@ module ellijay_tb;
     row_pending = 0;
     clear_pending = 0;
     close_until = -1;
+    clear_last_ordinal = -1;
+    counter_slack_subcarriers = 0;
+    counter_slack_drops = 0;
     last_llr_block_end = 1;
     source.set_modulation(8'h00);
   endtask
@@ -459,6 +493,8 @@ module ellijay_tb;
       if (verbose)
         $display("cycle %0d: first row of block %0d seen (antenna %0d), %0d closed blocks left", cycle, row_block,
                  row_antenna, model.closed_blocks.size());
+      if (row_group != null && clear_pending && (!clear_seen_low || row_group.ordinal <= clear_last_ordinal))
+        counter_slack_drops += row_group.overruns;
       if (row_group == null) begin
         fail($sformatf("row of block %0d: %s", row_block, model.error_text));
         model.error_text = "";
@@ -610,14 +646,25 @@ module ellijay_tb;
         if (cycle - core_release_cycle < INIT_MINIMUM)
           fail($sformatf("llr_ready rose %0d cycles after rst_n, before the memories were initialized",
                          cycle - core_release_cycle));
-        if (cycle - core_release_cycle > INIT_LATEST)
+        // a clear done in the initialization may run after it
+        if (init_clear_allowed && cycle - core_release_cycle > INIT_LATEST) begin
+          if (cycle - core_release_cycle > INIT_LATEST + CLEAR_QUIET + CLEAR_LATEST)
+            fail($sformatf("llr_ready rose %0d cycles after rst_n with a clear done in the initialization",
+                           cycle - core_release_cycle));
+          clear_low_since = core_release_cycle + 1;
+        end else if (cycle - core_release_cycle > INIT_LATEST)
           fail($sformatf("llr_ready rose %0d cycles after rst_n, %0d after the sweep could have ended",
                          cycle - core_release_cycle, cycle - core_release_cycle - INIT_LATEST));
+        init_clear_until = cycle + 4;
       end else if (cycle - core_release_cycle > INIT_LIMIT) begin
         fail("llr_ready did not rise after reset");
         init_pending = 0;
       end
       return;
+    end
+    if (init_clear_allowed && !clear_pending && llr_ready === 1'b0 && cycle <= init_clear_until) begin
+      start_clear();
+      clear_started = cycle - 1;
     end
     if (clear_pending) begin
       track_clear();
@@ -643,6 +690,9 @@ module ellijay_tb;
   task automatic track_clear();
     if (!clear_seen_low) begin
       if (llr_ready === 1'b0 && cycle > clear_started) begin
+        // an open block may still close with drops after an llr_first, or wait for room
+        if (model.block_open() && (cycle <= close_until || model.possibly_waiting() >= LLR_WAIT_LIMIT))
+          return;
         clear_seen_low = 1;
         clear_low_since = cycle;
         if (verbose)
@@ -650,6 +700,9 @@ module ellijay_tb;
         if (!last_llr_block_end)
           fail("llr_ready fell for a clear inside a block");
         clear_idle = engine_quiet(CLEAR_QUIET);
+        clear_llr_late = (llr_accepted_at > cycle - CLEAR_LLR_WINDOW);
+        clear_last_ordinal = model.block_ordinal - 1;
+        counter_slack_subcarriers = clear_write_waiting + (model.subcarrier_count - clear_write_count);
         model.clear_after_last_block();
       end
       return;
@@ -658,7 +711,9 @@ module ellijay_tb;
       if (cycle - clear_low_since < INIT_MINIMUM)
         fail($sformatf("clear ended %0d cycles after llr_ready fell", cycle - clear_low_since));
       // with no beat in the last 80 cycles the sweep starts at once
-      if (clear_idle && cycle - clear_low_since > CLEAR_LATEST)
+      // an llr just taken, even one that is discarded, holds the drain for its cycles in the input
+      // registers
+      if (clear_idle && cycle - clear_low_since > CLEAR_LATEST + (clear_llr_late ? CLEAR_LLR_WINDOW : 0))
         fail($sformatf("clear of an idle engine ended %0d cycles after llr_ready fell", cycle - clear_low_since));
       clear_pending = 0;
       ready_rose_cycle = cycle;
@@ -825,15 +880,24 @@ module ellijay_tb;
       fail($sformatf("reg_ack stuck after the access to 0x%02h", address));
   endtask
 
+  // a clear from here on. Subcarriers that complete while it drains may count on either side
+  // of the zeroing of DROP_COUNT and SUBCARRIERS, which the interface leaves free, so the blocks
+  // not yet seen whole give the counters their slack.
+  function automatic void start_clear();
+    clear_pending = 1;
+    clear_started = cycle;
+    clear_seen_low = 0;
+    clear_write_waiting = model.possibly_waiting();
+    clear_write_count = model.subcarrier_count;
+    counter_slack_drops = 0;
+  endfunction
+
   task automatic reg_write_word(int address, logic [31:0] data);
     logic [31:0] value;
     longint started;
     longint ended;
-    if (address == ADDR_CONTROL && data[0] && !clear_pending) begin
-      clear_pending = 1;
-      clear_started = cycle;
-      clear_seen_low = 0;
-    end
+    if (address == ADDR_CONTROL && data[0] && !clear_pending)
+      start_clear();
     reg_access(1, address, data, value, started, ended);
     if (verbose && address == ADDR_CONTROL)
       $display("cycle %0d: CONTROL written with %h between cycles %0d and %0d", cycle, data, started, ended);
@@ -939,10 +1003,32 @@ module ellijay_tb;
   task automatic check_counters();
     logic [31:0] events;
     events = {29'b0, model.floor, model.mismatch, model.overrun};
-    expect_register(ADDR_DROP_COUNT, 32'(model.drop_count));
-    expect_register(ADDR_SUBCARRIERS, 32'(model.subcarrier_count));
+    expect_count(ADDR_DROP_COUNT, model.drop_count, counter_slack_drops, 65535);
+    expect_count(ADDR_SUBCARRIERS, model.subcarrier_count, counter_slack_subcarriers, 64'hFFFF_FFFF);
     expect_register(ADDR_EVENTS, events);
     expect_register(ADDR_STATUS, {30'b0, model.aligned, 1'b0});
+  endtask
+
+  // a counter at the model's value, or up to `slack` above it after a clear
+  task automatic expect_count(int address, longint want, longint slack, longint limit);
+    logic [31:0] value;
+    longint started;
+    longint ended;
+    longint low;
+    longint high;
+    reg_read_word(address, value, started, ended);
+    low = want;
+    high = (want + slack > limit) ? limit : want + slack;
+    if (address == ADDR_SUBCARRIERS) begin
+      low = low & 64'hFFFF_FFFF;
+      high = high & 64'hFFFF_FFFF;
+    end
+    if (longint'(value) < low || longint'(value) > high)
+      fail($sformatf("register 0x%02h read %h, want %h (mask ffffffff)%s", address, value, 32'(want),
+                     slack > 0 ? $sformatf(" to %h", 32'(high)) : ""));
+    else if (longint'(value) != low)
+      $display("- register 0x%02h read %0d, %0d above the model: drained subcarriers counted after the clear",
+               address, value, longint'(value) - low);
   endtask
 
   task automatic set_modulation(logic [7:0] modulation);
@@ -2140,7 +2226,10 @@ module ellijay_tb;
 
   // cycles from a reg_clk edge to the fall of llr_ready for a clear written at that edge, with no
   // block open. reg_clk drifts against clk, so each trial measures it before and after itself and
-  // is repeated when the two differ.
+  // is repeated when the two differ. The measurement after one trial serves the next.
+  int race_delay;
+  bit race_delay_known;
+
   task automatic clear_fall_delay(output int delay);
     longint access;
     @(posedge reg_clk);
@@ -2150,6 +2239,19 @@ module ellijay_tb;
     delay = int'(clear_low_since - access);
   endtask
 
+  task automatic delay_before(output int delay);
+    if (!race_delay_known)
+      clear_fall_delay(race_delay);
+    race_delay_known = 1;
+    delay = race_delay;
+  endtask
+
+  task automatic delay_after(int delay, output bit settled);
+    clear_fall_delay(race_delay);
+    race_delay_known = 1;
+    settled = (race_delay == delay);
+  endtask
+
   // the blocks of a symbol's start, with row_ready high, every row compared
   task automatic visit_blocks(int count);
     start_symbol();
@@ -2157,62 +2259,157 @@ module ellijay_tb;
     drain(RACE_DRAIN_LIMIT);
   endtask
 
-  // a block's first llr released `offset` cycles from the fall of llr_ready, with the engine quiet
-  // for more than 80 cycles. With `first` it opens a symbol (llr_first), otherwise it is block 1 of
-  // a symbol whose block 0 has finished. Its samples are in, and its other eleven llrs follow it.
-  // Blocks 0 and 1 are visited once before, so that the sweep changes their state, and once after.
-  task automatic clear_llr_race(bit first, int offset, output longint taken, output longint fall,
-                                output bit settled);
-    int delay;
-    int delay_after;
+  // the held llr at the head of the queue, the rest queued behind it, every sample sent, every
+  // row seen and the engine quiet for more than 80 cycles, the open block's subcarriers included
+  task automatic wait_held(int behind);
+    while (sample_queue.size() != 0 || llr_queue.size() > behind + 1 || model.rows_pending() != 0 || row_index != 0)
+      @(posedge clk);
+    wait_cycles(18 * BLOCK_SUBCARRIERS + CLEAR_QUIET + 40);
+  endtask
+
+  // a clear written at a reg_clk edge, and the held llr released `offset` cycles from where
+  // llr_ready would fall for it with nothing open
+  task automatic clear_with_release(int delay, int offset, output longint fall, output longint released);
     longint access;
-    ellijay_block b;
-    clear_fall_delay(delay);
+    @(posedge reg_clk);
+    access = cycle;
+    released = access + delay + offset;
+    llr_queue[0].not_before = released;
+    reg_write_word(ADDR_CONTROL, 32'h1);
+    wait_ready();
+    fall = clear_low_since;
+    drain(RACE_DRAIN_LIMIT);
+  endtask
+
+  function automatic string side(longint taken, longint fall);
+    return (taken < fall) ? string'("before the clear") : string'("after the clear");
+  endfunction
+
+  // a block's first llr released at the offset, with the engine quiet. With `first` it opens a
+  // symbol (llr_first), otherwise it is block 1 of a symbol whose block 0 has finished. Its samples
+  // are in, and its other eleven llrs follow it. Blocks 0 and 1 are visited once before, so that
+  // the sweep changes their state, and once after.
+  task automatic clear_llr_race(bit first, int offset, output string text, output bit settled);
+    int delay;
+    longint fall;
+    longint released;
+    longint taken;
+    delay_before(delay);
     visit_blocks(2);
     start_symbol();
     if (!first)
       push_subcarriers(BLOCK_SUBCARRIERS);
     push_subcarriers(BLOCK_SUBCARRIERS);
     llr_queue[llr_queue.size() - BLOCK_SUBCARRIERS].not_before = 64'h7FFF_FFFF_FFFF;
-    while (sample_queue.size() != 0 || llr_queue.size() > BLOCK_SUBCARRIERS || model.rows_pending() != 0 ||
-           row_index != 0)
-      @(posedge clk);
-    wait_cycles(CLEAR_QUIET + 40);
-
-    @(posedge reg_clk);
-    access = cycle;
-    llr_queue[0].not_before = access + delay + offset;
-    reg_write_word(ADDR_CONTROL, 32'h1);
-    wait_ready();
-    fall = clear_low_since;
-    drain(RACE_DRAIN_LIMIT);
-    b = model.history[model.history.size() - 1];
-    taken = b.subcarriers[0].accepted_at;
+    wait_held(BLOCK_SUBCARRIERS - 1);
+    clear_with_release(delay, offset, fall, released);
+    taken = model.history[model.history.size() - 1].subcarriers[0].accepted_at;
+    $sformat(text, "llr taken at %0d from the fall (%s)", taken - fall, side(taken, fall));
     visit_blocks(2);
     check_counters();
-    clear_fall_delay(delay_after);
-    settled = (delay_after == delay);
+    delay_after(delay, settled);
+  endtask
+
+  // an llr_first released at the offset while block 1 of the symbol before is open, with 5 of its
+  // llrs in or, `at_twelfth`, 11. It closes block 1 with dropped subcarriers and opens block 0 of
+  // its own symbol, whose other eleven llrs follow it, so llr_ready falls only after them.
+  task automatic clear_cut_race(bit at_twelfth, int offset, output string text, output bit settled);
+    int delay;
+    longint fall;
+    longint released;
+    longint taken;
+    delay_before(delay);
+    visit_blocks(2);
+    start_symbol();
+    push_subcarriers(BLOCK_SUBCARRIERS + (at_twelfth ? BLOCK_SUBCARRIERS - 1 : 5));
+    start_symbol();
+    push_subcarriers(BLOCK_SUBCARRIERS);
+    llr_queue[llr_queue.size() - BLOCK_SUBCARRIERS].not_before = 64'h7FFF_FFFF_FFFF;
+    wait_held(BLOCK_SUBCARRIERS - 1);
+    if (!model.block_open())
+      fail("no block open when the cutting llr_first was released");
+    clear_with_release(delay, offset, fall, released);
+    taken = model.history[model.history.size() - 1].subcarriers[0].accepted_at;
+    if (model.history[model.history.size() - 1].block != 0 || model.history[model.history.size() - 2].dropped == 0)
+      fail("the llr_first did not cut block 1 and open block 0");
+    $sformat(text, "llr_first taken at %0d from an idle clear's fall, llr_ready fell %0d after it, %0d of block 1 padded",
+             taken - (released - offset), fall - taken, model.history[model.history.size() - 2].dropped);
+    visit_blocks(2);
+    check_counters();
+    reg_write_word(ADDR_EVENTS, 32'h2);
+    delay_after(delay, settled);
+  endtask
+
+  // block 0's twelfth llr released at the offset, and block 1's twelve follow it in the next
+  // cycles. Either block may be the last before the clear.
+  task automatic clear_boundary_race(int offset, output string text, output bit settled);
+    int delay;
+    longint fall;
+    longint released;
+    longint last;
+    longint next;
+    delay_before(delay);
+    visit_blocks(2);
+    start_symbol();
+    push_subcarriers(2 * BLOCK_SUBCARRIERS);
+    llr_queue[llr_queue.size() - BLOCK_SUBCARRIERS - 1].not_before = 64'h7FFF_FFFF_FFFF;
+    wait_held(BLOCK_SUBCARRIERS);
+    clear_with_release(delay, offset, fall, released);
+    last = model.history[model.history.size() - 2].subcarriers[BLOCK_SUBCARRIERS - 1].accepted_at;
+    next = model.history[model.history.size() - 1].subcarriers[0].accepted_at;
+    $sformat(text, "twelfth llr taken at %0d from the fall, next block's first at %0d (%s)", last - fall,
+             next - fall, side(next, fall));
+    visit_blocks(2);
+    check_counters();
+    delay_after(delay, settled);
+  endtask
+
+  // with the stream aligned, a symbol whose smp_first is not counted: its llr_first, released at
+  // the offset, and the llr after it are discarded and open no block
+  task automatic clear_discard_race(int offset, output string text, output bit settled);
+    int delay;
+    longint fall;
+    longint released;
+    longint taken;
+    delay_before(delay);
+    visit_blocks(1);
+    start_symbol();
+    push_subcarrier(1, 1, 0);
+    push_subcarrier(1, 1, 0);
+    llr_queue[0].not_before = 64'h7FFF_FFFF_FFFF;
+    wait_held(1);
+    clear_with_release(delay, offset, fall, released);
+    taken = first_accepted_at;
+    if (model.aligned || !model.mismatch)
+      fail("the llr_first without a counted smp_first was not discarded");
+    $sformat(text, "discarded llr_first taken at %0d from the fall (%s)", taken - fall, side(taken, fall));
+    visit_blocks(2);
+    check_counters();
+    reg_write_word(ADDR_EVENTS, 32'h2);
+    delay_after(delay, settled);
   endtask
 
   // blocks 0 and 1 of a symbol fill the row FIFO with row_ready low, so block 2's last subcarrier
   // waits for row credit. Its other subcarriers are issued more than 80 cycles before the clear,
-  // since the engine takes at most 18 cycles a subcarrier. row_ready then rises `offset` cycles
-  // from the fall of llr_ready, and the three blocks are visited again after the clear, so that a
-  // write-back over the sweep shows in their rows.
-  task automatic clear_credit_race(int offset, output longint credit, output longint fall, output longint low,
-                                   output bit settled);
-    int delay;
-    int delay_after;
-    longint access;
-    longint credit_cycle;
-    clear_fall_delay(delay);
+  // since the engine takes at most 18 cycles a subcarrier.
+  task automatic credit_wait();
     row_ready_mode = 2;
     start_symbol();
     push_subcarriers(3 * BLOCK_SUBCARRIERS);
     while (sample_queue.size() != 0 || llr_queue.size() != 0)
       @(posedge clk);
     wait_cycles(18 * 3 * BLOCK_SUBCARRIERS + CLEAR_QUIET + 40);
+  endtask
 
+  // row_ready rises at the offset, and the three blocks are visited again after the clear, so
+  // that a write-back over the sweep shows in their rows
+  task automatic clear_credit_race(int offset, output string text, output bit settled);
+    int delay;
+    longint access;
+    longint credit_cycle;
+    longint fall;
+    delay_before(delay);
+    credit_wait();
     @(posedge reg_clk);
     access = cycle;
     credit_cycle = access + delay + offset;
@@ -2228,15 +2425,190 @@ module ellijay_tb;
     join
     wait_ready();
     fall = clear_low_since;
-    low = ready_rose_cycle - fall;
+    $sformat(text, "row_ready rose %0d from the fall, llr_ready low for %0d", credit_at - fall,
+             ready_rose_cycle - fall);
     drain(RACE_DRAIN_LIMIT);
     credit_watch = 0;
-    credit = credit_at;
     visit_blocks(3);
     check_counters();
-    clear_fall_delay(delay_after);
-    settled = (delay_after == delay);
+    delay_after(delay, settled);
   endtask
+
+  // row_ready low until 48 subcarriers wait with a block open, the samples far ahead, and the
+  // clear written then. The drained blocks drop subcarriers, the open block takes its last llrs
+  // once there is room, and the llrs after it wait for the sweep.
+  task automatic clear_stall_case();
+    int low_cycles;
+    longint stall_start;
+    sample_gap = 1;
+    llr_delay = 1;
+    lead_limit = 24;
+    start_symbol();
+    push_subcarriers(DEEP_BLOCKS * BLOCK_SUBCARRIERS);
+    wait_blocks(block_done_at.size() + 2);
+    row_ready_mode = 2;
+    stall_start = cycle;
+    low_cycles = 0;
+    while (low_cycles < 64 && cycle < stall_start + 2500) begin
+      @(posedge clk);
+      low_cycles = (llr_ready === 1'b0) ? low_cycles + 1 : 0;
+    end
+    if (low_cycles < 64)
+      fail("llr_ready did not stay low with the row FIFO full");
+    if (!model.block_open() || model.possibly_waiting() < LLR_WAIT_LIMIT)
+      fail($sformatf("the stall left %0d subcarriers waiting, block open %0d", model.possibly_waiting(),
+                     model.block_open()));
+    lead_limit = 0;
+    wait_samples_sent();
+    sample_hold = 1;
+    reg_write_word(ADDR_CONTROL, 32'h1);
+    wait_cycles(200);
+    row_ready_mode = 0;
+    wait_ready();
+    $display("- clear race stall: %0d waiting, llr_ready low for %0d, %0d drained subcarriers dropped", LLR_WAIT_LIMIT,
+             ready_rose_cycle - clear_low_since, counter_slack_drops);
+    if (counter_slack_drops == 0)
+      fail("the blocks drained under the clear dropped no subcarrier");
+    while (llr_queue.size() != 0 || model.rows_pending() != 0 || row_index != 0)
+      @(posedge clk);
+    wait_cycles(300);
+    sample_hold = 0;
+    race_traffic();
+    visit_blocks(3);
+    check_counters();
+    reg_write_word(ADDR_EVENTS, 32'h1);
+  endtask
+
+  // COV_INIT is taken by the sweep: a block first visited after a write to it still starts from
+  // the value of the clear before
+  task automatic clear_cov_init_case();
+    logic [31:0] first_value;
+    logic [31:0] second_value;
+    first_value = 32'h0_8000 | 32'($urandom_range(4095, 0));
+    second_value = 32'h3_0000 | 32'($urandom_range(4095, 0));
+    reg_write_word(ADDR_COV_INIT, first_value);
+    reg_write_word(ADDR_CONTROL, 32'h1);
+    wait_ready();
+    visit_blocks(2);
+    reg_write_word(ADDR_COV_INIT, second_value);
+    visit_blocks(3);
+    reg_write_word(ADDR_CONTROL, 32'h1);
+    wait_ready();
+    visit_blocks(3);
+    check_counters();
+    expect_register(ADDR_COV_INIT, second_value);
+    reg_write_word(ADDR_COV_INIT, COV_INIT_RESET);
+    $display("- clear race COV_INIT: %h, then %h between two clears", first_value, second_value);
+  endtask
+
+  // a second clear written while the first drains behind a block waiting for row credit, or
+  // while it sweeps. It is ignored, so llr_ready stays high once it has risen.
+  task automatic clear_again_case(bit in_sweep);
+    logic [31:0] value;
+    longint started;
+    longint ended;
+    longint credit;
+    if (!in_sweep)
+      credit_wait();
+    reg_write_word(ADDR_CONTROL, 32'h1);
+    while (!clear_seen_low && clear_pending)
+      @(posedge clk);
+    reg_access(1, ADDR_CONTROL, 32'h1, value, started, ended);
+    if (!in_sweep) begin
+      wait_cycles(40);
+      credit = cycle + 1;
+      row_ready_mode = 0;
+    end
+    wait_ready();
+    if (in_sweep && ended >= ready_rose_cycle)
+      fail($sformatf("the second clear was done %0d cycles after the first had finished", ended - ready_rose_cycle));
+    if (!in_sweep && ended >= credit)
+      fail("the second clear was done after the drain");
+    $display("- clear race second clear: done at %0d from the fall, llr_ready rose at %0d (%s)", ended - clear_low_since,
+             ready_rose_cycle - clear_low_since, in_sweep ? string'("sweep") : string'("drain"));
+    wait_cycles(300);
+    expect_register(ADDR_STATUS, {30'b0, model.aligned, 1'b0});
+    drain(RACE_DRAIN_LIMIT);
+    visit_blocks(3);
+    check_counters();
+  endtask
+
+  // rst_n for its minimum length while a clear drains behind a block waiting for row credit. The
+  // reset ends the clear, the rows in the FIFO are lost, and no sweep follows the initialization.
+  task automatic clear_reset_case();
+    longint fall;
+    credit_wait();
+    reg_write_word(ADDR_CONTROL, 32'h1);
+    while (!clear_seen_low && clear_pending)
+      @(posedge clk);
+    fall = clear_low_since;
+    wait_cycles(20);
+    core_reset(clk_period * 8.0);
+    row_ready_mode = 0;
+    wait_ready();
+    $display("- clear race core reset: %0d cycles after the fall, llr_ready rose %0d after the released",
+             core_release_cycle - fall, ready_rose_cycle - core_release_cycle);
+    wait_cycles(300);
+    expect_register(ADDR_STATUS, 32'h0);
+    set_modulation(random_modulation());
+    visit_blocks(3);
+    check_counters();
+  endtask
+
+  // a write to CONTROL.CLEAR whose request reaches the clk side during rst_n, so that it is
+  // taken in the first cycle after the reset and done in the next, during the initialization.
+  // Whether it is ignored or runs a clear after the initialization, the state is the same, and
+  // either is accepted.
+  task automatic clear_after_reset_case();
+    logic [31:0] value;
+    longint started;
+    longint ended;
+    init_clear_allowed = 1;
+    clear_low_since = -1;
+    fork
+      core_reset(clk_period * 40.0);
+      begin
+        wait_cycles(RESET_EDGE + 8);
+        reg_access(1, ADDR_CONTROL, 32'h1, value, started, ended);
+      end
+    join
+    if (ended <= core_release_cycle)
+      fail("the clear written across rst_n was done before the reset ended");
+    wait_ready();
+    wait_cycles(8);
+    wait_ready();
+    $display("- clear race clear after rst_n: done %0d cycles after the released, %s", ended - core_release_cycle,
+             clear_low_since > core_release_cycle ? string'("a clear followed the initialization") : string'("ignored"));
+    init_clear_allowed = 0;
+    wait_cycles(300);
+    expect_register(ADDR_STATUS, 32'h0);
+    set_modulation(random_modulation());
+    visit_blocks(3);
+    check_counters();
+  endtask
+
+  // offsets of each sweep; +full gives every offset of the credit and new llr sweeps
+  function automatic void race_offsets(string sweep, bit full, output int offsets [$]);
+    offsets.delete();
+    case (sweep)
+      "first", "plain": for (int n = RACE_LLR_EARLIEST; n <= RACE_LLR_LATEST; n++) offsets.push_back(n);
+      "credit":
+        if (full) begin
+          for (int n = -RACE_CREDIT_FINE; n <= RACE_CREDIT_FINE; n++)
+            offsets.push_back(n);
+          for (int n = RACE_CREDIT_FINE + RACE_CREDIT_STEP; n <= RACE_CREDIT_LATEST; n += RACE_CREDIT_STEP)
+            offsets.push_back(n);
+          offsets.push_back(RACE_CREDIT_LATE);
+        end else
+          offsets = RACE_CREDIT_LISTED;
+      "cut", "cut_twelfth", "boundary", "discard":
+        if (full)
+          for (int n = RACE_LLR_EARLIEST; n <= RACE_LLR_LATEST; n++) offsets.push_back(n);
+        else
+          for (int n = RACE_LISTED_EARLIEST; n <= RACE_LISTED_LATEST; n++) offsets.push_back(n);
+      default: ;
+    endcase
+  endfunction
 
   // every offset of the sweep, or only the one given with +offset
   function automatic bit offset_chosen(int offset);
@@ -2246,75 +2618,137 @@ module ellijay_tb;
     return offset == chosen;
   endfunction
 
-  task automatic llr_race_sweep(bit first);
-    longint taken;
-    longint fall;
-    int errors_before;
-    bit settled;
-    for (int offset = RACE_LLR_EARLIEST; offset <= RACE_LLR_LATEST; offset++)
-      if (offset_chosen(offset)) begin
-        settled = 0;
-        for (int attempt = 0; attempt < RACE_ATTEMPTS && !settled; attempt++) begin
-          errors_before = errors;
-          clear_llr_race(first, offset, taken, fall, settled);
-          $display("- clear race %s: offset %0d%s, llr taken at %0d from the fall (%s), %0d errors",
-                   first ? "llr_first" : "plain llr", offset,
-                   settled ? string'("") : string'(" (the delay moved)"), taken - fall,
-                   taken < fall ? string'("before the clear") : string'("after the clear"), errors - errors_before);
-        end
-        if (!settled)
-          fail($sformatf("the clear's delay moved in every attempt at llr offset %0d", offset));
-      end
+  task automatic race_trial(string sweep, int offset, output string text, output bit settled);
+    case (sweep)
+      "first": clear_llr_race(1, offset, text, settled);
+      "plain": clear_llr_race(0, offset, text, settled);
+      "credit": clear_credit_race(offset, text, settled);
+      "cut": clear_cut_race(0, offset, text, settled);
+      "cut_twelfth": clear_cut_race(1, offset, text, settled);
+      "boundary": clear_boundary_race(offset, text, settled);
+      "discard": clear_discard_race(offset, text, settled);
+      default: ;
+    endcase
   endtask
 
-  task automatic credit_race_sweep();
+  task automatic race_sweep(string sweep, bit full);
     int offsets [$];
-    longint credit;
-    longint fall;
-    longint low;
+    string text;
     int errors_before;
     bit settled;
-    for (int offset = -RACE_CREDIT_FINE; offset <= RACE_CREDIT_FINE; offset++)
-      offsets.push_back(offset);
-    for (int offset = RACE_CREDIT_FINE + RACE_CREDIT_STEP; offset <= RACE_CREDIT_LATEST; offset += RACE_CREDIT_STEP)
-      offsets.push_back(offset);
-    offsets.push_back(RACE_CREDIT_LATE);
+    race_offsets(sweep, full, offsets);
     foreach (offsets[n])
       if (offset_chosen(offsets[n])) begin
         settled = 0;
         for (int attempt = 0; attempt < RACE_ATTEMPTS && !settled; attempt++) begin
           errors_before = errors;
-          clear_credit_race(offsets[n], credit, fall, low, settled);
-          $display("- clear race row credit: offset %0d%s, row_ready rose %0d from the fall, llr_ready low for %0d, %0d errors",
-                   offsets[n], settled ? string'("") : string'(" (the delay moved)"), credit - fall, low,
-                   errors - errors_before);
+          race_trial(sweep, offsets[n], text, settled);
+          $display("- clear race %s: offset %0d%s, %s, %0d errors", sweep, offsets[n],
+                   settled ? string'("") : string'(" (the delay moved)"), text, errors - errors_before);
         end
         if (!settled)
-          fail($sformatf("the clear's delay moved in every attempt at row credit offset %0d", offsets[n]));
+          fail($sformatf("the clear's delay moved in every attempt at %s offset %0d", sweep, offsets[n]));
       end
   endtask
 
-  // llrs and row credit around a clear, each at a sweep of cycles from where llr_ready falls for it
-  task automatic test_clear_race();
-    string sweep;
-    sweep = "all";
-    void'($value$plusargs("sweep=%s", sweep));
-    watchdog_cycles = 600_000;
-    start_service();
-    set_modulation(random_modulation());
+  task automatic race_traffic();
     sample_gap = 2;
     sample_gap_max = 0;
     lead_limit = 64;
     llr_delay = 4;
+  endtask
+
+  // llrs and row credit around a clear, each at a sweep of cycles from where llr_ready falls for
+  // it, then the single cases. +sweep=NAME runs one sweep or, with `cases`, the single cases.
+  task automatic test_clear_race();
+    string sweep;
+    string sweeps [7];
+    bit full;
+    bit known;
+    sweeps = '{"first", "plain", "credit", "cut", "cut_twelfth", "boundary", "discard"};
+    sweep = "all";
+    void'($value$plusargs("sweep=%s", sweep));
+    full = $test$plusargs("full");
+    watchdog_cycles = cycle + 2_000_000;
+    start_service();
+    set_modulation(random_modulation());
+    race_traffic();
     discarded_llrs(2);
-    if (sweep == "all" || sweep == "first")
-      llr_race_sweep(1);
-    if (sweep == "all" || sweep == "plain")
-      llr_race_sweep(0);
-    if (sweep == "all" || sweep == "credit")
-      credit_race_sweep();
-    if (sweep != "all" && sweep != "first" && sweep != "plain" && sweep != "credit")
+    race_delay_known = 0;
+    known = (sweep == "all" || sweep == "cases");
+    foreach (sweeps[n])
+      if (sweep == "all" || sweep == sweeps[n]) begin
+        race_sweep(sweeps[n], full);
+        known = 1;
+      end
+    if (sweep == "all" || sweep == "cases") begin
+      clear_stall_case();
+      clear_cov_init_case();
+      clear_again_case(0);
+      clear_again_case(1);
+      clear_reset_case();
+      clear_after_reset_case();
+    end
+    if (!known)
       fail($sformatf("unknown sweep %s", sweep));
+  endtask
+
+
+  // the software rule around a clear in revisions A and B: llrs stopped at a block boundary,
+  // row_ready high until the eighth row of the last block sent has been taken, then the clear,
+  // and llrs again once STATUS.BUSY reads 0
+  task automatic rule_trial(string situation, int offset);
+    logic [31:0] value;
+    longint started;
+    longint ended;
+    longint last_row;
+    int reads;
+    visit_blocks(2);
+    start_symbol();
+    case (situation)
+      "first": push_subcarriers(BLOCK_SUBCARRIERS);
+      "plain": push_subcarriers(2 * BLOCK_SUBCARRIERS);
+      default: begin
+        row_ready_mode = 2;
+        push_subcarriers(3 * BLOCK_SUBCARRIERS);
+        while (sample_queue.size() != 0 || llr_queue.size() != 0)
+          @(posedge clk);
+        wait_cycles(18 * 3 * BLOCK_SUBCARRIERS);
+        row_ready_mode = 0;
+      end
+    endcase
+    while (sample_queue.size() != 0 || llr_queue.size() != 0 || model.rows_pending() != 0 || row_index != 0)
+      @(posedge clk);
+    last_row = block_done_at[block_done_at.size() - 1];
+    while (cycle < last_row + offset)
+      @(posedge clk);
+    reg_write_word(ADDR_CONTROL, 32'h1);
+    reads = 0;
+    do begin
+      reg_read_word(ADDR_STATUS, value, started, ended);
+      reads++;
+    end while (value[0] && reads < 50);
+    if (value[0])
+      fail("STATUS.BUSY still 1 after the clear");
+    $display("- clear rule %s: clear written %0d cycles after the last row, BUSY read 0 at %0d from the fall (%0d reads)",
+             situation, started - last_row, ended - clear_low_since, reads);
+    visit_blocks(2);
+    check_counters();
+  endtask
+
+  task automatic test_clear_rule();
+    string situations [3];
+    int errors_before;
+    situations = '{"first", "plain", "credit"};
+    watchdog_cycles = cycle + 1_000_000;
+    start_service();
+    set_modulation(random_modulation());
+    race_traffic();
+    discarded_llrs(2);
+    foreach (situations[n])
+      foreach (RULE_OFFSETS[k])
+        if (offset_chosen(RULE_OFFSETS[k]))
+          rule_trial(situations[n], RULE_OFFSETS[k]);
   endtask
 
 
@@ -2499,9 +2933,8 @@ module ellijay_tb;
   endtask
 
 
-  initial begin
-    #1;
-    case (test_name)
+  task automatic run_test(string name);
+    case (name)
       "workload": test_workload();
       "carrier": test_carrier();
       "backpressure": test_backpressure();
@@ -2514,8 +2947,31 @@ module ellijay_tb;
       "wrap": test_wrap();
       "floor": test_floor();
       "clear_race": test_clear_race();
-      default: fail($sformatf("unknown test %s", test_name));
+      "clear_rule": test_clear_rule();
+      default: fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  // +test=a,b runs the tests one after another, each from its own resets, so that a run list
+  // can carry more tests than it has entries
+  initial begin
+    string names [$];
+    int start;
+    #1;
+    start = 0;
+    for (int n = 0; n <= test_name.len(); n++)
+      if (n == test_name.len() || test_name[n] == ",") begin
+        names.push_back(test_name.substr(start, n - 1));
+        start = n + 1;
+      end
+    foreach (names[n]) begin
+      if (n > 0) begin
+        drain();
+        traffic_defaults();
+        watchdog_cycles = cycle + 300_000;
+      end
+      run_test(names[n]);
+    end
     finish_run();
   end
 
