@@ -77,29 +77,63 @@ sweep-patterns:
 test-sweep-patterns:
 	$(call own_test,test-sweep-patterns,$(SWEEP_PATTERNS_SIM) +patterns=64,without a pattern)
 
+# the top's bench of each revision built once as a program, for the runs below
+BENCH_DESIGN_a   = designs/ellijay.json
+BENCH_DESIGN_b   = designs/ellijay_revb.json
+BENCH_DESIGN_c   = designs/ellijay_revc.json
+BENCH_SOURCE_b   = revb-source
+BENCH_SOURCE_c   = revc-source
+BENCH_REVISION_a = +revision=A
+BENCH_REVISION_b = +revision=B
+BENCH_REVISION_c = +revision=C
+BENCH_JOBS      ?= 3
+BENCH_PROGRAM    = $(BUILD)/bench/$(1)/obj/bench
+.PHONY: bench-a bench-b bench-c
+bench-a bench-b bench-c: bench-%: $(BUILD)/checks/cells.v $$(BENCH_SOURCE_$$*)
+	@BENCH_BUILD="$(SIM_BUILD)" tb/bench_build.sh $(BENCH_DESIGN_$*) $(BUILD)/bench/$* $(BUILD)/checks/cells.v $(BENCH_JOBS)
+
 # every listed bench run at further seeds, on the RTL of each revision, outside CI
 SEEDS_FIRST ?= 3
 SEEDS_LAST  ?= 102
 SEED_JOBS   ?= 8
-seed-sweep: seed-sweep-a seed-sweep-b
-seed-sweep-a: $(BUILD)/checks/cells.v
-	BENCH_BUILD="$(SIM_BUILD)" tb/seed_sweep.sh designs/ellijay.json $(SEEDS_FIRST) $(SEEDS_LAST) $(SEED_JOBS) \
-	  $(BUILD)/seeds/a $(BUILD)/checks/cells.v
-seed-sweep-b: $(BUILD)/checks/cells.v revb-source
-	BENCH_BUILD="$(SIM_BUILD)" tb/seed_sweep.sh designs/ellijay_revb.json $(SEEDS_FIRST) $(SEEDS_LAST) $(SEED_JOBS) \
-	  $(BUILD)/seeds/b $(BUILD)/checks/cells.v
+.PHONY: seed-sweep seed-sweep-a seed-sweep-b seed-sweep-c
+seed-sweep: seed-sweep-a seed-sweep-b seed-sweep-c
+seed-sweep-a seed-sweep-b seed-sweep-c: seed-sweep-%: $(BUILD)/checks/cells.v $$(BENCH_SOURCE_$$*)
+	BENCH_BUILD="$(SIM_BUILD)" tb/seed_sweep.sh $(BENCH_DESIGN_$*) $(SEEDS_FIRST) $(SEEDS_LAST) $(SEED_JOBS) \
+	  $(BUILD)/seeds/$* $(BUILD)/checks/cells.v
 
-# runs that fail on a known fault of the design, on the RTL of each revision, outside the listed
-# runs; the target passes only while every case still fails with its expected error
+# runs that fail on a known fault of revisions A and B, outside their listed runs; the target
+# passes only while every case still fails there with its expected error, and passes on
+# revision C, which carries the fix
 KNOWN_MISSES = $(wildcard tests/cases/*.miss)
-.PHONY: known-misses known-misses-a known-misses-b
-known-misses: known-misses-a known-misses-b
-known-misses-a: $(BUILD)/checks/cells.v
-	BENCH_BUILD="$(SIM_BUILD)" tb/known_misses.sh designs/ellijay.json $(BUILD)/misses/a $(BUILD)/checks/cells.v "" \
+.PHONY: known-misses known-misses-a known-misses-b known-misses-c test-known-misses
+known-misses: known-misses-a known-misses-b known-misses-c
+known-misses-a known-misses-b: known-misses-%: bench-%
+	tb/known_misses.sh $(BENCH_DESIGN_$*) $(call BENCH_PROGRAM,$*) $(BUILD)/misses/$* "$(BENCH_REVISION_$*)" \
 	  $(KNOWN_MISSES)
-known-misses-b: $(BUILD)/checks/cells.v revb-source
-	BENCH_BUILD="$(SIM_BUILD)" tb/known_misses.sh designs/ellijay_revb.json $(BUILD)/misses/b $(BUILD)/checks/cells.v \
-	  +revision=B $(KNOWN_MISSES)
+known-misses-c: bench-c
+	tb/bench_passes.sh $(BENCH_DESIGN_c) $(call BENCH_PROGRAM,c) $(BUILD)/misses/c "$(BENCH_REVISION_c)" \
+	  $(KNOWN_MISSES)
+
+# each direction on a bad input: a case that passes on revision A, and the cases on
+# revision B's bench in place of revision C's
+test-known-misses: bench-a bench-b
+	@mkdir -p $(BUILD)/misses
+	@if tb/known_misses.sh $(BENCH_DESIGN_a) $(call BENCH_PROGRAM,a) $(BUILD)/misses/test-a "$(BENCH_REVISION_a)" \
+	    tests/cases/known_miss_passing.case > $(BUILD)/misses/test-a.log 2>&1; then \
+	  echo "the known misses accepted a case that passes"; exit 1; fi
+	@grep -h "passes, so the miss is gone" $(BUILD)/misses/test-a.log
+	@if tb/bench_passes.sh $(BENCH_DESIGN_b) $(call BENCH_PROGRAM,b) $(BUILD)/misses/test-c "$(BENCH_REVISION_b)" \
+	    $(KNOWN_MISSES) > $(BUILD)/misses/test-c.log 2>&1; then \
+	  echo "the revision C direction passed cases that fail"; exit 1; fi
+	@grep -h "^FAIL bench runs" $(BUILD)/misses/test-c.log
+
+# the software rule of revisions A and B around a clear, on every revision
+.PHONY: clear-rule clear-rule-a clear-rule-b clear-rule-c
+clear-rule: clear-rule-a clear-rule-b clear-rule-c
+clear-rule-a clear-rule-b clear-rule-c: clear-rule-%: bench-%
+	tb/bench_passes.sh $(BENCH_DESIGN_$*) $(call BENCH_PROGRAM,$*) $(BUILD)/rule/$* "$(BENCH_REVISION_$*)" \
+	  "+test=clear_rule +seed=1"
 
 # bench through the sign-off command
 bench:
@@ -107,7 +141,7 @@ bench:
 
 # continuous integration
 # every check runs, and any failure fails the whole
-CHECKS = model sweep-patterns test-sweep-patterns known-misses proofs $(LEVELS:%=check-bench-%) check-placed-gain test-placed-check check-equivalence-gain \
+CHECKS = model sweep-patterns test-sweep-patterns known-misses clear-rule proofs $(LEVELS:%=check-bench-%) check-placed-gain test-placed-check check-equivalence-gain \
          $(LEVELS:%=check-early-%) check-layout-gain test-layout-check
 .PHONY: $(CHECKS)
 

@@ -209,13 +209,12 @@ module ellijay_tb;
   bit clear_idle;
   bit clear_llr_late;
   longint close_until;
-  bit init_clear_allowed;
-  longint init_clear_until;
   longint clear_write_waiting;
   longint clear_write_count;
   int clear_last_ordinal;
   longint counter_slack_subcarriers;
   int counter_slack_drops;
+  int drained_drops;
   longint reg_reset_edge;
   bit reg_in_reset;
 
@@ -254,10 +253,9 @@ module ellijay_tb;
     verbose = $test$plusargs("verbose");
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("period_ns=%f", clk_period));
-    revision = "A";
-    void'($value$plusargs("revision=%s", revision));
-    revision_c = (revision == "C");
-    revision_b = ellijay_model_pkg::revision_b() || revision_c;
+    revision = ellijay_model_pkg::revision();
+    revision_b = ellijay_model_pkg::revision_b();
+    revision_c = ellijay_model_pkg::revision_c();
     reg_half_period = 5.001;
     void'($urandom(seed));
 
@@ -296,13 +294,12 @@ module ellijay_tb;
     clear_idle = 0;
     clear_llr_late = 0;
     close_until = -1;
-    init_clear_allowed = 0;
-    init_clear_until = -1;
     clear_write_waiting = 0;
     clear_write_count = 0;
     clear_last_ordinal = -1;
     counter_slack_subcarriers = 0;
     counter_slack_drops = 0;
+    drained_drops = 0;
     reg_reset_edge = -1;
     reg_in_reset = 0;
     llr_accepted = 0;
@@ -494,7 +491,7 @@ module ellijay_tb;
         $display("cycle %0d: first row of block %0d seen (antenna %0d), %0d closed blocks left", cycle, row_block,
                  row_antenna, model.closed_blocks.size());
       if (row_group != null && clear_pending && (!clear_seen_low || row_group.ordinal <= clear_last_ordinal))
-        counter_slack_drops += row_group.overruns;
+        drained_drops += row_group.overruns;
       if (row_group == null) begin
         fail($sformatf("row of block %0d: %s", row_block, model.error_text));
         model.error_text = "";
@@ -646,25 +643,14 @@ module ellijay_tb;
         if (cycle - core_release_cycle < INIT_MINIMUM)
           fail($sformatf("llr_ready rose %0d cycles after rst_n, before the memories were initialized",
                          cycle - core_release_cycle));
-        // a clear done in the initialization may run after it
-        if (init_clear_allowed && cycle - core_release_cycle > INIT_LATEST) begin
-          if (cycle - core_release_cycle > INIT_LATEST + CLEAR_QUIET + CLEAR_LATEST)
-            fail($sformatf("llr_ready rose %0d cycles after rst_n with a clear done in the initialization",
-                           cycle - core_release_cycle));
-          clear_low_since = core_release_cycle + 1;
-        end else if (cycle - core_release_cycle > INIT_LATEST)
+        if (cycle - core_release_cycle > INIT_LATEST)
           fail($sformatf("llr_ready rose %0d cycles after rst_n, %0d after the sweep could have ended",
                          cycle - core_release_cycle, cycle - core_release_cycle - INIT_LATEST));
-        init_clear_until = cycle + 4;
       end else if (cycle - core_release_cycle > INIT_LIMIT) begin
         fail("llr_ready did not rise after reset");
         init_pending = 0;
       end
       return;
-    end
-    if (init_clear_allowed && !clear_pending && llr_ready === 1'b0 && cycle <= init_clear_until) begin
-      start_clear();
-      clear_started = cycle - 1;
     end
     if (clear_pending) begin
       track_clear();
@@ -702,11 +688,14 @@ module ellijay_tb;
         clear_idle = engine_quiet(CLEAR_QUIET);
         clear_llr_late = (llr_accepted_at > cycle - CLEAR_LLR_WINDOW);
         clear_last_ordinal = model.block_ordinal - 1;
-        counter_slack_subcarriers = clear_write_waiting + (model.subcarrier_count - clear_write_count);
+        if (!revision_c)
+          counter_slack_subcarriers = clear_write_waiting + (model.subcarrier_count - clear_write_count);
         model.clear_after_last_block();
       end
       return;
     end
+    if (!revision_c)
+      counter_slack_drops = drained_drops;
     if (llr_ready === 1'b1) begin
       if (cycle - clear_low_since < INIT_MINIMUM)
         fail($sformatf("clear ended %0d cycles after llr_ready fell", cycle - clear_low_since));
@@ -880,16 +869,16 @@ module ellijay_tb;
       fail($sformatf("reg_ack stuck after the access to 0x%02h", address));
   endtask
 
-  // a clear from here on. Subcarriers that complete while it drains may count on either side
-  // of the zeroing of DROP_COUNT and SUBCARRIERS, which the interface leaves free, so the blocks
-  // not yet seen whole give the counters their slack.
+  // a clear from here on. In revisions A and B the races let subcarriers of a block drained by the
+  // clear complete after DROP_COUNT and SUBCARRIERS are set to 0, so the blocks not yet seen whole
+  // give the counters their slack there. Revision C completes them first.
   function automatic void start_clear();
     clear_pending = 1;
     clear_started = cycle;
     clear_seen_low = 0;
     clear_write_waiting = model.possibly_waiting();
     clear_write_count = model.subcarrier_count;
-    counter_slack_drops = 0;
+    drained_drops = 0;
   endfunction
 
   task automatic reg_write_word(int address, logic [31:0] data);
@@ -2466,8 +2455,8 @@ module ellijay_tb;
     row_ready_mode = 0;
     wait_ready();
     $display("- clear race stall: %0d waiting, llr_ready low for %0d, %0d drained subcarriers dropped", LLR_WAIT_LIMIT,
-             ready_rose_cycle - clear_low_since, counter_slack_drops);
-    if (counter_slack_drops == 0)
+             ready_rose_cycle - clear_low_since, drained_drops);
+    if (drained_drops == 0)
       fail("the blocks drained under the clear dropped no subcarrier");
     while (llr_queue.size() != 0 || model.rows_pending() != 0 || row_index != 0)
       @(posedge clk);
@@ -2546,7 +2535,7 @@ module ellijay_tb;
     core_reset(clk_period * 8.0);
     row_ready_mode = 0;
     wait_ready();
-    $display("- clear race core reset: %0d cycles after the fall, llr_ready rose %0d after the released",
+    $display("- clear race core reset: %0d cycles after the fall, llr_ready rose %0d after the release",
              core_release_cycle - fall, ready_rose_cycle - core_release_cycle);
     wait_cycles(300);
     expect_register(ADDR_STATUS, 32'h0);
@@ -2556,15 +2545,12 @@ module ellijay_tb;
   endtask
 
   // a write to CONTROL.CLEAR whose request reaches the clk side during rst_n, so that it is
-  // taken in the first cycle after the reset and done in the next, during the initialization.
-  // Whether it is ignored or runs a clear after the initialization, the state is the same, and
-  // either is accepted.
+  // taken in the first cycle after the reset and done in the next, during the initialization,
+  // which ignores it: llr_ready rises once and stays high
   task automatic clear_after_reset_case();
     logic [31:0] value;
     longint started;
     longint ended;
-    init_clear_allowed = 1;
-    clear_low_since = -1;
     fork
       core_reset(clk_period * 40.0);
       begin
@@ -2575,11 +2561,8 @@ module ellijay_tb;
     if (ended <= core_release_cycle)
       fail("the clear written across rst_n was done before the reset ended");
     wait_ready();
-    wait_cycles(8);
-    wait_ready();
-    $display("- clear race clear after rst_n: done %0d cycles after the released, %s", ended - core_release_cycle,
-             clear_low_since > core_release_cycle ? string'("a clear followed the initialization") : string'("ignored"));
-    init_clear_allowed = 0;
+    $display("- clear race clear after rst_n: done %0d cycles after the release, llr_ready rose %0d after it",
+             ended - core_release_cycle, ready_rose_cycle - core_release_cycle);
     wait_cycles(300);
     expect_register(ADDR_STATUS, 32'h0);
     set_modulation(random_modulation());
@@ -2702,6 +2685,7 @@ module ellijay_tb;
     longint started;
     longint ended;
     longint last_row;
+    longint written;
     int reads;
     visit_blocks(2);
     start_symbol();
@@ -2722,6 +2706,7 @@ module ellijay_tb;
     last_row = block_done_at[block_done_at.size() - 1];
     while (cycle < last_row + offset)
       @(posedge clk);
+    written = cycle;
     reg_write_word(ADDR_CONTROL, 32'h1);
     reads = 0;
     do begin
@@ -2731,7 +2716,7 @@ module ellijay_tb;
     if (value[0])
       fail("STATUS.BUSY still 1 after the clear");
     $display("- clear rule %s: clear written %0d cycles after the last row, BUSY read 0 at %0d from the fall (%0d reads)",
-             situation, started - last_row, ended - clear_low_since, reads);
+             situation, written - last_row, ended - clear_low_since, reads);
     visit_blocks(2);
     check_counters();
   endtask

@@ -48,7 +48,7 @@ timeout 120 "$out/obj/bench" "$@" > "$log" 2>&1 || status=$?
 if [ "$status" -eq 0 ] && [ "$(grep -v "^- " "$log" | tail -1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
   echo "PASS $*"
 else
-  echo "FAIL $* (exit $status): $(grep -m1 -i 'fail\|error\|assert' "$log" | cut -c1-200)"
+  echo "FAIL $* (exit $status): $(grep -m1 -E '^ERROR|%Error|Assertion failed|BENCH FAIL' "$log" | cut -c1-200)"
 fi
 RUN
 chmod +x "$out/one.sh"
