@@ -50,7 +50,7 @@
       "+test=min_resets +revision=C",
       "+test=regmap +revision=C",
       "+test=wrap +revision=C",
-      "+test=backpressure +seed=2 +revision=C",
+      "+test=backpressure,clear_race +seed=2 +revision=C",
       "+test=floor +revision=C"
     ]
   },

@@ -2709,9 +2709,12 @@ module ellijay_tb;
     written = cycle;
     reg_write_word(ADDR_CONTROL, 32'h1);
     reads = 0;
+    // BUSY falls a cycle before llr_ready rises, and a read is done before its acknowledge shows
     do begin
       reg_read_word(ADDR_STATUS, value, started, ended);
       reads++;
+      if (!value[0] && clear_pending)
+        fail("STATUS.BUSY read 0 before the clear had finished");
     end while (value[0] && reads < 50);
     if (value[0])
       fail("STATUS.BUSY still 1 after the clear");
