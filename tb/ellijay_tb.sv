@@ -2583,7 +2583,8 @@ module ellijay_tb;
             offsets.push_back(n);
           offsets.push_back(RACE_CREDIT_LATE);
         end else
-          offsets = RACE_CREDIT_LISTED;
+          foreach (RACE_CREDIT_LISTED[n])
+            offsets.push_back(RACE_CREDIT_LISTED[n]);
       "cut", "cut_twelfth", "boundary", "discard":
         if (full)
           for (int n = RACE_LLR_EARLIEST; n <= RACE_LLR_LATEST; n++) offsets.push_back(n);
