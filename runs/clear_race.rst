@@ -142,7 +142,8 @@ Case                            Plusargs                                     Exp
 ==============================  ===========================================  =============================================
 clear_race_llr_first            ``+test=clear_race +sweep=first +seed=1``    llr_ready fell for a clear inside a block
 clear_race_plain_llr            ``+test=clear_race +sweep=plain +seed=1``    llr_ready fell for a clear inside a block
-clear_race_row_credit           ``+test=clear_race +sweep=credit +seed=1``   row data of block 2 antenna 0
+clear_race_row_credit           ``+test=clear_race +sweep=credit +full``     row data of block 2 antenna 0
+                                ``+seed=1``
 ==============================  ===========================================  =============================================
 
 ``make known-misses`` passed on both revisions in 52 s with the bench builds (``PASS
@@ -157,3 +158,94 @@ The case was not run on the netlists (gatesim), under the mutants or for coverag
 ``llr_first`` that cuts a block short at the clear, a clear while 48 subcarriers wait, a
 drained block with dropped subcarriers (DROP_COUNT) and a COV_INIT written between two
 clears were not swept. Seeds beyond 6 were not run.
+
+Revision C
+----------
+
+Revision C carries the fix (Ellijay-CE specification, Revision C), and the interface
+manual now gives the outcome of every clear case (Ellijay-CE interface, Clear). The
+``clear_race`` run became a listed run of revision C and gained sweeps and single
+cases, each checked against the model at the ports. Its offsets count, as before, from
+where ``llr_ready`` falls for a clear written with nothing open.
+
+=============  ==============================================================  ======================
+Sweep          Stimulus                                                        Offsets (listed run)
+=============  ==============================================================  ======================
+first, plain   as above                                                        -12 to 6
+credit         as above                                                        16 of the 57 (-16,
+                                                                               -13 to -7, -4, 0, 8,
+                                                                               16, 48, 104, 200, 300)
+cut            an ``llr_first`` released while block 1 of the symbol before    -4 to 3
+               is open with 5 LLRs in, so it closes block 1 with dropped
+               subcarriers and opens block 0
+cut_twelfth    the same with 11 LLRs in, the ``llr_first`` in place of the     -4 to 3
+               twelfth
+boundary       block 0's twelfth LLR released at the offset, block 1's twelve  -4 to 3
+               in the cycles after it
+discard        an ``llr_first`` whose ``smp_first`` was not counted, and one   -4 to 3
+               LLR after it, both discarded
+=============  ==============================================================  ======================
+
+``+full`` runs every offset, -12 to 6 for the new sweeps and the 57 of the credit
+sweep. The single cases follow the sweeps (``+sweep=cases`` runs them alone): a clear
+while 48 subcarriers wait with a block open and the samples far ahead, so that the
+drained blocks drop subcarriers; COV_INIT written between two clears, with a block
+first visited after the write; a second CONTROL.CLEAR written during the drain and
+during the sweep; ``rst_n`` of minimum length during the drain; and a CONTROL.CLEAR
+write whose request reaches the clk side during ``rst_n``, so that it is done in the
+second cycle after the release. The bench treats a fall of ``llr_ready`` with a block
+open as the fall for the clear only when no close after an ``llr_first`` and no 48
+waiting subcarriers explain it. In revisions A and B it lets DROP_COUNT and SUBCARRIERS
+count the drained blocks' subcarriers after the clear, as the erratum allows, and in
+revision C it does not. The listed runs hold twelve entries at most, so the run is
+listed as ``+test=backpressure,clear_race +seed=2 +revision=C``: the bench takes a list
+of tests and runs each from its own resets.
+
+Results at seed 1, on the RTL built through the simulator's Verilator interface:
+
+=============  ==================================  ==========================================
+Sweep          Revision C                          Revision B
+=============  ==================================  ==========================================
+first, plain   19 of 19 pass                       fail at -1, as above
+credit         57 of 57 pass (``+full``)           fail from -10, as above
+cut            19 of 19 pass (``+full``)           -4 to 3 pass
+cut_twelfth    19 of 19 pass (``+full``)           -4 to 3 pass
+boundary       19 of 19 pass (``+full``)           fails at -2: llr_ready fell for a clear
+                                                   inside a block
+discard        19 of 19 pass (``+full``)           -4 to 3 pass
+single cases   all pass                            the second clear during the drain fails
+                                                   with the credit race (row data of block 2)
+=============  ==================================  ==========================================
+
+On revision C an LLR that opens a block in the last cycle before the fall, or in the
+cycle after the twelfth LLR of the block before, keeps ``llr_ready`` high to its
+twelfth LLR, and the fall comes 12 cycles later. A discarded LLR taken at -1 moves the
+fall by one cycle. With the credit at -16 to 300 ``llr_ready`` is low for 217 plus the
+offset, so the drain waits 80 cycles after the drained subcarrier's beat at every
+offset. The clear written across ``rst_n`` is ignored on both revisions, and
+``llr_ready`` rises 138 cycles after the release.
+
+The whole listed run took 321 us of simulated time and 12.5 s in the sign-off's bench.
+``signoff run signoff/ellijay_revc.toml -j 4 --only lock,design,bench,coverage`` at
+commit 40d184b passed: bench 16 of 16 items in 197 s, coverage 99.874% of lines
+(1,591 of 1,593) and 99.34% of branches (753 of 758). Gate-level simulation and mutants
+were not run.
+
+Known misses and the software rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make known-misses`` builds the bench once for each revision and now also runs the
+three cases on revision C, where each must pass (``known-misses-c``). The credit case
+runs every offset (``+full``). ``make test-known-misses`` shows both directions failing:
+a case that passes on revision A (``tests/cases/known_miss_passing.case``, plain LLR at
+-5) fails the revision A check with "passes, so the miss is gone or no longer reached",
+and the three cases run on revision B's bench in place of revision C's fail the
+revision C check (``FAIL bench runs: 3 of 3 failed``).
+
+``+test=clear_rule`` follows the software sequence of the erratum (Ellijay-CE
+integration notes, Erratum of revisions A and B) in the first, plain and credit
+situations, with the clear written 0 to 80 cycles after the eighth row of the last
+block, STATUS read until BUSY is 0 (a read of 0 before ``llr_ready`` rises fails) and
+the next LLRs offered at once. ``make clear-rule`` runs it on the same bench builds,
+and it passed on revisions A, B and C (30 trials each, 81 us). It is not a listed run
+of revision A or B.
