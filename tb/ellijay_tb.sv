@@ -207,6 +207,7 @@ module ellijay_tb;
   longint clear_low_since;
   bit clear_seen_low;
   bit clear_idle;
+  longint close_low_start;
   bit clear_llr_late;
   longint close_until;
   longint clear_write_waiting;
@@ -292,6 +293,7 @@ module ellijay_tb;
     clear_low_since = -1;
     clear_seen_low = 0;
     clear_idle = 0;
+    close_low_start = -1;
     clear_llr_late = 0;
     close_until = -1;
     clear_write_waiting = 0;
@@ -676,11 +678,19 @@ module ellijay_tb;
   task automatic track_clear();
     if (!clear_seen_low) begin
       if (llr_ready === 1'b0 && cycle > clear_started) begin
-        // an open block may still close with drops after an llr_first, or wait for room
-        if (model.block_open() && (cycle <= close_until || model.possibly_waiting() >= LLR_WAIT_LIMIT))
+        // an open block may wait for room
+        if (model.block_open() && model.possibly_waiting() >= LLR_WAIT_LIMIT)
           return;
+
+        // llr_ready is low while a block cut by an llr_first is closed, so a low that starts in
+        // the close and ends in it is not the fall for the clear, and one that lasts past it is
+        if (cycle <= close_until) begin
+          if (close_low_start < 0)
+            close_low_start = cycle;
+          return;
+        end
         clear_seen_low = 1;
-        clear_low_since = cycle;
+        clear_low_since = (close_low_start >= 0) ? close_low_start : cycle;
         if (verbose)
           $display("cycle %0d: llr_ready fell for the clear, last llr at %0d", cycle, llr_accepted_at);
         if (!last_llr_block_end)
@@ -691,7 +701,8 @@ module ellijay_tb;
         if (!revision_c)
           counter_slack_subcarriers = clear_write_waiting + (model.subcarrier_count - clear_write_count);
         model.clear_after_last_block();
-      end
+      end else
+        close_low_start = -1;
       return;
     end
     if (!revision_c)
@@ -874,6 +885,7 @@ module ellijay_tb;
   // give the counters their slack there. Revision C completes them first.
   function automatic void start_clear();
     clear_pending = 1;
+    close_low_start = -1;
     clear_started = cycle;
     clear_seen_low = 0;
     clear_write_waiting = model.possibly_waiting();
@@ -2301,9 +2313,11 @@ module ellijay_tb;
 
   // an llr_first released at the offset while block 1 of the symbol before is open, with 5 of its
   // llrs in or, `at_twelfth`, 11. It closes block 1 with dropped subcarriers and opens block 0 of
-  // its own symbol, whose other eleven llrs follow it, so llr_ready falls only after them.
-  task automatic clear_cut_race(bit at_twelfth, int offset, output string text, output bit settled);
+  // its own symbol, whose other eleven llrs follow it, so llr_ready falls only after them. When its
+  // smp_first was not `counted` it opens no block, and it and the llr after it are discarded.
+  task automatic clear_cut_race(bit at_twelfth, bit counted, int offset, output string text, output bit settled);
     int delay;
+    int behind;
     longint fall;
     longint released;
     longint taken;
@@ -2312,17 +2326,26 @@ module ellijay_tb;
     start_symbol();
     push_subcarriers(BLOCK_SUBCARRIERS + (at_twelfth ? BLOCK_SUBCARRIERS - 1 : 5));
     start_symbol();
-    push_subcarriers(BLOCK_SUBCARRIERS);
-    llr_queue[llr_queue.size() - BLOCK_SUBCARRIERS].not_before = 64'h7FFF_FFFF_FFFF;
-    wait_held(BLOCK_SUBCARRIERS - 1);
+    if (counted)
+      push_subcarriers(BLOCK_SUBCARRIERS);
+    else
+      for (int n = 0; n < 2; n++)
+        push_subcarrier(1, 1, 0);
+    behind = counted ? BLOCK_SUBCARRIERS - 1 : 1;
+    llr_queue[llr_queue.size() - behind - 1].not_before = 64'h7FFF_FFFF_FFFF;
+    wait_held(behind);
     if (!model.block_open())
       fail("no block open when the cutting llr_first was released");
     clear_with_release(delay, offset, fall, released);
-    taken = model.history[model.history.size() - 1].subcarriers[0].accepted_at;
-    if (model.history[model.history.size() - 1].block != 0 || model.history[model.history.size() - 2].dropped == 0)
+    taken = first_accepted_at;
+    if (counted && (model.history[model.history.size() - 1].block != 0 || model.history[model.history.size() - 2].dropped == 0))
       fail("the llr_first did not cut block 1 and open block 0");
+    if (!counted && (model.aligned || model.history[model.history.size() - 1].block != 1 ||
+                     model.history[model.history.size() - 1].dropped == 0))
+      fail("the llr_first without a counted smp_first did not cut block 1");
     $sformat(text, "llr_first taken at %0d from an idle clear's fall, llr_ready fell %0d after it, %0d of block 1 padded",
-             taken - (released - offset), fall - taken, model.history[model.history.size() - 2].dropped);
+             taken - (released - offset), fall - taken,
+             model.history[model.history.size() - (counted ? 2 : 1)].dropped);
     visit_blocks(2);
     check_counters();
     reg_write_word(ADDR_EVENTS, 32'h2);
@@ -2585,7 +2608,7 @@ module ellijay_tb;
         end else
           foreach (RACE_CREDIT_LISTED[n])
             offsets.push_back(RACE_CREDIT_LISTED[n]);
-      "cut", "cut_twelfth", "boundary", "discard":
+      "cut", "cut_twelfth", "cut_uncounted", "boundary", "discard":
         if (full)
           for (int n = RACE_LLR_EARLIEST; n <= RACE_LLR_LATEST; n++) offsets.push_back(n);
         else
@@ -2607,8 +2630,9 @@ module ellijay_tb;
       "first": clear_llr_race(1, offset, text, settled);
       "plain": clear_llr_race(0, offset, text, settled);
       "credit": clear_credit_race(offset, text, settled);
-      "cut": clear_cut_race(0, offset, text, settled);
-      "cut_twelfth": clear_cut_race(1, offset, text, settled);
+      "cut": clear_cut_race(0, 1, offset, text, settled);
+      "cut_twelfth": clear_cut_race(1, 1, offset, text, settled);
+      "cut_uncounted": clear_cut_race(0, 0, offset, text, settled);
       "boundary": clear_boundary_race(offset, text, settled);
       "discard": clear_discard_race(offset, text, settled);
       default: ;
@@ -2646,10 +2670,10 @@ module ellijay_tb;
   // it, then the single cases. +sweep=NAME runs one sweep or, with `cases`, the single cases.
   task automatic test_clear_race();
     string sweep;
-    string sweeps [7];
+    string sweeps [8];
     bit full;
     bit known;
-    sweeps = '{"first", "plain", "credit", "cut", "cut_twelfth", "boundary", "discard"};
+    sweeps = '{"first", "plain", "credit", "cut", "cut_twelfth", "cut_uncounted", "boundary", "discard"};
     sweep = "all";
     void'($value$plusargs("sweep=%s", sweep));
     full = $test$plusargs("full");
