@@ -180,6 +180,9 @@ cut            an ``llr_first`` released while block 1 of the symbol before    -
                subcarriers and opens block 0
 cut_twelfth    the same with 11 LLRs in, the ``llr_first`` in place of the     -4 to 3
                twelfth
+cut_uncounted  as cut, with an ``llr_first`` whose ``smp_first`` was not       -4 to 3
+               counted, so it opens no block and it and the LLR after it
+               are discarded
 boundary       block 0's twelfth LLR released at the offset, block 1's twelve  -4 to 3
                in the cycles after it
 discard        an ``llr_first`` whose ``smp_first`` was not counted, and one   -4 to 3
@@ -210,6 +213,7 @@ first, plain   19 of 19 pass                       fail at -1, as above
 credit         57 of 57 pass (``+full``)           fail from -10, as above
 cut            19 of 19 pass (``+full``)           -4 to 3 pass
 cut_twelfth    19 of 19 pass (``+full``)           -4 to 3 pass
+cut_uncounted  19 of 19 pass (``+full``)           19 of 19 pass (``+full``)
 boundary       19 of 19 pass (``+full``)           fails at -2: llr_ready fell for a clear
                                                    inside a block
 discard        19 of 19 pass (``+full``)           -4 to 3 pass
@@ -222,14 +226,16 @@ cycle after the twelfth LLR of the block before, keeps ``llr_ready`` high to its
 twelfth LLR, and the fall comes 12 cycles later. A discarded LLR taken at -1 moves the
 fall by one cycle. With the credit at -16 to 300 ``llr_ready`` is low for 217 plus the
 offset, so the drain waits 80 cycles after the drained subcarrier's beat at every
-offset. The clear written across ``rst_n`` is ignored on both revisions, and
+offset. An ``llr_first`` that cuts the open block and opens no block, taken at -1 or
+later, keeps ``llr_ready`` high for the discarded LLR after it, and the fall follows 2
+cycles after the ``llr_first``. The clear written across ``rst_n`` is ignored on both revisions, and
 ``llr_ready`` rises 138 cycles after the release.
 
-The whole listed run took 321 us of simulated time and 12.5 s in the sign-off's bench.
+The whole listed run took 348 us of simulated time and 14.2 s in the sign-off's bench.
 ``signoff run signoff/ellijay_revc.toml -j 4 --only lock,design,bench,coverage`` at
-commit 40d184b passed: bench 16 of 16 items in 197 s, coverage 99.874% of lines
-(1,591 of 1,593) and 99.34% of branches (753 of 758). Gate-level simulation and mutants
-were not run.
+commit e2bcf0b passed: bench 16 of 16 items in 177 s, coverage 99.874% of lines
+(1,591 of 1,593) and 99.34% of branches (753 of 758), the same as at 40d184b before
+the ``cut_uncounted`` sweep. Gate-level simulation and mutants were not run.
 
 Known misses and the software rule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -249,3 +255,14 @@ block, STATUS read until BUSY is 0 (a read of 0 before ``llr_ready`` rises fails
 the next LLRs offered at once. ``make clear-rule`` runs it on the same bench builds,
 and it passed on revisions A, B and C (30 trials each, 81 us). It is not a listed run
 of revision A or B.
+
+The listed runs of revision C passed at seeds 3 to 102 (Bench runs at further seeds).
+
+Not checked
+~~~~~~~~~~~
+
+The run was not simulated on revision C's netlists or under the mutants. At about
+five times the RTL's time a gate-level run should take about a minute for each of
+the sign-off's eight starts. Only two discarded LLRs are sent near the clear, so a
+stream of discarded LLRs offered in every cycle, which holds the clear off for as long
+as it lasts (Ellijay-CE interface, Clear), was not run.

@@ -47,3 +47,26 @@ A took 15 minutes of wall time at six runs side by side and revision B about 20;
 failed at any seed, so the sweep found no bench or design fault. The seeds of the
 listed runs were not changed. The ``clear_race`` run, which is not listed and fails on
 a fault of the design (Clear races at the ports), is not part of the sweep.
+
+Revision C
+----------
+
+Revision C lists twelve runs, revision B's with ``+revision=C``, where the second
+back-pressure seed also carries the ``clear_race`` sweeps and cases
+(``+test=backpressure,clear_race``). The sweep took seeds 3 to 102 of each:
+
+::
+
+    make seed-sweep-c SEED_JOBS=5
+
+=========================  ==================  ======  ======  ======
+Commit                     Revision            Runs    Passed  Failed
+=========================  ==================  ======  ======  ======
+40d184b                    C (12 runs)         1,200   1,200   0
+=========================  ==================  ======  ======  ======
+
+The sweep took 41 minutes of wall time at five runs side by side. The run with the
+clear races takes about 325 us of simulated time and under a minute in this build, so
+it stays well inside the 120 s limit of a run. No run failed at any seed. Commit
+40d184b does not yet sweep an ``llr_first`` without a counted ``smp_first`` at the
+clear (``cut_uncounted``, added in e2bcf0b), which was run at seed 1 only.
