@@ -185,8 +185,8 @@ cut_uncounted  as cut, with an ``llr_first`` whose ``smp_first`` was not       -
                are discarded
 boundary       block 0's twelfth LLR released at the offset, block 1's twelve  -4 to 3
                in the cycles after it
-discard        an ``llr_first`` whose ``smp_first`` was not counted, and one   -4 to 3
-               LLR after it, both discarded
+discard        an ``llr_first`` whose ``smp_first`` was not counted, and       -4 to 3
+               eleven LLRs back to back after it, all discarded
 =============  ==============================================================  ======================
 
 ``+full`` runs every offset, -12 to 6 for the new sweeps and the 57 of the credit
@@ -228,7 +228,9 @@ fall by one cycle. With the credit at -16 to 300 ``llr_ready`` is low for 217 pl
 offset, so the drain waits 80 cycles after the drained subcarrier's beat at every
 offset. An ``llr_first`` that cuts the open block and opens no block, taken at -1 or
 later, keeps ``llr_ready`` high for the discarded LLR after it, and the fall follows 2
-cycles after the ``llr_first``. The clear written across ``rst_n`` is ignored on both revisions, and
+cycles after the ``llr_first``. In both discarding sweeps the bench fails a fall more
+than 4 cycles after the later of the ``llr_first`` and an idle clear's fall, because
+LLRs that open no block must not hold the clear off. The clear written across ``rst_n`` is ignored on both revisions, and
 ``llr_ready`` rises 138 cycles after the release.
 
 The whole listed run took 348 us of simulated time and 14.2 s in the sign-off's bench.
@@ -263,6 +265,6 @@ Not checked
 
 The run was not simulated on revision C's netlists or under the mutants. At about
 five times the RTL's time a gate-level run should take about a minute for each of
-the sign-off's eight starts. Only two discarded LLRs are sent near the clear, so a
-stream of discarded LLRs offered in every cycle, which holds the clear off for as long
-as it lasts (Ellijay-CE interface, Clear), was not run.
+the sign-off's eight starts. A stream of symbols shorter than twelve LLRs, which lies
+outside the interface, a ``row_ready`` held low for longer than 300 cycles after the
+clear, and a CONTROL.CLEAR performed in the last cycle of a sweep were not run.

@@ -2282,6 +2282,15 @@ module ellijay_tb;
     drain(RACE_DRAIN_LIMIT);
   endtask
 
+  // llrs that open no block let llr_ready fall in the cycle after the next one taken at most
+  task automatic check_not_held(longint idle_fall, longint taken, longint fall);
+    longint latest;
+    latest = (taken > idle_fall) ? taken : idle_fall;
+    if (fall > latest + CLEAR_LLR_WINDOW)
+      fail($sformatf("discarded llrs held the clear off: llr_ready fell %0d cycles after the later of the llr_first and an idle clear's fall",
+                     fall - latest));
+  endtask
+
   function automatic string side(longint taken, longint fall);
     return (taken < fall) ? string'("before the clear") : string'("after the clear");
   endfunction
@@ -2343,6 +2352,8 @@ module ellijay_tb;
     if (!counted && (model.aligned || model.history[model.history.size() - 1].block != 1 ||
                      model.history[model.history.size() - 1].dropped == 0))
       fail("the llr_first without a counted smp_first did not cut block 1");
+    if (!counted)
+      check_not_held(released - offset, taken, fall);
     $sformat(text, "llr_first taken at %0d from an idle clear's fall, llr_ready fell %0d after it, %0d of block 1 padded",
              taken - (released - offset), fall - taken,
              model.history[model.history.size() - (counted ? 2 : 1)].dropped);
@@ -2377,7 +2388,8 @@ module ellijay_tb;
   endtask
 
   // with the stream aligned, a symbol whose smp_first is not counted: its llr_first, released at
-  // the offset, and the llr after it are discarded and open no block
+  // the offset, and the eleven llrs back to back after it are discarded and open no block, so
+  // they hold the clear off for no more than the llr_first and one llr after it
   task automatic clear_discard_race(int offset, output string text, output bit settled);
     int delay;
     longint fall;
@@ -2386,14 +2398,15 @@ module ellijay_tb;
     delay_before(delay);
     visit_blocks(1);
     start_symbol();
-    push_subcarrier(1, 1, 0);
-    push_subcarrier(1, 1, 0);
+    for (int n = 0; n < BLOCK_SUBCARRIERS; n++)
+      push_subcarrier(1, 1, 0);
     llr_queue[0].not_before = 64'h7FFF_FFFF_FFFF;
-    wait_held(1);
+    wait_held(BLOCK_SUBCARRIERS - 1);
     clear_with_release(delay, offset, fall, released);
     taken = first_accepted_at;
     if (model.aligned || !model.mismatch)
       fail("the llr_first without a counted smp_first was not discarded");
+    check_not_held(released - offset, taken, fall);
     $sformat(text, "discarded llr_first taken at %0d from the fall (%s)", taken - fall, side(taken, fall));
     visit_blocks(2);
     check_counters();
