@@ -230,14 +230,15 @@ offset. An ``llr_first`` that cuts the open block and opens no block, taken at -
 later, keeps ``llr_ready`` high for the discarded LLR after it, and the fall follows 2
 cycles after the ``llr_first``. In both discarding sweeps the bench fails a fall more
 than 4 cycles after the later of the ``llr_first`` and an idle clear's fall, because
-LLRs that open no block must not hold the clear off. The clear written across ``rst_n`` is ignored on both revisions, and
-``llr_ready`` rises 138 cycles after the release.
+LLRs that open no block must not hold the clear off. The clear written across
+``rst_n`` is ignored on both revisions, and ``llr_ready`` rises 138 cycles after the
+release.
 
-The whole listed run took 348 us of simulated time and 14.2 s in the sign-off's bench.
+The whole listed run took 349 us of simulated time and 7 to 14 s in the sign-off's bench.
 ``signoff run signoff/ellijay_revc.toml -j 4 --only lock,design,bench,coverage`` at
-commit e2bcf0b passed: bench 16 of 16 items in 177 s, coverage 99.874% of lines
+commit 51c5214 passed: bench 16 of 16 items in 152 s, coverage 99.874% of lines
 (1,591 of 1,593) and 99.34% of branches (753 of 758), the same as at 40d184b before
-the ``cut_uncounted`` sweep. Gate-level simulation and mutants were not run.
+the two discarding sweeps changed. Gate-level simulation and mutants were not run.
 
 Known misses and the software rule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
