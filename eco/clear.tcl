@@ -200,3 +200,9 @@ foreach inst $used_spares {
 }
 
 source [file dirname [info script]]/route.tcl
+
+# the changed paths, in the functional mode
+foreach net {clear_open_after clear_decision_low clear_busy clear_kept_low} {
+  report_checks -path_delay max -through [get_nets $net] -digits 1 -format end
+  report_checks -path_delay min -through [get_nets $net] -digits 1 -format end
+}
