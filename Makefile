@@ -207,7 +207,7 @@ SIGNOFF_JOBS  ?= 2
 
 .PHONY: $(SIGNOFF_LEVELS:%=signoff-level-%)
 
-signoff: synth layout revb-synth revb-reference revb-layout revc-synth revc-layout
+signoff: synth layout revb-synth revb-reference revb-layout revc-synth revc-reference revc-layout
 	@mkdir -p $(BUILD)/signoff
 	@rm -f $(SIGNOFF_LEVELS:%=$(BUILD)/signoff/%.status)
 	@$(MAKE) --no-print-directory -j$(SIGNOFF_JOBS) $(SIGNOFF_LEVELS:%=signoff-level-%)

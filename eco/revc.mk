@@ -2,7 +2,7 @@ REVC         = $(BUILD)/revc
 REVC_SOURCE  = $(REVC)/src
 REVC_PATCHES = $(REVB_PATCHES) eco/clear.patch
 
-.PHONY: revc-source revc-synth revc-layout equivalence-revc equivalence-revc-synth check-bench-ellijay_revc
+.PHONY: revc-source revc-synth revc-reference revc-layout equivalence-revc equivalence-revc-synth equivalence-revc-reference check-bench-ellijay_revc
 
 # patched copy of the RTL, revision B's patches first
 revc-source: $(REVC_SOURCE)/.patched
@@ -51,8 +51,28 @@ $(REVC)/ellijay/final.gds: $(REVC)/ellijay/final.def flow/gds.py $(call eco_gds_
 	  -rd lyt=$(ECO_LYT) -rd lefs="$(call eco_gds_lefs,ellijay)" -rd gds_files="$(call eco_gds_files,ellijay)" \
 	  -rd allow_empty='fake.*' -r flow/gds.py > $(REVC)/ellijay/gds.log 2>&1 || { tail -20 $(REVC)/ellijay/gds.log; exit 1; }
 
-# the patched top's synthesis against its RTL; the sign-off's equiv check
-# then proves the routed top against this netlist
+# the sign-off's reference: the patched top's synthesis with the next state of
+# llr_ready taken from revision A's synthesis with the change, because the fresh
+# synthesis restructures that cone and leaves it undecided against the routed top
+REVC_REFERENCE = $(REVC)/synth/ellijay/reference.v
+
+revc-reference: $(REVC_REFERENCE)
+
+$(REVC_REFERENCE): $(BUILD)/synth/ellijay/synth.v $(REVC)/synth/ellijay/synth.v eco/clear_reference.py
+	@echo "reference netlist of ellijay revision C"
+	@$(ECO_PYTHON) eco/clear_reference.py --base $(BUILD)/synth/ellijay/synth.v --revised $(REVC)/synth/ellijay/synth.v \
+	  --out $@ --report $(basename $@).txt > $(basename $@).log 2>&1 || { cat $(basename $@).log; exit 1; }
+	@tail -1 $(basename $@).txt
+
+# the reference against the patched RTL
+equivalence-revc-reference: $(REVC_REFERENCE) $(REVC_SOURCE)/.patched
+	@echo "equivalence of ellijay's revision C reference"
+	@TOP=ellijay OUT=$(basename $<)_equivalence NETLIST=$< STAGES=$(REVC)/synth/ellijay/stages \
+	SOURCES="$(call design_files,ellijay_revc)" BLACKBOXES="$(BLACKBOXES_ellijay)" CLOCKS="$(CLOCKS_ellijay)" \
+	LIBERTY="$(LIBERTY_SS)" MACRO_LIBERTY="$(MACRO_LIBERTY)" THREADS=$(THREADS) \
+	$(EQUIVALENCE) > $(basename $<)_equivalence.log 2>&1 || { tail -20 $(basename $<)_equivalence.log; exit 1; }
+
+# the patched top's synthesis against its RTL
 equivalence-revc-synth: $(REVC)/synth/ellijay/synth.v $(REVC_SOURCE)/.patched
 	@echo "equivalence of ellijay's synthesis, revision C"
 	@TOP=ellijay OUT=$(REVC)/synth/ellijay/equivalence NETLIST=$< STAGES=$(REVC)/synth/ellijay/stages \
@@ -122,6 +142,9 @@ own-checks-revc: revc-check-build
 	$(MAKE) --no-print-directory -k $(REVB_FLAT_CHECKS) $(REVC_CHECK_FLAGS) || failed=1; \
 	$(MAKE) --no-print-directory -k $(REVC_ECO_CHECKS) $(REVC_ECO_FLAGS) || failed=1; \
 	$(MAKE) --no-print-directory proofs-revc || failed=1; \
+	for proof in equivalence-revc-synth equivalence-revc-reference; do \
+	  if $(MAKE) --no-print-directory $$proof; then echo "PASS $$proof"; else echo "FAIL $$proof"; failed=1; fi; \
+	done; \
 	exit $$failed
 
 own-tests-revc: revc-check-build

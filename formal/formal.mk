@@ -15,7 +15,7 @@ FORMAL_REVC_JOBS = lane_ready beat_ready_drain clear_drain
 .PHONY: proofs proofs-revb proofs-revc proofs-open proofs-revb-tree $(FORMAL_JOBS:%=proof-%) $(FORMAL_OPEN_JOBS:%=proof-%) \
   $(FORMAL_REVC_JOBS:%=proof-%)
 
-CHECKS += proofs-revb
+CHECKS += proofs-revb proofs-revc
 
 proofs:
 	@$(MAKE) --no-print-directory -k $(FORMAL_JOBS:%=proof-%)

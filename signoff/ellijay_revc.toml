@@ -2,7 +2,7 @@ include = ["signoff/ellijay.limits.toml", "signoff/ellijay.power.toml"]
 design = "designs/ellijay_revc.json"
 
 [files]
-synth = "build/revc/synth/ellijay/synth.v"
+synth = "build/revc/synth/ellijay/reference.v"
 def = "build/revc/ellijay/final.def"
 gds = "build/revc/ellijay/final.gds"
 
