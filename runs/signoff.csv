@@ -37,6 +37,25 @@ ellijay_revb,subcarrier_multiplier_cycles,120
 ellijay_revb,synth_cells,16519
 ellijay_revb,timed_endpoints,24904
 ellijay_revb,wire_length_um,370313
+ellijay_revc,bench_block_latency_cycles,55
+ellijay_revc,bench_gain_multipliers,8
+ellijay_revc,bench_subcarrier_cycles,15
+ellijay_revc,bench_workload_window_end_ns,23179.6
+ellijay_revc,bench_workload_window_start_ns,3281.9
+ellijay_revc,cell_area_um2,3694.53
+ellijay_revc,core_area_um2,67596.3
+ellijay_revc,die_area_um2,67596.3
+ellijay_revc,excepted_endpoints,276
+ellijay_revc,exceptions,8
+ellijay_revc,hold_slack_ns,0.005773
+ellijay_revc,max_delays_ns,1.25
+ellijay_revc,period_ns,1.25
+ellijay_revc,power_mw,161.594
+ellijay_revc,setup_slack_ns,0.02984
+ellijay_revc,subcarrier_multiplier_cycles,120
+ellijay_revc,synth_cells,16730
+ellijay_revc,timed_endpoints,24904
+ellijay_revc,wire_length_um,370780
 gain,bench_block_latency_cycles,55
 gain,bench_gain_multipliers,8
 gain,bench_subcarrier_cycles,15
