@@ -280,8 +280,11 @@ no back-pressure, so the lead of at most 64 subcarriers (Samples and LLRs) must
 still hold while the LLRs stop. A clear is therefore best written while the FFT
 also sends nothing, and otherwise subcarriers may be dropped and counted.
 
-The run ``+test=clear_rule`` of the testbench follows this sequence. It passes on
-revision A and on revision B.
+The run ``+test=clear_rule`` of the testbench follows this sequence in the situations
+of both races (an LLR that opens a block offered around the clear, and a last
+subcarrier waiting for credit), with the clear written 0 to 80 cycles after the eighth
+row of the last block. ``make clear-rule`` runs it on every revision, and it passes on
+revisions A, B and C in 30 trials each (Clear races at the ports, in runs).
 
 Revision C is the stepping that carries the fix (Ellijay-CE specification,
 Revision C). Its outcomes are those of the Ellijay-CE interface (Clear), with no

@@ -446,5 +446,11 @@ gain_revb       27 of 30, 16 of 20            27 of 30, 16 of 20            27 o
 ellijay_revb    25 of 30, 19 of 20            25 of 30, 20 of 20            25 of 30, 20 of 20
 ==============  ============================  ============================  ============================
 
+Revision C's top (``ellijay_revc``) draws the same thirty mutants as revision B's, and
+the same five survive: the four in the lanes' load arbitration and (32). The clear race
+run that revision C lists, with its sweeps around a clear, caught none of them, so the
+three attempts above stand for revision C as well, and its row in ``signoff/pending``
+cites them. Its count in release 1.1 is in Release 1.1, in runs.
+
 The sign-off counts only what its runs catch, so the proofs do not change these
 figures.

@@ -4,8 +4,9 @@ Revision C on the routed revision B
 Runs: ``make revc-layout`` (``eco/clear.tcl`` on revision B's routed top of release
 1.0.2, commit 8da03f6), ``make equivalence-revc-synth``, ``make equivalence-revc``,
 the own checks of revision C, and ``signoff run signoff/ellijay_revc.toml`` as a
-whole run in a working checkout at commit ca48480, with the bench of that commit.
-The release run gives the final figures (Release 1.1, in runs/).
+whole run in a working checkout at commit ca48480, with the bench of that commit, and
+with ``--record`` at commit 6806219. The release run of commit f084f60 repeated the
+change with the same gates, nets and slacks (Release 1.1, in runs/).
 
 The cause
 ---------
@@ -113,6 +114,8 @@ Proofs                                      17 jobs of ``make proofs-revc`` prov
 Open
 ----
 
+* The top's mutants catch 25 of 30, with revision B's five survivors (Surviving
+  mutants and their answers, in runs/).
 * The frozen check counts each V1 via onto a reconnected spare pin as a change of M1
   (78 at the top, revision B's 47 among them). The GDS XOR below V1 against both
   earlier revisions stands in. It is listed as a fault of the command in

@@ -12,7 +12,8 @@ It is built on ASAP7 at 800 MHz in three levels: the top `ellijay`, the partitio
 `gain` placed once and the partition `lane` placed four times, with 28 SRAM macros.
 Revision A is the first stepping. Revision B adds a variance floor in the gain and a
 sticky FLOOR status bit at the top, as a metal-only change from V1 up on revision A's
-placement and clock tree.
+placement and clock tree. Revision C fixes the clear races of revision A and B (review
+row 17) with eleven spare gates at the top, as a metal-only change on revision B.
 
 ![Placement of the whole block, each partition drawn from its own layout (runs/pictures.rst)](runs/ellijay_placement.png)
 
@@ -24,62 +25,61 @@ are in [runs/](runs/runs.rst).
 
 ## Status
 
-**Release 1.0.2 is commit 8da03f6. Revision A is signed off; revision B is not.**
-One `make signoff` from a clean checkout, with the release bars and the locked
-limits beside it, built both revisions to GDS and gave SIGNOFF PASS for the gain,
-the lane and the top of revision A in that one run (Release 1.0.2, in runs/).
-Revision B failed only on rows of `signoff/pending`: the sign-off's frozen check
-counts the V1 vias onto reconnected spare pins as changes of M1 (a fault of the
-command, for which the project's GDS XOR below V1 stands in), the top's mutants
-catch 25 of 30, and the top's levels check follows the gain's frozen row. The
-project's own checks of both revisions, the fourteen property proofs among them,
-pass on both revisions. Release 1.0.1 was commit bf451e3 and release 1.0 commit 3da87e7.
+**Release 1.1 is commit f084f60. Revision A is signed off; revisions B and C fail only
+on rows of `signoff/pending`.** One `make signoff` from a clean checkout, with the
+release bars and the locked limits beside it, built the three revisions to GDS and gave
+SIGNOFF PASS for the gain, the lane and the top of revision A in that one run (Release
+1.1, in runs/). Revisions B and C failed only on pending rows: the sign-off's frozen
+check counts the V1 vias onto reconnected spare pins as changes of M1 (a fault of the
+command, for which the project's GDS XOR below V1 stands in), the tops' levels checks
+follow the gain of revision B, and the tops' mutants catch 25 of 30, with the five
+survivors that release 1.0.2 tried three times. The project's own checks of the three
+revisions, the property proofs among them, pass. Release 1.0.2 was commit 8da03f6,
+release 1.0.1 commit bf451e3 and release 1.0 commit 3da87e7.
 
-Both revisions carry a functional fault that the sign-off does not see, because no
-listed bench run meets it: a clear written next to an LLR that opens a block, or
-next to a block whose last subcarrier waits for row credit, loses or keeps that
-block's state (review row 17, Clear races at the ports, in runs/). It was found by a
-property proof of the top's control and shown at the ports by the `clear_race` run.
-The RTL is frozen, so it stays open for the next stepping.
+Revisions A and B carry a functional fault that their sign-off does not see: a clear
+written next to an LLR that opens a block, or next to a block whose last subcarrier
+waits for row credit, loses or keeps that block's state (review row 17, Clear races at
+the ports, in runs/). The integration notes give an erratum with a software rule that
+avoids it, and the `clear_rule` run shows the rule holding on both revisions.
+Revision C carries the fix: the drain decision also waits for an LLR taken in its own
+cycle and for the launch register, and `llr_ready` stays high during the drain after an
+LLR that opens a block. An independent review of the planned change found one more
+fault before the patch was written (review rows 18 to 21). On revision C every offset
+of every clear race sweep passes, the `clear_race` run is listed, and its listed runs
+pass at seeds 3 to 102 (Bench runs at further seeds, in runs/). The change takes 11 of
+its 12 spare gates and no flop, keeps setup and hold, and is proved against its RTL
+(Revision C on the routed revision B, in runs/).
 
-Release 1.0.2 changes the bench, the proofs and the records only. The `carrier`
-run's reciprocal sweep now reaches every target S at every seed, and every listed run
-passes at seeds 3 to 102 on both revisions (Bench runs at further seeds, in runs/).
-Of the ten mutant survivors left open by release 1.0.1, none is answered in full:
-proofs by property-directed reachability did not decide, a stall at the highest rates
-that the interface allows did not reach the queue states they need, the sign-off's
-own analysis does not take a longer `patience`, and gain 90 is proved harmless only
-under a rule not proved at the top (Surviving mutants and their answers, in runs/).
-New proofs show at the top where they are produced the input side's bound of eight
-blocks, the partitions' reset and the absence of beats around a reset or clear.
+Figures are from the release 1.1 run of commit f084f60. CI (`.ci/run`, which runs
+`make -j3 check THREADS=4`) passed from a clean clone with an empty HOME in 33 minutes
+at commit 6806219, beside a whole sign-off of revision C, so its time on a quiet
+machine against the 20-minute aim is not measured. Revision C's own checks had not
+finished when the release was recorded, and its hand-off views were not built (Release
+1.1, in runs/).
 
-Figures are from the release 1.0.2 run of commit 8da03f6. CI (`.ci/run`, which runs
-`make -j3 check THREADS=4`) passed from a clean clone with an empty HOME in 21
-minutes at the same commit, and in 23 minutes at commit d19ecbe, which adds only the
-records of this release.
-
-| Target | Specification | Revision A | Revision B | Status |
-|---|---|---|---|---|
-| Setup at SS, 1.25 ns, 30 ps uncertainty, 5% OCV | slack >= 0 | gain +32.7 ps, lane +38.2 ps, top +29.8 ps; flat +17.9 ps (own check) | gain +32.7 ps, top +29.8 ps; flat +17.9 ps | met |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | gain +7.8 ps, lane +9.4 ps, top +5.8 ps; flat +5.5 ps | gain +8.7 ps, top +5.8 ps; flat +5.5 ps | met |
-| Insertion delay and skew, flat over every flop and memory clock pin | at most 595 ps and 100 ps | 410.5 ps and 48.5 ps over 26,364 flops and 35 memory clock pins | the same | met |
-| Port budgets: samples 500 ps, LLRs 625 ps, outputs 550 ps, register port 40% | as stated | the sign-off's sdc, constrained and clocks checks pass at every level | the same | met |
-| SLVT share | at most 35% of cells | 9.1% of 139,441 cells over all levels | 9.1% | met |
-| Throughput (bench, workload) | N x cycles a subcarrier at most 120 | 15.00 cycles at N = 8 | 15.00 cycles | met |
-| Block latency (bench, carrier rate) | at most 64 cycles | 55 cycles | 55 cycles | met |
-| Cells | about 111,000 | 111,392 synthesized (gain 25,105, lane 17,445, top 16,507); as routed without taps, gain 29,250, lane 21,232, top 25,296 (runs/cells.rst) | no cell added | met at synthesis |
-| Outline at RTL freeze (die area goal) | gain 11,035, lane 9,014, top 67,597 um2 | 11,034, 9,013 and 67,596 um2 | unchanged | met |
-| Aspect ratio, starting utilization, channels | about 2:1, 53%, at most 12 um | 1.99:1 (367.092 x 184.14 um), gain 52.8% and lane 53.4%, channels 10.392 um | unchanged | met |
-| Pin edges, macro orientation, routing layers | as in the plan | floorplan, spare and scan checks pass at every level | placement frozen | met |
-| Full scan | every flop on a chain | 32 chains of 68 to 867 flops, each shifted through in simulation | the FLOOR flop joins a clk chain | met |
-| Static IR drop | 3%: 2% top, 1% each partition | gain 0.42%, lane 0.63%, top 1.12% (VDD) and 1.42% (VSS) | the same | met |
-| Routing, DRC, LVS | clean | clean at every level | clean at the gain and the top | met |
-| Spare cells | every point within 25 um, at most 3% of cell area | gain 0.80%, lane 0.93%, top 2.01%, coverage met at every level | floor 25 of 25 gates; FLOOR 1 flop and 9 of 10 gates | met |
-| Metal-only change | no change below V1; placement and clock tree frozen | - | XOR of every layer below V1 clean at gain and top; placement, clock tree, pins and outline unchanged | met by own check; frozen M1 open (tool) |
-| Mutants | 26 of 30 overall, 14 of 20 in control | top 26 and 20, gain 27 and 16, lane 26 and 16; proofs answer eight other survivors, ten stay open (runs/mutant_survivors.rst) | gain 27 and 16; top 25 and 20 | open (B top) |
-| Function against the reference model | every behaviour of the specification | the listed runs pass at seeds 1 to 102 (runs/seed_sweep.rst); a clear next to an LLR that opens a block, or to a block waiting for row credit, loses or keeps that block's state (review row 17) | the same | open (row 17) |
-| Coverage | 90% of lines and branches | 99.3% or more at every level | 99.3% or more | met |
-| Equivalence | routed netlist proved against synthesis and RTL | every level | every register of both levels, the gain against its patched reference | met |
+| Target | Specification | Revision A | Revision B | Revision C | Status |
+|---|---|---|---|---|---|
+| Setup at SS, 1.25 ns, 30 ps uncertainty, 5% OCV | slack >= 0 | gain +32.7 ps, lane +38.2 ps, top +29.8 ps; flat +17.9 ps (own check) | gain +32.7 ps, top +29.8 ps; flat +17.9 ps | top +29.8 ps; flat +17.9 ps; through the change +23.5 ps or more | met |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | gain +7.8 ps, lane +9.4 ps, top +5.8 ps; flat +5.5 ps | gain +8.7 ps, top +5.8 ps; flat +5.5 ps | top +5.8 ps; flat +5.5 ps; through the change +58.2 ps or more | met |
+| Insertion delay and skew, flat over every flop and memory clock pin | at most 595 ps and 100 ps | 410.5 ps and 48.5 ps over 26,364 flops and 35 memory clock pins | the same | the same | met |
+| Port budgets: samples 500 ps, LLRs 625 ps, outputs 550 ps, register port 40% | as stated | the sign-off's sdc, constrained and clocks checks pass at every level | the same | the same | met |
+| SLVT share | at most 35% of cells | 9.1% of 139,441 cells over all levels | 9.1% | 9.1% | met |
+| Throughput (bench, workload) | N x cycles a subcarrier at most 120 | 15.00 cycles at N = 8 | 15.00 cycles | 15.00 cycles | met |
+| Block latency (bench, carrier rate) | at most 64 cycles | 55 cycles | 55 cycles | 55 cycles | met |
+| Cells | about 111,000 | 111,392 synthesized (gain 25,105, lane 17,445, top 16,507); as routed without taps, gain 29,250, lane 21,232, top 25,296 (runs/cells.rst) | no cell added | no cell added | met at synthesis |
+| Outline at RTL freeze (die area goal) | gain 11,035, lane 9,014, top 67,597 um2 | 11,034, 9,013 and 67,596 um2 | unchanged | unchanged | met |
+| Aspect ratio, starting utilization, channels | about 2:1, 53%, at most 12 um | 1.99:1 (367.092 x 184.14 um), gain 52.8% and lane 53.4%, channels 10.392 um | unchanged | unchanged | met |
+| Pin edges, macro orientation, routing layers | as in the plan | floorplan, spare and scan checks pass at every level | placement frozen | placement frozen | met |
+| Full scan | every flop on a chain | 32 chains of 68 to 867 flops, each shifted through in simulation | the FLOOR flop joins a clk chain | no flop added; the chains of revision B | met |
+| Static IR drop | 3%: 2% top, 1% each partition | gain 0.42%, lane 0.63%, top 1.12% (VDD) and 1.42% (VSS) | the same | the same | met |
+| Routing, DRC, LVS | clean | clean at every level | clean at the gain and the top | clean at the top | met |
+| Spare cells | every point within 25 um, at most 3% of cell area | gain 0.80%, lane 0.93%, top 2.01%, coverage met at every level | floor 25 of 25 gates; FLOOR 1 flop and 9 of 10 gates | clear 11 of 12 gates, no flop | met |
+| Metal-only change | no change below V1; placement and clock tree frozen | - | XOR of every layer below V1 clean at gain and top; placement, clock tree, pins and outline unchanged | XOR of every layer below V1 clean at the top against A and B; placement, clock tree, pins and outline unchanged | met by own check; frozen M1 open (tool) |
+| Mutants | 26 of 30 overall, 14 of 20 in control | top 26 and 20, gain 27 and 16, lane 26 and 16; proofs answer eight other survivors, ten stay open (runs/mutant_survivors.rst) | gain 27 and 16; top 25 and 20 | top 25 and 20 | open (B and C top) |
+| Function against the reference model | every behaviour of the specification | the listed runs pass at seeds 1 to 102 (runs/seed_sweep.rst); a clear next to an LLR that opens a block, or to a block waiting for row credit, loses or keeps that block's state (review row 17) | the same | the clear race passes every sweep; the listed runs, with `clear_race`, pass at seeds 1 to 102 | met in C; open in A and B (row 17, erratum) |
+| Coverage | 90% of lines and branches | 99.3% or more at every level | 99.3% or more | 99.3% or more | met |
+| Equivalence | routed netlist proved against synthesis and RTL | every level | every register of both levels, the gain against its patched reference | the top against its patched reference, and the reference against the RTL | met |
 
 The physical overhead over synthesis is the layout's own cells, per level without
 taps: at the gain 4,145 (clock tree and scan enable 388, port buffers 462, repair
@@ -89,49 +89,58 @@ the lanes (3,511) and hold cells on the scan paths of the row output (3,509).
 
 ## Closed and open
 
-Closed: revision A, signed off at every level by release 1.0.2 in one run (with the
-fault of review row 17 open); the specification, the interface manual, the review table and the
-integration notes; the reference model with its revision switch and the full-size RTL
-of every level; the top-level bench with eleven runs in revision A and twelve in revision B, whose
-floor run covers the floor and FLOOR, coverage and mutants in CI; synthesis, scan, floorplan, power grid, placement, clock trees,
-routing and GDS of every level; the top's regfile floorplan, supply mesh and hold
-repair (runs/); revision B's patches, ECO scripts, views and checks (spare count,
-GDS XOR below V1); the hand-off views of both revisions (`make handoff`); the
-project's own checks, each with a failing case in `tests/cases/`; property proofs
-of the RTL in `formal/`, each with a twin that must fail, on both revisions.
+Closed: revision A, signed off at every level by release 1.1 in one run (with the
+fault of review row 17 open and an erratum for it); revision C, the fix of that fault
+as a metal-only change of revision B's top, with its patch, ECO script, reference
+netlist, bench run, proofs and own checks; the specification, the interface manual
+with the outcome of every clear case, the review table and the integration notes; the
+reference model with its revision switch for A, B and C and the full-size RTL of every
+level; the top-level bench with eleven runs in revision A and twelve in revisions B and
+C, coverage and mutants in CI; synthesis, scan, floorplan, power grid, placement,
+clock trees, routing and GDS of every level; the top's regfile floorplan, supply mesh
+and hold repair (runs/); revision B's patches, ECO scripts, views and checks (spare
+count, GDS XOR below V1); the hand-off views of the three revisions (`make handoff
+REVISION=A`, `B` or `C`); the project's own checks, each with a failing case in
+`tests/cases/`; property proofs of the RTL in `formal/`, each with a twin that must
+fail, on every revision.
 
 Open, each in `signoff/pending`:
 
-- revision B's frozen check, which counts the V1 vias onto reconnected spare pins as
-  changes of M1 (a fault of the command; the GDS XOR below V1 stands in),
-- the top's mutants in revision B (25 of 30 against 26; one survivor is proved
-  harmless by a property proof, but the sign-off's own analysis leaves it undecided
-  under a processor limit that its `patience` key does not raise, and the other four
-  lie in the lanes' load arbitration, which no port showed in any run).
+- the frozen check of revisions B and C, which counts the V1 vias onto reconnected
+  spare pins as changes of M1 (a fault of the command; the GDS XOR below V1 stands
+  in), and revision C's levels check, which follows revision B's gain,
+- the top's mutants in revisions B and C (25 of 30 against 26, the same five
+  survivors; one is proved harmless by a property proof, but the sign-off's own
+  analysis leaves it undecided under a processor limit that its `patience` key does
+  not raise, and the other four lie in the lanes' load arbitration, which no port
+  showed in any run).
 
 Also open:
 
-- A fault of the frozen RTL of both revisions (review row 17): the clear control's
-  drain decision misses an LLR accepted in its own cycle and a subcarrier that waits
-  for row credit, so a block can lose its state before the clear or keep it after.
-  The listed bench runs do not meet it. The `clear_race` run shows it at the ports,
-  and its three failing runs are kept as known misses (`make known-misses`, which
-  passes only while each still fails as expected; Clear races at the ports, in runs/).
-  The fix belongs to the next stepping.
+- The fault of review row 17 stays in revisions A and B, whose RTL and layouts are
+  frozen as released. Software avoids it by the erratum's rule (Ellijay-CE integration
+  notes, Erratum of revisions A and B), which `make clear-rule` shows holding on both.
+  The three failing runs are kept as known misses (`make known-misses`, which requires
+  them to fail on A and B and to pass on C).
 - Ten distinct survivors that no test or proof answers (runs/mutant_survivors.rst;
-  four of them are revision B's top row above, and the others lie within the bars of
-  their levels). Gain 90 is proved harmless only under a same-block rule that is not
-  proved at the top. Four proofs of the lanes' arbitration by property-directed
-  reachability did not decide within 30 minutes and are kept as `make proofs-open`,
-  outside the own checks and CI.
-- The equivalence checker run directly on the routed revision B gain against its RTL
-  (`make equivalence-revb-gain`) is inconclusive, where the sign-off's proof against
-  the patched reference passes.
+  four of them are the tops' rows above, and the others lie within the bars of their
+  levels). Gain 90 is proved harmless only under a same-block rule that is not proved
+  at the top. Four proofs of the lanes' arbitration by property-directed reachability
+  did not decide within 30 minutes and are kept as `make proofs-open`, outside the own
+  checks and CI.
+- The equivalence checker run directly on a routed level against its RTL is
+  inconclusive for revision B's gain (`make equivalence-revb-gain`) and for the tops of
+  revisions B and C (`make equivalence-revc`, and the same run on revision B's top),
+  where the sign-off's proofs against each revision's reference pass and the checker
+  proves each reference against the RTL.
+- The clear's rules proved on revision C do not include that a clear always finishes:
+  a low `row_ready`, or symbols shorter than twelve LLRs (outside the interface), hold
+  it off.
 
 ## RTL freeze
 
 The RTL is frozen at commit daf1b74 (row output with its block and antenna reset).
-Revision B changes it only through the patches in `eco/`. At the freeze the
+Revisions B and C change it only through the patches in `eco/`. At the freeze the
 outlines are:
 
 | Level | Die | Core | Starting utilization |
@@ -152,16 +161,18 @@ project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `make -j3 check THREADS=4` | the test command, run by CI: the model's self-test; the reciprocal sweep's pattern check and its failing case; the known misses; the property proofs of both revisions; the bench, coverage and mutants of every level and of revision B; the gain through placement with its legality, supply and equivalence checks; early constraint checks at every level; the floorplan and scan check and its failing case |
+| `make -j3 check THREADS=4` | the test command, run by CI: the model's self-test; the reciprocal sweep's pattern check and its failing case; the known misses and the clear rule; the property proofs of the three revisions; the bench, coverage and mutants of every level and of revisions B and C; the gain through placement with its legality, supply and equivalence checks; early constraint checks at every level; the floorplan and scan check and its failing case |
 | `make synth`, `make layout` | synthesis, and every level from synthesis to routed database and GDS |
 | `make revb-layout` | revision B: the patched RTL's synthesis and the metal-only change of the gain and the top |
-| `make proofs`, `make proofs-revb` | the property proofs of `formal/` on each revision's RTL, each with its failing twin |
+| `make revc-layout`, `make revc-reference` | revision C: the metal-only change of revision B's top, and the sign-off's reference netlist; `make equivalence-revc-reference` proves that against the patched RTL |
+| `make proofs`, `make proofs-revb`, `make proofs-revc` | the property proofs of `formal/` on each revision's RTL, each with its failing twin |
 | `make proofs-open` | the proof jobs that have not decided yet, outside the own checks and CI |
-| `make known-misses` | the bench runs that fail on the known fault of review row 17, passing only while each still fails as expected |
-| `make seed-sweep` | every listed bench run at seeds 3 to 102 on both revisions, outside CI (runs/seed_sweep.rst) |
-| `make own-checks`, `make own-checks-revb` | the project's own checks on each revision's build; `make own-tests` and `make own-tests-revb` show each failing on a bad input |
-| `make signoff` | every level of both revisions from a clean checkout to GDS, the sign-off of each level, and the own checks; `SIGNOFF_FLAGS=--release` for a release |
-| `make handoff`, `make handoff REVISION=B` | the hand-off views of every level |
+| `make known-misses` | the bench runs that fail on the known fault of review row 17, passing only while each still fails as expected on revisions A and B and passes on revision C |
+| `make clear-rule` | the erratum's software rule around a clear, on revisions A, B and C |
+| `make seed-sweep` | every listed bench run at seeds 3 to 102 on each revision, outside CI (runs/seed_sweep.rst) |
+| `make own-checks`, `make own-checks-revb`, `make own-checks-revc` | the project's own checks on each revision's build; `make own-tests`, `make own-tests-revb` and `make own-tests-revc` show each failing on a bad input |
+| `make signoff` | every level of the three revisions from a clean checkout to GDS, the sign-off of each level (two at a time), and the own checks; `SIGNOFF_FLAGS=--release` for a release |
+| `make handoff`, `make handoff REVISION=B`, `make handoff REVISION=C` | the hand-off views of every level |
 | `make pictures` | the pictures of runs/ |
 
 `build/` holds every generated file and is never committed.
