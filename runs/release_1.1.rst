@@ -3,7 +3,7 @@ Release 1.1
 
 Run: ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` from a clean checkout of commit
 f084f60, with the locked limits beside it, started at 11:01 with nothing else on the
-machine. It rebuilt the three revisions from synthesis to GDS in 11 minutes, ran the
+machine, in 3 hours 27 minutes. It rebuilt the three revisions from synthesis to GDS in 11 minutes, ran the
 sign-off of each level with the release bars, two levels at a time, and then the
 project's own checks of each revision. The make target exits with an error because
 revisions B and C fail on their pending rows, as revision B did at release 1.0.2.
@@ -67,8 +67,12 @@ Own checks
 The own checks of revisions A and B passed on the release build (flat timing setup
 +17.9 ps and hold +5.5 ps, clock tree 410.5 ps and 48.5 ps, SLVT 9.1 % of 139,441
 cells, scan shift through 32 chains, the reset runs, spare count, the GDS XOR and the
-proofs). Revision C's own checks were still running when this record was written,
-with every line so far a pass; their result is not recorded here.
+proofs). Revision C's own checks passed too: flat timing setup +14.7 ps (the new
+drain decision's path, against +17.9 ps for revisions A and B) and hold +5.5 ps in the
+functional mode, +882.7 ps in shift, the clock tree, SLVT share, scan shift through the
+32 chains, the netlist reset run, the spare count (clear 11 gates and 0 flops), the GDS
+XOR against revisions A and B (22 layers each), the 17 proofs of ``make proofs-revc``
+with their twins, and both equivalence runs of its reference.
 
 Not run
 -------

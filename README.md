@@ -54,13 +54,12 @@ its 12 spare gates and no flop, keeps setup and hold, and is proved against its 
 Figures are from the release 1.1 run of commit f084f60. CI (`.ci/run`, which runs
 `make -j3 check THREADS=4`) passed from a clean clone with an empty HOME in 33 minutes
 at commit 6806219, beside a whole sign-off of revision C, so its time on a quiet
-machine against the 20-minute aim is not measured. Revision C's own checks had not
-finished when the release was recorded, and its hand-off views were not built (Release
-1.1, in runs/).
+machine against the 20-minute aim is not measured. Revision C's own checks passed in
+the release run; its hand-off views were not built (Release 1.1, in runs/).
 
 | Target | Specification | Revision A | Revision B | Revision C | Status |
 |---|---|---|---|---|---|
-| Setup at SS, 1.25 ns, 30 ps uncertainty, 5% OCV | slack >= 0 | gain +32.7 ps, lane +38.2 ps, top +29.8 ps; flat +17.9 ps (own check) | gain +32.7 ps, top +29.8 ps; flat +17.9 ps | top +29.8 ps; flat +17.9 ps; through the change +23.5 ps or more | met |
+| Setup at SS, 1.25 ns, 30 ps uncertainty, 5% OCV | slack >= 0 | gain +32.7 ps, lane +38.2 ps, top +29.8 ps; flat +17.9 ps (own check) | gain +32.7 ps, top +29.8 ps; flat +17.9 ps | top +29.8 ps; flat +14.7 ps; through the change +23.5 ps or more | met |
 | Hold at FF, 8 ps uncertainty | slack >= 0 | gain +7.8 ps, lane +9.4 ps, top +5.8 ps; flat +5.5 ps | gain +8.7 ps, top +5.8 ps; flat +5.5 ps | top +5.8 ps; flat +5.5 ps; through the change +58.2 ps or more | met |
 | Insertion delay and skew, flat over every flop and memory clock pin | at most 595 ps and 100 ps | 410.5 ps and 48.5 ps over 26,364 flops and 35 memory clock pins | the same | the same | met |
 | Port budgets: samples 500 ps, LLRs 625 ps, outputs 550 ps, register port 40% | as stated | the sign-off's sdc, constrained and clocks checks pass at every level | the same | the same | met |
