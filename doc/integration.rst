@@ -276,8 +276,8 @@ Software avoids both by this sequence:
 
 With no LLR offered, none can be taken in the cycle of the decision, and once the
 last block's eighth row has been taken no subcarrier waits for credit. Samples have
-no back-pressure, so the lead of at most 64 subcarriers (Samples and LLRs) must
-still hold while the LLRs stop. A clear is therefore best written while the FFT
+no back-pressure, so the samples must still stay at most 64 subcarriers ahead of the
+LLRs (Samples and LLRs) while the LLRs stop. A clear is therefore best written while the FFT
 also sends nothing, and otherwise subcarriers may be dropped and counted.
 
 The run ``+test=clear_rule`` of the testbench follows this sequence in the situations
