@@ -177,26 +177,29 @@ package ellijay_model_pkg;
     variance = int'(usat(rnd(v * variance_gain(m), 9), 16));
   endfunction
 
-  // stepping under test, from +revision=A, B or C
+  // stepping under test, from +revision=A, B, C or D
   function automatic string revision();
     string name;
     name = "A";
     void'($value$plusargs("revision=%s", name));
-    if (name != "A" && name != "B" && name != "C")
-      $fatal(1, "unknown revision %s, expected A, B or C", name);
+    if (name != "A" && name != "B" && name != "C" && name != "D")
+      $fatal(1, "unknown revision %s, expected A, B, C or D", name);
     return name;
   endfunction
 
-  // the variance floor and FLOOR, which revision C keeps
+  // the variance floor and FLOOR, which revisions C and D keep
   function automatic bit revision_b();
     string name;
     name = revision();
-    return name == "B" || name == "C";
+    return name == "B" || name == "C" || name == "D";
   endfunction
 
-  // the clear control that waits for an llr taken in its own cycle and for the launch register
+  // the clear control that waits for an llr taken in its own cycle and for the launch
+  // register, which revision D keeps
   function automatic bit revision_c();
-    return revision() == "C";
+    string name;
+    name = revision();
+    return name == "C" || name == "D";
   endfunction
 
   localparam int FLOOR_VALUE = (1 << 18) - 1;

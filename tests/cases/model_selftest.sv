@@ -437,7 +437,7 @@ module model_selftest;
     expect_value("visited block after the second clear", model.state.diag[1][2], 32'h09000);
   endtask
 
-  // the revision switch, and the floor at S below 2^18 in revisions B and C only
+  // the revision switch, and the floor at S below 2^18 in revisions B, C and D only
   task automatic check_revision();
     ellijay_model model;
     config_t cfg;
@@ -448,9 +448,9 @@ module model_selftest;
     name = "A";
     void'($value$plusargs("revision=%s", name));
     expect_value($sformatf("revision %s", name), revision() == name, 1);
-    floored = name == "B" || name == "C";
+    floored = name == "B" || name == "C" || name == "D";
     expect_value("revision_b", revision_b(), floored);
-    expect_value("revision_c", revision_c(), name == "C");
+    expect_value("revision_c", revision_c(), name == "C" || name == "D");
 
     // 16QAM at full confidence on every layer, N0 and the covariance at 0: S = 616 << 8
     model = new();
