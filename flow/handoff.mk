@@ -79,3 +79,33 @@ endef
 
 $(foreach revision,A B C,$(foreach level,$(HANDOFF_LEVELS),$(eval $(call \
   $(if $(filter $(level),$(changed_levels_$(revision))),handoff_level_rules,handoff_kept_rules),$(revision),$(level)))))
+
+# views of one revision read back: every file, the abstract against the
+# routed DEF of the revision that last changed the level, the netlist's
+# ports, the GDS top cell, then in the timer each corner's netlist and
+# parasitics, the constraints of each mode and the timing models side by side
+HANDOFF_CHECK_OUT = $(CHECKS_OUT)/handoff
+handoff_source    = $(if $(filter $(2),$(changed_levels_$(1))),$(1),$(kept_from_$(1)_$(2)))
+handoff_def       = $(layouts_$(call handoff_source,$(1),$(2)))/$(2)/final.def
+handoff_check     = mkdir -p $(HANDOFF_CHECK_OUT) && \
+  $(ECO_PYTHON) checks/handoff_views.py --level $(2) --views $(1)/$(2) --def $(call handoff_def,$(REVISION),$(2)) \
+    $(if $(filter ellijay,$(2)),--partitions $(LAYOUT_PARTITIONS)) --wrapper $(HANDOFF_CHECK_OUT)/$(3).v && \
+  for corner in $(HANDOFF_CORNERS); do \
+    LEVEL=$(2) VIEWS=$(1) STEP=netlist CORNER=$$corner CLOCKS="$(CLOCKS_$(2))" \
+    PARTITIONS="$(if $(filter ellijay,$(2)),$(LAYOUT_PARTITIONS))" $(STA) checks/handoff_timing.tcl || exit 1; \
+  done && \
+  LEVEL=$(2) VIEWS=$(1) STEP=liberty WRAPPER=$(HANDOFF_CHECK_OUT)/$(3).v $(STA) checks/handoff_timing.tcl
+
+.PHONY: check-handoff test-handoff test-handoff-liberty test-handoff-lef $(HANDOFF_LEVELS:%=check-handoff-%)
+check-handoff: $(HANDOFF_LEVELS:%=check-handoff-%)
+$(HANDOFF_LEVELS:%=check-handoff-%): check-handoff-%:
+	$(call own_check,handoff-rev$(REVISION)-$*,$(call handoff_check,$(HANDOFF_ROOT)/rev$(REVISION),$*,rev$(REVISION)-$*))
+
+# a lane whose fast model holds slow delays, and one whose abstract has a
+# pin off its place in the layout, must fail
+test-handoff: test-handoff-liberty test-handoff-lef
+test-handoff-liberty test-handoff-lef: test-handoff-%:
+	$(call own_test,test-handoff-$*,$(ECO_PYTHON) tests/cases/handoff_bad_views.py $* $(HANDOFF_ROOT)/rev$(REVISION) lane \
+	  $(HANDOFF_CHECK_OUT)/bad-$* && $(call handoff_check,$(HANDOFF_CHECK_OUT)/bad-$*,lane,bad-$*),$(HANDOFF_FAULT_$*))
+HANDOFF_FAULT_liberty = timing checks are equal at slow and fast
+HANDOFF_FAULT_lef     = pin .* has shapes .* in the LEF and .* in the DEF
