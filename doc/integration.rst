@@ -171,10 +171,13 @@ Static IR drop          3% of each rail, shared as 2% in the top's grid (bumps t
 Hand-off views
 --------------
 
-Every level is delivered as a hard block with the views below, for revision A and
-revision B. ``make handoff`` writes revision A into ``build/handoff/revA/LEVEL`` from
-the routed levels, and ``make handoff REVISION=B`` writes revision B into
-``build/handoff/revB/LEVEL`` from the metal-only layouts of revision B.
+Every level is delivered as a hard block with the views below, for revisions A, B
+and C. ``make handoff`` writes revision A into ``build/handoff/revA/LEVEL`` from the
+routed levels, and ``make handoff REVISION=B`` and ``make handoff REVISION=C`` write
+revisions B and C into ``build/handoff/revB/LEVEL`` and ``build/handoff/revC/LEVEL``
+from their metal-only layouts. A level that a revision leaves as it was gets the views
+of the revision that last changed it, so revision C's gain is revision B's and its
+lanes are revision A's.
 
 =========  ===============================  ===========================================================
 View       File                             Contents
@@ -200,20 +203,31 @@ nearest the mean of the level's port registers, as in the constraints of the Ell
 specification. The partitions' memories have a single typical Liberty view, which
 every corner reads, so their timing in these models is an estimate.
 
-===========  ===========================================  ===========================================
-Level        Revision A                                   Revision B
-===========  ===========================================  ===========================================
-``gain``     Routed gain, ``spare_out`` tied low          The variance floor built from the spare group
-                                                          beside the S register, and ``spare_out[0]``
-                                                          driven by a spare flop with the engage pulse
-``lane``     Routed lane                                  The views of revision A, unchanged
-``ellijay``  Routed top with revision A's partitions      The FLOOR bit of EVENTS set from the gain's
-                                                          ``spare_out[0]`` through a spare flop, with
-                                                          revision B's gain and revision A's lanes
-===========  ===========================================  ===========================================
+===========  ===================================  ===================================  ===================================
+Level        Revision A                           Revision B                           Revision C
+===========  ===================================  ===================================  ===================================
+``gain``     Routed gain, ``spare_out`` tied low  The variance floor built from the    The views of revision B, unchanged
+                                                  spare group beside the S register,
+                                                  and ``spare_out[0]`` driven by a
+                                                  spare flop with the engage pulse
+``lane``     Routed lane                          The views of revision A, unchanged   The views of revision A, unchanged
+``ellijay``  Routed top with revision A's         The FLOOR bit of EVENTS set from     The clear fix in eleven spare gates
+             partitions                           the gain's ``spare_out[0]`` through  on revision B's top, with revision
+                                                  a spare flop, with revision B's      B's gain and revision A's lanes
+                                                  gain and revision A's lanes
+===========  ===================================  ===================================  ===================================
 
-Both revisions have the same outlines, pins, placement and clock trees, so one
-floorplan at the chip level serves either.
+The three revisions have the same outlines, pins, placement and clock trees, so one
+floorplan at the chip level serves any of them.
+
+``make check-handoff REVISION=A`` (or ``B`` or ``C``) reads a revision's views back
+after ``make handoff``. For each level it requires every file of the table above, the
+LEF's outline and every pin shape equal to the routed DEF's (the power pins' shapes
+among the DEF's), the netlist's ports equal to the LEF's signal pins, and the level as
+the GDS's only top cell, holding the partitions at the top. In the timer each corner's
+netlist must link with that corner's SPEF read and no loaded net left without
+parasitics, each mode's SDC must define the level's clocks, and each delay arc of the
+timing models must be slower at SS than at TT and at TT than at FF.
 
 The top places one gain (``u_gain``) and four lanes (``u_lane0`` to ``u_lane3``, west
 to east lane0, lane1, gain, lane2, lane3) from the partitions' LEF and Liberty, with
