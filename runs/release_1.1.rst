@@ -82,4 +82,5 @@ in revision C's recorded figures and records) from a clean clone with an empty H
 32 minutes 53 seconds, beside a whole sign-off of revision C, so that figure is not
 CI's time on a quiet machine and CI's time against its 20-minute aim is open. The
 hand-off views of revision C (``make handoff REVISION=C``) were not built in this
-session.
+run. They were built after the release, on layouts the same as this run's (Hand-off
+views of revision C, in runs/).

@@ -50,6 +50,7 @@ release 1.1 f084f60    ellijay  sign-off          +29.8      0          +5.8    
 release 1.1 f084f60    gain B   sign-off          +32.7      0          +8.7       0         0      30,756 cells
 release 1.1 f084f60    top B    sign-off          +29.8      0          +5.8       0         0      31,348 cells
 release 1.1 f084f60    top C    sign-off          +29.8      0          +5.8       0         0      31,348 cells
+hand-off 5109055       top C    hand-off views    +17.9      0          +5.5       -         0      31,348 cells
 =====================  =======  ================  =========  =========  =======  ========  =====  ==========
 
 Records, by title: First synthesis and the choice of GAIN_MULTIPLIERS; The top's
@@ -58,6 +59,7 @@ Routing the top; First whole sign-off of every level; The top's regfiles and the
 pin faces; The top's supply mesh and bumps; Flat timing against the top's own
 sign-off; Cell count by class; Whole sign-off of commit b260266; Pictures; Revision B on the routed revision A;
 Release 1.0; Surviving mutants and their answers; Release 1.0.1; Bench runs at
-further seeds; Clear races at the ports; Release 1.0.2; Revision C on the routed revision B; Release 1.1. The routed
+further seeds; Clear races at the ports; Release 1.0.2; Revision C on the routed revision B; Release 1.1; Hand-off views of
+revision C. The routed
 rows come from the flow's own extraction (the project's flat timing check where the
 run says flat), and the sign-off rows from the sign-off at the commit that they name.

@@ -55,7 +55,10 @@ Figures are from the release 1.1 run of commit f084f60. CI (`.ci/run`, which run
 `make -j3 check THREADS=4`) passed from a clean clone with an empty HOME in 33 minutes
 at commit 6806219, beside a whole sign-off of revision C, so its time on a quiet
 machine against the 20-minute aim is not measured. Revision C's own checks passed in
-the release run; its hand-off views were not built (Release 1.1, in runs/).
+the release run. Its hand-off views were built after the release from commit 5109055,
+whose layouts of the three revisions are the same byte for byte as the release's, and
+`make check-handoff` read them back at every level (Hand-off views of revision C, in
+runs/).
 
 | Target | Specification | Revision A | Revision B | Revision C | Status |
 |---|---|---|---|---|---|
@@ -99,9 +102,9 @@ C, coverage and mutants in CI; synthesis, scan, floorplan, power grid, placement
 clock trees, routing and GDS of every level; the top's regfile floorplan, supply mesh
 and hold repair (runs/); revision B's patches, ECO scripts, views and checks (spare
 count, GDS XOR below V1); the hand-off views of the three revisions (`make handoff
-REVISION=A`, `B` or `C`); the project's own checks, each with a failing case in
-`tests/cases/`; property proofs of the RTL in `formal/`, each with a twin that must
-fail, on every revision.
+REVISION=A`, `B` or `C`), each read back by `make check-handoff`; the project's own
+checks, each with a failing case in `tests/cases/`; property proofs of the RTL in
+`formal/`, each with a twin that must fail, on every revision.
 
 Open, each in `signoff/pending`:
 
@@ -172,6 +175,7 @@ project's sign-off.
 | `make own-checks`, `make own-checks-revb`, `make own-checks-revc` | the project's own checks on each revision's build; `make own-tests`, `make own-tests-revb` and `make own-tests-revc` show each failing on a bad input |
 | `make signoff` | every level of the three revisions from a clean checkout to GDS, the sign-off of each level (two at a time), and the own checks; `SIGNOFF_FLAGS=--release` for a release |
 | `make handoff`, `make handoff REVISION=B`, `make handoff REVISION=C` | the hand-off views of every level |
+| `make check-handoff REVISION=A`, `B` or `C`, `make test-handoff` | each level's views of that revision read back against its layout and in the timer, and the check failing on two bad views |
 | `make pictures` | the pictures of runs/ |
 
 `build/` holds every generated file and is never committed.
