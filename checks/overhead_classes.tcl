@@ -8,14 +8,22 @@ foreach input [list $database $spef] {
   }
 }
 
-# fast corner, with the flow's constraints, which time shift and functional
-# paths together as hold repair saw them
-set corners [expr {[info exists ::env(HOLD_CORNER)] ? $::env(HOLD_CORNER) : "fast"}]
+# one corner a run, fast unless CORNER names the slow one, with the flow's
+# constraints, which time shift and functional paths together as hold
+# repair saw them; two corners in one session drop arcs of the second
+# corner's cells
+set corners [expr {[info exists ::env(CORNER)] && $::env(CORNER) eq "slow" ? "slow" : "fast"}]
+puts "corner $corners"
 source [file dirname [info script]]/../flow/libraries.tcl
 read_db $database
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 source [file dirname [info script]]/cell_classes.tcl
+
+# the database escapes brackets in names, and the timer does not
+proc plain_name {inst} {
+  return [string map {\\[ [ \\] ]} [$inst getName]]
+}
 
 set unknown {}
 foreach inst [$block getInsts] {
@@ -24,8 +32,7 @@ foreach inst [$block getInsts] {
     lappend unknown [string range $class 8 end]
     continue
   }
-  # the database escapes brackets in names, and the timer does not
-  set name [string map {\\[ [ \\] ]} [$inst getName]]
+  set name [plain_name $inst]
   set class_of($name) $class
   set instance($name) $inst
   dict lappend members $class $inst
@@ -70,9 +77,6 @@ proc output_term {inst} {
     }
   }
   return {}
-}
-proc plain_name {inst} {
-  return [string map {\\[ [ \\] ]} [$inst getName]]
 }
 proc term_name {iterm} {
   return "[plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]"
@@ -215,6 +219,16 @@ proc clock_gate_of {net} {
   return ungated
 }
 
+proc mean {values} {
+  expr {[llength $values] ? [tcl::mathop::+ 0.0 {*}$values] / [llength $values] : 0.0}
+}
+proc median {values} {
+  if {$values eq {}} {
+    return 0.0
+  }
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
 proc ps {seconds} {
   return [expr {$seconds * 1e12}]
 }
@@ -226,7 +240,7 @@ proc arrival_at {pin} {
   return [get_property $path arrival]
 }
 
-# clock arrivals at FF, early, at the flops and at each memory
+# early clock arrivals at the flops and at each memory
 set flop_arrivals {}
 foreach class {scan_flop flop} {
   if {![dict exists $members $class]} {
@@ -263,18 +277,16 @@ foreach class {memory partition} {
 set early_cells {}
 if {[info exists ::env(STAGE_NETLIST)] && $::env(STAGE_NETLIST) ne {}} {
   set file [open $::env(STAGE_NETLIST)]
-  foreach name [regexp -all -inline {\s(hold[0-9]+)\s*\(} [read $file]] {
-    if {![string match *(* $name]} {
-      dict set early_cells $name 1
-    }
+  foreach {- name} [regexp -all -inline {\s(hold[0-9]+)\s*\(} [read $file]] {
+    dict set early_cells $name 1
   }
   close $file
   puts "hold cells at the clock tree stage ($::env(STAGE_NETLIST)): [dict size $early_cells]"
 }
 
 # hold cells by the path they fix
-# the worst hold path through a cell at FF is taken as the one that it was
-# put in for; its endpoint and startpoint give the class
+# the worst hold path through a cell is taken as the one that it was put
+# in for; its endpoint and startpoint give the class
 set hold_classes {scan functional memory_in memory_out port other}
 foreach class $hold_classes {
   set hold_cells($class) 0
@@ -286,6 +298,7 @@ set fanout_cells 0
 set endpoint_timing {}
 set port_sides {}
 set cell_paths {}
+set unclassified {}
 foreach inst [dict get $members hold] {
   set name [plain_name $inst]
   set sinks [sinks_of $inst]
@@ -307,9 +320,7 @@ foreach inst [dict get $members hold] {
     }
   }
   if {$path eq {} || [$path is_unconstrained]} {
-    incr hold_cells(other)
-    incr hold_early(other) [dict exists $early_cells $name]
-    puts "unconstrained hold cell: $name"
+    lappend unclassified $name
     continue
   }
   set end_name [get_full_name [get_property $path endpoint]]
@@ -417,16 +428,6 @@ proc unneeded_cells {class margin} {
 }
 
 # summary by class
-proc mean {values} {
-  expr {[llength $values] ? [tcl::mathop::+ 0.0 {*}$values] / [llength $values] : 0.0}
-}
-proc median {values} {
-  if {$values eq {}} {
-    return 0.0
-  }
-  set sorted [lsort -real $values]
-  return [lindex $sorted [expr {[llength $sorted] / 2}]]
-}
 puts "hold cells of $level: [llength [dict get $members hold]], [expr {$fanout_cells}] with more than one sink, $behind_logic with a gate input among their sinks"
 puts [format "hold %-12s %6s %9s %6s %6s %9s %9s" class cells endpoints tree later unneeded "at $flow_margin"]
 set hold_total 0
@@ -502,7 +503,7 @@ foreach {key count} [lsort -stride 2 -index 1 -integer -decreasing $relations] {
     [mean [dict get $relation_derate $key]]]
 }
 
-# causes at FF
+# causes
 # skew is the early capture less the launch arrival; the derates then add
 # the late capture's excess less the reconvergence credit; the requirement
 # is the library's hold time and the uncertainty; the data delay and the
@@ -557,4 +558,345 @@ foreach {end_name timing} [lsort -stride 2 -real -index {1 0} $endpoint_timing] 
   puts [format "endpoint %-12s %-48s %-48s %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f %5d" $class $end_name $start_name \
     $launch $capture_early [expr {$capture_early - $launch}] [expr {$capture + $crpr - $capture_early}] \
     [expr {$margin + $uncertainty}] [expr {$delay - $padding}] $slack_0 $cells]
+}
+
+# repair buffers by the net they were put on
+# each is traced back through added buffers to the original driver, whose
+# tree is measured once: its buffers, the routed wire and its layers, the
+# span of driver and final loads, and the partition pins it reaches
+proc wire_layers {net} {
+  set layers {}
+  set wire [$net getWire]
+  if {$wire eq "NULL" || $wire eq ""} {
+    return {}
+  }
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {![$shape isVia]} {
+      dict incr layers [[$shape getTechLayer] getName] [$shape getLength]
+    }
+  }
+  return $layers
+}
+
+proc driver_label {root_driver root_net} {
+  global class_of
+  if {[string match port:* $root_driver]} {
+    return "port [regsub {\[[0-9]+\]$} [string range $root_driver 5 end] {}]"
+  }
+  if {$root_driver eq "undriven"} {
+    return undriven
+  }
+  set inst [plain_name [$root_driver getInst]]
+  set pin [[$root_driver getMTerm] getName]
+  set class $class_of($inst)
+  switch -- $class {
+    partition - memory {
+      return "$inst/[regsub {\[[0-9]+\]$} $pin {}]"
+    }
+    scan_flop - flop {
+      return [regsub -all {\[[0-9]+\]} [regsub {\$_.*$} $inst {}] {}]
+    }
+    clock_gate - clock_buffer - scan_enable - tie - spare {
+      return $class
+    }
+  }
+
+  return "logic"
+}
+
+set trees {}
+set buffer_root {}
+set undriven {}
+foreach inst [dict get $members repair_buffer] {
+  lassign [original_driver $inst] root_driver chain root_net
+  if {$root_net eq {} || $root_driver eq "undriven"} {
+    lappend undriven [plain_name $inst]
+    continue
+  }
+  dict set tree_driver [$root_net getName] [list $root_driver $root_net]
+  dict lappend trees [$root_net getName] $inst
+}
+
+set groups {}
+set tree_rows {}
+dict for {root_name buffers} $trees {
+  lassign [dict get $tree_driver $root_name] root_driver root_net
+  set pins {}
+  set loads 0
+  set length 0
+  set layers {}
+  set counts {repair_buffer 0 hold 0 port_buffer 0}
+  set points {}
+  if {$root_driver ne "undriven" && ![string match port:* $root_driver]} {
+    set points [list [$root_driver getAvgXY]]
+  }
+  set queue [list $root_net]
+  while {$queue ne {}} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set wire [$net getWire]
+    if {$wire ne "NULL" && $wire ne ""} {
+      incr length [$wire getLength]
+    }
+    dict for {layer amount} [wire_layers $net] {
+      dict incr layers $layer $amount
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[added_buffer $load]} {
+        dict incr counts $class_of([plain_name $load])
+        set output [output_term $load]
+        if {$output ne {} && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+        continue
+      }
+      incr loads
+      lappend points [$iterm getAvgXY]
+      if {$class_of([plain_name $load]) eq "partition"} {
+        lappend pins [[$iterm getMTerm] getName]
+      }
+    }
+  }
+  set xs {}
+  set ys {}
+  foreach point $points {
+    if {[lindex $point 0] == 1} {
+      lappend xs [lindex $point 1]
+      lappend ys [lindex $point 2]
+    }
+  }
+  set span [expr {$xs eq {} ? 0.0 : double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                                          + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+  if {$pins ne {}} {
+    set group "bus [regsub {\[[0-9]+\].*$} [lindex [lsort $pins] 0] {}]"
+  } else {
+    set group [driver_label $root_driver $root_net]
+    if {$partitions ne {}} {
+      set group "top: $group"
+    }
+  }
+  # a tree of many loads is repaired for its fanout, a long one for its
+  # wire, and a short one of few loads for timing
+  set wire_um [expr {double($length) / $dbu}]
+  set reason [expr {$loads >= 16 ? "fanout" : ($wire_um >= 100.0 ? "wire" : "timing")}]
+  set entry [list [dict get $counts repair_buffer] $wire_um $span $loads $layers \
+    [lmap buffer $buffers {regsub {_?[0-9]+$} [$buffer getName] {}}] $reason]
+  dict lappend groups $group $entry
+  set source [expr {[string match port:* $root_driver] || $root_driver eq "undriven" ? $root_driver : [term_name $root_driver]}]
+  lappend tree_rows [list $source $root_name {*}[lrange $entry 0 3] $reason $group]
+}
+
+# per group, most buffers first
+set layer_names {M2 M3 M4 M5 M6 M7}
+puts [format "repair %-40s %6s %8s %9s %9s %8s %7s %-16s  %s" group nets buffers wire_um span_um um/buf loads \
+  fanout/wire/timing "layers [join $layer_names /] (%), kinds"]
+set rows {}
+dict for {group entries} $groups {
+  set buffers [tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 0}]]
+  set wire [tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 1}]]
+  set layers {}
+  set kinds {}
+  set reasons {fanout 0 wire 0 timing 0}
+  foreach entry $entries {
+    dict incr reasons [lindex $entry 6] [lindex $entry 0]
+    dict for {layer amount} [lindex $entry 4] {
+      dict incr layers $layer $amount
+    }
+    foreach kind [lindex $entry 5] {
+      dict incr kinds $kind
+    }
+  }
+  set layer_total [tcl::mathop::+ 0 {*}[dict values $layers]]
+  set shares [join [lmap layer $layer_names {
+    expr {[dict exists $layers $layer] && $layer_total ? round(100.0 * [dict get $layers $layer] / $layer_total) : 0}
+  }] /]
+  lappend rows [list $group [llength $entries] $buffers [expr {$wire / [llength $entries]}] \
+    [mean [lmap entry $entries {lindex $entry 2}]] [expr {$buffers ? $wire / $buffers : 0.0}] \
+    [tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 3}]] [join [dict values $reasons] /] \
+    "$shares [join [lsort -stride 2 -index 1 -integer -decreasing $kinds] { }]"]
+}
+set repair_total 0
+foreach row [lsort -integer -decreasing -index 2 $rows] {
+  puts [format "repair %-40s %6d %8d %9.1f %9.1f %8.1f %7d %-16s  %s" {*}$row]
+  incr repair_total [lindex $row 2]
+}
+set reason_totals {fanout 0 wire 0 timing 0}
+foreach row $tree_rows {
+  dict incr reason_totals [lindex $row 6] [lindex $row 2]
+}
+puts "repair by reason: [join [lmap {reason count} $reason_totals {format "%s %d" $reason $count}] {, }]"
+puts [format "tree %-44s %-36s %7s %9s %9s %6s %-7s %s" driver net buffers wire_um span_um loads reason group]
+foreach row [lrange [lsort -integer -decreasing -index 2 $tree_rows] 0 29] {
+  puts [format "tree %-44s %-36s %7d %9.1f %9.1f %6d %-7s %s" {*}$row]
+}
+puts "repair buffers classified: $repair_total of [llength [dict get $members repair_buffer]]"
+
+# port buffers
+# each is followed to its port and to the loads or driver on its other
+# side; the slacks through it are those of this run's corner
+proc center_of {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc pin_point {bterm} {
+  set location [$bterm getFirstPinLocation]
+  return [expr {[lindex $location 0] == 1 ? [lrange $location 1 2] : {}}]
+}
+proc gap {a b} {
+  expr {$a eq {} || $b eq {} ? -1.0 : double(abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])) / $::dbu}
+}
+proc worst_slack_through {pin delay} {
+  set path [lindex [find_timing_paths -path_delay $delay -through $pin] 0]
+  return [expr {$path eq {} || [$path is_unconstrained] ? {} : [get_property $path slack]}]
+}
+
+set port_rows {}
+set portless {}
+set buffers_of_port {}
+foreach inst [dict get $members port_buffer] {
+  set name [plain_name $inst]
+  set input [input_term $inst]
+  set output [output_term $inst]
+  set location [center_of $inst]
+  set kind [expr {[string match input* $name] ? "input" : "output"}]
+  set port {}
+  set loads {}
+  set length 0
+
+  if {$kind eq "input"} {
+    lassign [original_driver $inst] root_driver
+    if {[string match port:* $root_driver]} {
+      set port [string range $root_driver 5 end]
+    }
+    set queue [list [$output getNet]]
+    while {$queue ne {}} {
+      set net [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      if {$net eq "NULL"} {
+        continue
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL" && $wire ne ""} {
+        incr length [$wire getLength]
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        if {[added_buffer [$iterm getInst]] && [set next [output_term [$iterm getInst]]] ne {}} {
+          lappend queue [$next getNet]
+        } else {
+          lappend loads [lrange [$iterm getAvgXY] 1 end]
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        lappend loads [pin_point $bterm]
+      }
+    }
+    set far_side [expr {$loads eq {} ? {} : [lindex [lsort -real -index 0 [lmap load $loads {list [gap $location $load] $load}]] 0 1]}]
+  } else {
+    set net [$output getNet]
+    foreach bterm [$net getBTerms] {
+      set port [$bterm getName]
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL" && $wire ne ""} {
+      set length [$wire getLength]
+    }
+    lassign [original_driver $inst] root_driver
+    set far_side [expr {[string match port:* $root_driver] || $root_driver eq "undriven" ? {} : [lrange [$root_driver getAvgXY] 1 end]}]
+    set loads [list 1]
+  }
+  set port [string map {\\[ [ \\] ]} $port]
+  if {$port eq {}} {
+    lappend portless $name
+    continue
+  }
+  set bterm [expr {$port eq {} ? "NULL" : [$block findBTerm [string map {[ \\[ ] \\]} $port]]}]
+  if {$bterm eq "NULL"} {
+    set bterm [$block findBTerm $port]
+  }
+  set pin_location [expr {$bterm eq "NULL" ? {} : [pin_point $bterm]}]
+  dict lappend buffers_of_port $port $name
+
+  set sta_pin [get_pins -quiet $name/[[$output getMTerm] getName]]
+  set sta_net [get_nets -quiet [plain_name [$output getNet]]]
+  set load [expr {$sta_net eq {} ? 0.0 : [get_property $sta_net capacitance]}]
+  set setup [expr {$sta_pin eq {} ? {} : [worst_slack_through $sta_pin max]}]
+  set hold [expr {$sta_pin eq {} ? {} : [worst_slack_through $sta_pin min]}]
+  set bus [regsub {\[[0-9]+\]$} $port {}]
+  lappend port_rows [list $kind $bus $port $name [[$inst getMaster] getName] [llength $loads] [expr {double($length) / $dbu}] \
+    $load [gap $pin_location $location] [gap $pin_location $far_side] $setup $hold]
+}
+
+# per bus
+puts [format "ports %-7s %-20s %6s %5s %7s %8s %8s %8s %8s %9s %9s" kind bus buffers HB fanout wire_um load_fF \
+  pin_um far_um max_ps min_ps]
+set by_bus {}
+foreach row $port_rows {
+  dict lappend by_bus [lrange $row 0 1] $row
+}
+foreach key [lsort [dict keys $by_bus]] {
+  set rows [dict get $by_bus $key]
+  set delay_cells [llength [lsearch -all [lmap row $rows {string match HB* [lindex $row 4]}] 1]]
+  set setups [lsearch -all -inline -not [lmap row $rows {lindex $row 10}] {}]
+  set holds [lsearch -all -inline -not [lmap row $rows {lindex $row 11}] {}]
+  puts [format "ports %-7s %-20s %6d %5d %7.1f %8.1f %8.2f %8.1f %8.1f %9s %9s" {*}$key [llength $rows] $delay_cells \
+    [median [lmap row $rows {lindex $row 5}]] [median [lmap row $rows {lindex $row 6}]] [median [lmap row $rows {lindex $row 7}]] \
+    [median [lmap row $rows {lindex $row 8}]] [median [lmap row $rows {lindex $row 9}]] \
+    [expr {$setups eq {} ? "-" : [format %.1f [tcl::mathfunc::min {*}$setups]]}] \
+    [expr {$holds eq {} ? "-" : [format %.1f [tcl::mathfunc::min {*}$holds]]}]]
+}
+
+# buffers a port, and ports that carry none
+set shares {}
+dict for {port names} $buffers_of_port {
+  dict incr shares [llength $names]
+}
+set bare {}
+foreach bterm [$block getBTerms] {
+  set name [string map {\\[ [ \\] ]} [$bterm getName]]
+  if {![dict exists $buffers_of_port $name] && [$bterm getSigType] ni {POWER GROUND}} {
+    lappend bare $name
+  }
+}
+puts "port buffers: [llength $port_rows] on [dict size $buffers_of_port] ports, buffers a port [join [lmap {count ports} [lsort -stride 2 -integer $shares] {format "%d: %d" $count $ports}] {, }]"
+puts "ports without a port buffer: [llength $bare] ([join [lrange [lsort -dictionary $bare] 0 11] { }][expr {[llength $bare] > 12 ? " ..." : ""}])"
+foreach row [lsort -index 2 -dictionary $port_rows] {
+  puts [format "port_buffer %-6s %-22s %-14s %-22s %4d %8.1f %7.2f %7.1f %7.1f %9s %9s" {*}[lreplace $row 1 1] ]
+}
+
+# verdict
+# every cell of the three classes must have been given a class
+set faults {}
+if {$unclassified ne {}} {
+  lappend faults "[llength $unclassified] hold cells on no timed path, such as [lrange $unclassified 0 4]"
+}
+if {$undriven ne {}} {
+  lappend faults "[llength $undriven] repair buffers with no driver, such as [lrange $undriven 0 4]"
+}
+if {$portless ne {}} {
+  lappend faults "[llength $portless] port buffers on no port, such as [lrange $portless 0 4]"
+}
+set hold_classified [tcl::mathop::+ {*}[lmap class $hold_classes {set hold_cells($class)}]]
+foreach {class classified} [list hold $hold_classified repair_buffer $repair_total port_buffer [llength $port_rows]] {
+  set count [llength [dict get $members $class]]
+  if {$classified != $count} {
+    lappend faults "$classified of $count cells of class $class classified"
+  }
+}
+set figure [format "%s at %s, %d hold cells, %d repair buffers in %d groups, %d port buffers on %d ports" $level $corners \
+  $hold_classified $repair_total [dict size $groups] [llength $port_rows] [dict size $buffers_of_port]]
+if {$faults eq {}} {
+  puts "PASS overhead classes: $figure"
+} else {
+  puts "FAIL overhead classes: $figure; [join $faults {; }]"
+  exit 1
 }
