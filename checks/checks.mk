@@ -12,7 +12,7 @@ FLAT_ENV      = BUILD=$(BUILD) SDC=$(CHECK_SDC) ESTIMATE=$(ESTIMATE) ESTIMATE_DI
 OWN_CHECKS = flat-timing clock-tree slvt-share scan-shift reset-unknowns-rtl reset-unknowns-netlist s-stage-margin \
              proofs $(LAYOUT_LEVELS:%=check-layout-%)
 OWN_TESTS  = test-flat-timing test-clock-tree test-slvt-share test-scan-shift test-reset-unknowns-rtl \
-             test-s-stage-margin test-cells test-layout-check
+             test-s-stage-margin test-cells test-overhead test-layout-check
 # own checks that the sign-off target runs, one set a revision; revision B's
 # rules add theirs
 OWN_CHECK_SETS = own-checks
@@ -147,6 +147,29 @@ s-stage-margin-func s-stage-margin-shift: s-stage-margin-%:
 test-s-stage-margin:
 	$(call own_test,test-s-stage-margin,BUILD=$(BUILD) SDC=flow/sdc/gain.sdc SIGNOFF_MODE=func \
 	  EXTRA=tests/cases/s_stage_uncertainty.tcl $(STA) checks/s_stage_margin.tcl,below 200 ps)
+
+# the layout's own cells of every routed level by cause: hold cells by the
+# path each fixes, repair buffers by the net they were put on and port
+# buffers by port, on the sign-off's extraction at FF and at SS
+OVERHEAD_OUT = $(BUILD)/overhead
+overhead_run = LEVEL=$(1) RESULTS=$(BUILD)/$(1) BUILD=$(BUILD) DATABASE=$(3) CORNER=$(2) SDC=flow/sdc/$(1).sdc \
+  SPEF=$(BUILD)/signoff/$(1)/parasitics/$(if $(filter slow,$(2)),SS,FF).spef STAGE_NETLIST=$(BUILD)/$(1)/4_cts.v \
+  $(PNR) checks/overhead_classes.tcl
+.PHONY: overhead test-overhead
+
+overhead:
+	@mkdir -p $(OVERHEAD_OUT)
+	@for level in $(LAYOUT_LEVELS); do for corner in fast slow; do \
+	  $(call overhead_run,$$level,$$corner,$(BUILD)/$$level/final.odb) > $(OVERHEAD_OUT)/$$level-$$corner.log 2>&1 \
+	    || { tail -5 $(OVERHEAD_OUT)/$$level-$$corner.log; exit 1; }; \
+	  grep -h "^PASS" $(OVERHEAD_OUT)/$$level-$$corner.log; \
+	done; done
+
+# the classes must stop at a delay cell that fixes no timed path
+test-overhead:
+	$(call own_test,test-overhead,DATABASE=$(BUILD)/lane/final.odb OUT=$(OVERHEAD_OUT)/stray_delay_cell.odb \
+	  $(PNR) tests/cases/overhead_stray_delay_cell.tcl && \
+	  $(call overhead_run,lane,fast,$(OVERHEAD_OUT)/stray_delay_cell.odb),hold cells on no timed path)
 
 # the breakdown must stop at a cell whose numbered name no known step gives
 test-cells:
