@@ -629,8 +629,14 @@ dict for {root_name buffers} $trees {
   set length 0
   set layers {}
   set counts {repair_buffer 0 hold 0 port_buffer 0}
+  set load_registers {}
   set points {}
-  if {$root_driver ne "undriven" && ![string match port:* $root_driver]} {
+  if {[string match port:* $root_driver]} {
+    foreach bterm [$root_net getBTerms] {
+      set location [$bterm getFirstPinLocation]
+      lappend points $location
+    }
+  } elseif {$root_driver ne "undriven"} {
     set points [list [$root_driver getAvgXY]]
   }
   set queue [list $root_net]
@@ -659,8 +665,11 @@ dict for {root_name buffers} $trees {
       }
       incr loads
       lappend points [$iterm getAvgXY]
-      if {$class_of([plain_name $load]) eq "partition"} {
+      set load_name [plain_name $load]
+      if {$class_of($load_name) eq "partition"} {
         lappend pins [[$iterm getMTerm] getName]
+      } elseif {$class_of($load_name) in {scan_flop flop}} {
+        dict incr load_registers [regsub -all {\[[0-9]+\]} [regsub {\$_.*$} $load_name {}] {}]
       }
     }
   }
@@ -678,6 +687,11 @@ dict for {root_name buffers} $trees {
     set group "bus [regsub {\[[0-9]+\].*$} [lindex [lsort $pins] 0] {}]"
   } else {
     set group [driver_label $root_driver $root_net]
+
+    # a gate's net is named by the registers that most of its loads are
+    if {$group eq "logic" && $load_registers ne {}} {
+      set group "logic to [lindex [lsort -stride 2 -index 1 -integer -decreasing $load_registers] 0]"
+    }
     if {$partitions ne {}} {
       set group "top: $group"
     }
