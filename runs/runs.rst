@@ -56,7 +56,7 @@ Records, by title: First synthesis and the choice of GAIN_MULTIPLIERS; The top's
 north strip and its congestion; Partitions through clock tree, routing and GDS;
 Routing the top; First whole sign-off of every level; The top's regfiles and their
 pin faces; The top's supply mesh and bumps; Flat timing against the top's own
-sign-off; Cell count by class; Whole sign-off of commit b260266; Pictures; Revision B on the routed revision A;
+sign-off; Cell count by class; Layout overhead of revision A by cause; Whole sign-off of commit b260266; Pictures; Revision B on the routed revision A;
 Release 1.0; Surviving mutants and their answers; Release 1.0.1; Bench runs at
 further seeds; Clear races at the ports; Release 1.0.2; Revision C on the routed revision B; Release 1.1. The routed
 rows come from the flow's own extraction (the project's flat timing check where the
