@@ -23,6 +23,9 @@ CLOCKS_ellijay     = clk reg_clk
 BLACKBOXES_ellijay = gain lane
 design_files = $(wildcard $(shell jq -r ".files[]" designs/$(1).json))
 
+# a stepping laid out anew names the design of each level that it changes
+design_of    = $(or $(DESIGN_$(1)),$(1))
+
 -include flow/layout.mk
 -include flow/pictures.mk
 
@@ -36,11 +39,12 @@ synth: $(LEVELS:%=synth-%)
 $(LEVELS:%=synth-%): synth-%: $(BUILD)/synth/%/synth.v
 
 .SECONDEXPANSION:
-$(BUILD)/synth/%/synth.v: designs/%.json flow/sdc/%.sdc tools/synth.tcl $$(call design_files,$$*)
+$(BUILD)/synth/%/synth.v: designs/$$(call design_of,$$*).json flow/sdc/%.sdc tools/synth.tcl \
+                          $$(call design_files,$$(call design_of,$$*))
 	@mkdir -p $(@D)
 	@echo "synthesis of $*"
 	@TOP=$* OUT=$(@D) SDC=flow/sdc/$*.sdc THREADS=$(THREADS) \
-	SOURCES="$(call design_files,$*)" BLACKBOXES="$(BLACKBOXES_$*)" \
+	SOURCES="$(call design_files,$(call design_of,$*))" BLACKBOXES="$(BLACKBOXES_$*)" \
 	LIBERTY="$(LIBERTY_SS)" MACRO_LIBERTY="$(MACRO_LIBERTY)" LEF="$(KIT_LEF)" \
 	$(SYNTH_SCRIPT) > $(@D)/synth.log 2>&1 || { tail -40 $(@D)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(@D)/synth.log
@@ -64,7 +68,7 @@ $(LEVELS:%=timing-%): timing-%: $(BUILD)/synth/%/synth.v
 	@cat $(BUILD)/timing/$*/summary.txt
 
 # reference model against hand-worked values, under each revision's switch
-MODEL_REVISIONS = A B C
+MODEL_REVISIONS = A B C D
 model:
 	@for revision in $(MODEL_REVISIONS); do \
 	  echo "model self-test, revision $$revision"; \
@@ -149,10 +153,14 @@ CHECKS = model sweep-patterns test-sweep-patterns known-misses clear-rule proofs
          $(LEVELS:%=check-early-%) check-layout-gain test-layout-check
 .PHONY: $(CHECKS)
 
-# the top's benches of both revisions take longest, so they start first
+# the tops' benches take longest, so they start first, and the partitions'
+# next; the patched sources are made before, or the tops' benches wait for
+# them while shorter checks take their places
+CHECK_FIRST = $(filter check-bench-ellijay%,$(CHECKS)) $(filter check-bench-%,$(CHECKS))
+
 check:
-	@$(MAKE) --no-print-directory -k $(filter check-bench-ellijay%,$(CHECKS)) \
-	  $(filter-out check-bench-ellijay%,$(CHECKS))
+	@$(MAKE) --no-print-directory revb-source revc-source
+	@$(MAKE) --no-print-directory -k $(CHECK_FIRST) $(filter-out $(CHECK_FIRST),$(CHECKS))
 
 $(LEVELS:%=check-bench-%): check-bench-%:
 	signoff run signoff/$*.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/check/$*-bench
@@ -238,3 +246,6 @@ include formal/formal.mk
 # revision B and the hand-off views
 -include eco/*.mk
 -include flow/handoff.mk
+
+# revision D
+-include flow/revd.mk

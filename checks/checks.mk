@@ -112,7 +112,7 @@ SYNTH_NETLISTS = $(addprefix $(BUILD)/synth/,lane/synth.v gain/synth.v ellijay/s
 reset-unknowns: reset-unknowns-rtl reset-unknowns-netlist
 
 reset-unknowns-rtl: $(CELL_MODELS)
-	$(call own_check,reset-unknowns-rtl,$(call reset_unknowns,,$(call design_files,ellijay),rtl))
+	$(call own_check,reset-unknowns-rtl,$(call reset_unknowns,,$(call design_files,$(call design_of,ellijay)),rtl))
 
 reset-unknowns-netlist: $(CELL_MODELS)
 	$(call own_check,reset-unknowns-netlist,for netlist in $(SYNTH_NETLISTS); do [ -f $$netlist ] \

@@ -3,9 +3,14 @@ LAYOUT_PARTITIONS = gain lane
 LAYOUT_LEVELS     = $(LAYOUT_PARTITIONS) ellijay
 LAYOUT_PICTURE    = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
-layout_scripts = flow/libraries.tcl flow/parasitics.tcl flow/levels/outline.tcl flow/levels/$(1).tcl
+# a stepping laid out anew adds its own settings over each level's
+LAYOUT_REVISION ?= A
+revision_scripts = $(if $(filter D,$(LAYOUT_REVISION)),flow/levels/revd/$(1).tcl)
+
+layout_scripts = flow/libraries.tcl flow/parasitics.tcl flow/levels/outline.tcl flow/levels/$(1).tcl \
+                 $(call revision_scripts,$(1))
 layout_env     = LEVEL=$(1) BUILD=$(BUILD) RESULTS=$(BUILD)/$(1) PNR_SETTINGS=$(PNR_SETTINGS) \
-                 NETLIST=$(BUILD)/synth/$(1)/synth.v SDC=flow/sdc/$(1).sdc
+                 NETLIST=$(BUILD)/synth/$(1)/synth.v SDC=flow/sdc/$(1).sdc LAYOUT_REVISION=$(LAYOUT_REVISION)
 partition_views = $(foreach partition,$(LAYOUT_PARTITIONS),$(addprefix $(BUILD)/$(partition)/$(partition), \
                     .lef _slow.lib _typical.lib _fast.lib))
 
@@ -45,7 +50,7 @@ $(BUILD)/%/3_place_global.odb: $(BUILD)/%/2_pdn.odb flow/place_global.tcl flow/p
 $(BUILD)/%/3_place.odb: $(BUILD)/%/3_place_global.odb flow/place_detail.tcl flow/reports.tcl $$(call layout_scripts,$$*)
 	$(call layout_stage,$*,place_detail)
 
-$(BUILD)/%/4_cts.odb: $(BUILD)/%/3_place.odb flow/cts.tcl flow/scan.tcl flow/reports.tcl $$(call layout_scripts,$$*)
+$(BUILD)/%/4_cts.odb: $(BUILD)/%/3_place.odb flow/cts.tcl flow/scan.tcl flow/scan_tree.tcl flow/reports.tcl $$(call layout_scripts,$$*)
 	$(call layout_stage,$*,cts)
 
 $(BUILD)/%/5_route_global.odb: $(BUILD)/%/4_cts.odb flow/route_global.tcl flow/reports.tcl $$(call layout_scripts,$$*)

@@ -2,6 +2,13 @@ set level $::env(LEVEL)
 set results $::env(RESULTS)
 set platform $::env(FLOW_HOME)/platforms/asap7
 source [file dirname [info script]]/levels/$level.tcl
+if {[info exists ::env(LAYOUT_REVISION)] && $::env(LAYOUT_REVISION) eq "D"} {
+  source [file dirname [info script]]/levels/revd/$level.tcl
+}
+# a trial's settings, for runs outside the committed flow
+if {[info exists ::env(LAYOUT_TRIAL)]} {
+  source $::env(LAYOUT_TRIAL)
+}
 
 # corners
 # one by default, the slow one or that of CORNER; a stage that repairs setup
