@@ -94,7 +94,22 @@ dict for {memory pins} $memories {
   set buffer [odb::dbInst_create $block $memory_buffer clock_memory_[regsub -all {[^A-Za-z0-9_]} $name _]]
   set net [odb::dbNet_create $block [$buffer getName]_clk]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+  set tap [[$leaf findITerm A] getNet]
+  if {[info exists memory_clock_levels]} {
+    for {set level 0} {$level < $memory_clock_levels} {incr level} {
+      set driver {}
+      foreach term [$tap getITerms] {
+        if {[$term isOutputSignal]} {
+          set driver [$term getInst]
+        }
+      }
+      if {$driver eq {} || ![string match {BUF*} [[$driver getMaster] getName]]} {
+        break
+      }
+      set tap [[$driver findITerm A] getNet]
+    }
+  }
+  [$buffer findITerm A] connect $tap
   [$buffer findITerm Y] connect $net
   foreach pin $pins {
     $pin connect $net
@@ -105,6 +120,15 @@ dict for {memory pins} $memories {
 }
 global_connect
 detailed_placement
+
+# scan chains along the tree
+if {[info exists scan_order_after_tree] && $scan_order_after_tree} {
+  source [file dirname [info script]]/scan_tree.tcl
+  report_scan_hops
+  restitch_scan_chains $scan_chains $scan_exclude $scan_branch_stripe
+  report_scan_hops
+  global_connect
+}
 
 # constraints with the tree
 # port budgets now count from the mean clock arrival at the registers
@@ -123,10 +147,16 @@ report_clock_skew -hold -digits 1
 # delay cells, which the bar on fractional drive strengths also takes, pad
 # hold with fewer cells than buffers
 repair_design
-repair_timing -setup -setup_margin 0
+if {![info exists setup_repair_options]} {
+  set setup_repair_options {}
+}
+repair_timing -setup -setup_margin 0 {*}$setup_repair_options
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+if {![info exists cts_hold_margin]} {
+  set cts_hold_margin 10
+}
 if {![info exists cts_hold_repair] || $cts_hold_repair} {
-  repair_timing -hold -hold_margin 10
+  repair_timing -hold -hold_margin $cts_hold_margin
 }
 detailed_placement
 check_placement -verbose

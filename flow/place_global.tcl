@@ -39,11 +39,17 @@ if {[info exists scan_through]} {
   set through $scan_through
 }
 stitch_scan_chains $scan_chains $through $scan_exclude 10000
-set_dont_touch [lmap buffer [buffer_tree [port_net scan_en] BUFx4f_ASAP7_75t_R 24] {$buffer getName}]
+if {![info exists scan_enable_tree]} {
+  set scan_enable_tree {BUFx4f_ASAP7_75t_R 24}
+}
+set_dont_touch [lmap buffer [buffer_tree [port_net scan_en] {*}$scan_enable_tree] {$buffer getName}]
 global_connect
 
 # timing-driven placement
-global_placement -timing_driven -incremental -density $density
+if {![info exists timing_placement_options]} {
+  set timing_placement_options {}
+}
+global_placement -timing_driven -incremental -density $density {*}$timing_placement_options
 
 # the hold bands have kept the placer sparse in front of the memory pins;
 # they go now, since legalization does not need them and spares may stand

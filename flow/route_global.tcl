@@ -30,8 +30,13 @@ global_route -congestion_report_file $results/5_route_global_congestion.rpt -ver
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 10
+if {![info exists setup_repair_options]} {
+  set setup_repair_options {}
+}
+repair_timing -setup -setup_margin 0 {*}$setup_repair_options
+if {![info exists global_route_hold_repair] || $global_route_hold_repair} {
+  repair_timing -hold -hold_margin 10
+}
 detailed_placement
 check_placement -verbose
 global_connect

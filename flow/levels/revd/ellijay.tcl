@@ -1,0 +1,22 @@
+# placement
+# timing-driven placement weights nets by slack but keeps none of its own
+# buffers, which the tree stage's repair adds only where timing needs them
+set timing_placement_options {-keep_resize_below_overflow 0}
+
+# scan enable tree
+set scan_enable_tree {BUFx16f_ASAP7_75t_R 96}
+
+# scan chains
+# stitched again once the tree is built, so that a scan input is fed from
+# a flop on its own leaf net or branch
+set scan_order_after_tree 1
+set scan_branch_stripe    30000
+
+# memories
+set memory_clock_levels 1
+
+# hold
+# repaired on extracted wires after routing only; the global routes'
+# estimates put the tree's capture clocks 50 to 60 ps later than the
+# routed tree has them
+set global_route_hold_repair 0
