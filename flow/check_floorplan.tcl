@@ -8,6 +8,9 @@ lassign $argv level floorplan_def placed_def
 set flow [file dirname [file normalize [info script]]]
 set build [file dirname [file dirname [file normalize $placed_def]]]
 source $flow/levels/$level.tcl
+if {[info exists ::env(LAYOUT_REVISION)] && $::env(LAYOUT_REVISION) eq "D"} {
+  source $flow/levels/revd/$level.tcl
+}
 
 set failures 0
 proc report {ok name detail} {

@@ -20,3 +20,16 @@ revd-layout: revd-synth
 .PHONY: revd-goals
 revd-goals: revd-source
 	@$(REVD_MAKE) $(GOALS)
+
+# own checks on revision D's build; its RTL is revision C's, so revision C's
+# property proofs serve it, and the S stage margin that revision A keeps for
+# the floor's metal change is left out, since the floor is in the RTL
+REVD_OWN_CHECKS = flat-timing clock-tree slvt-share scan-shift reset-unknowns-rtl reset-unknowns-netlist \
+                  $(LAYOUT_LEVELS:%=check-layout-%)
+
+.PHONY: own-checks-revd
+own-checks-revd:
+	@failed=0; \
+	$(REVD_MAKE) -k $(REVD_OWN_CHECKS) || failed=1; \
+	$(MAKE) --no-print-directory proofs-revc || failed=1; \
+	exit $$failed

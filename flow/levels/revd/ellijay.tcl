@@ -4,7 +4,9 @@
 set timing_placement_options {-keep_resize_below_overflow 0}
 
 # scan enable tree
-set scan_enable_tree {BUFx16f_ASAP7_75t_R 96}
+# the floorplan check's largest fanout, on fewer and larger buffers than
+# revision A's
+set scan_enable_tree {BUFx8_ASAP7_75t_R 32}
 
 # scan chains
 # stitched again once the tree is built, so that a scan input is fed from
@@ -18,5 +20,8 @@ set memory_clock_levels 1
 # hold
 # repaired on extracted wires after routing only; the global routes'
 # estimates put the tree's capture clocks 50 to 60 ps later than the
-# routed tree has them
+# routed tree has them; 9 ps are kept in hand at the top, where flat
+# timing read the sample and LLR inputs 5.6 ps worse than the top's own
+# run over the partitions' views
 set global_route_hold_repair 0
+set routed_repair_margins    {10 9}

@@ -4,7 +4,9 @@
 set timing_placement_options {-keep_resize_below_overflow 0}
 
 # scan enable tree
-set scan_enable_tree {BUFx16f_ASAP7_75t_R 96}
+# the floorplan check's largest fanout, on fewer and larger buffers than
+# revision A's
+set scan_enable_tree {BUFx8_ASAP7_75t_R 32}
 
 # scan chains
 # stitched again once the tree is built, so that a scan input is fed from
@@ -19,8 +21,9 @@ set scan_branch_stripe    30000
 set memory_clock_levels 1
 
 # hold
-# repaired on extracted wires after routing only; the tree's and the global
-# routes' estimates ask for more than the extracted wires do
+# repaired on extracted wires after routing only, with 4 ps in hand; the
+# tree's and the global routes' estimates ask for more than the extracted
+# wires do
 set cts_hold_repair          0
 set global_route_hold_repair 0
-set routed_repair_margins    {5 6}
+set routed_repair_margins    {5 4}
