@@ -152,18 +152,20 @@ test-s-stage-margin:
 # path each fixes, repair buffers by the net they were put on and port
 # buffers by port, on the sign-off's extraction at FF and at SS
 OVERHEAD_OUT = $(BUILD)/overhead
+OVERHEAD_SIGNOFF ?= $(BUILD)/signoff
 overhead_run = LEVEL=$(1) RESULTS=$(BUILD)/$(1) BUILD=$(BUILD) DATABASE=$(3) CORNER=$(2) SDC=flow/sdc/$(1).sdc \
-  SPEF=$(BUILD)/signoff/$(1)/parasitics/$(if $(filter slow,$(2)),SS,FF).spef STAGE_NETLIST=$(BUILD)/$(1)/4_cts.v \
+  SPEF=$(OVERHEAD_SIGNOFF)/$(or $(SIGNOFF_NAME_$(1)),$(1))/parasitics/$(if $(filter slow,$(2)),SS,FF).spef \
+  STAGE_NETLIST=$(BUILD)/$(1)/4_cts.v \
   $(PNR) checks/overhead_classes.tcl
 .PHONY: overhead test-overhead
 
 overhead:
 	@mkdir -p $(OVERHEAD_OUT)
-	@for level in $(LAYOUT_LEVELS); do for corner in fast slow; do \
-	  $(call overhead_run,$$level,$$corner,$(BUILD)/$$level/final.odb) > $(OVERHEAD_OUT)/$$level-$$corner.log 2>&1 \
-	    || { tail -5 $(OVERHEAD_OUT)/$$level-$$corner.log; exit 1; }; \
-	  grep -h "^PASS" $(OVERHEAD_OUT)/$$level-$$corner.log; \
-	done; done
+	@$(foreach level,$(LAYOUT_LEVELS),for corner in fast slow; do \
+	  $(call overhead_run,$(level),$$corner,$(BUILD)/$(level)/final.odb) > $(OVERHEAD_OUT)/$(level)-$$corner.log 2>&1 \
+	    || { tail -5 $(OVERHEAD_OUT)/$(level)-$$corner.log; exit 1; }; \
+	  grep -h "^PASS" $(OVERHEAD_OUT)/$(level)-$$corner.log; \
+	done;)
 
 # the classes must stop at a delay cell that fixes no timed path
 test-overhead:

@@ -6,6 +6,10 @@ read_sdc $::env(SDC)
 source [file dirname [info script]]/parasitics.tcl
 set_routing_layers -signal [join $routing_layers -] -clock M4-[lindex $routing_layers 1]
 set_dont_use {*xp*_ASAP7_75t_* DFFHQx4* DFFLQx4*}
+# cells that a level keeps out of its repairs
+if {[info exists repair_dont_use]} {
+  set_dont_use $repair_dont_use
+}
 set block [ord::get_db_block]
 
 # clock wires
@@ -32,9 +36,12 @@ puts "clock: [llength $memory_pins] memory clock pins taken off clk"
 # LVT buffers, whose slow-corner delay keeps a partition's insertion within
 # its 330 ps share; the skew bound keeps the builder from spending skew on
 # timing
+if {![info exists cts_options]} {
+  set cts_options {}
+}
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
-  -max_skew $clock_max_skew
+  -max_skew $clock_max_skew {*}$cts_options
 
 # memories onto the register tree
 # each memory gets a buffer beside the leaf buffer of its nearest ungated

@@ -106,8 +106,10 @@ endef
 $(foreach partition,$(LAYOUT_PARTITIONS),$(eval $(call partition_view_rules,$(partition))))
 
 # floorplan and scan targets of the legalized level
-$(LAYOUT_LEVELS:%=check-layout-%): check-layout-%: $(BUILD)/%/3_place.odb
-	@tclsh flow/check_floorplan.tcl $* $(BUILD)/$*/1_floorplan.def $(BUILD)/$*/3_place.def
+# a level whose chains are stitched again after the tree is checked there
+CHECK_LAYOUT_STAGE ?= 3_place
+$(LAYOUT_LEVELS:%=check-layout-%): check-layout-%: $(BUILD)/%/$(CHECK_LAYOUT_STAGE).odb
+	@tclsh flow/check_floorplan.tcl $* $(BUILD)/$*/1_floorplan.def $(BUILD)/$*/$(CHECK_LAYOUT_STAGE).def
 
 # the check must fail on a pin moved off its edge
 test-layout-check: $(BUILD)/gain/3_place.odb

@@ -30,6 +30,12 @@ REVD_OWN_CHECKS = flat-timing clock-tree slvt-share scan-shift reset-unknowns-rt
 .PHONY: own-checks-revd
 own-checks-revd:
 	@failed=0; \
-	$(REVD_MAKE) -k $(REVD_OWN_CHECKS) || failed=1; \
+	$(REVD_MAKE) -k $(REVD_OWN_CHECKS) CHECK_LAYOUT_STAGE=4_cts || failed=1; \
 	$(MAKE) --no-print-directory proofs-revc || failed=1; \
 	exit $$failed
+
+# the layout's own cells by cause, on the sign-off's extraction of each level
+.PHONY: revd-overhead
+revd-overhead:
+	@$(REVD_MAKE) overhead OVERHEAD_SIGNOFF=$(abspath $(BUILD))/signoff \
+	  SIGNOFF_NAME_gain=gain_revd SIGNOFF_NAME_lane=lane_revd SIGNOFF_NAME_ellijay=ellijay_revd

@@ -11,6 +11,11 @@ set_routing_layers -signal [join $routing_layers -] -clock M4-[lindex $routing_l
 detailed_route -bottom_routing_layer [lindex $routing_layers 0] -top_routing_layer [lindex $routing_layers 1] \
   -output_drc $results/5_route_drc.rpt -verbose 1
 
+# cells that a level keeps out of its repairs
+if {[info exists repair_dont_use]} {
+  set_dont_use $repair_dont_use
+}
+
 # last repair on the routed wires, where a level asks for it
 if {[info exists ::env(PNR_SETTINGS)]} {
   source $::env(PNR_SETTINGS)

@@ -8,6 +8,10 @@ set_routing_layers -signal [join $routing_layers -] -clock M4-[lindex $routing_l
 set_wire_rc -clock -layers $clock_wire_layers
 set_dont_use {*xp*_ASAP7_75t_* DFFHQx4* DFFLQx4*}
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+# cells that a level keeps out of its repairs
+if {[info exists repair_dont_use]} {
+  set_dont_use $repair_dont_use
+}
 
 # routes
 # a level may take capacity off layers or regions, so that the global routes

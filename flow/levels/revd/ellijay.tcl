@@ -8,11 +8,19 @@ set timing_placement_options {-keep_resize_below_overflow 0}
 # revision A's
 set scan_enable_tree {BUFx8_ASAP7_75t_R 32}
 
+# flops
+# repair keeps the flops at the size that synthesis gave them, as at the gain
+set repair_dont_use {SDFHx2_* SDFHx3_* SDFHx4_*}
+
 # scan chains
 # stitched again once the tree is built, so that a scan input is fed from
 # a flop on its own leaf net or branch
 set scan_order_after_tree 1
 set scan_branch_stripe    30000
+
+# clock tree
+# leaves of at most 28 sinks, as at the gain
+set cts_options {-sink_clustering_size 28}
 
 # memories
 set memory_clock_levels 1

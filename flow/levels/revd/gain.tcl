@@ -8,6 +8,18 @@ set timing_placement_options {-keep_resize_below_overflow 0}
 # revision A's
 set scan_enable_tree {BUFx8_ASAP7_75t_R 32}
 
+# setup repair
+# without rebuilding logic; at the gain the tree stage's repair otherwise
+# rewrote 1,119 cells of the multipliers' logic anew, where buffering and
+# sizing close the same paths with fewer cells
+set setup_repair_options {-skip_remap}
+
+# flops
+# repair keeps the flops at the size that synthesis gave them; sized up to
+# x2 to x4 at about 420 flops, they raised the workload's sequential power
+# from 2.61 to 3.04 mW
+set repair_dont_use {SDFHx2_* SDFHx3_* SDFHx4_*}
+
 # scan chains
 # stitched again once the tree is built, so that a scan input is fed from
 # a flop on its own leaf net or branch
@@ -18,6 +30,12 @@ set scan_branch_stripe    30000
 # the lattice alone; the floor that the group beside the S register was
 # kept for is part of the RTL
 set spare_register {}
+
+# clock tree
+# leaves of 28 sinks at most; with the room that the placement without its
+# own buffers leaves in the rows, the tree builder otherwise made 212 leaves
+# where revision A has 169, and the clock took 1.17 mW against 1.07
+set cts_options {-sink_clustering_size 28}
 
 # memories
 # each memory's clock buffer hangs one level above its flops' leaf buffers,
