@@ -203,19 +203,20 @@ check-early-lane check-early-ellijay: check-early-%: $(BUILD)/synth/%/synth.v
 # floorplan and scan targets of the placed gain
 check-layout-gain: $(BUILD)/gain/3_place_global.odb
 
-# sign-off of every level of the three revisions; revision B is the
+# sign-off of every level of the four revisions; revision B is the
 # metal-only change on revision A's routed levels, revision C the one on
-# revision B's top, and the lanes are the same in all; two levels run at a
-# time, each top after the partitions whose reports its levels check reads;
+# revision B's top, revision D a layout of its own; the partitions come
+# first in the list and run ahead of the tops, each top after the
+# partitions whose reports its levels check reads;
 # every level runs even after one fails, and the target fails if any did;
 # SIGNOFF_FLAGS=--record renews the recorded figures and --release applies
 # the release bars; the project's own checks then run on the same builds
-SIGNOFF_LEVELS = $(LEVELS) gain_revb ellijay_revb ellijay_revc
+SIGNOFF_LEVELS = gain lane gain_revb gain_revd lane_revd ellijay ellijay_revb ellijay_revc ellijay_revd
 SIGNOFF_JOBS  ?= 2
 
 .PHONY: $(SIGNOFF_LEVELS:%=signoff-level-%)
 
-signoff: synth layout revb-synth revb-reference revb-layout revc-synth revc-reference revc-layout
+signoff: synth layout revb-synth revb-reference revb-layout revc-synth revc-reference revc-layout revd-layout
 	@mkdir -p $(BUILD)/signoff
 	@rm -f $(SIGNOFF_LEVELS:%=$(BUILD)/signoff/%.status)
 	@$(MAKE) --no-print-directory -j$(SIGNOFF_JOBS) $(SIGNOFF_LEVELS:%=signoff-level-%)
@@ -236,6 +237,7 @@ $(SIGNOFF_LEVELS:%=signoff-level-%): signoff-level-%:
 
 signoff-level-ellijay: signoff-level-gain signoff-level-lane
 signoff-level-ellijay_revb signoff-level-ellijay_revc: signoff-level-gain_revb signoff-level-lane
+signoff-level-ellijay_revd: signoff-level-gain_revd signoff-level-lane_revd
 
 clean: clean-layout
 	rm -rf $(BUILD)/synth $(BUILD)/equivalence $(BUILD)/equivalence-*.log $(BUILD)/timing $(BUILD)/signoff $(BUILD)/check

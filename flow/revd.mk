@@ -27,6 +27,8 @@ revd-goals: revd-source
 REVD_OWN_CHECKS = flat-timing clock-tree slvt-share scan-shift reset-unknowns-rtl reset-unknowns-netlist \
                   $(LAYOUT_LEVELS:%=check-layout-%)
 
+OWN_CHECK_SETS += own-checks-revd
+
 .PHONY: own-checks-revd
 own-checks-revd:
 	@failed=0; \
