@@ -18,6 +18,11 @@ rows 20 and 21 are stated in the interface manual (Ellijay-CE interface, Clear).
 Sections named in the fix column are those of the Ellijay-CE specification unless
 another document is named.
 
+Rows 22 to 25 come from a review of revision D's clock and scan changes, made on
+its routed databases and sign-off runs before the gain and the top took their
+final tree settings (leaves of at most 28 sinks), so their arrival figures are
+those of that build. Row 24 was fixed; rows 22, 23 and 25 stay open for revision D.
+
 The last column says what was run and at which commit, and for rows 18 to 21 the
 test that covers the row. Bench runs carry their names in the top-level testbench.
 Revision B's runs are those of its own sign-off configurations and checks.
@@ -296,3 +301,67 @@ Revision B's runs are those of its own sign-off configurations and checks.
      - Low
      - Noted in the interface manual (Ellijay-CE interface, Clear).
      - None.
+   * - 22
+     - Every memory's clock buffer hangs one tree level above its flops' leaves,
+       where the specification balances memory clock pins with the flops (Clocking).
+       At nominal SS the lanes' memories arrive 18 to 39 ps before their lane's mean
+       flop arrival, and lane3's are the earliest clock pins of the block (348.5 ps, its
+       earliest flop 371.8 ps). The flat skew over flops and memories is 97.2 ps
+       against the limit of 100 ps, where revision A has 48.5 ps and revision D's
+       flops alone span 74.0 ps. The lead is in no budget, and a tree frozen for
+       later metal changes cannot win it back.
+     - Medium
+     - The specification gives the memories' lead and its share of the 100 ps, and
+       the record gives the flat skew before and after. The top brings lane3's clock
+       pin in line with the other lanes', whose flops arrive 19 to 29 ps later at SS
+       (22 to 26 ps in revision A). A level whose memories still do not fit keeps
+       revision A's tap and pads its memory inputs for hold.
+     - The own clock tree check passes at 97.2 ps (insertion 445.8 ps) over 26,365
+       flop and 35 memory clock pins. Missing: the check reporting the flops' span
+       and the memories' lead apart, failing on a lead over its budget, with a
+       failing case in tests/cases.
+   * - 23
+     - The memory buffers join nets after the tree is built and balanced, and nothing
+       balances it again. At the top, bank 1's BUFx16f (1.6 to 2.3 fF of pin) hangs
+       on the net of a BUFx4 (``clkbuf_8_15_0_clk``) that the builder sized for two
+       tree buffers, and the flops beneath it (``u_llr_input.held_data``,
+       ``k_value``) are the latest clock pins of the block at 445.8 ps. In the gain,
+       memories 2 and 4 share one net with a single tree buffer, 67.7 um apart on
+       opposite edges, and memories 0 and 3 another, 43.5 um apart.
+     - Medium
+     - Once the memory buffers are connected, the tree stage times the tree again
+       and sizes up each driver whose delay grew by more than 2 ps. Each memory
+       takes its tap from the nearest buffer one level above, so that two memories
+       share a net only where they stand together.
+     - Trial: with the 28 memory buffers' inputs taken off in the flat timer (their
+       wires left in place), the top's latest flop arrives at 433.5 ps, the gain's
+       at 415.7 ps instead of 424.1 ps, and the flops span 61.7 ps instead of
+       74.0 ps. Missing: a tree stage report of each such driver's delay before
+       and after the memory buffers.
+   * - 24
+     - The floorplan and scan check reads each level's placed DEF, so in revision D
+       it checks the chains stitched before the tree, which the tree stage cuts
+       loose and stitches again. The record cites it for revision D's chains. The
+       final chains are seen only by the scan shift simulation, which counts every
+       scan flop and shifts through each chain but holds no rule on the 10% balance
+       of the clk chains.
+     - Low
+     - Fixed. ``make own-checks-revd`` runs the floorplan and scan check on the tree
+       stage's DEF (``CHECK_LAYOUT_STAGE=4_cts``), after the second stitch.
+     - The check on each level's tree stage DEF: 867, 842 to 843, and 831 and 68
+       flops a chain, every scan flop on a chain. The scan shift simulation passes
+       through all 32 chains on the final netlists.
+   * - 25
+     - Synthesis drives each scan_out port from the tie-low net through a BUFx2. The
+       stitch cuts the port from that buffer and removes only tie cells, so the
+       buffer stays with its input tied and its output open, five in the gain and
+       in each lane and seven at the top (32 in the block, in every revision). They
+       serve no function. The port buffers themselves are reconnected, and the
+       second stitch leaves no repeater without a load.
+     - Low
+     - In revision D the stitch removes a cut port's driver back to its tie cell
+       once nothing else loads it. Revisions A to C keep theirs, because their
+       layouts are frozen.
+     - None. The cells with an open output in revision D are these buffers and the
+       spares, the same as in revision A. Missing: the floorplan and scan check
+       counting cells other than spares whose output drives nothing.

@@ -786,6 +786,54 @@ budget as revision A. The figures of the routed change are in the revision C rec
 Placement and the clock tree are frozen for revision C, and an XOR of its GDS with
 revision A's shows no change below V1.
 
+Revision D
+----------
+
+Revision D is a full-mask stepping with the function of revision C. Its RTL is
+revision A's with the patches of ``eco/`` applied (the variance floor, FLOOR and the
+clear fix) as ordinary synthesized logic: revision B's gain, revision A's lane and
+revision C's top. The testbench and the reference model take it with
+``+revision=D``, which the model treats as revision C. The outline, the pin edges and
+pin order, the port budgets, the routing layers, the floorplan and the power grid are
+revision A's, so revision D drops into the SoC in place of revision C.
+
+Revision D recovers the cells that the layout adds over synthesis. Its limits are
+revision A's with two goals at each level: the placed cells less the synthesized
+cells at most half of revision A's figure, and the workload's power no higher than
+revision A's. Its layout settings stand over each level's own (``flow/levels/revd``)
+and differ from revision A's as follows.
+
+====================================  =====================================================================
+Setting                               Reason
+====================================  =====================================================================
+Scan chains stitched again by clock   Over half of revision A's hold cells were on scan hops between
+branch and leaf after the tree        gated branches, where the 5% derate below the branches' common
+                                      point, not the nominal skew, took the hold slack
+Timing-driven placement keeps none    That pass put in every rebuffer cell of revision A, on estimates;
+of its own buffers                    the tree stage's repair buffers only what misses timing
+Memory clock buffer one level above   The memories' 50 ps hold against their writing flops' short paths
+the flops' leaves                     took about 2,200 hold cells in revision A
+Hold repaired after routing only,     The placement's and global routes' estimates asked for most of
+4 ps in hand in the partitions and    revision A's hold cells; 9 ps at the top, where flat timing read the
+9 ps at the top                       partitions' sample and LLR inputs 5.6 ps worse than the top's run
+Scan enable tree of BUFx8 at fanout   Fewer buffers at the floorplan check's fanout limit
+32
+No spare group beside the gain's S    The floor is in the RTL; the spare lattice is kept at every level
+register
+Gain: no logic rebuilt in setup       Rebuilding added cells and upsized flops raised the gain's
+repair, flops kept at their           sequential power over revision A's; leaves of at most 28 sinks
+synthesized size, tree leaves of at   keep the gain's tree near revision A's size
+most 28 sinks
+====================================  =====================================================================
+
+The memory clocks therefore lead their flops by about one buffer delay, 18 to 39 ps
+at SS in the lanes, where the Clocking section balances them in revisions A to C.
+The lead counts in the 100 ps of skew, which the flat measurement holds (97.2 ps with
+the lanes' memories earliest). The chains keep their count, their ports and equal
+lengths, and no chain crosses a level, so no lockup latch is used. The figures and
+the attempts that were taken back are in the revision D record (Revision D
+recovery, in runs).
+
 Floorplan
 ---------
 
