@@ -828,8 +828,10 @@ most 28 sinks
 
 The memory clocks therefore lead their flops by about one buffer delay, 18 to 39 ps
 at SS in the lanes, where the Clocking section balances them in revisions A to C.
-The lead counts in the 100 ps of skew, which the flat measurement holds (97.2 ps with
-the lanes' memories earliest). The chains keep their count, their ports and equal
+The lead counts in the 100 ps of skew. Revision D's first layout held it (97.2 ps),
+and its layout with the gain's and the top's final tree settings does not (108.9 ps,
+with lane 3's memories earliest), so the skew target is open for revision D (review
+row 22). The chains keep their count, their ports and equal
 lengths, and no chain crosses a level, so no lockup latch is used. The figures and
 the attempts that were taken back are in the revision D record (Revision D
 recovery, in runs).
