@@ -51,13 +51,19 @@ release 1.1 f084f60    gain B   sign-off          +32.7      0          +8.7    
 release 1.1 f084f60    top B    sign-off          +29.8      0          +5.8       0         0      31,348 cells
 release 1.1 f084f60    top C    sign-off          +29.8      0          +5.8       0         0      31,348 cells
 hand-off 5109055       top C    hand-off views    +17.9      0          +5.5       -         0      31,348 cells
+first D 7d0a1db        gain D   routed            +35.4      0          +8.4       -         0      27,243 cells
+first D 7d0a1db        lane D   routed            +41.3      0          +10.9      -         0      19,645 cells
+first D 7d0a1db        top D    routed            +24.8      0          -1.5       -         0      21,656 cells
+D sign-off fd09f20     gain D   sign-off          +43.6      0          +9.9       0         0      27,291 cells
+D sign-off fd09f20     lane D   sign-off          +59.7      0          +7.9       0         0      19,581 cells
+D sign-off fd09f20     top D    sign-off          +37.3      0          +5.4       0         0      22,288 cells
 =====================  =======  ================  =========  =========  =======  ========  =====  ==========
 
 Records, by title: First synthesis and the choice of GAIN_MULTIPLIERS; The top's
 north strip and its congestion; Partitions through clock tree, routing and GDS;
 Routing the top; First whole sign-off of every level; The top's regfiles and their
 pin faces; The top's supply mesh and bumps; Flat timing against the top's own
-sign-off; Cell count by class; Layout overhead of revision A by cause; Whole sign-off of commit b260266; Pictures; Revision B on the routed revision A;
+sign-off; Cell count by class; Layout overhead of revision A by cause; Revision D recovery; Whole sign-off of commit b260266; Pictures; Revision B on the routed revision A;
 Release 1.0; Surviving mutants and their answers; Release 1.0.1; Bench runs at
 further seeds; Clear races at the ports; Release 1.0.2; Revision C on the routed revision B; Release 1.1; Hand-off views of
 revision C. The routed

@@ -56,6 +56,26 @@ ellijay_revc,subcarrier_multiplier_cycles,120
 ellijay_revc,synth_cells,16730
 ellijay_revc,timed_endpoints,24904
 ellijay_revc,wire_length_um,370780
+ellijay_revd,bench_block_latency_cycles,55
+ellijay_revd,bench_gain_multipliers,8
+ellijay_revd,bench_subcarrier_cycles,15
+ellijay_revd,bench_workload_window_end_ns,23179.6
+ellijay_revd,bench_workload_window_start_ns,3281.9
+ellijay_revd,cell_area_um2,3528.19
+ellijay_revd,core_area_um2,67596.3
+ellijay_revd,die_area_um2,67596.3
+ellijay_revd,excepted_endpoints,276
+ellijay_revd,exceptions,8
+ellijay_revd,hold_slack_ns,0.005438
+ellijay_revd,max_delays_ns,1.25
+ellijay_revd,period_ns,1.25
+ellijay_revd,physical_overhead_cells,5817
+ellijay_revd,power_mw,161.454
+ellijay_revd,setup_slack_ns,0.037308
+ellijay_revd,subcarrier_multiplier_cycles,120
+ellijay_revd,synth_cells,16471
+ellijay_revd,timed_endpoints,24904
+ellijay_revd,wire_length_um,393728
 gain,bench_block_latency_cycles,55
 gain,bench_gain_multipliers,8
 gain,bench_subcarrier_cycles,15
@@ -90,6 +110,24 @@ gain_revb,setup_slack_ns,0.032709
 gain_revb,synth_cells,25114
 gain_revb,timed_endpoints,18462
 gain_revb,wire_length_um,220190
+gain_revd,bench_block_latency_cycles,55
+gain_revd,bench_gain_multipliers,8
+gain_revd,bench_subcarrier_cycles,15
+gain_revd,bench_workload_window_end_ns,23179.6
+gain_revd,bench_workload_window_start_ns,3281.9
+gain_revd,cell_area_um2,4229.1
+gain_revd,core_area_um2,10989.6
+gain_revd,die_area_um2,11034.3
+gain_revd,excepted_endpoints,0
+gain_revd,exceptions,2
+gain_revd,hold_slack_ns,0.009923
+gain_revd,period_ns,1.25
+gain_revd,physical_overhead_cells,2177
+gain_revd,power_mw,28.9635
+gain_revd,setup_slack_ns,0.043612
+gain_revd,synth_cells,25114
+gain_revd,timed_endpoints,18462
+gain_revd,wire_length_um,222985
 lane,bench_block_latency_cycles,55
 lane,bench_gain_multipliers,8
 lane,bench_subcarrier_cycles,15
@@ -107,3 +145,21 @@ lane,setup_slack_ns,0.038221
 lane,synth_cells,17445
 lane,timed_endpoints,18070
 lane,wire_length_um,157295
+lane_revd,bench_block_latency_cycles,55
+lane_revd,bench_gain_multipliers,8
+lane_revd,bench_subcarrier_cycles,15
+lane_revd,bench_workload_window_end_ns,23179.6
+lane_revd,bench_workload_window_start_ns,3281.9
+lane_revd,cell_area_um2,3304.73
+lane_revd,core_area_um2,8980.58
+lane_revd,die_area_um2,9013.36
+lane_revd,excepted_endpoints,0
+lane_revd,exceptions,2
+lane_revd,hold_slack_ns,0.007942
+lane_revd,period_ns,1.25
+lane_revd,physical_overhead_cells,2136
+lane_revd,power_mw,27.1851
+lane_revd,setup_slack_ns,0.059717
+lane_revd,synth_cells,17445
+lane_revd,timed_endpoints,18070
+lane_revd,wire_length_um,164650

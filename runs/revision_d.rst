@@ -1,0 +1,228 @@
+Revision D recovery
+===================
+
+Revision D is a full-mask stepping with revision C's function: revision B's gain,
+revision A's lane and revision C's top as RTL, synthesized and laid out anew with
+``make revd-layout`` in ``build/revd``. Its settings are ``flow/levels/revd``, read
+over each level's own. Revisions A, B and C build as before. Their routed DEF and
+netlist from the scripts of commit b620627 were the same byte for byte as release
+1.1's (``make layout BUILD=build/tryA``, compared with that build).
+
+The goal is the layout's own cells, placed minus synthesized, at most half of
+revision A's. The causes in revision A are those of Layout overhead of revision A by
+cause (in runs): hold cells for chains that hop between gated branches and for the
+flow's 10 ps margin on estimated wires, buffers that timing-driven placement keeps,
+hold on the memories' 50 ps requirement and on the input ports, and the broadcast
+buses at the top.
+
+Figures in this record are from the routed databases of ``build/revd`` as the flow
+wrote them, ``placed`` counting every cell but taps, fillers, memories and
+partitions, as the sign-off's ``placed_cells`` does. Trials ran with a settings file
+given through ``LAYOUT_TRIAL`` in scratch build folders, from the committed flow of
+their time.
+
+Fixes
+-----
+
+Scan chains by clock leaf
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chains are stitched by placement before the tree is built, as in revision A, so
+that placement sees their nets. Once the tree is built, ``flow/scan_tree.tcl`` cuts
+every chain of the level's own domains loose and stitches it again. Branches (the
+leaf nets under one buffer) are taken in stripes away from the scan ports' edge, the
+leaves of a branch and the flops of a leaf by nearest neighbour, and the order is cut
+into chains of equal length as before. The chains through the partitions at the top
+are not touched. The tree stage's log of the final gain::
+
+    scan: 4303 flop to flop hops, 3305 change leaf net, 3004 change branch
+    scan: clk chains after the tree (bit length) 0 867 1 867 2 867 3 867 4 867
+    scan: 4330 flop to flop hops, 198 change leaf net, 41 change branch
+
+Scan shift through every chain passes on revision D, and the floorplan and scan
+check finds every flop on a chain, the chains balanced, at every level. No lockup
+latch was needed: a hop between two leaves of one branch has under 1 ps of derate
+below the common point, and the 41 to 105 hops a level that change branch (the lane's 105, the top's 43) were
+left to hold repair.
+
+Timing-driven placement without its own buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In revision A every rebuffer cell comes from the timing-driven pass of global
+placement, which keeps its repair (1,764 at the gain, 1,134 in the lane and 2,690 at
+the top before legalization). With ``-keep_resize_below_overflow 0`` the pass weights
+nets only, the placement repair buffers what breaks a slew or load limit, and the
+tree stage's repair buffers and sizes what misses timing.
+
+Memory clocks
+~~~~~~~~~~~~~
+
+Each memory's clock buffer hangs one level above the leaf buffer of its nearest
+ungated flop (``memory_clock_levels``), so that the memory's clock comes about one
+buffer delay before its writing flops'. At the gain, with the other fixes, memory
+hold cells fell from 504 to 158.
+
+Hold on extracted wires
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Hold is repaired only after routing, on extracted wires, with 4 ps in hand at the
+partitions and 9 ps at the top. The tree stage's and the global routes' estimates
+had asked for most of revision A's hold cells. With 5 ps in hand at the top, flat
+timing read the top's sample inputs into ``u_lane0`` and its LLR inputs 5.6 ps worse
+than the top's own run over the partitions' views (-0.6 ps). At 9 ps flat hold is
++7.8 ps.
+
+Scan enable tree
+~~~~~~~~~~~~~~~~
+
+BUFx8 at fanout 32, the floorplan check's limit, in place of BUFx4f at 24: 142,
+140 and 164 buffers against 190, 188 and 221. A first tree of fanout 96 failed that
+check and was taken back.
+
+Results
+-------
+
+Runs: ``make revd-layout THREADS=8`` at commit fd09f20, and each level's sign-off
+with ``--record`` (``signoff run signoff/gain_revd.toml``, ``lane_revd`` and
+``ellijay_revd``). Placed and synthesized cells are the sign-off's figures.
+
+===================  ============  ============  ============
+                     gain          lane          top
+===================  ============  ============  ============
+Placed, revision A   29,245        21,227        25,288
+Placed, revision D   27,291        19,581        22,288
+Synthesized, D       25,114        17,445        16,471
+Overhead, A          4,140         3,782         8,781
+Overhead, D          2,177         2,136         5,817
+Goal                 2,070         1,890         4,390
+===================  ============  ============  ============
+
+By class (``make revd-goals GOALS=cells``), against revision A in Cell count by class.
+The gain's and the top's columns are those of their first builds of this record,
+before the flops were kept at their size and the tree's leaves bounded; the placed
+totals above are the final ones.
+
+===================  ==============  ==============  ==============
+Class                gain A / D      lane A / D      top A / D
+===================  ==============  ==============  ==============
+Hold cells           1,462 / 438     1,571 / 475     3,509 / 435
+Repair buffers       1,697 / 827     1,091 / 511     3,511 / 2,602
+Remapped logic       0 / 0           335 / 228       57 / 115
+Port buffers         462 / 462       540 / 542       692 / 694
+Clock tree           198 / 260       158 / 144       254 / 375
+Scan enable tree     190 / 142       188 / 140       221 / 164
+Spares               272 / 243       234 / 234       549 / 549
+===================  ==============  ==============  ==============
+
+The hold cells of the final partitions by the path they fix (``make revd-overhead``
+on the sign-off's extraction at FF), against revision A's in Layout overhead of
+revision A by cause:
+
+=====================  ==============  ==============
+Class                  gain A / D      lane A / D
+=====================  ==============  ==============
+Scan shift             997 / 13        768 / 15
+Register to register   0 / 1           2 / 1
+Memory inputs          404 / 97        397 / 75
+Ports                  61 / 327        404 / 384
+=====================  ==============  ==============
+
+Power at the workload, from the sign-off (mW):
+
+=====================  ===============  ===============  ================
+Power                  gain A / D       lane A / D       top A / D
+=====================  ===============  ===============  ================
+Total                  29.08 / 28.96    27.23 / 27.19    161.58 / 161.45
+Clock                  1.07 / 1.03      1.14 / 1.07      1.70 / 1.91
+Sequential             2.61 / 2.81      1.98 / 2.05      2.89 / 2.88
+Combinational          6.50 / 6.21      3.05 / 3.00      1.19 / 1.14
+Memories, partitions   18.91 / 18.91    21.06 / 21.06    155.80 / 155.52
+Leakage                0.69 / 0.70      0.67 / 0.67      0.41 / 0.42
+=====================  ===============  ===============  ================
+
+At the gain the first layout of revision D drew 29.22 mW: its tree stage's setup
+repair had sized up about 420 flops to x2 to x4 (sequential power 3.04 mW), and the
+tree builder had made 212 leaves against revision A's 169 in the rows that the
+placement without its own buffers leaves free (clock power 1.17 mW). With the flops
+kept at their size (29.16 mW) and leaves of at most 28 sinks it draws 28.96 mW.
+
+The goal is missed at every level. What remains at the partitions is one buffer at
+each port (the sign-off's electrical check asks for a buffer at every port that
+switches), the input ports' hold cells, the spares, the tree stage's repair and the
+buffers of the high-fanout enables. The input ports have no minimum delay at the
+mean clock arrival and, since an input delay has no clock path, no common path to
+credit, so their registers need about 19 ps more in the lane whatever the tree
+does. At the top the broadcast buses to the four lanes still take most of the
+repair buffers. The figures also move by some hundreds of cells with small changes
+of the inputs (the top's placed cells were 21,515 and 22,288 on two gain layouts
+with the same settings of its own), so a trial is judged on one layout against one.
+
+Sign-off
+--------
+
+Each level was signed off once on the layouts above with ``--record`` (commit
+fd09f20 with the pending rows of that time), which wrote its figures to
+runs/signoff.csv, so the record check was not judged::
+
+    SIGNOFF OPEN gain_revd (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN lane_revd (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN ellijay_revd (not signed off): 26 passed; open: mutants, levels, goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+The open goal at every level is ``physical_overhead_cells``. The top's levels check
+follows the partitions' OPEN runs, and its mutants are revision C's five survivors
+on the same RTL (25 of 30). Setup is +43.6, +59.7 and +37.3 ps at SS, hold +9.9, +7.9
+and +5.4 ps at FF, and static drop 0.42%, 0.64% and 1.43%, at the gain, the lane and
+the top. DRC and LVS are clean at every level.
+
+The own checks (``make own-checks-revd``) pass on this build but the clock tree
+check::
+
+    PASS flat timing: func mode, setup WNS 17.3 ps TNS 0.0 ps at SS, hold WNS 9.2 ps TNS 0.0 ps at FF
+    FAIL clock tree: insertion 453.2 ps (limit 595), skew 108.9 ps (limit 100) over 26365 flop and 35 memory clock pins, nominal SS
+    PASS scan shift: 32 chains of 68 to 867 flops, 64 bits each out after exactly the chain's length
+
+The earliest clock pins are lane 3's memories (344.3 ps) and the latest the top's
+flops (453.2 ps). The first layout of revision D, with the same memory taps, had
+97.2 ps; the top's final tree settings moved its flops later (review rows 22 and 23).
+
+Attempts that were taken back
+-----------------------------
+
+Each was judged on the same level and stage as the settings it was compared with.
+
+=============================================  =====  ============  ======  ======
+Trial                                          Level  Stage         Before  After
+=============================================  =====  ============  ======  ======
+Input port registers on a clock buffer one     lane   routed        19,645  20,013
+level above their leaf
+HB3 delay cells as the input buffers           gain   routed        27,234  28,266
+Slack given back for area (spend_slack)        gain   routed        27,243  28,046
+Slack given back for area (spend_slack)        lane   routed        19,645  19,668
+Buses into the lanes on M4 to M7, and slack    top    global route  21,436  21,467
+given back for area
+No logic rebuilt by setup repair               top    global route  21,436  21,488
+Signal estimates on M4 and M5, buses on M4     top    global route  21,436  20,855
+to M7
+The same, with hold margin 9 ps                top    routed        21,417  21,790
+Timing-driven placement keeping its pass at    gain   routed        27,702  27,849
+overflow 0.18
+Power recovery after global routing            gain   routed        27,451  27,504
+Flops kept at size, leaves of 28 sinks         lane   routed        19,581  19,655
+=============================================  =====  ============  ======  ======
+
+Port registers clocked a level early cleared their own hold but moved the misses to
+the registers after them (752 hold cells against 521). Delay cells as input buffers
+were sized up again by the tree stage's repair where they drove many loads, and the
+hold cells came back behind them. The buses on upper layers and the lower signal
+estimate took 581 buffers off at global route, but the routed repair, on extracted
+wires, put 588 back. Power recovery resized six cells. At the gain, setup repair
+without rebuilding logic was kept: it gave 27,451 placed cells against 27,702 with
+the rest of the settings unchanged, where the repair had rewritten 1,119 cells of
+the multipliers. The lane keeps its flops' repair and its tree as they were.
+
+Not done
+--------
+
+No lockup latch was inserted, since no chain crosses a level and the few hops between
+branches were left to hold repair. The port buffers were not removed, since the
+electrical check asks for them. The floorplan is revision A's.
