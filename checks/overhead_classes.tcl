@@ -53,7 +53,7 @@ read_sdc $::env(SDC)
 read_spef $spef
 report_parasitic_annotation
 
-# netlist helpers
+# netlist tracing
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
