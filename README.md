@@ -68,7 +68,7 @@ Figures are from the release 1.1 run of commit f084f60, but for the revision D
 column, whose figures are from revision D's sign-off runs and own checks at commit
 fd09f20 (Revision D recovery, in runs/). CI (`.ci/run`) passed from a clean clone with an empty HOME on a quiet machine
 in 27 min 56 s at commit 5109055, with `make -j3 check THREADS=4`. It now runs
-`make -j4 check THREADS=4` and starts the tops' benches first; its time at this commit is not measured yet.
+`make -j4 check THREADS=4` and starts the tops' benches first, and passed the same way in 23 min 49 s at commit addb21c, against the aim of 20 minutes.
 Revision C's own checks passed in the release run. Its hand-off views were built after the release from commit 5109055,
 whose layouts of the three revisions are the same byte for byte as the release's, and
 `make check-handoff` read them back at every level (Hand-off views of revision C, in
