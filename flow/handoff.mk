@@ -6,13 +6,16 @@ HANDOFF_CORNERS   = slow typical fast
 HANDOFF_MODES     = func shift
 
 # layouts of each revision; revision B changes the gain and the top in metal
-# only, revision C the top again, and the lane keeps the views of revision A
+# only, revision C the top again, and the lane keeps the views of revision A;
+# revision D lays out every level anew
 layouts_A         = $(BUILD)
 layouts_B         = $(BUILD)/revb
 layouts_C         = $(BUILD)/revc
+layouts_D         = $(BUILD)/revd
 changed_levels_A  = $(HANDOFF_LEVELS)
 changed_levels_B  = gain ellijay
 changed_levels_C  = ellijay
+changed_levels_D  = $(HANDOFF_LEVELS)
 
 # a level that a revision keeps comes from the revision it was last changed in
 kept_from_B_gain  = A
@@ -77,7 +80,7 @@ $(call handoff_views,$(1),$(2)): $(HANDOFF_ROOT)/rev$(1)/$(2)/%: $(HANDOFF_ROOT)
 	cp $$< $$@
 endef
 
-$(foreach revision,A B C,$(foreach level,$(HANDOFF_LEVELS),$(eval $(call \
+$(foreach revision,A B C D,$(foreach level,$(HANDOFF_LEVELS),$(eval $(call \
   $(if $(filter $(level),$(changed_levels_$(revision))),handoff_level_rules,handoff_kept_rules),$(revision),$(level)))))
 
 # views of one revision read back: every file, the abstract against the
