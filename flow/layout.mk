@@ -10,7 +10,8 @@ revision_scripts = $(if $(filter D,$(LAYOUT_REVISION)),flow/levels/revd/$(1).tcl
 layout_scripts = flow/libraries.tcl flow/parasitics.tcl flow/levels/outline.tcl flow/levels/$(1).tcl \
                  $(call revision_scripts,$(1))
 layout_env     = LEVEL=$(1) BUILD=$(BUILD) RESULTS=$(BUILD)/$(1) PNR_SETTINGS=$(PNR_SETTINGS) \
-                 NETLIST=$(BUILD)/synth/$(1)/synth.v SDC=flow/sdc/$(1).sdc LAYOUT_REVISION=$(LAYOUT_REVISION)
+                 NETLIST=$(BUILD)/synth/$(1)/synth.v SDC=flow/sdc/$(1).sdc LAYOUT_REVISION=$(LAYOUT_REVISION) \
+                 $(if $(PIN_REFERENCE_DEF),PIN_REFERENCE_DEF=$(PIN_REFERENCE_DEF))
 partition_views = $(foreach partition,$(LAYOUT_PARTITIONS),$(addprefix $(BUILD)/$(partition)/$(partition), \
                     .lef _slow.lib _typical.lib _fast.lib))
 
@@ -39,6 +40,9 @@ layout-ellijay: $(partition_views)
 $(BUILD)/%/1_floorplan.odb: $(BUILD)/synth/%/synth.v flow/sdc/%.sdc flow/floorplan.tcl flow/pins.tcl \
                             flow/scan.tcl $(PNR_SETTINGS) $$(call layout_scripts,$$*)
 	$(call layout_stage,$*,floorplan)
+
+# a top whose signal pins come from an earlier layout waits for that layout
+$(BUILD)/ellijay/1_floorplan.odb $(BUILD)/ellijay/3_place_global.odb: $(if $(PIN_REFERENCE_DEF),$(PIN_REFERENCE_DEF) flow/pin_reference.tcl)
 
 $(BUILD)/%/2_pdn.odb: $(BUILD)/%/1_floorplan.odb flow/pdn.tcl $$(call layout_scripts,$$*)
 	$(call layout_stage,$*,pdn)

@@ -134,3 +134,11 @@ set layer_options {}
 if {$horizontal ne {}} {lappend layer_options -hor_layers $horizontal}
 if {$vertical ne {}} {lappend layer_options -ver_layers $vertical}
 place_pins {*}$layer_options {*}$excludes -min_distance 1 -min_distance_in_tracks
+
+# pins of an earlier layout
+# a level that sets pin_reference takes every signal pin's layer, shape and
+# place from the routed DEF that PIN_REFERENCE_DEF names
+if {[info exists pin_reference] && $pin_reference} {
+  source [file dirname [info script]]/pin_reference.tcl
+  place_pins_from_def $::env(PIN_REFERENCE_DEF)
+}

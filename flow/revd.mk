@@ -4,7 +4,8 @@
 # settings of flow/levels/revd over each level's
 REVD      = $(BUILD)/revd
 REVD_MAKE = $(MAKE) --no-print-directory BUILD=$(REVD) LAYOUT_REVISION=D \
-            DESIGN_gain=gain_revb DESIGN_ellijay=ellijay_revd THREADS=$(THREADS)
+            DESIGN_gain=gain_revb DESIGN_ellijay=ellijay_revd THREADS=$(THREADS) \
+            PIN_REFERENCE_DEF=$(abspath $(BUILD))/ellijay/final.def
 
 .PHONY: revd-source revd-synth revd-layout
 
@@ -13,7 +14,9 @@ revd-source: revb-source revc-source
 revd-synth: revd-source
 	@$(REVD_MAKE) synth
 
-revd-layout: revd-synth
+# the top's signal pins stand where revision A's routed top has them, so
+# revision A's top is laid out first
+revd-layout: revd-synth $(BUILD)/ellijay/final.def
 	@$(REVD_MAKE) layout
 
 # other targets on revision D's build, as make revd-goals GOALS=place-global-gain
@@ -34,7 +37,21 @@ own-checks-revd:
 	@failed=0; \
 	$(REVD_MAKE) -k $(REVD_OWN_CHECKS) CHECK_LAYOUT_STAGE=4_cts || failed=1; \
 	$(MAKE) --no-print-directory proofs-revc || failed=1; \
+	$(MAKE) --no-print-directory check-pins-revd || failed=1; \
 	exit $$failed
+
+# revision D's top drops into the SoC in place of revisions A to C: each of
+# its signal pins against revision A's routed top, and a copy of revision A's
+# DEF with the clock pin one track off, which must fail
+PINS_MATCH = $(ECO_PYTHON) checks/pins_match.py --reference $(BUILD)/ellijay/final.def
+
+.PHONY: check-pins-revd test-pins-revd
+check-pins-revd:
+	$(call own_check,pins-revd,$(PINS_MATCH) --def $(REVD)/ellijay/final.def --name ellijay_revd)
+
+test-pins-revd:
+	$(call own_test,test-pins-revd,$(ECO_PYTHON) tests/cases/def_pin_moved.py $(BUILD)/ellijay/final.def \
+	  $(CHECKS_OUT)/ellijay_pin_moved.def && $(PINS_MATCH) --def $(CHECKS_OUT)/ellijay_pin_moved.def --name moved,pin clk at)
 
 # the layout's own cells by cause, on the sign-off's extraction of each level
 .PHONY: revd-overhead

@@ -33,3 +33,9 @@ set memory_clock_levels 1
 # run over the partitions' views
 set global_route_hold_repair 0
 set routed_repair_margins    {10 9}
+
+# pins
+# every signal pin takes the layer, shape and place of revision A's routed
+# top, so that revision D drops into the SoC in place of revisions A to C;
+# placed anew, 382 of the 705 had moved or changed layer
+set pin_reference 1
