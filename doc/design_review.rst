@@ -22,6 +22,8 @@ Rows 22 to 25 come from a review of revision D's clock and scan changes, made on
 its routed databases and sign-off runs before the gain and the top took their
 final tree settings (leaves of at most 28 sinks), so their arrival figures are
 those of that build. Row 24 was fixed; rows 22, 23 and 25 stay open for revision D.
+Row 26 was found after release 1.2, by comparing revision D's top with revision A's,
+and was fixed.
 
 The last column says what was run and at which commit, and for rows 18 to 21 the
 test that covers the row. Bench runs carry their names in the top-level testbench.
@@ -317,9 +319,14 @@ Revision B's runs are those of its own sign-off configurations and checks.
        (22 to 26 ps in revision A). A level whose memories still do not fit keeps
        revision A's tap and pads its memory inputs for hold.
      - The own clock tree check passes at 97.2 ps (insertion 445.8 ps) over 26,365
-       flop and 35 memory clock pins. Missing: the check reporting the flops' span
-       and the memories' lead apart, failing on a lead over its budget, with a
-       failing case in tests/cases.
+       flop and 35 memory clock pins. It failed at 108.9 ps on release 1.2's
+       revision D, and passes at 90.9 ps (insertion 440.3 ps) on the top laid out
+       with revision A's pins (row 26), lane 3's memories still earliest. Padding
+       the partitions' clock pins at the tree stage was tried and taken back: the
+       routed tree moved the pins up to 25 ps from the tree stage's estimates
+       (Revision D recovery, in runs). Missing: the check reporting the flops'
+       span and the memories' lead apart, failing on a lead over its budget, with
+       a failing case in tests/cases.
    * - 23
      - The memory buffers join nets after the tree is built and balanced, and nothing
        balances it again. At the top, bank 1's BUFx16f (1.6 to 2.3 fF of pin) hangs
@@ -365,3 +372,20 @@ Revision B's runs are those of its own sign-off configurations and checks.
      - None. The cells with an open output in revision D are these buffers and the
        spares, the same as in revision A. Missing: the floorplan and scan check
        counting cells other than spares whose output drives nothing.
+   * - 26
+     - Revision D's top placed its signal pins anew, within revision A's edges and
+       fields: 382 of its 705 signal pins stood elsewhere or on another layer than
+       in revisions A to C (``clk`` on M4 at y = 163.692 um, where revision A has it
+       on M6 at y = 162.384 um), so revision D did not drop into the SoC in place of
+       revision C, against the plan's rule for the stepping. The sign-off reads pins
+       against their edges and the limits, not against an earlier layout.
+     - High
+     - Fixed. The top of revision D takes every signal pin's layer, shape, place and
+       status from revision A's routed top (Revision D). ``make own-checks-revd``
+       compares every signal pin of revision D's routed top with revision A's
+       (``check-pins-revd``), and ``test-pins-revd`` moves the clock pin one track
+       and must fail.
+     - ``check-pins-revd`` fails on release 1.2's revision D (382 of 705 signal pins
+       differ) and passes on the top laid out with revision A's pins at commit
+       94dfb88, whose hand-off LEF is the same file as revision A's; the failing
+       case fails as it must (Revision D recovery, in runs).

@@ -171,11 +171,12 @@ Static IR drop          3% of each rail, shared as 2% in the top's grid (bumps t
 Hand-off views
 --------------
 
-Every level is delivered as a hard block with the views below, for revisions A, B
-and C. ``make handoff`` writes revision A into ``build/handoff/revA/LEVEL`` from the
-routed levels, and ``make handoff REVISION=B`` and ``make handoff REVISION=C`` write
+Every level is delivered as a hard block with the views below, for revisions A, B,
+C and D. ``make handoff`` writes revision A into ``build/handoff/revA/LEVEL`` from the
+routed levels, ``make handoff REVISION=B`` and ``make handoff REVISION=C`` write
 revisions B and C into ``build/handoff/revB/LEVEL`` and ``build/handoff/revC/LEVEL``
-from their metal-only layouts. A level that a revision leaves as it was gets the views
+from their metal-only layouts, and ``make handoff REVISION=D`` writes revision D into
+``build/handoff/revD/LEVEL`` from its own layouts of every level. A level that a revision leaves as it was gets the views
 of the revision that last changed it, so revision C's gain is revision B's and its
 lanes are revision A's.
 
@@ -217,10 +218,14 @@ Level        Revision A                           Revision B                    
                                                   gain and revision A's lanes
 ===========  ===================================  ===================================  ===================================
 
-The three revisions have the same outlines, pins, placement and clock trees, so one
-floorplan at the chip level serves any of them.
+Revisions A, B and C have the same outlines, pins, placement and clock trees, so one
+floorplan at the chip level serves any of them. Revision D, laid out anew with
+revision C's function, has its own placement, clock trees and partition pins, and
+takes every signal pin of its top from revision A's routed top: its top's LEF is the
+same file as revision A's, so it drops into the same chip floorplan. Revision D's
+gain drives ``spare_out[0]`` with the floor's engage pulse, as revision B's does.
 
-``make check-handoff REVISION=A`` (or ``B`` or ``C``) reads a revision's views back
+``make check-handoff REVISION=A`` (or ``B``, ``C`` or ``D``) reads a revision's views back
 after ``make handoff``. For each level it requires every file of the table above, the
 LEF's outline and every pin shape equal to the routed DEF's (the power pins' shapes
 among the DEF's), the netlist's ports equal to the LEF's signal pins, and the level as

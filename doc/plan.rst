@@ -793,9 +793,10 @@ Revision D is a full-mask stepping with the function of revision C. Its RTL is
 revision A's with the patches of ``eco/`` applied (the variance floor, FLOOR and the
 clear fix) as ordinary synthesized logic: revision B's gain, revision A's lane and
 revision C's top. The testbench and the reference model take it with
-``+revision=D``, which the model treats as revision C. The outline, the pin edges and
-pin order, the port budgets, the routing layers, the floorplan and the power grid are
-revision A's, so revision D drops into the SoC in place of revision C.
+``+revision=D``, which the model treats as revision C. The outline, every signal pin
+of the top with its layer, shape and place, the port budgets, the routing layers, the
+floorplan and the power grid are revision A's, so revision D drops into the SoC in
+place of revision C. The partitions' pins keep their edges and are placed anew.
 
 Revision D recovers the cells that the layout adds over synthesis. Its limits are
 revision A's with two goals at each level: the placed cells less the synthesized
@@ -824,13 +825,19 @@ Gain: no logic rebuilt in setup       Rebuilding added cells and upsized flops r
 repair, flops kept at their           sequential power over revision A's; leaves of at most 28 sinks
 synthesized size, tree leaves of at   keep the gain's tree near revision A's size
 most 28 sinks
+Top: every signal pin's layer,        Revision D drops into the SoC in place of revision C; placed anew,
+shape, place and status from          382 of the 705 signal pins had moved or changed layer
+revision A's routed top
 ====================================  =====================================================================
 
 The memory clocks therefore lead their flops by about one buffer delay, 18 to 39 ps
 at SS in the lanes, where the Clocking section balances them in revisions A to C.
 The lead counts in the 100 ps of skew. Revision D's first layout held it (97.2 ps),
-and its layout with the gain's and the top's final tree settings does not (108.9 ps,
-with lane 3's memories earliest), so the skew target is open for revision D (review
+its layout with the gain's and the top's final tree settings and pins placed anew
+did not (108.9 ps, with lane 3's memories earliest and the top's flops latest), and
+its layout with revision A's pins holds it again (90.9 ps, with lane 3's memories
+earliest and lane 2's flops latest). The lead is thus within the skew target by
+less than 10 ps, and the layout decides it, not a rule of the flow (review
 row 22). The chains keep their count, their ports and equal
 lengths, and no chain crosses a level, so no lockup latch is used. The figures and
 the attempts that were taken back are in the revision D record (Revision D

@@ -220,6 +220,94 @@ without rebuilding logic was kept: it gave 27,451 placed cells against 27,702 wi
 the rest of the settings unchanged, where the repair had rewritten 1,119 cells of
 the multipliers. The lane keeps its flops' repair and its tree as they were.
 
+The top's pins and clock skew, after release 1.2
+------------------------------------------------
+
+Release 1.2 (commit 5f18333) built revision D with the top's signal pins placed
+anew. Compared with revision A's routed top by ``checks/pins_match.py``, 382 of its
+705 signal pins stood elsewhere or on another layer (review row 26)::
+
+    pin clk at (42 163692) on M4 against (34 162384) on M6
+    FAIL pins of ellijay_revd: 382 of 705 signal pins differ from the reference
+
+The top of revision D now takes every signal pin's layer, shape, place and status
+from revision A's routed top (``flow/pin_reference.tcl``, ``pin_reference`` in
+``flow/levels/revd/ellijay.tcl``); the partitions are unchanged. The clock skew,
+108.9 ps at the release, was worked on at the same time. Each trial below is a
+whole layout of the top in a scratch build over partitions the same byte for byte as
+the release's, judged by the own clock tree and flat timing checks on extracted
+wires.
+
+=============================================  ==========  =========  ==========  ==========
+Top trial                                      Skew        Insertion  Flat setup  Flat hold
+=============================================  ==========  =========  ==========  ==========
+Release 1.2, pins placed anew                  108.9 ps    453.2 ps   +17.3 ps    +9.2 ps
+Lane pins padded into line (one buffer at      101.8 ps    486.7 ps   -           -
+lane 3), pins placed anew
+Each partition pin padded to within 13 ps of   68.3 ps     455.0 ps   +12.7 ps    +2.3 ps
+the block's latest clock pin (6 buffers),
+pins placed anew
+The same, with revision A's pins               106.5 ps    473.1 ps   -20.5 ps    -1.7 ps
+Revision A's pins, no padding (kept)           90.9 ps     440.3 ps   +33.5 ps    +9.1 ps
+=============================================  ==========  =========  ==========  ==========
+
+The pads were buffers of 27 ps in front of a partition's clock pin, placed at the
+tree stage from its estimated arrivals, a copy's latest internal pin being its pin's
+arrival plus the view's largest clock tree path. They were taken back. With one pad
+at lane 3 the routed trunk came out slower (``clknet_1_0_0_clk`` 12.9 fF before,
+18.3 fF after; ``clknet_2_0_0_clk`` 22.4 and 29.8 fF), so every arrival moved 20 to
+33 ps later and the top's flops more than the partitions'. With six pads the skew
+held, but the routed hold repair kept only its first round (+2.3 ps against the 9 ps
+in hand). With revision A's pins the same rule missed both timing and skew: the
+routed tree put the partitions' pins up to 25 ps later than the tree stage's
+estimate (lane 2's 270.6 ps became 295.1 ps) and the top's flops 30 ps earlier, so
+the pads went to the wrong copies. A first layout with revision A's pins set as
+placed rather than fixed left 31 router violations at the sample pins on the south
+edge (10 shorts on M5), where revision A's pins are fixed; the pins now keep their
+status too.
+
+The layout kept, with revision A's pins and no pads, was built again in the release's
+build folder from commit 94dfb88, over the release's partitions: the partitions'
+layouts and every layout of revisions A to C were marked up to date (``make -t``),
+since the change reaches only the top of revision D, whose routed DEF came out the
+same byte for byte as the trial's. Its own checks (``make own-checks-revd``, with
+``check-pins-revd``) all pass::
+
+    PASS flat timing: func mode, setup WNS 33.5 ps TNS 0.0 ps at SS, hold WNS 9.1 ps TNS 0.0 ps at FF
+    PASS clock tree: insertion 440.3 ps (limit 595), skew 90.9 ps (limit 100) over 26365 flop and 35 memory clock pins, nominal SS
+    PASS SLVT share: SLVT 10.8% of 127371 cells over all levels (limit 35%)
+    PASS scan shift: 32 chains of 68 to 867 flops, 64 bits each out after exactly the chain's length
+    PASS pins of ellijay_revd: 705 signal pins as in the reference, layer, shape and place
+
+with the reset runs, the floorplan, spare and scan checks on the tree stage's chains
+and revision C's 17 proofs, and ``make test-pins-revd`` fails as it must (1 of 705
+pins). Lane 3's memories are still the earliest clock pins (349.5 ps) and lane 2's
+flops the latest (440.3 ps), so the memories' lead is inside the target by 9.1 ps,
+by the layout rather than by a rule.
+
+The top's sign-off with ``--record`` (figures in runs/signoff.csv, so record not
+judged)::
+
+    SIGNOFF OPEN ellijay_revd (not signed off): 26 passed; open: mutants, levels, goals; not applicable: frozen, antenna, rebuilt, faults, record
+    fail physical_overhead_cells: 5285 (at most 4390)
+
+Setup is +44.1 ps at SS and hold +4.1 ps at FF (against +37.3 and +5.4 ps at the
+release), the workload's power 161.41 mW (clock 1.87, sequential 2.88,
+combinational 1.14, memories and partitions 155.52, leakage 0.42), static drop
+1.43%, and DRC and LVS are clean. The top holds 21,756 placed cells against 22,288
+with its pins placed anew, so its own cells are 5,285 against 5,817. By class on the
+sign-off's extraction (``make revd-overhead``) it has 440 hold cells (426 at the
+ports, 10 on scan hops, 2 functional and 2 at memory inputs), 2,755 repair buffers
+and 694 port buffers. Its levels
+check reads the partitions' release runs, which fail the release bars on their
+goals only.
+
+Revision D's hand-off views were built from this layout (``make handoff
+REVISION=D``) and read back by ``make check-handoff REVISION=D`` at every level, and
+``make test-handoff REVISION=D`` failed on its two bad views as it must. The top's
+LEF is the same file, byte for byte, as revision A's (``build/handoff/revA``), its
+707 pins and its obstructions included.
+
 Not done
 --------
 

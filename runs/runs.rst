@@ -57,6 +57,20 @@ first D 7d0a1db        top D    routed            +24.8      0          -1.5    
 D sign-off fd09f20     gain D   sign-off          +43.6      0          +9.9       0         0      27,291 cells
 D sign-off fd09f20     lane D   sign-off          +59.7      0          +7.9       0         0      19,581 cells
 D sign-off fd09f20     top D    sign-off          +37.3      0          +5.4       0         0      22,288 cells
+release 1.2 5f18333    gain     sign-off          +32.7      0          +7.8       0         0      30,756 cells
+release 1.2 5f18333    lane     sign-off          +38.2      0          +9.4       0         0      22,700 cells
+release 1.2 5f18333    ellijay  sign-off          +29.8      0          +5.8       0         0      31,348 cells
+release 1.2 5f18333    gain B   sign-off          +32.7      0          +8.7       0         0      30,756 cells
+release 1.2 5f18333    top B    sign-off          +29.8      0          +5.8       0         0      31,348 cells
+release 1.2 5f18333    top C    sign-off          +29.8      0          +5.8       0         0      31,348 cells
+release 1.2 5f18333    gain D   sign-off          +43.6      0          +9.9       0         0      27,291 cells
+release 1.2 5f18333    lane D   sign-off          +59.7      0          +7.9       0         0      19,581 cells
+release 1.2 5f18333    top D    sign-off          +37.3      0          +5.4       0         0      22,288 cells
+D top, six clock pads  top D    routed, flat      +12.7      0          +2.3       -         0      22,409 cells
+D top, A pins placed   top D    routed            -          -          -          -         31     -
+D top, A pins, pads    top D    routed, flat      -20.5      -20.5      -1.7       -         0      21,648 cells
+D top, A pins          top D    routed, flat      +33.5      0          +9.1       -         0      21,756 cells
+D top 94dfb88          top D    sign-off          +44.1      0          +4.1       0         0      21,756 cells
 =====================  =======  ================  =========  =========  =======  ========  =====  ==========
 
 Records, by title: First synthesis and the choice of GAIN_MULTIPLIERS; The top's
@@ -65,7 +79,7 @@ Routing the top; First whole sign-off of every level; The top's regfiles and the
 pin faces; The top's supply mesh and bumps; Flat timing against the top's own
 sign-off; Cell count by class; Layout overhead of revision A by cause; Revision D recovery; Whole sign-off of commit b260266; Pictures; Revision B on the routed revision A;
 Release 1.0; Surviving mutants and their answers; Release 1.0.1; Bench runs at
-further seeds; Clear races at the ports; Release 1.0.2; Revision C on the routed revision B; Release 1.1; Hand-off views of
+further seeds; Clear races at the ports; Release 1.0.2; Revision C on the routed revision B; Release 1.1; Release 1.2; Hand-off views of
 revision C. The routed
 rows come from the flow's own extraction (the project's flat timing check where the
 run says flat), and the sign-off rows from the sign-off at the commit that they name.

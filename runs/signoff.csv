@@ -61,21 +61,21 @@ ellijay_revd,bench_gain_multipliers,8
 ellijay_revd,bench_subcarrier_cycles,15
 ellijay_revd,bench_workload_window_end_ns,23179.6
 ellijay_revd,bench_workload_window_start_ns,3281.9
-ellijay_revd,cell_area_um2,3528.19
+ellijay_revd,cell_area_um2,3489.61
 ellijay_revd,core_area_um2,67596.3
 ellijay_revd,die_area_um2,67596.3
 ellijay_revd,excepted_endpoints,276
 ellijay_revd,exceptions,8
-ellijay_revd,hold_slack_ns,0.005438
+ellijay_revd,hold_slack_ns,0.004051
 ellijay_revd,max_delays_ns,1.25
 ellijay_revd,period_ns,1.25
-ellijay_revd,physical_overhead_cells,5817
-ellijay_revd,power_mw,161.454
-ellijay_revd,setup_slack_ns,0.037308
+ellijay_revd,physical_overhead_cells,5285
+ellijay_revd,power_mw,161.412
+ellijay_revd,setup_slack_ns,0.044094
 ellijay_revd,subcarrier_multiplier_cycles,120
 ellijay_revd,synth_cells,16471
 ellijay_revd,timed_endpoints,24904
-ellijay_revd,wire_length_um,393728
+ellijay_revd,wire_length_um,406300
 gain,bench_block_latency_cycles,55
 gain,bench_gain_multipliers,8
 gain,bench_subcarrier_cycles,15
