@@ -14,7 +14,7 @@ Revision A is the first stepping. Revision B adds a variance floor in the gain a
 sticky FLOOR status bit at the top, as a metal-only change from V1 up on revision A's
 placement and clock tree. Revision C fixes the clear races of revision A and B (review
 row 17) with eleven spare gates at the top, as a metal-only change on revision B.
-Revision D, in progress, is a full-mask stepping with revision C's function, laid out
+Revision D, not yet signed off, is a full-mask stepping with revision C's function, laid out
 anew to recover the cells and power that the layout adds over synthesis.
 
 ![Placement of the whole block, each partition drawn from its own layout (runs/pictures.rst)](runs/ellijay_placement.png)
@@ -27,28 +27,36 @@ are in [runs/](runs/runs.rst).
 
 ## Status
 
-**Release 1.1 is commit f084f60. Revision A is signed off; revisions B and C fail only
-on rows of `signoff/pending`.** One `make signoff` from a clean checkout, with the
-release bars and the locked limits beside it, built the three revisions to GDS and gave
-SIGNOFF PASS for the gain, the lane and the top of revision A in that one run (Release
-1.1, in runs/). Revisions B and C failed only on pending rows: the sign-off's frozen
+**Release 1.2 is commit 5f18333. Revision A is signed off; revisions B and C fail only
+on rows of `signoff/pending`; revision D is not signed off.** One `make signoff` from a
+clean checkout, with the release bars and the locked limits beside it, built the four
+revisions to GDS in 2 h 59 min and gave SIGNOFF PASS for the gain, the lane and the top
+of revision A in that one run, with release 1.1's figures (Release 1.2, in runs/).
+Revisions B and C failed only on pending rows, as at release 1.1: the sign-off's frozen
 check counts the V1 vias onto reconnected spare pins as changes of M1 (a fault of the
 command, for which the project's GDS XOR below V1 stands in), the tops' levels checks
 follow the gain of revision B, and the tops' mutants catch 25 of 30, with the five
-survivors that release 1.0.2 tried three times. The project's own checks of the three
-revisions, the property proofs among them, pass. Release 1.0.2 was commit 8da03f6,
-release 1.0.1 commit bf451e3 and release 1.0 commit 3da87e7.
+survivors that release 1.0.2 tried three times. Revision D failed on its pending rows
+(the goal on the layout's own cells at every level, the top's levels check and its
+mutants) and on the own clock tree check (108.9 ps against 100). The project's own
+checks of revisions A, B and C, the property proofs among them, pass. Release 1.1 was
+commit f084f60, release 1.0.2 commit 8da03f6, release 1.0.1 commit bf451e3 and release
+1.0 commit 3da87e7.
 
-Revision D has been laid out and run through a whole sign-off at every level (commit
-fd09f20), and no level of it is signed off, because none meets its goal on the
-layout's own cells. Its partitions give SIGNOFF OPEN, failing only on the
-layout's own cells (gain 2,177 against 2,070, lane 2,136 against 1,890; revision A
-had 4,140 and 3,782), and the top likewise gives SIGNOFF OPEN, failing only on its own cells (5,817 against 4,390; revision A had 8,781), its levels check, which follows those partitions, and its mutants (the five survivors of revisions B and C, on the same RTL). The workload's power is at or under
-revision A's at the partitions (gain 28.96 mW, lane 27.19 mW) and at the top (161.45 mW against 161.58). The
-project's own checks pass on revision D but one: the flat clock skew is 108.9 ps
-against 100, because each memory's clock now leads its flops by a buffer level and
-lane 3's memories arrive first (review row 22). Release 1.2, which signs off all four
-revisions in one run, is not made yet (Revision D recovery, in runs/).
+After the release, a comparison with revision A's top found 382 of the 705 signal pins
+of release 1.2's revision D top moved or on another layer (review row 26), so that top
+does not drop into the SoC in place of revision C. From commit 94dfb88 the top of
+revision D takes every signal pin from revision A's routed top; its hand-off LEF is
+now the same file as revision A's. Laid out so over the release's partitions, the top
+gives SIGNOFF OPEN, failing only on its pending rows: its own cells (5,285 against
+4,390; revision A had 8,781), its levels check, which follows the partitions, and its
+mutants (the five survivors of revisions B and C, on the same RTL). Its workload power
+is 161.41 mW against revision A's 161.58. Every own check of revision D passes on it,
+the clock tree at 90.9 ps of skew (Revision D recovery, in runs/). Revision D's
+partitions are the release's, which fail the release bars only on their goal on the
+layout's own cells (gain 2,177 against 2,070, lane 2,136 against 1,890; revision A had
+4,140 and 3,782), with the workload's power under revision A's. So no level of revision
+D is signed off.
 
 Revisions A and B carry a functional fault that their sign-off does not see: a clear
 written next to an LLR that opens a block, or next to a block whose last subcarrier
@@ -64,34 +72,35 @@ pass at seeds 3 to 102 (Bench runs at further seeds, in runs/). The change takes
 its 12 spare gates and no flop, keeps setup and hold, and is proved against its RTL
 (Revision C on the routed revision B, in runs/).
 
-Figures are from the release 1.1 run of commit f084f60, but for the revision D
-column, whose figures are from revision D's sign-off runs and own checks at commit
-fd09f20 (Revision D recovery, in runs/). CI (`.ci/run`) passed from a clean clone with an empty HOME on a quiet machine
-in 27 min 56 s at commit 5109055, with `make -j3 check THREADS=4`. It now runs
-`make -j4 check THREADS=4` and starts the tops' benches first, and passed the same way in 23 min 49 s at commit addb21c, against the aim of 20 minutes.
-Revision C's own checks passed in the release run. Its hand-off views were built after the release from commit 5109055,
-whose layouts of the three revisions are the same byte for byte as the release's, and
-`make check-handoff` read them back at every level (Hand-off views of revision C, in
-runs/).
+Figures are from the release 1.2 run of commit 5f18333, which repeats release 1.1's
+for revisions A, B and C, but for revision D's top, whose figures are from its
+sign-off and own checks at commit 94dfb88 in the release's build folder (Revision D
+recovery, in runs/). CI (`.ci/run`) passed from a clean clone with an empty HOME on a
+quiet machine in 27 min 56 s at commit 5109055, with `make -j3 check THREADS=4`. It
+now runs `make -j4 check THREADS=4` and starts the tops' benches first, and passed the
+same way in 23 min 49 s at commit addb21c, against the aim of 20 minutes. The hand-off
+views of revision C were built from commit 5109055, whose layouts are the same byte for
+byte as release 1.1's (Hand-off views of revision C, in runs/), and those of revision D
+from commit 94dfb88; `make check-handoff` read each back at every level.
 
 | Target | Specification | Revision A | Revision B | Revision C | Revision D | Status |
 |---|---|---|---|---|---|---|
-| Setup at SS, 1.25 ns, 30 ps uncertainty, 5% OCV | slack >= 0 | gain +32.7 ps, lane +38.2 ps, top +29.8 ps; flat +17.9 ps (own check) | gain +32.7 ps, top +29.8 ps; flat +17.9 ps | top +29.8 ps; flat +14.7 ps; through the change +23.5 ps or more | gain +43.6 ps, lane +59.7 ps, top +37.3 ps; flat +17.3 ps | met |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | gain +7.8 ps, lane +9.4 ps, top +5.8 ps; flat +5.5 ps | gain +8.7 ps, top +5.8 ps; flat +5.5 ps | top +5.8 ps; flat +5.5 ps; through the change +58.2 ps or more | gain +9.9 ps, lane +7.9 ps, top +5.4 ps; flat +9.2 ps | met |
-| Insertion delay and skew, flat over every flop and memory clock pin | at most 595 ps and 100 ps | 410.5 ps and 48.5 ps over 26,364 flops and 35 memory clock pins | the same | the same | 453.2 ps and 108.9 ps over 26,365 flops and 35 memory clock pins | met in A to C; open in D (own check, review row 22) |
+| Setup at SS, 1.25 ns, 30 ps uncertainty, 5% OCV | slack >= 0 | gain +32.7 ps, lane +38.2 ps, top +29.8 ps; flat +17.9 ps (own check) | gain +32.7 ps, top +29.8 ps; flat +17.9 ps | top +29.8 ps; flat +14.7 ps; through the change +23.5 ps or more | gain +43.6 ps, lane +59.7 ps, top +44.1 ps; flat +33.5 ps | met |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | gain +7.8 ps, lane +9.4 ps, top +5.8 ps; flat +5.5 ps | gain +8.7 ps, top +5.8 ps; flat +5.5 ps | top +5.8 ps; flat +5.5 ps; through the change +58.2 ps or more | gain +9.9 ps, lane +7.9 ps, top +4.1 ps; flat +9.1 ps | met |
+| Insertion delay and skew, flat over every flop and memory clock pin | at most 595 ps and 100 ps | 410.5 ps and 48.5 ps over 26,364 flops and 35 memory clock pins | the same | the same | 440.3 ps and 90.9 ps over 26,365 flops and 35 memory clock pins (108.9 ps at release 1.2, before the top took revision A's pins) | met; in D by 9.1 ps (review row 22) |
 | Port budgets: samples 500 ps, LLRs 625 ps, outputs 550 ps, register port 40% | as stated | the sign-off's sdc, constrained and clocks checks pass at every level | the same | the same | sdc, constrained and clocks pass at every level | met |
-| SLVT share | at most 35% of cells | 9.1% of 139,441 cells over all levels | 9.1% | 9.1% | 10.9% of 127,903 cells | met |
+| SLVT share | at most 35% of cells | 9.1% of 139,441 cells over all levels | 9.1% | 9.1% | 10.8% of 127,371 cells | met |
 | Throughput (bench, workload) | N x cycles a subcarrier at most 120 | 15.00 cycles at N = 8 | 15.00 cycles | 15.00 cycles | 15.00 cycles | met |
 | Block latency (bench, carrier rate) | at most 64 cycles | 55 cycles | 55 cycles | 55 cycles | 55 cycles | met |
-| Cells | about 111,000 | 111,392 synthesized (gain 25,105, lane 17,445, top 16,507); as routed without taps, gain 29,250, lane 21,232, top 25,296 (runs/cells.rst) | no cell added | no cell added | synthesized gain 25,114, lane 17,445, top 16,471; placed gain 27,291, lane 19,581, top 22,288, against goals of half of revision A's own cells (runs/revision_d.rst) | met at synthesis; the revision D goal is open |
-| Workload power (revision D goal) | no higher than revision A's | gain 29.08 mW, lane 27.23 mW, top 161.58 mW | - | - | gain 28.96 mW, lane 27.19 mW, top 161.45 mW (sign-off runs at fd09f20) | met in D |
+| Cells | about 111,000 | 111,392 synthesized (gain 25,105, lane 17,445, top 16,507); as routed without taps, gain 29,250, lane 21,232, top 25,296 (runs/cells.rst) | no cell added | no cell added | synthesized gain 25,114, lane 17,445, top 16,471; placed gain 27,291, lane 19,581, top 21,756, against goals of half of revision A's own cells (runs/revision_d.rst) | met at synthesis; the revision D goal is open |
+| Workload power (revision D goal) | no higher than revision A's | gain 29.08 mW, lane 27.23 mW, top 161.58 mW | - | - | gain 28.96 mW, lane 27.19 mW (release 1.2), top 161.41 mW (94dfb88) | met in D |
 | Outline at RTL freeze (die area goal) | gain 11,035, lane 9,014, top 67,597 um2 | 11,034, 9,013 and 67,596 um2 | unchanged | unchanged | unchanged | met |
 | Aspect ratio, starting utilization, channels | about 2:1, 53%, at most 12 um | 1.99:1 (367.092 x 184.14 um), gain 52.8% and lane 53.4%, channels 10.392 um | unchanged | unchanged | unchanged | met |
-| Pin edges, macro orientation, routing layers | as in the plan | floorplan, spare and scan checks pass at every level | placement frozen | placement frozen | floorplan, spare and scan checks pass at every level, on the chains after the tree | met |
+| Pin edges, macro orientation, routing layers | as in the plan | floorplan, spare and scan checks pass at every level | placement frozen | placement frozen | floorplan, spare and scan checks pass at every level, on the chains after the tree; the top's 705 signal pins and its hand-off LEF are revision A's (review row 26) | met |
 | Full scan | every flop on a chain | 32 chains of 68 to 867 flops, each shifted through in simulation | the FLOOR flop joins a clk chain | no flop added; the chains of revision B | 32 chains, stitched again by clock leaf after the tree, each shifted through | met |
-| Static IR drop | 3%: 2% top, 1% each partition | gain 0.42%, lane 0.63%, top 1.12% (VDD) and 1.42% (VSS) | the same | the same | gain 0.42%, lane 0.64%, top 1.12% (VDD) and 1.43% (VSS) | met |
+| Static IR drop | 3%: 2% top, 1% each partition | gain 0.42%, lane 0.63%, top 1.12% (VDD) and 1.42% (VSS) | the same | the same | gain 0.42%, lane 0.64%, top 1.43% | met |
 | Routing, DRC, LVS | clean | clean at every level | clean at the gain and the top | clean at the top | clean at the gain and the lane; clean at the top | met |
-| Spare cells | every point within 25 um, at most 3% of cell area | gain 0.80%, lane 0.93%, top 2.01%, coverage met at every level | floor 25 of 25 gates; FLOOR 1 flop and 9 of 10 gates | clear 11 of 12 gates, no flop | gain 0.74%, lane 0.91%, top 2.06%, coverage met at every level | met |
+| Spare cells | every point within 25 um, at most 3% of cell area | gain 0.80%, lane 0.93%, top 2.01%, coverage met at every level | floor 25 of 25 gates; FLOOR 1 flop and 9 of 10 gates | clear 11 of 12 gates, no flop | gain 0.74%, lane 0.91%, top 1.98%, coverage met at every level; the gain keeps three free spare boundary pins of four | met; in D the gain's fourth spare pin is open |
 | Metal-only change | no change below V1; placement and clock tree frozen | - | XOR of every layer below V1 clean at gain and top; placement, clock tree, pins and outline unchanged | XOR of every layer below V1 clean at the top against A and B; placement, clock tree, pins and outline unchanged | - (full-mask stepping) | met by own check; frozen M1 open (tool) |
 | Mutants | 26 of 30 overall, 14 of 20 in control | top 26 and 20, gain 27 and 16, lane 26 and 16; proofs answer eight other survivors, ten stay open (runs/mutant_survivors.rst) | gain 27 and 16; top 25 and 20 | top 25 and 20 | gain 27 and 16, lane 26 and 16, top 25 and 20 | open (B, C and D top) |
 | Function against the reference model | every behaviour of the specification | the listed runs pass at seeds 1 to 102 (runs/seed_sweep.rst); a clear next to an LLR that opens a block, or to a block waiting for row credit, loses or keeps that block's state (review row 17) | the same | the clear race passes every sweep; the listed runs, with `clear_race`, pass at seeds 1 to 102 | revision C's RTL; the listed runs pass at seed 1 with +revision=D | met in C; open in A and B (row 17, erratum) |
@@ -103,16 +112,19 @@ taps: at the gain 4,145 (clock tree and scan enable 388, port buffers 462, repai
 1,697, hold 1,462, spares and ties 277, less the logic that repair removed), at each
 lane 3,787, and at the top 8,789, most of it repair buffers on the broadcast buses to
 the lanes (3,511) and hold cells on the scan paths of the row output (3,509).
-Revision D takes these to 2,177 at the gain, 2,136 at each lane and 5,817 at the
+Revision D takes these to 2,177 at the gain, 2,136 at each lane and 5,285 at the
 top (runs/revision_d.rst): its chains are stitched again by clock leaf after the
 tree, placement keeps no buffers of its own, the memories' clocks lead their flops by
-a buffer level, and hold is repaired on extracted wires only. The goals of half of
+a buffer level, and hold is repaired on extracted wires only; the top with revision
+A's pins holds 532 cells fewer than with its pins placed anew. The goals of half of
 revision A's figures are not met; one buffer at every port, which the sign-off asks
 for, the input ports' hold and the top's broadcast buses take most of what remains.
 
 ## Closed and open
 
-Closed: revision A, signed off at every level by release 1.1 in one run (with the
+Closed: release 1.2, one run of `make signoff` over the four revisions with the
+release bars (runs/release_1.2.rst); revision A, signed off at every level by
+releases 1.1 and 1.2, each in one run (with the
 fault of review row 17 open and an erratum for it); revision C, the fix of that fault
 as a metal-only change of revision B's top, with its patch, ECO script, reference
 netlist, bench run, proofs and own checks; the specification, the interface manual
@@ -122,8 +134,10 @@ level; the top-level bench with eleven runs in revision A and twelve in revision
 C, coverage and mutants in CI; synthesis, scan, floorplan, power grid, placement,
 clock trees, routing and GDS of every level; the top's regfile floorplan, supply mesh
 and hold repair (runs/); revision B's patches, ECO scripts, views and checks (spare
-count, GDS XOR below V1); the hand-off views of the three revisions (`make handoff
-REVISION=A`, `B` or `C`), each read back by `make check-handoff`; the project's own
+count, GDS XOR below V1); the hand-off views of the four revisions (`make handoff
+REVISION=A`, `B`, `C` or `D`), each read back by `make check-handoff`; revision D's
+top with every signal pin of revision A's (review row 26, `check-pins-revd`) and its
+own checks, the clock tree among them; the project's own
 checks, each with a failing case in `tests/cases/`; property proofs of the RTL in
 `formal/`, each with a twin that must fail, on every revision.
 
@@ -132,8 +146,7 @@ Open, each in `signoff/pending`:
 - revision D's goal on the layout's own cells at every level, the gain's, the
   lane's and the top's, each after three or more attempts (runs/revision_d.rst), the
   top's levels check, which follows those partitions, the top's mutants (the five
-  survivors of revisions B and C, on the same RTL) and the own clock tree
-  check on revision D (skew 108.9 ps against 100, review rows 22 and 23),
+  survivors of revisions B and C, on the same RTL),
 
 - the frozen check of revisions B and C, which counts the V1 vias onto reconnected
   spare pins as changes of M1 (a fault of the command; the GDS XOR below V1 stands
@@ -146,11 +159,19 @@ Open, each in `signoff/pending`:
 
 Also open:
 
-- Release 1.2: `make signoff` now builds and signs off all four revisions, but no
-  release run of it is made. Revision D's gain keeps three free spare boundary pins,
-  since its RTL drives `spare_out[0]` with the floor's engage pulse as revision B's
-  patch does, where the requirements ask for four. Its hand-off views
-  (`make handoff REVISION=D`) are not defined yet.
+- Revision D's top in release 1.2 (commit 5f18333) has its signal pins placed anew
+  and fails the own clock tree check (108.9 ps); the top from commit 94dfb88, with
+  revision A's pins, is signed off (OPEN) only outside a release run, over the
+  release's partitions. A release run of commit 94dfb88 or later is not made.
+- Revision D's gain keeps three free spare boundary pins, since its RTL drives
+  `spare_out[0]` with the floor's engage pulse as revision B's patch does, where the
+  requirements ask for four. The fix, a port of its own for the pulse at the gain and
+  the top, changes the gain's and the top's RTL and pins and is not made.
+- The memories' clock lead in revision D holds the skew target by 9.1 ps, by the
+  layout (review row 22); padding the partitions' clock pins at the tree stage was
+  tried and taken back, and the tree stage does not time the tree again once the
+  memory buffers are on it (review row 23).
+- CI's time, 23 min 49 s on a quiet machine, is above its aim of 20 minutes.
 
 - The fault of review row 17 stays in revisions A and B, whose RTL and layouts are
   frozen as released. Software avoids it by the erratum's rule (Ellijay-CE integration
@@ -207,9 +228,9 @@ project's sign-off.
 | `make seed-sweep` | every listed bench run at seeds 3 to 102 on each revision, outside CI (runs/seed_sweep.rst) |
 | `make own-checks`, `make own-checks-revb`, `make own-checks-revc` | the project's own checks on each revision's build; `make own-tests`, `make own-tests-revb` and `make own-tests-revc` show each failing on a bad input |
 | `make signoff` | every level of the four revisions from a clean checkout to GDS, the sign-off of each level (two at a time, partitions first), and the own checks; `SIGNOFF_FLAGS=--release` for a release |
-| `make revd-layout`, `make own-checks-revd`, `make revd-overhead` | revision D: synthesis and layout of every level in `build/revd`, the own checks on it, and its own cells by cause on its sign-off extraction |
-| `make handoff`, `make handoff REVISION=B`, `make handoff REVISION=C` | the hand-off views of every level |
-| `make check-handoff REVISION=A`, `B` or `C`, `make test-handoff` | each level's views of that revision read back against its layout and in the timer, and the check failing on two bad views |
+| `make revd-layout`, `make own-checks-revd`, `make revd-overhead` | revision D: synthesis and layout of every level in `build/revd` (after revision A's top, whose signal pins its top takes), the own checks on it with `check-pins-revd` (`make test-pins-revd` shows it failing on a moved pin), and its own cells by cause on its sign-off extraction |
+| `make handoff`, `make handoff REVISION=B`, `C` or `D` | the hand-off views of every level |
+| `make check-handoff REVISION=A`, `B`, `C` or `D`, `make test-handoff` | each level's views of that revision read back against its layout and in the timer, and the check failing on two bad views |
 | `make pictures` | the pictures of runs/ |
 
 `build/` holds every generated file and is never committed.
