@@ -25,6 +25,8 @@ design_files = $(wildcard $(shell jq -r ".files[]" designs/$(1).json))
 
 # a stepping laid out anew names the design of each level that it changes
 design_of    = $(or $(DESIGN_$(1)),$(1))
+# and the constraints of a level that it gives a port of its own
+sdc_of       = $(or $(SDC_$(1)),flow/sdc/$(1).sdc)
 
 -include flow/layout.mk
 -include flow/pictures.mk
@@ -39,11 +41,11 @@ synth: $(LEVELS:%=synth-%)
 $(LEVELS:%=synth-%): synth-%: $(BUILD)/synth/%/synth.v
 
 .SECONDEXPANSION:
-$(BUILD)/synth/%/synth.v: designs/$$(call design_of,$$*).json flow/sdc/%.sdc tools/synth.tcl \
+$(BUILD)/synth/%/synth.v: designs/$$(call design_of,$$*).json $$(call sdc_of,$$*) tools/synth.tcl \
                           $$(call design_files,$$(call design_of,$$*))
 	@mkdir -p $(@D)
 	@echo "synthesis of $*"
-	@TOP=$* OUT=$(@D) SDC=flow/sdc/$*.sdc THREADS=$(THREADS) \
+	@TOP=$* OUT=$(@D) SDC=$(call sdc_of,$*) THREADS=$(THREADS) \
 	SOURCES="$(call design_files,$(call design_of,$*))" BLACKBOXES="$(BLACKBOXES_$*)" \
 	LIBERTY="$(LIBERTY_SS)" MACRO_LIBERTY="$(MACRO_LIBERTY)" LEF="$(KIT_LEF)" \
 	$(SYNTH_SCRIPT) > $(@D)/synth.log 2>&1 || { tail -40 $(@D)/synth.log; exit 1; }
@@ -62,7 +64,7 @@ $(LEVELS:%=equivalence-%): equivalence-%: $(BUILD)/synth/%/synth.v
 $(LEVELS:%=timing-%): timing-%: $(BUILD)/synth/%/synth.v
 	@mkdir -p $(BUILD)/timing/$*
 	@echo "timing of $*"
-	@TOP=$* NETLIST=$< SDC=flow/sdc/$*.sdc OUT=$(BUILD)/timing/$* SIGNOFF_MODE=func \
+	@TOP=$* NETLIST=$< SDC=$(call sdc_of,$*) OUT=$(BUILD)/timing/$* SIGNOFF_MODE=func \
 	LIBERTY="$(LIBERTY_SS) $(MACRO_LIBERTY)" \
 	$(STA) flow/synth_timing.tcl > $(BUILD)/timing/$*/timing.log 2>&1 || { tail -20 $(BUILD)/timing/$*/timing.log; exit 1; }
 	@cat $(BUILD)/timing/$*/summary.txt
@@ -159,7 +161,7 @@ CHECKS = model sweep-patterns test-sweep-patterns known-misses clear-rule proofs
 CHECK_FIRST = $(filter check-bench-ellijay%,$(CHECKS)) $(filter check-bench-%,$(CHECKS))
 
 check:
-	@$(MAKE) --no-print-directory revb-source revc-source
+	@$(MAKE) --no-print-directory revb-source revc-source revd-source
 	@$(MAKE) --no-print-directory -k $(CHECK_FIRST) $(filter-out $(CHECK_FIRST),$(CHECKS))
 
 $(LEVELS:%=check-bench-%): check-bench-%:

@@ -153,7 +153,7 @@ test-s-stage-margin:
 # buffers by port, on the sign-off's extraction at FF and at SS
 OVERHEAD_OUT = $(BUILD)/overhead
 OVERHEAD_SIGNOFF ?= $(BUILD)/signoff
-overhead_run = LEVEL=$(1) RESULTS=$(BUILD)/$(1) BUILD=$(BUILD) DATABASE=$(3) CORNER=$(2) SDC=flow/sdc/$(1).sdc \
+overhead_run = LEVEL=$(1) RESULTS=$(BUILD)/$(1) BUILD=$(BUILD) DATABASE=$(3) CORNER=$(2) SDC=$(call sdc_of,$(1)) \
   SPEF=$(OVERHEAD_SIGNOFF)/$(or $(SIGNOFF_NAME_$(1)),$(1))/parasitics/$(if $(filter slow,$(2)),SS,FF).spef \
   STAGE_NETLIST=$(BUILD)/$(1)/4_cts.v \
   $(PNR) checks/overhead_classes.tcl

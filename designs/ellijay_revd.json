@@ -1,10 +1,10 @@
 {
   "top": "ellijay",
   "files": [
-    "build/revc/src/rtl/common/*.sv",
-    "build/revc/src/rtl/gain/*.sv",
-    "build/revc/src/rtl/lane/*.sv",
-    "build/revc/src/rtl/top/*.sv"
+    "build/revd/src/rtl/common/*.sv",
+    "build/revd/src/rtl/gain/*.sv",
+    "build/revd/src/rtl/lane/*.sv",
+    "build/revd/src/rtl/top/*.sv"
   ],
   "inc": [],
   "clocks": [

@@ -23,6 +23,11 @@ kept_from_B_lane  = A
 kept_from_C_gain  = B
 kept_from_C_lane  = A
 
+# constraints of each level, and of a level that a revision gives a port of
+# its own
+handoff_sdc       = $(or $(handoff_sdc_$(1)_$(2)),flow/sdc/$(2).sdc)
+handoff_sdc_D_gain = flow/sdc/gain_revd.sdc
+
 # the kit gives one set of extraction rules, so every corner's SPEF comes
 # from the same extraction
 EXTRACTION_RULES_slow    = $(KIT_DIR)/rcx_patterns.rules
@@ -43,7 +48,7 @@ define handoff_session
 	@mkdir -p $(HANDOFF_ROOT)/rev$(1)/$(2)
 	@echo "hand-off $(4) of $(2), revision $(1)"
 	@LEVEL=$(2) BUILD=$(HANDOFF_ROOT)/rev$(1) RESULTS=$(layouts_$(1))/$(2) OUT=$(HANDOFF_ROOT)/rev$(1)/$(2) \
-	  SDC=flow/sdc/$(2).sdc $(3) $(PNR) flow/handoff.tcl > $(HANDOFF_ROOT)/rev$(1)/$(2)/$(4).log 2>&1 \
+	  SDC=$(call handoff_sdc,$(1),$(2)) $(3) $(PNR) flow/handoff.tcl > $(HANDOFF_ROOT)/rev$(1)/$(2)/$(4).log 2>&1 \
 	  || { tail -30 $(HANDOFF_ROOT)/rev$(1)/$(2)/$(4).log; exit 1; }
 endef
 
@@ -53,17 +58,17 @@ endef
 define handoff_level_rules
 $(HANDOFF_ROOT)/rev$(1)/$(2)/$(2)_slow.lib $(HANDOFF_ROOT)/rev$(1)/$(2)/$(2)_slow.spef \
 $(HANDOFF_ROOT)/rev$(1)/$(2)/$(2).lef $(HANDOFF_ROOT)/rev$(1)/$(2)/$(2).v &: \
-    $(layouts_$(1))/$(2)/final.odb flow/handoff.tcl flow/libraries.tcl flow/sdc/$(2).sdc $(call handoff_partition_libs,$(1),$(2),slow)
+    $(layouts_$(1))/$(2)/final.odb flow/handoff.tcl flow/libraries.tcl $(call handoff_sdc,$(1),$(2)) $(call handoff_partition_libs,$(1),$(2),slow)
 	$$(call handoff_session,$(1),$(2),CORNER=slow EXTRACTION_RULES=$(EXTRACTION_RULES_slow),slow)
 
 $(foreach corner,typical fast,
 $(HANDOFF_ROOT)/rev$(1)/$(2)/$(2)_$(corner).lib $(HANDOFF_ROOT)/rev$(1)/$(2)/$(2)_$(corner).spef &: \
-    $(layouts_$(1))/$(2)/final.odb flow/handoff.tcl flow/libraries.tcl flow/sdc/$(2).sdc $(call handoff_partition_libs,$(1),$(2),$(corner))
+    $(layouts_$(1))/$(2)/final.odb flow/handoff.tcl flow/libraries.tcl $(call handoff_sdc,$(1),$(2)) $(call handoff_partition_libs,$(1),$(2),$(corner))
 	$$(call handoff_session,$(1),$(2),CORNER=$(corner) EXTRACTION_RULES=$(EXTRACTION_RULES_$(corner)),$(corner))
 )
 
 $(foreach mode,$(HANDOFF_MODES),
-$(HANDOFF_ROOT)/rev$(1)/$(2)/$(2)_$(mode).sdc: $(HANDOFF_ROOT)/rev$(1)/$(2)/$(2)_slow.spef flow/handoff.tcl flow/sdc/$(2).sdc
+$(HANDOFF_ROOT)/rev$(1)/$(2)/$(2)_$(mode).sdc: $(HANDOFF_ROOT)/rev$(1)/$(2)/$(2)_slow.spef flow/handoff.tcl $(call handoff_sdc,$(1),$(2))
 	$$(call handoff_session,$(1),$(2),MODE=$(mode),$(mode))
 )
 

@@ -12,7 +12,7 @@ FORMAL_OPEN_JOBS = lane_queue_depth lane_choice lane_load_request lane_error_wri
 # revision B's RTL, whose drain decision they must fail on
 FORMAL_REVC_JOBS = lane_ready beat_ready_drain clear_drain
 
-.PHONY: proofs proofs-revb proofs-revc proofs-open proofs-revb-tree $(FORMAL_JOBS:%=proof-%) $(FORMAL_OPEN_JOBS:%=proof-%) \
+.PHONY: proofs proofs-revb proofs-revc proofs-revd proofs-open proofs-revb-tree $(FORMAL_JOBS:%=proof-%) $(FORMAL_OPEN_JOBS:%=proof-%) \
   $(FORMAL_REVC_JOBS:%=proof-%)
 
 CHECKS += proofs-revb proofs-revc
@@ -42,6 +42,16 @@ proofs-revc: revc-source revb-source
 	@ln -sfn $(CURDIR)/formal $(BUILD)/formal-revc/tree/formal
 	@$(MAKE) --no-print-directory -k $(FORMAL_JOBS:%=proof-%) $(FORMAL_REVC_JOBS:%=proof-%) \
 	  FORMAL_OUT=$(abspath $(BUILD))/formal-revc FORMAL_TREE=$(abspath $(BUILD))/formal-revc/tree
+
+# the same on revision D's RTL, which is revision C's with the floor's engage
+# pulse on a gain port of its own
+proofs-revd: revd-source revb-source
+	@mkdir -p $(BUILD)/formal-revd/tree
+	@ln -sfn $(abspath $(REVD_SOURCE))/rtl $(BUILD)/formal-revd/tree/rtl
+	@ln -sfn $(abspath $(REVB_SOURCE))/rtl $(BUILD)/formal-revd/tree/rtl-revb
+	@ln -sfn $(CURDIR)/formal $(BUILD)/formal-revd/tree/formal
+	@$(MAKE) --no-print-directory -k $(FORMAL_JOBS:%=proof-%) $(FORMAL_REVC_JOBS:%=proof-%) \
+	  FORMAL_OUT=$(abspath $(BUILD))/formal-revd FORMAL_TREE=$(abspath $(BUILD))/formal-revd/tree
 
 # the proof must end PASS and its twin FAIL; an unknown or lost result fails both
 $(FORMAL_JOBS:%=proof-%) $(FORMAL_OPEN_JOBS:%=proof-%) $(FORMAL_REVC_JOBS:%=proof-%): proof-%: formal/%.sby

@@ -1,6 +1,7 @@
 include = "signoff/gain_revd.limits.toml"
-# revision B's RTL of the gain, which revisions C and D keep, with its bench
-design = "designs/gain_revb.json"
+# revision D's RTL of the gain: revision B's, with the floor's engage pulse on
+# a port of its own, and the bench around it
+design = "designs/gain_revd.json"
 
 [files]
 synth = "build/revd/synth/gain/synth.v"
@@ -9,17 +10,17 @@ gds = "build/revd/gain/final.gds"
 
 # power over the sustained workload
 [power]
-workload = "test=workload,revision=B"
+workload = "test=workload,revision=D"
 from_ns = "workload_window_start_ns"
 to_ns = "workload_window_end_ns"
 
 [[mode]]
 name = "func"
-sdc = ["flow/sdc/gain.sdc"]
+sdc = ["flow/sdc/gain_revd.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["flow/sdc/gain.sdc"]
+sdc = ["flow/sdc/gain_revd.sdc"]
 
 # pin budget, 60% of the period outside the partition (flow/sdc/gain.sdc)
 [[timing.port]]
@@ -38,7 +39,8 @@ model = ["models/fakeram7_128x64.v"]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
 
-# spare boundary pins: spare_out[0] carries the floor's engage pulse
+# spare boundary pins, all four free: the floor's engage pulse has a port of
+# its own
 [[allow]]
 what = "unread_input"
 names = ["spare_in"]
@@ -46,8 +48,8 @@ reason = "spare boundary inputs, which only a metal-only change connects"
 
 [[allow]]
 what = "constant_output"
-names = ["spare_out[1]"]
-reason = "spare boundary output, tied low until a metal-only change drives it"
+names = ["spare_out"]
+reason = "spare boundary outputs, tied low until a metal-only change drives them"
 
 [[inserted]]
 hold = { scan_en = 0 }
