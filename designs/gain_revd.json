@@ -56,7 +56,7 @@
   "flow": {
     "config": "flow/layout.mk",
     "sdc": [
-      "flow/sdc/gain.sdc"
+      "flow/sdc/gain_revd.sdc"
     ]
   },
   "goal": {

@@ -9,8 +9,9 @@ revision_scripts = $(if $(filter D,$(LAYOUT_REVISION)),flow/levels/revd/$(1).tcl
 
 layout_scripts = flow/libraries.tcl flow/parasitics.tcl flow/levels/outline.tcl flow/levels/$(1).tcl \
                  $(call revision_scripts,$(1))
+layout_sdc_of  = $(or $(LAYOUT_SDC_$(1)),$(call sdc_of,$(1)))
 layout_env     = LEVEL=$(1) BUILD=$(BUILD) RESULTS=$(BUILD)/$(1) PNR_SETTINGS=$(PNR_SETTINGS) \
-                 NETLIST=$(BUILD)/synth/$(1)/synth.v SDC=$(call sdc_of,$(1)) LAYOUT_REVISION=$(LAYOUT_REVISION) \
+                 NETLIST=$(BUILD)/synth/$(1)/synth.v SDC=$(call layout_sdc_of,$(1)) LAYOUT_REVISION=$(LAYOUT_REVISION) \
                  $(if $(PIN_REFERENCE_DEF),PIN_REFERENCE_DEF=$(PIN_REFERENCE_DEF))
 partition_views = $(foreach partition,$(LAYOUT_PARTITIONS),$(addprefix $(BUILD)/$(partition)/$(partition), \
                     .lef _slow.lib _typical.lib _fast.lib))
@@ -37,7 +38,7 @@ layout-ellijay: $(partition_views)
            $(BUILD)/%/3_place.odb $(BUILD)/%/4_cts.odb $(BUILD)/%/5_route_global.odb $(BUILD)/%/5_route.odb \
            $(BUILD)/%/final.odb $(BUILD)/%/final.def
 .SECONDEXPANSION:
-$(BUILD)/%/1_floorplan.odb: $(BUILD)/synth/%/synth.v $$(call sdc_of,$$*) flow/floorplan.tcl flow/pins.tcl \
+$(BUILD)/%/1_floorplan.odb: $(BUILD)/synth/%/synth.v $$(call layout_sdc_of,$$*) flow/floorplan.tcl flow/pins.tcl \
                             flow/scan.tcl $(PNR_SETTINGS) $$(call layout_scripts,$$*)
 	$(call layout_stage,$*,floorplan)
 

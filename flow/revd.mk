@@ -6,7 +6,8 @@ REVD         = $(BUILD)/revd
 REVD_SOURCE  = $(REVD)/src
 REVD_PATCHES = $(REVC_PATCHES) eco/floor_port.patch
 REVD_MAKE    = $(MAKE) --no-print-directory BUILD=$(REVD) LAYOUT_REVISION=D \
-               DESIGN_gain=gain_revd DESIGN_ellijay=ellijay_revd SDC_gain=flow/sdc/gain_revd.sdc THREADS=$(THREADS) \
+               DESIGN_gain=gain_revd DESIGN_ellijay=ellijay_revd SDC_gain=flow/sdc/gain_revd.sdc \
+               LAYOUT_SDC_ellijay=flow/sdc/ellijay_revd_layout.sdc THREADS=$(THREADS) \
                PIN_REFERENCE_DEF=$(abspath $(BUILD))/ellijay/final.def
 
 .PHONY: revd-source revd-synth revd-layout
@@ -60,7 +61,7 @@ own-checks-revd: revd-source
 	$(REVD_MAKE) -k $(REVD_OWN_CHECKS) CHECK_LAYOUT_STAGE=4_cts || failed=1; \
 	$(MAKE) --no-print-directory proofs-revd || failed=1; \
 	$(MAKE) --no-print-directory check-pins-revd || failed=1; \
-	$(MAKE) --no-print-directory check-spare-pins-revd || failed=1; \
+	$(MAKE) --no-print-directory -k check-spare-pins-revd || failed=1; \
 	exit $$failed
 
 # revision D's top drops into the SoC in place of revisions A to C: each of
@@ -87,10 +88,10 @@ revd-overhead:
 # whose spare_out[0] carries the floor's engage pulse, must fail
 SPARE_PINS = $(ECO_PYTHON) checks/spare_pins.py
 
-.PHONY: check-spare-pins-revd test-spare-pins-revd
-check-spare-pins-revd:
-	$(call own_check,spare-pins-revd,$(foreach level,$(LAYOUT_PARTITIONS),\
-	  $(SPARE_PINS) --def $(REVD)/$(level)/final.def --name $(level)_revd &&) true)
+.PHONY: check-spare-pins-revd test-spare-pins-revd $(LAYOUT_PARTITIONS:%=check-spare-pins-revd-%)
+check-spare-pins-revd: $(LAYOUT_PARTITIONS:%=check-spare-pins-revd-%)
+$(LAYOUT_PARTITIONS:%=check-spare-pins-revd-%): check-spare-pins-revd-%:
+	$(call own_check,spare-pins-revd-$*,$(SPARE_PINS) --def $(REVD)/$*/final.def --name $*_revd)
 
 test-spare-pins-revd:
 	$(call own_test,test-spare-pins-revd,$(SPARE_PINS) --def $(BUILD)/revb/gain/final.def --name gain_revb,spare_out.0. is not tied low)
