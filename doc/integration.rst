@@ -210,7 +210,7 @@ Level        Revision A                           Revision B                    
 ``gain``     Routed gain, ``spare_out`` tied low  The variance floor built from the    The views of revision B, unchanged
                                                   spare group beside the S register,
                                                   and ``spare_out[0]`` driven by a
-                                                  spare flop with the engage pulse
+                                                  spare buffer with the engage pulse
 ``lane``     Routed lane                          The views of revision A, unchanged   The views of revision A, unchanged
 ``ellijay``  Routed top with revision A's         The FLOOR bit of EVENTS set from     The clear fix in eleven spare gates
              partitions                           the gain's ``spare_out[0]`` through  on revision B's top, with revision
@@ -223,7 +223,10 @@ floorplan at the chip level serves any of them. Revision D, laid out anew with
 revision C's function, has its own placement, clock trees and partition pins, and
 takes every signal pin of its top from revision A's routed top: its top's LEF is the
 same file as revision A's, so it drops into the same chip floorplan. Revision D's
-gain drives ``spare_out[0]`` with the floor's engage pulse, as revision B's does.
+gain sends the floor's engage pulse to the top on an output of its own,
+``floor_engage``, and keeps ``spare_out`` tied low, so its four spare boundary pins
+are free for a metal-only change. The port lies inside the top, so the chip sees no
+difference.
 
 ``make check-handoff REVISION=A`` (or ``B``, ``C`` or ``D``) reads a revision's views back
 after ``make handoff``. For each level it requires every file of the table above, the

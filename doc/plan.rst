@@ -456,7 +456,10 @@ Partition interfaces
 --------------------
 
 Every partition port is registered on both sides. An output is driven by a
-flip-flop and an input goes to a flip-flop through no logic.
+flip-flop and an input goes to a flip-flop through no logic. The one exception is
+the variance floor's engage pulse from the gain (``spare_out[0]`` in revisions B and
+C, ``floor_engage`` in revision D), which leaves the zero test without a register
+and is registered at the top.
 
 Common ports of both partitions:
 
@@ -502,7 +505,9 @@ gain_k          160    K, layer l re at [40l+19:40l], im at [40l+39:40l+20]
 
 Gain only: ``cfg_noise[23:0]``, ``cfg_cov_init[19:0]``, ``cfg_cov_scale[15:0]``,
 ``cfg_proc_noise[19:0]`` in, and ``gain_valid``, ``gain_k`` out.
-``spare_out[0]`` carries the variance floor's engage pulse in revision B.
+``spare_out[0]`` carries the variance floor's engage pulse in revision B. Revision
+D's gain has one more output, ``floor_engage``, for that pulse, and leaves
+``spare_out`` low (Revision D).
 
 Lane only, besides the beat and the gain vector in:
 
@@ -791,8 +796,17 @@ Revision D
 
 Revision D is a full-mask stepping with the function of revision C. Its RTL is
 revision A's with the patches of ``eco/`` applied (the variance floor, FLOOR and the
-clear fix) as ordinary synthesized logic: revision B's gain, revision A's lane and
-revision C's top. The testbench and the reference model take it with
+clear fix) as ordinary synthesized logic, and one more: the gain sends the floor's
+engage pulse on a port of its own, ``floor_engage``, in place of ``spare_out[0]``,
+and the top's FLOOR takes it from there. Revision B had to use the spare pin because
+a metal-only change can add no port; a full-mask stepping can, and so the gain keeps
+its four spare boundary pins free, with ``spare_out`` tied low, for revision D's own
+metal-only changes. Like revision B's ``spare_out[0]``, the port is driven from the
+zero test without a register, the one partition output that no flip-flop drives;
+the top registers it in EVENTS, and the gain's constraints give it the same budget
+as every other port (``flow/sdc/gain_revd.sdc``). Revision D's RTL is therefore
+revision B's gain with that port, revision A's lane and revision C's top with that
+connection (``eco/floor_port.patch``). The testbench and the reference model take it with
 ``+revision=D``, which the model treats as revision C. The outline, every signal pin
 of the top with its layer, shape and place, the port budgets, the routing layers, the
 floorplan and the power grid are revision A's, so revision D drops into the SoC in
@@ -932,7 +946,9 @@ Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Every partition port is registered on both sides, so a path between levels is a
-flop in one level, the top's wire and repeaters, and a flop in the other. Each
+flop in one level, the top's wire and repeaters, and a flop in the other. The
+floor's engage pulse adds its zero test on the gain's side and meets the same
+budget. Each
 partition gives 60% of the period (750 ps) to the world outside its pins, which
 leaves its own side, a clock-to-output or a pin-to-flop wire, at least 500 ps.
 

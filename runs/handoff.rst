@@ -107,8 +107,8 @@ Latest arc, SS / TT / FF   569.5 / 392.4 /     422.2 / 299.6 /     905.6 / 668.4
 
 The drivers without wires are unused outputs of half adders and spare gates, which have
 no net. The gain's latest arc in revisions B and C is the clock to ``spare_out[0]``, the
-engage pulse from the floor's spare flop, which the top's sign-off of revisions B and C
-times. A few timing checks have the same value at two corners (at most two at any
+engage pulse from the S register through the floor's spare gates, which the top's
+sign-off of revisions B and C times. A few timing checks have the same value at two corners (at most two at any
 level), which is coincidence, and the check fails only above 1% of them.
 
 The check fails on two bad views of the lane (``tests/cases/handoff_bad_views.py``):
