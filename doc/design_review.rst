@@ -23,7 +23,14 @@ its routed databases and sign-off runs before the gain and the top took their
 final tree settings (leaves of at most 28 sinks), so their arrival figures are
 those of that build. Row 24 was fixed; rows 22, 23 and 25 stay open for revision D.
 Row 26 was found after release 1.2, by comparing revision D's top with revision A's,
-and was fixed.
+and was fixed. Row 27 was found after release 1.2 against the requirements' spare
+rules. Rows 28 and 29 come from a case review of its fix, a gain port of its own for
+the floor's engage pulse, made on the patched RTL of revision D after its first
+layout and before its sign-off; the reviewer wrote none of the change. The review's
+other cases (the FLOOR bit's cycle and its clear race, reset and scan, the top's pins
+and the spare rules) held, and two of its findings, a design file that still named
+revision A's gain constraints and integration notes that had revision B's
+``spare_out[0]`` driven by a spare flop, were corrected.
 
 The last column says what was run and at which commit, and for rows 18 to 21 the
 test that covers the row. Bench runs carry their names in the top-level testbench.
@@ -389,3 +396,44 @@ Revision B's runs are those of its own sign-off configurations and checks.
        differ) and passes on the top laid out with revision A's pins at commit
        94dfb88, whose hand-off LEF is the same file as revision A's; the failing
        case fails as it must (Revision D recovery, in runs).
+   * - 27
+     - Revision D's gain drove ``spare_out[0]`` with the floor's engage pulse, as
+       revision B's metal-only change must, so it kept three free spare boundary
+       pins where every partition must keep four with ``spare_out`` tied low. A
+       metal-only change of revision D that needs a signal out of the gain would
+       have had one pin fewer than the requirements promise.
+     - Medium
+     - Fixed. Revision D's gain sends the pulse on an output of its own,
+       ``floor_engage``, and ties ``spare_out`` low again (``eco/floor_port.patch``
+       after the three patches of revision C, Revision D in the specification).
+     - ``check-spare-pins-revd`` traces each partition's ``spare_out`` back to a
+       tie-low cell through buffers alone and checks that ``spare_in`` reaches no
+       cell. It fails on release 1.2's revision D gain (``spare_out[0]`` from an
+       AND4) and on revision B's gain (``test-spare-pins-revd``), and passes on both
+       partitions of revision D laid out from commit 9f5b3d9.
+   * - 28
+     - ``floor_engage`` leaves the gain from the zero test without a register, the
+       one partition output that no flip-flop drives, where the specification
+       registers every partition port on both sides. Revision B's reason, one spare
+       flop to spend, does not hold in a full-mask stepping.
+     - Low
+     - Kept, as the same logic that revisions B and C carry, and written as the one
+       exception in the specification (Partition interfaces, Partition port
+       budgets). The port has the budget of every other gain output
+       (``flow/sdc/gain_revd.sdc``) and the top registers it in EVENTS. A register at
+       the source would need the zero test on the S adder's output, a longer path,
+       and a proof that it matches.
+     - The gain's sign-off of revision D times the port in its own budget, and the
+       flat timing of the whole block passes at SS and FF on the layout of commit
+       9f5b3d9.
+   * - 29
+     - Revision D's RTL differs from revision C's in the gain's port and the top's
+       wire to FLOOR, and nothing proves the two equal. The bench runs of revision D
+       compare the RTL with the reference model, which treats D as C, and the
+       property proofs run on revision D's RTL but none reads EVENTS.
+     - Low
+     - Open. Revision D's bench runs, coverage and mutants and its proofs run in CI
+       (``check-bench-gain_revd``, ``check-bench-ellijay_revd``, ``proofs-revd``).
+     - The ``floor`` run with ``+revision=D`` sets and reads FLOOR through the
+       register port at both levels of revision D. Missing: an equivalence proof of
+       revision D's top RTL against revision C's at the top's ports.
