@@ -308,6 +308,83 @@ REVISION=D``) and read back by ``make check-handoff REVISION=D`` at every level,
 LEF is the same file, byte for byte, as revision A's (``build/handoff/revA``), its
 707 pins and its obstructions included.
 
+The gain's floor port, after release 1.2
+----------------------------------------
+
+Release 1.2's gain of revision D drove ``spare_out[0]`` with the floor's engage
+pulse, as revision B's metal-only change must, so it kept three free spare boundary
+pins of the four that every partition must keep (review row 27). From commit 1655216
+the gain sends the pulse on an output of its own, ``floor_engage``, and ties
+``spare_out`` low again (``eco/floor_port.patch``, applied after revision C's three
+patches); the top's FLOOR takes the new port. The gain's constraints for the port are
+in ``flow/sdc/gain_revd.sdc``, which reads revision A's and adds the port in the same
+budget. The new own check ``check-spare-pins-revd`` traces each partition's
+``spare_out`` back to a tie-low cell through buffers alone and requires that
+``spare_in`` reaches no cell; it fails on release 1.2's gain of revision D::
+
+    FAULT revd/gain: spare_out[0] is not tied low: driven through output5318 (BUFx2_ASAP7_75t_L) <- _28031_ (AND4x1_ASAP7_75t_L)
+
+and on revision B's gain (``make test-spare-pins-revd``). The gain and the top were
+synthesized and laid out again in the release's build folder; the lane of revision D
+is unchanged.
+
+The first top over the new gain held its own routed hold repair at +9.1 ps, but the
+flat timing missed hold by 0.2 ps on seven sample inputs (``u_lane1/smp_data_q[4]``,
+``u_llr_input.smp_first_q`` and five more). Flat timing counts the input budgets from
+the register nearest the mean clock arrival of the whole block, here a gain register
+at 206.1 ps at FF, and read these inputs 9.3 ps worse than the top's own run over the
+partitions' views (5.6 ps at the earlier layout). A hold margin of 13 ps for every
+path in the routed repair was tried and taken back: its first round reached 4.0 ps on
+a scan hop between the row output's gated branches, and the later rounds were undone.
+From commit 9f5b3d9 the layout of revision D's top alone holds the sample and LLR
+inputs 5 ps earlier (``flow/sdc/ellijay_revd_layout.sdc``); the sign-off and the own
+checks read the top's constraints unchanged.
+
+====================================  ============  ============  ============
+Figure                                Release 1.2   94dfb88       9f5b3d9
+====================================  ============  ============  ============
+Gain synthesized cells                25,114        25,114        24,845
+Gain placed cells                     27,291        27,291        27,079
+Gain own cells (goal 2,070)           2,177         2,177         2,234
+Gain setup at SS, hold at FF          +43.6, +9.9   +43.6, +9.9   +46.2, +9.7
+Gain workload power                   28.96 mW      28.96 mW      28.90 mW
+Free spare boundary pins of the gain  3             3             4
+Top synthesized cells                 16,471        16,471        16,440
+Top placed cells                      22,288        21,756        21,972
+Top own cells (goal 4,390)            5,817         5,285         5,532
+Top setup at SS, hold at FF           +37.3, +5.4   +44.1, +4.1   +30.8, +7.4
+Top workload power                    161.45 mW     161.41 mW     161.30 mW
+Flat setup and hold (own check)       +17.3, +9.2   +33.5, +9.1   +12.0, +3.2
+Flat insertion and skew (own check)   453.2, 108.9  440.3, 90.9   410.3, 96.3
+====================================  ============  ============  ============
+
+Times are in ps. The gain's RTL with the port synthesized to 269 cells fewer, and its
+layout placed 212 fewer, so its own cells rose by 57 while the gain shrank. The top's
+sign-off with ``--record`` (figures in runs/signoff.csv, so record not judged)::
+
+    SIGNOFF OPEN ellijay_revd (not signed off): 26 passed; open: mutants, levels, goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every own check of revision D passes on this build (``make own-checks-revd``):
+
+    PASS flat timing: func mode, setup WNS 12.0 ps TNS 0.0 ps at SS, hold WNS 3.2 ps TNS 0.0 ps at FF
+    PASS clock tree: insertion 410.3 ps (limit 595), skew 96.3 ps (limit 100) over 26365 flop and 35 memory clock pins, nominal SS
+    PASS SLVT share: SLVT 11.3% of 127375 cells over all levels (limit 35%)
+    PASS scan shift: 32 chains of 68 to 867 flops, 64 bits each out after exactly the chain's length
+    PASS pins of ellijay_revd: 705 signal pins as in the reference, layer, shape and place
+    PASS spare-pins gain_revd: spare_in[1:0] reach no cell and spare_out[1:0] are tied low
+    PASS spare-pins lane_revd: spare_in[1:0] reach no cell and spare_out[1:0] are tied low
+
+with the reset runs, the floorplan, spare and scan checks on the tree stage's chains
+and revision C's 17 proofs on revision D's RTL. The memories' lead now keeps the skew
+target by 3.7 ps, again by the layout (review row 22). The gain's bench, coverage and
+mutants pass (27 of 30 mutants, 16 of 20 in control, the same as before the port).
+
+The top's static drop is 1.42%, and DRC, LVS and routing are clean. Its hold cells
+from the routed repair rose from 423 to 481 with the earlier sample and LLR inputs,
+and its own cells from 5,285 to 5,532; the mutants are revision C's five survivors.
+The gain's and the top's goals on the layout's own cells stay in signoff/pending with
+these figures.
+
 Not done
 --------
 

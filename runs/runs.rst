@@ -71,6 +71,11 @@ D top, A pins placed   top D    routed            -          -          -       
 D top, A pins, pads    top D    routed, flat      -20.5      -20.5      -1.7       -         0      21,648 cells
 D top, A pins          top D    routed, flat      +33.5      0          +9.1       -         0      21,756 cells
 D top 94dfb88          top D    sign-off          +44.1      0          +4.1       0         0      21,756 cells
+D floor port 9f5b3d9   gain D   sign-off          +46.2      0          +9.7       0         0      27,079 cells
+D top, floor port      top D    routed, flat      +12.4      0          -0.2       -         0      21,955 cells
+D top, 13 ps hold      top D    routed            +12.4      0          +4.0       -         0      21,955 cells
+D floor port 9f5b3d9   top D    routed, flat      +12.0      0          +3.2       -         0      21,972 cells
+D floor port 9f5b3d9   top D    sign-off          +30.8      0          +7.4       0         0      21,972 cells
 =====================  =======  ================  =========  =========  =======  ========  =====  ==========
 
 Records, by title: First synthesis and the choice of GAIN_MULTIPLIERS; The top's

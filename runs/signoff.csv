@@ -61,21 +61,21 @@ ellijay_revd,bench_gain_multipliers,8
 ellijay_revd,bench_subcarrier_cycles,15
 ellijay_revd,bench_workload_window_end_ns,23179.6
 ellijay_revd,bench_workload_window_start_ns,3281.9
-ellijay_revd,cell_area_um2,3489.61
+ellijay_revd,cell_area_um2,3502.41
 ellijay_revd,core_area_um2,67596.3
 ellijay_revd,die_area_um2,67596.3
 ellijay_revd,excepted_endpoints,276
 ellijay_revd,exceptions,8
-ellijay_revd,hold_slack_ns,0.004051
+ellijay_revd,hold_slack_ns,0.007412
 ellijay_revd,max_delays_ns,1.25
 ellijay_revd,period_ns,1.25
-ellijay_revd,physical_overhead_cells,5285
-ellijay_revd,power_mw,161.412
-ellijay_revd,setup_slack_ns,0.044094
+ellijay_revd,physical_overhead_cells,5532
+ellijay_revd,power_mw,161.296
+ellijay_revd,setup_slack_ns,0.030815
 ellijay_revd,subcarrier_multiplier_cycles,120
-ellijay_revd,synth_cells,16471
-ellijay_revd,timed_endpoints,24904
-ellijay_revd,wire_length_um,406300
+ellijay_revd,synth_cells,16440
+ellijay_revd,timed_endpoints,24906
+ellijay_revd,wire_length_um,394987
 gain,bench_block_latency_cycles,55
 gain,bench_gain_multipliers,8
 gain,bench_subcarrier_cycles,15
@@ -115,19 +115,19 @@ gain_revd,bench_gain_multipliers,8
 gain_revd,bench_subcarrier_cycles,15
 gain_revd,bench_workload_window_end_ns,23179.6
 gain_revd,bench_workload_window_start_ns,3281.9
-gain_revd,cell_area_um2,4229.1
+gain_revd,cell_area_um2,4212.35
 gain_revd,core_area_um2,10989.6
 gain_revd,die_area_um2,11034.3
 gain_revd,excepted_endpoints,0
 gain_revd,exceptions,2
-gain_revd,hold_slack_ns,0.009923
+gain_revd,hold_slack_ns,0.009744
 gain_revd,period_ns,1.25
-gain_revd,physical_overhead_cells,2177
-gain_revd,power_mw,28.9635
-gain_revd,setup_slack_ns,0.043612
-gain_revd,synth_cells,25114
+gain_revd,physical_overhead_cells,2234
+gain_revd,power_mw,28.9003
+gain_revd,setup_slack_ns,0.046206
+gain_revd,synth_cells,24845
 gain_revd,timed_endpoints,18462
-gain_revd,wire_length_um,222985
+gain_revd,wire_length_um,226222
 lane,bench_block_latency_cycles,55
 lane,bench_gain_multipliers,8
 lane,bench_subcarrier_cycles,15

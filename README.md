@@ -58,6 +58,20 @@ layout's own cells (gain 2,177 against 2,070, lane 2,136 against 1,890; revision
 4,140 and 3,782), with the workload's power under revision A's. So no level of revision
 D is signed off.
 
+Revision D's gain of release 1.2 and of commit 94dfb88 carried the floor's engage
+pulse on `spare_out[0]`, as revision B's metal-only change must, and so kept three
+free spare boundary pins where the requirements ask for four (review row 27). From
+commit 1655216 the gain sends the pulse on a port of its own, `floor_engage`, with
+`spare_out` tied low, and the new own check `check-spare-pins-revd` shows all four
+pins free at both partitions. The gain and the top were laid out again over it (commit
+9f5b3d9) in the release's build folder, the top with its sample and LLR inputs held
+5 ps earlier in the layout, since the flat timing otherwise missed hold by 0.2 ps.
+Both give SIGNOFF OPEN only on their pending rows: the gain at setup +46.2 ps, hold
++9.7 ps, 28.90 mW and 2,234 own cells (goal 2,070), the top at setup +30.8 ps, hold
++7.4 ps, 161.30 mW and 5,532 own cells (goal 4,390). Every own check of revision D
+passes, the flat timing at +12.0 and +3.2 ps and the clock tree at 96.3 ps of skew
+(Revision D recovery, in runs/).
+
 Revisions A and B carry a functional fault that their sign-off does not see: a clear
 written next to an LLR that opens a block, or next to a block whose last subcarrier
 waits for row credit, loses or keeps that block's state (review row 17, Clear races at
@@ -73,9 +87,9 @@ its 12 spare gates and no flop, keeps setup and hold, and is proved against its 
 (Revision C on the routed revision B, in runs/).
 
 Figures are from the release 1.2 run of commit 5f18333, which repeats release 1.1's
-for revisions A, B and C, but for revision D's top, whose figures are from its
-sign-off and own checks at commit 94dfb88 in the release's build folder (Revision D
-recovery, in runs/). CI (`.ci/run`) passed from a clean clone with an empty HOME on a
+for revisions A, B and C, but for revision D's gain and top, whose figures are from
+their sign-off and own checks at commit 9f5b3d9 in the release's build folder, over
+the release's lane of revision D (Revision D recovery, in runs/). CI (`.ci/run`) passed from a clean clone with an empty HOME on a
 quiet machine in 27 min 56 s at commit 5109055, with `make -j3 check THREADS=4`. It
 now runs `make -j4 check THREADS=4` and starts the tops' benches first, and passed the
 same way in 23 min 49 s at commit addb21c and in 17 min 13 s at commit f9d1bd8 (on
@@ -87,25 +101,25 @@ from commit 94dfb88; `make check-handoff` read each back at every level.
 
 | Target | Specification | Revision A | Revision B | Revision C | Revision D | Status |
 |---|---|---|---|---|---|---|
-| Setup at SS, 1.25 ns, 30 ps uncertainty, 5% OCV | slack >= 0 | gain +32.7 ps, lane +38.2 ps, top +29.8 ps; flat +17.9 ps (own check) | gain +32.7 ps, top +29.8 ps; flat +17.9 ps | top +29.8 ps; flat +14.7 ps; through the change +23.5 ps or more | gain +43.6 ps, lane +59.7 ps, top +44.1 ps; flat +33.5 ps | met |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | gain +7.8 ps, lane +9.4 ps, top +5.8 ps; flat +5.5 ps | gain +8.7 ps, top +5.8 ps; flat +5.5 ps | top +5.8 ps; flat +5.5 ps; through the change +58.2 ps or more | gain +9.9 ps, lane +7.9 ps, top +4.1 ps; flat +9.1 ps | met |
-| Insertion delay and skew, flat over every flop and memory clock pin | at most 595 ps and 100 ps | 410.5 ps and 48.5 ps over 26,364 flops and 35 memory clock pins | the same | the same | 440.3 ps and 90.9 ps over 26,365 flops and 35 memory clock pins (108.9 ps at release 1.2, before the top took revision A's pins) | met; in D by 9.1 ps (review row 22) |
+| Setup at SS, 1.25 ns, 30 ps uncertainty, 5% OCV | slack >= 0 | gain +32.7 ps, lane +38.2 ps, top +29.8 ps; flat +17.9 ps (own check) | gain +32.7 ps, top +29.8 ps; flat +17.9 ps | top +29.8 ps; flat +14.7 ps; through the change +23.5 ps or more | gain +46.2 ps, lane +59.7 ps, top +30.8 ps; flat +12.0 ps | met |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | gain +7.8 ps, lane +9.4 ps, top +5.8 ps; flat +5.5 ps | gain +8.7 ps, top +5.8 ps; flat +5.5 ps | top +5.8 ps; flat +5.5 ps; through the change +58.2 ps or more | gain +9.7 ps, lane +7.9 ps, top +7.4 ps; flat +3.2 ps | met |
+| Insertion delay and skew, flat over every flop and memory clock pin | at most 595 ps and 100 ps | 410.5 ps and 48.5 ps over 26,364 flops and 35 memory clock pins | the same | the same | 410.3 ps and 96.3 ps over 26,365 flops and 35 memory clock pins (108.9 ps at release 1.2, before the top took revision A's pins) | met; in D by 3.7 ps (review row 22) |
 | Port budgets: samples 500 ps, LLRs 625 ps, outputs 550 ps, register port 40% | as stated | the sign-off's sdc, constrained and clocks checks pass at every level | the same | the same | sdc, constrained and clocks pass at every level | met |
-| SLVT share | at most 35% of cells | 9.1% of 139,441 cells over all levels | 9.1% | 9.1% | 10.8% of 127,371 cells | met |
+| SLVT share | at most 35% of cells | 9.1% of 139,441 cells over all levels | 9.1% | 9.1% | 11.3% of 127,375 cells | met |
 | Throughput (bench, workload) | N x cycles a subcarrier at most 120 | 15.00 cycles at N = 8 | 15.00 cycles | 15.00 cycles | 15.00 cycles | met |
 | Block latency (bench, carrier rate) | at most 64 cycles | 55 cycles | 55 cycles | 55 cycles | 55 cycles | met |
-| Cells | about 111,000 | 111,392 synthesized (gain 25,105, lane 17,445, top 16,507); as routed without taps, gain 29,250, lane 21,232, top 25,296 (runs/cells.rst) | no cell added | no cell added | synthesized gain 25,114, lane 17,445, top 16,471; placed gain 27,291, lane 19,581, top 21,756, against goals of half of revision A's own cells (runs/revision_d.rst) | met at synthesis; the revision D goal is open |
-| Workload power (revision D goal) | no higher than revision A's | gain 29.08 mW, lane 27.23 mW, top 161.58 mW | - | - | gain 28.96 mW, lane 27.19 mW (release 1.2), top 161.41 mW (94dfb88) | met in D |
+| Cells | about 111,000 | 111,392 synthesized (gain 25,105, lane 17,445, top 16,507); as routed without taps, gain 29,250, lane 21,232, top 25,296 (runs/cells.rst) | no cell added | no cell added | synthesized gain 24,845, lane 17,445, top 16,440; placed gain 27,079, lane 19,581, top 21,972, against goals of half of revision A's own cells (runs/revision_d.rst) | met at synthesis; the revision D goal is open |
+| Workload power (revision D goal) | no higher than revision A's | gain 29.08 mW, lane 27.23 mW, top 161.58 mW | - | - | gain 28.90 mW (9f5b3d9), lane 27.19 mW (release 1.2), top 161.30 mW (9f5b3d9) | met in D |
 | Outline at RTL freeze (die area goal) | gain 11,035, lane 9,014, top 67,597 um2 | 11,034, 9,013 and 67,596 um2 | unchanged | unchanged | unchanged | met |
 | Aspect ratio, starting utilization, channels | about 2:1, 53%, at most 12 um | 1.99:1 (367.092 x 184.14 um), gain 52.8% and lane 53.4%, channels 10.392 um | unchanged | unchanged | unchanged | met |
 | Pin edges, macro orientation, routing layers | as in the plan | floorplan, spare and scan checks pass at every level | placement frozen | placement frozen | floorplan, spare and scan checks pass at every level, on the chains after the tree; the top's 705 signal pins and its hand-off LEF are revision A's (review row 26) | met |
 | Full scan | every flop on a chain | 32 chains of 68 to 867 flops, each shifted through in simulation | the FLOOR flop joins a clk chain | no flop added; the chains of revision B | 32 chains, stitched again by clock leaf after the tree, each shifted through | met |
-| Static IR drop | 3%: 2% top, 1% each partition | gain 0.42%, lane 0.63%, top 1.12% (VDD) and 1.42% (VSS) | the same | the same | gain 0.42%, lane 0.64%, top 1.43% | met |
+| Static IR drop | 3%: 2% top, 1% each partition | gain 0.42%, lane 0.63%, top 1.12% (VDD) and 1.42% (VSS) | the same | the same | gain 0.42%, lane 0.64%, top 1.42% | met |
 | Routing, DRC, LVS | clean | clean at every level | clean at the gain and the top | clean at the top | clean at the gain and the lane; clean at the top | met |
-| Spare cells | every point within 25 um, at most 3% of cell area | gain 0.80%, lane 0.93%, top 2.01%, coverage met at every level | floor 25 of 25 gates; FLOOR 1 flop and 9 of 10 gates | clear 11 of 12 gates, no flop | gain 0.74%, lane 0.91%, top 1.98%, coverage met at every level; the gain keeps three free spare boundary pins of four | met; in D the gain's fourth spare pin is open |
+| Spare cells | every point within 25 um, at most 3% of cell area | gain 0.80%, lane 0.93%, top 2.01%, coverage met at every level | floor 25 of 25 gates; FLOOR 1 flop and 9 of 10 gates | clear 11 of 12 gates, no flop | gain 0.74%, lane 0.91%, top 1.99%, coverage met at every level; four free spare boundary pins at each partition, the floor's pulse on a port of its own (review row 27) | met |
 | Metal-only change | no change below V1; placement and clock tree frozen | - | XOR of every layer below V1 clean at gain and top; placement, clock tree, pins and outline unchanged | XOR of every layer below V1 clean at the top against A and B; placement, clock tree, pins and outline unchanged | - (full-mask stepping) | met by own check; frozen M1 open (tool) |
 | Mutants | 26 of 30 overall, 14 of 20 in control | top 26 and 20, gain 27 and 16, lane 26 and 16; proofs answer eight other survivors, ten stay open (runs/mutant_survivors.rst) | gain 27 and 16; top 25 and 20 | top 25 and 20 | gain 27 and 16, lane 26 and 16, top 25 and 20 | open (B, C and D top) |
-| Function against the reference model | every behaviour of the specification | the listed runs pass at seeds 1 to 102 (runs/seed_sweep.rst); a clear next to an LLR that opens a block, or to a block waiting for row credit, loses or keeps that block's state (review row 17) | the same | the clear race passes every sweep; the listed runs, with `clear_race`, pass at seeds 1 to 102 | revision C's RTL; the listed runs pass at seed 1 with +revision=D | met in C; open in A and B (row 17, erratum) |
+| Function against the reference model | every behaviour of the specification | the listed runs pass at seeds 1 to 102 (runs/seed_sweep.rst); a clear next to an LLR that opens a block, or to a block waiting for row credit, loses or keeps that block's state (review row 17) | the same | the clear race passes every sweep; the listed runs, with `clear_race`, pass at seeds 1 to 102 | revision C's RTL with the gain's floor port; the listed runs pass at seed 1 with +revision=D | met in C; open in A and B (row 17, erratum) |
 | Coverage | 90% of lines and branches | 99.3% or more at every level | 99.3% or more | 99.3% or more | 99.3% or more at every level | met |
 | Equivalence | routed netlist proved against synthesis and RTL | every level | every register of both levels, the gain against its patched reference | the top against its patched reference, and the reference against the RTL | every level's routed netlist against its synthesis | met |
 
@@ -114,11 +128,12 @@ taps: at the gain 4,145 (clock tree and scan enable 388, port buffers 462, repai
 1,697, hold 1,462, spares and ties 277, less the logic that repair removed), at each
 lane 3,787, and at the top 8,789, most of it repair buffers on the broadcast buses to
 the lanes (3,511) and hold cells on the scan paths of the row output (3,509).
-Revision D takes these to 2,177 at the gain, 2,136 at each lane and 5,285 at the
+Revision D takes these to 2,234 at the gain, 2,136 at each lane and 5,532 at the
 top (runs/revision_d.rst): its chains are stitched again by clock leaf after the
 tree, placement keeps no buffers of its own, the memories' clocks lead their flops by
 a buffer level, and hold is repaired on extracted wires only; the top with revision
-A's pins holds 532 cells fewer than with its pins placed anew. The goals of half of
+A's pins held 532 cells fewer than with its pins placed anew, and the gain's floor
+port and the earlier sample and LLR inputs added 247 again. The goals of half of
 revision A's figures are not met; one buffer at every port, which the sign-off asks
 for, the input ports' hold and the top's broadcast buses take most of what remains.
 
@@ -138,8 +153,9 @@ clock trees, routing and GDS of every level; the top's regfile floorplan, supply
 and hold repair (runs/); revision B's patches, ECO scripts, views and checks (spare
 count, GDS XOR below V1); the hand-off views of the four revisions (`make handoff
 REVISION=A`, `B`, `C` or `D`), each read back by `make check-handoff`; revision D's
-top with every signal pin of revision A's (review row 26, `check-pins-revd`) and its
-own checks, the clock tree among them; the project's own
+top with every signal pin of revision A's (review row 26, `check-pins-revd`), its
+gain with four free spare boundary pins (review row 27, `check-spare-pins-revd`), and
+its own checks, the clock tree among them; the project's own
 checks, each with a failing case in `tests/cases/`; property proofs of the RTL in
 `formal/`, each with a twin that must fail, on every revision.
 
@@ -162,14 +178,12 @@ Open, each in `signoff/pending`:
 Also open:
 
 - Revision D's top in release 1.2 (commit 5f18333) has its signal pins placed anew
-  and fails the own clock tree check (108.9 ps); the top from commit 94dfb88, with
-  revision A's pins, is signed off (OPEN) only outside a release run, over the
-  release's partitions. A release run of commit 94dfb88 or later is not made.
-- Revision D's gain keeps three free spare boundary pins, since its RTL drives
-  `spare_out[0]` with the floor's engage pulse as revision B's patch does, where the
-  requirements ask for four. The fix, a port of its own for the pulse at the gain and
-  the top, changes the gain's and the top's RTL and pins and is not made.
-- The memories' clock lead in revision D holds the skew target by 9.1 ps, by the
+  and fails the own clock tree check (108.9 ps), and its gain has three free spare
+  boundary pins. The gain and top of commit 9f5b3d9 are signed off (OPEN) only outside
+  a release run, over the release's lane.
+- Nothing proves revision D's RTL equal to revision C's; its bench runs compare it
+  with the reference model (review row 29).
+- The memories' clock lead in revision D holds the skew target by 3.7 ps, by the
   layout (review row 22); padding the partitions' clock pins at the tree stage was
   tried and taken back, and the tree stage does not time the tree again once the
   memory buffers are on it (review row 23).
@@ -220,18 +234,18 @@ project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `make -j4 check THREADS=4` | the test command, run by CI: the model's self-test under each revision; the reciprocal sweep's pattern check and its failing case; the known misses and the clear rule; the property proofs of the three revisions; the bench, coverage and mutants of every level and of revisions B and C, which serve revision D too (its gain is revision B's RTL with revision B's bench, its lane revision A's, and its top revision C's RTL, whose bench differs only in `+revision=D`, which the model treats as C); the gain through placement with its legality, supply and equivalence checks; early constraint checks at every level; the floorplan and scan check and its failing case |
+| `make -j4 check THREADS=4` | the test command, run by CI: the model's self-test under each revision; the reciprocal sweep's pattern check and its failing case; the known misses and the clear rule; the property proofs of the four revisions; the bench, coverage and mutants of every level and of revisions B, C and D (revision D's lane is revision A's RTL, which revision A's runs serve); the gain through placement with its legality, supply and equivalence checks; early constraint checks at every level; the floorplan and scan check and its failing case |
 | `make synth`, `make layout` | synthesis, and every level from synthesis to routed database and GDS |
 | `make revb-layout` | revision B: the patched RTL's synthesis and the metal-only change of the gain and the top |
 | `make revc-layout`, `make revc-reference` | revision C: the metal-only change of revision B's top, and the sign-off's reference netlist; `make equivalence-revc-reference` proves that against the patched RTL |
-| `make proofs`, `make proofs-revb`, `make proofs-revc` | the property proofs of `formal/` on each revision's RTL, each with its failing twin |
+| `make proofs`, `make proofs-revb`, `make proofs-revc`, `make proofs-revd` | the property proofs of `formal/` on each revision's RTL, each with its failing twin |
 | `make proofs-open` | the proof jobs that have not decided yet, outside the own checks and CI |
 | `make known-misses` | the bench runs that fail on the known fault of review row 17, passing only while each still fails as expected on revisions A and B and passes on revision C |
 | `make clear-rule` | the erratum's software rule around a clear, on revisions A, B and C |
 | `make seed-sweep` | every listed bench run at seeds 3 to 102 on each revision, outside CI (runs/seed_sweep.rst) |
 | `make own-checks`, `make own-checks-revb`, `make own-checks-revc` | the project's own checks on each revision's build; `make own-tests`, `make own-tests-revb` and `make own-tests-revc` show each failing on a bad input |
 | `make signoff` | every level of the four revisions from a clean checkout to GDS, the sign-off of each level (two at a time, partitions first), and the own checks; `SIGNOFF_FLAGS=--release` for a release |
-| `make revd-layout`, `make own-checks-revd`, `make revd-overhead` | revision D: synthesis and layout of every level in `build/revd` (after revision A's top, whose signal pins its top takes), the own checks on it with `check-pins-revd` (`make test-pins-revd` shows it failing on a moved pin), and its own cells by cause on its sign-off extraction |
+| `make revd-layout`, `make own-checks-revd`, `make revd-overhead` | revision D: synthesis and layout of every level in `build/revd` (after revision A's top, whose signal pins its top takes), the own checks on it with `check-pins-revd` and `check-spare-pins-revd` (`make test-pins-revd` and `make test-spare-pins-revd` show them failing on a moved pin and on revision B's gain), and its own cells by cause on its sign-off extraction |
 | `make handoff`, `make handoff REVISION=B`, `C` or `D` | the hand-off views of every level |
 | `make check-handoff REVISION=A`, `B`, `C` or `D`, `make test-handoff` | each level's views of that revision read back against its layout and in the timer, and the check failing on two bad views |
 | `make pictures` | the pictures of runs/ |
