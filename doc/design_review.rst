@@ -328,7 +328,9 @@ Revision B's runs are those of its own sign-off configurations and checks.
      - The own clock tree check passes at 97.2 ps (insertion 445.8 ps) over 26,365
        flop and 35 memory clock pins. It failed at 108.9 ps on release 1.2's
        revision D, and passes at 90.9 ps (insertion 440.3 ps) on the top laid out
-       with revision A's pins (row 26), lane 3's memories still earliest. Padding
+       with revision A's pins (row 26), lane 3's memories still earliest, and at
+       96.3 ps (insertion 410.3 ps) over the gain with its floor port (row 27,
+       commit 9f5b3d9). Padding
        the partitions' clock pins at the tree stage was tried and taken back: the
        routed tree moved the pins up to 25 ps from the tree stage's estimates
        (Revision D recovery, in runs). Missing: the check reporting the flops'

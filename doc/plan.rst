@@ -842,16 +842,20 @@ most 28 sinks
 Top: every signal pin's layer,        Revision D drops into the SoC in place of revision C; placed anew,
 shape, place and status from          382 of the 705 signal pins had moved or changed layer
 revision A's routed top
+Top: sample and LLR inputs held      Flat timing counts their budgets from a partition's register and
+5 ps earlier for hold in the layout   read them up to 9.3 ps worse than the top's own run, which missed
+alone                                 flat hold by 0.2 ps over the gain with its floor port
 ====================================  =====================================================================
 
 The memory clocks therefore lead their flops by about one buffer delay, 18 to 39 ps
 at SS in the lanes, where the Clocking section balances them in revisions A to C.
 The lead counts in the 100 ps of skew. Revision D's first layout held it (97.2 ps),
 its layout with the gain's and the top's final tree settings and pins placed anew
-did not (108.9 ps, with lane 3's memories earliest and the top's flops latest), and
-its layout with revision A's pins holds it again (90.9 ps, with lane 3's memories
-earliest and lane 2's flops latest). The lead is thus within the skew target by
-less than 10 ps, and the layout decides it, not a rule of the flow (review
+did not (108.9 ps, with lane 3's memories earliest and the top's flops latest). Its
+layout with revision A's pins held it again (90.9 ps, with lane 3's memories
+earliest and lane 2's flops latest), as does its layout over the gain with its floor
+port (96.3 ps). The lead is thus within the skew target by less than 10 ps, and the
+layout decides it, not a rule of the flow (review
 row 22). The chains keep their count, their ports and equal
 lengths, and no chain crosses a level, so no lockup latch is used. The figures and
 the attempts that were taken back are in the revision D record (Revision D
