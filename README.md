@@ -94,7 +94,8 @@ quiet machine in 27 min 56 s at commit 5109055, with `make -j3 check THREADS=4`.
 now runs `make -j4 check THREADS=4` and starts the tops' benches first, and passed the
 same way in 23 min 49 s at commit addb21c and in 17 min 13 s at commit f9d1bd8 (on
 another machine of the same kind, nothing else running), against the aim of 20
-minutes. The hand-off
+minutes. With the bench runs, coverage and mutants of revision D's gain and top and
+revision D's proofs added, it passed the same way in 22 min 54 s at commit 9f3d310. The hand-off
 views of revision C were built from commit 5109055, whose layouts are the same byte for
 byte as release 1.1's (Hand-off views of revision C, in runs/), and those of revision D
 from commit 94dfb88; `make check-handoff` read each back at every level.
@@ -187,8 +188,10 @@ Also open:
   layout (review row 22); padding the partitions' clock pins at the tree stage was
   tried and taken back, and the tree stage does not time the tree again once the
   memory buffers are on it (review row 23).
-- CI's time varies by machine: 23 min 49 s at commit addb21c and 17 min 13 s at
-  commit f9d1bd8, each on a quiet machine, against the aim of 20 minutes.
+- CI's time is over the aim of 20 minutes: 22 min 54 s at commit 9f3d310 on a quiet
+  machine, since revision D's RTL now differs from revision C's and its gain and top
+  run their own bench, coverage and mutants (17 min 13 s at commit f9d1bd8 without
+  them, on the same machine).
 
 - The fault of review row 17 stays in revisions A and B, whose RTL and layouts are
   frozen as released. Software avoids it by the erratum's rule (Ellijay-CE integration
