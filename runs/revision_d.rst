@@ -385,6 +385,14 @@ and its own cells from 5,285 to 5,532; the mutants are revision C's five survivo
 The gain's and the top's goals on the layout's own cells stay in signoff/pending with
 these figures.
 
+Revision D's hand-off views were built again from this layout (``make handoff
+REVISION=D`` at commit f1bdffe, whose layout files are those of 9f5b3d9) and read
+back by ``make check-handoff REVISION=D`` at every level, and ``make test-handoff
+REVISION=D`` failed on its two bad views as it must. The gain's views carry
+``floor_engage`` with its arc from ``clk``, and the top's LEF is still the same file,
+byte for byte, as revision A's. The picture runs/ellijay_revd_layout.png is drawn
+from this layout.
+
 Not done
 --------
 

@@ -98,7 +98,7 @@ minutes. With the bench runs, coverage and mutants of revision D's gain and top 
 revision D's proofs added, it passed the same way in 22 min 54 s at commit 9f3d310. The hand-off
 views of revision C were built from commit 5109055, whose layouts are the same byte for
 byte as release 1.1's (Hand-off views of revision C, in runs/), and those of revision D
-from commit 94dfb88; `make check-handoff` read each back at every level.
+from the layout of commit 9f5b3d9; `make check-handoff` read each back at every level.
 
 | Target | Specification | Revision A | Revision B | Revision C | Revision D | Status |
 |---|---|---|---|---|---|---|
