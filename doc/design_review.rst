@@ -438,4 +438,6 @@ Revision B's runs are those of its own sign-off configurations and checks.
        (``check-bench-gain_revd``, ``check-bench-ellijay_revd``, ``proofs-revd``).
      - The ``floor`` run with ``+revision=D`` sets and reads FLOOR through the
        register port at both levels of revision D. Missing: an equivalence proof of
-       revision D's top RTL against revision C's at the top's ports.
+       revision D's top RTL against revision C's at the top's ports. One was tried
+       with revision C's reference netlist as the candidate, which the checker
+       rejects, since it takes only a netlist of library cells there.
