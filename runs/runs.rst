@@ -76,6 +76,15 @@ D top, floor port      top D    routed, flat      +12.4      0          -0.2    
 D top, 13 ps hold      top D    routed            +12.4      0          +4.0       -         0      21,955 cells
 D floor port 9f5b3d9   top D    routed, flat      +12.0      0          +3.2       -         0      21,972 cells
 D floor port 9f5b3d9   top D    sign-off          +30.8      0          +7.4       0         0      21,972 cells
+release 1.2.1 f1bdffe  gain     sign-off          +32.7      0          +7.8       0         0      30,756 cells
+release 1.2.1 f1bdffe  lane     sign-off          +38.2      0          +9.4       0         0      22,700 cells
+release 1.2.1 f1bdffe  ellijay  sign-off          +29.8      0          +5.8       0         0      31,348 cells
+release 1.2.1 f1bdffe  gain B   sign-off          +32.7      0          +8.7       0         0      30,756 cells
+release 1.2.1 f1bdffe  top B    sign-off          +29.8      0          +5.8       0         0      31,348 cells
+release 1.2.1 f1bdffe  top C    sign-off          +29.8      0          +5.8       0         0      31,348 cells
+release 1.2.1 f1bdffe  gain D   sign-off          +46.2      0          +9.7       0         0      27,079 cells
+release 1.2.1 f1bdffe  lane D   sign-off          +59.7      0          +7.9       0         0      19,581 cells
+release 1.2.1 f1bdffe  top D    sign-off          +30.8      0          +7.4       0         0      21,972 cells
 =====================  =======  ================  =========  =========  =======  ========  =====  ==========
 
 Records, by title: First synthesis and the choice of GAIN_MULTIPLIERS; The top's
@@ -84,7 +93,7 @@ Routing the top; First whole sign-off of every level; The top's regfiles and the
 pin faces; The top's supply mesh and bumps; Flat timing against the top's own
 sign-off; Cell count by class; Layout overhead of revision A by cause; Revision D recovery; Whole sign-off of commit b260266; Pictures; Revision B on the routed revision A;
 Release 1.0; Surviving mutants and their answers; Release 1.0.1; Bench runs at
-further seeds; Clear races at the ports; Release 1.0.2; Revision C on the routed revision B; Release 1.1; Release 1.2; Hand-off views of
+further seeds; Clear races at the ports; Release 1.0.2; Revision C on the routed revision B; Release 1.1; Release 1.2; Release 1.2.1; Hand-off views of
 revision C. The routed
 rows come from the flow's own extraction (the project's flat timing check where the
 run says flat), and the sign-off rows from the sign-off at the commit that they name.

@@ -27,50 +27,35 @@ are in [runs/](runs/runs.rst).
 
 ## Status
 
-**Release 1.2 is commit 5f18333. Revision A is signed off; revisions B and C fail only
-on rows of `signoff/pending`; revision D is not signed off.** One `make signoff` from a
-clean checkout, with the release bars and the locked limits beside it, built the four
-revisions to GDS in 2 h 59 min and gave SIGNOFF PASS for the gain, the lane and the top
-of revision A in that one run, with release 1.1's figures (Release 1.2, in runs/).
-Revisions B and C failed only on pending rows, as at release 1.1: the sign-off's frozen
-check counts the V1 vias onto reconnected spare pins as changes of M1 (a fault of the
-command, for which the project's GDS XOR below V1 stands in), the tops' levels checks
-follow the gain of revision B, and the tops' mutants catch 25 of 30, with the five
-survivors that release 1.0.2 tried three times. Revision D failed on its pending rows
-(the goal on the layout's own cells at every level, the top's levels check and its
-mutants) and on the own clock tree check (108.9 ps against 100). The project's own
-checks of revisions A, B and C, the property proofs among them, pass. Release 1.1 was
-commit f084f60, release 1.0.2 commit 8da03f6, release 1.0.1 commit bf451e3 and release
-1.0 commit 3da87e7.
+**Release 1.2.1 is commit f1bdffe. Revision A is signed off; revisions B, C and D
+fail only on rows of `signoff/pending`, so they are not signed off.** One `make
+signoff` from a clean checkout, with the release bars and the locked limits beside it,
+built the four revisions to GDS in 2 h 19 min and gave SIGNOFF PASS for the gain, the
+lane and the top of revision A in that one run, with release 1.2's figures (Release
+1.2.1, in runs/). Revisions B and C failed only on pending rows, as at release 1.2:
+the sign-off's frozen check counts the V1 vias onto reconnected spare pins as changes
+of M1 (a fault of the command, for which the project's GDS XOR below V1 stands in),
+the tops' levels checks follow the gain of revision B, and the tops' mutants catch 25
+of 30, with the five survivors that release 1.0.2 tried three times. Revision D failed
+only on its pending rows: the goal on the layout's own cells at every level (gain
+2,234 against 2,070, lane 2,136 against 1,890, top 5,532 against 4,390; revision A
+had 4,140, 3,782 and 8,781), the top's levels check, which follows its partitions, and
+the top's mutants (the same five survivors). Its workload power is under revision A's
+at every level (28.90, 27.19 and 161.30 mW), and every own check of the four
+revisions, the property proofs among them, passes. Release 1.2 was commit 5f18333,
+release 1.1 commit f084f60, release 1.0.2 commit 8da03f6, release 1.0.1 commit bf451e3
+and release 1.0 commit 3da87e7.
 
-After the release, a comparison with revision A's top found 382 of the 705 signal pins
-of release 1.2's revision D top moved or on another layer (review row 26), so that top
-does not drop into the SoC in place of revision C. From commit 94dfb88 the top of
-revision D takes every signal pin from revision A's routed top; its hand-off LEF is
-now the same file as revision A's. Laid out so over the release's partitions, the top
-gives SIGNOFF OPEN, failing only on its pending rows: its own cells (5,285 against
-4,390; revision A had 8,781), its levels check, which follows the partitions, and its
-mutants (the five survivors of revisions B and C, on the same RTL). Its workload power
-is 161.41 mW against revision A's 161.58. Every own check of revision D passes on it,
-the clock tree at 90.9 ps of skew (Revision D recovery, in runs/). Revision D's
-partitions are the release's, which fail the release bars only on their goal on the
-layout's own cells (gain 2,177 against 2,070, lane 2,136 against 1,890; revision A had
-4,140 and 3,782), with the workload's power under revision A's. So no level of revision
-D is signed off.
-
-Revision D's gain of release 1.2 and of commit 94dfb88 carried the floor's engage
-pulse on `spare_out[0]`, as revision B's metal-only change must, and so kept three
-free spare boundary pins where the requirements ask for four (review row 27). From
-commit 1655216 the gain sends the pulse on a port of its own, `floor_engage`, with
-`spare_out` tied low, and the new own check `check-spare-pins-revd` shows all four
-pins free at both partitions. The gain and the top were laid out again over it (commit
-9f5b3d9) in the release's build folder, the top with its sample and LLR inputs held
-5 ps earlier in the layout, since the flat timing otherwise missed hold by 0.2 ps.
-Both give SIGNOFF OPEN only on their pending rows: the gain at setup +46.2 ps, hold
-+9.7 ps, 28.90 mW and 2,234 own cells (goal 2,070), the top at setup +30.8 ps, hold
-+7.4 ps, 161.30 mW and 5,532 own cells (goal 4,390). Every own check of revision D
-passes, the flat timing at +12.0 and +3.2 ps and the clock tree at 96.3 ps of skew
-(Revision D recovery, in runs/).
+Release 1.2.1 carries revision D's two fixes after release 1.2. Release 1.2's top of
+revision D had 382 of its 705 signal pins moved or on another layer against revision
+A's (review row 26); the top now takes every signal pin from revision A's routed top,
+and its hand-off LEF is the same file as revision A's. Release 1.2's gain of revision D
+carried the floor's engage pulse on `spare_out[0]`, as revision B's metal-only change
+must, and so kept three free spare boundary pins where the requirements ask for four
+(review row 27); the gain now sends the pulse on a port of its own, `floor_engage`,
+with `spare_out` tied low, and `check-spare-pins-revd` shows all four pins free at
+both partitions. The top's sample and LLR inputs are held 5 ps earlier in its layout,
+since the flat timing otherwise missed hold by 0.2 ps over the new gain.
 
 Revisions A and B carry a functional fault that their sign-off does not see: a clear
 written next to an LLR that opens a block, or next to a block whose last subcarrier
@@ -86,10 +71,9 @@ pass at seeds 3 to 102 (Bench runs at further seeds, in runs/). The change takes
 its 12 spare gates and no flop, keeps setup and hold, and is proved against its RTL
 (Revision C on the routed revision B, in runs/).
 
-Figures are from the release 1.2 run of commit 5f18333, which repeats release 1.1's
-for revisions A, B and C, but for revision D's gain and top, whose figures are from
-their sign-off and own checks at commit 9f5b3d9 in the release's build folder, over
-the release's lane of revision D (Revision D recovery, in runs/). CI (`.ci/run`) passed from a clean clone with an empty HOME on a
+Figures are from the release 1.2.1 run of commit f1bdffe, which repeats release 1.2's
+for revisions A, B and C and the sign-off at commit 9f5b3d9 for revision D (Release
+1.2.1 and Revision D recovery, in runs/). CI (`.ci/run`) passed from a clean clone with an empty HOME on a
 quiet machine in 27 min 56 s at commit 5109055, with `make -j3 check THREADS=4`. It
 now runs `make -j4 check THREADS=4` and starts the tops' benches first, and passed the
 same way in 23 min 49 s at commit addb21c and in 17 min 13 s at commit f9d1bd8 (on
@@ -110,7 +94,7 @@ from the layout of commit 9f5b3d9; `make check-handoff` read each back at every 
 | Throughput (bench, workload) | N x cycles a subcarrier at most 120 | 15.00 cycles at N = 8 | 15.00 cycles | 15.00 cycles | 15.00 cycles | met |
 | Block latency (bench, carrier rate) | at most 64 cycles | 55 cycles | 55 cycles | 55 cycles | 55 cycles | met |
 | Cells | about 111,000 | 111,392 synthesized (gain 25,105, lane 17,445, top 16,507); as routed without taps, gain 29,250, lane 21,232, top 25,296 (runs/cells.rst) | no cell added | no cell added | synthesized gain 24,845, lane 17,445, top 16,440; placed gain 27,079, lane 19,581, top 21,972, against goals of half of revision A's own cells (runs/revision_d.rst) | met at synthesis; the revision D goal is open |
-| Workload power (revision D goal) | no higher than revision A's | gain 29.08 mW, lane 27.23 mW, top 161.58 mW | - | - | gain 28.90 mW (9f5b3d9), lane 27.19 mW (release 1.2), top 161.30 mW (9f5b3d9) | met in D |
+| Workload power (revision D goal) | no higher than revision A's | gain 29.08 mW, lane 27.23 mW, top 161.58 mW | - | - | gain 28.90 mW, lane 27.19 mW, top 161.30 mW | met in D |
 | Outline at RTL freeze (die area goal) | gain 11,035, lane 9,014, top 67,597 um2 | 11,034, 9,013 and 67,596 um2 | unchanged | unchanged | unchanged | met |
 | Aspect ratio, starting utilization, channels | about 2:1, 53%, at most 12 um | 1.99:1 (367.092 x 184.14 um), gain 52.8% and lane 53.4%, channels 10.392 um | unchanged | unchanged | unchanged | met |
 | Pin edges, macro orientation, routing layers | as in the plan | floorplan, spare and scan checks pass at every level | placement frozen | placement frozen | floorplan, spare and scan checks pass at every level, on the chains after the tree; the top's 705 signal pins and its hand-off LEF are revision A's (review row 26) | met |
@@ -140,9 +124,9 @@ for, the input ports' hold and the top's broadcast buses take most of what remai
 
 ## Closed and open
 
-Closed: release 1.2, one run of `make signoff` over the four revisions with the
-release bars (runs/release_1.2.rst); revision A, signed off at every level by
-releases 1.1 and 1.2, each in one run (with the
+Closed: release 1.2.1, one run of `make signoff` over the four revisions with the
+release bars (runs/release_1.2.1.rst), after release 1.2 (runs/release_1.2.rst);
+revision A, signed off at every level by releases 1.1, 1.2 and 1.2.1, each in one run (with the
 fault of review row 17 open and an erratum for it); revision C, the fix of that fault
 as a metal-only change of revision B's top, with its patch, ECO script, reference
 netlist, bench run, proofs and own checks; the specification, the interface manual
@@ -178,10 +162,9 @@ Open, each in `signoff/pending`:
 
 Also open:
 
-- Revision D's top in release 1.2 (commit 5f18333) has its signal pins placed anew
-  and fails the own clock tree check (108.9 ps), and its gain has three free spare
-  boundary pins. The gain and top of commit 9f5b3d9 are signed off (OPEN) only outside
-  a release run, over the release's lane.
+- Revision D in release 1.2 (commit 5f18333) has its top's signal pins placed anew,
+  fails the own clock tree check (108.9 ps), and its gain has three free spare
+  boundary pins; release 1.2.1 replaces it.
 - Nothing proves revision D's RTL equal to revision C's; its bench runs compare it
   with the reference model (review row 29).
 - The memories' clock lead in revision D holds the skew target by 3.7 ps, by the
