@@ -149,11 +149,11 @@ Open, each in `signoff/pending`:
 - revision D's goal on the layout's own cells at every level, the gain's, the
   lane's and the top's, each after three or more attempts (runs/revision_d.rst), the
   top's levels check, which follows those partitions, the top's mutants (the five
-  survivors of revisions B and C, on the same RTL),
+  survivors of revisions B and C, on revision C's RTL with the gain's floor port),
 
 - the frozen check of revisions B and C, which counts the V1 vias onto reconnected
-  spare pins as changes of M1 (a fault of the command; the GDS XOR below V1 stands
-  in), and revision C's levels check, which follows revision B's gain,
+  spare pins as changes of M1 (a fault of the command, seen again with version 1.6d
+  of the command; the GDS XOR below V1 stands in), and revision C's levels check, which follows revision B's gain,
 - the top's mutants in revisions B and C (25 of 30 against 26, the same five
   survivors; one is proved harmless by a property proof, but the sign-off's own
   analysis leaves it undecided under a processor limit that its `patience` key does
@@ -199,7 +199,7 @@ Also open:
 ## RTL freeze
 
 The RTL is frozen at commit daf1b74 (row output with its block and antenna reset).
-Revisions B and C change it only through the patches in `eco/`. At the freeze the
+Revisions B, C and D change it only through the patches in `eco/`. At the freeze the
 outlines are:
 
 | Level | Die | Core | Starting utilization |
