@@ -79,7 +79,8 @@ now runs `make -j4 check THREADS=4` and starts the tops' benches first, and pass
 same way in 23 min 49 s at commit addb21c and in 17 min 13 s at commit f9d1bd8 (on
 another machine of the same kind, nothing else running), against the aim of 20
 minutes. With the bench runs, coverage and mutants of revision D's gain and top and
-revision D's proofs added, it passed the same way in 22 min 54 s at commit 9f3d310. The hand-off
+revision D's proofs added, it passed the same way in 22 min 54 s at commit 9f3d310
+and in 19 min 6 s at commit f82de35, each with nothing else running. The hand-off
 views of revision C were built from commit 5109055, whose layouts are the same byte for
 byte as release 1.1's (Hand-off views of revision C, in runs/), and those of revision D
 from the layout of commit 9f5b3d9; `make check-handoff` read each back at every level.
@@ -171,10 +172,10 @@ Also open:
   layout (review row 22); padding the partitions' clock pins at the tree stage was
   tried and taken back, and the tree stage does not time the tree again once the
   memory buffers are on it (review row 23).
-- CI's time is over the aim of 20 minutes: 22 min 54 s at commit 9f3d310 on a quiet
-  machine, since revision D's RTL now differs from revision C's and its gain and top
-  run their own bench, coverage and mutants (17 min 13 s at commit f9d1bd8 without
-  them, on the same machine).
+- CI's time is near the aim of 20 minutes and varies between runs: 22 min 54 s at
+  commit 9f3d310 and 19 min 6 s at commit f82de35 on the same quiet machine, since
+  revision D's gain and top run their own bench, coverage and mutants now that its RTL
+  differs from revision C's (17 min 13 s at commit f9d1bd8 without them).
 
 - The fault of review row 17 stays in revisions A and B, whose RTL and layouts are
   frozen as released. Software avoids it by the erratum's rule (Ellijay-CE integration
