@@ -23,8 +23,10 @@ Order              Samples and LLRs carry one subcarrier a word, in subcarrier o
 Symbol marks       ``smp_first`` and ``llr_first`` are high on subcarrier 0 of every
                    symbol and on no other. A symbol has 1,272 subcarriers
                    (positions 0 to 1,271).
-Lead               Samples are at most 64 subcarriers ahead of the LLRs, and each
-                   LLR comes at least one cycle after its own sample.
+Lead               A sample is at most 64 subcarriers ahead of the next LLR still to
+                   be accepted, the samples of a symbol sent without LLRs not
+                   counted, and each LLR comes at least one cycle after its own
+                   sample.
 Rate               Samples arrive at the carrier's rate, one subcarrier every 22.4
                    cycles on average (1,272 subcarriers x 14 symbols in 0.5 ms at
                    800 MHz), and never more than one a cycle.
@@ -95,8 +97,9 @@ Reset          Minimum length     Effect when asserted alone
                                   value, the configuration registers included. Open blocks
                                   and rows in the row FIFO are lost, and the LLR stream
                                   leaves alignment. ``llr_ready`` and ``row_valid`` stay low
-                                  until the memory sweep after release ends (about 130
-                                  cycles). A register access waits for the reset to end.
+                                  until the memory sweep after release ends, and
+                                  ``llr_ready`` rises 137 ``clk`` cycles after ``rst_n``
+                                  rises. A register access waits for the reset to end.
 ``reg_rst_n``  4 ``reg_clk``      ``reg_ack`` and ``reg_rdata`` fall to 0. A write already
                cycles             passed to the ``clk`` side completes, and the registers
                                   keep their values. A new request is taken once ``reg_req``
@@ -121,7 +124,7 @@ The port is a four-phase request and acknowledge handshake, synchronous to
 3. The master lowers ``reg_req``.
 4. The block lowers ``reg_ack``, and the next request may follow in the next cycle.
 
-An access takes about eight ``reg_clk`` cycles. The register map is in the
+An access takes about ten ``reg_clk`` cycles. The register map is in the
 Ellijay-CE interface (Registers).
 
 Scan

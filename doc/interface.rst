@@ -51,8 +51,9 @@ LLRs
 ----
 
 LLRs arrive for the same subcarriers in the same order, each symbol's subcarrier 0
-with ``llr_first``. The detector must keep the samples at most 64 subcarriers ahead
-of the LLRs, and each LLR must arrive at least one cycle after its own sample. An
+with ``llr_first``. A sample must be at most 64 subcarriers ahead of the next LLR
+still to be accepted, the samples of a symbol sent without LLRs not counted, and each
+LLR must arrive at least one cycle after its own sample. An
 ``llr_first`` in the same cycle as its symbol's ``smp_first`` finds no counted
 symbol start, so that symbol's LLRs are discarded. An LLR is taken in a cycle where ``llr_valid`` and ``llr_ready`` are both
 high. ``llr_valid`` may rise and fall freely, and the data is not required to wait
@@ -60,8 +61,8 @@ for ready.
 
 ``llr_ready`` is low
 
-* while the core is in reset, and until the initialization after it has finished
-  (about 130 cycles after ``rst_n`` is released),
+* while the core is in reset, and until the initialization after it has finished,
+  137 clk cycles after ``rst_n`` rises,
 * while 48 accepted subcarriers wait for the gain engine,
 * during a clear, from the end of the open block until the clear has finished
   (Clear, below).
@@ -99,7 +100,9 @@ Rows
 ----
 
 Rows of a block leave in antenna order 0 to 7, after the block's last subcarrier
-in a symbol has been applied. ``row_valid`` stays high and ``row_block``,
+in a symbol has been applied. The eight rows of a block are never interleaved with
+another block's, and blocks may leave in another order than their LLRs.
+``row_valid`` stays high and ``row_block``,
 ``row_antenna`` and ``row_data`` stay stable until the row is taken. A row FIFO of
 16 entries absorbs back-pressure, and the engine does not start a block's last
 subcarrier without room for its eight rows, so no row is lost however long
@@ -122,7 +125,7 @@ An access is a four-phase handshake on ``reg_clk``:
 4. The port lowers ``reg_ack``. The next request may follow in the next cycle.
 
 An access takes about ten ``reg_clk`` cycles from ``reg_req`` rising to ``reg_ack`` falling. The register is read or written
-once per request, in the clk domain.
+once per request, in the clk domain. ``reg_clk`` may stop once ``reg_ack`` has fallen.
 
 Registers
 ~~~~~~~~~
@@ -134,19 +137,22 @@ Fields not listed read 0.
 Address  Name              Access  Reset       Fields
 =======  ================  ======  ==========  ===============================================================
 0x00     ID                RO      0x454C4A59  identification
-0x01     CONTROL           WO      0           [0] CLEAR: writing 1 starts a clear
+0x01     CONTROL           WO      0           [0] CLEAR: writing 1 starts a clear. Reads 0
 0x02     STATUS            RO      0           [0] BUSY: initialization or clear in progress,
                                                [1] ALIGNED: the LLR stream is aligned
-0x03     EVENTS            RW1C    0           [0] OVERRUN, [1] MISMATCH, [2] FLOOR (revision B, reads 0 in
+0x03     EVENTS            RW1C    0           [0] OVERRUN: a subcarrier dropped because its sample was
+                                               overwritten, [1] MISMATCH, [2] FLOOR (revision B, reads 0 in
                                                revision A). Writing 1 to a bit clears it
 0x04     NOISE             RW      0x010000    [23:0] N0, Q2.22
-0x05     COV_INIT          RW      0x20000     [19:0] initial covariance diagonal, Q2.17
+0x05     COV_INIT          RW      0x20000     [19:0] initial covariance diagonal, Q2.17, written below 2^19
 0x06     COV_SCALE         RW      0x7E00      [15:0] alpha squared, Q1.15
-0x07     PROC_NOISE        RW      0x00800     [19:0] process noise q, Q2.17, below 2^19
+0x07     PROC_NOISE        RW      0x00800     [19:0] process noise q, Q2.17, written below 2^19
 0x08     MEAN_SCALE        RW      0x7F00      [15:0] alpha, Q1.15
 0x09     MODULATION        RW      0           [2l+1:2l] layer l: 0 QPSK, 1 16QAM, 2 64QAM, 3 256QAM
-0x0A     DROP_COUNT        RO      0           [15:0] dropped subcarriers, saturating at 65,535
-0x0B     SUBCARRIERS       RO      0           [31:0] subcarriers completed, wrapping
+0x0A     DROP_COUNT        RO      0           [15:0] subcarriers dropped because their sample was
+                                               overwritten, saturating at 65,535
+0x0B     SUBCARRIERS       RO      0           [31:0] subcarriers completed, dropped ones and those that
+                                               close a block cut short included, wrapping
 =======  ================  ======  ==========  ===============================================================
 
 A clear or a core reset sets DROP_COUNT and SUBCARRIERS to 0. A clear keeps the
@@ -158,10 +164,12 @@ is not dropped, that is when S is below 2^18 (Ellijay-CE specification, Revision
 A dropped subcarrier or an idle engine never sets it. In revision A the bit reads 0
 and writes to it are ignored.
 
-Configuration registers are read by the engine as it goes. A write to one while
-blocks are open takes effect for later subcarriers and may give a block a mix of
-old and new values, so change them only after a clear has begun or while no LLRs
-are sent.
+Configuration registers are read by the engine as it goes. A write to NOISE or
+MODULATION while blocks are open takes effect for later subcarriers and may give a
+block a mix of old and new values, so change them only after a clear has begun or
+while no LLRs are sent. MEAN_SCALE, COV_SCALE and PROC_NOISE are read as a block's
+last update and prediction are made, after its last subcarrier is issued, so change
+them only after a clear has begun or once every block sent has returned its rows.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -174,7 +182,10 @@ EVENTS write of 1 in the cycle the same event occurs            the event wins a
 register access during the initialization sweep or a clear      served normally. A write to CONTROL.CLEAR while STATUS.BUSY
                                                                 is 1 is ignored, except in the last cycle of a sweep (Clear,
                                                                 below)
-configuration write during traffic                              takes effect for subcarriers issued afterwards
+NOISE or MODULATION written during traffic                      takes effect for subcarriers issued afterwards
+MEAN_SCALE, COV_SCALE or PROC_NOISE written during traffic      takes effect for predictions made afterwards. A block in
+                                                                flight may take a mix of old and new values, even after its
+                                                                last LLR has been taken
 ``rst_n`` asserted during an access                             ``reg_ack`` is raised during the reset only for an access that
                                                                 the clk side completed before it, and once raised it stays
                                                                 high until ``reg_req`` falls. An access that
@@ -279,9 +290,10 @@ clear while 48 subcarriers wait                   ``llr_ready`` is already low. 
                                                   after its twelfth LLR. With none open it stays low until the
                                                   clear has finished. The drain waits for every waiting
                                                   subcarrier
-drained block with dropped subcarriers            each dropped subcarrier, those that close a block cut short
-                                                  included, sets OVERRUN and is counted in DROP_COUNT when it
-                                                  is issued, and DROP_COUNT is then set to 0
+drained block with dropped subcarriers            each subcarrier dropped because its sample was overwritten
+                                                  sets OVERRUN and is counted in DROP_COUNT when it is issued.
+                                                  The subcarriers that close a block cut short set neither:
+                                                  MISMATCH reports the block. DROP_COUNT is then set to 0
                                                   with SUBCARRIERS as the sweep starts. OVERRUN keeps its
                                                   value, as do MISMATCH and FLOOR
 DROP_COUNT and SUBCARRIERS after the clear        every subcarrier accepted before the clear completes before

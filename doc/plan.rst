@@ -249,13 +249,12 @@ Samples and LLRs carry no tag, so the top numbers them.
   It is written to the regrouping buffer at ``j mod 128``.
 * An ``llr_first`` before position 1,272 of the aligned symbol, or an LLR after
   position 1,271 without ``llr_first``, sets MISMATCH. If a block is open then, the
-  top first closes it with dropped subcarriers up to its twelfth, holding
-  ``llr_ready`` low while it does. A missing ``llr_first`` leaves the stream out of
-  alignment until the next one.
+  top first closes it with dropped subcarriers up to its twelfth. A missing
+  ``llr_first`` leaves the stream out of alignment until the next one.
 
 An LLR is accepted in a cycle where ``llr_valid`` and ``llr_ready`` are both high.
 ``llr_ready`` is low while 48 accepted subcarriers wait for the engine, during a
-clear, while a block is closed and until the memories are initialized.
+clear and until the memories are initialized.
 
 Issue rules
 ~~~~~~~~~~~
