@@ -90,58 +90,40 @@ test-sweep-patterns:
 # the top's bench of each revision built once as a program, for the runs below
 BENCH_DESIGN_a   = designs/ellijay.json
 BENCH_DESIGN_b   = designs/ellijay_revb.json
-BENCH_DESIGN_c   = designs/ellijay_revc.json
+BENCH_DESIGN_d   = designs/ellijay_revd.json
 BENCH_SOURCE_b   = revb-source
-BENCH_SOURCE_c   = revc-source
+BENCH_SOURCE_d   = revd-source
 BENCH_REVISION_a = +revision=A
 BENCH_REVISION_b = +revision=B
-BENCH_REVISION_c = +revision=C
+BENCH_REVISION_d = +revision=D
 BENCH_JOBS      ?= 3
 BENCH_PROGRAM    = $(BUILD)/bench/$(1)/obj/bench
-.PHONY: bench-a bench-b bench-c
-bench-a bench-b bench-c: bench-%: $(BUILD)/checks/cells.v $$(BENCH_SOURCE_$$*)
+.PHONY: bench-a bench-b bench-d
+bench-a bench-b bench-d: bench-%: $(BUILD)/checks/cells.v $$(BENCH_SOURCE_$$*)
 	@BENCH_BUILD="$(SIM_BUILD)" tb/bench_build.sh $(BENCH_DESIGN_$*) $(BUILD)/bench/$* $(BUILD)/checks/cells.v $(BENCH_JOBS)
 
 # every listed bench run at further seeds, on the RTL of each revision, outside CI
 SEEDS_FIRST ?= 3
 SEEDS_LAST  ?= 102
 SEED_JOBS   ?= 8
-.PHONY: seed-sweep seed-sweep-a seed-sweep-b seed-sweep-c
-seed-sweep: seed-sweep-a seed-sweep-b seed-sweep-c
-seed-sweep-a seed-sweep-b seed-sweep-c: seed-sweep-%: $(BUILD)/checks/cells.v $$(BENCH_SOURCE_$$*)
+.PHONY: seed-sweep seed-sweep-a seed-sweep-b seed-sweep-d
+seed-sweep: seed-sweep-a seed-sweep-b seed-sweep-d
+seed-sweep-a seed-sweep-b seed-sweep-d: seed-sweep-%: $(BUILD)/checks/cells.v $$(BENCH_SOURCE_$$*)
 	BENCH_BUILD="$(SIM_BUILD)" tb/seed_sweep.sh $(BENCH_DESIGN_$*) $(SEEDS_FIRST) $(SEEDS_LAST) $(SEED_JOBS) \
 	  $(BUILD)/seeds/$* $(BUILD)/checks/cells.v
 
-# runs that fail on a known fault of revisions A and B, outside their listed runs; the target
-# passes only while every case still fails there with its expected error, and passes on
-# revision C, which carries the fix
-KNOWN_MISSES = $(wildcard tests/cases/*.miss)
-.PHONY: known-misses known-misses-a known-misses-b known-misses-c test-known-misses
-known-misses: known-misses-a known-misses-b known-misses-c
-known-misses-a known-misses-b: known-misses-%: bench-%
-	tb/known_misses.sh $(BENCH_DESIGN_$*) $(call BENCH_PROGRAM,$*) $(BUILD)/misses/$* "$(BENCH_REVISION_$*)" \
-	  $(KNOWN_MISSES)
-known-misses-c: bench-c
-	tb/bench_passes.sh $(BENCH_DESIGN_c) $(call BENCH_PROGRAM,c) $(BUILD)/misses/c "$(BENCH_REVISION_c)" \
-	  $(KNOWN_MISSES)
+# the clear races of review row 17, outside the listed runs, on every revision
+CLEAR_RACES = $(wildcard tests/cases/clear_race_*.case)
+.PHONY: clear-races clear-races-a clear-races-b clear-races-d
+clear-races: clear-races-a clear-races-b clear-races-d
+clear-races-a clear-races-b clear-races-d: clear-races-%: bench-%
+	tb/bench_passes.sh $(BENCH_DESIGN_$*) $(call BENCH_PROGRAM,$*) $(BUILD)/races/$* "$(BENCH_REVISION_$*)" \
+	  $(CLEAR_RACES)
 
-# each direction on a bad input: a case that passes on revision A, and the cases on
-# revision B's bench in place of revision C's
-test-known-misses: bench-a bench-b
-	@mkdir -p $(BUILD)/misses
-	@if tb/known_misses.sh $(BENCH_DESIGN_a) $(call BENCH_PROGRAM,a) $(BUILD)/misses/test-a "$(BENCH_REVISION_a)" \
-	    tests/cases/known_miss_passing.case > $(BUILD)/misses/test-a.log 2>&1; then \
-	  echo "the known misses accepted a case that passes"; exit 1; fi
-	@grep -h "passes, so the miss is gone" $(BUILD)/misses/test-a.log
-	@if tb/bench_passes.sh $(BENCH_DESIGN_b) $(call BENCH_PROGRAM,b) $(BUILD)/misses/test-c "$(BENCH_REVISION_b)" \
-	    $(KNOWN_MISSES) > $(BUILD)/misses/test-c.log 2>&1; then \
-	  echo "the revision C direction passed cases that fail"; exit 1; fi
-	@grep -h "^FAIL bench runs" $(BUILD)/misses/test-c.log
-
-# the software rule of revisions A and B around a clear, on every revision
-.PHONY: clear-rule clear-rule-a clear-rule-b clear-rule-c
-clear-rule: clear-rule-a clear-rule-b clear-rule-c
-clear-rule-a clear-rule-b clear-rule-c: clear-rule-%: bench-%
+# the software rule around a clear, on every revision
+.PHONY: clear-rule clear-rule-a clear-rule-b clear-rule-d
+clear-rule: clear-rule-a clear-rule-b clear-rule-d
+clear-rule-a clear-rule-b clear-rule-d: clear-rule-%: bench-%
 	tb/bench_passes.sh $(BENCH_DESIGN_$*) $(call BENCH_PROGRAM,$*) $(BUILD)/rule/$* "$(BENCH_REVISION_$*)" \
 	  "+test=clear_rule +seed=1"
 
@@ -151,7 +133,7 @@ bench:
 
 # continuous integration
 # every check runs, and any failure fails the whole
-CHECKS = model sweep-patterns test-sweep-patterns known-misses clear-rule proofs $(LEVELS:%=check-bench-%) check-placed-gain test-placed-check check-equivalence-gain \
+CHECKS = model sweep-patterns test-sweep-patterns clear-races clear-rule proofs $(LEVELS:%=check-bench-%) check-placed-gain test-placed-check check-equivalence-gain \
          $(LEVELS:%=check-early-%) check-layout-gain test-layout-check
 .PHONY: $(CHECKS)
 
@@ -161,7 +143,7 @@ CHECKS = model sweep-patterns test-sweep-patterns known-misses clear-rule proofs
 CHECK_FIRST = $(filter check-bench-ellijay%,$(CHECKS)) $(filter check-bench-%,$(CHECKS))
 
 check:
-	@$(MAKE) --no-print-directory revb-source revc-source revd-source
+	@$(MAKE) --no-print-directory revb-source revd-source
 	@$(MAKE) --no-print-directory -k $(CHECK_FIRST) $(filter-out $(CHECK_FIRST),$(CHECKS))
 
 $(LEVELS:%=check-bench-%): check-bench-%:
@@ -205,20 +187,20 @@ check-early-lane check-early-ellijay: check-early-%: $(BUILD)/synth/%/synth.v
 # floorplan and scan targets of the placed gain
 check-layout-gain: $(BUILD)/gain/3_place_global.odb
 
-# sign-off of every level of the four revisions; revision B is the
-# metal-only change on revision A's routed levels, revision C the one on
-# revision B's top, revision D a layout of its own; the partitions come
+# sign-off of every level of the three revisions; revision B is the
+# metal-only change on revision A's routed levels, revision D a layout of
+# its own; the partitions come
 # first in the list and run ahead of the tops, each top after the
 # partitions whose reports its levels check reads;
 # every level runs even after one fails, and the target fails if any did;
 # SIGNOFF_FLAGS=--record renews the recorded figures and --release applies
 # the release bars; the project's own checks then run on the same builds
-SIGNOFF_LEVELS = gain lane gain_revb gain_revd lane_revd ellijay ellijay_revb ellijay_revc ellijay_revd
+SIGNOFF_LEVELS = gain lane gain_revb gain_revd lane_revd ellijay ellijay_revb ellijay_revd
 SIGNOFF_JOBS  ?= 2
 
 .PHONY: $(SIGNOFF_LEVELS:%=signoff-level-%)
 
-signoff: synth layout revb-synth revb-reference revb-layout revc-synth revc-reference revc-layout revd-layout
+signoff: synth layout revb-synth revb-reference revb-layout revd-layout
 	@mkdir -p $(BUILD)/signoff
 	@rm -f $(SIGNOFF_LEVELS:%=$(BUILD)/signoff/%.status)
 	@$(MAKE) --no-print-directory -j$(SIGNOFF_JOBS) $(SIGNOFF_LEVELS:%=signoff-level-%)
@@ -238,7 +220,7 @@ $(SIGNOFF_LEVELS:%=signoff-level-%): signoff-level-%:
 	@tail -1 $(BUILD)/signoff/$*.log
 
 signoff-level-ellijay: signoff-level-gain signoff-level-lane
-signoff-level-ellijay_revb signoff-level-ellijay_revc: signoff-level-gain_revb signoff-level-lane
+signoff-level-ellijay_revb: signoff-level-gain_revb signoff-level-lane
 signoff-level-ellijay_revd: signoff-level-gain_revd signoff-level-lane_revd
 
 clean: clean-layout

@@ -6,22 +6,18 @@ HANDOFF_CORNERS   = slow typical fast
 HANDOFF_MODES     = func shift
 
 # layouts of each revision; revision B changes the gain and the top in metal
-# only, revision C the top again, and the lane keeps the views of revision A;
-# revision D lays out every level anew
+# only, and the lane keeps the views of revision A; revision D lays out every
+# level anew
 layouts_A         = $(BUILD)
 layouts_B         = $(BUILD)/revb
-layouts_C         = $(BUILD)/revc
 layouts_D         = $(BUILD)/revd
 changed_levels_A  = $(HANDOFF_LEVELS)
 changed_levels_B  = gain ellijay
-changed_levels_C  = ellijay
 changed_levels_D  = $(HANDOFF_LEVELS)
 
 # a level that a revision keeps comes from the revision it was last changed in
 kept_from_B_gain  = A
 kept_from_B_lane  = A
-kept_from_C_gain  = B
-kept_from_C_lane  = A
 
 # constraints of each level, and of a level that a revision gives a port of
 # its own

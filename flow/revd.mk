@@ -1,10 +1,10 @@
-# revision D, a full-mask stepping with revision C's function: revision C's
+# revision D, a full-mask stepping with revision B's function: revision B's
 # RTL with the floor's engage pulse on a gain port of its own, and the lane
 # of revision A, synthesized and laid out anew in a build folder of its own,
 # with the settings of flow/levels/revd over each level's
 REVD         = $(BUILD)/revd
 REVD_SOURCE  = $(REVD)/src
-REVD_PATCHES = $(REVC_PATCHES) eco/floor_port.patch
+REVD_PATCHES = $(REVB_PATCHES) eco/floor_port.patch
 REVD_MAKE    = $(MAKE) --no-print-directory BUILD=$(REVD) LAYOUT_REVISION=D \
                DESIGN_gain=gain_revd DESIGN_ellijay=ellijay_revd SDC_gain=flow/sdc/gain_revd.sdc \
                LAYOUT_SDC_ellijay=flow/sdc/ellijay_revd_layout.sdc THREADS=$(THREADS) \
@@ -12,7 +12,7 @@ REVD_MAKE    = $(MAKE) --no-print-directory BUILD=$(REVD) LAYOUT_REVISION=D \
 
 .PHONY: revd-source revd-synth revd-layout
 
-# patched copy of the RTL, revision C's patches first
+# patched copy of the RTL, revision B's patches first
 revd-source: $(REVD_SOURCE)/.patched
 
 $(REVD_SOURCE)/.patched: $(REVD_PATCHES) $(wildcard rtl/*/*.sv)
@@ -29,7 +29,7 @@ revd-synth: revd-source
 	@$(REVD_MAKE) synth
 
 # bench, coverage and mutants of revision D, whose gain and top differ from
-# revision C's RTL by the floor's port, and its property proofs
+# revision B's RTL by the floor's port, and its property proofs
 .PHONY: check-bench-gain_revd check-bench-ellijay_revd
 check-bench-gain_revd check-bench-ellijay_revd: check-bench-%_revd: $(REVD_SOURCE)/.patched
 	signoff run signoff/$*_revd.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/check/$*_revd-bench
@@ -46,8 +46,8 @@ revd-layout: revd-synth $(BUILD)/ellijay/final.def
 revd-goals: revd-source
 	@$(REVD_MAKE) $(GOALS)
 
-# own checks on revision D's build; revision C's property proofs run on its
-# RTL, and the S stage margin that revision A keeps for
+# own checks on revision D's build; the property proofs run on its RTL, and
+# the S stage margin that revision A keeps for
 # the floor's metal change is left out, since the floor is in the RTL
 REVD_OWN_CHECKS = flat-timing clock-tree slvt-share scan-shift reset-unknowns-rtl reset-unknowns-netlist \
                   $(LAYOUT_LEVELS:%=check-layout-%)

@@ -8,53 +8,52 @@ FORMAL_JOBS = gain_operand gain_sweep writeback_capture_half lane_slot_wait beat
 # twin fails, and neither the own checks nor CI run them
 FORMAL_OPEN_JOBS = lane_queue_depth lane_choice lane_load_request lane_error_write
 
-# jobs of revision C's clear control, proved on its RTL; the drain jobs' twins read
-# revision B's RTL, whose drain decision they must fail on
-FORMAL_REVC_JOBS = lane_ready beat_ready_drain clear_drain
+# jobs of the clear control; the drain jobs' twins read the RTL with the drain
+# decision of review row 17 put back, which they must fail on
+FORMAL_CLEAR_JOBS = lane_ready beat_ready_drain clear_drain
+UNFIXED_SOURCE    = $(BUILD)/unfixed/src
+UNFIXED_PATCH     = tests/cases/clear_drain_unfixed.patch
 
-.PHONY: proofs proofs-revb proofs-revc proofs-revd proofs-open proofs-revb-tree $(FORMAL_JOBS:%=proof-%) $(FORMAL_OPEN_JOBS:%=proof-%) \
-  $(FORMAL_REVC_JOBS:%=proof-%)
+.PHONY: proofs proofs-revb proofs-revd proofs-open proofs-tree unfixed-source $(FORMAL_JOBS:%=proof-%) $(FORMAL_OPEN_JOBS:%=proof-%) \
+  $(FORMAL_CLEAR_JOBS:%=proof-%)
 
-CHECKS += proofs-revb proofs-revc
+CHECKS += proofs-revb
+
+# the RTL without the clear fix, for the twins
+unfixed-source: $(UNFIXED_SOURCE)/.patched
+
+$(UNFIXED_SOURCE)/.patched: $(UNFIXED_PATCH) $(wildcard rtl/*/*.sv)
+	@rm -rf $(UNFIXED_SOURCE)
+	@mkdir -p $(UNFIXED_SOURCE)
+	@cp -r rtl $(UNFIXED_SOURCE)/
+	@patch --batch --forward --no-backup-if-mismatch --fuzz=0 -p1 -d $(UNFIXED_SOURCE) < $(UNFIXED_PATCH) \
+	  > $(BUILD)/unfixed/patch.log 2>&1 || { cat $(BUILD)/unfixed/patch.log; echo "$(UNFIXED_PATCH) does not apply"; exit 1; }
+	@touch $@
 
 proofs:
-	@$(MAKE) --no-print-directory -k $(FORMAL_JOBS:%=proof-%)
+	@$(MAKE) --no-print-directory proofs-tree FORMAL_RTL=$(CURDIR)/rtl FORMAL_NAME=formal
 
 proofs-open:
 	@$(MAKE) --no-print-directory -k $(FORMAL_OPEN_JOBS:%=proof-%)
 
-# the same jobs on revision B's patched RTL, read from a tree that links it
-proofs-revb:
-	@$(MAKE) --no-print-directory proofs-revb-tree FORMAL_SET="$(FORMAL_JOBS)"
+# the same jobs on the patched RTL of revisions B and D
+proofs-revb: revb-source
+	@$(MAKE) --no-print-directory proofs-tree FORMAL_RTL=$(abspath $(REVB_SOURCE))/rtl FORMAL_NAME=formal-revb
 
-proofs-revb-tree: revb-source
-	@mkdir -p $(BUILD)/formal-revb/tree
-	@ln -sfn $(abspath $(REVB_SOURCE))/rtl $(BUILD)/formal-revb/tree/rtl
-	@ln -sfn $(CURDIR)/formal $(BUILD)/formal-revb/tree/formal
-	@$(MAKE) --no-print-directory -k $(FORMAL_SET:%=proof-%) \
-	  FORMAL_OUT=$(abspath $(BUILD))/formal-revb FORMAL_TREE=$(abspath $(BUILD))/formal-revb/tree
+proofs-revd: revd-source
+	@$(MAKE) --no-print-directory proofs-tree FORMAL_RTL=$(abspath $(REVD_SOURCE))/rtl FORMAL_NAME=formal-revd
 
-# every job on revision C's patched RTL, with revision B's beside it for the twins
-proofs-revc: revc-source revb-source
-	@mkdir -p $(BUILD)/formal-revc/tree
-	@ln -sfn $(abspath $(REVC_SOURCE))/rtl $(BUILD)/formal-revc/tree/rtl
-	@ln -sfn $(abspath $(REVB_SOURCE))/rtl $(BUILD)/formal-revc/tree/rtl-revb
-	@ln -sfn $(CURDIR)/formal $(BUILD)/formal-revc/tree/formal
-	@$(MAKE) --no-print-directory -k $(FORMAL_JOBS:%=proof-%) $(FORMAL_REVC_JOBS:%=proof-%) \
-	  FORMAL_OUT=$(abspath $(BUILD))/formal-revc FORMAL_TREE=$(abspath $(BUILD))/formal-revc/tree
-
-# the same on revision D's RTL, which is revision C's with the floor's engage
-# pulse on a gain port of its own
-proofs-revd: revd-source revb-source
-	@mkdir -p $(BUILD)/formal-revd/tree
-	@ln -sfn $(abspath $(REVD_SOURCE))/rtl $(BUILD)/formal-revd/tree/rtl
-	@ln -sfn $(abspath $(REVB_SOURCE))/rtl $(BUILD)/formal-revd/tree/rtl-revb
-	@ln -sfn $(CURDIR)/formal $(BUILD)/formal-revd/tree/formal
-	@$(MAKE) --no-print-directory -k $(FORMAL_JOBS:%=proof-%) $(FORMAL_REVC_JOBS:%=proof-%) \
-	  FORMAL_OUT=$(abspath $(BUILD))/formal-revd FORMAL_TREE=$(abspath $(BUILD))/formal-revd/tree
+# every job read from a tree that links one revision's RTL and the unfixed RTL
+proofs-tree: unfixed-source
+	@mkdir -p $(BUILD)/$(FORMAL_NAME)/tree
+	@ln -sfn $(FORMAL_RTL) $(BUILD)/$(FORMAL_NAME)/tree/rtl
+	@ln -sfn $(abspath $(UNFIXED_SOURCE))/rtl $(BUILD)/$(FORMAL_NAME)/tree/rtl-unfixed
+	@ln -sfn $(CURDIR)/formal $(BUILD)/$(FORMAL_NAME)/tree/formal
+	@$(MAKE) --no-print-directory -k $(FORMAL_JOBS:%=proof-%) $(FORMAL_CLEAR_JOBS:%=proof-%) \
+	  FORMAL_OUT=$(abspath $(BUILD))/$(FORMAL_NAME) FORMAL_TREE=$(abspath $(BUILD))/$(FORMAL_NAME)/tree
 
 # the proof must end PASS and its twin FAIL; an unknown or lost result fails both
-$(FORMAL_JOBS:%=proof-%) $(FORMAL_OPEN_JOBS:%=proof-%) $(FORMAL_REVC_JOBS:%=proof-%): proof-%: formal/%.sby
+$(FORMAL_JOBS:%=proof-%) $(FORMAL_OPEN_JOBS:%=proof-%) $(FORMAL_CLEAR_JOBS:%=proof-%): proof-%: formal/%.sby
 	@rm -rf $(FORMAL_OUT)/$* && mkdir -p $(FORMAL_OUT)/$*
 	@out=$(abspath $(FORMAL_OUT))/$*; cd $(FORMAL_TREE) && \
 	  { sby -f -d $$out/proof formal/$*.sby proof > $$out/proof.log 2>&1; \
