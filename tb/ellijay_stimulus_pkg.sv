@@ -8,11 +8,15 @@ package ellijay_stimulus_pkg;
     int bits_per_axis [LAYERS];
     bit junk;
     int weak_percent;
+    int wrong_percent;
+    int strong_minimum;
     int noise_amplitude;
 
     function new(bit junk_data);
       junk = junk_data;
       weak_percent = 10;
+      wrong_percent = 3;
+      strong_minimum = 6;
       noise_amplitude = 120;
       for (int l = 0; l < LAYERS; l++)
         bits_per_axis[l] = 1;
@@ -58,8 +62,8 @@ package ellijay_stimulus_pkg;
       if ($urandom_range(99, 0) < weak_percent)
         magnitude = int'($urandom_range(5, 0));
       else
-        magnitude = int'($urandom_range(15, 6));
-      if ($urandom_range(99, 0) < 3)
+        magnitude = int'($urandom_range(15, strong_minimum));
+      if ($urandom_range(99, 0) < wrong_percent)
         value = 1 - value;
       if (value == 0)
         return 5'(magnitude);

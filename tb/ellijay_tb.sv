@@ -148,13 +148,22 @@ module ellijay_tb;
     forever #(period / 2.0) clk = ~clk;
   end
 
+  // a test may move reg_clk against clk once by reg_shift, which stretches one half period
+  real reg_shift = 0.0;
+
   initial begin
     int phase;
     phase = 1;
     void'($value$plusargs("seed=%d", phase));
     reg_clk = 1'b0;
     #(0.001 * real'(phase % 9973));
-    forever #(5.001) reg_clk = ~reg_clk;
+    forever begin
+      #(5.001) reg_clk = ~reg_clk;
+      if (reg_shift > 0.0) begin
+        #(reg_shift);
+        reg_shift = 0.0;
+      end
+    end
   end
 
   // traffic queues
@@ -185,6 +194,8 @@ module ellijay_tb;
   bit junk_inputs;
   bit register_junk;
   bit sample_hold;
+  longint samples_not_before;
+  bit issue_in_time;
   int sample_gap;
   int sample_gap_max;
   int lead_limit;
@@ -199,6 +210,7 @@ module ellijay_tb;
   bit service;
   longint core_reset_edge;
   longint core_release_cycle;
+  real core_release_ns;
   bit core_in_reset;
   bit init_pending;
   longint ready_rose_cycle;
@@ -237,10 +249,12 @@ module ellijay_tb;
   logic [127:0] held_data;
   longint block_done_at [$];
   int block_latency [$];
+  logic [127:0] rows_taken [BLOCKS][ANTENNAS];
 
   // register port
   bit reg_ack_before;
   bit reg_req_before;
+  real reg_ack_rose_ns;
 
   initial begin
     errors = 0;
@@ -285,6 +299,7 @@ module ellijay_tb;
     service = 0;
     core_reset_edge = -1;
     core_release_cycle = -1;
+    core_release_ns = -1.0;
     core_in_reset = 0;
     init_pending = 0;
     ready_rose_cycle = -1;
@@ -327,6 +342,8 @@ module ellijay_tb;
     junk_inputs = 0;
     register_junk = 0;
     sample_hold = 0;
+    samples_not_before = 0;
+    issue_in_time = 0;
     sample_gap = 15;
     sample_gap_max = 0;
     next_gap = 15;
@@ -420,8 +437,11 @@ module ellijay_tb;
       apply_core_reset();
 
     // samples, which the top ignores in reset
-    if (smp_valid === 1'b1 && !core_ignores_samples())
+    if (smp_valid === 1'b1 && !core_ignores_samples()) begin
       model.sample(smp_first, smp_data, cycle);
+      if (issue_in_time && model.sample_count > STALE_DISTANCE)
+        bound_issue(model.sample_count - 1 - STALE_DISTANCE, cycle - 1);
+    end
 
     // llrs, after llr_ready has ended any clear or sweep
     if (service)
@@ -513,6 +533,8 @@ module ellijay_tb;
 
   task automatic take_row();
     model.row_taken(cycle);
+    if (row_block < BLOCKS)
+      rows_taken[row_block][row_antenna] = row_data;
     if (row_group != null) begin
       if (row_block !== 7'(row_group.block) || row_antenna !== 3'(row_index))
         fail($sformatf("row of block %0d antenna %0d where block %0d antenna %0d was due", row_block, row_antenna,
@@ -620,6 +642,20 @@ module ellijay_tb;
     if (item.after_sample >= 0)
       last_llr_serial = item.after_sample;
   endtask
+
+  // In a legal stream with row_ready high no subcarrier may be dropped, so a subcarrier must be
+  // issued before the sample 113 after its own arrives. That bound stands in for the issue time,
+  // which the ports do not show.
+  function automatic void bound_issue(longint number, longint by);
+    ellijay_block pending [$];
+    pending = model.closed_blocks;
+    if (model.open_block != null)
+      pending.push_back(model.open_block);
+    foreach (pending[i])
+      foreach (pending[i].subcarriers[n])
+        if (pending[i].subcarriers[n].number == number && !pending[i].subcarriers[n].forced_drop)
+          pending[i].subcarriers[n].issued_by = min2(pending[i].subcarriers[n].issued_by, by);
+  endfunction
 
   // llr_ready low only for a reason the interface gives
   task automatic check_llr_ready();
@@ -762,7 +798,7 @@ module ellijay_tb;
     send = 0;
     if (sample_queue.size() != 0 && !sample_hold) begin
       s = sample_queue[0];
-      send = (cycle - last_sample_cycle >= next_gap);
+      send = (cycle - last_sample_cycle >= next_gap) && (cycle + 1 >= samples_not_before);
       if (lead_limit > 0 && samples_sent() - last_llr_serial > longint'(lead_limit))
         send = 0;
     end
@@ -842,6 +878,9 @@ module ellijay_tb;
     reg_ack_before = (reg_ack === 1'b1);
     reg_req_before = (reg_req === 1'b1);
   end
+
+  always @(posedge reg_ack)
+    reg_ack_rose_ns = $realtime;
 
   task automatic reg_access(bit write, int address, logic [31:0] data, output logic [31:0] value,
                             output longint started, output longint ended);
@@ -942,6 +981,7 @@ module ellijay_tb;
     #(length_ns);
     rst_n = 1'b1;
     core_release_cycle = cycle;
+    core_release_ns = $realtime;
     init_pending = 1;
     @(posedge clk);
     core_in_reset = 0;
@@ -2959,6 +2999,358 @@ module ellijay_tb;
   endtask
 
 
+  // fault report tests
+
+  // a symbol after a core reset whose samples come one a cycle from an smp_first inside the
+  // initialization, 64 ahead of the next llr, each llr offered from the cycle after its sample
+  task automatic lead_symbol(int count, bit first_reset);
+    longint fall;
+    last_llr_serial = samples_sent() - 1;
+    samples_not_before = 64'h7FFF_FFFF_FFFF;
+    sample_gap = 1;
+    llr_delay = 1;
+    lead_limit = 64;
+    start_symbol();
+    push_subcarriers(count);
+    fall = -1;
+    if (first_reset) begin
+      live = 1;
+      fork
+        core_reset(20 * clk_period);
+        register_reset(50.0);
+      join
+      service = 1;
+    end else
+      core_reset(8.0 * clk_period);
+    samples_not_before = core_release_cycle + 20;
+    wait_ready();
+    if (samples_sent() < 64)
+      fail($sformatf("%0d samples in when llr_ready rose, not 64", samples_sent()));
+    drain();
+    if (model.drop_count != 0 || model.overrun)
+      fail($sformatf("the model dropped %0d subcarriers of a legal stream", model.drop_count));
+    check_counters();
+    expect_register(ADDR_DROP_COUNT, 32'h0);
+    expect_register(ADDR_EVENTS, 32'h0, 32'h0000_0001);
+  endtask
+
+  // no subcarrier of a legal stream is dropped while row_ready is high
+  task automatic test_full_lead();
+    issue_in_time = 1;
+    lead_symbol(240, 1);
+    lead_symbol(SYMBOL_SUBCARRIERS, 0);
+    issue_in_time = 0;
+  endtask
+
+  // the four modulations from the reset configuration on a static channel with taps of 0.2 to 0.4,
+  // little noise and confident llrs that agree with the samples. The rows of the fourth symbol must
+  // equal the model's and lie within TRACK_TOLERANCE of alpha h, which QPSK meets with a wide margin.
+  localparam real TRACK_TOLERANCE = 0.05;
+  localparam int TRACK_BLOCKS = 8;
+  localparam int TRACK_SYMBOLS = 4;
+
+  task automatic test_modulation_tracking();
+    logic [7:0] modulations [4];
+    real alpha;
+    real error;
+    real power;
+    real worst;
+    real want_re;
+    real want_im;
+    real got_re;
+    real got_im;
+    int worst_block;
+    int worst_antenna;
+    modulations = '{8'h00, 8'h55, 8'hAA, 8'hFF};
+    alpha = real'(MEAN_SCALE_RESET) / 32768.0;
+    source.weak_percent = 0;
+    source.wrong_percent = 0;
+    source.strong_minimum = 13;
+    source.noise_amplitude = 8;
+    for (int b = 0; b < TRACK_BLOCKS; b++)
+      for (int r = 0; r < ANTENNAS; r++)
+        for (int l = 0; l < LAYERS; l++) begin
+          source.channel_re[b][r][l] = ($urandom_range(1, 0) ? 1 : -1) * int'($urandom_range(3277, 1638));
+          source.channel_im[b][r][l] = ($urandom_range(1, 0) ? 1 : -1) * int'($urandom_range(3277, 1638));
+        end
+    start_service();
+    foreach (modulations[m]) begin
+      if (m > 0) begin
+        core_reset(8.0 * clk_period);
+        wait_ready();
+        last_llr_serial = samples_sent() - 1;
+      end
+      set_modulation(modulations[m]);
+      sample_gap = 22;
+      lead_limit = 64;
+      llr_delay = 8;
+      for (int symbol = 0; symbol < TRACK_SYMBOLS; symbol++) begin
+        start_symbol();
+        push_subcarriers(TRACK_BLOCKS * BLOCK_SUBCARRIERS);
+      end
+      drain();
+      worst = 0.0;
+      for (int b = 0; b < TRACK_BLOCKS; b++)
+        for (int r = 0; r < ANTENNAS; r++) begin
+          error = 0.0;
+          power = 0.0;
+          for (int u = 0; u < LAYERS; u++) begin
+            want_re = alpha * real'(source.channel_re[b][r][u]);
+            want_im = alpha * real'(source.channel_im[b][r][u]);
+            got_re = real'($signed(rows_taken[b][r][32 * u +: 16]));
+            got_im = real'($signed(rows_taken[b][r][32 * u + 16 +: 16]));
+            error += (got_re - want_re) ** 2 + (got_im - want_im) ** 2;
+            power += want_re ** 2 + want_im ** 2;
+          end
+          error = $sqrt(error / power);
+          if (error > worst) begin
+            worst = error;
+            worst_block = b;
+            worst_antenna = r;
+          end
+        end
+      $display("- modulation %h: rows at most %0.2f%% from alpha h", modulations[m], 100.0 * worst);
+      if (worst > TRACK_TOLERANCE)
+        fail($sformatf("modulation %h: row of block %0d antenna %0d is %0.1f%% from alpha h, over %0.0f%%", modulations[m],
+                       worst_block, worst_antenna, 100.0 * worst, 100.0 * TRACK_TOLERANCE));
+      check_counters();
+    end
+  endtask
+
+  // A whole symbol whose last blocks wait for row credit, a symbol without llrs, then 96
+  // subcarriers whose numbers land on the words of block 105. row_ready falls once block 102's
+  // rows are taken, so block 105's last subcarrier waits until it rises, and the symbol without
+  // llrs starts only after the model's latest issue of every other subcarrier, so every drop is
+  // decided. The documents do not say whether llr_ready may fall to keep a waiting word, so its
+  // reasons are not checked while the jumped numbers are taken.
+  task automatic test_jump_after_stall();
+    longint fall;
+    start_service();
+    set_modulation(random_modulation());
+    sample_gap = 1;
+    llr_delay = 1;
+    lead_limit = 40;
+    start_symbol();
+    push_to_symbol_end(1);
+    wait_blocks(103);
+    row_ready_mode = 2;
+    fall = cycle;
+    if (llr_queue.size() != 0)
+      fail("the symbol's llrs were not all taken when block 102's rows were");
+    ready_checks = 0;
+    sample_hold = 1;
+    lead_limit = 0;
+    push_to_symbol_end(0);
+    wait_cycles(1500);
+    sample_hold = 0;
+    wait_samples_sent();
+    last_llr_serial = samples_sent() - 1;
+    lead_limit = 64;
+    push_subcarriers(8 * BLOCK_SUBCARRIERS);
+    wait_cycles(8 * BLOCK_SUBCARRIERS + 300);
+    row_ready_mode = 0;
+    drain();
+    ready_checks = 1;
+    $display("- number jump with a row stall: row_ready low for %0d cycles, %0d subcarriers dropped", cycle - fall,
+             model.drop_count);
+    check_counters();
+  endtask
+
+  // Block 0 of a symbol whose last subcarrier waits for row credit behind two blocks of rows, then
+  // an llr_first whose smp_first was not counted with the llrs discarded after it, and the next
+  // symbol 128 numbers on. The waiting subcarrier cannot be told from the others by the issue
+  // time alone, so the row stall holds it, and the discarded symbol starts only after the model's
+  // latest issue of every other subcarrier. llr_ready is not checked while the jumped numbers are
+  // taken, as above.
+  task automatic test_jump_after_discard();
+    longint fall;
+    start_service();
+    set_modulation(random_modulation());
+    discarded_llrs(2);
+    sample_gap = 1;
+    llr_delay = 1;
+    lead_limit = 64;
+    row_ready_mode = 2;
+    fall = cycle;
+    start_symbol();
+    push_subcarriers(2 * BLOCK_SUBCARRIERS);
+    start_symbol();
+    push_subcarriers(BLOCK_SUBCARRIERS);
+    wait_llrs_taken();
+    ready_checks = 0;
+    sample_hold = 1;
+    wait_cycles(1500);
+    start_symbol();
+    for (int n = 0; n < 128 - BLOCK_SUBCARRIERS; n++)
+      push_subcarrier(1, 1, 0);
+    sample_hold = 0;
+    start_symbol();
+    push_subcarriers(2 * BLOCK_SUBCARRIERS);
+    wait_cycles(2 * SYMBOL_SUBCARRIERS / 8 + 300);
+    row_ready_mode = 0;
+    drain();
+    ready_checks = 1;
+    $display("- number jump after a discarded symbol: row_ready low for %0d cycles, %0d subcarriers dropped",
+             cycle - fall, model.drop_count);
+    if (model.drop_count == 0)
+      fail("no waiting subcarrier had its sample overwritten");
+    check_counters();
+  endtask
+
+  // block 1 of a symbol of 13 closed by the next symbol's llr_first, taken in the cycle after
+  // the thirteenth llr, which comes long after the twelfth
+  task automatic test_row_collision();
+    int delays [3];
+    longint twelfth;
+    longint thirteenth;
+    delays = '{300, 500, 700};
+    start_service();
+    set_modulation(random_modulation());
+    sample_gap = 1;
+    lead_limit = 64;
+    llr_delay = 2;
+    foreach (delays[d]) begin
+      start_symbol();
+      push_subcarriers(BLOCK_SUBCARRIERS + 1);
+      llr_queue[llr_queue.size() - 1].not_before = 64'h7FFF_FFFF_FFFF;
+      start_symbol();
+      push_subcarriers(5 * BLOCK_SUBCARRIERS);
+      while (llr_queue[0].not_before != 64'h7FFF_FFFF_FFFF)
+        @(posedge clk);
+      twelfth = llr_accepted_at;
+      llr_queue[0].not_before = twelfth + delays[d];
+      drain();
+      thirteenth = model.history[model.history.size() - 6].subcarriers[0].accepted_at;
+      if (thirteenth != twelfth + delays[d] || first_accepted_at != thirteenth + 1)
+        fail($sformatf("thirteenth llr taken %0d cycles after the twelfth and the llr_first %0d after it, not %0d and 1",
+                       thirteenth - twelfth, first_accepted_at - thirteenth, delays[d]));
+      if (model.history[model.history.size() - 6].dropped != BLOCK_SUBCARRIERS - 1)
+        fail("block 1 was not closed with eleven dropped subcarriers");
+    end
+    check_counters();
+  endtask
+
+  // a read or write of NOISE across rst_n of the minimum length, which falls `offset` clk cycles
+  // after reg_req rises. A reg_ack less than 16 cycles after the release carries the value read
+  // before the reset. A write whose request is still high 16 cycles after the release is done
+  // again after it, and one whose request fell before the reset ended is lost with the reset.
+  task automatic access_across_reset(bit write, int offset, logic [31:0] written);
+    logic [31:0] value;
+    longint started;
+    longint ended;
+    real rose;
+    int request_fall;
+    if (!write)
+      reg_write_word(ADDR_NOISE, written);
+    reg_ack_rose_ns = -1.0;
+    fork
+      reg_access(write, ADDR_NOISE, written, value, started, ended);
+      begin
+        @(posedge reg_clk);
+        wait_cycles(offset - 1);
+        core_reset(8.0 * clk_period);
+      end
+    join
+    rose = (reg_ack_rose_ns - core_release_ns) / clk_period;
+    wait_ready();
+    if (!write) begin
+      if (rose < 16.0 && value !== written)
+        fail($sformatf("NOISE read %h with reg_ack %0.1f cycles after rst_n rose (reset %0d cycles after the request), want %h",
+                       value, rose, offset, written));
+      else if (value !== written && value !== NOISE_RESET)
+        fail($sformatf("NOISE read %h across rst_n, want %h or %h", value, written, NOISE_RESET));
+      return;
+    end
+    request_fall = int'(ended - core_release_cycle) + 8;
+    reg_read_word(ADDR_NOISE, value, started, ended);
+    if (request_fall >= 16 && value !== written)
+      fail($sformatf("write with reg_req high %0d cycles after rst_n rose: NOISE reads %h, want %h", request_fall, value,
+                     written));
+    else if (request_fall <= -2 && value !== NOISE_RESET)
+      fail($sformatf("write done before rst_n ended: NOISE reads %h, want %h", value, NOISE_RESET));
+    else if (value !== written && value !== NOISE_RESET)
+      fail($sformatf("write across rst_n: NOISE reads %h", value));
+    model.write_register(ADDR_NOISE, value);
+  endtask
+
+  // eight phases of reg_clk against clk, each with the reset 8 to 19 cycles after the request
+  task automatic test_reset_access();
+    start_service();
+    for (int write = 0; write < 2; write++)
+      for (int phase = 0; phase < 8; phase++) begin
+        reg_shift = clk_period / 8.0;
+        for (int offset = 8; offset <= 19; offset++)
+          access_across_reset(write[0], offset, 32'h0040_0000 | 32'(offset << 8) | 32'(phase << 4) | 32'(write));
+      end
+  endtask
+
+  // a symbol without llrs whose smp_first is sampled at the given clk edge after rst_n rises,
+  // then a symbol with llrs. Every level counts that sample alike or ignores it alike.
+  task automatic test_first_sample_edge();
+    start_service();
+    for (int first_edge = 2; first_edge <= 11; first_edge++) begin
+      sample_gap = 1;
+      lead_limit = 0;
+      llr_delay = 2;
+      samples_not_before = 64'h7FFF_FFFF_FFFF;
+      start_symbol();
+      for (int n = 0; n < 100; n++)
+        push_subcarrier(1, 0);
+      start_symbol();
+      push_subcarriers(4 * BLOCK_SUBCARRIERS);
+      fork
+        core_reset(8.0 * clk_period);
+        begin
+          @(posedge rst_n);
+          samples_not_before = cycle + first_edge;
+        end
+      join
+      wait_ready();
+      drain();
+      if (sample_sent_at[sample_sent_at.size() - 4 * BLOCK_SUBCARRIERS - 100] != core_release_cycle + first_edge)
+        fail($sformatf("the first smp_first was sampled at edge %0d after the release, not %0d",
+                       sample_sent_at[sample_sent_at.size() - 4 * BLOCK_SUBCARRIERS - 100] - core_release_cycle, first_edge));
+      $display("- first smp_first at edge %0d after the release: %0d errors so far", first_edge, errors);
+      check_counters();
+      samples_not_before = 0;
+    end
+  endtask
+
+  // block 0 taken and its rows out, 150 quiet cycles, a clear, and the plain llr that opens block 1
+  // offered 1 to 16 cycles after reg_req rises. The clear is expected as revision C gives it in
+  // every revision.
+  task automatic test_clear_open_block();
+    start_service();
+    set_modulation(random_modulation());
+    race_traffic();
+    discarded_llrs(2);
+    revision_c = 1;
+    for (int offset = 0; offset < 16; offset++) begin
+      visit_blocks(2);
+      start_symbol();
+      push_subcarriers(2 * BLOCK_SUBCARRIERS);
+      llr_queue[llr_queue.size() - BLOCK_SUBCARRIERS].not_before = 64'h7FFF_FFFF_FFFF;
+      while (sample_queue.size() != 0 || llr_queue.size() > BLOCK_SUBCARRIERS || model.rows_pending() != 0 ||
+             row_index != 0)
+        @(posedge clk);
+      wait_cycles(150);
+      fork
+        reg_write_word(ADDR_CONTROL, 32'h1);
+        begin
+          @(posedge reg_req);
+          llr_queue[0].not_before = cycle + 1 + offset;
+        end
+      join
+      wait_ready();
+      drain(RACE_DRAIN_LIMIT);
+      $display("- clear with block 1 offered %0d cycles after the request: llr taken %0d from the fall", offset,
+               model.history[model.history.size() - 1].subcarriers[0].accepted_at - clear_low_since);
+      visit_blocks(2);
+      check_counters();
+    end
+  endtask
+
+
   task automatic run_test(string name);
     case (name)
       "workload": test_workload();
@@ -2974,6 +3366,14 @@ module ellijay_tb;
       "floor": test_floor();
       "clear_race": test_clear_race();
       "clear_rule": test_clear_rule();
+      "full_lead": test_full_lead();
+      "modulation_tracking": test_modulation_tracking();
+      "jump_after_stall": test_jump_after_stall();
+      "jump_after_discard": test_jump_after_discard();
+      "row_collision": test_row_collision();
+      "reset_access": test_reset_access();
+      "first_sample_edge": test_first_sample_edge();
+      "clear_open_block": test_clear_open_block();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
