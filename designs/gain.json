@@ -44,7 +44,9 @@
       "+test=min_resets",
       "+test=regmap",
       "+test=wrap",
-      "+test=backpressure +seed=2"
+      "+test=backpressure +seed=2",
+      "+test=modulation_tracking",
+      "+test=clear_open_block"
     ]
   },
   "spec": "doc/plan.rst",

@@ -44,7 +44,9 @@
       "+test=min_resets",
       "+test=regmap",
       "+test=wrap",
-      "+test=backpressure +seed=2"
+      "+test=backpressure +seed=2",
+      "+test=row_collision",
+      "+test=first_sample_edge"
     ]
   },
   "spec": "doc/plan.rst",
