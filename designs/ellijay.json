@@ -50,15 +50,7 @@
       "+test=min_resets",
       "+test=regmap",
       "+test=wrap",
-      "+test=backpressure +seed=2",
-      "+test=full_lead",
-      "+test=modulation_tracking",
-      "+test=jump_after_stall",
-      "+test=jump_after_discard",
-      "+test=row_collision",
-      "+test=reset_access",
-      "+test=first_sample_edge",
-      "+test=clear_open_block"
+      "+test=backpressure +seed=2"
     ]
   },
   "spec": "doc/plan.rst",

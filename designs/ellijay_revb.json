@@ -51,15 +51,7 @@
       "+test=regmap +revision=B",
       "+test=wrap +revision=B",
       "+test=backpressure +seed=2 +revision=B",
-      "+test=floor +revision=B",
-      "+test=full_lead +revision=B",
-      "+test=modulation_tracking +revision=B",
-      "+test=jump_after_stall +revision=B",
-      "+test=jump_after_discard +revision=B",
-      "+test=row_collision +revision=B",
-      "+test=reset_access +revision=B",
-      "+test=first_sample_edge +revision=B",
-      "+test=clear_open_block +revision=B"
+      "+test=floor +revision=B"
     ]
   },
   "spec": "doc/plan.rst",

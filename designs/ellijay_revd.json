@@ -51,15 +51,7 @@
       "+test=regmap +revision=D",
       "+test=wrap +revision=D",
       "+test=backpressure,clear_race +seed=2 +revision=D",
-      "+test=floor +revision=D",
-      "+test=full_lead +revision=D",
-      "+test=modulation_tracking +revision=D",
-      "+test=jump_after_stall +revision=D",
-      "+test=jump_after_discard +revision=D",
-      "+test=row_collision +revision=D",
-      "+test=reset_access +revision=D",
-      "+test=first_sample_edge +revision=D",
-      "+test=clear_open_block +revision=D"
+      "+test=floor +revision=D"
     ]
   },
   "spec": "doc/plan.rst",

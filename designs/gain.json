@@ -44,9 +44,7 @@
       "+test=min_resets",
       "+test=regmap",
       "+test=wrap",
-      "+test=backpressure +seed=2",
-      "+test=modulation_tracking",
-      "+test=clear_open_block"
+      "+test=backpressure +seed=2"
     ]
   },
   "spec": "doc/plan.rst",

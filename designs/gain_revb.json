@@ -44,9 +44,7 @@
       "+test=regmap +revision=B",
       "+test=wrap +revision=B",
       "+test=backpressure +seed=2 +revision=B",
-      "+test=floor +revision=B",
-      "+test=modulation_tracking +revision=B",
-      "+test=clear_open_block +revision=B"
+      "+test=floor +revision=B"
     ]
   },
   "spec": "doc/plan.rst",

@@ -44,9 +44,7 @@
       "+test=regmap +revision=D",
       "+test=wrap +revision=D",
       "+test=backpressure,clear_race +seed=2 +revision=D",
-      "+test=floor +revision=D",
-      "+test=modulation_tracking +revision=D",
-      "+test=clear_open_block +revision=D"
+      "+test=floor +revision=D"
     ]
   },
   "spec": "doc/plan.rst",

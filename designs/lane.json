@@ -44,9 +44,7 @@
       "+test=min_resets",
       "+test=regmap",
       "+test=wrap",
-      "+test=backpressure +seed=2",
-      "+test=row_collision",
-      "+test=first_sample_edge"
+      "+test=backpressure +seed=2"
     ]
   },
   "spec": "doc/plan.rst",

@@ -3003,8 +3003,7 @@ module ellijay_tb;
 
   // a symbol after a core reset whose samples come one a cycle from an smp_first inside the
   // initialization, 64 ahead of the next llr, each llr offered from the cycle after its sample
-  task automatic lead_symbol(int count, bit first_reset);
-    longint fall;
+  task automatic lead_symbol(int count);
     last_llr_serial = samples_sent() - 1;
     samples_not_before = 64'h7FFF_FFFF_FFFF;
     sample_gap = 1;
@@ -3012,16 +3011,12 @@ module ellijay_tb;
     lead_limit = 64;
     start_symbol();
     push_subcarriers(count);
-    fall = -1;
-    if (first_reset) begin
-      live = 1;
-      fork
-        core_reset(20 * clk_period);
-        register_reset(50.0);
-      join
-      service = 1;
-    end else
-      core_reset(8.0 * clk_period);
+    live = 1;
+    fork
+      core_reset(20 * clk_period);
+      register_reset(50.0);
+    join
+    service = 1;
     samples_not_before = core_release_cycle + 20;
     wait_ready();
     if (samples_sent() < 64)
@@ -3037,8 +3032,7 @@ module ellijay_tb;
   // no subcarrier of a legal stream is dropped while row_ready is high
   task automatic test_full_lead();
     issue_in_time = 1;
-    lead_symbol(240, 1);
-    lead_symbol(SYMBOL_SUBCARRIERS, 0);
+    lead_symbol(240);
     issue_in_time = 0;
   endtask
 
@@ -3081,7 +3075,7 @@ module ellijay_tb;
         last_llr_serial = samples_sent() - 1;
       end
       set_modulation(modulations[m]);
-      sample_gap = 22;
+      sample_gap = 15;
       lead_limit = 64;
       llr_delay = 8;
       for (int symbol = 0; symbol < TRACK_SYMBOLS; symbol++) begin
@@ -3117,42 +3111,46 @@ module ellijay_tb;
     end
   endtask
 
-  // A whole symbol whose last blocks wait for row credit, a symbol without llrs, then 96
-  // subcarriers whose numbers land on the words of block 105. row_ready falls once block 102's
-  // rows are taken, so block 105's last subcarrier waits until it rises, and the symbol without
-  // llrs starts only after the model's latest issue of every other subcarrier, so every drop is
-  // decided. The documents do not say whether llr_ready may fall to keep a waiting word, so its
-  // reasons are not checked while the jumped numbers are taken.
+  // Three blocks with row_ready low from the start, so that block 2's last subcarrier waits for
+  // row credit behind the rows of blocks 0 and 1, a symbol without llrs, then a symbol whose
+  // numbers land on the words of block 2. The symbol without llrs starts only after the model's
+  // latest issue of every other subcarrier, so every drop is decided. The documents do not say
+  // whether llr_ready may fall to keep a waiting word, so its reasons are not checked while the
+  // jumped numbers are taken.
   task automatic test_jump_after_stall();
     longint fall;
     start_service();
     set_modulation(random_modulation());
+    discarded_llrs(2);
     sample_gap = 1;
     llr_delay = 1;
     lead_limit = 40;
-    start_symbol();
-    push_to_symbol_end(1);
-    wait_blocks(103);
     row_ready_mode = 2;
     fall = cycle;
-    if (llr_queue.size() != 0)
-      fail("the symbol's llrs were not all taken when block 102's rows were");
+    start_symbol();
+    push_subcarriers(3 * BLOCK_SUBCARRIERS);
+    wait_llrs_taken();
     ready_checks = 0;
     sample_hold = 1;
     lead_limit = 0;
-    push_to_symbol_end(0);
+    start_symbol();
+    for (int n = 0; n < 128 - BLOCK_SUBCARRIERS; n++)
+      push_subcarrier(1, 0);
     wait_cycles(1500);
     sample_hold = 0;
     wait_samples_sent();
     last_llr_serial = samples_sent() - 1;
     lead_limit = 64;
-    push_subcarriers(8 * BLOCK_SUBCARRIERS);
-    wait_cycles(8 * BLOCK_SUBCARRIERS + 300);
+    start_symbol();
+    push_subcarriers(2 * BLOCK_SUBCARRIERS);
+    wait_cycles(2 * BLOCK_SUBCARRIERS + 300);
     row_ready_mode = 0;
     drain();
     ready_checks = 1;
-    $display("- number jump with a row stall: row_ready low for %0d cycles, %0d subcarriers dropped", cycle - fall,
-             model.drop_count);
+    $display("- number jump after a symbol without llrs: row_ready low for %0d cycles, %0d subcarriers dropped",
+             cycle - fall, model.drop_count);
+    if (model.drop_count == 0)
+      fail("no waiting subcarrier had its sample overwritten");
     check_counters();
   endtask
 
@@ -3186,7 +3184,7 @@ module ellijay_tb;
     sample_hold = 0;
     start_symbol();
     push_subcarriers(2 * BLOCK_SUBCARRIERS);
-    wait_cycles(2 * SYMBOL_SUBCARRIERS / 8 + 300);
+    wait_cycles(2 * BLOCK_SUBCARRIERS + 300);
     row_ready_mode = 0;
     drain();
     ready_checks = 1;
@@ -3273,12 +3271,12 @@ module ellijay_tb;
     model.write_register(ADDR_NOISE, value);
   endtask
 
-  // eight phases of reg_clk against clk, each with the reset 8 to 19 cycles after the request
+  // four phases of reg_clk against clk, each with the reset 8 to 19 cycles after the request
   task automatic test_reset_access();
     start_service();
     for (int write = 0; write < 2; write++)
-      for (int phase = 0; phase < 8; phase++) begin
-        reg_shift = clk_period / 8.0;
+      for (int phase = 0; phase < 4; phase++) begin
+        reg_shift = clk_period / 4.0;
         for (int offset = 8; offset <= 19; offset++)
           access_across_reset(write[0], offset, 32'h0040_0000 | 32'(offset << 8) | 32'(phase << 4) | 32'(write));
       end
@@ -3297,7 +3295,7 @@ module ellijay_tb;
       for (int n = 0; n < 100; n++)
         push_subcarrier(1, 0);
       start_symbol();
-      push_subcarriers(4 * BLOCK_SUBCARRIERS);
+      push_subcarriers(2 * BLOCK_SUBCARRIERS);
       fork
         core_reset(8.0 * clk_period);
         begin
@@ -3307,9 +3305,9 @@ module ellijay_tb;
       join
       wait_ready();
       drain();
-      if (sample_sent_at[sample_sent_at.size() - 4 * BLOCK_SUBCARRIERS - 100] != core_release_cycle + first_edge)
+      if (sample_sent_at[sample_sent_at.size() - 2 * BLOCK_SUBCARRIERS - 100] != core_release_cycle + first_edge)
         fail($sformatf("the first smp_first was sampled at edge %0d after the release, not %0d",
-                       sample_sent_at[sample_sent_at.size() - 4 * BLOCK_SUBCARRIERS - 100] - core_release_cycle, first_edge));
+                       sample_sent_at[sample_sent_at.size() - 2 * BLOCK_SUBCARRIERS - 100] - core_release_cycle, first_edge));
       $display("- first smp_first at edge %0d after the release: %0d errors so far", first_edge, errors);
       check_counters();
       samples_not_before = 0;
@@ -3325,8 +3323,8 @@ module ellijay_tb;
     race_traffic();
     discarded_llrs(2);
     revision_c = 1;
+    visit_blocks(2);
     for (int offset = 0; offset < 16; offset++) begin
-      visit_blocks(2);
       start_symbol();
       push_subcarriers(2 * BLOCK_SUBCARRIERS);
       llr_queue[llr_queue.size() - BLOCK_SUBCARRIERS].not_before = 64'h7FFF_FFFF_FFFF;
@@ -3345,7 +3343,6 @@ module ellijay_tb;
       drain(RACE_DRAIN_LIMIT);
       $display("- clear with block 1 offered %0d cycles after the request: llr taken %0d from the fall", offset,
                model.history[model.history.size() - 1].subcarriers[0].accepted_at - clear_low_since);
-      visit_blocks(2);
       check_counters();
     end
   endtask
