@@ -45,13 +45,13 @@
       "+test=backpressure +revision=B",
       "+test=overrun +revision=B",
       "+test=misalign +revision=B",
-      "+test=core_reset +revision=B",
-      "+test=reg_reset +revision=B",
+      "+test=core_reset,reg_reset +revision=B",
       "+test=min_resets +revision=B",
       "+test=regmap +revision=B",
       "+test=wrap +revision=B",
       "+test=backpressure +seed=2 +revision=B",
-      "+test=floor +revision=B"
+      "+test=floor +revision=B",
+      "+test=full_lead,modulation_tracking,jump_after_stall,jump_after_discard,row_collision,reset_access,first_sample_edge,clear_open_block +revision=B"
     ]
   },
   "spec": "doc/plan.rst",

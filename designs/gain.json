@@ -44,7 +44,8 @@
       "+test=min_resets",
       "+test=regmap",
       "+test=wrap",
-      "+test=backpressure +seed=2"
+      "+test=backpressure +seed=2",
+      "+test=modulation_tracking,clear_open_block"
     ]
   },
   "spec": "doc/plan.rst",

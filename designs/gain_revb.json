@@ -38,13 +38,13 @@
       "+test=backpressure +revision=B",
       "+test=overrun +revision=B",
       "+test=misalign +revision=B",
-      "+test=core_reset +revision=B",
-      "+test=reg_reset +revision=B",
+      "+test=core_reset,reg_reset +revision=B",
       "+test=min_resets +revision=B",
       "+test=regmap +revision=B",
       "+test=wrap +revision=B",
       "+test=backpressure +seed=2 +revision=B",
-      "+test=floor +revision=B"
+      "+test=floor +revision=B",
+      "+test=modulation_tracking,clear_open_block +revision=B"
     ]
   },
   "spec": "doc/plan.rst",

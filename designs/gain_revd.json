@@ -38,13 +38,13 @@
       "+test=backpressure +revision=D",
       "+test=overrun +revision=D",
       "+test=misalign +revision=D",
-      "+test=core_reset +revision=D",
-      "+test=reg_reset +revision=D",
+      "+test=core_reset,reg_reset +revision=D",
       "+test=min_resets +revision=D",
       "+test=regmap +revision=D",
       "+test=wrap +revision=D",
       "+test=backpressure,clear_race +seed=2 +revision=D",
-      "+test=floor +revision=D"
+      "+test=floor +revision=D",
+      "+test=modulation_tracking,clear_open_block +revision=D"
     ]
   },
   "spec": "doc/plan.rst",

@@ -44,7 +44,8 @@
       "+test=min_resets",
       "+test=regmap",
       "+test=wrap",
-      "+test=backpressure +seed=2"
+      "+test=backpressure +seed=2",
+      "+test=row_collision,first_sample_edge"
     ]
   },
   "spec": "doc/plan.rst",
