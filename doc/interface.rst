@@ -216,26 +216,18 @@ Rows in the row FIFO are kept, so a drained block's rows may leave during or aft
 the sweep while ``row_ready`` is low. A block is open while the stream is aligned
 and the next subcarrier position in the symbol is not a multiple of 12.
 
-During the drain, ``llr_ready`` in cycle n + 1 follows from cycle n as below. Room
-means that fewer than 48 accepted subcarriers would wait, counting an LLR taken in
-cycle n. A block is open in cycle n if one is open once every LLR taken before
-cycle n has been placed, and an LLR taken in cycle n comes at a block boundary if
-the stream is then aligned and the next position is a multiple of 12.
+During the drain, ``llr_ready`` in cycle n + 1 is high if there is room and either
+a block is open and no LLR taken in cycle n is its twelfth without ``llr_first``, or
+the LLR taken in cycle n carries ``llr_first`` or comes at a block boundary. Room is
+as outside a clear (LLRs, above), counting an LLR taken in cycle n. A block is open
+in cycle n if one is open once every LLR taken before cycle n has been placed, and
+an LLR taken in cycle n comes at a block boundary if the stream is then aligned and
+the next position is a multiple of 12. This holds in every revision.
 
-==========  ==============================================================================
-Revision    ``llr_ready`` in cycle n + 1 during the drain
-==========  ==============================================================================
-C           high if there is room and either a block is open and no LLR taken in cycle n
-            is its twelfth without ``llr_first``, or the LLR taken in cycle n carries
-            ``llr_first`` or comes at a block boundary
-A and B     high if there is room, a block is open and no LLR that is that block's twelfth
-            is taken in cycle n
-==========  ==============================================================================
-
-In revision C, therefore, an LLR taken while ``llr_ready`` is high that opens a
-block keeps ``llr_ready`` high to that block's twelfth LLR, and ``llr_ready`` falls in
-the cycle after the twelfth is taken. While 48 subcarriers wait it is low, and it
-rises again when they have room, to take the rest of the block. An LLR taken that
+An LLR taken while ``llr_ready`` is high that opens a block therefore keeps
+``llr_ready`` high to that block's twelfth LLR, and ``llr_ready`` falls in the cycle
+after the twelfth is taken. While there is no room it is low, and it
+rises again when there is, to take the rest of the block. An LLR taken that
 opens no block lets ``llr_ready`` fall in the next cycle, or in the cycle after if
 it carries ``llr_first``. The drain does not end in a cycle in which an LLR is
 taken, so every LLR taken before the fall is placed before the sweep.
@@ -246,7 +238,7 @@ an LLR taken before it belongs before the clear, and an LLR taken after
 ``llr_ready`` rises again belongs after it. A fall inside a block while 48
 subcarriers wait is followed by a rise, so it is not the fall for the clear.
 
-The outcomes in revision C:
+The outcomes in every revision:
 
 ================================================  ============================================================
 Case                                              Outcome
@@ -310,29 +302,6 @@ sweep                                             after a core reset. A clear th
 ``reg_rst_n`` during a clear                      the clear goes on. A CONTROL write already passed to the clk
                                                   side is performed
 ================================================  ============================================================
-
-Revisions A and B give these outcomes except in two races (Ellijay-CE integration
-notes, Erratum of revisions A and B):
-
-* An LLR taken during the drain that opens a block makes ``llr_ready`` fall in the
-  next cycle. If the drain ends in the cycle the LLR is taken, because no block is
-  queued and nothing has been sent to the gain and the lanes for 79 cycles, that is
-  the fall for the clear. The LLR is then placed during the sweep and the block's
-  other eleven LLRs are taken after it, so the block starts from COV_INIT and zero
-  means. Otherwise ``llr_ready`` rises again after one cycle and the block is
-  completed before the sweep.
-* A block whose last subcarrier waits for row credit when the clear is written does
-  not hold the sweep once the credit comes. Its rows come from its state before the
-  clear, but its write-back lands over the sweep, so its next visit starts from that
-  state.
-
-In both races the block's subcarriers can complete after the counters are set to 0,
-so SUBCARRIERS can count them after the clear, and in the first DROP_COUNT can also
-count a dropped one among them. Revisions A and B also differ around an
-``llr_first`` in the drain. After one whose symbol start was not counted,
-``llr_ready`` stays high for one more cycle only if it cuts the open block before
-its twelfth place. One in the twelfth place whose start was counted makes
-``llr_ready`` fall for one cycle inside block 0.
 
 Symbols shorter than twelve LLRs lie outside this interface. Note that each one
 whose start was counted opens block 0 again, so in every revision a stream of them

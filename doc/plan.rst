@@ -428,6 +428,32 @@ accepted subcarrier has been issued and every block written back, and then start
 the same sweep in the gain and the lanes together. ``llr_ready`` rises when both
 have finished.
 
+The clear control waits in DRAIN until the input side has drained. In cycle n let
+``accept`` be ``llr_valid && llr_ready`` (``llr_accept`` at the clear control), and
+let ``aligned_next`` and ``sub_next`` be the alignment and the subcarrier position
+once the LLR register's LLR has been placed. ``quiet`` restarts in every cycle in
+which the launch register, a beat stage or the issue register holds a subcarrier.
+The decision is::
+
+    drained = !block_open && !llr_busy && !llr_accept && !launch_valid
+              && blocks == 0 && quiet >= 79
+
+An LLR taken in the decision cycle and a launch in the launch register show in no
+other term in that cycle, so both are tested directly. The clear pulse leaves in
+the next cycle, 80 cycles after the last beat. During DRAIN, ``llr_ready`` in cycle
+n + 1 is ``accept_enable && room && open_after``, where::
+
+    open_after = (aligned_next && sub_next != 0 && !(accept && sub_next == 11))
+                 || (accept && (llr_first || (aligned_next && sub_next == 0)))
+
+A block opened by an LLR taken while ``llr_ready`` is high, at a symbol start or a
+block boundary, therefore keeps ``llr_ready`` high to its twelfth LLR unless the
+input has no room, and is issued and written back before the sweep. An LLR that
+opens no block lets ``llr_ready`` fall in the next cycle, or one cycle later if it
+carries ``llr_first``, so LLRs discarded back to back cannot hold the clear off.
+Every revision has this decision and this rule. The outcome of each case at the
+ports is given in the interface manual (Ellijay-CE interface, Clear).
+
 Resets
 ------
 
@@ -697,9 +723,9 @@ the model treats it as revision B for the floor and FLOOR.
 The fault
 ~~~~~~~~~
 
-The clear control in DRAIN decides that the input side has drained when no block
-is open, the LLR register is empty, no block is queued at the issue controller and
-``quiet`` is at least 79. ``quiet`` is a counter that restarts in every cycle in
+In the layouts of revisions A and B, the clear control in DRAIN decides that the
+input side has drained when no block is open, the LLR register is empty, no block
+is queued at the issue controller and ``quiet`` is at least 79. ``quiet`` is a counter that restarts in every cycle in
 which the launch register, a beat stage or the issue register holds a subcarrier,
 so it shows a launch only from the next cycle. The next cycle is SWEEP, with the
 clear pulse to the partitions and the counters set to 0. Two cases escape every
@@ -718,40 +744,11 @@ input of this decision:
 The change
 ~~~~~~~~~~
 
-Two terms change, both at the top. In cycle n let ``accept`` be
-``llr_valid && llr_ready``, the LLR taken (``llr_accept`` at the clear control), and
-let ``aligned_next`` and ``sub_next`` be the alignment and the subcarrier position
-once the LLR register's LLR has been placed.
-A block is then open when ``aligned_next`` is set and ``sub_next`` is not 0, and the
-stream is at a block boundary when ``aligned_next`` is set and ``sub_next`` is 0.
-
-1. The drain decision also requires that no LLR is taken in its own cycle and that
-   the launch register is empty. Neither shows in another input of the decision in
-   that cycle. From the next cycle the LLR register holds the LLR, and ``quiet``
-   restarts in every cycle from the launch to the partition pins::
-
-       drained = !block_open && !llr_busy && !llr_accept && !launch_valid
-                 && blocks == 0 && quiet >= 79
-
-2. During DRAIN, ``llr_ready`` also stays high after an LLR is taken that may open
-   a block, that is one that carries ``llr_first`` or comes at a block boundary. The
-   term of revisions A and B stays as the first half::
-
-       open_after = (aligned_next && sub_next != 0 && !(accept && sub_next == 11))
-                    || (accept && (llr_first || (aligned_next && sub_next == 0)))
-
-   and ``llr_ready`` in cycle n + 1 stays
-   ``accept_enable && room && (!clearing || open_after)``.
-
-An LLR taken while ``llr_ready`` is high that opens a block therefore keeps
-``llr_ready`` high to that block's twelfth LLR unless ``room`` fails, and the sweep
-waits until the block has been issued and written back. An ``llr_first`` that cuts
-the open block short opens block 0, which is completed in the same way. A last
-subcarrier that waits for credit holds the decision until 80 quiet cycles after its
-beat. An LLR that opens no block lets ``llr_ready`` fall in the next cycle, or one
-cycle later if it carries ``llr_first``, so LLRs discarded back to back cannot hold
-the clear off (review row 18, Design review). The outcome of each case at the ports
-is given in the interface manual (Ellijay-CE interface, Clear).
+The change gives revision B's layout the drain decision and the ``llr_ready`` rule
+of Initialization and clear, which the RTL of every revision has. In cycle n
+the decision also requires that no LLR is taken (``llr_accept``) and that the launch
+register is empty, and during DRAIN ``llr_ready`` also stays high after an LLR is
+taken that carries ``llr_first`` or comes at a block boundary.
 
 Spare budget
 ~~~~~~~~~~~~

@@ -157,11 +157,15 @@ module beat_ready (
     .active          (beat_active)
   );
 
-  // revision C's clear control also reads the llr accept and the launch register,
-  // so its ports are matched by name to serve every revision
   wire llr_accept = llr_valid && llr_ready;
 
+  // the twins of the drain jobs hide the llr taken and the launch register from
+  // the drain decision, which must then fail
+`ifdef BLIND_DRAIN
+  clear_control u_clear (.*, .llr_accept (1'b0), .launch_valid (1'b0));
+`else
   clear_control u_clear (.*);
+`endif
 
   localparam logic [1:0] DRAIN = 2'd1;
   localparam logic [1:0] SWEEP = 2'd2;
@@ -200,18 +204,6 @@ module beat_ready (
       assume (reset_history[1] || clear_history[1]);
 `endif
   end
-
-  // the drain decision of revisions A and B sees neither an llr accepted in that cycle
-  // nor a launch in the launch register, and either one reaches the gain during its
-  // sweep. They are assumed here for those revisions. Revision C's decision waits for
-  // both, and beat_ready_drain and clear_drain prove it without them.
-`ifndef DROP_DRAIN_RULE
-  always_comb
-    if (u_clear.state == DRAIN && u_clear.drained) begin
-      assume (!(llr_valid && llr_ready));
-      assume (!launch_valid);
-    end
-`endif
 
 `ifdef CLEAR_DRAIN
   // the clear at the ports: every partition's ready, the llr accepts around the

@@ -1,21 +1,17 @@
 # property proofs of the RTL, each with a twin that must fail
 FORMAL_OUT  = $(BUILD)/formal
 FORMAL_TREE = $(CURDIR)
-FORMAL_JOBS = gain_operand gain_sweep writeback_capture_half lane_slot_wait beat_path_delay issue_rules gain_latency ready_window lane_entry_source gain_valid_reset input_blocks reset_clear_pins gain_write_enable beat_ready
+FORMAL_JOBS = gain_operand gain_sweep writeback_capture_half lane_slot_wait beat_path_delay issue_rules gain_latency ready_window lane_entry_source gain_valid_reset input_blocks reset_clear_pins gain_write_enable beat_ready \
+  clear_drain lane_ready
 
 # jobs that have not decided within their 1,800 s limit, kept with their results in the
 # record of surviving mutants; proofs-open runs them and fails until each proves and its
 # twin fails, and neither the own checks nor CI run them
 FORMAL_OPEN_JOBS = lane_queue_depth lane_choice lane_load_request lane_error_write
 
-# jobs of revision C's clear control, proved on its RTL; the drain jobs' twins read
-# revision B's RTL, whose drain decision they must fail on
-FORMAL_REVC_JOBS = lane_ready beat_ready_drain clear_drain
+.PHONY: proofs proofs-revb proofs-revc proofs-revd proofs-open proofs-revb-tree $(FORMAL_JOBS:%=proof-%) $(FORMAL_OPEN_JOBS:%=proof-%)
 
-.PHONY: proofs proofs-revb proofs-revc proofs-revd proofs-open proofs-revb-tree $(FORMAL_JOBS:%=proof-%) $(FORMAL_OPEN_JOBS:%=proof-%) \
-  $(FORMAL_REVC_JOBS:%=proof-%)
-
-CHECKS += proofs-revb proofs-revc
+CHECKS += proofs-revb
 
 proofs:
 	@$(MAKE) --no-print-directory -k $(FORMAL_JOBS:%=proof-%)
@@ -34,27 +30,25 @@ proofs-revb-tree: revb-source
 	@$(MAKE) --no-print-directory -k $(FORMAL_SET:%=proof-%) \
 	  FORMAL_OUT=$(abspath $(BUILD))/formal-revb FORMAL_TREE=$(abspath $(BUILD))/formal-revb/tree
 
-# every job on revision C's patched RTL, with revision B's beside it for the twins
-proofs-revc: revc-source revb-source
+# every job on revision C's patched RTL
+proofs-revc: revc-source
 	@mkdir -p $(BUILD)/formal-revc/tree
 	@ln -sfn $(abspath $(REVC_SOURCE))/rtl $(BUILD)/formal-revc/tree/rtl
-	@ln -sfn $(abspath $(REVB_SOURCE))/rtl $(BUILD)/formal-revc/tree/rtl-revb
 	@ln -sfn $(CURDIR)/formal $(BUILD)/formal-revc/tree/formal
-	@$(MAKE) --no-print-directory -k $(FORMAL_JOBS:%=proof-%) $(FORMAL_REVC_JOBS:%=proof-%) \
+	@$(MAKE) --no-print-directory -k $(FORMAL_JOBS:%=proof-%) \
 	  FORMAL_OUT=$(abspath $(BUILD))/formal-revc FORMAL_TREE=$(abspath $(BUILD))/formal-revc/tree
 
-# the same on revision D's RTL, which is revision C's with the floor's engage
+# the same on revision D's RTL, which is revision B's with the floor's engage
 # pulse on a gain port of its own
-proofs-revd: revd-source revb-source
+proofs-revd: revd-source
 	@mkdir -p $(BUILD)/formal-revd/tree
 	@ln -sfn $(abspath $(REVD_SOURCE))/rtl $(BUILD)/formal-revd/tree/rtl
-	@ln -sfn $(abspath $(REVB_SOURCE))/rtl $(BUILD)/formal-revd/tree/rtl-revb
 	@ln -sfn $(CURDIR)/formal $(BUILD)/formal-revd/tree/formal
-	@$(MAKE) --no-print-directory -k $(FORMAL_JOBS:%=proof-%) $(FORMAL_REVC_JOBS:%=proof-%) \
+	@$(MAKE) --no-print-directory -k $(FORMAL_JOBS:%=proof-%) \
 	  FORMAL_OUT=$(abspath $(BUILD))/formal-revd FORMAL_TREE=$(abspath $(BUILD))/formal-revd/tree
 
 # the proof must end PASS and its twin FAIL; an unknown or lost result fails both
-$(FORMAL_JOBS:%=proof-%) $(FORMAL_OPEN_JOBS:%=proof-%) $(FORMAL_REVC_JOBS:%=proof-%): proof-%: formal/%.sby
+$(FORMAL_JOBS:%=proof-%) $(FORMAL_OPEN_JOBS:%=proof-%): proof-%: formal/%.sby
 	@rm -rf $(FORMAL_OUT)/$* && mkdir -p $(FORMAL_OUT)/$*
 	@out=$(abspath $(FORMAL_OUT))/$*; cd $(FORMAL_TREE) && \
 	  { sby -f -d $$out/proof formal/$*.sby proof > $$out/proof.log 2>&1; \

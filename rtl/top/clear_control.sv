@@ -5,6 +5,8 @@ module clear_control (
   input  logic [4:0] partition_ready,
   input  logic       block_open,
   input  logic       llr_busy,
+  input  logic       llr_accept,
+  input  logic       launch_valid,
   input  logic [3:0] blocks,
   input  logic       beat_active,
 
@@ -27,8 +29,9 @@ module clear_control (
   logic [4:0] ready_q;
 
   // quiet counts from the last beat on the partition pins, and the pulse leaves
-  // a cycle after the decision, so it comes 80 cycles after that beat
-  wire drained = !block_open && !llr_busy && blocks == 4'd0 && quiet >= 7'd79;
+  // a cycle after the decision, so it comes 80 cycles after that beat. An llr
+  // taken or a launch in the decision's own cycle shows in none of these yet.
+  wire drained = !block_open && !llr_busy && !llr_accept && !launch_valid && blocks == 4'd0 && quiet >= 7'd79;
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -230,6 +230,8 @@ module ellijay (
     .partition_ready (partition_ready),
     .block_open      (block_open),
     .llr_busy        (llr_busy),
+    .llr_accept      (llr_valid && llr_ready),
+    .launch_valid    (launch_valid),
     .blocks          (blocks),
     .beat_active     (beat_active),
     .accept_enable   (accept_enable),

@@ -208,7 +208,10 @@ module llr_input (
   always_comb begin
     inflight   = 2'(held) + 2'(accept);
     room       = (8'(waiting) + 8'(inflight) < 8'd48) && (5'(blocks) + 5'(inflight) <= 5'd7);
-    open_after = aligned_next && sub_next != 4'd0 && !(accept && sub_next == 4'd11);
+    // an llr taken during a clear that may open a block keeps ready high, so
+    // the block is taken whole before the sweep
+    open_after = (aligned_next && sub_next != 4'd0 && !(accept && sub_next == 4'd11))
+                 || (accept && (llr_first || (aligned_next && sub_next == 4'd0)));
   end
 
   always_ff @(posedge clk) begin
