@@ -1,10 +1,10 @@
-# revision D, a full-mask stepping with revision C's function: revision C's
+# revision D, a full-mask stepping with revision C's function: revision B's
 # RTL with the floor's engage pulse on a gain port of its own, and the lane
 # of revision A, synthesized and laid out anew in a build folder of its own,
 # with the settings of flow/levels/revd over each level's
 REVD         = $(BUILD)/revd
 REVD_SOURCE  = $(REVD)/src
-REVD_PATCHES = $(REVC_PATCHES) eco/floor_port.patch
+REVD_PATCHES = $(REVB_PATCHES) eco/floor_port.patch
 REVD_MAKE    = $(MAKE) --no-print-directory BUILD=$(REVD) LAYOUT_REVISION=D \
                DESIGN_gain=gain_revd DESIGN_ellijay=ellijay_revd SDC_gain=flow/sdc/gain_revd.sdc \
                LAYOUT_SDC_ellijay=flow/sdc/ellijay_revd_layout.sdc THREADS=$(THREADS) \
@@ -12,7 +12,7 @@ REVD_MAKE    = $(MAKE) --no-print-directory BUILD=$(REVD) LAYOUT_REVISION=D \
 
 .PHONY: revd-source revd-synth revd-layout
 
-# patched copy of the RTL, revision C's patches first
+# patched copy of the RTL, revision B's patches first
 revd-source: $(REVD_SOURCE)/.patched
 
 $(REVD_SOURCE)/.patched: $(REVD_PATCHES) $(wildcard rtl/*/*.sv)
