@@ -62,7 +62,10 @@ for ready.
 
 * while the core is in reset, and until the initialization after it has finished
   (about 130 cycles after ``rst_n`` is released),
-* while 48 accepted subcarriers wait for the gain engine,
+* while the next LLR would be 48 or more subcarriers after the oldest accepted
+  subcarrier that the gain engine has not yet taken, or while a subcarrier whose
+  sample was overwritten (Sample overwrite) waits. The specification gives the
+  exact terms (Ellijay-CE specification, Sequence numbers and stream alignment),
 * during a clear, from the end of the open block until the clear has finished
   (Clear, below).
 
@@ -94,6 +97,12 @@ The sample delay holds 128 subcarriers. A subcarrier is dropped if the sample
 its block's covariance and means unchanged, and if it is the block's last the
 block's rows are still predicted and returned. OVERRUN is set and DROP_COUNT counts
 it. A subcarrier whose sample has not yet arrived waits for it.
+No subcarrier is dropped while ``row_ready`` is high and the samples keep within
+the lead of 64. Samples of a symbol sent without LLRs, or of one whose LLRs are
+discarded, count toward the overwrite but not the lead, so subcarriers still
+waiting when such a symbol starts can be dropped. Every subcarrier that waits
+keeps its own LLRs and is either applied or, where its sample was overwritten,
+dropped, also across a jump of the sequence number to a later symbol start.
 
 Rows
 ----
@@ -235,17 +244,17 @@ taken, so every LLR taken before the fall is placed before the sweep.
 ``llr_ready`` falls for the clear once and then stays low until the clear has
 finished. Only this fall shows at the ports on which side of the clear an LLR lies:
 an LLR taken before it belongs before the clear, and an LLR taken after
-``llr_ready`` rises again belongs after it. A fall inside a block while 48
-subcarriers wait is followed by a rise, so it is not the fall for the clear.
+``llr_ready`` rises again belongs after it. A fall inside a block for want of room
+is followed by a rise, so it is not the fall for the clear.
 
 The outcomes in every revision:
 
 ================================================  ============================================================
 Case                                              Outcome
 ================================================  ============================================================
-LLR taken while ``llr_ready`` is high that        the block is taken to its twelfth LLR unless 48 subcarriers
-opens a block (``llr_first`` at a symbol start,   wait, applied from its state before the clear, and its rows
-or a plain LLR at a block boundary)               are returned. The sweep follows its write-back
+LLR taken while ``llr_ready`` is high that        the block is taken to its twelfth LLR, after a pause while
+opens a block (``llr_first`` at a symbol start,   there is no room, applied from its state before the clear,
+or a plain LLR at a block boundary)               and its rows are returned. The sweep follows its write-back
 LLR inside the open block                         taken, and the block ends as above
 LLR offered after ``llr_ready`` has fallen for    taken once ``llr_ready`` rises after the sweep, so its block
 the clear                                         starts from COV_INIT and zero means
@@ -266,8 +275,8 @@ credit when the clear is written                  subcarrier is issued and the b
                                                   before the clear, and every later visit of any block starts
                                                   from COV_INIT and zero means. A ``row_ready`` held low
                                                   therefore holds the clear off for as long as it is low
-clear while 48 subcarriers wait                   ``llr_ready`` is already low. With a block open it rises once
-                                                  fewer than 48 wait, takes the rest of the block and falls
+clear while there is no room                      ``llr_ready`` is already low. With a block open it rises once
+                                                  there is room, takes the rest of the block and falls
                                                   after its twelfth LLR. With none open it stays low until the
                                                   clear has finished. The drain waits for every waiting
                                                   subcarrier

@@ -254,8 +254,36 @@ Samples and LLRs carry no tag, so the top numbers them.
   alignment until the next one.
 
 An LLR is accepted in a cycle where ``llr_valid`` and ``llr_ready`` are both high.
-``llr_ready`` is low while 48 accepted subcarriers wait for the engine, during a
-clear, while a block is closed and until the memories are initialized.
+``llr_ready`` is a register. It is low during a clear, while a block is closed,
+until the memories are initialized, and in cycle n + 1 unless the input had room
+in cycle n. Let m be the next sequence number after the LLRs already placed, plus
+the LLRs taken and not yet placed (the one in the LLR register and one taken in
+cycle n). The input has room when all of these hold:
+
+* m is less than 48 above the oldest subcarrier that has been accepted and not
+  issued,
+* m is less than 48 above the subcarrier that waits as B of a pair frame for its
+  launch, whose sample is checked at that launch,
+* no stale subcarrier waits to be issued or, as B of a pair frame, to be read from
+  the regrouping buffer, and
+* at most seven blocks would be queued, counting the LLRs not yet placed.
+
+Pair frames issue two blocks side by side, so the accepted subcarriers that wait
+are not contiguous, and the rule is a span, not a count. While subcarrier j waits,
+the next LLR to be taken is at most j + 48 and the samples, at most 64 ahead of it,
+reach j + 112 at most, so no subcarrier of a stream within the lead is dropped.
+Samples of a symbol sent without LLRs, or of one whose LLRs are discarded, advance
+W with no LLR taken. Subcarriers still waiting then can become stale and are
+dropped.
+
+The stale term protects the buffer words. The LLR at a symbol start takes the
+pending start, which can lie far ahead of m, but an LLR is taken only after its own
+sample, so its number is below W when it is placed. While the oldest waiting
+subcarrier j is not stale, W is at most j + 113, and every LLR taken is numbered at
+most j + 115, below the next use of j's word. A stale subcarrier holds ``llr_ready``
+low until it has been issued and its word read. None of these terms waits for an
+LLR, because every subcarrier that holds ``llr_ready`` low has been accepted and can
+be issued without another.
 
 Issue rules
 ~~~~~~~~~~~
@@ -416,7 +444,11 @@ means                  fakeram7_128x64              4      lane    256 bits: 2 a
 Every memory is used through a wrapper, ``sram_sp_128x64`` or ``sram_1r1w_128x64``,
 with a read latency of one cycle. The behavioural models are the project's own.
 The tag of a regrouping buffer word is the 16-bit sequence number, the 7-bit block
-number, the 4-bit subcarrier, and flags for last and drop.
+number, the 4-bit subcarrier, and flags for last and drop. A regrouping buffer word
+is written again only after its subcarrier has been read, which the room rule of
+``llr_ready`` ensures (Sequence numbers and stream alignment). A backward jump of
+the sequence number is the one exception. The older blocks' unissued words are then
+no longer trusted and their subcarriers are issued as empty drops.
 
 Initialization and clear
 ~~~~~~~~~~~~~~~~~~~~~~~~

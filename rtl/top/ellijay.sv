@@ -125,7 +125,11 @@ module ellijay (
   // llr input and alignment
   logic         accept_enable;
   logic         clearing;
-  logic [6:0]   waiting;
+  logic         oldest_valid;
+  logic [15:0]  oldest_sequence;
+  logic         pair_valid;
+  logic [15:0]  pair_sequence;
+  logic         stale_unread;
   logic [3:0]   blocks;
   logic         buffer_write;
   logic [6:0]   buffer_write_address;
@@ -143,34 +147,38 @@ module ellijay (
   logic         llr_busy;
 
   llr_input u_llr_input (
-    .clk            (clk),
-    .reset          (reset),
-    .smp_valid      (smp_valid),
-    .smp_first      (smp_first),
-    .llr_valid      (llr_valid),
-    .llr_first      (llr_first),
-    .llr_data       (llr_data),
-    .llr_ready      (llr_ready),
-    .accept_enable  (accept_enable),
-    .clearing       (clearing),
-    .waiting        (waiting),
-    .blocks         (blocks),
-    .buffer_write   (buffer_write),
-    .buffer_address (buffer_write_address),
-    .buffer_word    (buffer_write_word),
-    .push           (push),
-    .push_sequence  (push_sequence),
-    .push_block     (push_block),
-    .tail_add       (tail_add),
-    .tail_close     (tail_close),
-    .convert        (convert),
-    .symbol_start   (symbol_start),
-    .samples        (samples),
-    .stale          (stale),
-    .mismatch       (mismatch),
-    .aligned        (aligned),
-    .block_open     (block_open),
-    .busy           (llr_busy)
+    .clk             (clk),
+    .reset           (reset),
+    .smp_valid       (smp_valid),
+    .smp_first       (smp_first),
+    .llr_valid       (llr_valid),
+    .llr_first       (llr_first),
+    .llr_data        (llr_data),
+    .llr_ready       (llr_ready),
+    .accept_enable   (accept_enable),
+    .clearing        (clearing),
+    .oldest_valid    (oldest_valid),
+    .oldest_sequence (oldest_sequence),
+    .pair_valid      (pair_valid),
+    .pair_sequence   (pair_sequence),
+    .stale_unread    (stale_unread),
+    .blocks          (blocks),
+    .buffer_write    (buffer_write),
+    .buffer_address  (buffer_write_address),
+    .buffer_word     (buffer_write_word),
+    .push            (push),
+    .push_sequence   (push_sequence),
+    .push_block      (push_block),
+    .tail_add        (tail_add),
+    .tail_close      (tail_close),
+    .convert         (convert),
+    .symbol_start    (symbol_start),
+    .samples         (samples),
+    .stale           (stale),
+    .mismatch        (mismatch),
+    .aligned         (aligned),
+    .block_open      (block_open),
+    .busy            (llr_busy)
   );
 
   // regrouping buffer
@@ -204,7 +212,11 @@ module ellijay (
     .samples         (samples),
     .stale           (stale),
     .row_taken       (row_taken),
-    .waiting         (waiting),
+    .oldest_valid    (oldest_valid),
+    .oldest_sequence (oldest_sequence),
+    .pair_valid      (pair_valid),
+    .pair_sequence   (pair_sequence),
+    .stale_unread    (stale_unread),
     .blocks          (blocks),
     .launch_valid    (launch_valid),
     .launch_phase    (launch_phase),

@@ -13,7 +13,11 @@ module issue_control (
   input  logic [127:0] stale,
   input  logic         row_taken,
 
-  output logic [6:0]   waiting,
+  output logic         oldest_valid,
+  output logic [15:0]  oldest_sequence,
+  output logic         pair_valid,
+  output logic [15:0]  pair_sequence,
+  output logic         stale_unread,
   output logic [3:0]   blocks,
 
   output logic         launch_valid,
@@ -285,12 +289,31 @@ module issue_control (
     end
   end
 
-  // subcarriers waiting
+  // oldest waiting subcarrier
+  // blocks are queued in number order, and a backward jump empties the older
+  // ones, so the first block with a word holds the oldest
   always_comb begin
-    waiting = 7'd0;
-    for (int i = 0; i < DEPTH; i++)
-      if (4'(i) < count)
-        waiting = waiting + 7'(complete[i] ? 4'd12 : accepted[i]) - 7'(issued[i]);
+    oldest_valid    = 1'b0;
+    oldest_sequence = 16'd0;
+    for (int i = DEPTH - 1; i >= 0; i--)
+      if (4'(i) < count && issued[i] < accepted[i]) begin
+        oldest_valid    = 1'b1;
+        oldest_sequence = base[i] + 16'(issued[i]);
+      end
+  end
+
+  // the held pair beat checks its sample at its own launch
+  assign pair_valid    = b_valid && !b_empty;
+  assign pair_sequence = b_sequence;
+
+  // stale subcarrier not yet read
+  // every older waiting word is stale too, and the held pair beat reads its word
+  // up to eight cycles after it left the queue
+  always_ff @(posedge clk) begin
+    if (reset)
+      stale_unread <= 1'b0;
+    else
+      stale_unread <= (oldest_valid && stale[oldest_sequence[6:0]]) || (pair_valid && b_stale);
   end
 
   assign blocks = count;

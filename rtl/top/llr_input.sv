@@ -11,7 +11,11 @@ module llr_input (
 
   input  logic         accept_enable,
   input  logic         clearing,
-  input  logic [6:0]   waiting,
+  input  logic         oldest_valid,
+  input  logic [15:0]  oldest_sequence,
+  input  logic         pair_valid,
+  input  logic [15:0]  pair_sequence,
+  input  logic         stale_unread,
   input  logic [3:0]   blocks,
 
   output logic         buffer_write,
@@ -201,17 +205,30 @@ module llr_input (
   end
 
   // ready
-  logic [1:0] inflight;
-  logic       room;
-  logic       open_after;
+  // pair frames issue out of number order, so room is a span of numbers, not a
+  // count. A stale word still to be read holds ready low, or an llr taken after
+  // a jump to a later symbol start could overwrite it.
+  logic [1:0]  inflight;
+  logic [15:0] next_number;
+  logic [15:0] span;
+  logic [15:0] pair_span;
+  logic        span_room;
+  logic        pair_room;
+  logic        room;
+  logic        open_after;
 
   always_comb begin
-    inflight   = 2'(held) + 2'(accept);
-    room       = (8'(waiting) + 8'(inflight) < 8'd48) && (5'(blocks) + 5'(inflight) <= 5'd7);
+    inflight    = 2'(held) + 2'(accept);
+    next_number = sequence_number + 16'(inflight);
+    span        = next_number - oldest_sequence;
+    pair_span   = next_number - pair_sequence;
+    span_room   = !oldest_valid || span < 16'd48;
+    pair_room   = !pair_valid || pair_span < 16'd48;
+    room        = span_room && pair_room && !stale_unread && (5'(blocks) + 5'(inflight) <= 5'd7);
     // an llr taken during a clear that may open a block keeps ready high, so
     // the block is taken whole before the sweep
-    open_after = (aligned_next && sub_next != 4'd0 && !(accept && sub_next == 4'd11))
-                 || (accept && (llr_first || (aligned_next && sub_next == 4'd0)));
+    open_after  = (aligned_next && sub_next != 4'd0 && !(accept && sub_next == 4'd11))
+                  || (accept && (llr_first || (aligned_next && sub_next == 4'd0)));
   end
 
   always_ff @(posedge clk) begin
