@@ -260,8 +260,8 @@ in cycle n. Let m be the next sequence number after the LLRs already placed, plu
 the LLRs taken and not yet placed (the one in the LLR register and one taken in
 cycle n). The input has room when all of these hold:
 
-* m is less than 48 above the oldest subcarrier that has been accepted and not
-  issued,
+* m is less than 48 above the oldest subcarrier that had been accepted and not
+  issued in cycle n - 1,
 * m is less than 48 above the subcarrier that waits as B of a pair frame for its
   launch, whose sample is checked at that launch,
 * no stale subcarrier waits to be issued or, as B of a pair frame, to be read from

@@ -291,16 +291,30 @@ module issue_control (
 
   // oldest waiting subcarrier
   // blocks are queued in number order, and a backward jump empties the older
-  // ones, so the first block with a word holds the oldest
+  // ones, so the first block with a word holds the oldest. It reaches ready a
+  // cycle late, which can only hold ready low a cycle longer.
+  logic        oldest_found;
+  logic [15:0] oldest_next;
+
   always_comb begin
-    oldest_valid    = 1'b0;
-    oldest_sequence = 16'd0;
+    oldest_found = 1'b0;
+    oldest_next  = 16'd0;
     for (int i = DEPTH - 1; i >= 0; i--)
       if (4'(i) < count && issued[i] < accepted[i]) begin
-        oldest_valid    = 1'b1;
-        oldest_sequence = base[i] + 16'(issued[i]);
+        oldest_found = 1'b1;
+        oldest_next  = base[i] + 16'(issued[i]);
       end
   end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      oldest_valid <= 1'b0;
+    else
+      oldest_valid <= oldest_found;
+  end
+
+  always_ff @(posedge clk)
+    oldest_sequence <= oldest_next;
 
   // the held pair beat checks its sample at its own launch
   assign pair_valid    = b_valid && !b_empty;
@@ -313,7 +327,7 @@ module issue_control (
     if (reset)
       stale_unread <= 1'b0;
     else
-      stale_unread <= (oldest_valid && stale[oldest_sequence[6:0]]) || (pair_valid && b_stale);
+      stale_unread <= (oldest_found && stale[oldest_next[6:0]]) || (pair_valid && b_stale);
   end
 
   assign blocks = count;

@@ -207,9 +207,10 @@ module llr_input (
   // ready
   // pair frames issue out of number order, so room is a span of numbers, not a
   // count. A stale word still to be read holds ready low, or an llr taken after
-  // a jump to a later symbol start could overwrite it.
+  // a jump to a later symbol start could overwrite it. The accept comes late
+  // from its pin, so the spans are compared with each limit first and the llrs
+  // in flight only pick the result.
   logic [1:0]  inflight;
-  logic [15:0] next_number;
   logic [15:0] span;
   logic [15:0] pair_span;
   logic        span_room;
@@ -219,11 +220,12 @@ module llr_input (
 
   always_comb begin
     inflight    = 2'(held) + 2'(accept);
-    next_number = sequence_number + 16'(inflight);
-    span        = next_number - oldest_sequence;
-    pair_span   = next_number - pair_sequence;
-    span_room   = !oldest_valid || span < 16'd48;
-    pair_room   = !pair_valid || pair_span < 16'd48;
+    span        = sequence_number - oldest_sequence;
+    pair_span   = sequence_number - pair_sequence;
+    span_room   = !oldest_valid || span < 16'd46 || (span == 16'd46 && !(held && accept))
+                  || (span == 16'd47 && !held && !accept);
+    pair_room   = !pair_valid || pair_span < 16'd46 || (pair_span == 16'd46 && !(held && accept))
+                  || (pair_span == 16'd47 && !held && !accept);
     room        = span_room && pair_room && !stale_unread && (5'(blocks) + 5'(inflight) <= 5'd7);
     // an llr taken during a clear that may open a block keeps ready high, so
     // the block is taken whole before the sweep
