@@ -63,7 +63,10 @@ for ready.
 
 * while the core is in reset, and until the initialization after it has finished,
   137 clk cycles after ``rst_n`` rises,
-* while 48 accepted subcarriers wait for the gain engine,
+* while the next LLR would be 48 or more subcarriers after the oldest accepted
+  subcarrier that the gain engine has not yet taken, or while a subcarrier whose
+  sample was overwritten (Sample overwrite) waits, by the exact terms of the
+  Ellijay-CE specification (Sequence numbers and stream alignment),
 * during a clear, from the end of the open block until the clear has finished
   (Clear, below).
 
@@ -95,6 +98,12 @@ The sample delay holds 128 subcarriers. A subcarrier is dropped if the sample
 its block's covariance and means unchanged, and if it is the block's last the
 block's rows are still predicted and returned. OVERRUN is set and DROP_COUNT counts
 it. A subcarrier whose sample has not yet arrived waits for it.
+No subcarrier is dropped while ``row_ready`` is high and the samples keep within
+the lead of 64. Samples of a symbol sent without LLRs, or of one whose LLRs are
+discarded, count toward the overwrite but not the lead, so subcarriers still
+waiting when such a symbol starts can be dropped. Every subcarrier that waits
+keeps its own LLRs and is either applied or, where its sample was overwritten,
+dropped, also across a jump of the sequence number to a later symbol start.
 
 Rows
 ----
@@ -227,26 +236,18 @@ Rows in the row FIFO are kept, so a drained block's rows may leave during or aft
 the sweep while ``row_ready`` is low. A block is open while the stream is aligned
 and the next subcarrier position in the symbol is not a multiple of 12.
 
-During the drain, ``llr_ready`` in cycle n + 1 follows from cycle n as below. Room
-means that fewer than 48 accepted subcarriers would wait, counting an LLR taken in
-cycle n. A block is open in cycle n if one is open once every LLR taken before
-cycle n has been placed, and an LLR taken in cycle n comes at a block boundary if
-the stream is then aligned and the next position is a multiple of 12.
+During the drain, ``llr_ready`` in cycle n + 1 is high if there is room and either
+a block is open and no LLR taken in cycle n is its twelfth without ``llr_first``, or
+the LLR taken in cycle n carries ``llr_first`` or comes at a block boundary. Room is
+as outside a clear (LLRs, above), counting an LLR taken in cycle n. A block is open
+in cycle n if one is open once every LLR taken before cycle n has been placed, and
+an LLR taken in cycle n comes at a block boundary if the stream is then aligned and
+the next position is a multiple of 12. This holds in every revision.
 
-==========  ==============================================================================
-Revision    ``llr_ready`` in cycle n + 1 during the drain
-==========  ==============================================================================
-C           high if there is room and either a block is open and no LLR taken in cycle n
-            is its twelfth without ``llr_first``, or the LLR taken in cycle n carries
-            ``llr_first`` or comes at a block boundary
-A and B     high if there is room, a block is open and no LLR that is that block's twelfth
-            is taken in cycle n
-==========  ==============================================================================
-
-In revision C, therefore, an LLR taken while ``llr_ready`` is high that opens a
-block keeps ``llr_ready`` high to that block's twelfth LLR, and ``llr_ready`` falls in
-the cycle after the twelfth is taken. While 48 subcarriers wait it is low, and it
-rises again when they have room, to take the rest of the block. An LLR taken that
+An LLR taken while ``llr_ready`` is high that opens a block therefore keeps
+``llr_ready`` high to that block's twelfth LLR, and ``llr_ready`` falls in the cycle
+after the twelfth is taken. While there is no room it is low, and it
+rises again when there is, to take the rest of the block. An LLR taken that
 opens no block lets ``llr_ready`` fall in the next cycle, or in the cycle after if
 it carries ``llr_first``. The drain does not end in a cycle in which an LLR is
 taken, so every LLR taken before the fall is placed before the sweep.
@@ -254,17 +255,17 @@ taken, so every LLR taken before the fall is placed before the sweep.
 ``llr_ready`` falls for the clear once and then stays low until the clear has
 finished. Only this fall shows at the ports on which side of the clear an LLR lies:
 an LLR taken before it belongs before the clear, and an LLR taken after
-``llr_ready`` rises again belongs after it. A fall inside a block while 48
-subcarriers wait is followed by a rise, so it is not the fall for the clear.
+``llr_ready`` rises again belongs after it. A fall inside a block for want of room
+is followed by a rise, so it is not the fall for the clear.
 
-The outcomes in revision C:
+The outcomes in every revision:
 
 ================================================  ============================================================
 Case                                              Outcome
 ================================================  ============================================================
-LLR taken while ``llr_ready`` is high that        the block is taken to its twelfth LLR unless 48 subcarriers
-opens a block (``llr_first`` at a symbol start,   wait, applied from its state before the clear, and its rows
-or a plain LLR at a block boundary)               are returned. The sweep follows its write-back
+LLR taken while ``llr_ready`` is high that        the block is taken to its twelfth LLR, after a pause while
+opens a block (``llr_first`` at a symbol start,   there is no room, applied from its state before the clear,
+or a plain LLR at a block boundary)               and its rows are returned. The sweep follows its write-back
 LLR inside the open block                         taken, and the block ends as above
 LLR offered after ``llr_ready`` has fallen for    taken once ``llr_ready`` rises after the sweep, so its block
 the clear                                         starts from COV_INIT and zero means
@@ -285,8 +286,8 @@ credit when the clear is written                  subcarrier is issued and the b
                                                   before the clear, and every later visit of any block starts
                                                   from COV_INIT and zero means. A ``row_ready`` held low
                                                   therefore holds the clear off for as long as it is low
-clear while 48 subcarriers wait                   ``llr_ready`` is already low. With a block open it rises once
-                                                  fewer than 48 wait, takes the rest of the block and falls
+clear while there is no room                      ``llr_ready`` is already low. With a block open it rises once
+                                                  there is room, takes the rest of the block and falls
                                                   after its twelfth LLR. With none open it stays low until the
                                                   clear has finished. The drain waits for every waiting
                                                   subcarrier
@@ -322,29 +323,6 @@ sweep                                             after a core reset. A clear th
 ``reg_rst_n`` during a clear                      the clear goes on. A CONTROL write already passed to the clk
                                                   side is performed
 ================================================  ============================================================
-
-Revisions A and B give these outcomes except in two races (Ellijay-CE integration
-notes, Erratum of revisions A and B):
-
-* An LLR taken during the drain that opens a block makes ``llr_ready`` fall in the
-  next cycle. If the drain ends in the cycle the LLR is taken, because no block is
-  queued and nothing has been sent to the gain and the lanes for 79 cycles, that is
-  the fall for the clear. The LLR is then placed during the sweep and the block's
-  other eleven LLRs are taken after it, so the block starts from COV_INIT and zero
-  means. Otherwise ``llr_ready`` rises again after one cycle and the block is
-  completed before the sweep.
-* A block whose last subcarrier waits for row credit when the clear is written does
-  not hold the sweep once the credit comes. Its rows come from its state before the
-  clear, but its write-back lands over the sweep, so its next visit starts from that
-  state.
-
-In both races the block's subcarriers can complete after the counters are set to 0,
-so SUBCARRIERS can count them after the clear, and in the first DROP_COUNT can also
-count a dropped one among them. Revisions A and B also differ around an
-``llr_first`` in the drain. After one whose symbol start was not counted,
-``llr_ready`` stays high for one more cycle only if it cuts the open block before
-its twelfth place. One in the twelfth place whose start was counted makes
-``llr_ready`` fall for one cycle inside block 0.
 
 Symbols shorter than twelve LLRs lie outside this interface. Note that each one
 whose start was counted opens block 0 again, so in every revision a stream of them
