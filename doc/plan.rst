@@ -100,7 +100,7 @@ soft variance v   16      Q2.14 unsigned
 covariance diag   20      Q2.17 signed         held at 0 or above
 covariance off    20+20   Q2.17 signed         upper triangle only, P_ji = conj(P_ij)
 g                 20+20   Q2.17 signed
-S                 24      Q2.22 unsigned       saturated at 0 and at 2^24 - 1
+S                 28      Q6.22 unsigned       saturated at 0 and at 2^28 - 1
 r                 19      Q5.14 unsigned
 gg                20+20   Q2.17 signed         outer product g g^H, upper triangle
 K                 20+20   Q4.15 signed
@@ -174,7 +174,7 @@ Given a (four complex) and v (four reals) of a subcarrier:
 1. ``g_i = sat20(rnd(sum_j P_ij conj(a_j), 13))`` for each of re and im, with
    ``P_ii = (d_i, 0)`` and ``P_ji = conj(P_ij)``.
 2. ``X = sum_i (a_i.re*g_i.re - a_i.im*g_i.im)`` and
-   ``S = usat24(rnd(X, 8) + N0 + (sum_l v_l << 8))``, clamped at 0 from below.
+   ``S = usat28(rnd(X, 8) + N0 + (sum_l v_l << 8))``, clamped at 0 from below.
 3. ``r = recip(S)`` below, or 0 when the subcarrier is dropped.
 4. ``q_ii = sat20(rnd(g_i.re^2 + g_i.im^2, 17))`` and for i < j
    ``q_ij = sat20(rnd(g_i conj(g_j), 17))`` for re and im.
@@ -190,17 +190,49 @@ covariance is predicted and written back::
 
 The initial covariance is ``d_i = COV_INIT`` and ``P_ij = 0``.
 
+Range of S
+~~~~~~~~~~
+
+S must hold the largest value that four layers of any modulation give with any
+covariance that the registers allow, because a saturated S gives an r that is too
+large and P' is then no longer positive definite. The bound follows from the
+saturation of g in step 1, which holds whatever COV_INIT, PROC_NOISE, COV_SCALE
+and the updates make of P:
+
+* Each of g_i.re and g_i.im lies within -2^19 to 2^19 - 1, that is within 4.0.
+* The largest soft-mean component that the builder gives is 9,311 (1.137), for
+  256QAM with full-strength LLRs on the outer points.
+* X is therefore at most 8 x 9,311 x 2^19, and ``rnd(X, 8)`` at most 152,548,864
+  (36.37).
+* N0 is at most 2^24 - 1 and each soft variance at most 2^16 - 1, so the other
+  two terms add at most 16,777,215 and 67,107,840 (4.0 and 16.0).
+
+S is then at most 236,433,919 (56.37), which six integer bits hold. S keeps the 22
+fraction bits of N0, so it is Q6.22 in 28 bits. COV_INIT at 2^19 - 1 saturates
+every component of g of such a subcarrier, so the quadratic term of the bound is
+reached. Only soft means outside the builder's range, which the gain's own ports
+accept, reach the saturation at 2^28 - 1. As an example, with the reset
+configuration (P = I) a subcarrier of four layers gives S of up to about 7.2 for
+16QAM, 9.3 for 64QAM and 10.6 for 256QAM.
+
 Reciprocal
 ~~~~~~~~~~
 
 ``recip(S)`` approximates 2^36 / S in Q5.14 with a seed table and one Newton step:
 
 1. If S = 0 the result is 2^19 - 1.
-2. n is the number of leading zeros of the 24-bit S, ``z = S << n`` and
-   ``m = z[23:8]``, so m lies in 2^15 to 2^16 - 1.
+2. n is the number of leading zeros of the 28-bit S, ``z = S << n`` and
+   ``m = z[27:12]``, so m lies in 2^15 to 2^16 - 1.
 3. ``i = m[14:8]`` and ``y0 = floor(2^31 / (32768 + 256 i + 128))``, a 16-bit seed.
 4. ``p = m * y0``, ``d = 2^32 - p``, ``y1 = min((y0 * (d >> 16)) >> 15, 2^16 - 1)``.
-5. For n < 3 the result is ``y1 >> (3 - n)``. Otherwise it is ``min(y1 << (n - 3), 2^19 - 1)``.
+5. For n < 7 the result is ``y1 >> (7 - n)``. Otherwise it is ``min(y1 << (n - 7), 2^19 - 1)``.
+
+r is Q5.14, so its resolution is fixed while S grows. Against 2^36 / S the result
+is low by at most 0.10% (0.04% on average) for S from 8.0 to 16.0, which covers the
+example above, and by at most 0.34% (0.14% on average) for S from 32.0 to the bound.
+K and the decrement ``r*q`` carry the same relative error, so the gain is slightly
+low and P slightly high. r exceeds 2^36 / S by at most 0.003%, from the Newton step.
+A wider r would widen the pool's 20-bit operand, so r and K keep their formats.
 
 The reciprocal has its own two multipliers, which are not part of the gain
 engine's pool of N.
@@ -577,39 +609,49 @@ Variance floor
 ~~~~~~~~~~~~~~
 
 The floor engages in a cycle where the flag that marks S valid (``s_valid``, set
-for one cycle for a subcarrier that is not dropped) is high and ``S[23:18]`` is
-zero. The reciprocal then receives S with its low 18 bits forced to one, so that
-step 3 of the gain engine becomes ``r = recip(2^18 - 1)`` (262,136) for every
+for one cycle for a subcarrier that is not dropped) is high and ``S[27:18]`` is
+zero, that is for S below 2^18 (0.0625). The requirement's top six bits are those
+of a 24-bit S in the same units, so the floor is defined by this value and not by a
+count of bits. The reciprocal then receives S with its low 18 bits forced to one,
+so that step 3 of the gain engine becomes ``r = recip(2^18 - 1)`` (262,136) for every
 S below 2^18. S of 2^18 or more is used as it stands. S of exactly 2^18 - 1
 engages the floor and keeps its value. A dropped subcarrier has S not valid and
 is never floored, and its r stays 0. Between subcarriers the S register keeps its
 last value while the valid flag is low, and the floor does not engage.
 
-In revision A each low bit of S reaches the reciprocal through a kept inverter
-beside the S register, and the reciprocal takes the inverted bits. Revision B
-replaces each inverter by a spare NOR2 with the engage signal as its second input,
-which gives 0, an inverted one, while the floor is engaged. The engage signal is
-the six-bit zero test and the valid flag in three levels, buffered once to the 18
-NOR2s. Its seven terms, a zero of each bit of ``S[23:18]`` and ``s_valid``, enter
-in the polarity that revision A holds: six as their complements into the pair
-NOR2s and one as itself into a NAND2. The S register and ``s_valid`` have only
-inverted outputs, and ``S[23:18]`` also exist plain behind inverters, so both
-polarities are at hand. The gates are the dedicated group ``spare_floor_*`` within
-10 um of the S register:
+Revision A already forms the zero test of ``S[27:18]`` for the reciprocal's own
+leading-zero count, which takes the count over ``S[27:18]`` when any of those bits
+is one and ten plus the count over ``S[17:0]`` otherwise. The test ends in a kept
+NAND2 beside the S register (``u_high_test``), whose output ``s_high_nonzero`` is
+one when any of the ten bits is one. Synthesis and the layout keep that gate, so
+the whole test is one net that the floor can take. Each low bit of S reaches the
+reciprocal through a kept inverter beside the S register, and the reciprocal takes
+the inverted bits.
 
-==========  ======  ====================================================================
-Gates       Count   Use
-==========  ======  ====================================================================
-NOR2        18      ``S[i]`` and the buffered engage signal, in place of kept inverter i
-NOR2        3       pairs of six of the seven inputs, each given as its complement
-NAND2       2       the first two pairs, and the third pair with the seventh input
-NOR2        1       the two NAND2 outputs, which gives the engage signal
-BUF         1       the engage signal to the 18 NOR2s
-Total       25      25 allowed
-==========  ======  ====================================================================
+Revision B replaces each inverter by a spare NOR2 with the engage signal as its
+second input, which gives 0, an inverted one, while the floor is engaged. The
+engage signal is one NOR2 of ``s_high_nonzero`` and the inverted ``s_valid``,
+buffered once to the 18 NOR2s. The ``s_valid`` register has only an inverted
+output, so the inverted flag is at hand. Where the layout holds ``s_valid`` only in
+its plain polarity, one more NOR2 with both inputs on it gives the complement.
+While the floor is engaged the forced bits give a leading-zero count of ten through
+the same net, which is the count of 2^18 - 1. The gates come from the dedicated
+group ``spare_floor_*`` within 10 um of the S register:
 
-The stage from the S register to the reciprocal keeps at least 200 ps of setup slack
-at SS in revision A, for the four or five gate levels that the floor adds.
+==========  ========  ====================================================================
+Gates       Count     Use
+==========  ========  ====================================================================
+NOR2        18        ``S[i]`` and the buffered engage signal, in place of kept inverter i
+NOR2        1         ``s_high_nonzero`` and the inverted ``s_valid``, which gives the engage
+                      signal
+NOR2        0 or 1    ``s_valid`` on both inputs, where its complement is not at hand
+BUF         1         the engage signal to the 18 NOR2s
+Total       20 or 21  25 allowed
+==========  ========  ====================================================================
+
+The floor adds three gate levels after the kept NAND2 (the engage NOR2, the BUF and
+the NOR2 of each bit), so the stage from the S register to the reciprocal keeps at
+least 200 ps of setup slack at SS in revision A.
 
 Sticky status bit
 ~~~~~~~~~~~~~~~~~
