@@ -217,18 +217,18 @@ package ellijay_model_pkg;
     if (s == 0)
       return (1 << 19) - 1;
     n = 0;
-    while (((s << n) & 32'h0080_0000) == 0)
+    while (((s << n) & 32'h0800_0000) == 0)
       n++;
-    z = (longint'(s) << n) & 64'hFF_FFFF;
-    m = z >> 8;
+    z = (longint'(s) << n) & 64'hFFF_FFFF;
+    m = z >> 12;
     i = (m >> 8) & 64'h7F;
     y0 = (64'sd1 <<< 31) / (32768 + 256 * i + 128);
     p = m * y0;
     d = (64'sd1 <<< 32) - p;
     y1 = min2((y0 * (d >> 16)) >> 15, 65535);
-    if (n < 3)
-      return int'(y1 >> (3 - n));
-    return int'(min2(y1 << (n - 3), (1 << 19) - 1));
+    if (n < 7)
+      return int'(y1 >> (7 - n));
+    return int'(min2(y1 << (n - 7), (1 << 19) - 1));
   endfunction
 
   function automatic int pair_index(int i, int j);
@@ -356,7 +356,7 @@ package ellijay_model_pkg;
         v_sum += v[i];
       end
       noise = longint'(cfg.noise);
-      s = usat(rnd(x, 8) + noise + (v_sum << 8), 24);
+      s = usat(rnd(x, 8) + noise + (v_sum << 8), 28);
       last_floor = floor_enabled && !drop && s < (1 << 18);
       if (last_floor) begin
         s = FLOOR_VALUE;
