@@ -17,6 +17,13 @@ module INVx1_ASAP7_75t_R (
 );
 endmodule
 
+module NAND2x1_ASAP7_75t_R (
+  output logic Y,
+  input  logic A,
+  input  logic B
+);
+endmodule
+
 module fakeram7_128x64 (
   input  logic        clk,
   input  logic        ce_in,

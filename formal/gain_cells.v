@@ -37,3 +37,13 @@ module INVx1_ASAP7_75t_R (
   assign Y = !A;
 
 endmodule
+
+module NAND2x1_ASAP7_75t_R (
+  output Y,
+  input  A,
+  input  B
+);
+
+  assign Y = !(A && B);
+
+endmodule

@@ -227,12 +227,15 @@ module gain #(
   logic         update_now;
 
   logic signed [41:0] s_total;
-  logic [23:0]  s_next;
-  logic [23:0]  s_value;
+  logic [27:0]  s_next;
+  logic [27:0]  s_value;
   logic         s_valid;
   logic         s_dropped;
   logic         s_role;
   logic [17:0]  s_inverted;
+  logic         s_high_zero_upper;
+  logic         s_high_zero_lower;
+  logic         s_high_nonzero;
   logic         reciprocal_valid;
   logic         reciprocal_role;
   logic [18:0]  reciprocal_result;
@@ -645,9 +648,9 @@ module gain #(
     end
   end
 
-  assign s_next = s_total < 0 ? 24'd0
-                : (s_total >>> 8) > 42'sd16777215 ? 24'hFFFFFF
-                : s_total[31:8];
+  assign s_next = s_total < 0 ? 28'd0
+                : (s_total >>> 8) > 42'sd268435455 ? 28'hFFFFFFF
+                : s_total[35:8];
 
   // stored results
   for (genvar role = 0; role < 2; role++) begin : gen_result
@@ -725,17 +728,29 @@ module gain #(
     );
   end
 
+  // the zero test of S[27:18] ends in a kept gate, so that its output stays one
+  // net that a spare gate can take
+  assign s_high_zero_upper = s_value[27:23] == 5'd0;
+  assign s_high_zero_lower = s_value[22:18] == 5'd0;
+
+  kept_nand u_high_test (
+    .a (s_high_zero_upper),
+    .b (s_high_zero_lower),
+    .y (s_high_nonzero)
+  );
+
   gain_reciprocal u_reciprocal (
-    .clk          (clk),
-    .reset        (reset_q),
-    .start        (s_valid || s_dropped),
-    .drop         (s_dropped),
-    .role         (s_role),
-    .value_high   (s_value[23:18]),
-    .value_low_n  (s_inverted),
-    .result_valid (reciprocal_valid),
-    .result_role  (reciprocal_role),
-    .result       (reciprocal_result)
+    .clk                (clk),
+    .reset              (reset_q),
+    .start              (s_valid || s_dropped),
+    .drop               (s_dropped),
+    .role               (s_role),
+    .value_high         (s_value[27:18]),
+    .value_high_nonzero (s_high_nonzero),
+    .value_low_n        (s_inverted),
+    .result_valid       (reciprocal_valid),
+    .result_role        (reciprocal_role),
+    .result             (reciprocal_result)
   );
 
   // gain vector out

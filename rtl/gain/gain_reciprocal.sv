@@ -4,7 +4,8 @@ module gain_reciprocal (
   input  logic        start,
   input  logic        drop,
   input  logic        role,
-  input  logic [5:0]  value_high,
+  input  logic [9:0]  value_high,
+  input  logic        value_high_nonzero,
   input  logic [17:0] value_low_n,
   output logic        result_valid,
   output logic        result_role,
@@ -144,12 +145,14 @@ module gain_reciprocal (
     endcase
   endfunction
 
-  logic [23:0] value;
+  logic [27:0] value;
+  logic [4:0]  zeros_high;
+  logic [4:0]  zeros_low;
   logic [4:0]  zeros;
   logic        valid_count;
   logic        drop_count;
   logic        role_count;
-  logic [23:0] value_count;
+  logic [27:0] value_count;
   logic [4:0]  zeros_count;
   logic [15:0] mantissa;
   logic        valid_seed;
@@ -164,23 +167,35 @@ module gain_reciprocal (
   logic        role_refine;
   logic [15:0] seed_refine;
   logic [15:0] error_refine;
-  logic [8:0]  shift_refine;
+  logic [12:0] shift_refine;
   logic [31:0] second_product;
   logic [16:0] quotient;
   logic [15:0] refined;
 
   // leading zeros
-  // the low bits arrive inverted through the kept inverters beside the S register
+  // the low bits arrive inverted through the kept inverters beside the S register,
+  // and the zero test of the high bits chooses between the two counts
   assign value = {value_high, ~value_low_n};
 
   always_comb begin
-    zeros = 5'd24;
-    for (int index = 0; index < 24; index++) begin
-      if (value[index]) begin
-        zeros = 5'(23 - index);
+    zeros_high = 5'd10;
+    for (int index = 0; index < 10; index++) begin
+      if (value_high[index]) begin
+        zeros_high = 5'(9 - index);
       end
     end
   end
+
+  always_comb begin
+    zeros_low = 5'd28;
+    for (int index = 0; index < 18; index++) begin
+      if (value[index]) begin
+        zeros_low = 5'(27 - index);
+      end
+    end
+  end
+
+  assign zeros = value_high_nonzero ? zeros_high : zeros_low;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -198,7 +213,7 @@ module gain_reciprocal (
   end
 
   // normalize and seed
-  assign mantissa = 16'((value_count << zeros_count) >> 8);
+  assign mantissa = 16'((value_count << zeros_count) >> 12);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -228,16 +243,16 @@ module gain_reciprocal (
     end
   end
 
-  // shift_refine is one-hot over the leading zeros 0 to 7, then saturation, and
+  // shift_refine is one-hot over the leading zeros 0 to 11, then saturation, and
   // all zero for a dropped subcarrier, which forces r to 0
   always_ff @(posedge clk) begin
     role_refine <= role_seed;
     seed_refine <= seed;
     error_refine <= error;
-    for (int index = 0; index < 8; index++) begin
+    for (int index = 0; index < 12; index++) begin
       shift_refine[index] <= !drop_seed && zeros_seed == 5'(index);
     end
-    shift_refine[8] <= !drop_seed && zeros_seed >= 5'd8;
+    shift_refine[12] <= !drop_seed && zeros_seed >= 5'd12;
   end
 
   // newton step and scaling
@@ -246,21 +261,25 @@ module gain_reciprocal (
   assign refined = quotient[16] ? 16'hFFFF : quotient[15:0];
 
   // the one-hot select as an and-or, so that a random start trips no case check
-  logic [18:0] scaled [9];
+  logic [18:0] scaled [13];
 
-  assign scaled[0] = 19'(refined >> 3);
-  assign scaled[1] = 19'(refined >> 2);
-  assign scaled[2] = 19'(refined >> 1);
-  assign scaled[3] = 19'(refined);
-  assign scaled[4] = {2'b0, refined, 1'b0};
-  assign scaled[5] = {1'b0, refined, 2'b0};
-  assign scaled[6] = {refined, 3'b0};
-  assign scaled[7] = refined[15] ? 19'h7FFFF : {refined[14:0], 4'b0};
-  assign scaled[8] = 19'h7FFFF;
+  assign scaled[0] = 19'(refined >> 7);
+  assign scaled[1] = 19'(refined >> 6);
+  assign scaled[2] = 19'(refined >> 5);
+  assign scaled[3] = 19'(refined >> 4);
+  assign scaled[4] = 19'(refined >> 3);
+  assign scaled[5] = 19'(refined >> 2);
+  assign scaled[6] = 19'(refined >> 1);
+  assign scaled[7] = 19'(refined);
+  assign scaled[8] = {2'b0, refined, 1'b0};
+  assign scaled[9] = {1'b0, refined, 2'b0};
+  assign scaled[10] = {refined, 3'b0};
+  assign scaled[11] = refined[15] ? 19'h7FFFF : {refined[14:0], 4'b0};
+  assign scaled[12] = 19'h7FFFF;
 
   always_comb begin
     result = '0;
-    for (int index = 0; index < 9; index++)
+    for (int index = 0; index < 13; index++)
       result = result | ({19{shift_refine[index]}} & scaled[index]);
   end
 

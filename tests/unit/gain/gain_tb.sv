@@ -76,6 +76,7 @@ module gain_tb;
   longint s_valid_count;
   longint s_valid_expected;
   longint zero_s_count;
+  longint large_s_count;
   longint saturated_k;
   longint worst_write_delay;
   longint dropped_last;
@@ -135,11 +136,11 @@ module gain_tb;
       return (64'sd1 <<< 19) - 1;
     end
     n = 0;
-    while (((s >>> (23 - n)) & 1) == 0) begin
+    while (((s >>> (27 - n)) & 1) == 0) begin
       n++;
     end
-    z = (s <<< n) & 64'hFFFFFF;
-    m = z >>> 8;
+    z = (s <<< n) & 64'hFFFFFFF;
+    m = z >>> 12;
     i = (m >>> 8) & 127;
     y0 = (64'sd1 <<< 31) / (32768 + 256 * i + 128);
     p = m * y0;
@@ -148,10 +149,10 @@ module gain_tb;
     if (y1 > 65535) begin
       y1 = 65535;
     end
-    if (n < 3) begin
-      return y1 >>> (3 - n);
+    if (n < 7) begin
+      return y1 >>> (7 - n);
     end
-    y1 = y1 <<< (n - 3);
+    y1 = y1 <<< (n - 7);
     return y1 > (64'sd1 <<< 19) - 1 ? (64'sd1 <<< 19) - 1 : y1;
   endfunction
 
@@ -238,9 +239,12 @@ module gain_tb;
     for (int l = 0; l < 4; l++) begin
       variance_sum += longint'(variance[16 * l +: 16]);
     end
-    s = usat(rnd(x, 8) + longint'(cfg_noise) + (variance_sum <<< 8), 24);
+    s = usat(rnd(x, 8) + longint'(cfg_noise) + (variance_sum <<< 8), 28);
     if (s == 0 && !drop) begin
       zero_s_count++;
+    end
+    if (s >= (64'sd1 <<< 24) && !drop) begin
+      large_s_count++;
     end
     r = drop ? 0 : recip(s);
 
@@ -299,6 +303,7 @@ module gain_tb;
       0: return 16'($signed($urandom_range(16384)) - 8192);
       1: return choice < 10 ? (choice < 5 ? 16'h7FFF : 16'h8000) : 16'($urandom);
       2: return 16'($signed($urandom_range(2048)) - 1024);
+      4: return choice < 50 ? (choice < 25 ? 16'd9311 : -16'sd9311) : 16'($signed($urandom_range(18622)) - 9311);
       default: return choice < 50 ? 16'd0 : 16'($signed($urandom_range(64)) - 32);
     endcase
   endfunction
@@ -535,13 +540,13 @@ module gain_tb;
     expect_sweep();
   endtask
 
-  task automatic do_clear();
+  task automatic do_clear(int cov_init = -1);
     repeat (90) @(negedge clk);
     if (expected_k.size() != 0 || expected_write.size() != 0) begin
       $error("work left before clear: %0d K, %0d writes", expected_k.size(), expected_write.size());
       errors++;
     end
-    cfg_cov_init = 20'($urandom_range(524287));
+    cfg_cov_init = cov_init < 0 ? 20'($urandom_range(524287)) : 20'(cov_init);
     clear = 1'b1;
     @(negedge clk);
     clear = 1'b0;
@@ -621,6 +626,16 @@ module gain_tb;
     run_traffic(30);
     drain();
 
+    // S of 4.0 and more: the largest covariance, the builder's largest means and
+    // variances near their limit
+    cfg_noise = 24'hFFFFFF;
+    cfg_cov_scale = 16'hFFFF;
+    cfg_proc_noise = 20'h7FFFF;
+    do_clear(524287);
+    set_mode(4, 1, 5, 50, 10, 9);
+    run_traffic(30);
+    drain();
+
     // core reset in the middle of traffic
     cfg_noise = 24'h010000;
     cfg_cov_scale = 16'h7E00;
@@ -642,10 +657,10 @@ module gain_tb;
 
     $display("beats %0d (drops %0d), frames %0d single %0d pair, K checked %0d, write-backs checked %0d",
              beat_count, drop_count, single_frames, pair_frames, k_checked, writes_checked);
-    $display("zero S %0d, saturated K %0d, longest write-back %0d cycles after its beat",
-             zero_s_count, saturated_k, worst_write_delay);
+    $display("zero S %0d, S of 4.0 or more %0d, saturated K %0d, longest write-back %0d cycles after its beat",
+             zero_s_count, large_s_count, saturated_k, worst_write_delay);
     $display("dropped last subcarriers %0d, closest last subcarriers %0d cycles apart", dropped_last, closest_last);
-    if (errors != 0 || k_checked == 0 || writes_checked == 0) begin
+    if (errors != 0 || k_checked == 0 || writes_checked == 0 || large_s_count == 0) begin
       $fatal(1, "FAIL: %0d errors", errors);
     end
     $display("PASS");

@@ -7,7 +7,7 @@ module reciprocal_tb;
   logic        start = 1'b0;
   logic        drop = 1'b0;
   logic        role = 1'b0;
-  logic [23:0] value = '0;
+  logic [27:0] value = '0;
   logic        result_valid;
   logic        result_role;
   logic [18:0] result;
@@ -17,16 +17,17 @@ module reciprocal_tb;
   int          errors = 0;
 
   gain_reciprocal u_reciprocal (
-    .clk          (clk),
-    .reset        (reset),
-    .start        (start),
-    .drop         (drop),
-    .role         (role),
-    .value_high   (value[23:18]),
-    .value_low_n  (~value[17:0]),
-    .result_valid (result_valid),
-    .result_role  (result_role),
-    .result       (result)
+    .clk                (clk),
+    .reset              (reset),
+    .start              (start),
+    .drop               (drop),
+    .role               (role),
+    .value_high         (value[27:18]),
+    .value_high_nonzero (value[27:18] != 10'd0),
+    .value_low_n        (~value[17:0]),
+    .result_valid       (result_valid),
+    .result_role        (result_role),
+    .result             (result)
   );
 
   always #5 clk = ~clk;
@@ -44,11 +45,11 @@ module reciprocal_tb;
       return (64'sd1 <<< 19) - 1;
     end
     n = 0;
-    while (((s >>> (23 - n)) & 1) == 0) begin
+    while (((s >>> (27 - n)) & 1) == 0) begin
       n++;
     end
-    z = (s <<< n) & 64'hFFFFFF;
-    m = z >>> 8;
+    z = (s <<< n) & 64'hFFFFFFF;
+    m = z >>> 12;
     i = (m >>> 8) & 127;
     y0 = (64'sd1 <<< 31) / (32768 + 256 * i + 128);
     p = m * y0;
@@ -57,10 +58,10 @@ module reciprocal_tb;
     if (y1 > 65535) begin
       y1 = 65535;
     end
-    if (n < 3) begin
-      return y1 >>> (3 - n);
+    if (n < 7) begin
+      return y1 >>> (7 - n);
     end
-    y1 = y1 <<< (n - 3);
+    y1 = y1 <<< (n - 7);
     return y1 > (64'sd1 <<< 19) - 1 ? (64'sd1 <<< 19) - 1 : y1;
   endfunction
 
@@ -80,19 +81,22 @@ module reciprocal_tb;
     end
   end
 
-  // every S in order, with every eighth one dropped further on
+  // every S below 2^24 in order, then every sixteenth one at a random offset, which
+  // still gives every mantissa there, with every eighth one dropped further on
   initial begin
     longint count;
     longint stride;
+    longint s;
     if (!$value$plusargs("stride=%d", stride)) begin
       stride = 1;
     end
     count = 0;
     repeat (3) @(negedge clk);
     reset = 1'b0;
-    for (longint s = 0; s < (64'sd1 <<< 24); s += stride) begin
+    for (longint step = 0; step < (64'sd1 <<< 24) + (64'sd15 <<< 20); step += stride) begin
+      s = step < (64'sd1 <<< 24) ? step : (step - (64'sd1 <<< 24)) * 16 + (64'sd1 <<< 24) + $urandom_range(15);
       start = 1'b1;
-      value = 24'(s);
+      value = 28'(s);
       drop = count % 8 == 7 && s > 100000;
       role = 1'(count % 2);
       expected.push_back(drop ? 0 : recip(s));
