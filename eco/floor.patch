@@ -1,14 +1,14 @@
 --- a/rtl/gain/gain.sv
 +++ b/rtl/gain/gain.sv
-@@ -233,6 +233,7 @@
-   logic         s_dropped;
-   logic         s_role;
-   logic [17:0]  s_inverted;
+@@ -236,6 +236,7 @@
+   logic         s_high_zero_upper;
+   logic         s_high_zero_lower;
+   logic         s_high_nonzero;
 +  logic         floor_engage;
    logic         reciprocal_valid;
    logic         reciprocal_role;
    logic [18:0]  reciprocal_result;
-@@ -254,7 +255,7 @@
+@@ -257,7 +258,7 @@
  
    // boundary
    assign scan_out = '0;
@@ -17,7 +17,7 @@
    assign unused_inputs = ^{scan_in, spare_in};
  
    // the reset is registered like every other input, so the gain leaves reset
-@@ -716,13 +717,13 @@
+@@ -719,13 +720,13 @@
      end
    end
  
@@ -31,10 +31,10 @@
 +  // variance floor
 +  // a valid S below 2^18 reaches the reciprocal as 2^18 - 1, with its low bits
 +  // forced to one where the kept inverters stood
-+  assign floor_engage = s_valid && s_value[23:18] == 6'd0;
++  assign floor_engage = s_valid && !s_high_nonzero;
 +
 +  for (genvar index = 0; index < 18; index++) begin : gen_s_floor
 +    assign s_inverted[index] = !(s_value[index] || floor_engage);
    end
  
-   gain_reciprocal u_reciprocal (
+   // the zero test of S[27:18] ends in a kept gate, so that its output stays one

@@ -15,15 +15,15 @@ diff -ru a/rtl/gain/gain.sv b/rtl/gain/gain.sv
    input  logic         clear,
    output logic         ready,
    input  logic [23:0]  cfg_noise,
-@@ -233,7 +234,6 @@
-   logic         s_dropped;
-   logic         s_role;
-   logic [17:0]  s_inverted;
+@@ -236,7 +237,6 @@
+   logic         s_high_zero_upper;
+   logic         s_high_zero_lower;
+   logic         s_high_nonzero;
 -  logic         floor_engage;
    logic         reciprocal_valid;
    logic         reciprocal_role;
    logic [18:0]  reciprocal_result;
-@@ -255,7 +255,7 @@
+@@ -258,7 +258,7 @@
  
    // boundary
    assign scan_out = '0;
