@@ -35,64 +35,53 @@ if {[llength $polarity] != 1} {
 set stored_inverted [lindex $polarity 0]
 puts "eco: S register stored [expr {$stored_inverted ? {inverted} : {as is}}]"
 
-# engage
-# the zero test of S[23:18] and the valid flag, as three NOR2 on pairs, two
-# NAND2 and one NOR2: six inputs go in complemented and one plain, whichever
-# polarities the netlist holds; the one that enters plain is the one whose
-# complement comes latest, and the valid flag is taken to be stored as S is
-set literals {}
-foreach bit {18 19 20 21 22 23} {
-  set flop [register "^s_value\\\[$bit\\\](\\\$|$)"]
-  lappend literals [list S\[$bit\] [value_net $flop 0 $stored_inverted] [value_net $flop 1 $stored_inverted]]
+# zero test of S[27:18]
+# it ends in the kept NAND2, whose output is one while any of those bits is
+# one; its fan-in must hold exactly those ten registers
+set high_test [find_one {^u_high_test\.u_nand$}]
+set nonzero [[$high_test findITerm Y] getNet]
+if {$nonzero eq "NULL"} {
+  error "the kept zero test of S\[27:18\] drives no net"
 }
-set valid [register {^s_valid(\$|$)}]
-lappend literals [list s_valid [value_net $valid 1 $stored_inverted] [value_net $valid 0 $stored_inverted]]
-set plain_literal {}
-set latest {}
-foreach literal $literals {
-  set others [lsearch -all -inline -not -exact $literals $literal]
-  if {[lindex $literal 1] eq {} || [lsearch -index 2 $others {}] >= 0} {
-    continue
+set tested [lmap name [cone_registers $nonzero 6] {
+  if {![regexp {^s_value\[([0-9]+)\]} $name - bit]} {
+    error "the kept zero test reads $name"
   }
-  set late [expr {[lindex $literal 2] eq {} ? 1e9 : [arrival [lindex $literal 2]]}]
-  if {$plain_literal eq {} || $late > $latest} {
-    set plain_literal $literal
-    set latest $late
-  }
+  set bit
+}]
+if {[lsort -integer -unique $tested] ne {18 19 20 21 22 23 24 25 26 27}} {
+  error "the kept zero test reads S\[[join [lsort -integer -unique $tested] ,]\]"
 }
-if {$plain_literal eq {}} {
-  error "the netlist holds no set of S\[23:18\] and s_valid nets that the engage gates can take"
-}
-set complemented [lmap literal [lsearch -all -inline -not -exact $literals $plain_literal] {lindex $literal 2}]
-puts "eco: [lindex $plain_literal 0] enters the engage gates plain"
+puts "eco: zero test of S\[27:18\] on [net_name $nonzero]"
 
 # floor group
-set nor_gates  [spare_cells {^spare_floor_[0-9]+_[0-9]+$} NOR2x1]
-set nand_gates [spare_cells {^spare_floor_[0-9]+_[0-9]+$} NAND2x1]
-set buffers    [spare_cells {^spare_floor_[0-9]+_[0-9]+$} BUFx2]
-if {[llength $nor_gates] != 22 || [llength $nand_gates] != 2 || [llength $buffers] != 1} {
-  error "the floor group holds [llength $nor_gates] NOR2, [llength $nand_gates] NAND2 and [llength $buffers] BUF"
+set nor_gates [spare_cells {^spare_floor_[0-9]+_[0-9]+$} NOR2x1]
+set buffers   [spare_cells {^spare_floor_[0-9]+_[0-9]+$} BUFx2]
+if {[llength $nor_gates] < 20 || [llength $buffers] < 1} {
+  error "the floor group holds [llength $nor_gates] NOR2 and [llength $buffers] BUF, 20 and 1 needed"
 }
-set buffer [take_spare buffers [center [lindex $buffers 0]]]
+
+# engage
+# a NOR2 of the zero test and the inverted valid flag, which is taken to be
+# stored as S is; where no net holds the inverted flag, a NOR2 with both
+# inputs on the flag gives it
+set valid [register {^s_valid(\$|$)}]
+set valid_inverted [value_net $valid 0 $stored_inverted]
+if {$valid_inverted eq {}} {
+  set valid_plain [value_net $valid 1 $stored_inverted]
+  if {$valid_plain eq {}} {
+    error "the netlist holds s_valid in neither polarity"
+  }
+  set inverter [take_spare nor_gates [center $valid]]
+  set valid_inverted [new_net floor_valid_inverted]
+  use_gate $inverter [list A $valid_plain B $valid_plain] $valid_inverted
+}
+set buffer [take_spare buffers [center $high_test]]
 set engage_buffered [new_net floor_engage_buffered]
 set engage [new_net floor_engage]
 use_gate $buffer [list A $engage] $engage_buffered
-set final [take_spare nor_gates [center $buffer]]
-set halves {}
-set half_gates {}
-foreach index {0 1} {
-  lappend half_gates [take_spare nand_gates [center $final]]
-  lappend halves [new_net floor_half_$index]
-}
-use_gate $final [list A [lindex $halves 0] B [lindex $halves 1]] $engage
-set zeros {}
-foreach index {0 1 2} {first second} $complemented {
-  set gate [take_spare nor_gates [center [lindex $half_gates [expr {$index / 2}]]]]
-  lappend zeros [new_net floor_zero_$index]
-  use_gate $gate [list A $first B $second] [lindex $zeros end]
-}
-use_gate [lindex $half_gates 0] [list A [lindex $zeros 0] B [lindex $zeros 1]] [lindex $halves 0]
-use_gate [lindex $half_gates 1] [list A [lindex $zeros 2] B [lindex $plain_literal 1]] [lindex $halves 1]
+set engage_gate [take_spare nor_gates [center $buffer]]
+use_gate $engage_gate [list A $nonzero B $valid_inverted] $engage
 
 # floor
 # each kept inverter gives its output to a NOR2 with the engage signal, which
@@ -122,7 +111,7 @@ set tie [driver [[$port_buffer findITerm A] getNet]]
 if {$tie eq {} || ![string match TIELO* [master_of $tie]]} {
   error "the buffer of spare_out\[0\] is not tied low"
 }
-lassign [center $final] x0 y0
+lassign [center $engage_gate] x0 y0
 lassign [center $port_buffer] x1 y1
 set repeaters [spare_cells {^spare_[0-9]+_[0-9]+$} BUFx2]
 set repeater [take_spare repeaters [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]]
