@@ -634,8 +634,8 @@ engage signal is one NOR2 of ``s_high_nonzero`` and the inverted ``s_valid``,
 buffered once to the 18 NOR2s. The ``s_valid`` register has only an inverted
 output, so the inverted flag is at hand. Where the layout holds ``s_valid`` only in
 its plain polarity, one more NOR2 with both inputs on it gives the complement.
-While the floor is engaged the forced bits give a leading-zero count of ten through
-the same net, which is the count of 2^18 - 1. The gates come from the dedicated
+While the floor is engaged ``s_high_nonzero`` is zero, so the reciprocal counts ten
+plus the leading zeros of the forced low bits, which is the count of 2^18 - 1. The gates come from the dedicated
 group ``spare_floor_*`` within 10 um of the S register:
 
 ==========  ========  ====================================================================
@@ -650,8 +650,8 @@ Total       20 or 21  25 allowed
 ==========  ========  ====================================================================
 
 The floor adds three gate levels after the kept NAND2 (the engage NOR2, the BUF and
-the NOR2 of each bit), so the stage from the S register to the reciprocal keeps at
-least 200 ps of setup slack at SS in revision A.
+the NOR2 of each bit). For them the stage from the S register to the reciprocal keeps
+at least 200 ps of setup slack at SS in revision A.
 
 Sticky status bit
 ~~~~~~~~~~~~~~~~~
