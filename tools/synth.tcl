@@ -36,8 +36,8 @@ set_register_policy keep
 set_keep_registers
 link_design
 
-# instantiated clock gates and kept inverters
-set kept [get_cells -hierarchical -filter "ref_name =~ ICG* || ref_name =~ INVx*_ASAP7_75t_R"]
+# instantiated clock gates, kept inverters and the kept NAND2 of the S zero test
+set kept [get_cells -hierarchical -filter "ref_name =~ ICG* || ref_name =~ INVx*_ASAP7_75t_R || ref_name =~ NAND2x1_ASAP7_75t_R"]
 if {[llength $kept]} {
   set_dont_touch $kept
 }
