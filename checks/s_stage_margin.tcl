@@ -37,8 +37,8 @@ report_parasitic_annotation
 set launch [get_cells {s_value[*]* s_valid*}]
 set capture [get_cells {u_reciprocal.*}]
 puts "$mode mode: [llength $launch] launching registers, [llength $capture] reciprocal registers"
-if {[llength $launch] != 25} {
-  puts "FAIL S stage margin ($mode): [llength $launch] launching registers, not the 24 bits of S and its valid flag"
+if {[llength $launch] != 29} {
+  puts "FAIL S stage margin ($mode): [llength $launch] launching registers, not the 28 bits of S and its valid flag"
   exit 1
 }
 report_checks -path_delay max -from $launch -to $capture -format full_clock_expanded -digits 1

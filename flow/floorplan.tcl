@@ -23,12 +23,12 @@ if {[info exists ::env(PNR_SETTINGS)]} {
 }
 
 # kept cells
-# the inverters that the RTL instantiates beside the S register stand as
-# they are for revision B's floor, so that timing repair neither removes
-# nor resizes them
+# the inverters beside the S register and the zero test of its upper bits
+# stand as the RTL instantiates them for revision B's floor, so that timing
+# repair neither removes nor resizes them
 set kept {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match {*.u_inverter.u_inv} [$inst getName]]} {
+  if {[string match {*.u_inverter.u_inv} [$inst getName]] || [string match {*u_high_test.u_nand} [$inst getName]]} {
     $inst setDoNotTouch 1
     lappend kept [$inst getName]
   }
