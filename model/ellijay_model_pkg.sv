@@ -194,14 +194,6 @@ package ellijay_model_pkg;
     return name == "B" || name == "C" || name == "D";
   endfunction
 
-  // the clear control that waits for an llr taken in its own cycle and for the launch
-  // register, which revision D keeps
-  function automatic bit revision_c();
-    string name;
-    name = revision();
-    return name == "C" || name == "D";
-  endfunction
-
   localparam int FLOOR_VALUE = (1 << 18) - 1;
 
   // reciprocal, 2^36 / S in Q5.14

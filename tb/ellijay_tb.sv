@@ -111,7 +111,6 @@ module ellijay_tb;
   string test_name;
   string revision;
   bit revision_b;
-  bit revision_c;
   int seed;
   int errors;
   bit verbose;
@@ -222,11 +221,7 @@ module ellijay_tb;
   longint close_low_start;
   bit clear_llr_late;
   longint close_until;
-  longint clear_write_waiting;
-  longint clear_write_count;
   int clear_last_ordinal;
-  longint counter_slack_subcarriers;
-  int counter_slack_drops;
   int drained_drops;
   longint reg_reset_edge;
   bit reg_in_reset;
@@ -270,7 +265,6 @@ module ellijay_tb;
     void'($value$plusargs("period_ns=%f", clk_period));
     revision = ellijay_model_pkg::revision();
     revision_b = ellijay_model_pkg::revision_b();
-    revision_c = ellijay_model_pkg::revision_c();
     reg_half_period = 5.001;
     void'($urandom(seed));
 
@@ -311,11 +305,7 @@ module ellijay_tb;
     close_low_start = -1;
     clear_llr_late = 0;
     close_until = -1;
-    clear_write_waiting = 0;
-    clear_write_count = 0;
     clear_last_ordinal = -1;
-    counter_slack_subcarriers = 0;
-    counter_slack_drops = 0;
     drained_drops = 0;
     reg_reset_edge = -1;
     reg_in_reset = 0;
@@ -477,8 +467,6 @@ module ellijay_tb;
     clear_pending = 0;
     close_until = -1;
     clear_last_ordinal = -1;
-    counter_slack_subcarriers = 0;
-    counter_slack_drops = 0;
     last_llr_block_end = 1;
     source.set_modulation(8'h00);
   endtask
@@ -734,15 +722,11 @@ module ellijay_tb;
         clear_idle = engine_quiet(CLEAR_QUIET);
         clear_llr_late = (llr_accepted_at > cycle - CLEAR_LLR_WINDOW);
         clear_last_ordinal = model.block_ordinal - 1;
-        if (!revision_c)
-          counter_slack_subcarriers = clear_write_waiting + (model.subcarrier_count - clear_write_count);
         model.clear_after_last_block();
       end else
         close_low_start = -1;
       return;
     end
-    if (!revision_c)
-      counter_slack_drops = drained_drops;
     if (llr_ready === 1'b1) begin
       if (cycle - clear_low_since < INIT_MINIMUM)
         fail($sformatf("clear ended %0d cycles after llr_ready fell", cycle - clear_low_since));
@@ -919,16 +903,12 @@ module ellijay_tb;
       fail($sformatf("reg_ack stuck after the access to 0x%02h", address));
   endtask
 
-  // a clear from here on. In revisions A and B the races let subcarriers of a block drained by the
-  // clear complete after DROP_COUNT and SUBCARRIERS are set to 0, so the blocks not yet seen whole
-  // give the counters their slack there. Revision C completes them first.
+  // a clear from here on
   function automatic void start_clear();
     clear_pending = 1;
     close_low_start = -1;
     clear_started = cycle;
     clear_seen_low = 0;
-    clear_write_waiting = model.possibly_waiting();
-    clear_write_count = model.subcarrier_count;
     drained_drops = 0;
   endfunction
 
@@ -1044,32 +1024,10 @@ module ellijay_tb;
   task automatic check_counters();
     logic [31:0] events;
     events = {29'b0, model.floor, model.mismatch, model.overrun};
-    expect_count(ADDR_DROP_COUNT, model.drop_count, counter_slack_drops, 65535);
-    expect_count(ADDR_SUBCARRIERS, model.subcarrier_count, counter_slack_subcarriers, 64'hFFFF_FFFF);
+    expect_register(ADDR_DROP_COUNT, 32'(model.drop_count));
+    expect_register(ADDR_SUBCARRIERS, 32'(model.subcarrier_count));
     expect_register(ADDR_EVENTS, events);
     expect_register(ADDR_STATUS, {30'b0, model.aligned, 1'b0});
-  endtask
-
-  // a counter at the model's value, or up to `slack` above it after a clear
-  task automatic expect_count(int address, longint want, longint slack, longint limit);
-    logic [31:0] value;
-    longint started;
-    longint ended;
-    longint low;
-    longint high;
-    reg_read_word(address, value, started, ended);
-    low = want;
-    high = (want + slack > limit) ? limit : want + slack;
-    if (address == ADDR_SUBCARRIERS) begin
-      low = low & 64'hFFFF_FFFF;
-      high = high & 64'hFFFF_FFFF;
-    end
-    if (longint'(value) < low || longint'(value) > high)
-      fail($sformatf("register 0x%02h read %h, want %h (mask ffffffff)%s", address, value, 32'(want),
-                     slack > 0 ? $sformatf(" to %h", 32'(high)) : ""));
-    else if (longint'(value) != low)
-      $display("- register 0x%02h read %0d, %0d above the model: drained subcarriers counted after the clear",
-               address, value, longint'(value) - low);
   endtask
 
   task automatic set_modulation(logic [7:0] modulation);
@@ -3315,14 +3273,12 @@ module ellijay_tb;
   endtask
 
   // block 0 taken and its rows out, 150 quiet cycles, a clear, and the plain llr that opens block 1
-  // offered 1 to 16 cycles after reg_req rises. The clear is expected as revision C gives it in
-  // every revision.
+  // offered 1 to 16 cycles after reg_req rises
   task automatic test_clear_open_block();
     start_service();
     set_modulation(random_modulation());
     race_traffic();
     discarded_llrs(2);
-    revision_c = 1;
     visit_blocks(2);
     for (int offset = 0; offset < 16; offset++) begin
       start_symbol();

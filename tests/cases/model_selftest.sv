@@ -450,7 +450,6 @@ module model_selftest;
     expect_value($sformatf("revision %s", name), revision() == name, 1);
     floored = name == "B" || name == "C" || name == "D";
     expect_value("revision_b", revision_b(), floored);
-    expect_value("revision_c", revision_c(), name == "C" || name == "D");
 
     // 16QAM at full confidence on every layer, N0 and the covariance at 0: S = 616 << 8
     model = new();
