@@ -49,6 +49,17 @@ module model_selftest;
     expect_value("recip 0x0ABCDE", recip(24'h0ABCDE), 97652);
     expect_value("recip 0x123456", recip(24'h123456), 57600);
     expect_value("recip 0xFFFFFF", recip(24'hFFFFFF), 4095);
+
+    // S of 4.0 and more, n = 3 and n = 0
+    // 2^24 and 2^27: m = 0x8000, y0 = 65280, d >> 16 = 32896, y1 = 65535
+    expect_value("recip 2^24", recip(28'h1000000), 4095);
+    expect_value("recip 2^27", recip(28'h8000000), 511);
+    // 6.0: m = 0xC000, i = 64, y0 = 43577, d >> 16 = 32853, y1 = 43690
+    expect_value("recip 0x1800000", recip(28'h1800000), 2730);
+    // the bound of S: m = 0xE17B, i = 97, y0 = 37200, d >> 16 = 32770, y1 = 37202
+    expect_value("recip 0xE17B1FF", recip(28'hE17B1FF), 290);
+    // saturated: m = 0xFFFF, i = 127, y0 = 32832, d >> 16 = 32704, y1 = 32767
+    expect_value("recip 0xFFFFFFF", recip(28'hFFFFFFF), 255);
   endtask
 
   // tanh table against 127 tanh(L/4)
