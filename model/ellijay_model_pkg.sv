@@ -7,7 +7,11 @@ package ellijay_model_pkg;
   localparam int LAYERS = 4;
   localparam int PAIRS = 6;
   localparam int STALE_DISTANCE = 113;
-  localparam int LLR_WAIT_LIMIT = 48;
+  localparam int READY_SPAN = 48;
+
+  // Two subcarriers of one block never share a frame, and frames start at least 18 cycles
+  // apart. Three cycles are kept back because a B subcarrier is checked at its launch.
+  localparam int BLOCK_ISSUE_STEP = 15;
   localparam int ROW_FIFO_DEPTH = 16;
   localparam int GAIN_MULTIPLIERS = 8;
 
@@ -539,6 +543,15 @@ package ellijay_model_pkg;
 
     ellijay_block undecided_block;
 
+    // llr_ready as seen from trace_start: bit 0 high, bit 1 free of reset, initialization,
+    // a clear and the close of a cut block. next_trace is the next number after each cycle.
+    byte ready_trace [$];
+    longint next_trace [$];
+    longint trace_start;
+    longint bound_number;
+    longint bound_scanned;
+    longint last_added_at;
+
     // issue timing bounds
     int sample_lag;
     int liveness;
@@ -581,6 +594,12 @@ package ellijay_model_pkg;
       mismatch_at = -1;
       alignment_changed_at = now;
       error_text = "";
+      ready_trace.delete();
+      next_trace.delete();
+      trace_start = now;
+      bound_number = -1;
+      bound_scanned = -1;
+      last_added_at = -1;
     endfunction
 
     function void write_register(int address, logic [31:0] data);
@@ -667,6 +686,7 @@ package ellijay_model_pkg;
       s.cfg = cfg;
       s.accepted_at = now;
       s.issued_by = 64'h7FFF_FFFF_FFFF_FFFF;
+      last_added_at = now;
       if (s.index == 0)
         open_block = start_block(s.block);
       open_block.subcarriers.push_back(s);
@@ -767,9 +787,11 @@ package ellijay_model_pkg;
       return history[ordinal];
     endfunction
 
-    // drop decisions from the earliest and latest possible issue cycles
+    // drop decisions from the earliest and latest possible issue cycles, and where those leave one
+    // open, from llr_ready in the cycles that the stale mark of the subcarrier can take
     function bit decide_drops(ellijay_block b, longint first_row_at);
       ellijay_block older;
+      ellijay_subcarrier previous;
       longint own;
       longint earliest;
       longint latest;
@@ -780,6 +802,8 @@ package ellijay_model_pkg;
       longint room;
       longint low;
       longint high;
+      longint arrival;
+      bit stale_seen;
 
       older = block_by_ordinal(b.ordinal - 2);
       older_earliest = 0;
@@ -788,6 +812,7 @@ package ellijay_model_pkg;
         older_earliest = older.last_earliest + 1;
         older_latest = older.last_latest + liveness;
       end
+      previous = null;
       previous_earliest = 0;
       previous_latest = 0;
       b.dropped = 0;
@@ -803,7 +828,7 @@ package ellijay_model_pkg;
           end
           own = max2(own, sample_at[s.number] + 1);
         end
-        earliest = max2(max2(own, previous_earliest + 1), older_earliest);
+        earliest = max2(max2(own, previous_earliest + issue_step(previous, s)), older_earliest);
         latest = max2(max2(own + liveness, previous_latest + step), older_latest);
         if (s.last) begin
           room = room_at(b.ordinal - b.overtaken);
@@ -815,35 +840,59 @@ package ellijay_model_pkg;
           latest = max2(latest, room + liveness);
         end
         latest = min2(min2(latest, first_row_at), s.issued_by);
-        s.earliest = earliest;
-        s.latest = latest;
-        previous_earliest = earliest;
-        previous_latest = latest;
+        stale_seen = 0;
+
         // stale once sample j + 113 has arrived before the issue
         if (s.forced_drop) begin
           s.drop = 1;
         end else begin
           low = max2(samples_by(earliest - sample_lag), s.number + 1);
           high = samples_by(latest);
+          if (low <= s.number + STALE_DISTANCE && high > s.number + STALE_DISTANCE) begin
+            arrival = sample_at[s.number + STALE_DISTANCE];
+            earliest = max2(earliest, stale_hold(s, arrival, stale_seen));
+            low = max2(samples_by(earliest - sample_lag), s.number + 1);
+          end
           s.samples_low = low;
           s.samples_high = high;
-          if (low > s.number + STALE_DISTANCE) begin
+          if (earliest > latest) begin
+            $sformat(error_text, "subcarrier %0d (block %0d) waits until %0d at least but is issued by %0d", s.number,
+                     b.block, earliest, latest);
+            return 0;
+          end
+          if (stale_seen || low > s.number + STALE_DISTANCE) begin
             s.drop = 1;
             b.overruns++;
           end else if (high <= s.number + STALE_DISTANCE) begin
             s.drop = 0;
+          end else if (ready_through(arrival + 1, arrival + sample_lag + 4)) begin
+            // llr_ready high while the mark can land: issued before it
+            s.drop = 0;
+            latest = min2(latest, arrival + sample_lag + 4);
+            s.issued_by = min2(s.issued_by, latest);
           end else begin
             $sformat(error_text, "drop of subcarrier %0d (block %0d) is undecided, %0d to %0d samples after it", s.number,
                      b.block, low - s.number - 1, high - s.number - 1);
             return 0;
           end
         end
+        s.earliest = earliest;
+        s.latest = latest;
         if (s.drop)
           b.dropped++;
+        previous = s;
+        previous_earliest = earliest;
+        previous_latest = latest;
       end
       b.last_earliest = previous_earliest;
       b.last_latest = previous_latest;
       return 1;
+    endfunction
+
+    function int issue_step(ellijay_subcarrier previous, ellijay_subcarrier s);
+      if (previous == null || previous.forced_drop || s.forced_drop)
+        return 1;
+      return BLOCK_ISSUE_STEP;
     endfunction
 
     // the closed block of the row, applied to the state when its first row is seen. Either of the two
@@ -982,67 +1031,283 @@ package ellijay_model_pkg;
       g_peak = fresh.last_g_peak;
     endfunction
 
-    // accepted subcarriers that cannot have been issued by cycle now
-    function int surely_waiting(longint now);
-      return waiting_scan(now, 0);
+    // llr_ready as the bench saw it in cycle now
+    function void ready_seen(longint now, bit high, bit free);
+      while (trace_start + ready_trace.size() < now)
+        ready_trace.push_back(0);
+      if (trace_start + ready_trace.size() == now)
+        ready_trace.push_back(byte'({free, high}));
+      if (high)
+        ready_high(now);
     endfunction
 
-    // With llr_ready held low the top has 48 subcarriers waiting and accepts no more, so when 48
-    // cannot have been issued yet, every other accepted subcarrier has been.
-    function void stalled(longint now);
-      if (waiting_scan(now, 0) >= LLR_WAIT_LIMIT)
-        void'(waiting_scan(now, 1));
+    // the next number once the llrs accepted in cycle now are placed
+    function void cycle_end(longint now);
+      while (trace_start + next_trace.size() <= now)
+        next_trace.push_back(next_sequence);
+      next_trace[next_trace.size() - 1] = next_sequence;
     endfunction
 
-    function int waiting_scan(longint now, bit mark_issued);
+    function bit trace_known(longint c, output bit high, output bit free);
+      high = 0;
+      free = 0;
+      if (c < trace_start || c >= trace_start + ready_trace.size())
+        return 0;
+      high = ready_trace[c - trace_start][0];
+      free = ready_trace[c - trace_start][1];
+      return 1;
+    endfunction
+
+    function longint next_at(longint c);
+      if (next_trace.size() == 0 || c < trace_start)
+        return 0;
+      if (c >= trace_start + next_trace.size())
+        return next_trace[next_trace.size() - 1];
+      return next_trace[c - trace_start];
+    endfunction
+
+    // llr_ready high in cycle now had room in a cycle between now - 3 and now - 1. Every
+    // subcarrier 48 or more below the next llr had been issued then, and so had every stale one.
+    function void ready_high(longint now);
+      longint span_limit;
+      longint stale_limit;
+      longint limit;
       ellijay_block pending [$];
-      longint last_earliest [int];
-      ellijay_block older;
-      longint older_earliest;
-      longint previous;
-      longint earliest;
-      longint room;
-      int count;
+      span_limit = next_at(now - 2);
+      for (longint c = now - 5; c < now - 2; c++)
+        span_limit = min2(span_limit, next_at(c));
+      span_limit -= READY_SPAN;
+      stale_limit = samples_by(now - 3 - sample_lag) - STALE_DISTANCE - 1;
+      limit = max2(span_limit, stale_limit);
+      if (limit <= bound_number && last_added_at + 4 < bound_scanned)
+        return;
+      bound_number = limit;
+      bound_scanned = now;
       pending = closed_blocks;
       if (open_block != null)
         pending.push_back(open_block);
+      foreach (pending[i])
+        foreach (pending[i].subcarriers[n]) begin
+          ellijay_subcarrier s;
+          s = pending[i].subcarriers[n];
+          if (s.accepted_at <= now - 4 && (s.number <= span_limit || s.number <= stale_limit))
+            s.issued_by = min2(s.issued_by, now);
+        end
+    endfunction
+
+    function bit known_issued(ellijay_block b, ellijay_subcarrier s, longint by);
+      return s.issued_by <= by || (b.first_row_at >= 0 && b.first_row_at <= by);
+    endfunction
+
+    function bit ready_through(longint from, longint to);
+      bit high;
+      bit free;
+      for (longint c = from; c <= to; c++)
+        if (!trace_known(c, high, free) || !high)
+          return 0;
+      return 1;
+    endfunction
+
+    // The subcarrier that llr_ready low in cycle c shows waiting, when the span and the queued
+    // blocks cannot hold it low and every subcarrier that can be stale then lies in one block:
+    // the last of them waits, as a block issues in order. alone when it is the only one, so it is
+    // the stale one.
+    function ellijay_subcarrier stale_suspect(longint c, output bit alone);
+      ellijay_block pending [$];
+      ellijay_block suspect_block;
+      ellijay_subcarrier suspect;
+      longint span_limit;
+      int blocks;
+      int count;
+      bit high;
+      bit free;
+      alone = 0;
+      if (!trace_known(c, high, free) || high || !free)
+        return null;
+      span_limit = next_at(c);
+      for (longint k = c - 6; k < c; k++)
+        span_limit = max2(span_limit, next_at(k));
+      span_limit = span_limit + 2 - READY_SPAN;
+      pending = history;
+      if (open_block != null)
+        pending.push_back(open_block);
+      suspect_block = null;
+      suspect = null;
+      blocks = 0;
       count = 0;
+      foreach (pending[i]) begin
+        ellijay_block b;
+        bit queued;
+        b = pending[i];
+        if (b.first_row_at >= 0 && b.first_row_at < c - 4)
+          continue;
+        queued = 0;
+        foreach (b.subcarriers[n]) begin
+          ellijay_subcarrier s;
+          s = b.subcarriers[n];
+          if (s.accepted_at > c - 1)
+            continue;
+          queued = 1;
+          if (known_issued(b, s, c - 4))
+            continue;
+          if (s.number <= span_limit)
+            return null;
+          if (s.number + STALE_DISTANCE < sample_at.size() && sample_at[s.number + STALE_DISTANCE] <= c - 1) begin
+            if (suspect_block != null && suspect_block != b)
+              return null;
+            suspect_block = b;
+            suspect = s;
+            count++;
+          end
+        end
+        if (queued)
+          blocks++;
+      end
+      if (blocks + 2 > 7)
+        return null;
+      alone = (count == 1);
+      return suspect;
+    endfunction
+
+    // the earliest issue that llr_ready low shows for a subcarrier whose sample j + 113 arrived
+    // in cycle arrival, and whether it was seen stale and waiting
+    function longint stale_hold(ellijay_subcarrier s, longint arrival, output bit stale_seen);
+      longint earliest;
+      ellijay_subcarrier suspect;
+      bit alone;
+      earliest = 0;
+      stale_seen = 0;
+      for (longint c = arrival + 1; c <= arrival + sample_lag + 4; c++) begin
+        suspect = stale_suspect(c, alone);
+        if (suspect == s) begin
+          earliest = c - 2;
+          if (alone)
+            stale_seen = 1;
+        end
+      end
+      return earliest;
+    endfunction
+
+    // earliest and latest issue of every accepted subcarrier whose rows have not been seen, as
+    // decide_drops bounds them, with the rows not yet seen. A last subcarrier without row credit
+    // gets now + 1 and no latest.
+    function void issue_scan(longint now);
+      ellijay_block pending [$];
+      longint last_earliest [int];
+      longint last_latest [int];
+      ellijay_block older;
+      ellijay_subcarrier previous;
+      longint older_earliest;
+      longint older_latest;
+      longint previous_earliest;
+      longint previous_latest;
+      longint own;
+      longint room;
+      pending = closed_blocks;
+      if (open_block != null)
+        pending.push_back(open_block);
       foreach (pending[i]) begin
         ellijay_block b;
         b = pending[i];
         older_earliest = 0;
-        if (last_earliest.exists(b.ordinal - 2))
+        older_latest = 0;
+        if (last_earliest.exists(b.ordinal - 2)) begin
           older_earliest = last_earliest[b.ordinal - 2] + 1;
-        else begin
+          older_latest = last_latest[b.ordinal - 2] + liveness;
+        end else begin
           older = block_by_ordinal(b.ordinal - 2);
-          if (older != null)
+          if (older != null) begin
             older_earliest = older.last_earliest + 1;
+            older_latest = older.last_latest + liveness;
+          end
         end
-        previous = 0;
+        previous = null;
+        previous_earliest = 0;
+        previous_latest = 0;
         foreach (b.subcarriers[n]) begin
           ellijay_subcarrier s;
           s = b.subcarriers[n];
-          earliest = max2(max2(s.accepted_at + 1, previous + 1), older_earliest);
+          own = s.accepted_at + 1;
           if (!s.forced_drop)
-          begin
-            if (s.number < sample_at.size())
-              earliest = max2(earliest, sample_at[s.number] + 1);
-            else
-              earliest = max2(earliest, now + 1);
-          end
+            own = max2(own, (s.number < sample_at.size()) ? sample_at[s.number] + 1 : now + 1);
+          s.earliest = max2(max2(own, previous_earliest + issue_step(previous, s)), older_earliest);
+          s.latest = max2(max2(own + liveness, previous_latest + step), older_latest);
           if (s.last) begin
             room = room_at(b.ordinal - ((i > 0 && may_wait_for_number(pending[i - 1])) ? 1 : 0));
-            earliest = (room < 0) ? max2(earliest, now + 1) : max2(earliest, room + 1);
+            s.earliest = (room < 0) ? max2(s.earliest, now + 1) : max2(s.earliest, room + 1);
+            s.latest = (room < 0) ? 64'h7FFF_FFFF_FFFF_FFFF : max2(s.latest, room + liveness);
           end
-          previous = earliest;
-          if (earliest > now && !s.forced_drop)
-            count++;
-          else if (mark_issued)
-            s.issued_by = min2(s.issued_by, now);
+          if (s.number >= sample_at.size() && !s.forced_drop)
+            s.latest = 64'h7FFF_FFFF_FFFF_FFFF;
+          s.latest = min2(s.latest, s.issued_by);
+          previous = s;
+          previous_earliest = s.earliest;
+          previous_latest = s.latest;
         end
-        last_earliest[b.ordinal] = previous;
+        last_earliest[b.ordinal] = previous_earliest;
+        last_latest[b.ordinal] = previous_latest;
       end
-      return count;
+    endfunction
+
+    // a subcarrier 48 or more below an llr numbered number, accepted in cycle now, that was
+    // surely waiting when the room for it was decided, or -1
+    function longint span_breach(longint now, longint number);
+      ellijay_block pending [$];
+      issue_scan(now);
+      pending = closed_blocks;
+      if (open_block != null)
+        pending.push_back(open_block);
+      foreach (pending[i])
+        foreach (pending[i].subcarriers[n])
+          if (pending[i].subcarriers[n].number <= number - READY_SPAN && pending[i].subcarriers[n].earliest >= now - 1)
+            return pending[i].subcarriers[n].number;
+      return -1;
+    endfunction
+
+    // whether some term of the room can have been false in the cycles that set llr_ready in
+    // cycle now: a subcarrier possibly waiting 48 or more below the next llr, a possibly stale
+    // one, or eight blocks with the llrs in flight
+    function bit room_may_lack(longint now);
+      ellijay_block pending [$];
+      longint span_limit;
+      span_limit = next_at(now);
+      for (longint c = now - 6; c < now; c++)
+        span_limit = max2(span_limit, next_at(c));
+      span_limit = span_limit + 2 - READY_SPAN;
+      pending = closed_blocks;
+      if (open_block != null)
+        pending.push_back(open_block);
+      if (pending.size() + 2 > 7)
+        return 1;
+      foreach (pending[i])
+        foreach (pending[i].subcarriers[n]) begin
+          ellijay_subcarrier s;
+          s = pending[i].subcarriers[n];
+          if (known_issued(pending[i], s, now - 6))
+            continue;
+          if (s.number <= span_limit)
+            return 1;
+          if (s.number + STALE_DISTANCE < samples_by(now))
+            return 1;
+        end
+      return 0;
+    endfunction
+
+    // the cycle by which every accepted subcarrier that can be issued without row credit has
+    // been issued, as far as the bounds tell
+    function longint settled_at(longint now);
+      ellijay_block pending [$];
+      longint latest;
+      issue_scan(now);
+      pending = closed_blocks;
+      if (open_block != null)
+        pending.push_back(open_block);
+      latest = -1;
+      foreach (pending[i])
+        foreach (pending[i].subcarriers[n])
+          if (pending[i].subcarriers[n].earliest <= now)
+            latest = max2(latest, pending[i].subcarriers[n].latest);
+      return latest;
     endfunction
 
     // a block whose number one of the two blocks before it also has can wait for that one's

@@ -232,7 +232,6 @@ module ellijay_tb;
   longint first_accepted_at;
   bit last_llr_block_end;
   bit ready_checks;
-  int ready_low_run;
 
   // row monitor
   ellijay_block row_group;
@@ -313,7 +312,6 @@ module ellijay_tb;
     llr_accepted_at = -1;
     first_accepted_at = -1;
     last_llr_block_end = 1;
-    ready_low_run = 0;
     row_group = null;
     row_group_open = 0;
     row_index = 0;
@@ -438,6 +436,7 @@ module ellijay_tb;
       check_llr_ready();
     if (llr_valid === 1'b1 && llr_ready === 1'b1 && service)
       accept_llr();
+    model.cycle_end(cycle);
     if (verbose)
       port_history[cycle % 64] = {llr_valid === 1'b1, llr_ready === 1'b1, llr_first === 1'b1, row_valid === 1'b1,
                                  row_ready === 1'b1, smp_valid === 1'b1, smp_first === 1'b1};
@@ -604,7 +603,7 @@ module ellijay_tb;
     llr_item_t item;
     bit was_aligned;
     bit was_open;
-    int waiting;
+    longint breach;
     if (llr_queue.size() == 0) begin
       fail("llr taken with no llr offered");
       return;
@@ -612,9 +611,12 @@ module ellijay_tb;
     item = llr_queue.pop_front();
     if (llr_first !== item.first || llr_data !== item.data)
       fail("llr port does not show the offered llr");
-    waiting = model.surely_waiting(cycle);
-    if (waiting >= LLR_WAIT_LIMIT)
-      fail($sformatf("llr accepted while %0d accepted subcarriers wait", waiting));
+    if (model.aligned && !item.first && first_accepted_at < cycle - 4) begin
+      breach = model.span_breach(cycle, model.next_sequence);
+      if (breach >= 0)
+        fail($sformatf("llr %0d accepted while subcarrier %0d, 48 or more below it, waits", model.next_sequence,
+                       breach));
+    end
     if (clear_pending && clear_seen_low)
       fail("llr accepted during a clear");
     was_aligned = model.aligned;
@@ -652,6 +654,7 @@ module ellijay_tb;
     if (in_reset) begin
       if (llr_ready !== 1'b0)
         fail("llr_ready high while the core is in reset");
+      model.ready_seen(cycle, 0, 0);
       return;
     end
 
@@ -662,6 +665,7 @@ module ellijay_tb;
       fail("llr_ready unknown");
       return;
     end
+    model.ready_seen(cycle, llr_ready === 1'b1, !init_pending && !clear_pending && ready_checks && cycle > close_until);
     if (init_pending) begin
       if (llr_ready === 1'b1) begin
         init_pending = 0;
@@ -682,20 +686,11 @@ module ellijay_tb;
       track_clear();
       return;
     end
-    if (llr_ready === 1'b1) begin
-      ready_low_run = 0;
+    if (llr_ready === 1'b1 || !ready_checks || cycle <= close_until)
       return;
-    end
-    ready_low_run++;
-    if (ready_low_run >= 64 && ready_low_run % 16 == 0)
-      model.stalled(cycle);
-    if (!ready_checks)
-      return;
-    if (cycle <= close_until)
-      return;
-    if (model.possibly_waiting() >= LLR_WAIT_LIMIT)
-      return;
-    fail($sformatf("llr_ready low with %0d subcarriers at most waiting", model.possibly_waiting()));
+    if (!model.room_may_lack(cycle))
+      fail($sformatf("llr_ready low with no subcarrier waiting 48 or more below llr %0d, none stale and %0d blocks without rows",
+                     model.next_sequence, model.rows_pending()));
   endtask
 
   // a clear: llrs to the end of the open block, then llr_ready low through the sweep
@@ -703,7 +698,7 @@ module ellijay_tb;
     if (!clear_seen_low) begin
       if (llr_ready === 1'b0 && cycle > clear_started) begin
         // an open block may wait for room
-        if (model.block_open() && model.possibly_waiting() >= LLR_WAIT_LIMIT)
+        if (model.block_open() && model.room_may_lack(cycle))
           return;
 
         // llr_ready is low while a block cut by an llr_first is closed, so a low that starts in
@@ -1371,10 +1366,11 @@ module ellijay_tb;
     check_counters();
   endtask
 
-  // row_ready low for 3,000 cycles while samples arrive.
+  // row_ready low for 3,000 cycles or more while samples arrive.
   // the drops must not depend on cycle timing. Until the engine has stopped (llr_ready low for 64
   // cycles with the row FIFO full) samples keep a short lead, so every subcarrier issued so far is
-  // young. Samples then run ahead and stop 200 cycles before row_ready rises, so every subcarrier
+  // young, and they wait until the model's latest issue of every subcarrier that needs no row
+  // credit. Samples then run ahead and stop 200 cycles before row_ready rises, so every subcarrier
   // issued after the stall sees the same final sample count. Samples resume only once every
   // subcarrier whose sample was sent has been issued and its rows seen.
   task automatic test_overrun();
@@ -1398,13 +1394,14 @@ module ellijay_tb;
     end
     if (low_cycles < 64)
       fail("llr_ready did not stay low with the row FIFO full");
+    settle_issue();
     lead_limit = 0;
     sample_gap = 12;
+    wait_cycles(1000);
     while (cycle < stall_start + 2800)
       @(posedge clk);
     sample_hold = 1;
-    while (cycle < stall_start + 3000)
-      @(posedge clk);
+    wait_cycles(200);
     row_ready_mode = 0;
 
     while (llrs_with_samples() || model.rows_pending() != 0 || row_index != 0)
@@ -1445,10 +1442,10 @@ module ellijay_tb;
   endtask
 
   // samples every cycle and each llr one cycle after its sample, with row_ready low from the third
-  // block until the row FIFO is full, 48 subcarriers wait and every waiting sample is overwritten.
-  // Until the engine stops the samples keep a short lead, so every subcarrier issued before the
-  // stall is young, and they stop 200 cycles before row_ready rises, so the drops do not depend on
-  // cycle timing. The backlog is then issued at the engine's full rate.
+  // block until the row FIFO is full, the llrs span 48 numbers and every waiting sample is
+  // overwritten. Until the engine stops the samples keep a short lead, so every subcarrier issued
+  // before the stall is young, and they stop 200 cycles before row_ready rises, so the drops do not
+  // depend on cycle timing. The backlog is then issued at the engine's full rate.
   task automatic deep_stall();
     int low_cycles;
     longint stall_start;
@@ -1468,11 +1465,22 @@ module ellijay_tb;
     end
     if (low_cycles < 64)
       fail("llr_ready did not stay low with the row FIFO full");
+    settle_issue();
     lead_limit = 0;
     wait_samples_sent();
     sample_hold = 1;
     wait_cycles(200);
     row_ready_mode = 0;
+  endtask
+
+  // samples held until the model's latest issue of every subcarrier that needs no row credit.
+  // The span of 48 numbers says nothing of a younger block's subcarriers issued before the stall,
+  // so only their bounds keep them clear of the samples that follow.
+  task automatic settle_issue();
+    sample_hold = 1;
+    while (cycle <= model.settled_at(cycle))
+      @(posedge clk);
+    sample_hold = 0;
   endtask
 
   task automatic resume_after_stall(bit new_symbol);
@@ -1528,8 +1536,8 @@ module ellijay_tb;
     for (int n = 0; n < 70; n++)
       push_subcarrier(1, 1, 1, 0);
     wait_cycles(400);
-    if (llr_accepted - accepted_before != LLR_WAIT_LIMIT + 2)
-      fail($sformatf("%0d llrs accepted ahead of their samples, not %0d", llr_accepted - accepted_before, LLR_WAIT_LIMIT + 2));
+    if (llr_accepted - accepted_before != READY_SPAN + 2)
+      fail($sformatf("%0d llrs accepted ahead of their samples, not %0d", llr_accepted - accepted_before, READY_SPAN + 2));
     sample_hold = 0;
     push_subcarrier(1, 1);
     while (generated_position % BLOCK_SUBCARRIERS != 0)
@@ -2457,7 +2465,7 @@ module ellijay_tb;
     delay_after(delay, settled);
   endtask
 
-  // row_ready low until 48 subcarriers wait with a block open, the samples far ahead, and the
+  // row_ready low until the llrs span 48 numbers with a block open, the samples far ahead, and the
   // clear written then. The drained blocks drop subcarriers, the open block takes its last llrs
   // once there is room, and the llrs after it wait for the sweep.
   task automatic clear_stall_case();
@@ -2478,9 +2486,10 @@ module ellijay_tb;
     end
     if (low_cycles < 64)
       fail("llr_ready did not stay low with the row FIFO full");
-    if (!model.block_open() || model.possibly_waiting() < LLR_WAIT_LIMIT)
-      fail($sformatf("the stall left %0d subcarriers waiting, block open %0d", model.possibly_waiting(),
+    if (!model.block_open() || !model.room_may_lack(cycle))
+      fail($sformatf("the stall left %0d subcarriers waiting with room, block open %0d", model.possibly_waiting(),
                      model.block_open()));
+    settle_issue();
     lead_limit = 0;
     wait_samples_sent();
     sample_hold = 1;
@@ -2488,7 +2497,7 @@ module ellijay_tb;
     wait_cycles(200);
     row_ready_mode = 0;
     wait_ready();
-    $display("- clear race stall: %0d waiting, llr_ready low for %0d, %0d drained subcarriers dropped", LLR_WAIT_LIMIT,
+    $display("- clear race stall: llr_ready low for %0d, %0d drained subcarriers dropped",
              ready_rose_cycle - clear_low_since, drained_drops);
     if (drained_drops == 0)
       fail("the blocks drained under the clear dropped no subcarrier");
@@ -3072,9 +3081,7 @@ module ellijay_tb;
   // Three blocks with row_ready low from the start, so that block 2's last subcarrier waits for
   // row credit behind the rows of blocks 0 and 1, a symbol without llrs, then a symbol whose
   // numbers land on the words of block 2. The symbol without llrs starts only after the model's
-  // latest issue of every other subcarrier, so every drop is decided. The documents do not say
-  // whether llr_ready may fall to keep a waiting word, so its reasons are not checked while the
-  // jumped numbers are taken.
+  // latest issue of every other subcarrier, so every drop is decided.
   task automatic test_jump_after_stall();
     longint fall;
     start_service();
@@ -3088,7 +3095,6 @@ module ellijay_tb;
     start_symbol();
     push_subcarriers(3 * BLOCK_SUBCARRIERS);
     wait_llrs_taken();
-    ready_checks = 0;
     sample_hold = 1;
     lead_limit = 0;
     start_symbol();
@@ -3104,7 +3110,6 @@ module ellijay_tb;
     wait_cycles(2 * BLOCK_SUBCARRIERS + 300);
     row_ready_mode = 0;
     drain();
-    ready_checks = 1;
     $display("- number jump after a symbol without llrs: row_ready low for %0d cycles, %0d subcarriers dropped",
              cycle - fall, model.drop_count);
     if (model.drop_count == 0)
@@ -3116,8 +3121,7 @@ module ellijay_tb;
   // an llr_first whose smp_first was not counted with the llrs discarded after it, and the next
   // symbol 128 numbers on. The waiting subcarrier cannot be told from the others by the issue
   // time alone, so the row stall holds it, and the discarded symbol starts only after the model's
-  // latest issue of every other subcarrier. llr_ready is not checked while the jumped numbers are
-  // taken, as above.
+  // latest issue of every other subcarrier.
   task automatic test_jump_after_discard();
     longint fall;
     start_service();
@@ -3133,7 +3137,6 @@ module ellijay_tb;
     start_symbol();
     push_subcarriers(BLOCK_SUBCARRIERS);
     wait_llrs_taken();
-    ready_checks = 0;
     sample_hold = 1;
     wait_cycles(1500);
     start_symbol();
@@ -3145,7 +3148,6 @@ module ellijay_tb;
     wait_cycles(2 * BLOCK_SUBCARRIERS + 300);
     row_ready_mode = 0;
     drain();
-    ready_checks = 1;
     $display("- number jump after a discarded symbol: row_ready low for %0d cycles, %0d subcarriers dropped",
              cycle - fall, model.drop_count);
     if (model.drop_count == 0)

@@ -158,6 +158,12 @@ module model_selftest;
     expect_row(st, 4, 0, '{0, 0, 0, 0, 0, 0, 0, 0});
   endtask
 
+  // a block's first row no sooner than its twelve subcarriers can be issued
+  function automatic longint block_issued(ref longint now);
+    now += BLOCK_SUBCARRIERS * BLOCK_ISSUE_STEP;
+    return now;
+  endfunction
+
   // numbering, alignment and the drop rule
   task automatic check_stream();
     ellijay_model model;
@@ -197,7 +203,7 @@ module model_selftest;
 
     // young samples, no overrun
     for (int n = 0; n < 4; n++) begin
-      b = model.resolve(now, model.closed_blocks[0].block);
+      b = model.resolve(block_issued(now), model.closed_blocks[0].block);
       if (b == null) begin
         $display("MISMATCH block %0d: %s", n, model.error_text);
         failures++;
@@ -214,7 +220,7 @@ module model_selftest;
       model.sample(n == 0, '0, now++);
     for (int n = 0; n < 12; n++)
       model.llr(n == 0, '0, now++);
-    b = model.resolve(now, model.closed_blocks[0].block);
+    b = model.resolve(block_issued(now), model.closed_blocks[0].block);
     if (b == null) begin
       $display("MISMATCH overrun block: %s", model.error_text);
       failures++;
@@ -234,7 +240,7 @@ module model_selftest;
       model.llr(0, '0, now++);
     for (int r = 0; r < 8; r++)
       model.row_taken(now++);
-    b = model.resolve(now, model.closed_blocks[0].block);
+    b = model.resolve(block_issued(now), model.closed_blocks[0].block);
     if (b == null) begin
       $display("MISMATCH edge block: %s", model.error_text);
       failures++;
@@ -267,7 +273,7 @@ module model_selftest;
 
   // the oldest closed block's rows, which the row port then takes
   task automatic take_rows(ellijay_model model, string what, ref longint now, output ellijay_block b);
-    b = model.resolve(now, model.closed_blocks[0].block);
+    b = model.resolve(block_issued(now), model.closed_blocks[0].block);
     if (b == null) begin
       $display("MISMATCH %s: %s", what, model.error_text);
       failures++;
@@ -355,7 +361,7 @@ module model_selftest;
     send_symbol(model, 24, 900, now);
     apply_symbol(later, 24, 900, model.cfg);
 
-    b = model.resolve(now, 1);
+    b = model.resolve(block_issued(now), 1);
     if (b == null) begin
       $display("MISMATCH overtaking block: %s", model.error_text);
       failures++;
