@@ -115,7 +115,7 @@ package ellijay_stimulus_pkg;
   // index[8:6], axis 1 (layer 0's Q) at index[5:3] and the other six axes at index[2:0], with the
   // sign bit of axis k from signs[k]. Which S each pattern gives is the model's answer; the
   // sweep_patterns check shows that, for every one of the 256 sign words, some pattern of the
-  // family puts S in [target/2, target] for every sweep target.
+  // family fits every sweep target of both parts.
   localparam int SWEEP_PATTERNS = 512;
 
   function automatic logic [159:0] sweep_pattern(int index, logic [7:0] signs);
@@ -137,17 +137,35 @@ package ellijay_stimulus_pkg;
     return word;
   endfunction
 
-  // the sweep's targets of S: the powers of two 2^19 to 2^23 and one either side, and both ends
-  // of every eighth seed interval of the reciprocal
-  function automatic void sweep_targets(ref int targets [$]);
+  // The sweep runs in two parts, each from a clear with its own COV_INIT. Part 0 covers S of
+  // 2^19 to 2^23, part 1 covers 2^24 to 2^27 + 1. S of 2^28 - 1 is out of reach, because the
+  // builder's soft means and the registers give at most 236,433,919.
+  localparam int SWEEP_PARTS = 2;
+  localparam logic [19:0] SWEEP_COV_INIT [SWEEP_PARTS] = '{20'h3_0000, 20'h7_FFFF};
+  localparam int SWEEP_NOISE_LIMIT = (1 << 24) - 1;
+
+  // the targets of S of one part: powers of two and one either side, and both ends of every
+  // eighth seed interval of the reciprocal at one exponent
+  function automatic void sweep_targets(int part, ref int targets [$]);
+    int low_power;
+    int high_power;
+    int shift;
+    low_power = (part == 0) ? 19 : 24;
+    high_power = (part == 0) ? 23 : 27;
+    shift = (part == 0) ? 5 : 11;
     targets.delete();
-    for (int n = 0; n <= 4; n++)
+    for (int n = high_power; n >= low_power; n--)
       for (int offset = -1; offset <= 1; offset++)
-        targets.push_back((1 << (23 - n)) + offset);
+        targets.push_back((1 << n) + offset);
     for (int i = 0; i < 128; i += 8) begin
-      targets.push_back((32'h8000 + 256 * i) << 5);
-      targets.push_back(((32'h8000 + 256 * i + 255) << 5) + 31);
+      targets.push_back((32'h8000 + 256 * i) << shift);
+      targets.push_back(((32'h8000 + 256 * i + 255) << shift) + (1 << shift) - 1);
     end
+  endfunction
+
+  // an S from the llrs that NOISE can bring to the target, from at least half of it
+  function automatic bit sweep_fits(int s, int target);
+    return s <= target && 2 * s >= target && target - s <= SWEEP_NOISE_LIMIT;
   endfunction
 
 endpackage

@@ -1254,13 +1254,12 @@ module ellijay_tb;
     return word;
   endfunction
 
-  // S of each block's first subcarrier after a clear, placed by NOISE at the powers of two and one
-  // either side, and at both ends of every eighth seed interval. The llrs come from the sweep's
-  // fixed family of patterns (stimulus package), with sign bits drawn for each target: of the
-  // patterns whose S from the model lies in [target/2, target], the one with the largest g is
-  // sent, and the sample is full scale, so an error of r shows in K and in the means. The family
-  // holds such a pattern for every target under every sign word (sweep_patterns check), so every
-  // seed reaches every target.
+  // S of each block's first subcarrier after a clear, placed by NOISE at the sweep's targets (stimulus
+  // package) in two parts, each after a clear with its own COV_INIT. The llrs come from the sweep's
+  // fixed family of patterns, with sign bits drawn for each target: of the patterns whose S from the
+  // model fits the target, the one with the largest g is sent, and the sample is full scale, so an
+  // error of r shows in K and in the means. The family holds such a pattern for every target under
+  // every sign word (sweep_patterns check), so every seed reaches every target.
   task automatic reciprocal_sweep();
     int targets [$];
     int s;
@@ -1270,43 +1269,45 @@ module ellijay_tb;
     logic [7:0] signs;
     logic [159:0] llr;
     logic [159:0] best_llr;
-    reg_write_word(ADDR_COV_INIT, 32'h0003_0000);
     set_modulation(8'hFF);
-    reg_write_word(ADDR_CONTROL, 32'h1);
-    wait_ready();
-    sweep_targets(targets);
     sample_gap = 1;
     lead_limit = 64;
     llr_delay = 2;
-    start_symbol();
-    foreach (targets[t]) begin
-      best_g = -1;
-      signs = 8'($urandom());
-      for (int p = 0; p < SWEEP_PATTERNS; p++) begin
-        llr = sweep_pattern(p, signs);
-        model.fresh_subcarrier(llr, s, g_peak);
-        if (s <= targets[t] && 2 * s >= targets[t] && g_peak > best_g) begin
-          best_g = g_peak;
-          best_s = s;
-          best_llr = llr;
+    for (int part = 0; part < SWEEP_PARTS; part++) begin
+      reg_write_word(ADDR_COV_INIT, 32'(SWEEP_COV_INIT[part]));
+      reg_write_word(ADDR_CONTROL, 32'h1);
+      wait_ready();
+      sweep_targets(part, targets);
+      start_symbol();
+      foreach (targets[t]) begin
+        best_g = -1;
+        signs = 8'($urandom());
+        for (int p = 0; p < SWEEP_PATTERNS; p++) begin
+          llr = sweep_pattern(p, signs);
+          model.fresh_subcarrier(llr, s, g_peak);
+          if (sweep_fits(s, targets[t]) && g_peak > best_g) begin
+            best_g = g_peak;
+            best_s = s;
+            best_llr = llr;
+          end
         end
+        if (best_g < 0) begin
+          fail($sformatf("no llrs found for S of %h", targets[t]));
+          continue;
+        end
+        if (verbose)
+          $display("S target %h: N0 %h, largest g %0d", targets[t], targets[t] - best_s, best_g);
+        reg_write_word(ADDR_NOISE, 32'(targets[t] - best_s));
+        push_subcarrier(1, 1);
+        llr_queue[llr_queue.size() - 1].data = best_llr;
+        sample_queue[sample_queue.size() - 1].data = full_scale_sample();
+        push_subcarriers(BLOCK_SUBCARRIERS - 1);
+        // NOISE moves only once every subcarrier sent has been issued
+        wait_llrs_taken();
+        wait_cycles(BLOCK_SUBCARRIERS * 18 + 40);
       end
-      if (best_g < 0) begin
-        fail($sformatf("no llrs found for S of %h", targets[t]));
-        continue;
-      end
-      if (verbose)
-        $display("S target %h: N0 %h, largest g %0d", targets[t], targets[t] - best_s, best_g);
-      reg_write_word(ADDR_NOISE, 32'(targets[t] - best_s));
-      push_subcarrier(1, 1);
-      llr_queue[llr_queue.size() - 1].data = best_llr;
-      sample_queue[sample_queue.size() - 1].data = full_scale_sample();
-      push_subcarriers(BLOCK_SUBCARRIERS - 1);
-      // NOISE moves only once every subcarrier sent has been issued
-      wait_llrs_taken();
-      wait_cycles(BLOCK_SUBCARRIERS * 18 + 40);
+      drain();
     end
-    drain();
     reg_write_word(ADDR_NOISE, NOISE_RESET);
     reg_write_word(ADDR_COV_INIT, COV_INIT_RESET);
   endtask
