@@ -67,6 +67,7 @@ module register_port (
   // clk side
   logic        request_seen;
   logic        captured;
+  logic        performed;
   logic        ack;
   logic        captured_write;
   logic [7:0]  captured_address;
@@ -90,7 +91,7 @@ module register_port (
   // the command is taken into the clk domain one cycle before the access, so
   // that the crossing ends at a register and the read multiplexer is timed
   // within clk alone
-  wire capture = request_seen && !captured && !ack && !reset;
+  wire capture = request_seen && !captured && !performed && !reset;
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -108,22 +109,35 @@ module register_port (
       captured_data    <= command_data;
     end
 
-  assign access         = captured && !ack && !reset;
+  assign access         = captured && !performed && !reset;
   assign access_write   = captured_write;
   assign access_address = captured_address;
   assign access_data    = captured_data;
 
+  // a core reset clears performed, so a request still high after it is
+  // performed again
   always_ff @(posedge clk) begin
     if (reset)
-      ack <= 1'b0;
+      performed <= 1'b0;
     else if (access)
+      performed <= 1'b1;
+    else if (!request_seen)
+      performed <= 1'b0;
+  end
+
+  // ack has no core reset and falls only after the request, so the reg_clk side
+  // never sees an acknowledge pulse that the handshake did not make. held_data
+  // is written only as ack rises, and an access repeated after a core reset
+  // leaves it alone because the reg_clk side may be loading it.
+  always_ff @(posedge clk) begin
+    if (access)
       ack <= 1'b1;
     else if (!request_seen)
       ack <= 1'b0;
   end
 
   always_ff @(posedge clk)
-    if (access)
+    if (access && !ack)
       held_data <= captured_write ? 32'd0 : read_data;
 
 endmodule
