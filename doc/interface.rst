@@ -176,12 +176,14 @@ register access during the initialization sweep or a clear      served normally.
                                                                 below)
 configuration write during traffic                              takes effect for subcarriers issued afterwards
 ``rst_n`` asserted during an access                             ``reg_ack`` is raised during the reset only for an access that
-                                                                the clk side completed before it, and once raised it stays
-                                                                high until ``reg_req`` falls. An access that
-                                                                reached the clk side before the reset is performed again after
-                                                                it if ``reg_req`` is still high then. The clk side takes a
-                                                                request in one cycle outside reset and performs it in the
-                                                                next, so a ``reg_ack`` that rises less than 16 clk cycles
+                                                                the clk side performed before it, and once raised it stays
+                                                                high until ``reg_req`` falls. An access that reached the clk
+                                                                side before the reset is performed after it if ``reg_req`` is
+                                                                still high then, again if it was performed before. A read
+                                                                performed before the reset returns the value read then, and
+                                                                its repetition does not change ``reg_rdata``. The clk side
+                                                                takes a request in one cycle outside reset and performs it in
+                                                                the next, so a ``reg_ack`` that rises less than 16 clk cycles
                                                                 after ``rst_n`` rises returns the value read before the reset,
                                                                 even when the reset was released for a single cycle
 ``reg_rst_n`` asserted during an access                         ``reg_ack`` and ``reg_rdata`` fall to 0. A write already

@@ -534,11 +534,32 @@ The reg_clk side registers the request with its address, direction and data, and
 passes it to the clk side through a two-stage synchronizer.
 The address, direction and data are held while the request is high, so the clk side
 takes them as qualified data.
-The clk side performs the access once per request and raises its acknowledge,
-which returns through another synchronizer. It takes the request in one cycle and
-performs the access in the next, and does neither in a cycle of reset. Read data is held in a clk register
-while that acknowledge is high and captured by the reg_clk side when the
+The clk side takes the request in one cycle and performs the access in the next, and
+does neither in a cycle of reset. It then raises its acknowledge, which returns
+through another synchronizer, and lowers it once the synchronized request has
+fallen. Read data is written into a clk register (``held_data``) only in the cycle
+in which the acknowledge rises, and is captured by the reg_clk side when the
 synchronized acknowledge rises.
+
+``rst_n`` clears the record that the clk side has performed the access, but not the
+acknowledge, which still falls only after the request. An access performed before
+the reset is therefore acknowledged as usual, and a request still high after the
+reset is performed again without writing ``held_data``, so a read returns the value
+read before the reset. An access taken but not yet performed is performed after the
+reset.
+
+The crossing waiver of ``held_data`` as qualified data, and the clk to reg_clk
+maximum delay without a hold check, rest on ``held_data`` being stable whenever the
+reg_clk side may load it. The acknowledge rises only for a request that the reg_clk
+side holds high with ``reg_ack`` low, once both stages of the acknowledge's
+synchronizer hold 0, and it falls only after that request has fallen. The reg_clk side loads
+``reg_rdata`` at the third reg_clk edge after the acknowledge rises at the earliest,
+so ``held_data`` is written at least two reg_clk periods before the load, and it
+cannot change again until the request has fallen and a new one has been taken.
+``reg_rst_n`` clears the request and ``reg_ack``. An access that the clk side has
+taken is completed, and its acknowledge falls within four clk cycles of the
+request's fall. A new request is taken only after the synchronized acknowledge has shown
+low, and only once ``reg_req`` has been seen low.
 
 Test
 ----
