@@ -1,7 +1,7 @@
 # property proofs of the RTL, each with a twin that must fail
 FORMAL_OUT  = $(BUILD)/formal
 FORMAL_TREE = $(CURDIR)
-FORMAL_JOBS = gain_operand gain_sweep writeback_capture_half lane_slot_wait beat_path_delay issue_rules gain_latency ready_window lane_entry_source gain_valid_reset input_blocks reset_clear_pins gain_write_enable beat_ready
+FORMAL_JOBS = gain_operand gain_sweep writeback_capture_half lane_slot_wait beat_path_delay issue_rules gain_latency ready_window lane_entry_source gain_valid_reset input_blocks reset_clear_pins gain_write_enable beat_ready register_port_hold
 
 # jobs that have not decided within their 1,800 s limit, kept with their results in the
 # record of surviving mutants; proofs-open runs them and fails until each proves and its
