@@ -45,7 +45,11 @@ Samples
 
 Samples are valid-only: one subcarrier a cycle at most, in subcarrier order, with
 ``smp_first`` on subcarrier 0 of each symbol. There is no back-pressure.
-After a core reset samples are ignored until the first ``smp_first``.
+After a core reset, samples are taken from the sixth clk edge after ``rst_n``
+rises, counting the first edge that samples ``rst_n`` high as the first. A sample at
+an earlier edge is ignored, and so is every sample before the first ``smp_first``
+taken. Samples may be sent during the initialization that follows the reset,
+before ``llr_ready`` rises, and they count like any others.
 
 LLRs
 ----

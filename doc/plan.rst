@@ -445,6 +445,10 @@ domain through a two-stage synchronizer. The clk reset then reaches every level
 through three register stages: two at the top and the partition's own input
 register, or three at the top for the top's own logic. Every level therefore
 leaves reset on the same edge.
+Every level takes samples from the sixth clk edge after ``rst_n`` rises, counting
+the first edge that samples ``rst_n`` high as the first. The top clears its
+sample register in reset. A lane registers its sample pins without reset, so it
+drops the sample held in that register in its first cycle out of reset.
 Every flip-flop is a scan flop with a synchronous reset. Clock gates are enabled
 while their domain is in reset, so the flops behind them see two edges in reset.
 

@@ -81,13 +81,19 @@ module lane (
   assign gain = gain_valid_q & ~reset_q;
 
   // sample delay
+  logic       sample_enable;
   logic       counting;
   logic [6:0] sample_count;
   logic       sample_write;
   logic [6:0] sample_addr;
   logic [63:0] delay_rdata;
 
-  assign sample_write = smp_valid_q & (counting | smp_first_q) & ~reset_q;
+  // the sample pin registers have no reset, so the sample they hold in the first
+  // cycle out of reset is dropped here, as the top drops it
+  always_ff @(posedge clk)
+    sample_enable <= ~reset_q;
+
+  assign sample_write = smp_valid_q & (counting | smp_first_q) & sample_enable & ~reset_q;
   assign sample_addr = counting ? sample_count : 7'd0;
 
   always_ff @(posedge clk) begin
