@@ -223,8 +223,6 @@ module lane (
   logic [1:0]  wb_done;
   logic [1:0]  wb_write_pending;
   logic [1:0]  wb_row_pending;
-  logic [1:0]  wb_row_second;
-  logic [2:0]  wb_delay [2];
 
   // gain vectors waiting for their update
   logic [159:0] k_store [2];
@@ -959,10 +957,12 @@ module lane (
   end
 
   // write-back state and rows
-  logic [1:0]  row_emit;
+  logic        window_active;
+  logic [2:0]  window_position;
+  logic        window_wb;
+  logic        window_free;
+  logic        window_waiting;
   logic        emit;
-  logic        emit_wb;
-  logic        emit_second;
   logic [255:0] wb_word [2];
 
   for (genvar w = 0; w < 2; w++) begin : g_word
@@ -972,13 +972,11 @@ module lane (
     end
   end
 
-  for (genvar w = 0; w < 2; w++) begin : g_rows
-    assign row_emit[w] = wb_row_pending[w] & (wb_row_second[w] | wb_delay[w] == 3'd0);
-  end
-
-  assign emit = |row_emit;
-  assign emit_wb = row_emit[1];
-  assign emit_second = wb_row_second[emit_wb];
+  // every lane sends its two rows in cycles 2k and 2k + 1 of the block's eight-cycle window,
+  // and a prediction that completes six cycles after another waits for the earlier window
+  assign window_free = ~window_active | window_position == 3'd7;
+  assign window_waiting = window_active & wb_row_pending[~window_wb];
+  assign emit = window_active & window_position[2:1] == index_q;
 
   assign load_grant = load_found & ~entry_requested[load_entry] & ~sweep_active & ~reset_q;
   assign write_grant = (wb_write_pending != 2'b00) & ~load_grant & ~sweep_active & ~reset_q;
@@ -990,34 +988,34 @@ module lane (
       wb_done <= '0;
       wb_write_pending <= '0;
       wb_row_pending <= '0;
-      wb_row_second <= '0;
+      window_active <= 1'b0;
+      window_position <= '0;
     end else begin
-      for (int w = 0; w < 2; w++) begin
+      for (int w = 0; w < 2; w++)
         if (wb_busy[w] && wb_done[w] && !wb_write_pending[w] && !wb_row_pending[w]) begin
           wb_busy[w] <= 1'b0;
           wb_done[w] <= 1'b0;
         end
-        if (row_emit[w]) begin
-          wb_row_second[w] <= ~wb_row_second[w];
-          wb_row_pending[w] <= ~wb_row_second[w];
-        end else if (wb_row_pending[w]) begin
-          wb_delay[w] <= wb_delay[w] - 3'd1;
-        end
-      end
+
+      window_position <= window_active ? window_position + 3'd1 : 3'd0;
+      if (window_active && window_position == 3'd7)
+        wb_row_pending[window_wb] <= 1'b0;
+      if (window_free)
+        window_active <= window_waiting | predict_done;
       if (start_innov && innov_last)
         wb_busy[wb_pick] <= 1'b1;
       if (predict_done) begin
         wb_done[a_wb] <= 1'b1;
         wb_write_pending[a_wb] <= 1'b1;
         wb_row_pending[a_wb] <= 1'b1;
-        wb_row_second[a_wb] <= 1'b0;
-        wb_delay[a_wb] <= {index_q, 1'b0};
       end
       if (write_grant)
         wb_write_pending[write_wb] <= 1'b0;
     end
     if (start_innov && innov_last)
       wb_block[wb_pick] <= entry_block[innov_entry];
+    if (window_free)
+      window_wb <= window_waiting ? ~window_wb : a_wb;
   end
 
   logic row_clk;
@@ -1038,9 +1036,9 @@ module lane (
   end
 
   always_ff @(posedge row_clk) begin
-    row_antenna <= emit_second;
-    row_block <= wb_block[emit_wb];
-    row_data <= emit_second ? wb_word[emit_wb][255:128] : wb_word[emit_wb][127:0];
+    row_antenna <= window_position[0];
+    row_block <= wb_block[window_wb];
+    row_data <= window_position[0] ? wb_word[window_wb][255:128] : wb_word[window_wb][127:0];
   end
 
   // means memories and initialization sweep
@@ -1176,6 +1174,9 @@ module lane (
       if (load_stage2)
         assert (entry_first[load_entry2])
           else $error("load for a beat that is not first");
+      if (predict_done)
+        assert (!window_waiting && !(window_active && window_wb == a_wb))
+          else $error("prediction while both write-back registers hold rows");
     end
   end
 `endif

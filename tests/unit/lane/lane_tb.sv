@@ -102,6 +102,7 @@ module lane_tb;
   int hold_percent;
   int special_percent;
   bit wide;
+  bit manual;
   int gap_percent;
   int idle_percent;
   int sample_percent;
@@ -153,6 +154,9 @@ module lane_tb;
   int latency_min;
   int latency_max;
   int latency_idle;
+  longint window_last;
+  int window_gap_min;
+  int window_adjacent;
   int rows_seen;
   int writes_seen;
   int slot_exact;
@@ -334,7 +338,7 @@ module lane_tb;
       second_pending = 1'b0;
       return;
     end
-    if (!traffic || second_pending || now < next_frame)
+    if (!traffic || manual || second_pending || now < next_frame)
       return;
 
     // candidates in block order, three of them when the issue rule is widened
@@ -454,6 +458,14 @@ module lane_tb;
       fail($sformatf("block %0d antenna %0d row %h, expected %h", b, row_second, row_data,
                      block_result[b % NB][128 * row_second +: 128]));
     if (!row_second) begin
+      // the eight rows of the previous block take eight cycles at the top
+      if (now - window_last < 8)
+        fail($sformatf("rows of block %0d %0d cycles after the previous block's", b, now - window_last));
+      if (now - window_last < 64'(window_gap_min))
+        window_gap_min = int'(now - window_last);
+      if (now - window_last == 8)
+        window_adjacent++;
+      window_last = now;
       latency = int'(now - expect_due[0]);
       if (latency < latency_min)
         latency_min = latency;
@@ -539,6 +551,7 @@ module lane_tb;
     expect_due.delete();
     write_block.delete();
     row_second = 1'b0;
+    window_last = -100;
     second_pending = 1'b0;
     blocks_created = 0;
     lowest = 0;
@@ -628,6 +641,48 @@ module lane_tb;
       step();
   endtask
 
+  task automatic step_to(longint at);
+    while (now < at)
+      step();
+  endtask
+
+  // two blocks in pair frames, then their last subcarriers in single frames 18 cycles apart
+  // with the engine's gain timing, so that the second block's last innovation runs ahead of
+  // the first block's prediction and the two predictions complete six cycles apart
+  task automatic lockstep_lasts();
+    int first;
+    longint frame;
+    longint due;
+
+    traffic = 1'b1;
+    manual = 1'b1;
+    first = blocks_created;
+    block_limit = first + 2;
+    while (written < 64'(12 * block_limit) || now < sample_time[int'((written - 1) % 256)] + 4)
+      step();
+    frame = now + 1;
+    for (int k = 0; k < 11; k++) begin
+      step_to(frame);
+      due = push_gain(now + 36, block_gain[first % NB][k]);
+      issue_beat(first, 1, due);
+      step_to(frame + 7);
+      due = push_gain(last_due + 1, block_gain[(first + 1) % NB][k]);
+      issue_beat(first + 1, 2, due);
+      frame += 30;
+    end
+    step_to(frame);
+    due = push_gain(now + 22, block_gain[first % NB][11]);
+    issue_beat(first, 0, due);
+    step_to(frame + 18);
+    due = push_gain(now + 22, block_gain[(first + 1) % NB][11]);
+    issue_beat(first + 1, 0, due);
+    manual = 1'b0;
+    while (expect_block.size() != 0 || write_block.size() != 0 || gain_due.size() != 0)
+      step();
+    for (int n = 0; n < 90; n++)
+      step();
+  endtask
+
   task automatic settings(int pairs_, int profile_, int hazard_, int drops_, int gaps_, int idle_, int rate_);
     pair_percent = pairs_;
     profile = profile_;
@@ -660,6 +715,8 @@ module lane_tb;
     errors = 0;
     reported = 0;
     latency_min = 1000;
+    manual = 1'b0;
+    window_gap_min = 1000;
     latency_max = 0;
     next_frame = 0;
     single_low = 20;
@@ -735,15 +792,23 @@ module lane_tb;
     settings(20, 0, 0, 10, 0, 0, 100);
     run_blocks(40, 0);
 
+    $display("two blocks in lockstep, their last subcarriers in successive single frames");
+    settings(0, 0, 0, 10, 0, 0, 100);
+    for (int n = 0; n < 6; n++)
+      lockstep_lasts();
+
     $display("rows %0d, writes %0d, pair frames %0d, single frames %0d, dropped %0d, repeated blocks %0d",
              rows_seen, writes_seen, pairs, singles, drops, rb_repeats);
     $display("slot named at exactly 34 cycles: %0d", slot_exact);
+    $display("row windows: shortest gap %0d cycles, %0d back to back", window_gap_min, window_adjacent);
     $display("gain to first row: min %0d, max %0d, %0d at %0d", latency_min, latency_max, latency_idle,
              9 + 2 * lane_index);
     if (latency_idle == 0)
       fail("no row at the uncontended latency");
     if (slot_exact == 0)
       fail("slot reuse at 34 cycles not covered");
+    if (window_adjacent == 0)
+      fail("back-to-back row windows not covered");
     if (errors != 0)
       $fatal(1, "FAIL: %0d errors", errors);
     $display("PASS");
