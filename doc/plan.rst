@@ -399,18 +399,19 @@ both fit between two of its gains, 18 cycles apart in single frames.
 
 A lane runs one task at a time, and a prediction takes six cycles of its
 multipliers, so two of its predictions complete at least six cycles apart. They
-come that close when the innovation of a block's last subcarrier runs ahead of an
-earlier block's prediction, which then waits until the later block's gain has
-arrived. The four lanes run the same tasks in the same cycles, so they complete
-every prediction together.
+come that close when two blocks' last subcarriers are issued 18 cycles apart and
+the innovation of the later one runs ahead of the earlier block's prediction,
+which then waits until the later block's gain has arrived. The four lanes run the
+same tasks in the same cycles, so they complete every prediction together.
 
 The rows of a block leave in a window of eight cycles. It opens in the cycle after
-the prediction completes, or as the previous block's window ends if that is later,
-which delays a block by at most two cycles. Lane k sends antenna 2k in cycle 2k of
-the window and antenna 2k + 1 in the next, so the eight rows of a block reach the
-top in antenna order, one a cycle, and never interleave with another block's rows.
-A write-back register is freed once its block's window has ended, in the same
-cycle in every lane.
+the prediction completes, or as the previous block's window ends if that is later.
+A block is delayed by at most two cycles, because a third prediction needs a
+write-back register that only an ended window frees. Lane k sends antenna 2k in
+cycle 2k of the window and antenna 2k + 1 in the next, so the eight rows of a
+block reach the top in antenna order, one a cycle, and never interleave with
+another block's rows. A write-back register is freed once its means are written
+and its window has ended, so in the same cycle in every lane.
 
 Memories
 --------
