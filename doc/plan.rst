@@ -456,9 +456,21 @@ last subcarrier of a block 20 more for alpha h and alpha e before K arrives, the
 The update of subcarrier k and the innovation of k + 1 of the same block must
 both fit between two of its gains, 18 cycles apart in single frames.
 
-Rows leave a lane on consecutive cycles, antenna 2k first, starting 2k cycles
-after the lane's prediction completes, so the four lanes' eight rows reach the top
-in antenna order, one a cycle.
+A lane runs one task at a time, and a prediction takes six cycles of its
+multipliers, so two of its predictions complete at least six cycles apart. They
+come that close when two blocks' last subcarriers are issued 18 cycles apart and
+the innovation of the later one runs ahead of the earlier block's prediction,
+which then waits until the later block's gain has arrived. The four lanes run the
+same tasks in the same cycles, so they complete every prediction together.
+
+The rows of a block leave in a window of eight cycles. It opens in the cycle after
+the prediction completes, or as the previous block's window ends if that is later.
+A block is delayed by at most two cycles, because a third prediction needs a
+write-back register that only an ended window frees. Lane k sends antenna 2k in
+cycle 2k of the window and antenna 2k + 1 in the next, so the eight rows of a
+block reach the top in antenna order, one a cycle, and never interleave with
+another block's rows. A write-back register is freed once its means are written
+and its window has ended, so in the same cycle in every lane.
 
 Memories
 --------
@@ -534,6 +546,10 @@ domain through a two-stage synchronizer. The clk reset then reaches every level
 through three register stages: two at the top and the partition's own input
 register, or three at the top for the top's own logic. Every level therefore
 leaves reset on the same edge.
+Every level takes samples from the sixth clk edge after ``rst_n`` rises, counting
+the first edge that samples ``rst_n`` high as the first. The top clears its
+sample register in reset. A lane registers its sample pins without reset, so it
+drops the sample held in that register in its first cycle out of reset.
 Every flip-flop is a scan flop with a synchronous reset. Clock gates are enabled
 while their domain is in reset, so the flops behind them see two edges in reset.
 
