@@ -44,30 +44,47 @@ rewire $flop QN $floor_bit
 puts "eco: [plain [$flop getName]] holds FLOOR"
 
 # events write decode
-# the clear of EVENTS[1] is an OR2 of the inverted decode and the inverted
-# data bit 1; its decode input serves bit 2 as well
+# the clear of EVENTS[1] is a gate that takes the inverted data bit 1 beside
+# the inverted write decode, an OR or NAND whose fan-in holds the address
+# register; synthesis may merge that OR into a larger gate of the bit's next
+# state, so any gate with both inputs serves
 set data_one [register {^u_register_port\.captured_data\[1\]}]
 set write_decode {}
 foreach gate [cone_cells [[$events_one findITerm D] getNet] 3] {
-  if {![regexp {^OR2x} [[$gate getMaster] getName]]} {
-    continue
-  }
   set inputs [lmap iterm [$gate getITerms] {
     if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
     $iterm getNet
   }]
+  set data_net {}
   foreach net $inputs {
     if {[catch {source_register $net} traced]} {
       continue
     }
     lassign $traced source inversions
     if {$source eq $data_one && ($inversions + $stored_inverted) % 2 == 1} {
-      set write_decode [lsearch -all -inline -not -exact $inputs $net]
+      set data_net $net
+    }
+  }
+  if {$data_net eq {}} {
+    continue
+  }
+  foreach net [lsearch -all -inline -not -exact $inputs $data_net] {
+    set out [driver $net]
+    if {$out eq {} || ![regexp {^(OR|NAND)[0-9]x} [[[$out getInst] getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [[$out getInst] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"
+          && [lsearch -regexp [cone_registers [$iterm getNet] 5] {^u_register_port\.captured_address}] >= 0} {
+        lappend write_decode $net
+        break
+      }
     }
   }
 }
+set write_decode [lsort -unique $write_decode]
 if {[llength $write_decode] != 1} {
-  error "no OR2 in the fan-in of EVENTS\[1\] takes its inverted data bit and one decode"
+  error "[llength $write_decode] gates in the fan-in of EVENTS\[1\] take its inverted data bit and an inverted write decode"
 }
 set write_decode [lindex $write_decode 0]
 puts "eco: EVENTS write decode, inverted, on [net_name $write_decode]"
