@@ -456,9 +456,21 @@ last subcarrier of a block 20 more for alpha h and alpha e before K arrives, the
 The update of subcarrier k and the innovation of k + 1 of the same block must
 both fit between two of its gains, 18 cycles apart in single frames.
 
-Rows leave a lane on consecutive cycles, antenna 2k first, starting 2k cycles
-after the lane's prediction completes, so the four lanes' eight rows reach the top
-in antenna order, one a cycle.
+A lane runs one task at a time, and a prediction takes six cycles of its
+multipliers, so two of its predictions complete at least six cycles apart. They
+come that close when two blocks' last subcarriers are issued 18 cycles apart and
+the innovation of the later one runs ahead of the earlier block's prediction,
+which then waits until the later block's gain has arrived. The four lanes run the
+same tasks in the same cycles, so they complete every prediction together.
+
+The rows of a block leave in a window of eight cycles. It opens in the cycle after
+the prediction completes, or as the previous block's window ends if that is later.
+A block is delayed by at most two cycles, because a third prediction needs a
+write-back register that only an ended window frees. Lane k sends antenna 2k in
+cycle 2k of the window and antenna 2k + 1 in the next, so the eight rows of a
+block reach the top in antenna order, one a cycle, and never interleave with
+another block's rows. A write-back register is freed once its means are written
+and its window has ended, so in the same cycle in every lane.
 
 Memories
 --------
@@ -534,6 +546,10 @@ domain through a two-stage synchronizer. The clk reset then reaches every level
 through three register stages: two at the top and the partition's own input
 register, or three at the top for the top's own logic. Every level therefore
 leaves reset on the same edge.
+Every level takes samples from the sixth clk edge after ``rst_n`` rises, counting
+the first edge that samples ``rst_n`` high as the first. The top clears its
+sample register in reset. A lane registers its sample pins without reset, so it
+drops the sample held in that register in its first cycle out of reset.
 Every flip-flop is a scan flop with a synchronous reset. Clock gates are enabled
 while their domain is in reset, so the flops behind them see two edges in reset.
 
@@ -623,11 +639,32 @@ The reg_clk side registers the request with its address, direction and data, and
 passes it to the clk side through a two-stage synchronizer.
 The address, direction and data are held while the request is high, so the clk side
 takes them as qualified data.
-The clk side performs the access once per request and raises its acknowledge,
-which returns through another synchronizer. It takes the request in one cycle and
-performs the access in the next, and does neither in a cycle of reset. Read data is held in a clk register
-while that acknowledge is high and captured by the reg_clk side when the
+The clk side takes the request in one cycle and performs the access in the next, and
+does neither in a cycle of reset. It then raises its acknowledge, which returns
+through another synchronizer, and lowers it once the synchronized request has
+fallen. Read data is written into a clk register (``held_data``) only in the cycle
+in which the acknowledge rises, and is captured by the reg_clk side when the
 synchronized acknowledge rises.
+
+``rst_n`` clears the record that the clk side has performed the access, but not the
+acknowledge, which still falls only after the request. An access performed before
+the reset is therefore acknowledged as usual, and a request still high after the
+reset is performed again without writing ``held_data``, so a read returns the value
+read before the reset. An access taken but not yet performed is performed after the
+reset.
+
+The crossing waiver of ``held_data`` as qualified data, and the clk to reg_clk
+maximum delay without a hold check, rest on ``held_data`` being stable whenever the
+reg_clk side may load it. The acknowledge rises only for a request that the reg_clk
+side holds high with ``reg_ack`` low, once both stages of the acknowledge's
+synchronizer hold 0, and it falls only after that request has fallen. The reg_clk side loads
+``reg_rdata`` at the third reg_clk edge after the acknowledge rises at the earliest,
+so ``held_data`` is written at least two reg_clk periods before the load, and it
+cannot change again until the request has fallen and a new one has been taken.
+``reg_rst_n`` clears the request and ``reg_ack``. An access that the clk side has
+taken is completed, and its acknowledge falls within four clk cycles of the
+request's fall. A new request is taken only after the synchronized acknowledge has shown
+low, and only once ``reg_req`` has been seen low.
 
 Test
 ----
