@@ -3156,6 +3156,65 @@ module ellijay_tb;
     check_counters();
   endtask
 
+  // Case 3 with no row stall: block 2 of a symbol waits only on the engine when the samples of a
+  // symbol whose start was not counted pass it, and the next symbol's numbers land on its words.
+  // The uncounted symbol's samples run ahead of block 2's llrs, which are held until 12 of them
+  // remain before block 2's first stale mark. From there one sample comes every 14 cycles, so
+  // that llr_ready shows for each subcarrier in turn whether its mark found it waiting, until
+  // llr_ready falls. The rest of the samples then come every cycle.
+  localparam int WALK_GAP = 14;
+
+  task automatic test_jump_engine_wait();
+    longint fall;
+    longint walk_start;
+    start_service();
+    set_modulation(random_modulation());
+    discarded_llrs(2);
+    sample_gap = 1;
+    llr_delay = 1;
+    lead_limit = 64;
+    start_symbol();
+    push_subcarriers(2 * BLOCK_SUBCARRIERS);
+    drain();
+
+    // block 2 with its llrs held, then the uncounted symbol
+    push_subcarriers(BLOCK_SUBCARRIERS);
+    llr_queue[0].not_before = 64'h7FFF_FFFF_FFFF;
+    walk_start = samples_generated + STALE_DISTANCE - BLOCK_SUBCARRIERS;
+    start_symbol();
+    for (int n = 0; n < 128 - BLOCK_SUBCARRIERS; n++)
+      push_subcarrier(1, 1, 0);
+    lead_limit = 0;
+    while (samples_sent() < walk_start - BLOCK_SUBCARRIERS)
+      @(posedge clk);
+    sample_hold = 1;
+    llr_queue[0].not_before = cycle + 1;
+    sample_hold = 0;
+    while (samples_sent() < walk_start)
+      @(posedge clk);
+    sample_gap = WALK_GAP;
+    next_gap = WALK_GAP;
+    fall = -1;
+    while (fall < 0 && samples_sent() < walk_start + BLOCK_SUBCARRIERS) begin
+      @(posedge clk);
+      if (llr_ready === 1'b0)
+        fall = cycle;
+    end
+    sample_gap = 1;
+    next_gap = 1;
+
+    // the next symbol from its counted start, 128 numbers after block 2's first
+    lead_limit = 64;
+    start_symbol();
+    push_subcarriers(2 * BLOCK_SUBCARRIERS);
+    drain();
+    $display("- engine wait before a number jump: llr_ready fell %0d cycles into the walk, %0d subcarriers dropped",
+             (fall < 0) ? -1 : fall - sample_sent_at[walk_start], model.drop_count);
+    if (model.drop_count == 0)
+      fail("no waiting subcarrier had its sample overwritten");
+    check_counters();
+  endtask
+
   // block 1 of a symbol of 13 closed by the next symbol's llr_first, taken in the cycle after
   // the thirteenth llr, which comes long after the twelfth
   task automatic test_row_collision();
@@ -3326,6 +3385,7 @@ module ellijay_tb;
       "modulation_tracking": test_modulation_tracking();
       "jump_after_stall": test_jump_after_stall();
       "jump_after_discard": test_jump_after_discard();
+      "jump_engine_wait": test_jump_engine_wait();
       "row_collision": test_row_collision();
       "reset_access": test_reset_access();
       "first_sample_edge": test_first_sample_edge();
