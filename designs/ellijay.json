@@ -51,7 +51,7 @@
       "+test=regmap",
       "+test=wrap",
       "+test=backpressure +seed=2",
-      "+test=full_lead,modulation_tracking,jump_after_stall,jump_after_discard,row_collision,reset_access,first_sample_edge,clear_open_block"
+      "+test=full_lead,modulation_tracking,jump_after_stall,jump_after_discard,jump_engine_wait,row_collision,reset_access,first_sample_edge,clear_open_block"
     ]
   },
   "spec": "doc/plan.rst",

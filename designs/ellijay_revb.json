@@ -51,7 +51,7 @@
       "+test=wrap +revision=B",
       "+test=backpressure +seed=2 +revision=B",
       "+test=floor +revision=B",
-      "+test=full_lead,modulation_tracking,jump_after_stall,jump_after_discard,row_collision,reset_access,first_sample_edge,clear_open_block +revision=B"
+      "+test=full_lead,modulation_tracking,jump_after_stall,jump_after_discard,jump_engine_wait,row_collision,reset_access,first_sample_edge,clear_open_block +revision=B"
     ]
   },
   "spec": "doc/plan.rst",

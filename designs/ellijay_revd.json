@@ -51,7 +51,7 @@
       "+test=wrap +revision=D",
       "+test=backpressure,clear_race +seed=2 +revision=D",
       "+test=floor +revision=D",
-      "+test=full_lead,modulation_tracking,jump_after_stall,jump_after_discard,row_collision,reset_access,first_sample_edge,clear_open_block +revision=D"
+      "+test=full_lead,modulation_tracking,jump_after_stall,jump_after_discard,jump_engine_wait,row_collision,reset_access,first_sample_edge,clear_open_block +revision=D"
     ]
   },
   "spec": "doc/plan.rst",
