@@ -202,16 +202,18 @@ and the updates make of P:
 * Each of g_i.re and g_i.im lies within -2^19 to 2^19 - 1, that is within 4.0.
 * The largest soft-mean component that the builder gives is 9,311 (1.137), for
   256QAM with full-strength LLRs on the outer points.
-* X is therefore at most 8 x 9,311 x 2^19, and ``rnd(X, 8)`` at most 152,548,864
+* X is therefore at most 8 x 9,311 x 2^19, and ``rnd(X, 8)`` at most 152,551,424
   (36.37).
 * N0 is at most 2^24 - 1 and each soft variance at most 2^16 - 1, so the other
   two terms add at most 16,777,215 and 67,107,840 (4.0 and 16.0).
 
-S is then at most 236,433,919 (56.37), which six integer bits hold. S keeps the 22
-fraction bits of N0, so it is Q6.22 in 28 bits. COV_INIT at 2^19 - 1 saturates
-every component of g of such a subcarrier, so the quadratic term of the bound is
-reached. Only soft means outside the builder's range, which the gain's own ports
-accept, reach the saturation at 2^28 - 1. As an example, with the reset
+S is then at most 236,436,479 (56.37), which six integer bits hold. S keeps the 22
+fraction bits of N0, so it is Q6.22 in 28 bits. The quadratic term of the bound
+is all but reached. With COV_INIT at 2^19 - 1 and four layers of 256QAM whose every
+t is -127, each layer's a is (-9311, -9311) and g saturates at (-2^19, 2^19 - 1).
+X is then 39,053,127,300 and ``rnd(X, 8)`` is 152,551,279, 145 below its bound.
+Only soft means outside the builder's range, which the gain's own ports accept,
+reach the saturation at 2^28 - 1. As an example, with the reset
 configuration (P = I) a subcarrier of four layers gives S of up to about 7.2 for
 16QAM, 9.3 for 64QAM and 10.6 for 256QAM.
 
@@ -304,8 +306,8 @@ are not contiguous, and the rule is a span, not a count. While subcarrier j wait
 the next LLR to be taken is at most j + 48 and the samples, at most 64 ahead of it,
 reach j + 112 at most, so no subcarrier of a stream within the lead is dropped.
 Samples of a symbol sent without LLRs, or of one whose LLRs are discarded, advance
-W with no LLR taken. Subcarriers still waiting then can become stale and are
-dropped.
+W with no LLR taken. Subcarriers still waiting then become stale and are dropped
+if those samples come faster than the engine issues the waiting subcarriers.
 
 The stale term protects the buffer words. The LLR at a symbol start takes the
 pending start, which can lie far ahead of m, but an LLR is taken only after its own
@@ -427,22 +429,25 @@ Latency
 From the cycle a block's last LLR is accepted to its eighth row at the pins, with
 the engine otherwise idle and ``row_ready`` high:
 
-========================================================  ======
-Step                                                      Cycles
-========================================================  ======
-LLR register and buffer write                             1
-issue decision                                            1
-buffer read                                               2
-soft-symbol builder                                       4
-beat register and broadcast to gain and lanes             3
-lead before the program                                   4
-gain program to K                                         16
-K out of the gain and broadcast to the lanes              4
-last update and prediction, ceil(32/M) + 2 at M = 6       8
-row staggering over four lanes                            7
-row merge, FIFO and output register                       3
-Total                                                     53
-========================================================  ======
+==============================================================  ======
+Step                                                            Cycles
+==============================================================  ======
+LLR register and buffer write                                   1
+issue decision                                                  1
+launch register                                                 1
+buffer read and LLR register                                    2
+soft-symbol builder, four layers a cycle apart through four     7
+stages
+beat register and broadcast register                            2
+partition input register and lead before the program            5
+gain program to K at the gain's pins                            16
+K through the top's register to the lanes' input registers      2
+prediction, ceil(32/M) at M = 6                                 6
+row window, opened in the next cycle, lane 3's second row in    9
+its eighth cycle and the lane's row register
+row merge, FIFO and output register                             3
+Total                                                           55
+==============================================================  ======
 
 The bench measures it (block_latency_cycles), against the limit of 64.
 
@@ -535,8 +540,9 @@ Resets
 =============  =========  ===================================================================  ======================
 Reset          Domain     Effect when asserted alone                                           Minimum length
 =============  =========  ===================================================================  ======================
-``rst_n``      clk        every clk register of every level to its reset value, open blocks    8 clk cycles
-                          discarded, the LLR stream out of alignment, the sweep on release
+``rst_n``      clk        every clk register of every level that has a reset to its reset      8 clk cycles
+                          value (those without one are listed below), open blocks discarded,
+                          the LLR stream out of alignment, the sweep on release
 ``reg_rst_n``  reg_clk    the register port's reg_clk side: ``reg_ack`` low, request and        4 reg_clk cycles
                           read data cleared
 =============  =========  ===================================================================  ======================
@@ -550,8 +556,21 @@ Every level takes samples from the sixth clk edge after ``rst_n`` rises, countin
 the first edge that samples ``rst_n`` high as the first. The top clears its
 sample register in reset. A lane registers its sample pins without reset, so it
 drops the sample held in that register in its first cycle out of reset.
-Every flip-flop is a scan flop with a synchronous reset. Clock gates are enabled
-while their domain is in reset, so the flops behind them see two edges in reset.
+Every flip-flop is a scan flop, and every reset is synchronous. Clock gates are
+enabled while their domain is in reset, so the flops behind them see two edges in
+reset.
+
+Besides data registers, these clk registers have no core reset:
+
+* the register port's clk-side acknowledge (``ack``), its read data (``held_data``)
+  and its copy of the command (``captured_*``), so that an access performed before
+  the reset is acknowledged and a read returns the value read then (Register file
+  and register port),
+* the two stages of the request synchronizer, which follow the reg_clk side through
+  the reset,
+* a lane's pin registers, among them those of the sample pins (``smp_valid_q``,
+  ``smp_first_q``, ``smp_data_q``), which are the reason for the dropped sample
+  above.
 
 The minimum length of ``rst_n`` is the synchronizer (2), the distribution (3), the
 clock gate's latch and two edges in reset (3), so 8 cycles. That of ``reg_rst_n`` is
@@ -562,8 +581,8 @@ Partition interfaces
 
 Every partition port is registered on both sides. An output is driven by a
 flip-flop and an input goes to a flip-flop through no logic. The one exception is
-the variance floor's engage pulse from the gain (``spare_out[0]`` in revisions B and
-C, ``floor_engage`` in revision D), which leaves the zero test without a register
+the variance floor's engage pulse from the gain (``spare_out[0]`` in revision B,
+``floor_engage`` in revision D), which leaves the zero test without a register
 and is registered at the top.
 
 Common ports of both partitions:
@@ -648,9 +667,11 @@ synchronized acknowledge rises.
 
 ``rst_n`` clears the record that the clk side has performed the access, but not the
 acknowledge, which still falls only after the request. An access performed before
-the reset is therefore acknowledged as usual, and a request still high after the
-reset is performed again without writing ``held_data``, so a read returns the value
-read before the reset. An access taken but not yet performed is performed after the
+the reset is therefore acknowledged as usual, and a request that the clk side's
+synchronizer still shows when the reset ends is performed again without writing
+``held_data``, so a read returns the value read before the reset. That request may
+already have fallen at ``reg_req``, and the interface manual gives the window
+(Ellijay-CE interface, Where requests meet). An access taken but not yet performed is performed after the
 reset.
 
 The crossing waiver of ``held_data`` as qualified data, and the clk to reg_clk
@@ -704,9 +725,11 @@ Variance floor
 
 The floor engages in a cycle where the flag that marks S valid (``s_valid``, set
 for one cycle for a subcarrier that is not dropped) is high and ``S[27:18]`` is
-zero, that is for S below 2^18 (0.0625). The requirement's top six bits are those
-of a 24-bit S in the same units, so the floor is defined by this value and not by a
-count of bits. The reciprocal then receives S with its low 18 bits forced to one,
+zero, that is for S below 2^18 (0.0625). The requirements name the top six bits of
+S. The floor keeps the threshold that those bits give in a 24-bit S with the same
+22 fraction bits, because widening S must not change when the floor engages, so
+the floor is defined by this value and not by a count of bits (Design review,
+row 44). The reciprocal then receives S with its low 18 bits forced to one,
 so that step 3 of the gain engine becomes ``r = recip(2^18 - 1)`` (262,136) for every
 S below 2^18. S of 2^18 or more is used as it stands. S of exactly 2^18 - 1
 engages the floor and keeps its value. A dropped subcarrier has S not valid and
@@ -772,13 +795,16 @@ the one exception to the rule that every partition port is registered on both
 sides. A spare BUF of the cluster nearest halfway between the engage gate and the
 port drives the port, and the buffer that drives ``spare_out[0]`` from its tie in
 revision A is left unconnected. The path fits the port budgets at SS by gate
-levels, which the timing of the revised layout measures:
+levels, at about 40 ps a level. The figures are estimates from the structure, which
+the timing of the revised layout replaces:
 
 ==============================================================  ==========  ===========
 Step                                                            Estimate    Budget
 ==============================================================  ==========  ===========
-S register clock to output and the inverter to ``S[i]``         115 ps
-pair gate, NAND2 and NOR2, with the group's BUF as a load       120 ps
+S register clock to output and a five-bit zero test of          155 ps
+``S[27:18]`` in two levels
+``u_high_test`` and the engage NOR2, with the group's BUF and   80 ps
+the halfway BUF as loads
 about 95 um to the north edge through the halfway BUF           120 ps
 gain side                                                       355 ps      470 ps
 about 165 um to the FLOOR flop, a repeater every 100 um         170 ps
@@ -818,106 +844,33 @@ INV         0 to 2    top     a polarity of the reset, data bit 2 or the read de
 Total       at most   10      10 allowed, and one spare flop
 ==========  ========  ======  ==================================================================================
 
-Revision C
-----------
-
-Revision C is the next stepping. It keeps the function of revision B and fixes the
-clear races of review row 17 (Design review), in which a clear loses or keeps the
-state of a block next to it. Like revision B it is a metal-only change from V1 up on
-revision A's placement and clock tree, made on top of revision B's layouts with the
-top's spare cells, proved against its own RTL patch in ``eco/`` and signed off under
-the same limits. The gain keeps its revision B change and the lanes stay as in
-revision A. The testbench and the reference model take it with ``+revision=C``, and
-the model treats it as revision B for the floor and FLOOR.
-
-The fault
-~~~~~~~~~
-
-In the layouts of revisions A and B, the clear control in DRAIN decides that the
-input side has drained when no block is open, the LLR register is empty, no block
-is queued at the issue controller and ``quiet`` is at least 79. ``quiet`` is a counter that restarts in every cycle in
-which the launch register, a beat stage or the issue register holds a subcarrier,
-so it shows a launch only from the next cycle. The next cycle is SWEEP, with the
-clear pulse to the partitions and the counters set to 0. Two cases escape every
-input of this decision:
-
-1. An LLR taken in the decision cycle itself. It reaches the LLR register in the
-   next cycle, when SWEEP has already begun, and its block is placed during the
-   sweep. ``llr_ready`` falls with one LLR of the block taken.
-2. A block's last subcarrier that waits for row credit. When the credit comes the
-   issue controller removes the block from its queue at ``go``, and in the next
-   cycle the subcarrier stands in the launch register (``launch_valid``) with its
-   beat not yet sent. The decision then sees no block, an empty LLR register and a
-   long quiet count, so the sweep starts with the beat behind it and the block's
-   write-back lands over the sweep.
-
-The change
-~~~~~~~~~~
-
-The change gives revision B's layout the drain decision and the ``llr_ready`` rule
-of Initialization and clear, which the RTL of every revision has. In cycle n
-the decision also requires that no LLR is taken (``llr_accept``) and that the launch
-register is empty, and during DRAIN ``llr_ready`` also stays high after an LLR is
-taken that carries ``llr_first`` or comes at a block boundary.
-
-Spare budget
-~~~~~~~~~~~~
-
-The change may use 12 gates and 2 flops from the spare clusters ``spare_N_*`` of the
-top's lattice nearest the clear control and the ``llr_ready`` register. As built it
-uses 11 gates and no flop, because every term is already held in a register of
-revision A. The gates take revision A's nets for the inverted ``accept`` (the NAND2
-of ``llr_ready`` and ``llr_valid``), the inverted ``launch_valid``, the inverted
-drain decision, the inverted next alignment, the four bits of the next subcarrier
-position, ``llr_first`` and ``open_after``:
-
-==========  ========  ==================================================================================
-Gates       Count     Use
-==========  ========  ==================================================================================
-NAND2       1         the inverted ``accept`` and the inverted ``launch_valid``, which gives busy
-NOR2        1         revision A's inverted drain decision and busy, which gives the new decision
-INV         1         that output, which replaces the inverted decision at its two loads, the NOR2 in front
-                      of the clear pulse flops and the state logic
-NOR2        2         bits 0 and 1, and bits 2 and 3, of the next subcarrier position
-NAND2       1         those two outputs, which gives a position other than 0
-NOR2        1         that output and the inverted next alignment, which gives the block boundary
-INV         1         the inverted ``accept``, which gives ``accept``
-AOI22       1         ``accept`` with ``llr_first``, and ``accept`` with the block boundary
-INV         1         revision A's ``open_after``
-NAND2       1         that output with the AOI22 output, which replaces ``open_after`` at the OA331 in
-                      front of the ``llr_ready`` register
-Total       11        3 NAND2, 4 NOR2, 3 INV and 1 AOI22, of 12 allowed, and no flop of the 2 allowed
-==========  ========  ==================================================================================
-
-Both changes lie on paths from the LLR input pins (``llr_valid``, ``llr_first``) to
-registers, with 625 ps of input delay, and the new gates add two or three levels to
-each. The timing of the revised layout at SS measures them against the same port
-budget as revision A. The figures of the routed change are in the revision C record
-(Revision C, in runs).
-
-Placement and the clock tree are frozen for revision C, and an XOR of its GDS with
-revision A's shows no change below V1.
-
 Revision D
 ----------
 
-Revision D is a full-mask stepping with the function of revision C. Its RTL is
-revision A's with the patches of ``eco/`` applied (the variance floor, FLOOR and the
-clear fix) as ordinary synthesized logic, and one more: the gain sends the floor's
+Revision D is a full-mask stepping with the function of revision B. Its RTL is
+revision A's with revision B's patches of ``eco/`` applied (the variance floor and
+FLOOR) as ordinary synthesized logic, and one more: the gain sends the floor's
 engage pulse on a port of its own, ``floor_engage``, in place of ``spare_out[0]``,
-and the top's FLOOR takes it from there. Revision B had to use the spare pin because
-a metal-only change can add no port; a full-mask stepping can, and so the gain keeps
-its four spare boundary pins free, with ``spare_out`` tied low, for revision D's own
-metal-only changes. Like revision B's ``spare_out[0]``, the port is driven from the
-zero test without a register, the one partition output that no flip-flop drives;
-the top registers it in EVENTS, and the gain's constraints give it the same budget
-as every other port (``flow/sdc/gain_revd.sdc``). Revision D's RTL is therefore
-revision B's gain with that port, revision A's lane and revision C's top with that
-connection (``eco/floor_port.patch``). The testbench and the reference model take it with
-``+revision=D``, which the model treats as revision C. The outline, every signal pin
-of the top with its layer, shape and place, the port budgets, the routing layers, the
-floorplan and the power grid are revision A's, so revision D drops into the SoC in
-place of revision C. The partitions' pins keep their edges and are placed anew.
+and the top's FLOOR takes it from there (``eco/floor_port.patch``). Revision B had
+to use the spare pin because a metal-only change can add no port. A full-mask
+stepping can, so the gain keeps its four spare boundary pins free, with
+``spare_out`` tied low, for revision D's own metal-only changes. Like revision B's
+``spare_out[0]``, the port is driven from the zero test without a register, the one
+partition output that no flip-flop drives. The top registers it in EVENTS, and the
+gain's constraints give it the same budget as every other port
+(``flow/sdc/gain_revd.sdc``). The testbench and the reference model take revision D
+with ``+revision=D``, with the floor and FLOOR as in revision B. The outline, every
+signal pin of the top with its layer, shape and place, the port budgets, the
+routing layers, the floorplan and the power grid are revision A's, so revision D
+drops into the SoC in place of revision A or B. The partitions' pins keep their
+edges and are placed anew.
+
+There is no revision C in the build. It was a metal-only change on revision B's
+layouts that carried the clear drain decision of Initialization and clear, which
+the RTL of every revision now has. Its patch, ECO script and sign-off configuration
+are kept in ``eco/revc/`` and run at commit f1bdffe (release 1.2.1). The layouts of
+revisions A and B released in release 1.2.1 and earlier lack that decision and keep
+the clear races of review row 17 (Design review).
 
 Revision D recovers the cells that the layout adds over synthesis. Its limits are
 revision A's with two goals at each level: the placed cells less the synthesized
@@ -946,16 +899,16 @@ Gain: no logic rebuilt in setup       Rebuilding added cells and upsized flops r
 repair, flops kept at their           sequential power over revision A's; leaves of at most 28 sinks
 synthesized size, tree leaves of at   keep the gain's tree near revision A's size
 most 28 sinks
-Top: every signal pin's layer,        Revision D drops into the SoC in place of revision C; placed anew,
+Top: every signal pin's layer,        Revision D drops into the SoC in place of revision A; placed anew,
 shape, place and status from          382 of the 705 signal pins had moved or changed layer
 revision A's routed top
-Top: sample and LLR inputs held      Flat timing counts their budgets from a partition's register and
+Top: sample and LLR inputs held       Flat timing counts their budgets from a partition's register and
 5 ps earlier for hold in the layout   read them up to 9.3 ps worse than the top's own run, which missed
 alone                                 flat hold by 0.2 ps over the gain with its floor port
 ====================================  =====================================================================
 
 The memory clocks therefore lead their flops by about one buffer delay, 18 to 39 ps
-at SS in the lanes, where the Clocking section balances them in revisions A to C.
+at SS in the lanes, where the Clocking section balances them in revisions A and B.
 The lead counts in the 100 ps of skew. Revision D's first layout held it (97.2 ps),
 its layout with the gain's and the top's final tree settings and pins placed anew
 did not (108.9 ps, with lane 3's memories earliest and the top's flops latest). Its
