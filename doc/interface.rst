@@ -102,12 +102,14 @@ The sample delay holds 128 subcarriers. A subcarrier is dropped if the sample
 its block's covariance and means unchanged, and if it is the block's last the
 block's rows are still predicted and returned. OVERRUN is set and DROP_COUNT counts
 it. A subcarrier whose sample has not yet arrived waits for it.
-No subcarrier is dropped while ``row_ready`` is high and the samples keep within
-the lead of 64. Samples of a symbol sent without LLRs, or of one whose LLRs are
-discarded, count toward the overwrite but not the lead, so subcarriers still
-waiting when such a symbol starts can be dropped. Every subcarrier that waits
-keeps its own LLRs and is either applied or, where its sample was overwritten,
-dropped, also across a jump of the sequence number to a later symbol start.
+While ``row_ready`` is high and the samples keep within the lead of 64, a
+subcarrier is dropped only when the samples of a symbol sent without LLRs, or of
+one whose LLRs are discarded, arrive while it waits. Those samples count toward the
+overwrite but not the lead. When they arrive faster than one every 15 cycles they
+can overwrite subcarriers still waiting, and at the carrier's rate of one every
+22.4 cycles they do not. Every subcarrier that waits keeps its own LLRs and is
+either applied or, where its sample was overwritten, dropped, also across a jump
+of the sequence number to a later symbol start.
 
 Rows
 ----
@@ -154,8 +156,8 @@ Address  Name              Access  Reset       Fields
 0x02     STATUS            RO      0           [0] BUSY: initialization or clear in progress,
                                                [1] ALIGNED: the LLR stream is aligned
 0x03     EVENTS            RW1C    0           [0] OVERRUN: a subcarrier dropped because its sample was
-                                               overwritten, [1] MISMATCH, [2] FLOOR (revision B, reads 0 in
-                                               revision A). Writing 1 to a bit clears it
+                                               overwritten, [1] MISMATCH, [2] FLOOR (revisions B and D, reads 0
+                                               in revision A). Writing 1 to a bit clears it
 0x04     NOISE             RW      0x010000    [23:0] N0, Q2.22
 0x05     COV_INIT          RW      0x20000     [19:0] initial covariance diagonal, Q2.17, written below 2^19
 0x06     COV_SCALE         RW      0x7E00      [15:0] alpha squared, Q1.15
@@ -172,8 +174,9 @@ A clear or a core reset sets DROP_COUNT and SUBCARRIERS to 0. A clear keeps the
 other registers. The cycle at which a clear sets the counters is given under Clear,
 below.
 
-In revision B, FLOOR is set when the variance floor replaces S of a subcarrier that
-is not dropped, that is when S is below 2^18 (Ellijay-CE specification, Revision B).
+In revisions B and D, FLOOR is set when the variance floor replaces S of a
+subcarrier that is not dropped, that is when S is below 2^18 (Ellijay-CE
+specification, Revision B).
 A dropped subcarrier or an idle engine never sets it. In revision A the bit reads 0
 and writes to it are ignored.
 
@@ -203,7 +206,9 @@ MEAN_SCALE, COV_SCALE or PROC_NOISE written during traffic      takes effect for
                                                                 the clk side performed before it, and once raised it stays
                                                                 high until ``reg_req`` falls. An access that reached the clk
                                                                 side before the reset is performed after it if ``reg_req`` is
-                                                                still high then, again if it was performed before. A read
+                                                                still high then, or fell less than one reg_clk period and
+                                                                eight clk cycles before ``rst_n`` rose, again if it was
+                                                                performed before. A read
                                                                 performed before the reset returns the value read then, and
                                                                 its repetition does not change ``reg_rdata``. The clk side
                                                                 takes a request in one cycle outside reset and performs it in
