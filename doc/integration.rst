@@ -36,13 +36,14 @@ The block completes one subcarrier every 18 cycles for a lone block and every 15
 cycles while two blocks are queued, so it keeps up with the carrier but cannot
 absorb a symbol's samples in a burst. With the engine otherwise idle and
 ``row_ready`` high, the eighth row of a block leaves at most 64 cycles after the
-block's last LLR is accepted (53 as designed), which the detector's 64-cycle buffer
+block's last LLR is accepted (55 as designed), which the detector's 64-cycle buffer
 needs.
 
 A subcarrier whose sample is more than 112 subcarriers older than the newest is
 dropped and counted (OVERRUN and DROP_COUNT). This happens when ``row_ready`` is low
-for a long time while samples keep arriving, because LLRs wait while rows wait. A symbol
-mark out of place sets MISMATCH, and the streams realign at the next symbol. The
+for a long time while samples keep arriving, because LLRs wait while rows wait, and
+when the samples of a symbol sent without LLRs come in a burst while subcarriers
+still wait. A symbol mark out of place sets MISMATCH, and the streams realign at the next symbol. The
 outcomes are listed in the Ellijay-CE interface (Stream alignment, Sample
 overwrite).
 
@@ -93,7 +94,7 @@ keeps running.
 =============  =================  ==========================================================
 Reset          Minimum length     Effect when asserted alone
 =============  =================  ==========================================================
-``rst_n``      8 ``clk`` cycles   Every ``clk`` register of every level returns to its reset
+``rst_n``      8 ``clk`` cycles   Every register of the register map returns to its reset
                                   value, the configuration registers included. Open blocks
                                   and rows in the row FIFO are lost, and the LLR stream
                                   leaves alignment. ``llr_ready`` and ``row_valid`` stay low
@@ -174,14 +175,13 @@ Static IR drop          3% of each rail, shared as 2% in the top's grid (bumps t
 Hand-off views
 --------------
 
-Every level is delivered as a hard block with the views below, for revisions A, B,
-C and D. ``make handoff`` writes revision A into ``build/handoff/revA/LEVEL`` from the
-routed levels, ``make handoff REVISION=B`` and ``make handoff REVISION=C`` write
-revisions B and C into ``build/handoff/revB/LEVEL`` and ``build/handoff/revC/LEVEL``
-from their metal-only layouts, and ``make handoff REVISION=D`` writes revision D into
-``build/handoff/revD/LEVEL`` from its own layouts of every level. A level that a revision leaves as it was gets the views
-of the revision that last changed it, so revision C's gain is revision B's and its
-lanes are revision A's.
+Every level is delivered as a hard block with the views below, for revisions A, B
+and D. ``make handoff`` writes revision A into ``build/handoff/revA/LEVEL`` from the
+routed levels, ``make handoff REVISION=B`` writes revision B into
+``build/handoff/revB/LEVEL`` from its metal-only layouts, and ``make handoff
+REVISION=D`` writes revision D into ``build/handoff/revD/LEVEL`` from its own layouts
+of every level. A level that a revision leaves as it was gets the views of the
+revision that last changed it, so revision B's lanes are revision A's.
 
 =========  ===============================  ===========================================================
 View       File                             Contents
@@ -207,23 +207,23 @@ nearest the mean of the level's port registers, as in the constraints of the Ell
 specification. The partitions' memories have a single typical Liberty view, which
 every corner reads, so their timing in these models is an estimate.
 
-===========  ===================================  ===================================  ===================================
-Level        Revision A                           Revision B                           Revision C
-===========  ===================================  ===================================  ===================================
-``gain``     Routed gain, ``spare_out`` tied low  The variance floor built from the    The views of revision B, unchanged
+===========  ===================================  ===================================
+Level        Revision A                           Revision B
+===========  ===================================  ===================================
+``gain``     Routed gain, ``spare_out`` tied low  The variance floor built from the
                                                   spare group beside the S register,
                                                   and ``spare_out[0]`` driven by a
                                                   spare buffer with the engage pulse
-``lane``     Routed lane                          The views of revision A, unchanged   The views of revision A, unchanged
-``ellijay``  Routed top with revision A's         The FLOOR bit of EVENTS set from     The clear fix in eleven spare gates
-             partitions                           the gain's ``spare_out[0]`` through  on revision B's top, with revision
-                                                  a spare flop, with revision B's      B's gain and revision A's lanes
+``lane``     Routed lane                          The views of revision A, unchanged
+``ellijay``  Routed top with revision A's         The FLOOR bit of EVENTS set from
+             partitions                           the gain's ``spare_out[0]`` through
+                                                  a spare flop, with revision B's
                                                   gain and revision A's lanes
-===========  ===================================  ===================================  ===================================
+===========  ===================================  ===================================
 
-Revisions A, B and C have the same outlines, pins, placement and clock trees, so one
-floorplan at the chip level serves any of them. Revision D, laid out anew with
-revision C's function, has its own placement, clock trees and partition pins, and
+Revisions A and B have the same outlines, pins, placement and clock trees, so one
+floorplan at the chip level serves either. Revision D, laid out anew with
+revision B's function, has its own placement, clock trees and partition pins, and
 takes every signal pin of its top from revision A's routed top: its top's LEF is the
 same file as revision A's, so it drops into the same chip floorplan. Revision D's
 gain sends the floor's engage pulse to the top on an output of its own,
@@ -231,7 +231,7 @@ gain sends the floor's engage pulse to the top on an output of its own,
 are free for a metal-only change. The port lies inside the top, so the chip sees no
 difference.
 
-``make check-handoff REVISION=A`` (or ``B``, ``C`` or ``D``) reads a revision's views back
+``make check-handoff REVISION=A`` (or ``B`` or ``D``) reads a revision's views back
 after ``make handoff``. For each level it requires every file of the table above, the
 LEF's outline and every pin shape equal to the routed DEF's (the power pins' shapes
 among the DEF's), the netlist's ports equal to the LEF's signal pins, and the level as
@@ -260,57 +260,15 @@ awaits the operator's approval.
 ===============  ================================================================
 Change           Effect
 ===============  ================================================================
-Variance floor   When ``S[23:18]`` is zero and S is valid, the gain engine uses
-                 2^18 - 1 (0.0625 in Q2.22) for S before the reciprocal.
+Variance floor   When S is valid and below 2^18 (0.0625), the gain engine uses
+                 2^18 - 1 for S before the reciprocal.
 FLOOR status     EVENTS bit 2 is set when the floor engages and is cleared by
                  writing 1. It reads 0 in revision A.
 ===============  ================================================================
 
 The ports, constraints and limits of both revisions are the same.
 
-Erratum of revisions A and B
-----------------------------
-
-In revisions A and B a CONTROL.CLEAR write next to an LLR that opens a block, or
-next to a block whose last subcarrier waits for row credit, loses or keeps that
-block's state (Design review, row 17). The clear control decides that the input
-side has drained without seeing an LLR taken in the cycle of the decision or a
-subcarrier that stands ready to be sent to the partitions, so the sweep can start
-with that block still to come. The fault appears under either condition:
-
-==================================================  ============================================================
-Condition                                           What is seen
-==================================================  ============================================================
-An LLR that opens a block (``llr_first``, or a      ``llr_ready`` falls with one LLR of the block taken. Its other
-plain LLR at a block boundary) is taken in the      eleven are taken after the sweep, and the block's rows come
-last cycle before ``llr_ready`` falls for the       from COV_INIT and zero means instead of its state before the
-clear, with the engine quiet for 79 cycles          clear
-A block's last subcarrier waits for row credit      once ``row_ready`` gives the credit the sweep starts, and the
-(``row_ready`` low, row FIFO full) when the clear   block's write-back lands over it. The block's next visit
-is written                                          starts from its state before the clear, and SUBCARRIERS
-                                                    counts the subcarrier after the clear
-==================================================  ============================================================
-
-Software avoids both by this sequence:
-
-1. Stop the LLRs at a block boundary: ``llr_valid`` low after a block's twelfth LLR,
-   before the CONTROL.CLEAR write.
-2. Keep ``row_ready`` high until the eighth row of the last block sent has been taken.
-3. Write CONTROL.CLEAR.
-4. Send LLRs again only after a read of STATUS returns BUSY 0.
-
-With no LLR offered, none can be taken in the cycle of the decision, and once the
-last block's eighth row has been taken no subcarrier waits for credit. Samples have
-no back-pressure, so the samples must still stay at most 64 subcarriers ahead of the
-LLRs (Samples and LLRs) while the LLRs stop. A clear is therefore best written while the FFT
-also sends nothing, and otherwise subcarriers may be dropped and counted.
-
-The run ``+test=clear_rule`` of the testbench follows this sequence in the situations
-of both races (an LLR that opens a block offered around the clear, and a last
-subcarrier waiting for credit), with the clear written 0 to 80 cycles after the eighth
-row of the last block. ``make clear-rule`` runs it on every revision, and it passes on
-revisions A, B and C in 30 trials each (Clear races at the ports, in runs).
-
-Revision C is the stepping that carries the fix (Ellijay-CE specification,
-Revision C). Its outcomes are those of the Ellijay-CE interface (Clear), with no
-rule needed, and software that follows the sequence above runs unchanged on it.
+The layouts of revisions A and B in release 1.2.1 and earlier keep the clear races
+of Design review row 17, in which a CONTROL.CLEAR write next to an LLR that opens a
+block, or next to a block whose last subcarrier waits for row credit, loses or keeps
+that block's state.
