@@ -7,11 +7,11 @@ held was fixed in the Ellijay-CE specification, except row 14, which the
 constraints already handle. Rows 1 to 10 come from the first review. Rows 11 to 15
 are a second set of cases, settled as the specification now stands. Row 16 comes
 from the mutants that the release 1.0 bench left alive. Row 17 comes from a property
-proof of the top's control made while answering the remaining mutants, and is the
-only row whose fault stands in the frozen RTL.
+proof of the top's control made while answering the remaining mutants. Its fault
+stood in the frozen RTL until the fix of row 36.
 
 Rows 18 to 21 come from a review of the planned change for revision C, made before
-its RTL patch was written. The reviewer wrote none of the patch and had only the
+its RTL patch was written. The review had no part in the patch and had only the
 specification's clear and issue sections, the interface manual's clear rows and the
 planned change. Row 18 was fixed in the change itself, row 19 is not a fault, and
 rows 20 and 21 are stated in the interface manual (Ellijay-CE interface, Clear).
@@ -26,11 +26,25 @@ Row 26 was found after release 1.2, by comparing revision D's top with revision 
 and was fixed. Row 27 was found after release 1.2 against the requirements' spare
 rules. Rows 28 and 29 come from a case review of its fix, a gain port of its own for
 the floor's engage pulse, made on the patched RTL of revision D after its first
-layout and before its sign-off; the reviewer wrote none of the change. The review's
+layout and before its sign-off, independent of the change. The review's
 other cases (the FLOOR bit's cycle and its clear race, reset and scan, the top's pins
 and the spare rules) held, and two of its findings, a design file that still named
 revision A's gain constraints and integration notes that had revision B's
 ``spare_out[0]`` driven by a spare flop, were corrected.
+
+Rows 30 to 36 are faults seen at the top's ports in the frozen RTL, each mended in
+the base RTL of every revision with a bench test that fails before the mend and
+passes after it. Rows 37 to 44 come from a case review of the parts that those
+mends changed, and each was fixed in the documents, row 44 as a recorded deviation
+from the requirements. The review's other cases held: the room rule against the RTL,
+no drop within the lead, the stale protection of the buffer words, the forward
+jump, freedom from deadlock, the throughput of 15.00 cycles and the latency of 55,
+the largest soft mean, the reciprocal's precision over the new range, the floor at
+S = 0, revision B's engage polarity and gate count, the row windows, the first
+sample after reset, ``held_data`` stable at every load, an access cut by a reset,
+the earliest ``reg_ack`` after a repeated access, and the drain decision. Revision C, named in rows 17 to 21, 27 and 29, is withdrawn,
+because its fix is in the base RTL (row 36). The clear race cases now run on
+revisions A, B and D.
 
 The last column says what was run and at which commit, and for rows 18 to 21 the
 test that covers the row. Bench runs carry their names in the top-level testbench.
@@ -62,13 +76,15 @@ Revision B's runs are those of its own sign-off configurations and checks.
        every later subcarrier was paired with the wrong sample. Holding row_ready
        low for 2,900 cycles did the same, with no tag to show it.
      - High
-     - The detector keeps samples at most 64 subcarriers ahead of the LLRs, and
-       llr_ready falls while 48 accepted subcarriers wait. A subcarrier whose sample
-       is more than 112 older than the newest is dropped and counted (OVERRUN,
-       DROP_COUNT) (Issue rules).
+     - The detector keeps samples at most 64 subcarriers ahead of the LLRs. As
+       first fixed, llr_ready fell while 48 accepted subcarriers waited, a sizing
+       (64 + 48 < 113) that held only for issue in number order (row 30). The room
+       of llr_ready is now a span of sequence numbers (Sequence numbers and stream
+       alignment). A subcarrier whose sample is more than 112 older than the newest
+       is dropped and counted (OVERRUN, DROP_COUNT) (Issue rules).
      - Passes at commit 9c11d6e: ``overrun`` (row_ready low for 3,000 cycles while samples arrive,
        drops and OVERRUN against the model) and ``workload`` at one sample every
-       15 cycles.
+       15 cycles. The span rule passes ``full_lead`` at commit 23ddc25 (row 30).
    * - 3
      - After a 32-cycle core reset the first sample counted was s + 42 and the first
        LLR s + 1, so every later pair was 41 subcarriers apart. A top that left
@@ -113,8 +129,9 @@ Revision B's runs are those of its own sign-off configurations and checks.
        idled.
      - High
      - The stage from the S register to the reciprocal keeps 200 ps of setup slack
-       at SS in revision A. S is unsigned, saturated at zero and 24 bits wide. A
-       dedicated group of 25 spare gates stands within 10 um of the S register, and
+       at SS in revision A. S is unsigned and saturated at zero, 24 bits wide as
+       first fixed and 28 bits since row 31, with the floor kept at S below 2^18
+       (row 44). A dedicated group of 25 spare gates stands within 10 um of the S register, and
        engagement is qualified by the S-valid flop (Revision B).
      - Partly run: the S-to-reciprocal stage kept 647 ps of slack at placement
        and the floorplan check places the group within 10 um of the S register.
@@ -126,7 +143,9 @@ Revision B's runs are those of its own sign-off configurations and checks.
        release 1.0 (commit 3da87e7) the spare-count check found the floor's 25 gates
        in revision B's layout, and the sign-off's equiv check proved every register
        of the routed revision B gain against the patched reference (Revision B, in
-       runs).
+       runs). On the 28-bit S the floor's script takes 21 spare cells (20 of the
+       group and the BUF to ``spare_out[0]``) on the new revision A layout. Missing:
+       a record of the S stage margin and of the floor's timing on that layout.
    * - 7
      - M7 runs north to south and the partitions own M2 to M6, so the top's east-west
        wires run in the north strip. A strip 12 um tall gave about 425 usable tracks
@@ -155,9 +174,10 @@ Revision B's runs are those of its own sign-off configurations and checks.
        margin.
      - Medium
      - Each lane forms alpha h and alpha e while the gain engine runs, so the
-       predicted means need one pass of 32 products, 8 cycles at M = 6. The budget
-       is 53 cycles against 64 (Latency).
-     - Passes at commit 9c11d6e: ``carrier`` (block_latency_cycles 55).
+       predicted means need one pass of 32 products, 6 cycles at M = 6. The budget,
+       given as 53 cycles until row 43, is 55 against 64 (Latency).
+     - Passes at commit 9c11d6e: ``carrier`` (block_latency_cycles 55), and again
+       at commit 23ddc25 (55).
    * - 10
      - The reg_clk domain holds about 79 flops. Balancing every chain within 10% of
        that one allowed about 87 flops a chain, which needed 69 chains and 138 scan
@@ -257,17 +277,19 @@ Revision B's runs are those of its own sign-off configurations and checks.
        subcarrier waits for row credit is written back over the sweep, so its next
        visit starts from its state before the clear.
      - High
-     - Open. The specification already requires both outcomes (Initialization and
-       clear, Issue rules). The RTL is frozen, so the fault stands in revision A and
-       revision B, and the fix belongs to the next stepping. Revision C carries the
-       fix (Revision C), and the fault stays open in revisions A and B.
-     - Fails on both revisions at seed 1 and seeds 2 to 6: ``clear_race`` with
+     - Fixed. The drain decision also waits for an LLR taken in its own cycle and
+       for the launch register, and during the drain llr_ready stays high after an
+       LLR that may open a block (Initialization and clear). The fix was first
+       revision C's metal change on revision B, while revisions A and B kept the
+       fault with a software rule. It is now in the base RTL of every revision
+       (row 36), and revision C is withdrawn.
+     - Failed on revisions A and B at seed 1 and seeds 2 to 6: ``clear_race`` with
        ``+sweep=first`` and ``+sweep=plain`` at offset -1, and ``+sweep=credit`` at
-       offsets -10 to 300 (51 of 57). The three failing runs are kept as cases in
-       tests/cases and run by ``make known-misses``, which passes only while each
-       still fails with its expected message. The listed runs do not meet the race.
-       The proof is beat_ready (Surviving mutants and their answers, in runs), the
-       runs are in Clear races at the ports, in runs.
+       offsets -10 to 300 (51 of 57). The three failing runs, kept as known misses
+       through release 1.2.1, are now cases in tests/cases that ``make clear-races``
+       runs on revisions A, B and D, and they must pass. All three pass on revision
+       A at commit 23ddc25. The proof is beat_ready (Surviving mutants and their
+       answers, in runs), the runs are in Clear races at the ports, in runs.
    * - 18
      - In the planned change an LLR taken during the drain with no block open kept
        ``llr_ready`` high in the next cycle, whatever the LLR. LLRs discarded back to
@@ -406,8 +428,9 @@ Revision B's runs are those of its own sign-off configurations and checks.
        have had one pin fewer than the requirements promise.
      - Medium
      - Fixed. Revision D's gain sends the pulse on an output of its own,
-       ``floor_engage``, and ties ``spare_out`` low again (``eco/floor_port.patch``
-       after the three patches of revision C, Revision D in the specification).
+       ``floor_engage``, and ties ``spare_out`` low again (``eco/floor_port.patch``,
+       first after the three patches of revision C and now after revision B's two,
+       Revision D in the specification).
      - ``check-spare-pins-revd`` traces each partition's ``spare_out`` back to a
        tie-low cell through buffers alone and checks that ``spare_in`` reaches no
        cell. It fails on release 1.2's revision D gain (``spare_out[0]`` from an
@@ -438,6 +461,220 @@ Revision B's runs are those of its own sign-off configurations and checks.
        (``check-bench-gain_revd``, ``check-bench-ellijay_revd``, ``proofs-revd``).
      - The ``floor`` run with ``+revision=D`` sets and reads FLOOR through the
        register port at both levels of revision D. Missing: an equivalence proof of
-       revision D's top RTL against revision C's at the top's ports. One was tried
-       with revision C's reference netlist as the candidate, which the checker
-       rejects, since it takes only a netlist of library cells there.
+       revision D's top RTL against revision B's at the top's ports (revision C's
+       while it was built). One was tried with revision C's reference netlist as the
+       candidate, which the checker rejects, since it takes only a netlist of
+       library cells there.
+   * - 30
+     - After a core reset, a symbol of 240 subcarriers with its samples one a cycle,
+       never more than 64 ahead of the next LLR, and ``row_ready`` high lost seven
+       of block 0's twelve subcarriers (OVERRUN, DROP_COUNT 7), and a symbol of
+       1,272 sent the same way lost 434. The room of ``llr_ready`` counted the
+       waiting subcarriers, but pair frames leave the oldest of them up to 59
+       numbers behind the newest LLR, so its sample j + 113 arrived before it was
+       issued.
+     - High
+     - Fixed. The room of ``llr_ready`` is a span of sequence numbers. The next LLR
+       is less than 48 above both the oldest waiting subcarrier and the B of a pair
+       frame that waits, and no stale subcarrier waits (Sequence numbers and stream
+       alignment). Commits 9f624cb and 0cde471.
+     - ``full_lead`` (lead of 64, no drop, OVERRUN clear, rows equal to the
+       model's) gave DROP_COUNT 64 before the mend, and 580 in a 1,272-subcarrier
+       variant, and 0 after. The seven tests of rows 30 to 36 pass together on
+       revision A at commit 23ddc25.
+   * - 31
+     - With every register at its reset value except MODULATION (0x55, 0xAA or
+       0xFF), a static channel with taps up to 0.4 and confident LLRs drove the rows
+       to +-32767, 10 to 17 channel amplitudes away after four visits. With P = I,
+       S reaches 7.2 for 16QAM, 9.3 for 64QAM and 10.6 for 256QAM, but it saturated
+       at 4.0 in Q2.22, so r was too large and P' lost its positive definiteness.
+     - High
+     - Fixed. S is Q6.22 in 28 bits, from a bound of 56.37 derived from the
+       saturation of g (Range of S). The reciprocal normalizes 28 bits, and r and K
+       keep their formats, r low by at most 0.34% at the top of the range. The
+       floor keeps its threshold of 2^18 (row 44). Commits bd0445e, f844427,
+       d0cd89e, 9bdc0c2 and 5fa8bc0.
+     - ``modulation_tracking`` (MODULATION 00, 55, AA and FF, rows within 5% of
+       alpha h and equal to the model's) gave worst row errors of 1,612%, 1,616%
+       and 1,487% for 16QAM, 64QAM and 256QAM before the mend, and 3.3% to 3.7%
+       after. The gain's unit test reaches S of 4.0 and more, and fails on the
+       24-bit RTL with 2,301 errors.
+   * - 32
+     - A symbol of 1,272 with ``row_ready`` falling after its last LLR, then a
+       symbol of samples without LLRs and a data symbol of 96. The new symbol's
+       LLRs 0 to 7, numbered 2,544 to 2,551, were written into words 112 to 119
+       over block 105's subcarriers, which still waited, and block 105's rows
+       matched no pattern of drops. Without a stall, the same followed an
+       ``llr_first`` whose symbol start was not counted. The buffer words were
+       protected only after a backward jump.
+     - High
+     - Fixed. A stale subcarrier that waits holds ``llr_ready`` low until its word
+       has been read, so no LLR is placed over a word still waiting (Sequence
+       numbers and stream alignment, Memories). Commit 9f624cb.
+     - ``jump_after_stall`` and ``jump_after_discard``: the assertion
+       ``buffer_word_current`` fired 8 and 28 times before the mend, and never
+       after.
+   * - 33
+     - A symbol of 13 subcarriers whose thirteenth LLR came 300 to 700 cycles after
+       the twelfth, then the next symbol's ``llr_first`` in the next cycle. Block 1
+       and the next symbol's block 0 were issued in lockstep, and each lane
+       completed their predictions 6 cycles apart. Lane 3's rows of block 1 left
+       with lane 0's of block 0, and the row merge ORed them, so two rows were lost
+       and two corrupted.
+     - High
+     - Fixed. Every lane sends a block's rows in a common eight-cycle window, which
+       opens only as the previous block's window ends (Lanes). Commit 463641b.
+     - ``row_collision``: the assertion ``lanes_one_row_a_cycle`` fired before the
+       mend and passes after. The lane's unit test checks that a lane's successive
+       blocks start their rows at least eight cycles apart.
+   * - 34
+     - NOISE written with V and then read, with ``rst_n`` falling 8 to 19 clk
+       cycles after ``reg_req`` rose and held for 8 cycles. In about half of the
+       trials ``reg_ack`` rose 6.5 to 11.6 cycles after ``rst_n`` rose with
+       ``reg_rdata`` 0x010000, NOISE's reset value. The reset cleared the clk
+       side's acknowledge while its synchronizer still carried it, and the
+       repeated access rewrote ``held_data`` 1 to 12 ps before the reg_clk edge
+       that loaded it, so the crossing waiver of ``held_data`` did not hold.
+     - Medium
+     - Fixed. The acknowledge has no core reset and falls only after the request, a
+       flag cleared by ``rst_n`` records that the access was performed, and
+       ``held_data`` is written only as the acknowledge rises (Register file and
+       register port). Commits ff00d44 and e11ebea.
+     - ``reset_access`` (a read and a write across ``rst_n`` at four reg_clk
+       phases): NOISE read 0x010000 with ``reg_ack`` 13.4 cycles after ``rst_n``
+       rose before the mend, and the value written after. In the port run alone at
+       a swept reg_clk phase, ``held_data`` changed 1 ps before a load before the
+       mend and 20 ns or more before any load after. The proof register_port_hold
+       (commit 88ade75) holds at any phase.
+   * - 35
+     - A core reset of 8 cycles, a symbol of 100 samples without LLRs whose
+       ``smp_first`` was sampled at the fifth clk edge after ``rst_n`` rose, then a
+       marked symbol of 48. Every row of the second symbol was wrong on all eight
+       antennas. The lanes took the sample held at their pins, which have no
+       reset, and the top did not, so the lanes numbered every sample one symbol
+       ahead until the next core reset.
+     - High
+     - Fixed. The lane drops the sample held at its pins in its first cycle out of
+       reset, as the top does, so every level takes samples from the sixth edge
+       (Resets, and Samples in the interface manual). Commit d9656a3.
+     - ``first_sample_edge`` (the first ``smp_first`` at each of the edges 2 to
+       11) failed at edge 5 only before the mend, and passes at every edge after.
+   * - 36
+     - The clear races of row 17 on revision A: block 0 taken, 100 to 200 quiet
+       cycles, a CONTROL.CLEAR write, and the plain LLR that opens block 1 offered
+       0 to 15 cycles after ``reg_req`` rose. Taken in the cycle the drain ended,
+       its beat reached the gain during the sweep and the block's other eleven LLRs
+       were taken after it. Only revision C carried the fix, so revisions A and B,
+       the delivered revision without the floor among them, kept the fault.
+     - High
+     - Fixed. Revision C's drain decision and ``llr_ready`` rule are in the base
+       RTL, so every revision has them (Initialization and clear). Revision C's
+       patch, ECO script and configuration are kept outside the build in
+       ``eco/revc/``, and run at commit f1bdffe (release 1.2.1). Commits cc1d7a3
+       and e157f9b.
+     - ``clear_open_block``, and the three cases of ``make clear-races`` on
+       revisions A, B and D. Before the mend revisions A and B failed with
+       "llr_ready fell for a clear inside a block", and after it every run passes.
+       The clear proofs run on every revision's RTL, and their twins, with the
+       drain decision of row 17 put back, fail.
+   * - 37
+     - On revision B, a CONTROL.CLEAR write with the LLR that opens a block taken in
+       the drain's decision cycle. The interface manual promised the block taken
+       whole, but the specification's Revision C section said that the layouts of
+       revisions A and B lacked the fix and described an 11-gate metal change. The
+       integration notes kept the erratum of revisions A and B, the specification's
+       revision D applied a clear fix patch that the flow no longer applies, and
+       row 17 called the fault open.
+     - Medium
+     - Fixed in the documents. The specification names revision C once, as
+       withdrawn, with ``eco/revc/`` and commit f1bdffe, and gives revision D's RTL
+       as revision B's patches and the floor port (Revision D). The integration
+       notes keep one sentence on the layouts of release 1.2.1 and earlier, and
+       their hand-off names revisions A, B and D. Row 17 is closed.
+     - The runs of row 36 on revisions A, B and D. Revision D's source is built
+       from revision B's patches and ``eco/floor_port.patch``.
+   * - 38
+     - A write of NOISE (0x123456) was performed, then ``rst_n`` was asserted,
+       ``reg_ack`` rose and the master lowered ``reg_req`` at 156 ns, and the reset
+       was released at 166 ns. The write was performed again, where the interface
+       manual promised a repeat only while ``reg_req`` was still high. The clk
+       side's synchronized request stays high up to one reg_clk period and two clk
+       cycles after ``reg_req`` falls.
+     - Low
+     - Fixed in the documents. The interface manual gives the window, in which the
+       access is also performed again if ``reg_req`` fell less than one reg_clk
+       period and eight clk cycles before ``rst_n`` rose (Where requests meet). The
+       specification points to it (Register file and register port).
+     - The case at the ports. Missing: a listed bench case that lowers ``reg_req``
+       inside the window.
+   * - 39
+     - All four layers of 256QAM with every t = -127 and COV_INIT at 2^19 - 1 give
+       a = (-9311, -9311) and g = (-2^19, 2^19 - 1), so X is 39,053,127,300 and
+       rnd(X, 8) is 152,551,279. With N0 and the variances at their limits S is
+       236,436,334, above the stated maximum of 236,433,919. The term
+       8 x 9,311 x 2^19 / 256 is 152,551,424, not 152,548,864.
+     - Low
+     - Fixed in the documents. The bound is recomputed from 152,551,424, so S is
+       at most 236,436,479 (56.37), and the case is given as nearly reaching the
+       quadratic term (Range of S). Q6.22 still holds it (2^28 is 268,435,456),
+       and no figure that follows from the bound changes.
+     - The figures recomputed exactly, with the builder's largest soft mean of
+       9,311 found over its recursion. The gain's unit test drives S near the bound
+       (COV_INIT 2^19 - 1, means of 9,311 in either sign, NOISE 0xFFFFFF) against
+       the model.
+   * - 40
+     - The specification's timing table of the FLOOR path gave the engage path of
+       the six-bit zero test (the S register and inverter 115 ps, then a pair gate,
+       NAND2 and NOR2 120 ps), while the path now runs through the synthesized
+       five-bit zero tests of ``S[27:18]``, ``u_high_test``, the engage NOR2 and the
+       BUF.
+     - Low
+     - Fixed in the documents. The two rows are redone from the new path's gate
+       levels at about 40 ps a level, 155 ps and 80 ps, so the gain side stays at
+       355 ps against 470 ps, and they are marked as estimates (Sticky status bit).
+     - None yet. Missing: the timing of revision B's path on the revised layout of
+       the new revision A.
+   * - 41
+     - The Resets table said that ``rst_n`` sets every clk register of every level
+       to its reset value, but the register port's ``ack``, ``held_data`` and
+       ``captured_*`` have no core reset, and must not have one for the read-back
+       rule, and neither have a lane's sample pin registers.
+     - Low
+     - Fixed in the documents. Resets lists the registers without a core reset and
+       the reason for each.
+     - ``reset_access`` and ``first_sample_edge`` (rows 34 and 35), the proof
+       register_port_hold and the four-state reset simulation.
+   * - 42
+     - The interface manual said that no subcarrier is dropped while ``row_ready``
+       is high and the samples keep within the lead. A symbol sent without LLRs at
+       one sample a cycle, after a symbol that leaves 48 subcarriers waiting, drops
+       about 43 of them with ``row_ready`` high.
+     - Low
+     - Fixed in the documents. The claim is narrowed, so that such samples can
+       overwrite waiting subcarriers when they arrive faster than one every 15 cycles, and at
+       the carrier's rate they do not (Sample overwrite in the interface manual).
+       The integration notes name the case.
+     - ``overrun`` checks every drop against the model. Missing: a listed run with a
+       symbol sent without LLRs at one sample a cycle.
+   * - 43
+     - The specification's latency table totalled 53 cycles, with 7 for the row
+       staggering, but the carrier run measures 55 (block_latency_cycles). The row
+       window opens in the cycle after the prediction completes, and several
+       steps were counted otherwise than in the RTL.
+     - Low
+     - Fixed in the documents. The table is redone step by step from the RTL to 55
+       cycles (Latency), and row 9 and the integration notes give 55.
+     - ``carrier`` gives 55 at commit 23ddc25. In a traced carrier run on revision
+       A the last LLR is accepted in cycle 759, the beat is at the partition pins in
+       773, K at the gain's pins in 794, the prediction completes in 802 and the
+       eighth row is taken in 814.
+   * - 44
+     - The requirements floor the innovation variance when its top six bits are
+       zero. With S at 28 bits those are ``S[27:22]``, S below 1.0, while the
+       specification floors S below 2^18 (``S[27:18]`` zero, S below 0.0625), the
+       threshold that the top six bits give in the 24-bit S.
+     - Low
+     - No design change. The threshold is kept as a value, because a wider format
+       of S must not change when the floor engages (Variance floor).
+     - ``floor`` on revisions B and D: S under 2^18 sets FLOOR and changes K and the
+       rows against the model, and S of 2^18 leaves it clear.
