@@ -139,7 +139,7 @@ package ellijay_stimulus_pkg;
 
   // The sweep runs in two parts, each from a clear with its own COV_INIT. Part 0 covers S of
   // 2^19 to 2^23, part 1 covers 2^24 to 2^27 + 1. S of 2^28 - 1 is out of reach, because the
-  // builder's soft means and the registers give at most 236,433,919.
+  // builder's soft means and the registers give at most 236,436,479.
   localparam int SWEEP_PARTS = 2;
   localparam logic [19:0] SWEEP_COV_INIT [SWEEP_PARTS] = '{20'h3_0000, 20'h7_FFFF};
   localparam int SWEEP_NOISE_LIMIT = (1 << 24) - 1;

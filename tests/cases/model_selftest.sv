@@ -57,7 +57,7 @@ module model_selftest;
     // 6.0: m = 0xC000, i = 64, y0 = 43577, d >> 16 = 32853, y1 = 43690
     expect_value("recip 0x1800000", recip(28'h1800000), 2730);
     // the bound of S: m = 0xE17B, i = 97, y0 = 37200, d >> 16 = 32770, y1 = 37202
-    expect_value("recip 0xE17B1FF", recip(28'hE17B1FF), 290);
+    expect_value("recip 0xE17BBFF", recip(28'hE17BBFF), 290);
     // saturated: m = 0xFFFF, i = 127, y0 = 32832, d >> 16 = 32704, y1 = 32767
     expect_value("recip 0xFFFFFFF", recip(28'hFFFFFFF), 255);
   endtask
