@@ -205,11 +205,12 @@ MEAN_SCALE, COV_SCALE or PROC_NOISE written during traffic      takes effect for
 ``rst_n`` asserted during an access                             ``reg_ack`` is raised during the reset only for an access that
                                                                 the clk side performed before it, and once raised it stays
                                                                 high until ``reg_req`` falls. An access that reached the clk
-                                                                side before the reset is performed after it if ``reg_req`` is
-                                                                still high then, or fell less than one reg_clk period and
-                                                                eight clk cycles before ``rst_n`` rose, again if it was
-                                                                performed before. A read
-                                                                performed before the reset returns the value read then, and
+                                                                side before the reset is performed after it, again if it was
+                                                                performed before, if ``reg_req`` is still high then. If
+                                                                ``reg_req`` fell less than one reg_clk period and eight clk
+                                                                cycles before ``rst_n`` rose, it may be performed again or
+                                                                not. A read performed before the reset returns the value
+                                                                read then, and
                                                                 its repetition does not change ``reg_rdata``. The clk side
                                                                 takes a request in one cycle outside reset and performs it in
                                                                 the next, so a ``reg_ack`` that rises less than 16 clk cycles
