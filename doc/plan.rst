@@ -794,27 +794,28 @@ the change has one spare flop to spend and it holds FLOOR. This port is therefor
 the one exception to the rule that every partition port is registered on both
 sides. A spare BUF of the cluster nearest halfway between the engage gate and the
 port drives the port, and the buffer that drives ``spare_out[0]`` from its tie in
-revision A is left unconnected. The path fits the port budgets at SS by gate
-levels, at about 40 ps a level. The figures are estimates from the structure, which
-the timing of the revised layout replaces:
+revision A is left unconnected. The path runs from the S register through the
+three levels of the synthesized zero test of ``S[27:18]``, ``u_high_test``, the engage
+NOR2 and the halfway BUF, and at the top through two spare BUFs and the AOI22 to the
+FLOOR flop. On the routed revision B at SS:
 
 ==============================================================  ==========  ===========
-Step                                                            Estimate    Budget
+Step                                                            Delay       Budget
 ==============================================================  ==========  ===========
-S register clock to output and a five-bit zero test of          155 ps
-``S[27:18]`` in two levels
-``u_high_test`` and the engage NOR2, with the group's BUF and   80 ps
-the halfway BUF as loads
-about 95 um to the north edge through the halfway BUF           120 ps
-gain side                                                       355 ps      470 ps
-about 165 um to the FLOOR flop, a repeater every 100 um         170 ps
-AOI22 to the flop's input, and its setup time                   70 ps
-top side                                                        240 ps      720 ps
+S register clock to output and the zero test of ``S[27:18]``    256 ps
+``u_high_test`` and the engage NOR2                             120 ps
+halfway BUF to ``spare_out[0]``                                 108 ps
+gain side, from the S register's clock                          485 ps      595 ps
+two spare BUFs across the strip                                 215 ps
+AOI22 to the flop's input                                       60 ps
+top side, from the gain's pin                                   275 ps      434 ps of slack
 ==============================================================  ==========  ===========
 
-The gain side's budget is 40% of the period less the uncertainty, and the top side
-has the rest of the period less the uncertainty. The whole path of about 600 ps
-also fits one period at SS.
+The other ports' rule of 40% of the period for the partition's part would give the
+gain side 470 ps, which this path misses by 10 ps. Revision B's gain therefore
+keeps half of the period for ``spare_out[0]`` (``flow/sdc/gain_revb.sdc``), 595 ps
+less the uncertainty, and the top's part, which the rule gives 720 ps, needs 275 ps.
+The whole path fits one period at SS with 434 ps of slack at the top.
 
 At the top, FLOOR is the spare SDFHx1 on an ungated clk leaf nearest the EVENTS
 register, and it joins the clk chain ahead of the nearest scan flop. It stores
