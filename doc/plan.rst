@@ -792,30 +792,16 @@ revision A                                                         bit 2 reads 0
 The gain sends the engage signal on ``spare_out[0]`` without a register, because
 the change has one spare flop to spend and it holds FLOOR. This port is therefore
 the one exception to the rule that every partition port is registered on both
-sides. A spare BUF of the cluster nearest halfway between the engage gate and the
-port drives the port, and the buffer that drives ``spare_out[0]`` from its tie in
-revision A is left unconnected. The path runs from the S register through the
-three levels of the synthesized zero test of ``S[27:18]``, ``u_high_test``, the engage
-NOR2 and the halfway BUF, and at the top through two spare BUFs and the AOI22 to the
-FLOOR flop. On the routed revision B at SS:
-
-==============================================================  ==========  ===========
-Step                                                            Delay       Budget
-==============================================================  ==========  ===========
-S register clock to output and the zero test of ``S[27:18]``    256 ps
-``u_high_test`` and the engage NOR2                             120 ps
-halfway BUF to ``spare_out[0]``                                 108 ps
-gain side, from the S register's clock                          485 ps      595 ps
-two spare BUFs across the strip                                 215 ps
-AOI22 to the flop's input                                       60 ps
-top side, from the gain's pin                                   275 ps      434 ps of slack
-==============================================================  ==========  ===========
-
-The other ports' rule of 40% of the period for the partition's part would give the
-gain side 470 ps, which this path misses by 10 ps. Revision B's gain therefore
-keeps half of the period for ``spare_out[0]`` (``flow/sdc/gain_revb.sdc``), 595 ps
-less the uncertainty, and the top's part, which the rule gives 720 ps, needs 275 ps.
-The whole path fits one period at SS with 434 ps of slack at the top.
+sides. The spare BUF of the cluster nearest the engage gate drives the port, so
+that a buffer and not the NOR2 drives the wire to the north edge, and the buffer
+that drives ``spare_out[0]`` from its tie in revision A is left unconnected. The path
+runs from the S register through the three levels of the synthesized zero test of
+``S[27:18]``, ``u_high_test``, the engage NOR2 and that BUF, and at the top through two
+spare BUFs and the AOI22 to the FLOOR flop. The gain's part keeps the port budget of
+every other output, 40% of the period less the uncertainty (470 ps from the clock's
+mean arrival), and the top's part takes about 275 ps of the rest. With the BUF
+halfway to the port the gain's part missed its budget by 10 ps at SS, since the NOR2
+then drove half of the wire.
 
 At the top, FLOOR is the spare SDFHx1 on an ungated clk leaf nearest the EVENTS
 register, and it joins the clk chain ahead of the nearest scan flop. It stores

@@ -96,10 +96,11 @@ dict for {bit inverter} $inverters {
 }
 
 # engage port
-# spare_out[0] is driven from a tie by a buffer in revision A; a spare buffer
-# of the cluster nearest halfway drives the port itself, because through the
-# floor's buffer and the port's own one the path missed the port budget at SS
-# by 62 ps
+# spare_out[0] is driven from a tie by a buffer in revision A; the spare
+# buffer of the cluster nearest the engage gate drives the port itself, so
+# that the buffer and not the NOR2 drives the wire; through the floor's buffer
+# and the port's own one the path missed the port budget at SS by 62 ps, and
+# with the buffer halfway by 10 ps on the 28-bit S
 set port [[ord::get_db_block] findBTerm spare_out\[0\]]
 set port_net [$port getNet]
 set port_driver [driver $port_net]
@@ -111,10 +112,8 @@ set tie [driver [[$port_buffer findITerm A] getNet]]
 if {$tie eq {} || ![string match TIELO* [master_of $tie]]} {
   error "the buffer of spare_out\[0\] is not tied low"
 }
-lassign [center $engage_gate] x0 y0
-lassign [center $port_buffer] x1 y1
 set repeaters [spare_cells {^spare_[0-9]+_[0-9]+$} BUFx2]
-set repeater [take_spare repeaters [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]]
+set repeater [take_spare repeaters [center $engage_gate]]
 rewire $port_buffer Y {}
 use_gate $repeater [list A $engage] $port_net
 

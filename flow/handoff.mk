@@ -22,7 +22,6 @@ kept_from_B_lane  = A
 # constraints of each level, and of a level that a revision gives a port of
 # its own
 handoff_sdc       = $(or $(handoff_sdc_$(1)_$(2)),flow/sdc/$(2).sdc)
-handoff_sdc_B_gain = flow/sdc/gain_revb.sdc
 handoff_sdc_D_gain = flow/sdc/gain_revd.sdc
 
 # the kit gives one set of extraction rules, so every corner's SPEF comes

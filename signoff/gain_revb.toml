@@ -24,11 +24,11 @@ to_ns = "workload_window_end_ns"
 
 [[mode]]
 name = "func"
-sdc = ["flow/sdc/gain_revb.sdc"]
+sdc = ["flow/sdc/gain.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["flow/sdc/gain_revb.sdc"]
+sdc = ["flow/sdc/gain.sdc"]
 
 # pin budget, 60% of the period outside the partition (flow/sdc/gain.sdc)
 [[timing.port]]
