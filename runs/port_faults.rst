@@ -27,7 +27,7 @@ Case                              Cause and mend                                
                                   overwritten. Room is now a span of sequence numbers
                                   against the oldest waiting subcarrier and a held
                                   pair B, below 48.
-2. The filter diverges above      S saturated at 4.0 (Q2.22) while four layers of       ``modulation_tracking``: 16QAM, 64QAM and
+2. The filter diverges above      S saturated at 4.0 (Q2.22) while four layers of        ``modulation_tracking``: 16QAM, 64QAM and
 QPSK                              16QAM to 256QAM reach 7.2 to 10.6 at the reset         256QAM rows 1,612%, 1,616% and 1,487% off
                                   configuration. S is now Q6.22 in 28 bits, its bound    alpha h before, within 5% after and equal
                                   derived in the specification (Range of S); the         to the model's
@@ -74,6 +74,20 @@ because synthesis of the mended top merged the clear of EVENTS[1] into an OA331.
 script now takes any gate of that fan-in with the inverted data bit beside an
 inverted write decode, and placed the bit with 8 spare cells.
 
+The gain's first sign-off of revision B then missed one port budget::
+
+    fail output_setup/func/SS: -0.009967 ns (at least 0), s_value[27]$_DFFE_PP_/QN to spare_out[0]
+
+The engage path now runs through the three levels of the zero test of S[27:18] and
+the kept NAND2 before the engage NOR2, which drove both the floor's buffer and the
+long wire to the spare buffer halfway to the port (82 ps), and that buffer drove the
+rest (103 ps). A budget of half the period for that port was tried and taken back,
+because the sign-off holds every port to its 60% outside budget. Buffers a third and
+two thirds of the way were slower (729 ps against 698 ps at the port in the ECO's own
+report). The spare buffer nearest the engage gate, which drives the whole wire,
+brought the arrival to 664 ps in the ECO's report, and the sign-off's setup slack of
+revision B's gain to +23.8 ps.
+
 Revision D's clock tree
 -----------------------
 
@@ -92,3 +106,46 @@ the check passes::
 
 and the top's routed setup slack in the flow rose from +15.9 to +22.4 ps, with hold at
 +9.1 ps.
+
+Sign-offs
+---------
+
+Each level ran once with ``signoff run signoff/LEVEL.toml --record`` in one working
+checkout, not as one ``make signoff`` from a clean checkout: revision A's levels and
+revision D's partitions at commit 12fdc07, revision B's gain and revision D's top with
+the files of commit e014ec7, revision B's top at commit 755c046. The ones before
+commit 755c046 read a pending list that still held rows of revisions B and D, which
+the locked pending list, now empty, does not admit, so their ``lock`` check failed on
+those rows; the list now holds only the two rows of the frozen check's fault.
+
+=============  =========  ========  ========  ===========  =============================================
+Level          Setup      Hold      Power     Own cells    Verdict, besides ``lock``
+=============  =========  ========  ========  ===========  =============================================
+gain           +39.2 ps   +10.1 ps  29.13 mW  -            every other check passes
+lane           +52.7 ps   +7.5 ps   27.12 mW  -            every other check passes
+ellijay        +30.7 ps   +6.1 ps   161.29    -            every other check passes but ``levels``,
+                                    mW                     which reads the partitions' verdicts
+gain_revb      +23.8 ps   +10.1 ps  29.13 mW  -            ``frozen`` open (tool)
+gain_revd      +55.0 ps   +9.8 ps   29.06 mW  2,272        ``goals`` (own cells, goal 2,070)
+lane_revd      +60.9 ps   +3.7 ps   27.36 mW  1,983        ``goals`` (own cells, goal 1,890, and power,
+                                                           goal 27.3 mW)
+=============  =========  ========  ========  ===========  =============================================
+
+The tops of revisions B and D were still in their last checks (DRC, and at revision
+D's top the mutants) when this record was written.
+
+Own checks: on revision A every one passes (flat timing +12.0 and +6.4 ps, clock tree
+418.0 and 62.6 ps, SLVT 11.5%, scan shift over 32 chains, the reset runs, the S stage
+margin at 610.9 ps, the floorplan, spare and scan checks, and 17 property proofs with
+``register_port_hold``). On revision D every one passes with the top's new tree (flat
+timing +22.4 and +8.5 ps, clock tree 449.4 and 76.9 ps, SLVT 12.6%, scan shift, the
+reset run, the floorplan checks, ``check-pins-revd``, ``check-spare-pins-revd``) and
+the 16 proofs on its RTL. On revision B every one passes (flat timing
++12.0 and +6.4 ps, clock tree 418.0 and 62.6 ps, SLVT 11.5%, scan shift with the
+FLOOR flop on its chain, the reset run on the routed netlists, the spare count, with
+the floor at 20 gates and the status bit at one flop and 8 gates, the GDS XOR below
+V1 at both levels, and the 16 proofs on its RTL).
+
+Not run this session: the bench runs at further seeds, the hand-off views of the new
+layouts and their read-back, the pictures of runs/, and a release run from a clean
+checkout.

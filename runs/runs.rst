@@ -85,6 +85,15 @@ release 1.2.1 f1bdffe  top C    sign-off          +29.8      0          +5.8    
 release 1.2.1 f1bdffe  gain D   sign-off          +46.2      0          +9.7       0         0      27,079 cells
 release 1.2.1 f1bdffe  lane D   sign-off          +59.7      0          +7.9       0         0      19,581 cells
 release 1.2.1 f1bdffe  top D    sign-off          +30.8      0          +7.4       0         0      21,972 cells
+mended RTL 12fdc07     gain     sign-off          +39.2      0          +10.1      0         0      30,229 cells
+mended RTL 12fdc07     lane     sign-off          +52.7      0          +7.5       0         0      21,210 cells
+mended RTL 12fdc07     ellijay  sign-off          +30.7      0          +6.1       0         0      26,481 cells
+floor buffer halfway   gain B   sign-off          -10.0      -10.0      +10.1      0         0      30,229 cells
+floor buffer at gate   gain B   sign-off          +23.8      0          +10.1      0         0      30,229 cells
+mended RTL 12fdc07     gain D   sign-off          +55.0      0          +9.8       0         0      27,141 cells
+mended RTL 12fdc07     lane D   sign-off          +60.9      0          +3.7       0         0      19,731 cells
+D top, skew bound 60   ellijay  routed, flat      +15.9      0          +8.5       0         -      -
+D top, skew bound 30   ellijay  routed, flat      +22.4      0          +8.5       0         -      -
 =====================  =======  ================  =========  =========  =======  ========  =====  ==========
 
 Records, by title: First synthesis and the choice of GAIN_MULTIPLIERS; The top's
@@ -94,6 +103,6 @@ pin faces; The top's supply mesh and bumps; Flat timing against the top's own
 sign-off; Cell count by class; Layout overhead of revision A by cause; Revision D recovery; Whole sign-off of commit b260266; Pictures; Revision B on the routed revision A;
 Release 1.0; Surviving mutants and their answers; Release 1.0.1; Bench runs at
 further seeds; Clear races at the ports; Release 1.0.2; Revision C on the routed revision B; Release 1.1; Release 1.2; Release 1.2.1; Hand-off views of
-revision C. The routed
+revision C; Functional faults at the ports. The routed
 rows come from the flow's own extraction (the project's flat timing check where the
 run says flat), and the sign-off rows from the sign-off at the commit that they name.
