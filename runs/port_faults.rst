@@ -129,10 +129,11 @@ gain_revb      +23.8 ps   +10.1 ps  29.13 mW  -            ``frozen`` open (tool
 gain_revd      +55.0 ps   +9.8 ps   29.06 mW  2,272        ``goals`` (own cells, goal 2,070)
 lane_revd      +60.9 ps   +3.7 ps   27.36 mW  1,983        ``goals`` (own cells, goal 1,890, and power,
                                                            goal 27.3 mW)
+ellijay_revd   +30.9 ps   +6.8 ps   162.78    5,987        ``goals`` (own cells, goal 4,390, and power,
+                                    mW                     goal 161.6 mW) and ``levels`` (follows the gain)
+ellijay_revb   +30.7 ps   +6.1 ps   161.30    -            ``levels`` (follows the gain)
+                                    mW
 =============  =========  ========  ========  ===========  =============================================
-
-The tops of revisions B and D were still in their last checks (DRC, and at revision
-D's top the mutants) when this record was written.
 
 Own checks: on revision A every one passes (flat timing +12.0 and +6.4 ps, clock tree
 418.0 and 62.6 ps, SLVT 11.5%, scan shift over 32 chains, the reset runs, the S stage

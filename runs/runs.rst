@@ -94,6 +94,8 @@ mended RTL 12fdc07     gain D   sign-off          +55.0      0          +9.8    
 mended RTL 12fdc07     lane D   sign-off          +60.9      0          +3.7       0         0      19,731 cells
 D top, skew bound 60   ellijay  routed, flat      +15.9      0          +8.5       0         -      -
 D top, skew bound 30   ellijay  routed, flat      +22.4      0          +8.5       0         -      -
+mended RTL e014ec7     top D    sign-off          +30.9      0          +6.8       0         0      22,917 cells
+mended RTL 755c046     top B    sign-off          +30.7      0          +6.1       0         0      -
 =====================  =======  ================  =========  =========  =======  ========  =====  ==========
 
 Records, by title: First synthesis and the choice of GAIN_MULTIPLIERS; The top's

@@ -23,40 +23,40 @@ ellijay_revb,bench_gain_multipliers,8
 ellijay_revb,bench_subcarrier_cycles,15
 ellijay_revb,bench_workload_window_end_ns,23179.6
 ellijay_revb,bench_workload_window_start_ns,3281.9
-ellijay_revb,cell_area_um2,3694.53
+ellijay_revb,cell_area_um2,3799.83
 ellijay_revb,core_area_um2,67596.3
 ellijay_revb,die_area_um2,67596.3
 ellijay_revb,excepted_endpoints,276
 ellijay_revb,exceptions,8
-ellijay_revb,hold_slack_ns,0.005772
+ellijay_revb,hold_slack_ns,0.006129
 ellijay_revb,max_delays_ns,1.25
 ellijay_revb,period_ns,1.25
-ellijay_revb,power_mw,161.593
-ellijay_revb,setup_slack_ns,0.02984
+ellijay_revb,power_mw,161.295
+ellijay_revb,setup_slack_ns,0.030748
 ellijay_revb,subcarrier_multiplier_cycles,120
-ellijay_revb,synth_cells,16519
-ellijay_revb,timed_endpoints,24904
-ellijay_revb,wire_length_um,370313
+ellijay_revb,synth_cells,16902
+ellijay_revb,timed_endpoints,25018
+ellijay_revb,wire_length_um,389948
 ellijay_revd,bench_block_latency_cycles,55
 ellijay_revd,bench_gain_multipliers,8
 ellijay_revd,bench_subcarrier_cycles,15
 ellijay_revd,bench_workload_window_end_ns,23179.6
 ellijay_revd,bench_workload_window_start_ns,3281.9
-ellijay_revd,cell_area_um2,3502.41
+ellijay_revd,cell_area_um2,3603.08
 ellijay_revd,core_area_um2,67596.3
 ellijay_revd,die_area_um2,67596.3
 ellijay_revd,excepted_endpoints,276
 ellijay_revd,exceptions,8
-ellijay_revd,hold_slack_ns,0.007412
+ellijay_revd,hold_slack_ns,0.006818
 ellijay_revd,max_delays_ns,1.25
 ellijay_revd,period_ns,1.25
-ellijay_revd,physical_overhead_cells,5532
-ellijay_revd,power_mw,161.296
-ellijay_revd,setup_slack_ns,0.030815
+ellijay_revd,physical_overhead_cells,5987
+ellijay_revd,power_mw,162.777
+ellijay_revd,setup_slack_ns,0.03087
 ellijay_revd,subcarrier_multiplier_cycles,120
-ellijay_revd,synth_cells,16440
-ellijay_revd,timed_endpoints,24906
-ellijay_revd,wire_length_um,394987
+ellijay_revd,synth_cells,16930
+ellijay_revd,timed_endpoints,25016
+ellijay_revd,wire_length_um,410890
 gain,bench_block_latency_cycles,55
 gain,bench_gain_multipliers,8
 gain,bench_subcarrier_cycles,15

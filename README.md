@@ -27,7 +27,7 @@ are in [runs/](runs/runs.rst).
 
 ## Status
 
-**Release 1.2.1 (commit f1bdffe) is the last release; its revisions A, B and C carry
+**Release 1.2.1 (commit f1bdffe) is the last release; its four revisions carry
 the seven functional faults below, and nothing of the mended design is signed off
 yet.** The RTL of every revision now mends seven faults that inputs legal by the
 interface manual showed at the top's ports: subcarriers dropped in a legal stream,
@@ -48,10 +48,10 @@ not as one `make signoff` from a clean checkout:
   now empty, does not admit; the list has since been cut to the two rows of the
   frozen check's fault.
 - Revision B's gain passes every check but `lock` and `frozen`, the sign-off's fault
-  (a row of `signoff/pending`). Revision B's top: its sign-off at commit 755c046 had passed every check up to the gate-level simulation, with `frozen` open (tool), when this README was written; its last checks were still running.
+  (a row of `signoff/pending`). Revision B's top: its sign-off at commit 755c046 fails only `levels`, which follows revision B's gain, whose run read the old pending rows, with `frozen` open (tool); its lock, mutants and DRC pass.
 - Revision D's gain and lane fail their goals (the layout's own cells, and the lane's
   workload power by 0.06 mW), which the empty locked pending list no longer lets
-  stand as pending rows, and revision D's top had passed every check up to the gate-level simulation, with its `lock` failing on the old pending rows, when this README was written; its last checks were still running.
+  stand as pending rows, and revision D's top fails `goals` (its own cells and its workload power) and `levels`, which follows the partitions, and its `lock` read the old pending rows; its mutants, DRC and every other check pass.
 
 Figures below are from those runs. CI (`.ci/run`, `make -j4 check THREADS=4`) passed from a clean clone with an empty HOME at commit 755c046 in 47 min 36 s,
 beside three sign-offs on the same machine, so that time says nothing of the aim of
@@ -60,31 +60,31 @@ mends.
 
 | Target | Specification | Revision A | Revision B | Revision D | Status |
 |---|---|---|---|---|---|
-| Setup at SS, 1.25 ns, 30 ps uncertainty, 5% OCV | slack >= 0 | gain +39.2 ps, lane +52.7 ps, top +30.7 ps; flat +12.0 ps (own check) | gain +23.8 ps, top passing (figure not yet read); flat +12.0 ps | gain +55.0 ps, lane +60.9 ps, top passing (figure not yet read); flat +22.4 ps | met |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | gain +10.1 ps, lane +7.5 ps, top +6.1 ps; flat +6.4 ps | gain +10.1 ps, top passing; flat +6.4 ps | gain +9.8 ps, lane +3.7 ps, top passing; flat +8.5 ps | met |
+| Setup at SS, 1.25 ns, 30 ps uncertainty, 5% OCV | slack >= 0 | gain +39.2 ps, lane +52.7 ps, top +30.7 ps; flat +12.0 ps (own check) | gain +23.8 ps, top +30.7 ps; flat +12.0 ps | gain +55.0 ps, lane +60.9 ps, top +30.9 ps; flat +22.4 ps | met |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | gain +10.1 ps, lane +7.5 ps, top +6.1 ps; flat +6.4 ps | gain +10.1 ps, top +6.1 ps; flat +6.4 ps | gain +9.8 ps, lane +3.7 ps, top +6.8 ps; flat +8.5 ps | met |
 | Insertion delay and skew, flat over every flop and memory clock pin | at most 595 ps and 100 ps | 418.0 ps and 62.6 ps over 26,396 flops and 35 memory clock pins | the same as revision A | 449.4 ps and 76.9 ps over 26,397 flops and 35 memory clock pins, with the top's tree bounded at 30 ps (100.7 ps at 60 ps) | met |
 | Port budgets: samples 500 ps, LLRs 625 ps, outputs 550 ps, register port 40% | as stated | the sign-off's sdc, constrained and clocks checks pass at every level | the same at the gain and the top; the floor's engage port within its budget | the same at every level | met |
 | SLVT share | at most 35% of cells | 11.5% of 141,550 cells over all levels | 11.5% | 12.6% of 128,982 cells | met |
 | Throughput (bench, workload) | N x cycles a subcarrier at most 120 | 15.00 cycles at N = 8 | 15.00 cycles | 15.00 cycles | met |
 | Block latency (bench, carrier rate) | at most 64 cycles | 55 cycles | 55 cycles | 55 cycles | met |
-| Cells | about 111,000 | 112,739 synthesized (gain 25,769, lane 17,748, top 16,977); placed gain 30,229, lane 21,210, top 26,481 | no cell added | synthesized gain 24,869, lane 17,748, top not yet read; the layout's own cells gain 2,272, lane 1,983, top not yet read against goals of 2,070, 1,890 and 4,390 | met at synthesis; the revision D goal is missed |
-| Workload power (revision D goal) | no higher than revision A's of release 1.1 (29.1, 27.3, 161.6 mW) | gain 29.13 mW, lane 27.12 mW, top 161.29 mW | gain 29.13 mW, top not yet read | gain 29.06 mW, lane 27.36 mW, top not yet read | missed at D's lane by 0.06 mW |
+| Cells | about 111,000 | 112,739 synthesized (gain 25,769, lane 17,748, top 16,977); placed gain 30,229, lane 21,210, top 26,481 | no cell added | synthesized gain 24,869, lane 17,748, top 16,930; the layout's own cells gain 2,272, lane 1,983, top 5,987 against goals of 2,070, 1,890 and 4,390 | met at synthesis; the revision D goal is missed |
+| Workload power (revision D goal) | no higher than revision A's of release 1.1 (29.1, 27.3, 161.6 mW) | gain 29.13 mW, lane 27.12 mW, top 161.29 mW | gain 29.13 mW, top 161.30 mW | gain 29.06 mW, lane 27.36 mW, top 162.78 mW | missed at D's lane (0.06 mW) and top (1.18 mW) |
 | Outline at RTL freeze (die area goal) | gain 11,035, lane 9,014, top 67,597 um2 | 11,034, 9,013 and 67,596 um2 | unchanged | unchanged | met |
 | Aspect ratio, starting utilization, channels | about 2:1, 53%, at most 12 um | 1.99:1 (367.092 x 184.14 um), gain 53.3% and lane 53.6%, channels 10.392 um | unchanged | unchanged | met |
 | Pin edges, macro orientation, routing layers | as in the plan | floorplan, spare and scan checks pass at every level | placement frozen | floorplan, spare and scan checks pass at every level; the top's 705 signal pins are revision A's (review row 26) | met |
 | Full scan | every flop on a chain | 32 chains of 68 to 870 flops, each shifted through in simulation | the FLOOR flop joins a clk chain; each chain shifted through | 32 chains of 68 to 870 flops, stitched again by clock leaf after the tree, each shifted through | met |
-| Static IR drop | 3%: 2% top, 1% each partition | gain 0.42%, lane 0.64%, top 1.41% | the same as revision A | gain 0.42%, lane 0.64%, top within its 2% | met |
-| Routing, DRC, LVS | clean | clean at every level | clean at the gain; the top's DRC still running | clean at the gain and the lane; the top's DRC still running | met |
+| Static IR drop | 3%: 2% top, 1% each partition | gain 0.42%, lane 0.64%, top 1.41% | the same as revision A | gain 0.42%, lane 0.64%, top 1.42% | met |
+| Routing, DRC, LVS | clean | clean at every level | clean at the gain; clean at the top | clean at the gain and the lane; clean at the top | met |
 | Spare cells | every point within 25 um, at most 3% of cell area | gain 0.79%, lane 0.92%, top 1.98%, coverage met at every level | floor 21 of 25 gates; FLOOR 1 flop and 7 gates | gain 0.74%, lane 0.91%, top 1.93%; four free spare boundary pins at each partition | met |
 | Metal-only change | no change below V1; placement and clock tree frozen | - | XOR of every layer below V1 clean at the gain (20 layers) and the top (22); placement, clock tree, pins and outline unchanged | - (full-mask stepping) | met by own check; frozen M1 open (tool) |
-| Mutants | 26 of 30 overall, 14 of 20 in control | gain 27 and 15, lane 26 and 16, top 26 and 18 | gain 27 and 16, top still running | gain 27 and 16, lane 26 and 16, top still running | met in A and at the partitions; the tops of B and D still running |
+| Mutants | 26 of 30 overall, 14 of 20 in control | gain 27 and 15, lane 26 and 16, top 26 and 18 | gain 27 and 16, top 26 and 19 | gain 27 and 16, lane 26 and 16, top 26 and 19 | met |
 | Function against the reference model | every behaviour of the specification | the listed runs pass, with the tests of the seven faults (review rows 30 to 36) | the same | the same | met on the RTL; further seeds not run |
 | Coverage | 90% of lines and branches | passes at every level | passes | passes at every level | met |
 | Equivalence | routed netlist proved against synthesis and RTL | every level | the sign-off's proofs at the gain and the top | every level | met |
 
 The physical overhead over synthesis is the layout's own cells, the placed cells less
 the synthesized ones as the sign-off counts them. On the mended RTL revision A places 4,460 at the gain, 3,462 at each lane and
-9,504 at the top, and revision D 2,272, 1,983 and not yet read, against its goals of
+9,504 at the top, and revision D 2,272, 1,983 and 5,987, against its goals of
 half of revision A's figures of release 1.1 (2,070, 1,890 and 4,390): its chains are
 stitched again by clock leaf after the tree, placement keeps no buffers of its own,
 the memories' clocks lead their flops by a buffer level, and hold is repaired on
@@ -120,9 +120,9 @@ Open:
   reconnected spare pins as changes of M1; the GDS XOR below V1 stands in, `make
   check-gds-xor`). The misses that it held before can no longer be listed and fail
   their levels: revision D's goal on the layout's own cells at every level, each after
-  three attempts at release 1.2 (runs/revision_d.rst), the lane's workload power in
-  revision D (27.36 mW against 27.3 mW, not yet attempted), and the top's levels check
-  of revision D, which follows those partitions.
+  three attempts at release 1.2 (runs/revision_d.rst), the workload power of revision D's lane
+  and top (27.36 mW against 27.3 mW and 162.78 mW against 161.6 mW, not yet
+  attempted), and the top's levels check of revision D, which follows its partitions.
 - The hand-off views (`make handoff REVISION=A`, `B` or `D`) and the pictures of runs/
   were not built again from the new layouts; those in runs/ and the views of release
   1.2.1 show the layouts before the mends.
