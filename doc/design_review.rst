@@ -37,7 +37,7 @@ the base RTL of every revision with a bench test that fails before the mend and
 passes after it. Rows 37 to 44 come from a case review of the parts that those
 mends changed, and each was fixed in the documents, row 44 as a recorded deviation
 from the requirements. The review's other cases held: the room rule against the RTL,
-no drop within the lead, the stale protection of the buffer words, the forward
+no drop while the samples keep within 64 subcarriers of the next LLR, the stale protection of the buffer words, the forward
 jump, freedom from deadlock, the throughput of 15.00 cycles and the latency of 55,
 the largest soft mean, the reciprocal's precision over the new range, the floor at
 S = 0, revision B's engage polarity and gate count, the row windows, the first
@@ -339,7 +339,7 @@ Revision B's runs are those of its own sign-off configurations and checks.
        flop arrival, and lane3's are the earliest clock pins of the block (348.5 ps, its
        earliest flop 371.8 ps). The flat skew over flops and memories is 97.2 ps
        against the limit of 100 ps, where revision A has 48.5 ps and revision D's
-       flops alone span 74.0 ps. The lead is in no budget, and a tree frozen for
+       flops alone span 74.0 ps. The memories' early clock is in no budget, and a tree frozen for
        later metal changes cannot win it back.
      - Medium
      - The specification gives the memories' lead and its share of the 100 ps, and
@@ -646,7 +646,7 @@ Revision B's runs are those of its own sign-off configurations and checks.
        register_port_hold and the four-state reset simulation.
    * - 42
      - The interface manual said that no subcarrier is dropped while ``row_ready``
-       is high and the samples keep within the lead. A symbol sent without LLRs at
+       is high and the samples keep within 64 subcarriers of the next LLR. A symbol sent without LLRs at
        one sample a cycle, after a symbol that leaves 48 subcarriers waiting, drops
        about 43 of them with ``row_ready`` high.
      - Low

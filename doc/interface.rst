@@ -102,10 +102,11 @@ The sample delay holds 128 subcarriers. A subcarrier is dropped if the sample
 its block's covariance and means unchanged, and if it is the block's last the
 block's rows are still predicted and returned. OVERRUN is set and DROP_COUNT counts
 it. A subcarrier whose sample has not yet arrived waits for it.
-While ``row_ready`` is high and the samples keep within the lead of 64, a
+While ``row_ready`` is high and the samples keep within 64 subcarriers of the next
+LLR still to be accepted, a
 subcarrier is dropped only when the samples of a symbol sent without LLRs, or of
 one whose LLRs are discarded, arrive while it waits. Those samples count toward the
-overwrite but not the lead. When they arrive faster than one every 15 cycles they
+overwrite but not toward the 64. When they arrive faster than one every 15 cycles they
 can overwrite subcarriers still waiting, and at the carrier's rate of one every
 22.4 cycles they do not. Every subcarrier that waits keeps its own LLRs and is
 either applied or, where its sample was overwritten, dropped, also across a jump

@@ -304,7 +304,8 @@ cycle n). The input has room when all of these hold:
 Pair frames issue two blocks side by side, so the accepted subcarriers that wait
 are not contiguous, and the rule is a span, not a count. While subcarrier j waits,
 the next LLR to be taken is at most j + 48 and the samples, at most 64 ahead of it,
-reach j + 112 at most, so no subcarrier of a stream within the lead is dropped.
+reach j + 112 at most, so no subcarrier of a stream that keeps its samples within 64 of the next LLR is
+dropped.
 Samples of a symbol sent without LLRs, or of one whose LLRs are discarded, advance
 W with no LLR taken. Subcarriers still waiting then become stale and are dropped
 if those samples come faster than the engine issues the waiting subcarriers.
@@ -896,14 +897,11 @@ alone                                 flat hold by 0.2 ps over the gain with its
 
 The memory clocks therefore lead their flops by about one buffer delay, 18 to 39 ps
 at SS in the lanes, where the Clocking section balances them in revisions A and B.
-The lead counts in the 100 ps of skew. Revision D's first layout held it (97.2 ps),
-its layout with the gain's and the top's final tree settings and pins placed anew
-did not (108.9 ps, with lane 3's memories earliest and the top's flops latest). Its
-layout with revision A's pins held it again (90.9 ps, with lane 3's memories
-earliest and lane 2's flops latest), as does its layout over the gain with its floor
-port (96.3 ps). The lead is thus within the skew target by less than 10 ps, and the
-layout decides it, not a rule of the flow (review
-row 22). The chains keep their count, their ports and equal
+The memories' early clock counts in the 100 ps of skew, so revision D's top builds
+its tree with a skew bound of 30 ps, where revision A's 60 ps let it reach lane 0's
+clock pin 39 ps before lane 2's. The flat skew over every flop and memory clock pin
+is then 76.9 ps, with lane 0's memories earliest and the top's configuration
+registers latest (review row 22). The chains keep their count, their ports and equal
 lengths, and no chain crosses a level, so no lockup latch is used. The figures and
 the attempts that were taken back are in the revision D record (Revision D
 recovery, in runs).
