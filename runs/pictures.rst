@@ -11,12 +11,12 @@ when it was drawn.
 ======================  =================================================  ================  =======  ===========================
 Picture                 Drawn from                                         Build date (UTC)  Commit   Generator
 ======================  =================================================  ================  =======  ===========================
-gain_layout.png         gain/final.def                                     2026-12-23 07:54  3da87e7  flow/layout_picture.tcl
-lane_layout.png         lane/final.def                                     2026-12-23 07:55  3da87e7  flow/layout_picture.tcl
-ellijay_layout.png      ellijay/final.def                                  2026-12-23 07:57  3da87e7  flow/layout_picture.tcl
-ellijay_regfiles.png    ellijay/final.def                                  2026-12-23 07:57  3da87e7  flow/layout_picture.tcl
-ellijay_placement.png   ellijay/final.def, gain/final.def, lane/final.def  2026-12-23 07:57  3da87e7  flow/layout_picture.tcl
-ellijay_congestion.png  ellijay/5_route_global.def                         2026-12-23 07:56  3da87e7  flow/congestion_picture.tcl
+gain_layout.png         gain/final.def                                     2026-12-25 13:28  6ca8cbf  flow/layout_picture.tcl
+lane_layout.png         lane/final.def                                     2026-12-25 14:01  6ca8cbf  flow/layout_picture.tcl
+ellijay_layout.png      ellijay/final.def                                  2026-12-25 15:00  6ca8cbf  flow/layout_picture.tcl
+ellijay_regfiles.png    ellijay/final.def                                  2026-12-25 15:00  6ca8cbf  flow/layout_picture.tcl
+ellijay_placement.png   ellijay/final.def, gain/final.def, lane/final.def  2026-12-25 15:00  6ca8cbf  flow/layout_picture.tcl
+ellijay_congestion.png  ellijay/5_route_global.def                         2026-12-25 14:59  6ca8cbf  flow/congestion_picture.tcl
 ======================  =================================================  ================  =======  ===========================
 
 Gain layout
@@ -76,7 +76,7 @@ because their blocked tracks count as used and would read as full. Only M7 of
 the top crosses them. The regfiles block M1 to M4, so they read as full for the
 same reason.
 
-That global route used 16.55% of the top's routing resources, with an overflow
+That global route used 17.30% of the top's routing resources, with an overflow
 of 0 tracks.
 
 .. image:: ellijay_congestion.png
