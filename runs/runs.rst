@@ -96,6 +96,11 @@ D top, skew bound 60   ellijay  routed, flat      +15.9      0          +8.5    
 D top, skew bound 30   ellijay  routed, flat      +22.4      0          +8.5       0         -      -
 mended RTL e014ec7     top D    sign-off          +30.9      0          +6.8       0         0      22,917 cells
 mended RTL 755c046     top B    sign-off          +30.7      0          +6.1       0         0      -
+release 1.3 c76f2df    gain     sign-off          +39.2      0          +10.1      0         0      30,229 cells
+release 1.3 c76f2df    lane     sign-off          +52.7      0          +7.5       0         0      21,210 cells
+release 1.3 c76f2df    ellijay  sign-off          +30.7      0          +6.1       0         0      26,481 cells
+release 1.3 c76f2df    gain B   sign-off          +23.8      0          +10.1      0         0      30,229 cells
+release 1.3 c76f2df    top B    sign-off          +30.7      0          +6.1       0         0      26,481 cells
 =====================  =======  ================  =========  =========  =======  ========  =====  ==========
 
 Records, by title: First synthesis and the choice of GAIN_MULTIPLIERS; The top's
@@ -105,6 +110,6 @@ pin faces; The top's supply mesh and bumps; Flat timing against the top's own
 sign-off; Cell count by class; Layout overhead of revision A by cause; Revision D recovery; Whole sign-off of commit b260266; Pictures; Revision B on the routed revision A;
 Release 1.0; Surviving mutants and their answers; Release 1.0.1; Bench runs at
 further seeds; Clear races at the ports; Release 1.0.2; Revision C on the routed revision B; Release 1.1; Release 1.2; Release 1.2.1; Hand-off views of
-revision C; Functional faults at the ports. The routed
+revision C; Functional faults at the ports; Release 1.3. The routed
 rows come from the flow's own extraction (the project's flat timing check where the
 run says flat), and the sign-off rows from the sign-off at the commit that they name.
