@@ -887,12 +887,6 @@ Gain: no logic rebuilt in setup       Rebuilding added cells and upsized flops r
 repair, flops kept at their           sequential power over revision A's; leaves of at most 28 sinks
 synthesized size, tree leaves of at   keep the gain's tree near revision A's size
 most 28 sinks
-Lane: flops kept at their             Upsized flops and a tree of 165 leaves, against revision A's 134,
-synthesized size, tree leaves aimed   raised the lane's power over revision A's; the sign-off allows
-at a slew of 50 ps                    60 ps of slew at the registers' clock pins
-Top: revision A's skew bound of       Skew on purpose led lane 0's clock pin by 39 ps on lane 2's; a
-60 ps with no skew on purpose         tighter bound balanced the tree to no skew with half as many
-                                      buffers again as revision A's tree
 Top: every signal pin's layer,        Revision D drops into the SoC in place of revision A; placed anew,
 shape, place and status from          382 of the 705 signal pins had moved or changed layer
 revision A's routed top
@@ -901,13 +895,13 @@ Top: sample and LLR inputs held       Flat timing counts their budgets from a pa
 alone                                 flat hold by 0.2 ps over the gain with its floor port
 ====================================  =====================================================================
 
-The memory clocks therefore lead their flops by about one buffer delay at SS in the
-lanes, where the Clocking section balances them in revisions A and B. The memories'
-early clock counts in the 100 ps of skew, so revision D's top builds its tree with
-no skew on purpose, which revision A's settings allow and which let it reach lane 0's
+The memory clocks therefore lead their flops by about one buffer delay, 18 to 39 ps
+at SS in the lanes, where the Clocking section balances them in revisions A and B.
+The memories' early clock counts in the 100 ps of skew, so revision D's top builds
+its tree with a skew bound of 30 ps, where revision A's 60 ps let it reach lane 0's
 clock pin 39 ps before lane 2's. The flat skew over every flop and memory clock pin
-is then 84.1 ps, with lane 0's memories earliest and lane 3's flops latest (review
-row 22). The chains keep their count, their ports and equal
+is then 76.9 ps, with lane 0's memories earliest and the top's configuration
+registers latest (review row 22). The chains keep their count, their ports and equal
 lengths, and no chain crosses a level, so no lockup latch is used. The figures and
 the attempts that were taken back are in the revision D record (Revision D
 recovery, in runs).

@@ -70,3 +70,25 @@ clear races takes about 325 us of simulated time and under a minute in this buil
 it stays well inside the 120 s limit of a run. No run failed at any seed. Commit
 40d184b does not yet sweep an ``llr_first`` without a counted ``smp_first`` at the
 clear (``cut_uncounted``, added in e2bcf0b), which was run at seed 1 only.
+
+The mended RTL
+--------------
+
+The listed runs of the mended RTL (the tests of the seven faults among them, packed as
+one run) were swept at seeds 3 to 102 on each revision, at the bench and RTL of commit
+c76f2df, with the release run and layout trials beside it:
+
+::
+
+    make seed-sweep SEED_JOBS=3
+
+=========================  ==================  ======  ======  ======
+Commit                     Revision            Runs    Passed  Failed
+=========================  ==================  ======  ======  ======
+c76f2df                    A (11 runs)         1,100   1,100   0
+c76f2df                    B (11 runs)         1,100   1,100   0
+c76f2df                    D (12 runs)         1,200   1,200   0
+=========================  ==================  ======  ======  ======
+
+The three took 93 minutes of wall time at three runs side by side. No run failed at
+any seed.

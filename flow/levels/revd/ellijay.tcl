@@ -19,12 +19,11 @@ set scan_order_after_tree 1
 set scan_branch_stripe    30000
 
 # clock tree
-# revision A's skew bound with no skew on purpose; at 60 ps with skew on
-# purpose the tree led lane 0's clock pin by 39 ps on lane 2's and the flat
-# skew over every flop and memory reached 100.7 ps, and a bound of 30 ps,
-# below the 49 ps that the builder keeps back for routing, balanced the tree
-# to no skew at 411 buffers, whose clock took 2.31 mW against revision A's 1.71
-set cts_options {-may_skew 0}
+# leaves of at most 28 sinks, as at the gain; a skew bound of 30 ps, where
+# revision A's 60 ps let the tree lead lane 0's clock pin by 39 ps on lane 2's
+# and the flat skew over every flop and memory reached 100.7 ps
+set cts_options {-sink_clustering_size 28}
+set clock_max_skew 30
 
 # memories
 set memory_clock_levels 1

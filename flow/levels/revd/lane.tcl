@@ -8,16 +8,6 @@ set timing_placement_options {-keep_resize_below_overflow 0}
 # revision A's
 set scan_enable_tree {BUFx8_ASAP7_75t_R 32}
 
-# flops
-# repair keeps the flops at the size that synthesis gave them, as at the gain
-set repair_dont_use {SDFHx2_* SDFHx3_* SDFHx4_*}
-
-# clock tree
-# leaves aim at a slew of 50 ps at the registers, which the sign-off allows
-# up to 60 ps; at the libraries' 37.5 ps the room in the rows gave 165
-# leaves against revision A's 134, and the clock took 1.25 mW against 1.06
-set cts_options {-max_slew 50}
-
 # scan chains
 # stitched again once the tree is built, so that a scan input is fed from
 # a flop on its own leaf net or branch
