@@ -9,8 +9,8 @@ gain_revb ellijay ellijay_revb"`` from a clean clone of commit c76f2df in a new 
 folder. The make target built revisions A, B and D from synthesis to GDS, ran the five
 sign-offs of revisions A and B with the release bars, two at a time and the partitions
 first, and then the project's own checks of every revision. Revision D's levels were
-left out of the list, because its settings changed after commit c76f2df; they were
-signed off at commit 6ca8cbf (Revision D recovery, in runs/).
+left out of the list while its settings were being changed; the changes were taken
+back, and its levels were signed off afterwards on the same build folder.
 
 A first start of the same command with ``SIGNOFF_FLAGS="--release --record"`` built
 the layouts and then stopped at every level with::
@@ -119,3 +119,15 @@ pins, 16 proofs); its own checks on the new layout are in the revision D record.
 
 The run took 1 hour 39 minutes from its second start, and the layouts 24 minutes
 before it.
+
+Revision D and the hand-off views
+---------------------------------
+
+After the run, with the locked limits beside the clone, revision D's three levels were
+signed off on the same build folder with ``--record``. Each fails only its goals (the
+layout's own cells at every level and the workload's power at the lane and the top)
+and the top's levels check, which follows them; lock, mutants, DRC and every other
+check pass (Revision D recovery, in runs/). Revision D's hand-off views were built
+there and read back at every level. The hand-off views of revisions A and B were built
+from routed DEF files that are the same, byte for byte, as the release's, and read back
+at every level; ``make test-handoff`` failed on its two bad views as it must.

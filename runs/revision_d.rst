@@ -393,6 +393,137 @@ REVISION=D`` failed on its two bad views as it must. The gain's views carry
 byte for byte, as revision A's. The picture runs/ellijay_revd_layout.png is drawn
 from this layout.
 
+Workload power on the mended RTL
+--------------------------------
+
+Laid out again on the mended RTL (commit e014ec7, with the top's tree bounded at 30 ps
+against the flat skew, Functional faults at the ports in runs/), revision D's lane
+drew 27.36 mW against its goal of 27.3 mW and the top 162.78 mW against 161.6 mW. The
+top counts each partition with the power of its own sign-off, so the four lanes gave
+0.96 mW of the top's excess over revision A's 161.29 mW, and the top's own clock,
+2.31 mW against revision A's 1.71 mW, most of the rest. By instance class from the
+sign-off's power report (mW):
+
+=====================  ==============  ==============
+Class                  lane A / D      top A / D
+=====================  ==============  ==============
+Clock leaf buffers     0.77 / 0.93     1.23 / 1.37
+Other clock buffers    0.14 / 0.15     0.39 / 0.85
+Flops                  1.98 / 2.05     2.92 / 2.93
+=====================  ==============  ==============
+
+The lane's tree had 165 leaves against revision A's 134, because the builder aims its
+leaves at 37.5 ps of slew where the rows have room, and the rows of revision D, whose
+placement keeps no buffers of its own, have more. Setup repair had sized 153 more flops
+up to x2 to x4 than in revision A. At the top a skew bound of 30 ps lies below the
+49 ps that the builder keeps back for routing, so it balanced the tree to no skew,
+with 411 buffers against revision A's 267.
+
+Each trial was a whole layout of the changed levels in a scratch build folder over
+the committed partitions, with a settings file given through ``LAYOUT_TRIAL``, and
+its power was read by ``signoff run --only power`` on that build. The top's trial
+power counts the lanes with their own trial runs, added by hand, since a partial run
+of a lane is not read by the top.
+
+=================================================  =====  ======  =========  ========  ======
+Trial                                              Level  Leaves  Power      Own       Flat
+                                                                  (mW)       cells     skew
+=================================================  =====  ======  =========  ========  ======
+Mended RTL, commit e014ec7                         lane   165     27.36      1,983     -
+Flops kept at size, leaves of at most 32 sinks     lane   171     27.21      1,995     -
+Flops kept at size, leaves aimed at 50 ps          lane   141     27.08      1,807     -
+Mended RTL, commit e014ec7, bound 30 ps, leaves    top    252     162.78     5,987     76.9
+of at most 28 sinks (kept)
+Leaves of at most 26 sinks, bound 45 ps            top    312     -          -         -
+Bound 60 ps, no skew on purpose                    top    246     161.29     -         84.1
+The same, leaves aimed at 50 ps                    top    207     161.15     -         96.9
+Bound 30 ps, leaves of the builder's own size      top    283     -          -         -
+=================================================  =====  ======  =========  ========  ======
+
+Skew is in ps, from the own clock tree check on extracted wires. A cap of 32 sinks
+made more leaves than the slew aim alone, so the lane's leaves are aimed at 50 ps
+instead, inside the sign-off's 60 ps limit at the registers' clock pins (36.5 ps at
+typical in the lane's sign-off). Its sign-off at commit 6ca8cbf passes every check,
+both goals included::
+
+    SIGNOFF PASS lane_revd: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The top's trial with a cap of 26 sinks made 312 leaves and was stopped before its
+power was read. The trial at revision A's bound of 60 ps with ``-may_skew 0`` drew
+0.38 mW less in its own clock, and was committed (6ca8cbf) after its power and flat
+skew alone had been read. Its whole sign-off and own checks then failed it. The tree
+clocked the LLR input registers ``u_llr_input.held_data`` about 30 ps after the
+block's mean at FF, the routed hold repair undid its rounds on those inputs, and the
+router left violations round regfile bank 0::
+
+    fail hold/func/SS: -0.052132 ns (at least 0), llr_data[44] to u_llr_input.held_data[44]$_DFF_P_/D; 64 of 12299 endpoints miss, by 2.695 ns in all
+    fail opens: 2 of 24249 signal nets open: spare_26_low (...), net17301 (...)
+    fail slew/func/SS: 7 pins over; worst rebuffer16130/A 0.3374 ns (at most 0.32), ...
+    FAIL flat timing: func mode, setup WNS 21.3 ps TNS 0.0 ps at SS, hold WNS -31.3 ps TNS -1547.4 ps at FF; negative hold slack
+
+with six more router rule violations at about 152 um, 178 um. Leaves aimed at 50 ps on
+the same bound would have saved another 0.14 mW but left the flat skew 3.1 ps inside
+its limit. At a bound of 30 ps with leaves of the builder's own size, the tree had 283
+leaves and 444 buffers, and the detailed route ended far from closing (358
+violations).
+
+Over the new lanes, the top's own settings of commit c76f2df (a bound of 30 ps and
+leaves of at most 28 sinks) did not route either: the detailed route ended with 132
+violations, and the routed repair undid its last round. The global route of every
+top of revision D puts 137% to 141% of what detailed routing can fill at about
+(154, 165) um, in front of regfile bank 0's pin face, where revision A's top has its
+tightest area at 120% elsewhere; revision D's top of commit c76f2df routed clean over
+the old lanes at 138%. A last trial kept the placer out of twice the band in front
+of the regfiles' pins (8.64 um) and a larger share of M4 (0.15) off the global
+routes there. It reached setup +27.4 ps and hold +6.4 ps on its own extraction, and
+flat timing +27.5 and +6.4 ps with a flat skew of 84.6 ps, but its sign-off found one
+short on M6 at 152.1 um, 172.2 um, beside bank 0's pin face. Taking the wires of the
+two nets off and routing them again on the routed database left the short in place.
+
+=================================================  ============  ===========================
+Top over the new lanes                             Detailed      Result
+                                                   route
+=================================================  ============  ===========================
+Bound 60 ps, no skew on purpose                    closed        hold -52 ps at the LLR
+                                                                 inputs, 2 opens, 9 rule
+                                                                 violations
+Bound 30 ps, leaves of the builder's own size      358 left      stopped
+Bound 30 ps, leaves of at most 28 sinks            132 left      not signed off
+(commit c76f2df)
+The same, hold band 8.64 um, M4 0.15               1 left        one short on M6
+=================================================  ============  ===========================
+
+The lanes' change was therefore taken back with the top's, and revision D's settings
+are those of commit c76f2df again, whose layouts the release run built (Release 1.3,
+in runs/). Three attempts at each level leave the workload's power missed at the lane
+(27.36 mW against 27.3 mW) and at the top (162.78 mW against 161.6 mW) in routed,
+clean layouts. The lane's best, 27.08 mW with 1,807 own cells and a whole sign-off
+that passed, stands only with a top that could not be routed over it, and the
+top's best estimates (161.29 and 161.15 mW) stand only in layouts that failed. The
+cause that remains is the top's congestion in front of regfile bank 0, which a
+floorplan change of revision D's top would have to relieve.
+
+Revision D's levels of commit c76f2df were then signed off in the release's build
+folder (Release 1.3, in runs/), after the release run, with the locked limits beside
+it and ``--record`` (figures unchanged in runs/signoff.csv, so record not judged)::
+
+    SIGNOFF FAIL gain_revd (not signed off): 27 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL lane_revd (not signed off): 27 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL ellijay_revd (not signed off): 27 passed; failed: levels, goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+    fail physical_overhead_cells: 2272 (at most 2070)          (gain_revd)
+    fail physical_overhead_cells: 1983 (at most 1890)          (lane_revd)
+    fail power_mw: 27.358 (at most 27.3)                       (lane_revd)
+    fail physical_overhead_cells: 5987 (at most 4390)          (ellijay_revd)
+    fail power_mw: 162.78 (at most 161.6)                      (ellijay_revd)
+
+The lock, mutants (26 of 30, 19 of 20 in control at the top), DRC, LVS and every
+other check pass, with setup +55.0, +60.9 and +30.9 ps and hold +9.8, +3.7 and +6.8
+ps at the gain, the lane and the top. Its hand-off views were built again from these
+layouts (``make handoff REVISION=D``) and read back at every level (``make
+check-handoff REVISION=D``), and its own checks passed in the release run.
+
+
 Not done
 --------
 

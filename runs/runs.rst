@@ -101,6 +101,10 @@ release 1.3 c76f2df    lane     sign-off          +52.7      0          +7.5    
 release 1.3 c76f2df    ellijay  sign-off          +30.7      0          +6.1       0         0      26,481 cells
 release 1.3 c76f2df    gain B   sign-off          +23.8      0          +10.1      0         0      30,229 cells
 release 1.3 c76f2df    top B    sign-off          +30.7      0          +6.1       0         0      26,481 cells
+D lane, leaf slew 50   lane D   sign-off          +40.5      0          +8.0       0         0      19,555 cells
+D top, bound 60 ps     top D    sign-off          -          -          -52.1      0         9      -
+D top, bound 30 ps     top D    routed            -          -          -          0         132    -
+D top, band 8.64 um    top D    routed, flat      +27.5      0          +6.4       0         1      -
 =====================  =======  ================  =========  =========  =======  ========  =====  ==========
 
 Records, by title: First synthesis and the choice of GAIN_MULTIPLIERS; The top's

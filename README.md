@@ -27,36 +27,33 @@ are in [runs/](runs/runs.rst).
 
 ## Status
 
-**Release 1.2.1 (commit f1bdffe) is the last release; its four revisions carry
-the seven functional faults below, and nothing of the mended design is signed off
-yet.** The RTL of every revision now mends seven faults that inputs legal by the
-interface manual showed at the top's ports: subcarriers dropped in a legal stream,
-a filter that diverged above QPSK because S saturated at 4.0, buffer words overwritten
-after a forward jump of the sequence numbers, two blocks' rows colliding at the row
-merge, a register read across a core reset, a symbol start counted by the lanes and
-not by the top, and the clear races of review row 17 (Functional faults at the ports,
-in runs/; review rows 30 to 44). Every level was laid out again from the mended RTL,
-revision B's two ECO scripts ran again on the new revision A, and revision D was laid
-out again.
+**Release 1.3 (commit c76f2df) signs off revision A: one `make signoff` with the
+release bars from a clean clone gave SIGNOFF PASS at the gain, the lane and the top,
+and every own check of the three revisions passed (runs/release_1.3.rst).** No locked
+limits stood beside that clone, so its lock check did not apply; the lock was
+compared at each level in runs of their own on the same clone, and passed.
 
-The sign-offs of commit 12fdc07 to 755c046 ran level by level in one working checkout,
-not as one `make signoff` from a clean checkout:
+The RTL of every revision mends seven faults that inputs legal by the interface
+manual showed at the top's ports: subcarriers dropped in a legal stream, a filter that
+diverged above QPSK because S saturated at 4.0, buffer words overwritten after a
+forward jump of the sequence numbers, two blocks' rows colliding at the row merge, a
+register read across a core reset, a symbol start counted by the lanes and not by the
+top, and the clear races of review row 17 (Functional faults at the ports, in runs/;
+review rows 30 to 44).
 
-- Revision A passes every check at every level but `lock` (and the top's `levels`,
-  which follows the partitions' verdicts). The lock check failed because the pending
-  list then held rows of revision B's and D's misses, which the locked pending list,
-  now empty, does not admit; the list has since been cut to the two rows of the
-  frozen check's fault.
-- Revision B's gain passes every check but `lock` and `frozen`, the sign-off's fault
-  (a row of `signoff/pending`). Revision B's top: its sign-off at commit 755c046 fails only `levels`, which follows revision B's gain, whose run read the old pending rows, with `frozen` open (tool); its lock, mutants and DRC pass.
-- Revision D's gain and lane fail their goals (the layout's own cells, and the lane's
-  workload power by 0.06 mW), which the empty locked pending list no longer lets
-  stand as pending rows, and revision D's top fails `goals` (its own cells and its workload power) and `levels`, which follows the partitions, and its `lock` read the old pending rows; its mutants, DRC and every other check pass.
+- Revision A is signed off at every level.
+- Revision B fails only the frozen check, a fault of the sign-off command (a 'tool:'
+  row of `signoff/pending`, for which the project's GDS XOR below V1 stands in), and
+  its top's levels check, which follows revision B's gain. Revision B is not signed
+  off.
+- Revision D is not signed off. Its levels, signed off on the release's build after
+  the run, fail only their goals (the layout's own cells at every level, the
+  workload's power at the lane and the top) and the top's levels check.
 
-Figures below are from those runs. CI (`.ci/run`, `make -j4 check THREADS=4`) passed from a clean clone with an empty HOME at commit 755c046 in 47 min 36 s,
-beside three sign-offs on the same machine, so that time says nothing of the aim of
-20 minutes; it passed in 19 min 6 s at commit f82de35 on a quiet machine before the
-mends.
+Figures below are from release 1.3 for revisions A and B, and from the sign-offs of
+revision D on the release's build. CI (`.ci/run`, `make -j4 check THREADS=4`) passed
+at the landing of commit c76f2df in 26 min (1,559 s), and in 19 min 6 s at commit
+f82de35 on a quiet machine before the mends.
 
 | Target | Specification | Revision A | Revision B | Revision D | Status |
 |---|---|---|---|---|---|
@@ -67,8 +64,8 @@ mends.
 | SLVT share | at most 35% of cells | 11.5% of 141,550 cells over all levels | 11.5% | 12.6% of 128,982 cells | met |
 | Throughput (bench, workload) | N x cycles a subcarrier at most 120 | 15.00 cycles at N = 8 | 15.00 cycles | 15.00 cycles | met |
 | Block latency (bench, carrier rate) | at most 64 cycles | 55 cycles | 55 cycles | 55 cycles | met |
-| Cells | about 111,000 | 112,739 synthesized (gain 25,769, lane 17,748, top 16,977); placed gain 30,229, lane 21,210, top 26,481 | no cell added | synthesized gain 24,869, lane 17,748, top 16,930; the layout's own cells gain 2,272, lane 1,983, top 5,987 against goals of 2,070, 1,890 and 4,390 | met at synthesis; the revision D goal is missed |
-| Workload power (revision D goal) | no higher than revision A's of release 1.1 (29.1, 27.3, 161.6 mW) | gain 29.13 mW, lane 27.12 mW, top 161.29 mW | gain 29.13 mW, top 161.30 mW | gain 29.06 mW, lane 27.36 mW, top 162.78 mW | missed at D's lane (0.06 mW) and top (1.18 mW) |
+| Cells | about 111,000 | 112,739 synthesized (gain 25,769, lane 17,748, top 16,977); placed gain 30,229, lane 21,210, top 26,481 | no cell added | synthesized gain 24,869, lane 17,748, top 16,930; the layout's own cells gain 2,272, lane 1,983, top 5,987 against goals of 2,070, 1,890 and 4,390 | met at synthesis; the revision D goal is missed after three attempts at each level |
+| Workload power (revision D goal) | no higher than revision A's of release 1.1 (29.1, 27.3, 161.6 mW) | gain 29.13 mW, lane 27.12 mW, top 161.29 mW | gain 29.13 mW, top 161.30 mW | gain 29.06 mW, lane 27.36 mW, top 162.78 mW | missed at D's lane (0.06 mW) and top (1.18 mW); a lane at 27.08 mW left no top that routed clean (runs/revision_d.rst) |
 | Outline at RTL freeze (die area goal) | gain 11,035, lane 9,014, top 67,597 um2 | 11,034, 9,013 and 67,596 um2 | unchanged | unchanged | met |
 | Aspect ratio, starting utilization, channels | about 2:1, 53%, at most 12 um | 1.99:1 (367.092 x 184.14 um), gain 53.3% and lane 53.6%, channels 10.392 um | unchanged | unchanged | met |
 | Pin edges, macro orientation, routing layers | as in the plan | floorplan, spare and scan checks pass at every level | placement frozen | floorplan, spare and scan checks pass at every level; the top's 705 signal pins are revision A's (review row 26) | met |
@@ -78,7 +75,7 @@ mends.
 | Spare cells | every point within 25 um, at most 3% of cell area | gain 0.79%, lane 0.92%, top 1.98%, coverage met at every level | floor 21 of 25 gates; FLOOR 1 flop and 7 gates | gain 0.74%, lane 0.91%, top 1.93%; four free spare boundary pins at each partition | met |
 | Metal-only change | no change below V1; placement and clock tree frozen | - | XOR of every layer below V1 clean at the gain (20 layers) and the top (22); placement, clock tree, pins and outline unchanged | - (full-mask stepping) | met by own check; frozen M1 open (tool) |
 | Mutants | 26 of 30 overall, 14 of 20 in control | gain 27 and 15, lane 26 and 16, top 26 and 18 | gain 27 and 16, top 26 and 19 | gain 27 and 16, lane 26 and 16, top 26 and 19 | met |
-| Function against the reference model | every behaviour of the specification | the listed runs pass, with the tests of the seven faults (review rows 30 to 36) | the same | the same | met on the RTL; further seeds not run |
+| Function against the reference model | every behaviour of the specification | the listed runs pass, with the tests of the seven faults (review rows 30 to 36) | the same | the same | met on the RTL and at 3,400 runs of further seeds |
 | Coverage | 90% of lines and branches | passes at every level | passes | passes at every level | met |
 | Equivalence | routed netlist proved against synthesis and RTL | every level | the sign-off's proofs at the gain and the top | every level | met |
 
@@ -98,40 +95,44 @@ and passes now (Functional faults at the ports, in runs/; review rows 30 to 36),
 a case review of the mended documents (rows 37 to 44); the layouts of revisions A, B
 and D on the mended RTL, with revision B's floor and status bit again as metal-only
 changes from spare cells (the floor 20 of its 25 gates, FLOOR one flop and 8 gates);
-the specification, the interface manual, the review table and the integration notes;
-the reference model with its revision switch and the full-size RTL of every level;
-the top-level bench with eleven runs in revision A and twelve in revisions B and D,
-one of them the tests of the seven faults, with coverage and mutants in CI; synthesis,
-scan, floorplan, power grid, placement, clock trees, routing and GDS of every level;
-the project's own checks, each with a failing case in `tests/cases/`; property proofs
-of the RTL in `formal/`, each with a twin that must fail, on every revision, with a
-proof that the register port's read data is stable whenever it may be loaded.
-Release 1.2.1 (runs/release_1.2.1.rst) signed off revision A of the RTL before the
-mends at every level in one run.
+the sign-off of revision A at every level in release 1.3; the specification, the
+interface manual, the review table and the integration notes; the reference model and
+the full-size RTL of every level; the top-level bench with eleven listed runs in
+revisions A and B and twelve in revision D, one of them the tests of the seven faults,
+with coverage and mutants in CI, and every listed run at seeds 3 to 102 on each
+revision (runs/seed_sweep.rst); synthesis, scan, floorplan, power grid, placement,
+clock trees, routing and GDS of every level; the hand-off views of revisions A, B and
+D, built from these layouts and read back at every level (`make check-handoff`); the
+project's own checks, each with a failing case in `tests/cases/`; property proofs of
+the RTL in `formal/`, each with a twin that must fail, on every revision, with a proof
+that the register port's read data is stable whenever it may be loaded.
 
 Open:
 
-- Nothing of the mended design is signed off yet (Status, above). Revision A's levels
-  fail only their `lock` check, which read the pending rows of the other revisions,
-  and a release run from a clean checkout with the reduced pending list is the next
-  step.
-- The locked pending list is empty, so `signoff/pending` now holds only the rows of
-  the frozen check's fault (revision B's gain and top, which count the V1 vias onto
-  reconnected spare pins as changes of M1; the GDS XOR below V1 stands in, `make
-  check-gds-xor`). The misses that it held before can no longer be listed and fail
-  their levels: revision D's goal on the layout's own cells at every level, each after
-  three attempts at release 1.2 (runs/revision_d.rst), the workload power of revision D's lane
-  and top (27.36 mW against 27.3 mW and 162.78 mW against 161.6 mW, not yet
-  attempted), and the top's levels check of revision D, which follows its partitions.
-- The hand-off views (`make handoff REVISION=A`, `B` or `D`) and the pictures of runs/
-  were not built again from the new layouts; those in runs/ and the views of release
-  1.2.1 show the layouts before the mends.
-- The listed runs were not run at further seeds on the mended RTL (`make seed-sweep`).
+- Revision B is not signed off. Its gain and top fail the frozen check, which counts
+  each V1 via onto a reconnected spare pin as a change of M1 (41 at the gain, 28 at the
+  top); this is a fault of the sign-off command, listed in `signoff/pending` as a
+  'tool:' row, and the project's GDS XOR of every layer below V1 stands in (`make
+  check-gds-xor`). The top's levels check follows the gain.
+- Revision D is not signed off. Its goal on the layout's own cells is missed at every
+  level after three attempts at release 1.2 (gain 2,272, lane 1,983, top 5,987
+  against 2,070, 1,890 and 4,390), and its goal on the workload's power at the lane
+  and the top (27.36 mW against 27.3 mW, 162.78 mW against 161.6 mW). Of the attempts
+  on power (Revision D recovery, in runs/), the lane with its flops kept at size and
+  its leaves aimed at a 50 ps slew met both of its goals (27.08 mW, 1,807 own cells)
+  in a whole sign-off, but none of the four tops laid out over it and checked routed
+  clean, and the top's trees that drew less power either missed hold at the LLR
+  inputs or left the flat skew 3 ps inside its limit. The top's congestion in front
+  of regfile bank 0 would need a floorplan change of revision D's top.
+- The locked pending list is empty, so these misses can no longer stand in
+  `signoff/pending`, where the requirements would keep a target that three attempts
+  missed; they are named here and fail their levels.
 - The bench's model ignores the sample at the sixth clk edge after `rst_n` rises,
   where every level now takes it, and one listed run assumes how fast the engine
   issues (at most 250 cycles after an LLR), which the specification does not give.
   The register port's repeat of an access whose `reg_req` fell just before `rst_n`
-  rose is left free by the interface manual, and no run fixes it.
+  rose is left free by the interface manual, and no run fixes it. The reciprocal
+  sweep's failing case (64 patterns) does not reach the range above 4.0.
 - Revision C's patch, ECO script, reference generator and configuration are kept in
   `eco/revc/`, outside the build and CI; they run at commit f1bdffe (release 1.2.1).
   The layouts of releases up to 1.2.1 keep the seven faults.
@@ -180,7 +181,7 @@ project's sign-off.
 | `make clear-races`, `make clear-rule` | the clear race cases and the software rule around a clear, on revisions A, B and D |
 | `make seed-sweep` | every listed bench run at seeds 3 to 102 on each revision, outside CI (runs/seed_sweep.rst) |
 | `make own-checks`, `make own-checks-revb`, `make own-checks-revd` | the project's own checks on each revision's build; `make own-tests` and `make own-tests-revb` show each failing on a bad input |
-| `make signoff` | every level of the three revisions from a clean checkout to GDS, the sign-off of each level (two at a time, partitions first), and the own checks; `SIGNOFF_FLAGS=--release` for a release |
+| `make signoff` | every level of the three revisions from a clean checkout to GDS, the sign-off of each level (two at a time, partitions first), and the own checks; `SIGNOFF_FLAGS=--release` for a release, and `--record` only in a run of its own, since the sign-off refuses both together; `SIGNOFF_LEVELS` names a subset |
 | `make revd-layout`, `make revd-overhead` | revision D: synthesis and layout of every level in `build/revd` (after revision A's top, whose signal pins its top takes), and its own cells by cause on its sign-off extraction; `make test-pins-revd` and `make test-spare-pins-revd` show its pin checks failing on a moved pin and on revision B's gain |
 | `make handoff`, `make handoff REVISION=B` or `D` | the hand-off views of every level |
 | `make check-handoff REVISION=A`, `B` or `D`, `make test-handoff` | each level's views of that revision read back against its layout and in the timer, and the check failing on two bad views |
