@@ -20,8 +20,8 @@ the layouts and then stopped at every level with::
 and was ended in its own checks. The run above started again on that build folder,
 whose layouts make found up to date.
 
-No locked limits stood beside the clone, so each level's ``lock`` check reported "there
-is no ../shared/lock, so nothing was compared". With the locked limits beside it, a
+No locked limits stood beside the clone, so each level's ``lock`` check reported that
+nothing was compared and did not apply. With the locked limits beside it, a
 run of ``signoff run signoff/LEVEL.toml --only lock`` at each of the five levels on
 the same clone passed (3 of 3 items at gain, lane and ellijay, 2 of 2 at gain_revb and
 ellijay_revb). The lock was therefore not compared within the release run itself.
