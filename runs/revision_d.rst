@@ -390,8 +390,8 @@ REVISION=D`` at commit f1bdffe, whose layout files are those of 9f5b3d9) and rea
 back by ``make check-handoff REVISION=D`` at every level, and ``make test-handoff
 REVISION=D`` failed on its two bad views as it must. The gain's views carry
 ``floor_engage`` with its arc from ``clk``, and the top's LEF is still the same file,
-byte for byte, as revision A's. The picture runs/ellijay_revd_layout.png is drawn
-from this layout.
+byte for byte, as revision A's. The picture runs/ellijay_revd_layout.png is now drawn
+from the top of the mended RTL (Release 1.3, in runs/).
 
 Workload power on the mended RTL
 --------------------------------
