@@ -50,10 +50,13 @@ review rows 30 to 44).
   the run, fail only their goals (the layout's own cells at every level, the
   workload's power at the lane and the top) and the top's levels check.
 
-Figures below are from release 1.3 for revisions A and B, and from the sign-offs of
-revision D on the release's build. CI (`.ci/run`, `make -j4 check THREADS=4`) passed
-at the landing of commit c76f2df in 26 min (1,559 s), and in 19 min 6 s at commit
-f82de35 on a quiet machine before the mends.
+Figures below are from the release 1.3 run of commit c76f2df: the sign-offs and own
+checks of revisions A and B, and for revision D the own checks of that run and the
+sign-offs of its levels on the same build afterwards. CI (`.ci/run`, `make -j4 check
+THREADS=4`) passed from a clean clone of commit 1bc6336 with an empty HOME in 23 min
+57 s on this machine with no other run beside it; commit 1bc6336 has the code and
+flow of c76f2df, and the commits after it change only the README and the closing
+records.
 
 | Target | Specification | Revision A | Revision B | Revision D | Status |
 |---|---|---|---|---|---|
