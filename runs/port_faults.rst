@@ -115,8 +115,9 @@ checkout, not as one ``make signoff`` from a clean checkout: revision A's levels
 revision D's partitions at commit 12fdc07, revision B's gain and revision D's top with
 the files of commit e014ec7, revision B's top at commit 755c046. The ones before
 commit 755c046 read a pending list that still held rows of revisions B and D, which
-the locked pending list, now empty, does not admit, so their ``lock`` check failed on
-those rows; the list now holds only the two rows of the frozen check's fault.
+the locked pending list, empty at the time, did not admit, so their ``lock`` check
+failed on those rows; the list then held only the two rows of the frozen check's
+fault.
 
 =============  =========  ========  ========  ===========  =============================================
 Level          Setup      Hold      Power     Own cells    Verdict, besides ``lock``

@@ -49,6 +49,9 @@ review rows 30 to 44).
 - Revision D is not signed off. Its levels, signed off on the release's build after
   the run, fail only their goals (the layout's own cells at every level, the
   workload's power at the lane and the top) and the top's levels check.
+- Each of these misses stands in `signoff/pending` with its figure and cause, so
+  that the sign-off of revisions B and D ends OPEN, not PASS. The design as a whole
+  is not signed off.
 
 Figures below are from the release 1.3 run of commit c76f2df: the sign-offs and own
 checks of revisions A and B, and for revision D the own checks of that run and the
@@ -67,7 +70,7 @@ records.
 | SLVT share | at most 35% of cells | 11.5% of 141,550 cells over all levels | 11.5% | 12.6% of 128,982 cells | met |
 | Throughput (bench, workload) | N x cycles a subcarrier at most 120 | 15.00 cycles at N = 8 | 15.00 cycles | 15.00 cycles | met |
 | Block latency (bench, carrier rate) | at most 64 cycles | 55 cycles | 55 cycles | 55 cycles | met |
-| Cells | about 111,000 | 112,739 synthesized (gain 25,769, lane 17,748, top 16,977); placed gain 30,229, lane 21,210, top 26,481 | no cell added | synthesized gain 24,869, lane 17,748, top 16,930; the layout's own cells gain 2,272, lane 1,983, top 5,987 against goals of 2,070, 1,890 and 4,390 | met at synthesis; the revision D goal is missed after three attempts at each level |
+| Cells | about 111,000 | 112,739 synthesized (gain 25,769, lane 17,748, top 16,977); placed gain 30,229, lane 21,210, top 26,481 | no cell added | synthesized gain 24,869, lane 17,748, top 16,930; the layout's own cells gain 2,272, lane 1,983, top 5,987 against goals of 2,070, 1,890 and 4,390 | met at synthesis; the revision D goal is missed at each level (`signoff/pending`) |
 | Workload power (revision D goal) | no higher than revision A's of release 1.1 (29.1, 27.3, 161.6 mW) | gain 29.13 mW, lane 27.12 mW, top 161.29 mW | gain 29.13 mW, top 161.30 mW | gain 29.06 mW, lane 27.36 mW, top 162.78 mW | missed at D's lane (0.06 mW) and top (1.18 mW); a lane at 27.08 mW left no top that routed clean (runs/revision_d.rst) |
 | Outline at RTL freeze (die area goal) | gain 11,035, lane 9,014, top 67,597 um2 | 11,034, 9,013 and 67,596 um2 | unchanged | unchanged | met |
 | Aspect ratio, starting utilization, channels | about 2:1, 53%, at most 12 um | 1.99:1 (367.092 x 184.14 um), gain 53.3% and lane 53.6%, channels 10.392 um | unchanged | unchanged | met |
@@ -117,19 +120,16 @@ Open:
   top); this is a fault of the sign-off command, listed in `signoff/pending` as a
   'tool:' row, and the project's GDS XOR of every layer below V1 stands in (`make
   check-gds-xor`). The top's levels check follows the gain.
-- Revision D is not signed off. Its goal on the layout's own cells is missed at every
-  level after three attempts at release 1.2 (gain 2,272, lane 1,983, top 5,987
-  against 2,070, 1,890 and 4,390), and its goal on the workload's power at the lane
-  and the top (27.36 mW against 27.3 mW, 162.78 mW against 161.6 mW). Of the attempts
-  on power (Revision D recovery, in runs/), the lane with its flops kept at size and
-  its leaves aimed at a 50 ps slew met both of its goals (27.08 mW, 1,807 own cells)
-  in a whole sign-off, but none of the four tops laid out over it and checked routed
-  clean, and the top's trees that drew less power either missed hold at the LLR
-  inputs or left the flat skew 3 ps inside its limit. The top's congestion in front
-  of regfile bank 0 would need a floorplan change of revision D's top.
-- The locked pending list is empty, so these misses can no longer stand in
-  `signoff/pending`, where the requirements would keep a target that three attempts
-  missed; they are named here and fail their levels.
+- Revision D is not signed off. In its layouts of the mended RTL at the settings of
+  commit c76f2df, the layout's own cells are 2,272 at the gain, 1,983 at the lane and
+  5,987 at the top against goals of 2,070, 1,890 and 4,390, and the workload's power
+  is 27.36 mW at the lane and 162.78 mW at the top against 27.3 and 161.6 mW. Each
+  miss stands in `signoff/pending` with its figure and cause, and the top's levels
+  check follows them. The three attempts on the own cells were made at release 1.2,
+  on the RTL before the mends (Revision D recovery, in runs/). On the mended RTL a
+  lane met both of its goals (27.08 mW, 1,807 own cells) in a whole sign-off, but no
+  top laid out over it routed clean; the top's congestion in front of regfile bank 0
+  would need a floorplan change of revision D's top.
 - The bench's model ignores the sample at the sixth clk edge after `rst_n` rises,
   where every level now takes it, and one listed run assumes how fast the engine
   issues (at most 250 cycles after an LLR), which the specification does not give.
