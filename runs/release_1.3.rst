@@ -113,9 +113,9 @@ with the reset runs on the RTL and the netlist, the floorplan, spare and scan ch
 every level and the 17 property proofs, each with its failing twin. Revision B's add
 the spare count (floor 20 gates, status bit 1 flop and 8 gates), the GDS XOR below V1
 (20 layers at the gain and 22 at the top the same) and its 16 proofs. Revision D's
-ran on its layout of commit c76f2df, which commit 6ca8cbf has since replaced (flat
-timing +22.4 and +8.5 ps, clock tree 449.4 and 76.9 ps, SLVT 12.6%, its pins and spare
-pins, 16 proofs); its own checks on the new layout are in the revision D record.
+ran on its layout of commit c76f2df, whose settings revision D keeps (flat timing
++22.4 and +8.5 ps, clock tree 449.4 and 76.9 ps, SLVT 12.6%, its pins and spare pins,
+16 proofs).
 
 The run took 1 hour 39 minutes from its second start, and the layouts 24 minutes
 before it.
@@ -131,3 +131,26 @@ check pass (Revision D recovery, in runs/). Revision D's hand-off views were bui
 there and read back at every level. The hand-off views of revisions A and B were built
 from routed DEF files that are the same, byte for byte, as the release's, and read back
 at every level; ``make test-handoff`` failed on its two bad views as it must.
+
+Sign-off with the listed misses
+-------------------------------
+
+With a row in ``signoff/pending`` for each miss of revisions B and D (commit f640007,
+whose code and flow are those of c76f2df), the five levels of those revisions were
+signed off again on the release's build folder, with the locked limits beside the
+clone: ``signoff run signoff/LEVEL.toml`` at ``-j 4`` for the partitions, one after
+another, then at ``-j 6`` for the two tops side by side, 01:05 to 03:17 beside a CI
+run. No layout was built again. Each ends OPEN, and only on its listed rows::
+
+    SIGNOFF OPEN gain_revd (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN lane_revd (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN gain_revb (not signed off): 29 passed; open: frozen; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF OPEN ellijay_revd (not signed off): 28 passed; open: levels, goals; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF OPEN ellijay_revb (not signed off): 29 passed; open: frozen, levels; not applicable: antenna, rebuilt, faults
+
+The open items are those of the rows: the layout's own cells (2,272, 1,983 and 5,987
+against 2,070, 1,890 and 4,390), the workload's power at revision D's lane and top
+(27.358 and 162.78 mW against 27.3 and 161.6 mW), the frozen check's count of V1 vias
+as changes of M1 (41 at the gain, 28 at the top, with signoff 1.6d, the same as
+before) and the two tops' levels checks. Lock, record and every other check pass, and
+the slacks and power are those of the runs before (Revision D recovery, in runs/).

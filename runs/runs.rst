@@ -105,6 +105,9 @@ D lane, leaf slew 50   lane D   sign-off          +40.5      0          +8.0    
 D top, bound 60 ps     top D    sign-off          -          -          -52.1      0         9      -
 D top, bound 30 ps     top D    routed            -          -          -          0         132    -
 D top, band 8.64 um    top D    routed, flat      +27.5      0          +6.4       0         1      -
+pending rows f640007  gain D   sign-off          +55.0      0          +9.8       0         0      27,141 cells
+pending rows f640007  lane D   sign-off          +60.9      0          +3.7       0         0      19,731 cells
+pending rows f640007  top D    sign-off          +30.9      0          +6.8       0         0      22,917 cells
 =====================  =======  ================  =========  =========  =======  ========  =====  ==========
 
 Records, by title: First synthesis and the choice of GAIN_MULTIPLIERS; The top's

@@ -49,17 +49,19 @@ review rows 30 to 44).
 - Revision D is not signed off. Its levels, signed off on the release's build after
   the run, fail only their goals (the layout's own cells at every level, the
   workload's power at the lane and the top) and the top's levels check.
-- Each of these misses stands in `signoff/pending` with its figure and cause, so
-  that the sign-off of revisions B and D ends OPEN, not PASS. The design as a whole
+- Each of these misses stands in `signoff/pending` with its figure and cause. With
+  those rows, the five levels of revisions B and D, signed off again on the release's
+  build with the locked limits beside it, each end SIGNOFF OPEN on their listed rows
+  alone, and their lock check passes (Release 1.3, in runs/). The design as a whole
   is not signed off.
 
 Figures below are from the release 1.3 run of commit c76f2df: the sign-offs and own
 checks of revisions A and B, and for revision D the own checks of that run and the
 sign-offs of its levels on the same build afterwards. CI (`.ci/run`, `make -j4 check
-THREADS=4`) passed from a clean clone of commit 1bc6336 with an empty HOME in 23 min
-57 s on this machine with no other run beside it; commit 1bc6336 has the code and
-flow of c76f2df, and the commits after it change only the README and the closing
-records.
+THREADS=4`) passed from a clean clone of commit f640007 with an empty HOME in 30 min
+10 s on this machine, with two sign-off runs of four threads beside it (23 min 57 s at
+commit 1bc6336 with no other run beside it); commit f640007 has the code and flow of
+c76f2df, and the commits after it change only the README and the run records.
 
 | Target | Specification | Revision A | Revision B | Revision D | Status |
 |---|---|---|---|---|---|
